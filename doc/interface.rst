@@ -1,0 +1,133 @@
+.. ==========================================================================
+.. interface.rst : ports and registers of Jamesonite-TLR
+.. ==========================================================================
+
+=============================
+Jamesonite-TLR: interface
+=============================
+
+This document gives what is seen at the ports and registers of ``tlr``,
+fully enough to verify the block from it. Formats of the primitive and the
+strip record are in the specification, section 3.
+
+1. Ports
+========
+
+Every port of ``tlr`` is on the south edge. Budgets are the time used outside
+the block, from the mean clock arrival at the block's registers.
+
+1.1 Clock, reset and scan
+-------------------------
+
+=============== ===== ====== ==============================================
+Port            Dir   Width  Meaning
+=============== ===== ====== ==============================================
+clk             in    1      core clock, 0.889 ns
+aclk            in    1      AXI clock, clk divided by 2, rising edges aligned
+rst_n           in    1      reset, active low, synchronous to clk
+scan_en         in    1      scan shift enable
+scan_in         in    20     scan chain inputs (16 column chains, 4 top)
+scan_out        out   20     scan chain outputs
+=============== ===== ====== ==============================================
+
+1.2 Primitive input (clk, 400 ps in and out)
+--------------------------------------------
+
+=============== ===== ====== ==============================================
+Port            Dir   Width  Meaning
+=============== ===== ====== ==============================================
+prim_valid      in    1      a primitive is offered
+prim_ready      out   1      the block takes it at this edge; a register
+prim_data       in    256    the primitive
+=============== ===== ====== ==============================================
+
+A primitive is accepted at a ``clk`` edge at which ``prim_valid`` and
+``prim_ready`` are both high and ``rst_n`` is high.
+
+1.3 Strip output (clk, 355 ps in and out)
+-----------------------------------------
+
+=============== ===== ====== ==============================================
+Port            Dir   Width  Meaning
+=============== ===== ====== ==============================================
+strip_valid     out   1      a beat is offered; a register
+strip_ready     in    1      the receiver takes it at this edge
+strip_data      out   128    two records; bits 63:0 the older
+=============== ===== ====== ==============================================
+
+1.4 AXI4-Lite slave (aclk, 890 ps in and out)
+---------------------------------------------
+
+Every AXI input goes to a register and every AXI output comes from one.
+
+=============== ===== ====== ==============================================
+Port            Dir   Width  Meaning
+=============== ===== ====== ==============================================
+s_axi_awvalid   in    1      write address valid
+s_axi_awready   out   1      write address ready
+s_axi_awaddr    in    12     write byte address
+s_axi_wvalid    in    1      write data valid
+s_axi_wready    out   1      write data ready
+s_axi_wdata     in    32     write data
+s_axi_wstrb     in    4      byte strobes
+s_axi_bvalid    out   1      write response valid
+s_axi_bready    in    1      write response ready
+s_axi_bresp     out   2      always OKAY (0)
+s_axi_arvalid   in    1      read address valid
+s_axi_arready   out   1      read address ready
+s_axi_araddr    in    12     read byte address
+s_axi_rvalid    out   1      read data valid
+s_axi_rready    in    1      read data ready
+s_axi_rdata     out   32     read data
+s_axi_rresp     out   2      always OKAY (0)
+=============== ===== ====== ==============================================
+
+The slave takes one write and one read at a time. It takes the write address
+and data together: ``s_axi_awready`` and ``s_axi_wready`` rise together once
+both valids are high. The response follows at a later edge. When a write and
+a read are both waiting at one edge, the write is taken first, so a read of
+the same register returns the written value. Address bits 1:0 are ignored.
+``s_axi_wstrb`` enables each byte of a read-write register.
+
+2. Registers
+============
+
+Unmapped addresses read as zero and ignore writes, with an OKAY response.
+
+======= ============ ==== ============ ======================================
+Offset  Name         Kind Reset        Fields
+======= ============ ==== ============ ======================================
+0x000   ID           RO   0x544C5201   block id and version
+0x004   STATUS       RO   0x00000001   bit 0 IDLE, bit 1 COMMIT_BUSY
+0x008   COMMIT       WO   -            any write commits the shadow set
+0x00C   SEQUENCE     RW   0x00000000   19:0 next sequence number (shadow)
+0x010   SCREEN       RW   0x0FFF0FFF   11:0 width - 1, 27:16 height - 1
+0x014   SCISSOR_X    RW   0x0FFF0000   11:0 x0, 27:16 x1, pixels inclusive
+0x018   SCISSOR_Y    RW   0x0FFF0000   11:0 y0, 27:16 y1, pixels inclusive
+0x01C   LINE_WIDTH   RW   0x00000010   11:0 width, 8.4 pixels
+0x020   PRIM_COUNT   RO   0            accepted triangles, lines and points
+0x024   DROP_COUNT   RO   0            primitives that touched no band
+0x028   RECORD_COUNT RO   0            records sent on strip_data
+======= ============ ==== ============ ======================================
+
+Unused bits read as zero. The counters wrap at 2^32.
+
+STATUS.IDLE is set when every tile's credits are home, every FIFO mirror is
+empty, the input, expansion, bound, setup, admission and dispatch stages are
+empty, and the landing FIFOs, strip queue and output register are empty.
+Pending records that no close has reached yet hold no credit, so a draw end
+followed by IDLE means that every record has left the block.
+
+STATUS.COMMIT_BUSY is set from the acceptance of a COMMIT write until its
+response is sent.
+
+A write to COMMIT is answered only once the new set is active
+(specification, section 8.3). A COMMIT written while another is waiting is
+taken only after the first is answered.
+
+3. Reset of one domain
+======================
+
+Both clock domains share ``rst_n``. A reset of ``clk`` logic alone does not
+exist. The specification, section 2.2, gives the order in which the ports
+stop and restart.

@@ -1,0 +1,616 @@
+.. ==========================================================================
+.. spec.rst : Jamesonite-TLR specification and plan
+.. ==========================================================================
+
+=====================================
+Jamesonite-TLR primitive tiler: plan
+=====================================
+
+Jamesonite-TLR is the primitive tiler of a tile-based mobile GPU. It takes
+setup primitives (triangles, lines and points) and reports, for each band of
+32 pixel rows on a screen of up to 4096 x 4096 pixels, which 32-pixel tile
+columns each primitive touches. Consecutive primitives of one draw that touch
+one band are merged into a strip record. The block is a top level ``tlr`` and
+sixteen copies of one hardened tile partition ``tlr_tile``, clocked at
+1.125 GHz (889 ps) at the SS corner of ASAP7.
+
+This document is the specification. It refines the statement of work and
+does not relax it. Names in ``code`` are the RTL's. All parameters live in
+``tlr_pkg``.
+
+1. Overview
+===========
+
+1.1 Data flow
+-------------
+
+A primitive enters on the 256-bit input, is expanded to a four-edge quad,
+bounded to a band range and a column range, and given each edge's x at the
+top of its first band. Admission then checks, for every tile, that the
+primitive fits its primitive FIFO and its record credits. The primitive is
+broadcast to the four tile columns on the down bus ``dn``. Each tile owns
+every sixteenth band and takes from the passing stream only what it owns.
+A tile steps its four edges band by band, finds the span of touched columns
+and merges it into that band's pending record. Flushed records travel south
+on the return bus ``rt``, two slots a column, into a landing FIFO per column
+and one strip queue of 512 records in four SRAM banks. The output sends two
+records a beat.
+
+1.2 Levels and instances
+------------------------
+
+The following table lists the levels.
+
+============ =================== ==========================================
+Level        Instances           Contents
+============ =================== ==========================================
+``tlr``      top                 input, expansion, bound, setup, admission,
+                                 dispatch, return, strip queue, output, AXI
+``tlr_tile`` ``u_tile_c<C>_r<R>`` feedthrough, capture, primitive FIFO,
+                                 stepper, span, merge, record queue
+============ =================== ==========================================
+
+Column C runs 0 to 3 from west to east and row R runs 0 to 3 from south to
+north. The tile with id ``t = 4R + C`` owns every band ``b`` with
+``b mod 16 = t``. Column C therefore owns the bands with ``b mod 4 = C``. A
+primitive up to 16 bands tall has at most one band in each tile.
+
+2. Clocks, reset and modes
+==========================
+
+2.1 Clocks
+----------
+
+=========== ========= ===================================================
+Clock       Period    Use
+=========== ========= ===================================================
+``clk``     0.889 ns  core, every tile, SRAMs, input and strip output
+``aclk``    1.778 ns  AXI4-Lite slave, configuration sets
+=========== ========= ===================================================
+
+``aclk`` is an input port. It is ``clk`` divided by two, with rising edges
+aligned, and is declared in the constraints as a generated clock of ``clk``.
+The two clocks form one synchronous system, so there are no synchronisers.
+A ``clk`` edge at which ``aclk`` also rises is an aligned edge. The tile has
+``clk`` only.
+
+A signal from the ``aclk`` domain changes only at aligned edges and is read
+by ``clk`` logic as an ordinary register output. A signal from the ``clk``
+domain that ``aclk`` logic reads is a level that is held for at least two
+``clk`` cycles, so that an aligned edge samples it.
+
+2.2 Reset
+---------
+
+``rst_n`` is active low, synchronous to ``clk``, and the one reset of both
+domains. Datapath registers have no reset. The reset path is as follows.
+
+1. ``rst_sample`` samples ``rst_n`` at every ``clk`` edge.
+2. A stretch counter holds the stretched reset asserted for at least
+   ``STRETCH`` (16) cycles after the last cycle in which ``rst_sample``
+   is asserted. This clears every record in flight on the return bus.
+3. Two pipeline stages in the top give the top's internal reset.
+4. Row 0's tiles take the internal reset on their ``rst_n``. Each tile
+   registers it once, uses the register as its own reset and forwards it
+   north on ``rst_n_o``.
+
+Port handshake registers are reset ahead of the pipeline stages:
+
+- ``prim_ready`` and ``strip_valid`` are cleared at the first ``clk`` edge at
+  which ``rst_n`` is sampled low, and stay low until the internal reset of
+  the top and of every tile has ended. A transfer whose handshake completes
+  at that edge is abandoned, as under ARESETn.
+- The AXI slave's ready and response-valid registers are cleared at the
+  first aligned edge at which ``rst_n`` is sampled low or any reset stage
+  (``rst_sample``, the stretch, the two pipeline stages) is asserted. They
+  stay low until the internal reset has ended. A transfer whose address,
+  data or response handshake completes at that aligned edge is abandoned
+  and gets no response. A transfer accepted earlier and still waiting for
+  its response is abandoned when the internal reset reaches the slave.
+- A one-cycle pulse of ``rst_n`` between two aligned edges is therefore seen
+  by the AXI slave at the next aligned edge, and no AXI transfer is accepted
+  from that edge until reset ends.
+
+The first transfer after the internal reset ends is processed normally on
+either interface. Reset returns every configuration register, the sequence
+counter and the draw tracking to their reset values.
+
+2.3 Modes
+---------
+
+===== ========= ============================================================
+Mode  scan_en   Clocks
+===== ========= ============================================================
+func  0         ``clk`` 0.889 ns, ``aclk`` 1.778 ns
+shift 1         ``clk`` and ``aclk`` at 10 ns, scan chains shift
+===== ========= ============================================================
+
+Clock gates are ICGs whose test enable is ``scan_en``, so every register
+shifts in ``shift`` mode.
+
+3. Data formats
+===============
+
+3.1 Numbers
+-----------
+
+================ ======= ===================================================
+Quantity         Bits    Format
+================ ======= ===================================================
+input x, y       16      unsigned 12.4, 0 to 4095.9375 pixels
+vertex x, y      18      signed 14.4 after expansion
+line width       12      unsigned 8.4, at most 255.9375 pixels
+slope dx/dy      32      signed 13.18, two's complement
+edge x           32      signed 13.18, arithmetic modulo 2^32
+band             7       0 to 127; band b holds rows 32b to 32b+31
+tile column      7       0 to 127; column c holds pixels 32c to 32c+31
+sequence number  20      modulo 2^20
+count            12      1 to 4095
+================ ======= ===================================================
+
+In 12.4 units a band is 512 high and a tile column is 512 wide. In 13.18
+units a pixel is 2^18 and a tile column is 2^23.
+
+3.2 Input primitive
+-------------------
+
+``prim_data`` holds one primitive. Reserved bits are ignored.
+
+========= ========== =======================================================
+Bits      Field      Meaning
+========= ========== =======================================================
+1:0       kind       0 triangle, 1 line, 2 point, 3 draw end
+9:2       draw       draw id
+25:10     x0         vertex 0 x, 12.4
+41:26     y0         vertex 0 y, 12.4
+57:42     x1         vertex 1 x
+73:58     y1         vertex 1 y
+89:74     x2         vertex 2 x
+105:90    y2         vertex 2 y
+137:106   slope0     dx/dy of edge v0-v1, 13.18
+169:138   slope1     dx/dy of edge v1-v2
+201:170   slope2     dx/dy of edge v2-v0
+255:202   reserved
+========= ========== =======================================================
+
+A line uses v0, v1 and slope0. A point uses v0. A draw end uses no field but
+kind. The slope of an edge whose height is under half a pixel is never used
+(section 5.4), so the sender may saturate it.
+
+3.3 Strip record
+----------------
+
+A record stands for a run of primitives with consecutive sequence numbers, of
+one draw, that all touch its band, and for the union of their tile columns.
+
+====== =========== =========================================================
+Bits   Field       Meaning
+====== =========== =========================================================
+63     valid       1 for a record
+62:56  band        band
+55:49  col_first   first touched tile column
+48:42  col_last    last touched tile column
+41:34  draw        draw id
+33:14  seq_first   sequence number of the first primitive
+13:2   count       primitives in the run, 1 to 4095
+1      full        the run was cut at 4095 primitives; the next record of
+                   the band continues it
+0      closed      the record was flushed by a close (section 6.3)
+====== =========== =========================================================
+
+3.4 Down bus ``dn``
+-------------------
+
+Each column's ``dn`` is 472 bits (``DW``), one beat a cycle, registered once
+in every tile. The top drives ``tile`` = C into row 0; each tile forwards
+``tile + 4``.
+
+=========== ===== ==========================================================
+Field       Bits  Meaning
+=========== ===== ==========================================================
+valid       1     an item is present
+hold        1     the column's return hold (section 7.4); valid or not
+tile        4     id of the receiving tile
+close       1     close every pending record before this item (section 6.3)
+prim        1     1 primitive, 0 close only (a draw end or a carried close)
+draw        8     draw id
+seq         20    sequence number
+band_first  7     b0, first band
+band_last   7     b1, last band
+col_first   7     first column of the clip range
+col_last    7     last column of the clip range
+vtx         144   four vertices, x and y signed 14.4
+flat        4     edge e is under FLAT_DY (8) sub-pixels high
+swap        4     the upper endpoint of edge e is vertex e+1
+slope       128   four slopes, 13.18
+x_b0        128   each edge's x at the top of band b0, 13.18 modulo 2^32
+=========== ===== ==========================================================
+
+The packed order is that of ``dn_t`` in ``tlr_pkg``, ``valid`` highest.
+
+3.5 Return bus ``rt``
+---------------------
+
+Each column's ``rt`` is 136 bits (``RW``).
+
+========= ===== ============================================================
+Field     Bits  Meaning
+========= ===== ============================================================
+credit    8     four lanes of two bits; lane R carries row R's returned
+                record credits, 0 to 3 a cycle
+slot      128   two record slots; a slot is empty when its valid bit is 0
+========= ===== ============================================================
+
+Row 3's ``rt_in`` is tied to zero at the top.
+
+4. Top pipeline
+===============
+
+4.1 Input, ``tlr_in``
+---------------------
+
+A valid/ready register stage with a two-entry skid buffer. ``prim_ready`` is
+a register. Each accepted triangle, line or point takes the next sequence
+number. Each accepted item is tagged with the current configuration epoch
+(section 8.3).
+
+4.2 Expansion, ``tlr_expand``
+-----------------------------
+
+Expansion turns each primitive into a quad of vertices P0 to P3 (signed
+14.4) and four edge slopes. Edge e runs from P(e) to P(e+1 mod 4). The line
+width w is read from the primitive's configuration set. Let
+``lo = w >> 1`` and ``hi = w - lo``.
+
+=========== ================================================= ===============
+Kind        P0, P1, P2, P3                                    Slopes e0..e3
+=========== ================================================= ===============
+triangle    v0, v1, v2, v0                                    s0, s1, s2, 0
+line, x     (x0-lo,y0), (x1-lo,y1), (x1+hi,y1), (x0+hi,y0)    s0, 0, s0, 0
+line, y     (x0,y0-lo), (x1,y1-lo), (x1,y1+hi), (x0,y0+hi)    s0, 0, s0, 0
+point       (x0-lo,y0-lo), (x0+hi,y0-lo), (x0+hi,y0+hi),      0, 0, 0, 0
+            (x0-lo,y0+hi)
+=========== ================================================= ===============
+
+A line is offset in x when ``-2^18 <= s0 <= 2^18`` (at most 45 degrees from
+vertical) and in y otherwise. Input coordinates are zero-extended to 18 bits
+first, so a vertex beyond the screen keeps its true position. Only band and
+column ranges are clamped, never a vertex.
+
+For each edge, ``swap = y(e+1) < y(e)``. The upper endpoint (xa, ya) is
+P(e+1) when ``swap`` is set and P(e) otherwise; the lower endpoint is
+(xb, yb). ``flat = (yb - ya) < 8``.
+
+4.3 Draw tracking and closes
+----------------------------
+
+A close makes every tile close all its pending records before it processes
+the item that carries the close. A close is raised on a triangle, line or
+point when any of the following holds:
+
+- a previous triangle, line or point was accepted since reset, and its draw
+  id differs from this one's;
+- the low 19 bits of this primitive's sequence number are zero (the number
+  crosses half of its range), so that no pending record outlives a wrap;
+- this is the first primitive after a commit that loaded the SEQUENCE
+  register.
+
+A draw end item always closes. A close raised on a primitive that bound
+drops (section 4.4) is carried to the next item that is dispatched. Draw ends
+do not change the draw tracking and take no sequence number.
+
+4.4 Bound, ``tlr_bound``
+------------------------
+
+From the quad's minimum and maximum x and y (signed 14.4), and the
+configuration set of the primitive:
+
+- ``b0 = max(ymin >>> 9, sy0 >> 5)``,
+  ``b1 = min(ymax >>> 9, sy1 >> 5, (H-1) >> 5)``;
+- ``c0 = max(xmin >>> 9, sx0 >> 5)``,
+  ``c1 = min(xmax >>> 9, sx1 >> 5, (W-1) >> 5)``;
+
+where W and H are the screen size and (sx0, sy0, sx1, sy1) the scissor in
+pixels, and every value is first limited below at 0. A primitive with
+``b0 > b1`` or ``c0 > c1`` touches no band. It is dropped and counted in
+DROP_COUNT; its sequence number is used up. Rounding ``>>>`` is toward minus
+infinity, so band and column ranges round outward.
+
+4.5 Setup, ``tlr_setup``
+------------------------
+
+For each edge with upper endpoint (xa, ya) and slope s, the x at the top of
+band b0 is
+
+``x_b0 = (xa << 14) + (((512 * b0 - ya) * s) >>> 4)  (mod 2^32)``
+
+where ``512 * b0 - ya`` is a signed 19-bit number and the product is exact
+(51 bits). Setup has two stages with a carry-save register cut. It also
+forms, for each tile t, the number of bands ``n_t`` that the primitive has
+in that tile (section 5.2).
+
+4.6 Admission, ``tlr_admit``
+----------------------------
+
+Admission is the only stall point after the input. An item is admitted in a
+cycle only if every tile that it needs can take it (section 7). An admitted
+item is dispatched to all four columns in the next cycle.
+
+4.7 Dispatch, ``tlr_disp``
+--------------------------
+
+One register set a column drives that column's ``dn``, with ``tile = C`` and
+the column's hold bit (section 7.4).
+
+5. Tile
+=======
+
+5.1 Feedthrough
+---------------
+
+``dn_in`` and ``rt_in`` are registered once. ``dn_out`` is the ``dn``
+register with ``tile + 4``. ``rt_out`` is the ``rt`` register with this
+tile's credit lane (lane R) replaced and at most one of this tile's records
+placed in the first empty slot, slot 0 before slot 1, unless the ``hold`` bit
+of the ``dn`` register is set. Records from the north are never displaced.
+
+5.2 Capture
+-----------
+
+With ``k = (t - b0) mod 16`` and ``first = b0 + k``, the tile owns
+``n_t = ((b1 - first) >> 4) + 1`` bands of the primitive when
+``first <= b1`` and none otherwise. The tile writes an entry into its
+primitive FIFO when the ``dn`` register holds a valid item with ``n_t > 0``
+or with ``close`` set. An entry costs ``w = max(n_t, 1)`` stepper cycles.
+At capture the tile forms each edge's x at the top of its first band,
+
+``x_first = x_b0 + k * (slope << 5)  (mod 2^32)``
+
+by shifts and adds.
+
+5.3 Primitive FIFO and stepper
+------------------------------
+
+The FIFO holds ``PFIFO_DEPTH`` entries. An entry written at the end of cycle
+c is at the head from cycle c+1 at the earliest. The stepper issues one
+(primitive, band) step a cycle, in order, with no stall: step j of an entry
+is band ``first + 16 j`` with ``x_top = x_first + j * (slope << 9)`` and
+``x_bot = x_top + (slope << 5)``. A close-only entry issues one step with
+no band. The entry leaves the FIFO at the end of the cycle of its last step.
+
+The occupancy in a cycle counts every entry written before it whose last
+step is in that cycle or later. An entry may be written only while the
+occupancy is below ``PFIFO_DEPTH``. The top guarantees this (section 7.2);
+the tile asserts it.
+
+5.4 Span
+--------
+
+For band b, let ``Ytop = 512 b`` and ``Ynext = 512 (b + 1)`` (12.4 units).
+Edge e with endpoints (xa, ya) above (xb, yb) is active when
+``ya <= Ynext`` and ``yb >= Ytop``. An active edge gives two candidates in
+13.18 units:
+
+- top: ``xa << 14`` if ``ya >= Ytop`` or the edge is flat, else ``x_top``;
+- bottom: ``xb << 14`` if ``yb <= Ynext`` or the edge is flat, else
+  ``x_bot``.
+
+Vertex x values are sign-extended to 32 bits. A flat edge thus gives both
+its endpoints, in place of a crossing that its slope cannot represent.
+Over the candidates of the active edges, with ``E = 2^11`` (2^-7 pixel, the
+bound on the stepping error):
+
+``col_lo = (min_x - E) >>> 23``, ``col_hi = (max_x + E) >>> 23``
+
+computed with at least 34 bits. The span is
+``[max(col_lo, col_first), min(col_hi, col_last)]``. It is empty, and the
+band is not touched, when no edge is active or the low end exceeds the high
+end.
+
+5.5 Merge
+---------
+
+Each tile has 8 pending record slots, slot ``b >> 4`` for band b. A slot is
+free, open or closed, and stores the band's columns, draw, first sequence
+number, stored next sequence number, count and a full bit. The merge reads,
+compares and writes back the slot in one cycle.
+
+A touched step with sequence number n, draw d and span [lo, hi] merges into
+its slot when the slot is open, ``draw = d``, ``next = n``, the full bit is
+clear, and ``lo <= last + 1`` and ``hi + 1 >= first`` (overlap or
+adjacency). A merge widens the columns to the union, adds one to count and
+next, and sets full when count reaches 4095.
+
+Otherwise a touched step flushes the slot's record if the slot is open or
+closed, and opens a new record (count 1, next n + 1) in it. A step that is
+not touched changes nothing.
+
+5.6 Record queue and credits
+----------------------------
+
+The record queue holds ``RQ_DEPTH`` records and has two write ports: port A
+for the step's flush and port B for the drain of closed slots. Port A's
+record is written ahead of port B's in the same cycle. One record a cycle
+leaves the queue into ``rt_out``.
+
+A credit stands for one record queue entry. The top charges one credit for
+every band step, and one for every slot that a close may flush. They return
+as follows:
+
+- a step that writes no entry (a merge, a record opened in a free or closed
+  slot, or no touch) returns its credit at once;
+- at a close, each slot in the tile's close mask (section 6.3) that is not
+  open returns its credit at once; each open slot keeps it until its record
+  is written;
+- an entry returns its credit when its record reaches the top.
+
+Credits returned at once add to a counter in the tile, which sends up to 3
+a cycle on lane R.
+
+6. Merge and flush rules
+========================
+
+6.1 Summary
+-----------
+
+A record is flushed, in the order of its band's steps, when:
+
+- a touched step of the band does not merge (a gap in sequence numbers, a
+  draw change, columns neither overlapping nor adjacent, or a full count);
+- a close reaches the tile (draw change, draw end, sequence half-range,
+  sequence load).
+
+6.2 Sequence numbers
+--------------------
+
+Sequence numbers run across draws and wrap at 2^20. A close at every half of
+the range means that a pending record is closed at most 2^19 primitives
+after it opened, so its stored next number cannot alias.
+
+6.3 Close
+---------
+
+A close takes effect in the tile at the merge of the first step of the item
+that carries it, ahead of that step. Every open slot becomes closed. Closed
+slots drain through port B, one a cycle, lowest slot first, skipping the
+slot that the current step uses. A step that meets a closed slot flushes its
+record through port A and opens a new one, so each band keeps its order.
+
+The close mask of a tile is the set of slots whose bands were stepped since
+the previous close. The top keeps the same mask for each tile from the bands
+that it dispatched, and charges a close one credit for each slot in it.
+
+7. Flow control
+===============
+
+7.1 Principles
+--------------
+
+The down bus and the tiles never stall. The top guards each tile's FIFO with
+a mirror and its record queue with credits. The return bus never stalls; the
+top guards its landing FIFOs and strip queue with the column hold bits.
+
+7.2 FIFO mirror
+---------------
+
+For each tile the top keeps W, the step cycles still to run, and N, the
+entries admitted since W was last zero. Every cycle W falls by one when it
+is above zero. Admitting an entry of cost w adds w to W and one to N. The
+occupancy estimate is ``min(N, W)``; it is never below the tile's occupancy
+at the cycle the entry reaches the tile, since every entry costs at least
+one cycle. An entry is admitted only when the estimate is below
+``PFIFO_DEPTH``.
+
+7.3 Record credits
+------------------
+
+Each tile starts with ``RQ_DEPTH`` credits. An item is admitted only when
+each tile t that captures it has at least ``n_t`` credits, plus the size of
+its close mask when the item closes. Credits come back on the lane of the
+tile's row, and for each record of the tile (band mod 16) that reaches the
+top's return register.
+
+The credit loop from row 3, counted from the admission cycle a:
+
+======= =========================================== ===========
+Cycle   Stage                                       Row R
+======= =========================================== ===========
+a       admission charges the credit
+a+1     dispatch register
+a+2+R   tile's ``dn`` register, capture
+a+3+R   stepper (entry at the FIFO head)
+a+4+R   span register
+a+5+R   merge, record queue write, credit counted
+a+6+R   ``rt_out`` register of row R
+a+6+2R  ``rt_out`` register of row 0
+a+7+2R  top return register
+a+8+2R  credit usable by admission
+======= =========================================== ===========
+
+Row 3's loop is 14 cycles with an empty FIFO, and up to
+``PFIFO_DEPTH - 1`` more while entries wait. A record returns its credit
+one cycle later, once it is placed on ``rt``. With one step a cycle a tile
+needs about 17 credits in flight, and a close charges up to 8 more.
+``RQ_DEPTH`` = 32 covers both with margin.
+
+7.4 Return path and hold
+------------------------
+
+The top registers each column's ``rt``, writes the valid slots (slot 0
+first) into that column's landing FIFO of ``LAND_DEPTH`` (16) records, and
+moves up to four records a cycle from the landing FIFOs into the strip
+queue. Each non-empty column gets at least one of the four writes a cycle;
+the rest go round-robin, at most two a column. The strip queue is one ordered
+FIFO of 512 records in four SRAM banks of 128 (``fakeregfile_128x64``);
+record i goes to bank ``i mod 4``, so four consecutive records use four
+different banks.
+
+A column's hold bit is set when its landing FIFO holds ``LAND_HOLD`` (4) or
+more records, or when the strip queue has ``SQ_HOLD`` (160) or fewer free
+entries. After the top sets a hold, row R stops placing records
+``2 + R`` cycles later, and records already placed reach the landing FIFO
+within ``10`` cycles for row 3. A column delivers at most two records a cycle
+and drains at least one, so its landing FIFO grows by at most 11 after the
+hold: 4 + 11 is within 16. Four landing FIFOs and 40 records in flight stay
+within the 160 free strip queue entries.
+
+7.5 Throughput
+--------------
+
+With the mirror, the credits and the two slots a column, the block accepts
+one primitive a cycle for primitives up to 16 bands tall while flushed
+records average at most two a cycle, and while no column's share of them
+averages over two a cycle. A close costs no cycle. Primitives taller than 16
+bands cost ``ceil(n / 16)`` stepper cycles in some tile.
+
+7.6 Ordering
+------------
+
+Records of one band leave in primitive order. Records of different bands may
+interleave in any order.
+
+8. Output and configuration
+===========================
+
+8.1 Strip output
+----------------
+
+``strip_data`` carries two records a beat, the older in bits 63:0. A beat
+may carry one record, in bits 63:0, with bit 127 clear. ``strip_valid`` and
+``strip_ready`` follow valid/ready rules; ``strip_valid`` is a register.
+
+8.2 Registers
+-------------
+
+The AXI4-Lite slave has 12-bit addresses and 32-bit data. Its register map
+is given in the interface document.
+
+8.3 Configuration commit
+------------------------
+
+Writes to SCREEN, SCISSOR_X, SCISSOR_Y, LINE_WIDTH and SEQUENCE go to shadow
+registers. A write to COMMIT copies the shadow set into the inactive one of
+two configuration sets and makes it active. Every accepted item carries a
+one-bit epoch naming its set, which expansion and bound read.
+
+The commit's write response is sent at the aligned edge at which the new set
+becomes active. An item accepted at that edge uses the old set. An item
+accepted at any later edge uses the new set. A commit waits, with its
+response held back, until no item of the older epoch remains in the input,
+expansion or bound stages.
+
+A commit after a write to SEQUENCE also loads the sequence counter: the first
+primitive accepted after the commit takes the SEQUENCE value, and closes.
+
+9. Latency and limits
+=====================
+
+============================================ ===========================
+Item                                         Value
+============================================ ===========================
+span merge                                   1 cycle
+``dn`` across a column, dispatch to row 3    4 cycles
+``rt`` across a column, row 3 to the top     4 cycles
+sustained input rate, up to 16 bands         1 primitive a cycle
+record output                                2 a beat
+============================================ ===========================

@@ -1,0 +1,54 @@
+# Sign-off limits of the top level (tlr), from the statement of work.
+kind = "block"
+kit = "asap7"
+cells = 30000                 # twice the estimate of 15,000 cells of the top's own logic
+
+[limits]
+ir_drop_pct = 3               # IR drop at most 3% per rail
+
+[routing]
+top_layer = "M7"              # top signals up to M7; M8 and M9 carry power only
+top_supply_layer = "M9"
+
+[power]
+macro_mw.fakeregfile_128x64 = 3.0   # 3 mW per SRAM assumed for analysis
+
+[[timing.clock]]              # core clock, 1.125 GHz at SS 0.63 V 100 C
+name = "clk"
+modes = ["func"]
+period_ns = 0.889
+uncertainty_ns = [0.008, 0.025]
+
+[[timing.clock]]              # AXI4-Lite clock, 562.5 MHz, clk divided 2:1
+name = "aclk"
+modes = ["func"]
+period_ns = 1.778
+uncertainty_ns = [0.008, 0.025]
+
+[[timing.clock]]              # scan shift at 100 MHz
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.025]
+
+[[timing.port]]               # primitive interface: 400 ps outside, both directions
+name = "prim_*"
+modes = ["func"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+
+[[timing.port]]               # strip interface: 355 ps outside, both directions
+name = "strip_*"
+modes = ["func"]
+input_ns = [0.0, 0.355]
+output_ns = [0.0, 0.355]
+
+[[timing.port]]               # AXI4-Lite: 890 ps in and out, against aclk
+name = "s_axi_*"
+modes = ["func"]
+input_ns = [0.0, 0.890]
+output_ns = [0.0, 0.890]
+
+[[goal]]                      # one primitive accepted every cycle in the workload run
+figure = "bench_accept_pct"
+min = 100
