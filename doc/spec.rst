@@ -614,3 +614,72 @@ span merge                                   1 cycle
 sustained input rate, up to 16 bands         1 primitive a cycle
 record output                                2 a beat
 ============================================ ===========================
+
+10. Floorplan, power and clock
+==============================
+
+10.1 Block
+----------
+
+The block is a rectangle. Four columns of four tiles stand above a top strip
+on the south edge. Channels between tiles are 8 um wide both ways (at most
+10 um) and hold clock buffers, repeaters, tie and hold cells, and no datapath
+flop. Tiles are placed unmirrored, so that each ``dn``, ``rt``, scan, reset
+and scan-enable pin pair lines up across every channel.
+
+The top strip is set by the SRAMs (8.36 x 33.6 um each). Under each column
+lie its SRAM bank, dispatch register and return register. The centre holds
+the input, expansion, bound, setup, admission, AXI slave and output. The
+block's ports are on the south edge in the order of that data flow.
+
+10.2 Tile
+---------
+
+The tile is about 1.2 times as wide as it is tall, and its core is sized for
+62% utilisation from the synthesised area. Every pin pair stands at one x on
+the south and north edges, on M5 (M3 where tracks run short), grouped by
+field. Each edge's slope and x bits lie over that edge's stepper. The merge
+and the record queue sit near the south edge, where ``rt_out`` leaves.
+
+10.3 Layers
+-----------
+
+The following table gives the routing layers.
+
+======= ===================================== ==============================
+Level   Signals                               Power
+======= ===================================== ==============================
+tile    M2 to M6                              M1 rails, straps to M6, pins M6
+top     M2 to M7; over tiles M7 only          M8 and M9 mesh over the block
+======= ===================================== ==============================
+
+10.4 IR drop
+------------
+
+The statement of work allows 3% of the supply per rail, and the drops of the
+two levels add. The budget is split in two equal shares:
+
+======================================== =========
+Path                                     Budget
+======================================== =========
+top supply to the tile's M6 pins         1.5%
+tile's M6 pins to its M1 rails           1.5%
+sum at any cell                          3.0%
+======================================== =========
+
+Each SRAM is taken at 3 mW for the analysis.
+
+10.5 Clock
+----------
+
+Insertion delay is at most 595 ps from ``clk`` to any register, and at most
+350 ps inside a tile. Skew is at most 100 ps over all registers of both
+levels. The top's tree reaches the 16 tile ``clk`` pins, matched within
+20 ps and at most 245 ps. The tile's tree is built to one target. The top's
+own registers and the SRAM clocks are balanced to the tiles' total, and
+``aclk`` is balanced to ``clk``.
+
+10.6 Threshold voltage
+----------------------
+
+Cells are LVT and SLVT. SLVT is at most 28% of the cells at each level.

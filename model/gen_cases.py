@@ -1,0 +1,685 @@
+#!/usr/bin/env python3
+# ============================================================================
+# gen_cases.py : writes the testbench case files from the model
+# ============================================================================
+
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import tlr_model as tlr  # noqa: E402
+
+CASES_DIR = os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases"))
+
+PIXEL       = 16
+SCREEN_MAX  = 4096 * PIXEL - 1
+PHONE       = (1080, 2400)
+
+# workload limits of the throughput figure
+RATE_LIMIT      = 2.0
+WORKLOAD_BANDS  = 16
+
+
+def px(value):
+    return int(round(value * PIXEL))
+
+
+def screen_value(width, height):
+    return ((width - 1) & 0xFFF) | (((height - 1) & 0xFFF) << 16)
+
+
+def range_value(first, last):
+    return (first & 0xFFF) | ((last & 0xFFF) << 16)
+
+
+def clamp(value):
+    return max(0, min(SCREEN_MAX, value))
+
+
+# ============================================================================
+# Case builder
+# ============================================================================
+
+
+class Case:
+    def __init__(self, name, summary, seed):
+        self.name = name
+        self.summary = summary
+        self.random = random.Random(seed)
+        self.lines = []
+
+    # ------------------------------------------------------------------------
+    # Commands
+    # ------------------------------------------------------------------------
+
+    def word(self, word):
+        self.lines.append(f"P {word:064x}")
+
+    def triangle(self, draw, v0, v1, v2):
+        self.word(tlr.triangle_word(draw, v0, v1, v2))
+
+    def line(self, draw, v0, v1):
+        self.word(tlr.line_word(draw, v0, v1))
+
+    def point(self, draw, v0):
+        self.word(tlr.point_word(draw, v0))
+
+    def draw_end(self):
+        self.word(tlr.draw_end_word())
+
+    def write(self, address, data):
+        self.lines.append(f"W {address:03x} {data & 0xFFFFFFFF:08x}")
+
+    def commit(self, screen=None, scissor_x=None, scissor_y=None, line_width=None, sequence=None):
+        for address, value in ((tlr.REG_SCREEN, screen),
+                               (tlr.REG_SCISSOR_X, scissor_x),
+                               (tlr.REG_SCISSOR_Y, scissor_y),
+                               (tlr.REG_LINE_WIDTH, line_width),
+                               (tlr.REG_SEQUENCE, sequence)):
+            if value is not None:
+                self.write(address, value)
+        self.write(tlr.REG_COMMIT, 0)
+
+    def reset(self, cycles):
+        self.lines.append(f"R {cycles:02x}")
+
+    def idle(self, cycles):
+        self.lines.append(f"I {cycles:04x}")
+
+    # ------------------------------------------------------------------------
+    # Geometry
+    # ------------------------------------------------------------------------
+
+    def mesh(self, draw, origin, cell, cells, jitter=0, serpentine=True):
+        """Grid of cells, two triangles a cell, row by row."""
+        columns, rows = cells
+        grid = []
+        for row in range(rows + 1):
+            grid_row = []
+            for column in range(columns + 1):
+                dx = self.random.randint(-jitter, jitter) if jitter else 0
+                dy = self.random.randint(-jitter, jitter) if jitter else 0
+                grid_row.append((clamp(origin[0] + column * cell[0] + dx),
+                                 clamp(origin[1] + row * cell[1] + dy)))
+            grid.append(grid_row)
+
+        for row in range(rows):
+            order = range(columns)
+            if serpentine and row % 2:
+                order = reversed(order)
+            for column in order:
+                a = grid[row][column]
+                b = grid[row][column + 1]
+                c = grid[row + 1][column]
+                d = grid[row + 1][column + 1]
+                self.triangle(draw, a, b, c)
+                self.triangle(draw, b, d, c)
+
+    def polyline(self, draw, start, segments, step):
+        x, y = start
+        for _ in range(segments):
+            nx = clamp(x + self.random.randint(-step, step))
+            ny = clamp(y + self.random.randint(-step, step))
+            self.line(draw, (x, y), (nx, ny))
+            x, y = nx, ny
+
+    def random_triangle(self, draw, height_max, width_max, area=(SCREEN_MAX, SCREEN_MAX)):
+        height = self.random.randint(0, height_max)
+        top = self.random.randint(0, max(0, area[1] - height))
+        left = self.random.randint(0, area[0])
+        vertices = []
+        for y in (top, top + self.random.randint(0, height), top + height):
+            vertices.append((clamp(left + self.random.randint(-width_max, width_max)), clamp(y)))
+        self.random.shuffle(vertices)
+        self.triangle(draw, *vertices)
+
+    # ------------------------------------------------------------------------
+    # Output
+    # ------------------------------------------------------------------------
+
+    def build(self):
+        self.model = tlr.Tiler().run(self.lines)
+        self.stats = self.model.statistics()
+        return self
+
+    def write_files(self, directory):
+        stimulus = "\n".join(self.lines) + "\n"
+        expected = "\n".join(self.model.expected_lines()) + "\n"
+        with open(os.path.join(directory, self.name + ".stim"), "w") as handle:
+            handle.write(stimulus)
+        with open(os.path.join(directory, self.name + ".exp"), "w") as handle:
+            handle.write(expected)
+        self.bytes = len(stimulus) + len(expected)
+
+
+# ============================================================================
+# Cases
+# ============================================================================
+
+
+def case_workload():
+    case = Case("workload", "sustained draws of meshes, scattered triangles, sprites, lines and points", 101)
+
+    # DR-2: full screen of merging 16-band triangles, 64 pixels a quad
+    for strip in range(8):
+        top = strip * 512 * PIXEL
+        bottom = top + 512 * PIXEL - 1
+        for quad in range(64):
+            left = quad * 64 * PIXEL
+            right = min(left + 64 * PIXEL, SCREEN_MAX)
+            case.triangle(1, (left, top), (right, top), (left, bottom))
+            case.triangle(1, (right, top), (right, bottom), (left, bottom))
+
+    # scene objects, one draw each
+    draw = 2
+    for screen, objects in (((4096, 4096), 120), (PHONE, 100)):
+        case.commit(screen=screen_value(*screen), line_width=px(3))
+        width, height = min(screen[0] + 64, 4096), min(screen[1] + 64, 4096)
+        for _ in range(objects):
+            kind = case.random.random()
+            if kind < 0.20:
+                size = case.random.choice((8, 12, 16, 24, 32, 64, 96))
+                columns = case.random.randint(3, 10)
+                rows = case.random.randint(1, 4)
+                origin = (case.random.randint(0, max(0, width - size * columns)) * PIXEL,
+                          case.random.randint(0, max(0, height - size * rows)) * PIXEL)
+                case.mesh(draw, origin, (size * PIXEL, size * PIXEL), (columns, rows), jitter=size * 2,
+                          serpentine=case.random.random() < 0.5)
+            elif kind < 0.60:
+                area = (min(width * PIXEL, SCREEN_MAX), min(height * PIXEL, SCREEN_MAX))
+                for _ in range(case.random.randint(4, 20)):
+                    reach = case.random.choice((16, 48, 96, 160, 256, 400)) * PIXEL
+                    case.random_triangle(draw, reach, 40 * PIXEL, area)
+            elif kind < 0.82:
+                left = case.random.randint(0, width - 48) * PIXEL
+                top = case.random.randint(0, height - 48) * PIXEL
+                size = case.random.randint(8, 48) * PIXEL
+                right = clamp(left + size)
+                bottom = clamp(top + size)
+                case.triangle(draw, (left, top), (right, top), (left, bottom))
+                case.triangle(draw, (right, top), (right, bottom), (left, bottom))
+            elif kind < 0.91:
+                start = (clamp(case.random.randint(0, width * PIXEL)), clamp(case.random.randint(0, height * PIXEL)))
+                case.polyline(draw, start, case.random.randint(5, 20), px(24))
+            else:
+                for _ in range(case.random.randint(5, 20)):
+                    case.point(draw, (clamp(case.random.randint(0, width * PIXEL)),
+                                      clamp(case.random.randint(0, height * PIXEL))))
+            draw = (draw + 1) & 0xFF
+        case.draw_end()
+    return case
+
+
+def case_backpressure():
+    case = Case("backpressure", "random mixed primitives up to 128 bands, random commits", 202)
+    screens = ((4096, 4096), PHONE, (2048, 1536), (720, 1280), (1920, 1080))
+    draw = 0
+    for index in range(2500):
+        if index % 150 == 149:
+            width, height = case.random.choice(screens)
+            x0 = case.random.randint(0, width // 2)
+            y0 = case.random.randint(0, height // 2)
+            x1 = case.random.randint(max(0, x0 - 64), 4095) if case.random.random() < 0.2 else width - 1
+            y1 = case.random.randint(y0, 4095)
+            case.commit(screen=screen_value(width, height), scissor_x=range_value(x0, x1),
+                        scissor_y=range_value(y0, y1), line_width=case.random.randint(0, 0xFFF))
+        if case.random.random() < 0.05:
+            draw = case.random.randint(0, 255)
+        if case.random.random() < 0.01:
+            case.draw_end()
+        if case.random.random() < 0.02:
+            case.idle(case.random.randint(1, 40))
+
+        choice = case.random.random()
+        if choice < 0.08:
+            case.random_triangle(draw, 4096 * PIXEL, 1024 * PIXEL)
+        elif choice < 0.70:
+            case.random_triangle(draw, case.random.choice((16, 64, 256, 512)) * PIXEL, 128 * PIXEL)
+        elif choice < 0.88:
+            start = (case.random.randint(0, SCREEN_MAX), case.random.randint(0, SCREEN_MAX))
+            end = (clamp(start[0] + case.random.randint(-px(600), px(600))),
+                   clamp(start[1] + case.random.randint(-px(600), px(600))))
+            case.line(draw, start, end)
+        else:
+            case.point(draw, (case.random.randint(0, SCREEN_MAX), case.random.randint(0, SCREEN_MAX)))
+    case.draw_end()
+    return case
+
+
+def case_small_draws():
+    case = Case("small_draws", "draws of 2 triangles in band 5 and draws of 64 triangles", 303)
+    draw = 0
+    for block in range(12):
+        # sprites, one draw each, in band 5
+        for sprite in range(50):
+            left = case.random.randint(0, 4000) * PIXEL
+            width = case.random.randint(8, 48) * PIXEL
+            top = case.random.randint(160, 176) * PIXEL
+            bottom = top + case.random.randint(4, 191 - top // PIXEL) * PIXEL
+            case.triangle(draw, (left, top), (left + width, top), (left, bottom))
+            case.triangle(draw, (left + width, top), (left + width, bottom), (left, bottom))
+            if sprite % 7 == 6:
+                case.draw_end()
+            draw = (draw + 1) & 0xFF
+
+        # draws of 64 triangles
+        for _ in range(2):
+            size = case.random.choice((8, 16, 32))
+            origin = (case.random.randint(0, 3500) * PIXEL, case.random.randint(0, 3900) * PIXEL)
+            case.mesh(draw, origin, (size * PIXEL, size * PIXEL), (8, 4), jitter=size * 2)
+            draw = (draw + 1) & 0xFF
+    case.draw_end()
+    return case
+
+
+def case_edges():
+    case = Case("edges", "screen and scissor edges, widest lines and points, DR-1, DR-4", 404)
+    widest = 0xFFF
+
+    # DR-1: clip columns 31 to 33 on the phone screen, repeated past the credits
+    case.commit(screen=screen_value(*PHONE), scissor_x=range_value(1000, 1060), scissor_y=range_value(0, 2399))
+    for _ in range(40):
+        case.triangle(1, (px(1000), 0), (px(1200), 0), (px(1200), px(300)))
+    case.draw_end()
+
+    # DR-4: point of width 4 at (1, 1), line of width 8
+    case.commit(screen=screen_value(4096, 4096), scissor_x=range_value(0, 4095), scissor_y=range_value(0, 4095),
+                line_width=px(4))
+    case.point(2, (px(1), px(1)))
+    case.commit(line_width=px(8))
+    case.line(3, (px(2), 0), (px(66), px(640)))
+    case.draw_end()
+
+    # near-horizontal edge
+    case.triangle(4, (0, px(31.9375)), (px(4000), px(32.0625)), (0, px(64)))
+    case.draw_end()
+
+    # widest lines and points at every screen edge and corner
+    for width, height in ((4096, 4096), PHONE):
+        right = width * PIXEL - 1
+        bottom = height * PIXEL - 1
+        case.commit(screen=screen_value(width, height), line_width=widest)
+        corners = ((0, 0), (right, 0), (0, bottom), (right, bottom))
+        middles = ((right // 2, 0), (0, bottom // 2), (right, bottom // 2), (right // 2, bottom))
+        for vertex in corners + middles:
+            case.point(5, vertex)
+        case.draw_end()
+        for start, end in ((corners[0], corners[1]), (corners[0], corners[2]), (corners[1], corners[3]),
+                           (corners[2], corners[3]), (corners[0], corners[3]), (corners[1], corners[2])):
+            case.line(6, start, end)
+            case.line(6, end, start)
+        case.draw_end()
+        for vertex in corners:
+            case.line(7, vertex, vertex)
+        case.draw_end()
+
+    # horizontal, vertical and zero-length edges
+    case.commit(screen=screen_value(4096, 4096), line_width=px(1))
+    shapes = (
+        ((px(100), px(100)), (px(300), px(100)), (px(200), px(400))),
+        ((px(100), px(100)), (px(100), px(700)), (px(400), px(300))),
+        ((px(64), px(64)), (px(64), px(64)), (px(300), px(640))),
+        ((px(500), px(500)), (px(500), px(500)), (px(500), px(500))),
+        ((px(32), px(32)), (px(64), px(32)), (px(64), px(64))),
+        ((px(0), px(0)), (px(4095.9375), px(0)), (px(0), px(4095.9375))),
+        ((px(4095.9375), px(0)), (px(4095.9375), px(4095.9375)), (px(0), px(4095.9375))),
+        ((px(100), px(200)), (px(200), px(300)), (px(300), px(400))),
+        ((px(1024), px(511.9375)), (px(2048), px(512)), (px(1024), px(512.0625))),
+    )
+    for index, shape in enumerate(shapes):
+        case.triangle(8 + index, *shape)
+    case.line(20, (px(700), px(700)), (px(700), px(700)))
+    case.line(21, (px(700), px(800)), (px(900), px(800)))
+    case.line(22, (px(800), px(700)), (px(800), px(1000)))
+    case.draw_end()
+
+    # triangles across every edge of the phone screen and of a scissor
+    for scissor in ((0, 4095, 0, 4095), (100, 899, 200, 1999), (33, 1046, 17, 2370)):
+        case.commit(screen=screen_value(*PHONE), scissor_x=range_value(scissor[0], scissor[1]),
+                    scissor_y=range_value(scissor[2], scissor[3]))
+        left, right, top, bottom = scissor[0], min(scissor[1], 1079), scissor[2], min(scissor[3], 2399)
+        for x in (left, right + 1, (left + right) // 2):
+            for y in (top, bottom + 1, (top + bottom) // 2):
+                for reach in (16, 80, 300):
+                    case.triangle(30, (clamp(px(x - reach)), clamp(px(y - reach // 2))),
+                                  (clamp(px(x + reach)), clamp(px(y - reach))),
+                                  (clamp(px(x)), clamp(px(y + reach))))
+        # wholly outside
+        case.triangle(31, (px(1100), px(100)), (px(1300), px(100)), (px(1200), px(300)))
+        case.triangle(31, (px(100), px(2450)), (px(300), px(2450)), (px(200), px(2600)))
+        case.triangle(31, (0, 0), (px(20), 0), (0, px(10)))
+        case.draw_end()
+
+    # band and column boundaries hit exactly
+    case.commit(screen=screen_value(4096, 4096), scissor_x=range_value(0, 4095), scissor_y=range_value(0, 4095))
+    for k in range(1, 8):
+        edge = 32 * k * PIXEL
+        case.triangle(40, (edge, edge), (edge + 512, edge), (edge, edge + 512))
+        case.triangle(40, (edge - 16, edge - 16), (edge, edge - 16), (edge - 16, edge))
+        case.line(40, (edge, 0), (edge, edge))
+        case.point(40, (edge, edge))
+    case.draw_end()
+
+    # random geometry near edges under random screens and scissors
+    for _ in range(10):
+        width = case.random.randint(64, 4096)
+        height = case.random.randint(64, 4096)
+        x0 = case.random.randint(0, width - 1)
+        y0 = case.random.randint(0, height - 1)
+        case.commit(screen=screen_value(width, height),
+                    scissor_x=range_value(x0, case.random.randint(x0, 4095)),
+                    scissor_y=range_value(y0, case.random.randint(y0, 4095)),
+                    line_width=case.random.randint(0, widest))
+        for _ in range(30):
+            x = case.random.choice((0, x0, width)) * PIXEL + case.random.randint(-px(40), px(40))
+            y = case.random.choice((0, y0, height)) * PIXEL + case.random.randint(-px(40), px(40))
+            kind = case.random.random()
+            if kind < 0.6:
+                case.triangle(50, (clamp(x), clamp(y)),
+                              (clamp(x + case.random.randint(-px(90), px(90))), clamp(y + case.random.randint(-px(90), px(90)))),
+                              (clamp(x + case.random.randint(-px(90), px(90))), clamp(y + case.random.randint(-px(90), px(90)))))
+            elif kind < 0.8:
+                case.line(51, (clamp(x), clamp(y)),
+                          (clamp(x + case.random.randint(-px(200), px(200))), clamp(y + case.random.randint(-px(200), px(200)))))
+            else:
+                case.point(52, (clamp(x), clamp(y)))
+        case.draw_end()
+    return case
+
+
+def case_commit():
+    case = Case("commit", "commits between primitives, two-word scissor (DR-5), SEQUENCE load", 505)
+    case.commit(scissor_x=range_value(0, 999), scissor_y=range_value(0, 999))
+
+    def burst(draw, count, left, top):
+        for index in range(count):
+            x = left + (index % 40) * px(12)
+            y = top + (index // 40) * px(12)
+            case.triangle(draw, (x, y), (x + px(12), y), (x, y + px(12)))
+
+    for round_index in range(3):
+        regions = ((px(100), px(100)), (px(2100), px(2100)), (px(2100), px(100)), (px(100), px(2100)))
+
+        # DR-5: new scissor written in two words with primitives between them
+        burst(1, 200, *regions[0])
+        case.write(tlr.REG_SCISSOR_X, range_value(2000, 2999))
+        for left, top in regions:
+            burst(1, 40, left, top)
+        case.write(tlr.REG_SCISSOR_Y, range_value(2000, 2999))
+        for left, top in regions:
+            burst(1, 40, left, top)
+        case.commit()
+        for left, top in regions:
+            burst(1, 40, left, top)
+
+        # line width change between lines
+        for width in (px(1), px(3.5), px(17), 0xFFF, 0):
+            case.commit(line_width=width)
+            for index in range(10):
+                case.line(2, (px(2100 + 20 * index), px(2100)), (px(2110 + 20 * index), px(2300)))
+
+        # SEQUENCE load, then commits with nothing new
+        case.commit(sequence=0x12345 + round_index * 0x10000)
+        burst(3, 40, *regions[1])
+        case.commit()
+        burst(3, 40, *regions[1])
+        case.commit()
+        case.commit()
+        burst(3, 40, *regions[1])
+
+        # screen change back and forth
+        case.commit(screen=screen_value(2048, 2048), scissor_x=range_value(0, 4095), scissor_y=range_value(0, 4095))
+        burst(4, 80, px(1900), px(1900))
+        case.commit(screen=screen_value(4096, 4096), scissor_x=range_value(0, 999), scissor_y=range_value(0, 999))
+        burst(4, 80, px(1900), px(1900))
+    case.draw_end()
+    return case
+
+
+def case_one_band():
+    case = Case("one_band", "5,000 and 4,095 merging primitives in band 40, sequence wrap and half range", 606)
+
+    def sweep(draw, count, start):
+        top = px(1282)
+        bottom = px(1308)
+        step = px(8)
+        for index in range(start, start + count):
+            lap, position = divmod(index // 2, 500)
+            column = position if lap % 2 == 0 else 499 - position
+            left = px(40) + column * step
+            if index % 2 == 0:
+                case.triangle(draw, (left, top), (left + step, top), (left, bottom))
+            else:
+                case.triangle(draw, (left + step, top), (left + step, bottom), (left, bottom))
+
+    # count full at 4095, DR-6
+    sweep(9, 5000, 0)
+    case.draw_end()
+
+    # a full run closed by the draw end
+    sweep(11, 4095, 0)
+    case.draw_end()
+
+    # pending record across the wrap of the sequence number
+    case.commit(sequence=(1 << 20) - 40)
+    sweep(9, 100, 0)
+    case.draw_end()
+
+    # pending record across half of the range
+    case.commit(sequence=(1 << 19) - 25)
+    sweep(10, 60, 0)
+    case.draw_end()
+    return case
+
+
+def case_reset():
+    case = Case("reset", "resets of 1 to 20 cycles in traffic, reset values afterwards", 707)
+    lengths = (1, 20, 2, 16, 3, 17, 5, 8, 15, 1, 19)
+    draw = 0
+
+    def traffic(count):
+        nonlocal draw
+        for index in range(count):
+            if index % 37 == 36:
+                draw = (draw + 1) & 0xFF
+            kind = case.random.random()
+            if kind < 0.7:
+                case.random_triangle(draw, case.random.choice((32, 256, 600)) * PIXEL, 64 * PIXEL)
+            elif kind < 0.85:
+                start = (case.random.randint(0, SCREEN_MAX), case.random.randint(0, SCREEN_MAX))
+                case.line(draw, start, (clamp(start[0] + px(90)), clamp(start[1] + px(40))))
+            else:
+                case.point(draw, (case.random.randint(0, SCREEN_MAX), case.random.randint(0, SCREEN_MAX)))
+
+    for index, cycles in enumerate(lengths):
+        # non-reset configuration, so that the reset values are seen afterwards
+        case.commit(screen=screen_value(*PHONE), scissor_x=range_value(64, 1000), scissor_y=range_value(64, 2000),
+                    line_width=px(40), sequence=0x80000 + index)
+        traffic(120)
+        if index % 3 == 1:
+            case.idle(case.random.randint(1, 30))
+        if index % 4 == 2:
+            # dropped primitive with a carried close just before the reset
+            case.triangle((draw + 1) & 0xFF, (px(3000), px(3000)), (px(3100), px(3000)), (px(3000), px(3100)))
+        case.reset(cycles)
+        traffic(60)
+        case.draw_end()
+    return case
+
+
+def case_one_column():
+    case = Case("one_column", "lines (0,0)-(159,159) and (159,0)-(0,159), column 0 return rate", 808)
+    down = ((0, 0), (px(159), px(159)))
+    up = ((px(159), 0), (0, px(159)))
+    direction = False
+    for index in range(2000):
+        if index % 4 != 3:
+            direction = not direction
+        case.line(1, *(down if direction else up))
+    case.draw_end()
+    return case
+
+
+def case_draw_rate():
+    case = Case("draw_rate", "16-band primitives every cycle, a new draw every ten", 909)
+    top = px(256)
+    bottom = px(767.9375)
+    for index in range(2000):
+        draw = (index // 10) & 0xFF
+        left = px(100) + (index % 10) * px(40) + (index // 10 % 8) * px(400)
+        if index % 2 == 0:
+            case.triangle(draw, (left, top), (left + px(40), top), (left, bottom))
+        else:
+            case.triangle(draw, (left + px(40), top), (left + px(40), bottom), (left - px(40), bottom))
+    case.draw_end()
+    return case
+
+
+def case_tall():
+    case = Case("tall", "primitives 17 to 128 bands tall, single and in merging strips", 1010)
+    draw = 0
+    count = 0
+    while count < 500:
+        draw = (draw + 1) & 0xFF
+        bands = case.random.randint(17, 128)
+        top = case.random.randint(0, 128 - bands) * 512 + case.random.randint(0, 511)
+        bottom = clamp(top + (bands - 1) * 512 + case.random.randint(0, 511))
+
+        # strip of adjacent triangles
+        if case.random.random() < 0.5:
+            width = case.random.randint(16, 200) * PIXEL
+            left = case.random.randint(0, 1000) * PIXEL
+            for index in range(case.random.randint(4, 16)):
+                x = clamp(left + index * width)
+                case.triangle(draw, (x, top), (clamp(x + width), top), (x, bottom))
+                case.triangle(draw, (clamp(x + width), top), (clamp(x + width), bottom), (x, bottom))
+                count += 2
+            continue
+
+        # single triangles and lines
+        for _ in range(case.random.randint(1, 10)):
+            if case.random.random() < 0.8:
+                left = case.random.randint(0, SCREEN_MAX)
+                vertices = [(left, top),
+                            (clamp(left + case.random.randint(-px(800), px(800))), case.random.randint(top, bottom)),
+                            (clamp(left + case.random.randint(-px(800), px(800))), bottom)]
+                case.random.shuffle(vertices)
+                case.triangle(draw, *vertices)
+            else:
+                x = case.random.randint(0, SCREEN_MAX)
+                case.line(draw, (x, top), (clamp(x + case.random.randint(-px(300), px(300))), bottom))
+            count += 1
+    case.draw_end()
+    return case
+
+
+CASES = (case_workload, case_backpressure, case_small_draws, case_edges, case_commit,
+         case_one_band, case_reset, case_one_column, case_draw_rate, case_tall)
+
+
+# ============================================================================
+# Index of the cases
+# ============================================================================
+
+
+def readme(cases):
+    rows = [(case.name, str(case.stats["primitives"]), str(case.stats["records"]),
+             f"{case.stats['flush_rate']:.3f}", f"{case.stats['max_column_rate']:.3f}",
+             f"{case.stats['peak_column_rate']:.3f}", str(case.stats["tallest_bands"]), str(case.bytes))
+            for case in cases]
+    header = ("Case", "Primitives", "Records", "Flush rate", "Column rate", "Column peak", "Bands", "Bytes")
+    widths = [max(len(header[i]), *(len(row[i]) for row in rows)) for i in range(len(header))]
+    rule = " ".join("=" * width for width in widths)
+    content_rule = "=" * widths[0] + " " + "=" * max(len(case.summary) for case in cases)
+
+    def format_row(row):
+        return " ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip()
+
+    lines = [
+        ".. " + "=" * 74,
+        ".. README.rst : generated testbench cases of the primitive tiler",
+        ".. " + "=" * 74,
+        "",
+        "=========================",
+        "Jamesonite-TLR test cases",
+        "=========================",
+        "",
+        "Every file in this folder is generated by ``model/gen_cases.py`` from the",
+        "reference model and must not be edited by hand. Run",
+        "``python3 model/gen_cases.py`` from the repository root to write them again.",
+        "The generator uses fixed seeds, so the files are the same on every run.",
+        "The formats of ``NAME.stim`` and ``NAME.exp`` are given in the verification",
+        "plan, section 1.",
+        "",
+        "1. Cases",
+        "========",
+        "",
+        "The following table lists the cases.",
+        "",
+        content_rule,
+        "Case".ljust(widths[0]) + " Content",
+        content_rule,
+    ]
+    for case in cases:
+        lines.append(f"{case.name.ljust(widths[0])} {case.summary}")
+    lines += [content_rule, ""]
+
+    lines += [
+        "2. Figures",
+        "==========",
+        "",
+        "The following table gives the model's figures for each case, as printed by",
+        "the generator's run that wrote the files. Flush rate is records per",
+        "accepted item and column rate that of the busiest tile column. Column peak",
+        "is the busiest column's rate over any 256 consecutive items, and bands the",
+        "height of the tallest dispatched primitive.",
+        "",
+        rule,
+        format_row(header),
+        rule,
+    ]
+    lines += [format_row(row) for row in rows]
+    lines += [rule, ""]
+    return "\n".join(lines)
+
+
+# ============================================================================
+# Main
+# ============================================================================
+
+
+def main():
+    os.makedirs(CASES_DIR, exist_ok=True)
+    cases = []
+    total_primitives = 0
+    total_bytes = 0
+
+    for make in CASES:
+        case = make().build()
+        case.write_files(CASES_DIR)
+        stats = case.stats
+        columns = " ".join(f"{rate:.3f}" for rate in stats["column_rates"])
+        print(f"{case.name:13} primitives {stats['primitives']:5}  records {stats['records']:5}  "
+              f"flush {stats['flush_rate']:.3f}  columns {columns}  "
+              f"peak {stats['peak_column_rate']:.3f}  bands {stats['tallest_bands']:3}  bytes {case.bytes}")
+        total_primitives += stats["primitives"]
+        total_bytes += case.bytes
+        cases.append(case)
+
+    # limits of the throughput workload
+    workload = cases[0].stats
+    if workload["flush_rate"] > RATE_LIMIT or workload["max_column_rate"] > RATE_LIMIT:
+        sys.exit("workload: flush rate above two records a primitive")
+    if workload["tallest_bands"] > WORKLOAD_BANDS:
+        sys.exit("workload: primitive taller than 16 bands")
+
+    with open(os.path.join(CASES_DIR, "README.rst"), "w") as handle:
+        handle.write(readme(cases))
+    print(f"total         primitives {total_primitives}  bytes {total_bytes}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
