@@ -212,17 +212,17 @@ valid       1     an item is present
 hold        1     the column's return hold (section 7.4); valid or not
 tile        4     id of the receiving tile
 close       1     close every pending record before this item (section 6.3)
-prim        1     1 primitive, 0 close only (a draw end or a carried close)
+prim        1     1 primitive, 0 close only (a draw end)
 draw        8     draw id
 seq         20    sequence number
 band_first  7     b0, first band
 band_last   7     b1, last band
-col_first   7     first column of the clip range
-col_last    7     last column of the clip range
+col_first   7     first column of the clip range (bound's c0)
+col_last    7     last column of the clip range (bound's c1)
 vtx         144   four vertices, x and y signed 14.4
 flat        4     edge e is under FLAT_DY (8) sub-pixels high
 swap        4     the upper endpoint of edge e is vertex e+1
-slope       128   four slopes, 13.18
+slope       128   four slopes, 13.18; edge 3's is always zero
 x_b0        128   each edge's x at the top of band b0, 13.18 modulo 2^32
 =========== ===== ==========================================================
 
@@ -325,7 +325,8 @@ band b0 is
 ``x_b0 = (xa << 14) + (((512 * b0 - ya) * s) >>> 4)  (mod 2^32)``
 
 where ``512 * b0 - ya`` is a signed 19-bit number and the product is exact
-(51 bits). Setup has two stages with a carry-save register cut. It also
+(51 bits). Edge 3's slope is zero for every kind of primitive (section 4.2),
+so its ``x_b0`` is ``xa << 14`` and three multipliers serve. Setup has two stages with a carry-save register cut. It also
 forms, for each tile t, the number of bands ``n_t`` that the primitive has
 in that tile (section 5.2).
 
@@ -494,8 +495,9 @@ top guards its landing FIFOs and strip queue with the column hold bits.
 ---------------
 
 For each tile the top keeps W, the step cycles still to run, and N, the
-entries admitted since W was last zero. Every cycle W falls by one when it
-is above zero. Admitting an entry of cost w adds w to W and one to N. The
+entries admitted since W was last zero, saturating at ``PFIFO_DEPTH``.
+Every cycle W falls by one when it is above zero. Admitting an entry of cost
+w adds w to W and one to N. The
 occupancy estimate is ``min(N, W)``; it is never below the tile's occupancy
 at the cycle the entry reaches the tile, since every entry costs at least
 one cycle. An entry is admitted only when the estimate is below
@@ -524,13 +526,14 @@ a+5+R   merge, record queue write, credit counted
 a+6+R   ``rt_out`` register of row R
 a+6+2R  ``rt_out`` register of row 0
 a+7+2R  top return register
-a+8+2R  credit usable by admission
+a+8+2R  per-tile credit return register
+a+9+2R  credit register updated, usable by admission
 ======= =========================================== ===========
 
-Row 3's loop is 14 cycles with an empty FIFO, and up to
+Row 3's loop is 15 cycles with an empty FIFO, and up to
 ``PFIFO_DEPTH - 1`` more while entries wait. A record returns its credit
 one cycle later, once it is placed on ``rt``. With one step a cycle a tile
-needs about 17 credits in flight, and a close charges up to 8 more.
+needs about 18 credits in flight, and a close charges up to 8 more.
 ``RQ_DEPTH`` = 32 covers both with margin.
 
 7.4 Return path and hold
@@ -551,8 +554,10 @@ entries. After the top sets a hold, row R stops placing records
 ``2 + R`` cycles later, and records already placed reach the landing FIFO
 within ``10`` cycles for row 3. A column delivers at most two records a cycle
 and drains at least one, so its landing FIFO grows by at most 11 after the
-hold: 4 + 11 is within 16. Four landing FIFOs and 40 records in flight stay
-within the 160 free strip queue entries.
+hold: 4 + 11 is within 16. When the strip queue's free entries fall to 160,
+at most 60 records wait in the landing FIFOs and at most 88 more (two slots,
+four columns, 11 cycles) are still in flight: 148 fit in the 157 or more
+entries that are left.
 
 7.5 Throughput
 --------------

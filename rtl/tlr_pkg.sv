@@ -99,8 +99,8 @@ package tlr_pkg;
     vertex_t [3:0]            vtx;
     logic [3:0]               flat;        // edge less than FLAT_DY high
     logic [3:0]               swap;        // edge's upper endpoint is vertex e+1
-    logic [3:0][SLOPE_W-1:0]  slope;
-    logic [3:0][X_W-1:0]      x_b0;        // x at the top of band_first, upper endpoint based
+    logic [2:0][SLOPE_W-1:0]  slope;       // edges 0 to 2; edge 3's slope is always zero
+    logic [2:0][X_W-1:0]      x_b0;        // x at the top of band_first, upper endpoint based
   } dn_t;
 
   // --------------------------------------------------------------------------
