@@ -74,7 +74,8 @@
   "spec": "doc/spec.rst",
   "model": "model/tlr_model.py",
   "macros": [
-    "fakeregfile_128x64"
+    "fakeregfile_128x64",
+    "tlr_tile"
   ],
   "platform": "asap7",
   "flow": {

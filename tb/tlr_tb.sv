@@ -370,6 +370,25 @@ module tlr_tb;
     end
   endtask
 
+  // Register writes and resets of the stimulus
+  task automatic scan_case();
+    int resets;
+    resets = 0;
+    foreach (stim[i]) begin
+      near_write.push_back(1'b0);
+      if (stim[i].kind == "R")
+        resets++;
+      if (stim[i].kind == "W") begin
+        last_write = i;
+        for (int j = (i > HOLD_NEAR) ? i - HOLD_NEAR : 0; j <= i; j++)
+          near_write[j] = 1'b1;
+      end
+    end
+    if (segment_start.size() != resets + 1)
+      stop_failed($sformatf("case %s: %0d resets but %0d expected segments",
+                            case_name, resets, segment_start.size()));
+  endtask
+
   task automatic report_leftovers();
     foreach (band_queue[b])
       if (band_queue[b].size() > 0)
@@ -383,7 +402,7 @@ module tlr_tb;
   task automatic take_record(input logic [63:0] record, input int slot);
     logic [63:0] wanted;
     int          band;
-    band = record[62:56];
+    band = int'(record[62:56]);
     records_total++;
     segment_records++;
     if (band_queue[band].size() == 0) begin
@@ -415,7 +434,7 @@ module tlr_tb;
       end
       episode_last = cycle;
       reset_seen   = 1'b1;
-    end else if (episode && cycle > episode_last + STRETCH) begin
+    end else if (episode && cycle > episode_last + longint'(STRETCH)) begin
       episode = 1'b0;
     end
 
@@ -557,7 +576,7 @@ module tlr_tb;
       else
         stall_count++;
 
-      if (cycle - last_progress > IDLE_LIMIT)
+      if (cycle - last_progress > longint'(IDLE_LIMIT))
         stop_failed($sformatf("watchdog: no progress for %0d cycles (%0d records outstanding)",
                               IDLE_LIMIT, expected_left));
     end
@@ -804,7 +823,6 @@ module tlr_tb;
   task automatic do_write(input int index);
     int         outcome;
     logic [1:0] response;
-    longint     started;
     prim_valid = 1'b0;
     if (stim[index].first[11:0] == REG_COMMIT) begin
       fork
@@ -813,7 +831,6 @@ module tlr_tb;
     end
     if (hold_active && index > 0 && stim[index - 1].kind == "P" && last_offer_wait > hold_trickle)
       writes_after_wait++;
-    started = cycle;
     axi_write(stim[index].first[11:0], stim[index].second, 4'hF, outcome, response);
     if (outcome != AXI_DONE)
       stop_failed($sformatf("stimulus line %0d: write of 0x%08h to 0x%03h abandoned",
@@ -887,7 +904,7 @@ module tlr_tb;
           report_error($sformatf("STATUS reads 0x%08h when idle, expected 0x00000001", data));
         return;
       end
-      if (cycle - last_beat > DRAIN_LIMIT) begin
+      if (cycle - last_beat > longint'(DRAIN_LIMIT)) begin
         report_leftovers();
         stop_failed($sformatf("STATUS.IDLE still 0 (0x%08h) after %0d cycles without output, %0d expected records not received",
                               data, DRAIN_LIMIT, expected_left));
@@ -931,8 +948,6 @@ module tlr_tb;
       $display("FIGURE %sflush_rate %0d", prefix, flush_rate);
     end
     $display("FIGURE cycles %0d", cycle - run_start);
-    if (test_name == "workload" && accept_pct < 100)
-      $display("BENCH FAIL accept_pct %0d is below the goal of 100", accept_pct);
   endtask
 
   // ==========================================================================
@@ -1037,6 +1052,7 @@ module tlr_tb;
   // ==========================================================================
   initial begin : main
     string path;
+    bit    after_reset;
     void'($value$plusargs("test=%s", test_name));
     if (!$value$plusargs("case=%s", case_name))
       case_name = test_name;
@@ -1063,24 +1079,7 @@ module tlr_tb;
     read_stimulus(path);
     path = {case_dir, "/", case_name, ".exp"};
     read_expected(path);
-    foreach (stim[i]) begin
-      near_write.push_back(1'b0);
-      if (stim[i].kind == "W") begin
-        last_write = i;
-        for (int j = (i > HOLD_NEAR) ? i - HOLD_NEAR : 0; j <= i; j++)
-          near_write[j] = 1'b1;
-      end
-    end
-    begin
-      int resets;
-      resets = 0;
-      foreach (stim[i])
-        if (stim[i].kind == "R")
-          resets++;
-      if (segment_start.size() != resets + 1)
-        stop_failed($sformatf("case %s: %0d resets but %0d expected segments",
-                              case_name, resets, segment_start.size()));
-    end
+    scan_case();
     $display("bench: case %s, %0d stimulus lines, %0d expected records in %0d segments, period %0d ps",
              case_name, stim.size(), expected.size(), segment_start.size(), period_ps);
     load_segment(0);
@@ -1107,8 +1106,9 @@ module tlr_tb;
     for (int i = 0; i < stim.size(); i++) begin
       hold_active = hold_strip && i <= last_write;
       hold_firm   = near_write[i];
+      after_reset = (i == 0) ? 1'b1 : stim[i - 1].kind == "R";
       case (stim[i].kind)
-        "P": offer(i, !(i == 0 || stim[i - 1].kind == "R"));
+        "P": offer(i, !after_reset);
         "W": do_write(i);
         "R": do_reset(i);
         "I": do_idle(i);
@@ -1138,13 +1138,15 @@ module tlr_tb;
     repeat (SETTLE_CYCLES)
       @(negedge clk);
 
-    if (failed)
+    // verdict
+    if (failed) begin
       $finish;
-    else if (error_count > 0)
+    end else if (error_count > 0) begin
       stop_failed($sformatf("%0d errors", error_count));
-    else if (test_name == "workload" && accept_pct < 100)
+    end else if (test_name == "workload" && accept_pct < 100) begin
+      $display("BENCH FAIL accept_pct %0d is below the goal of 100", accept_pct);
       $finish;
-    else begin
+    end else begin
       $display("bench: case %s passed at cycle %0d", case_name, cycle);
       $display("BENCH PASS");
       $finish;
