@@ -7,7 +7,7 @@ package tlr_pkg;
   // --------------------------------------------------------------------------
   // Sizing
   // --------------------------------------------------------------------------
-  localparam int PFIFO_DEPTH = 4;      // primitive FIFO entries per tile (2 to 6)
+  localparam int PFIFO_DEPTH = 6;      // primitive FIFO entries per tile (2 to 6)
   localparam int RQ_DEPTH    = 32;     // record queue entries per tile, credits per tile
   localparam int LAND_DEPTH  = 16;     // landing FIFO entries per column at the top
   localparam int LAND_HOLD   = 4;      // landing entries at which a column's hold is raised

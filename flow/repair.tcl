@@ -1,0 +1,27 @@
+# ============================================================================
+# repair.tcl : setup repair at placement
+# ============================================================================
+
+source flow/kit.tcl
+read_db $::env(BUILD_DIR)/8_place.odb
+source $::env(FLOW_DIR)/timing.tcl
+
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+check_placement
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+estimate_parasitics -placement
+set reports $::env(BUILD_DIR)/9_repair
+report_worst_slack -max -digits 1                  > $reports.wns.txt
+report_tns -digits 1                              >> $reports.wns.txt
+report_checks -path_delay max -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $reports.paths.txt
+report_checks -path_delay max -group_path_count 10 -format end -digits 1 >> $reports.paths.txt
+report_design_area                                >> $reports.wns.txt
+
+# The sign-off, the checks and the pictures read the DEF
+write_db  $::env(BUILD_DIR)/9_repair.odb
+write_def $::env(BUILD_DIR)/9_repair.def

@@ -1,0 +1,27 @@
+# ============================================================================
+# abstract.tcl : tile LEF abstract and Liberty view for the top
+# ============================================================================
+# One corner a session, so that each view keeps its own clock-to-output.
+# The view is timed without the ports' driving cell, which would otherwise
+# be counted into every arc.
+
+source flow/kit.tcl
+read_db $::env(BUILD_DIR)/9_repair.odb
+
+set source [open constraints/tlr_tile_func.sdc]
+set lines  [split [read $source] "\n"]
+close $source
+set view_sdc $::env(BUILD_DIR)/abstract_[string tolower $corner].sdc
+set sink [open $view_sdc w]
+puts $sink [join [lsearch -all -inline -not $lines {set_driving_cell *}] "\n"]
+close $sink
+
+read_sdc $view_sdc
+source $platform/setRC.tcl
+estimate_parasitics -placement
+
+set view [string tolower $corner]
+write_timing_model -library_name tlr_tile_$view $::env(BUILD_DIR)/tlr_tile_$view.lib
+if {$corner eq "SS"} {
+    write_abstract_lef -bloat_occupied_layers $::env(BUILD_DIR)/tlr_tile.lef
+}

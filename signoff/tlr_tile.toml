@@ -1,0 +1,43 @@
+# ============================================================================
+# tlr_tile.toml : sign-off configuration of the tile partition
+# ============================================================================
+
+include = "signoff/tlr_tile.limits.toml"
+design  = "designs/tlr_tile.json"
+
+[files]
+synth = "build/tlr_tile/synth.v"
+def   = "build/tlr_tile/final.def"
+gds   = "build/tlr_tile/final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/tlr_tile_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/tlr_tile_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Partition budgets
+# ----------------------------------------------------------------------------
+# A neighbour tile takes 65% of the period outside this one (577.85 ps), and
+# its clock may lead by 50 ps. Ports are driven and loaded like a neighbour's.
+[[timing.port]]
+name      = "*"
+input_ns  = [-0.050, 0.577]
+output_ns = [0.000, 0.577]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 10
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops replace the flops and the chains are stitched by the layout stages"
