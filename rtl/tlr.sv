@@ -324,6 +324,7 @@ module tlr
   tlr_admit u_admit (
     .clk           (clk),
     .rst           (rst),
+    .port_block    (port_block),
     .s_valid       (s_valid),
     .s_close       (s_close),
     .s_close_copy  (s_close_copy),

@@ -7,6 +7,7 @@ module tlr_admit
 (
   input  logic                         clk,
   input  logic                         rst,
+  input  logic                         port_block,
 
   // Setup register
   input  logic                         s_valid,
@@ -190,8 +191,10 @@ module tlr_admit
   // --------------------------------------------------------------------------
   // Checks
   // --------------------------------------------------------------------------
+  // Checked only once port_block has fallen: it rises with rst_n itself, so
+  // the random state before the first reset is never judged.
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (!port_block) begin
       for (int t = 0; t < TILES; t++) begin
         assert (credit_next[t] >= 0);
         assert (credit_next[t] <= credit_t'(RQ_DEPTH));

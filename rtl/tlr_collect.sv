@@ -35,6 +35,7 @@ module tlr_collect
     tlr_return u_return (
       .clk        (clk),
       .rst        (rst),
+      .port_rst   (port_rst),
       .scan_en    (scan_en),
       .rt_in      (rt_in[c]),
       .queue_hold (queue_hold),
@@ -63,6 +64,7 @@ module tlr_collect
   tlr_strip_q u_strip_q (
     .clk        (clk),
     .rst        (rst),
+    .port_rst   (port_rst),
     .scan_en    (scan_en),
     .land_count (land_count),
     .land_head  (land_head),
@@ -99,8 +101,9 @@ module tlr_collect
   // --------------------------------------------------------------------------
 
   // Column C returns only the bands with band mod 4 = C
+  // Judged only once the port block has fallen, after the first reset
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (!port_rst) begin
       for (int c = 0; c < COLUMNS; c++) begin
         for (int s = 0; s < 2; s++) begin
           assert (!rt_in[c][64*s + 63] || rt_in[c][64*s + 57 -: 2] == 2'(c));

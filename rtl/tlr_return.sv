@@ -7,6 +7,7 @@ module tlr_return
 (
   input  logic                              clk,
   input  logic                              rst,
+  input  logic                              port_rst,
   input  logic                              scan_en,
   input  logic [RW-1:0]                     rt_in,
   input  logic                              queue_hold,
@@ -192,8 +193,9 @@ module tlr_return
   // --------------------------------------------------------------------------
   // Checks
   // --------------------------------------------------------------------------
+  // Judged only once the port block has fallen, after the first reset
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (!port_rst) begin
       assert ((LAND_COUNT_W+1)'(land_pop) <= (LAND_COUNT_W+1)'(land_count));
       assert (count_next <= (LAND_COUNT_W+1)'(LAND_DEPTH));
     end

@@ -7,6 +7,7 @@ module tlr_strip_q
 (
   input  logic                                           clk,
   input  logic                                           rst,
+  input  logic                                           port_rst,
   input  logic                                           scan_en,
   input  logic [COLUMNS-1:0][$clog2(LAND_DEPTH+1)-1:0]   land_count,
   input  logic [COLUMNS-1:0][1:0][62:0]                  land_head,
@@ -389,8 +390,9 @@ module tlr_strip_q
   // --------------------------------------------------------------------------
   // Checks
   // --------------------------------------------------------------------------
+  // Judged only once the port block has fallen, after the first reset
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (!port_rst) begin
       assert (used_next <= (USED_W+1)'(SQ_DEPTH));
       for (int b = 0; b < BANKS; b++) begin
         assert (!(read_enable[b] && write_enable_q[b] && read_address[b] == write_address_q[b]));

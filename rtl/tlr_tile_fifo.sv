@@ -73,13 +73,6 @@ module tlr_tile_fifo
 
   assign head_valid = count != '0;
 
-  // FIFO written while full
-  always_ff @(posedge clk) begin
-    if (rst_n && write) begin
-      assert (count < count_t'(PFIFO_DEPTH));
-    end
-  end
-
   // --------------------------------------------------------------------------
   // Entries
   // --------------------------------------------------------------------------

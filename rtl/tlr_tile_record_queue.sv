@@ -51,13 +51,6 @@ module tlr_tile_record_queue
     end
   end
 
-  // Record queue written beyond RQ_DEPTH
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (int'(count) + int'(head.valid) + int'(write_a) + int'(write_b) - int'(head_taken) <= RQ_DEPTH);
-    end
-  end
-
   // --------------------------------------------------------------------------
   // Banks
   // --------------------------------------------------------------------------

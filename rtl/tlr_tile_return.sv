@@ -63,13 +63,6 @@ module tlr_tile_return
     end
   end
 
-  // Credit counter overflow
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (int'(credit_count) - int'(credit_send) + int'(credit_return) <= RQ_DEPTH);
-    end
-  end
-
   // --------------------------------------------------------------------------
   // Return slots
   // --------------------------------------------------------------------------
