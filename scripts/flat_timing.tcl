@@ -1,0 +1,148 @@
+# ============================================================================
+# flat_timing.tcl : setup and hold of both levels timed flat
+# ============================================================================
+# Usage: scripts/run_reports.sh flat_timing (one corner a session, CORNER=SS|FF)
+# The neighbour and clock reports source this file for the same design, with
+# flat_design_only set, and stop it once the design is loaded.
+
+set report_dir $::env(REPORT_DIR)
+set sdc_file   $::env(SDC)
+
+set tiles {}
+foreach column {0 1 2 3} {
+    foreach row {0 1 2 3} {
+        lappend tiles u_tile_c${column}_r${row}
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Kit and netlists
+# ----------------------------------------------------------------------------
+# Every tile instance links to the tile's own netlist, not to its abstract.
+source flow/kit.tcl
+foreach lef $kit_lefs { read_lef $lef }
+read_lef $platform/lef/fakeregfile_128x64.lef
+read_liberty $nldm/fakeregfile_128x64.lib
+
+read_verilog $::env(TILE_NETLIST)
+read_verilog $::env(TOP_NETLIST)
+link_design -hier tlr
+
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+read_spef $::env(TOP_SPEF)
+foreach tile $tiles {
+    read_spef -path $tile $::env(TILE_SPEF)
+}
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# Before the tree is built the clk nets reach thousands of pins, and
+# propagated arrivals through them mean nothing: clocks then stay ideal.
+# The SDC counts its port budgets from the tree's mean arrival once
+# clock_tree_built is set.
+set clock_net_pins {}
+foreach net [concat clk [lmap tile $tiles { string cat $tile /clk }]] {
+    lappend clock_net_pins [llength [get_pins -of_objects [get_nets $net]]]
+}
+set widest_clock_net [tcl::mathfunc::max {*}$clock_net_pins]
+set clock_tree_built [expr {$widest_clock_net <= 64}]
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+read_sdc $sdc_file
+
+# The top's SDC cuts the column chains at the tiles' row-3 scan inputs, which
+# are macro pins there. Flat, they are hierarchical pins that end no path, so
+# the same cut is made through them. Functional mode holds scan_en low.
+set_false_path -through [get_pins {u_tile_c*_r3/scan_in[*]}]
+
+if {$clock_tree_built} {
+    set_propagated_clock [all_clocks]
+    set clock_description "propagated through the built tree"
+} else {
+    set clock_description "ideal: no clock tree yet ($widest_clock_net pins on one clk net)"
+}
+
+# Drivers without parasitics
+set unannotated_drivers "not reported"
+set partial_drivers     "not reported"
+with_output_to_variable annotation { report_parasitic_annotation }
+regexp {Found ([0-9]+) unannotated} $annotation -> unannotated_drivers
+regexp {Found ([0-9]+) partially} $annotation -> partial_drivers
+
+# ----------------------------------------------------------------------------
+# Report files
+# ----------------------------------------------------------------------------
+# Every report opens with what its figures rest on.
+proc say {text} {
+    puts $::report_channel $text
+    puts $text
+}
+
+proc open_report {name title} {
+    global corner report_dir sdc_file clock_tree_built clock_description
+    global unannotated_drivers partial_drivers
+    set ::report_channel [open $report_dir/${name}_$corner.txt w]
+    set estimated [expr {!$clock_tree_built}]
+
+    say "$title, corner $corner"
+    say [string repeat = 78]
+    foreach level {TILE TOP} {
+        say [format "%-12s %s" "[string tolower $level] netlist" $::env(${level}_NETLIST)]
+        say [format "%-12s %s" "" "from $::env(${level}_SOURCE)"]
+        say [format "%-12s %s" "[string tolower $level] SPEF" $::env(${level}_SPEF)]
+        if {$::env(${level}_PARASITICS) eq "extracted"} {
+            say [format "%-12s %s" "" "extracted; the kit's one rule set stands for max and min RC"]
+        } else {
+            say [format "%-12s %s" "" "estimated, not extracted (placement of the database above)"]
+            set estimated 1
+        }
+    }
+    say [format "%-12s %s" unannotated "$unannotated_drivers drivers without parasitics, $partial_drivers in part"]
+    say [format "%-12s %s" constraints $sdc_file]
+    say [format "%-12s %s" clocks $clock_description]
+    if {$estimated} {
+        say "These figures are estimates."
+    }
+    say [string repeat = 78]
+}
+
+if {[info exists flat_design_only]} {
+    return
+}
+
+# ----------------------------------------------------------------------------
+# Worst slack
+# ----------------------------------------------------------------------------
+open_report flat_timing "Flat timing of tlr with 16 tlr_tile instances"
+
+set failures 0
+foreach {check side} {setup max hold min} {
+    set ends [find_timing_paths -path_delay $side -group_path_count 1 -sort_by_slack]
+    if {![llength $ends]} {
+        say [format "%-6s no path timed: FAIL" $check]
+        incr failures
+        continue
+    }
+    set worst [lindex $ends 0]
+    set slack [get_property $worst slack]
+    set verdict [expr {$slack >= 0 ? "met" : "VIOLATED"}]
+    say [format "%-6s WNS %8.1f ps  %-8s %s -> %s" $check $slack $verdict \
+        [get_full_name [get_property $worst startpoint]] [get_full_name [get_property $worst endpoint]]]
+    if {$slack < 0} {
+        incr failures
+    }
+}
+
+report_checks -path_delay max -format full_clock_expanded -fields {slew cap fanout} -digits 1 \
+    > $report_dir/flat_timing_${corner}.setup.txt
+report_checks -path_delay min -format full_clock_expanded -fields {slew cap fanout} -digits 1 \
+    > $report_dir/flat_timing_${corner}.hold.txt
+say "Worst paths: flat_timing_${corner}.setup.txt, flat_timing_${corner}.hold.txt"
+say [expr {$failures ? "FAIL" : "PASS"}]
+close $report_channel
+exit [expr {$failures > 0}]

@@ -1,0 +1,94 @@
+# ============================================================================
+# neighbour_report.tcl : setup and hold across every tile boundary
+# ============================================================================
+# Usage: scripts/run_reports.sh neighbour_report (one corner a session)
+
+set flat_design_only 1
+source scripts/flat_timing.tcl
+
+# ----------------------------------------------------------------------------
+# Registers of each partition
+# ----------------------------------------------------------------------------
+foreach cell [all_registers -cells] {
+    if {[regexp {^(u_tile_c[0-9]_r[0-9])/} [get_full_name $cell] -> partition]} {
+        lappend registers($partition) $cell
+    } else {
+        lappend registers(top) $cell
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Boundaries
+# ----------------------------------------------------------------------------
+# Each column has the top under row 0 and three channels between rows. A
+# boundary's paths start in one partition and end in the other; dn runs
+# north and rt south. One path group a boundary and direction lets a single
+# search find them all.
+set boundaries {}
+foreach column {0 1 2 3} {
+    set south       top
+    set south_label top
+    foreach row {0 1 2 3} {
+        set north u_tile_c${column}_r${row}
+        set label "c$column $south_label-r$row"
+        lappend boundaries [list $label dn $south $north] [list $label rt $north $south]
+        set south       $north
+        set south_label r$row
+    }
+}
+
+set index 0
+foreach boundary $boundaries {
+    lassign $boundary label direction from to
+    group_path -name boundary_$index -from $registers($from) -to $registers($to)
+    incr index
+}
+
+# ----------------------------------------------------------------------------
+# Worst slack of each boundary
+# ----------------------------------------------------------------------------
+open_report neighbour "Neighbour timing across the tile boundaries"
+set details [open $report_dir/neighbour_${corner}.paths.txt w]
+
+proc path_text {path_end} {
+    format "%s -> %s" [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]
+}
+
+say [format "%-12s %-9s %14s %14s  %-6s  %s" boundary direction "setup WNS (ps)" "hold WNS (ps)" corner result]
+say [string repeat - 78]
+
+set failures 0
+set index 0
+foreach boundary $boundaries {
+    lassign $boundary label direction from to
+    set slacks {}
+    set faults {}
+    foreach {check side} {setup max hold min} {
+        set ends [find_timing_paths -path_group boundary_$index -path_delay $side -group_path_count 1]
+        if {![llength $ends]} {
+            lappend slacks "no path"
+            lappend faults "no $check path"
+            continue
+        }
+        set slack [get_property [lindex $ends 0] slack]
+        lappend slacks [format %.1f $slack]
+        puts $details [format "%-12s %-3s %-6s %8.1f  %s" $label $direction $check $slack [path_text [lindex $ends 0]]]
+        if {$slack < 0} {
+            lappend faults "$check violated"
+        }
+    }
+    set result met
+    if {[llength $faults]} {
+        set result "FAIL, [join $faults {, }]"
+        incr failures
+    }
+    say [format "%-12s %-9s %14s %14s  %-6s  %s" $label $direction {*}$slacks $corner $result]
+    incr index
+}
+
+close $details
+say [string repeat - 78]
+say "Worst path of each boundary: neighbour_${corner}.paths.txt"
+say [expr {$failures ? "FAIL: $failures of [llength $boundaries] boundaries" : "PASS: [llength $boundaries] boundaries"}]
+close $report_channel
+exit [expr {$failures > 0}]
