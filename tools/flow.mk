@@ -14,3 +14,6 @@ synthesize = gatesyn tools/synth.tcl top $(1) sdc $(2) netlist $(3) \
 
 # $(call layout,BUILD_DIR,SCRIPT,LOG,FLOW_DIR)
 layout = BUILD_DIR=$(1) FLOW_DIR=$(4) laypnr -threads $(PNR_THREADS) -no_splash -exit -log $(3) $(2) > /dev/null
+
+# One layout session of the project's own reports, 4 threads, one corner
+export LAYOUT_SESSION := laypnr -threads 4 -no_splash -exit
