@@ -46,6 +46,12 @@ after each ``R`` of the stimulus, so the first segment starts the file and
 each ``R`` starts another. Records of a segment that the reset abandoned are
 not expected; the bench discards what is left of a segment at its reset.
 
+A line ``C <8 digits> <8 digits> <8 digits>`` ends each segment. It gives
+the model's PRIM_COUNT, DROP_COUNT and RECORD_COUNT at the end of the
+segment, in hexadecimal.
+
 The bench keeps one queue a band per segment and checks every record on
 ``strip_data`` against the head of its band's queue. At the end of the
-stimulus it waits for STATUS.IDLE; every queue must then be empty.
+stimulus it waits for STATUS.IDLE; every queue must then be empty. It then
+reads the three counters, which must equal the last segment's ``C`` line,
+as must its own counts of accepted primitives and received records.

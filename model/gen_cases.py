@@ -17,6 +17,8 @@ PIXEL       = 16
 SCREEN_MAX  = 4096 * PIXEL - 1
 PHONE       = (1080, 2400)
 
+COUNT_MAX   = 4095
+
 # workload limits of the throughput figure
 RATE_LIMIT      = 2.0
 WORKLOAD_BANDS  = 16
@@ -36,6 +38,41 @@ def range_value(first, last):
 
 def clamp(value):
     return max(0, min(SCREEN_MAX, value))
+
+
+# ============================================================================
+# Model with counters per segment
+# ============================================================================
+
+
+class CountingTiler(tlr.Tiler):
+    """The model, keeping PRIM_COUNT, DROP_COUNT and RECORD_COUNT of each segment."""
+
+    def __init__(self):
+        self.counts = []
+        super().__init__()
+
+    def reset(self, cycles=tlr.STRETCH):
+        self.counts.append(self.current_counts())
+        super().reset(cycles)
+
+    def current_counts(self):
+        return (self.prim_count, self.drop_count, self.record_count)
+
+    def run(self, lines):
+        super().run(lines)
+        self.counts.append(self.current_counts())
+        return self
+
+
+def expected_lines(model):
+    """Each segment's records in flush order, then its counter line."""
+    lines = []
+    for segment, counts in zip(model.segments, model.counts):
+        lines.append("S")
+        lines.extend(f"{record:016x}" for record in segment)
+        lines.append("C " + " ".join(f"{value & 0xFFFFFFFF:08x}" for value in counts))
+    return lines
 
 
 # ============================================================================
@@ -140,13 +177,13 @@ class Case:
     # ------------------------------------------------------------------------
 
     def build(self):
-        self.model = tlr.Tiler().run(self.lines)
+        self.model = CountingTiler().run(self.lines)
         self.stats = self.model.statistics()
         return self
 
     def write_files(self, directory):
         stimulus = "\n".join(self.lines) + "\n"
-        expected = "\n".join(self.model.expected_lines()) + "\n"
+        expected = "\n".join(expected_lines(self.model)) + "\n"
         with open(os.path.join(directory, self.name + ".stim"), "w") as handle:
             handle.write(stimulus)
         with open(os.path.join(directory, self.name + ".exp"), "w") as handle:
@@ -275,7 +312,8 @@ def case_small_draws():
 
 
 def case_edges():
-    case = Case("edges", "screen and scissor edges, widest lines and points, DR-1, DR-4", 404)
+    case = Case("edges", "screen and scissor edges, scissor bounds from 2048, widest lines and points, "
+                "rounding at column boundaries, DR-1, DR-4", 404)
     widest = 0xFFF
 
     # DR-1: clip columns 31 to 33 on the phone screen, repeated past the credits
@@ -335,11 +373,16 @@ def case_edges():
     case.line(22, (px(800), px(700)), (px(800), px(1000)))
     case.draw_end()
 
-    # triangles across every edge of the phone screen and of a scissor
-    for scissor in ((0, 4095, 0, 4095), (100, 899, 200, 1999), (33, 1046, 17, 2370)):
-        case.commit(screen=screen_value(*PHONE), scissor_x=range_value(scissor[0], scissor[1]),
+    # triangles across every edge of the screen and of a scissor, on the
+    # phone screen and with bit 11 set in each scissor bound
+    scissors = ((PHONE, (0, 4095, 0, 4095)), (PHONE, (100, 899, 200, 1999)), (PHONE, (33, 1046, 17, 2370)),
+                ((4096, 4096), (2048, 4095, 2048, 4095)), ((4096, 4096), (2080, 3100, 2050, 3333)),
+                ((4096, 4096), (100, 2047, 3071, 4000)), ((4096, 4096), (3000, 4094, 100, 2049)))
+    for screen, scissor in scissors:
+        case.commit(screen=screen_value(*screen), scissor_x=range_value(scissor[0], scissor[1]),
                     scissor_y=range_value(scissor[2], scissor[3]))
-        left, right, top, bottom = scissor[0], min(scissor[1], 1079), scissor[2], min(scissor[3], 2399)
+        left, right = scissor[0], min(scissor[1], screen[0] - 1)
+        top, bottom = scissor[2], min(scissor[3], screen[1] - 1)
         for x in (left, right + 1, (left + right) // 2):
             for y in (top, bottom + 1, (top + bottom) // 2):
                 for reach in (16, 80, 300):
@@ -360,6 +403,46 @@ def case_edges():
         case.triangle(40, (edge - 16, edge - 16), (edge, edge - 16), (edge - 16, edge))
         case.line(40, (edge, 0), (edge, edge))
         case.point(40, (edge, edge))
+    case.draw_end()
+
+    # An edge of slope 1 - 2^-13 gains 2^-8 pixel on a column every band.
+    # From a vertex on a column boundary, or 1/16 pixel beside one, the
+    # crossing one or fifteen bands down lies 2^-8 pixel inside a column
+    # boundary, where the outward rounding adds a column. The crossing is the
+    # band's left or right end, at the band's bottom or top, on edge 0, 1 or
+    # 2 in either direction, in a band of every tile. The draw changes at
+    # every triangle, so that no record merges two of them.
+    draw = 41
+    for tile in range(16):
+        band = 16 + tile
+        column = 40 + tile * 3
+        x = column * 512
+        y = band * 512
+        up = y - 15 * 512
+        shapes = (((x, y), (x + 8191, y + 8192), (x, y + 8192)),
+                  ((x, y), (x - 8191, y + 8192), (x, y + 8192)),
+                  ((x - 1, up), (x - 1 - 8191, up + 8192), (x - 1 - 12287, up + 8192)),
+                  ((x + 1, up), (x + 1 + 8191, up + 8192), (x + 1 + 12287, up + 8192)))
+        for a, b, c in shapes:
+            for order in ((a, b, c), (c, a, b), (b, c, a), (b, a, c), (c, b, a), (a, c, b)):
+                draw = 83 - draw
+                case.triangle(draw, *order)
+    case.draw_end()
+
+    # A vertex 2^b units right of a column boundary, b = 0 to 8, that is the
+    # left end of the band above it but not of the triangle: one bit flipped
+    # in any copy of the vertex moves it onto the boundary, where the outward
+    # rounding takes a column more. As v0, v1 and v2, in a band of every tile.
+    for tile in range(16):
+        top = (tile + 33) * 512
+        for bit in range(9):
+            x = (8 + tile * 7 + bit) * 512 + (1 << bit)
+            a = (x, top)
+            b = (x + px(40), top - px(20))
+            c = (x - px(20), top + px(40))
+            for order in ((a, b, c), (c, a, b), (b, c, a)):
+                draw = 83 - draw
+                case.triangle(draw, *order)
     case.draw_end()
 
     # random geometry near edges under random screens and scissors
@@ -386,11 +469,27 @@ def case_edges():
             else:
                 case.point(52, (clamp(x), clamp(y)))
         case.draw_end()
+
+    # Widest points and shallow lines all over the screen. Each covers eight
+    # or nine bands, and in its middle bands only the quad's vertical edges
+    # give columns, so every tile and every FIFO entry steps such a band.
+    case.commit(screen=screen_value(4096, 4096), scissor_x=range_value(0, 4095), scissor_y=range_value(0, 4095),
+                line_width=widest)
+    for index in range(192):
+        x = case.random.randint(0, SCREEN_MAX)
+        y = case.random.randint(0, SCREEN_MAX)
+        if index % 4 == 3:
+            case.line(53, (x, y), (clamp(x + case.random.choice((-1, 1)) * px(600)),
+                                   clamp(y + case.random.randint(-px(200), px(200)))))
+        else:
+            case.point(53, (x, y))
+    case.draw_end()
     return case
 
 
 def case_commit():
-    case = Case("commit", "commits between primitives, two-word scissor (DR-5), SEQUENCE load", 505)
+    case = Case("commit", "commits between primitives, two-word scissor and commits with admission stalled "
+                "(DR-5), SEQUENCE load", 505)
     case.commit(scissor_x=range_value(0, 999), scissor_y=range_value(0, 999))
 
     def burst(draw, count, left, top):
@@ -398,6 +497,18 @@ def case_commit():
             x = left + (index % 40) * px(12)
             y = top + (index // 40) * px(12)
             case.triangle(draw, (x, y), (x + px(12), y), (x, y + px(12)))
+
+    # 24-band triangles and lines that alternate between far columns, so no
+    # two in a row merge and each flushes a record in every band
+    def heavy(draw, count):
+        top = px(600)
+        bottom = top + px(24 * 32 - 1)
+        for index in range(count):
+            left = px(200) if index % 2 == 0 else px(3000)
+            if index % 4 == 3:
+                case.line(draw, (left, top), (left + px(40), bottom))
+            else:
+                case.triangle(draw, (left, top), (left + px(20), top), (left, bottom))
 
     for round_index in range(3):
         regions = ((px(100), px(100)), (px(2100), px(2100)), (px(2100), px(100)), (px(100), px(2100)))
@@ -434,6 +545,24 @@ def case_commit():
         burst(4, 80, px(1900), px(1900))
         case.commit(screen=screen_value(4096, 4096), scissor_x=range_value(0, 999), scissor_y=range_value(0, 999))
         burst(4, 80, px(1900), px(1900))
+
+        # DR-5 with admission stalled: the held output fills the block with
+        # records, the new set is written while primitives of the old set
+        # still wait ahead of admission, and each COMMIT must wait for them
+        case.commit(scissor_x=range_value(0, 4095), scissor_y=range_value(0, 4095))
+        heavy(5, 48)
+        case.write(tlr.REG_SCREEN, screen_value(2048, 1024))
+        case.write(tlr.REG_SCISSOR_X, range_value(300, 4095))
+        case.write(tlr.REG_SCISSOR_Y, range_value(700, 4095))
+        case.write(tlr.REG_LINE_WIDTH, px(40))
+        heavy(5, 2)
+        case.write(tlr.REG_COMMIT, 0)
+        heavy(6, 2)
+        case.write(tlr.REG_COMMIT, 0)
+        case.write(tlr.REG_COMMIT, 0)
+        heavy(6, 4)
+        case.commit(screen=screen_value(4096, 4096), scissor_x=range_value(0, 999), scissor_y=range_value(0, 999),
+                    line_width=0)
     case.draw_end()
     return case
 
@@ -510,14 +639,17 @@ def case_reset():
 
 
 def case_one_column():
-    case = Case("one_column", "lines (0,0)-(159,159) and (159,0)-(0,159), column 0 return rate", 808)
-    down = ((0, 0), (px(159), px(159)))
-    up = ((px(159), 0), (0, px(159)))
+    case = Case("one_column", "lines (0,0)-(159,159) and (159,0)-(0,159) moved down by C bands, "
+                "return rate of column C", 808)
     direction = False
-    for index in range(2000):
-        if index % 4 != 3:
-            direction = not direction
-        case.line(1, *(down if direction else up))
+    for column in range(4):
+        top = column * px(32)
+        down = ((0, top), (px(159), top + px(159)))
+        up = ((px(159), top), (0, top + px(159)))
+        for index in range(500):
+            if index % 4 != 3:
+                direction = not direction
+            case.line(1 + column, *(down if direction else up))
     case.draw_end()
     return case
 
@@ -538,7 +670,8 @@ def case_draw_rate():
 
 
 def case_tall():
-    case = Case("tall", "primitives 17 to 128 bands tall, single and in merging strips", 1010)
+    case = Case("tall", "primitives 17 to 128 bands tall, single and merging, 4,100 full-height merges, "
+                "17-band merges from bands 0 to 15", 1010)
     draw = 0
     count = 0
     while count < 500:
@@ -572,6 +705,21 @@ def case_tall():
                 case.line(draw, (x, top), (clamp(x + case.random.randint(-px(300), px(300))), bottom))
             count += 1
     case.draw_end()
+
+    # One full-height triangle 4,100 times: every slot of every tile reaches
+    # a full count, and eight steps a primitive let the FIFO mirrors, not the
+    # records, set the admission rate.
+    for _ in range(COUNT_MAX + 5):
+        case.triangle((draw + 1) & 0xFF, (px(1000), 0), (px(1040), 0), (px(1000), SCREEN_MAX))
+
+    # 17-band triangles from band t: tile t steps twice and every other tile
+    # once, so tile t's mirror alone sets the admission rate
+    for tile in range(16):
+        top = tile * 512 + 8
+        bottom = (tile + 17) * 512 - 8
+        for _ in range(40):
+            case.triangle((draw + 2 + tile) & 0xFF, (px(2000), top), (px(2100), top), (px(2000), bottom))
+    case.draw_end()
     return case
 
 
@@ -585,11 +733,12 @@ CASES = (case_workload, case_backpressure, case_small_draws, case_edges, case_co
 
 
 def readme(cases):
-    rows = [(case.name, str(case.stats["primitives"]), str(case.stats["records"]),
+    rows = [(case.name, str(case.stats["primitives"]), str(case.stats["dropped"]), str(case.stats["records"]),
              f"{case.stats['flush_rate']:.3f}", f"{case.stats['max_column_rate']:.3f}",
              f"{case.stats['peak_column_rate']:.3f}", str(case.stats["tallest_bands"]), str(case.bytes))
             for case in cases]
-    header = ("Case", "Primitives", "Records", "Flush rate", "Column rate", "Column peak", "Bands", "Bytes")
+    header = ("Case", "Primitives", "Dropped", "Records", "Flush rate", "Column rate", "Column peak", "Bands",
+              "Bytes")
     widths = [max(len(header[i]), *(len(row[i]) for row in rows)) for i in range(len(header))]
     rule = " ".join("=" * width for width in widths)
     content_rule = "=" * widths[0] + " " + "=" * max(len(case.summary) for case in cases)
@@ -631,10 +780,11 @@ def readme(cases):
         "==========",
         "",
         "The following table gives the model's figures for each case, as printed by",
-        "the generator's run that wrote the files. Flush rate is records per",
-        "accepted item and column rate that of the busiest tile column. Column peak",
-        "is the busiest column's rate over any 256 consecutive items, and bands the",
-        "height of the tallest dispatched primitive.",
+        "the generator's run that wrote the files. Dropped counts the primitives",
+        "that bound drops, over all segments. Flush rate is records per accepted",
+        "item and column rate that of the busiest tile column. Column peak is the",
+        "busiest column's rate over any 256 consecutive items, and bands the height",
+        "of the tallest dispatched primitive.",
         "",
         rule,
         format_row(header),

@@ -10,6 +10,7 @@ import pytest
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
+import gen_cases  # noqa: E402
 import tlr_model as tlr  # noqa: E402
 
 MODEL_DIR = os.path.dirname(os.path.abspath(__file__))
@@ -584,6 +585,25 @@ def case_names():
 @pytest.mark.parametrize("name", case_names())
 def test_generated_case_is_current(name):
     with open(os.path.join(CASES_DIR, name + ".stim")) as handle:
-        model = tlr.Tiler().run(handle)
+        model = gen_cases.CountingTiler().run(handle)
     with open(os.path.join(CASES_DIR, name + ".exp")) as handle:
-        assert handle.read().split() == model.expected_lines()
+        lines = handle.read().splitlines()
+    assert lines == gen_cases.expected_lines(model)
+    assert [line for line in lines if not line.startswith("C")] == model.expected_lines()
+
+
+def test_counter_lines_per_segment():
+    lines = [
+        f"P {column_triangle(1, 0):064x}",
+        f"P {column_triangle(1, 5, band=200 // 32):064x}",
+        "W 010 00ff00ff",
+        "W 008 00000000",
+        f"P {column_triangle(1, 9):064x}",
+        f"P {tlr.draw_end_word():064x}",
+        "R 02",
+        f"P {column_triangle(2, 0):064x}",
+        f"P {tlr.draw_end_word():064x}",
+    ]
+    model = gen_cases.CountingTiler().run(lines)
+    counters = [line for line in gen_cases.expected_lines(model) if line.startswith(("S", "C"))]
+    assert counters == ["S", "C 00000003 00000001 00000002", "S", "C 00000001 00000000 00000001"]

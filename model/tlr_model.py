@@ -643,6 +643,9 @@ def read_expected(lines):
             continue
         if line == "S":
             segments.append([])
+        elif line.startswith("C"):
+            # the segment's counters: checked by the bench, not compared here
+            continue
         else:
             segments[-1].append(int(line, 16))
     return segments

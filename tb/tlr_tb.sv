@@ -16,10 +16,16 @@ module tlr_tb;
   localparam int          AXI_LIMIT     = 4096;       // aclk cycles for one AXI transfer
   localparam int          DRAIN_LIMIT   = 2000;       // clk cycles without a record at the end
   localparam int          HOLD_TRICKLE  = 4;          // stalled clk cycles before a held output takes a beat
-  localparam int          HOLD_FIRM     = 64;         // the same close to a register write
+  localparam int          HOLD_FIRM     = 16;         // the same close to a register write
   localparam int          HOLD_NEAR     = 8;          // stimulus lines before a write held firmly
   localparam int          RACE_OFFSETS  = 8;          // reset pulse offsets against one AXI write
   localparam int          SETTLE_CYCLES = 64;
+  localparam int          RUN_MIN       = 256;        // identical primitives in a run whose rate is checked
+
+  // clk edges after the last one that samples rst_n low up to which the ports
+  // stay closed at least: the sampling register, the stretch, the top's two
+  // stages and one register a tile row
+  localparam int          PORT_RESET    = 1 + STRETCH + 2 + ROWS;
 
   // Register map
   localparam logic [11:0] REG_ID        = 12'h000;
@@ -167,6 +173,7 @@ module tlr_tb;
   int          last_write    = -1;
   logic [63:0] expected[$];
   int          segment_start[$];
+  logic [2:0][31:0] segment_counts[$];   // PRIM_COUNT, DROP_COUNT, RECORD_COUNT at the end of each segment
 
   logic [63:0] band_queue[BANDS][$];
   int          expected_left = 0;
@@ -210,6 +217,13 @@ module tlr_tb;
   longint       offered_at_last   = 0;
   longint       records_at_last   = 0;
   int           accept_pct        = 0;
+  bit           rate_measured     = 1'b0;    // a run of the throughput of specification 7.5
+
+  // Run of identical accepted primitives
+  logic [255:0] run_data          = '0;
+  longint       run_first         = 0;
+  longint       run_last          = 0;
+  int           run_length        = 0;
 
   // AXI slave at the last aligned edge
   bit           seen_aw           = 1'b0;
@@ -255,6 +269,7 @@ module tlr_tb;
   int           writes_stalled    = 0;
   int           writes_after_wait = 0;
   int           commits_waited    = 0;
+  longint       commit_wait_max   = 0;       // aclk cycles beyond the two of a commit that waits for nothing
   int           busy_checks       = 0;
 
   // ==========================================================================
@@ -334,6 +349,9 @@ module tlr_tb;
     int          file;
     string       text;
     logic [63:0] record;
+    logic [31:0] prims;
+    logic [31:0] drops;
+    logic [31:0] records;
     file = $fopen(path, "r");
     if (file == 0)
       stop_failed($sformatf("cannot open %s", path));
@@ -342,6 +360,13 @@ module tlr_tb;
         continue;
       if (text.getc(0) == "S") begin
         segment_start.push_back(expected.size());
+        continue;
+      end
+      if (text.getc(0) == "C") begin
+        if ($sscanf(text, "C %h %h %h", prims, drops, records) != 3
+            || segment_counts.size() + 1 != segment_start.size())
+          stop_failed($sformatf("%s counter line out of place or unreadable: %s", path, text));
+        segment_counts.push_back({records, drops, prims});
         continue;
       end
       if ($sscanf(text, "%h", record) != 1)
@@ -387,6 +412,9 @@ module tlr_tb;
     if (segment_start.size() != resets + 1)
       stop_failed($sformatf("case %s: %0d resets but %0d expected segments",
                             case_name, resets, segment_start.size()));
+    if (segment_counts.size() != segment_start.size())
+      stop_failed($sformatf("case %s: %0d expected segments but %0d counter lines",
+                            case_name, segment_start.size(), segment_counts.size()));
   endtask
 
   task automatic report_leftovers();
@@ -415,6 +443,46 @@ module tlr_tb;
     if (record !== wanted)
       report_error($sformatf("segment %0d band %0d slot %0d: expected %s got %s",
                              segment, band, slot, record_text(wanted), record_text(record)));
+  endtask
+
+  // ==========================================================================
+  // Rate of a run of identical triangles
+  // ==========================================================================
+  // Identical triangles of one draw merge, so they flush almost no record.
+  // A triangle n bands tall costs ceil(n / 16) stepper cycles in its busiest
+  // tile (specification 7.5), and a long run of them must be accepted at that
+  // rate. Only a case without register writes is checked, so that the
+  // screen and scissor are the reset ones and n follows from the vertices.
+  task automatic check_run();
+    prim_t  triangle;
+    int     bands[3];
+    int     band_first;
+    int     band_last;
+    int     steps;
+    longint allowed;
+    longint taken;
+    triangle = prim_t'(run_data);
+    if (run_length < RUN_MIN || last_write >= 0 || triangle.kind != KIND_TRIANGLE)
+      return;
+    bands[0]   = int'(triangle.y0 >> 9);
+    bands[1]   = int'(triangle.y1 >> 9);
+    bands[2]   = int'(triangle.y2 >> 9);
+    band_first = bands[0];
+    band_last  = bands[0];
+    foreach (bands[i]) begin
+      if (bands[i] < band_first)
+        band_first = bands[i];
+      if (bands[i] > band_last)
+        band_last = bands[i];
+    end
+    steps   = (band_last - band_first + 16) / 16;
+    allowed = longint'(steps) * (run_length - 1);
+    taken   = run_last - run_first;
+    $display("bench: %0d identical triangles %0d bands tall accepted in %0d cycles, %0d at one per %0d cycles",
+             run_length, band_last - band_first + 1, taken, allowed, steps);
+    if (taken > allowed + allowed / 100)
+      report_error($sformatf("%0d identical triangles %0d bands tall took %0d cycles, over 1%% more than %0d (specification 7.5)",
+                             run_length, band_last - band_first + 1, taken, allowed));
   endtask
 
   // ==========================================================================
@@ -450,8 +518,8 @@ module tlr_tb;
 
     if (reset_seen) begin
 
-      // ports held during reset
-      if (episode && cycle > episode_first) begin
+      // ports held until the internal reset of every tile has ended
+      if (cycle > episode_first && cycle <= episode_last + longint'(PORT_RESET)) begin
         if (prim_ready !== 1'b0)
           report_error($sformatf("prim_ready %b during reset (rst_n low from cycle %0d to %0d)",
                                  prim_ready, episode_first, episode_last));
@@ -501,7 +569,19 @@ module tlr_tb;
         accepted_at_last = accepted_total;
         offered_at_last  = offered_total;
         records_at_last  = records_total;
+        if (run_length > 0 && prim_data === run_data) begin
+          run_length++;
+          run_last = cycle;
+        end else begin
+          check_run();
+          run_data   = prim_data;
+          run_first  = cycle;
+          run_last   = cycle;
+          run_length = 1;
+        end
       end
+      if (!rst_n)
+        run_length = 0;
 
       // AXI slave at aligned edges
       if (edge_aligned) begin
@@ -801,6 +881,7 @@ module tlr_tb;
     logic [31:0] data;
     longint      answered;
     longint      taken;
+    longint      wait_aclk;
     resets = axi_resets;
     while (writes_taken == taken_before && axi_resets == resets)
       axi_tick();
@@ -811,8 +892,13 @@ module tlr_tb;
       axi_tick();
     if (axi_resets != resets)
       return;
-    if (write_answered - taken > 8)
+
+    // taken at aligned edge A, active at A+1 at the earliest, answered at A+2
+    wait_aclk = (write_answered - taken) / 2 - 2;
+    if (wait_aclk > 0)
       commits_waited++;
+    if (wait_aclk > commit_wait_max)
+      commit_wait_max = wait_aclk;
     if (outcome == AXI_DONE && write_answered >= answered + 4 && data[1] !== 1'b1)
       report_error($sformatf("STATUS reads 0x%08h at cycle %0d while a COMMIT waited for its response until cycle %0d",
                              data, answered, write_answered));
@@ -893,6 +979,8 @@ module tlr_tb;
   task automatic wait_idle();
     int          outcome;
     logic [31:0] data;
+    longint      since;
+    since = cycle;
     forever begin
       axi_read(REG_STATUS, outcome, data);
       if (outcome == AXI_DONE && data[0] === 1'b1) begin
@@ -904,7 +992,9 @@ module tlr_tb;
           report_error($sformatf("STATUS reads 0x%08h when idle, expected 0x00000001", data));
         return;
       end
-      if (cycle - last_beat > longint'(DRAIN_LIMIT)) begin
+      if (last_beat > since)
+        since = last_beat;
+      if (cycle - since > longint'(DRAIN_LIMIT)) begin
         report_leftovers();
         stop_failed($sformatf("STATUS.IDLE still 0 (0x%08h) after %0d cycles without output, %0d expected records not received",
                               data, DRAIN_LIMIT, expected_left));
@@ -912,14 +1002,19 @@ module tlr_tb;
     end
   endtask
 
+  // The model's counts of the last segment, which the bench's own counts of
+  // accepted primitives and received records must also match
   task automatic check_counters();
-    int          outcome;
-    logic [31:0] data;
-    expect_register(REG_PRIMS, 32'(segment_prims), "PRIM_COUNT");
-    expect_register(REG_RECORDS, 32'(segment_records), "RECORD_COUNT");
-    axi_read(REG_DROPS, outcome, data);
-    $display("bench: segment %0d primitives %0d records %0d DROP_COUNT %0d",
-             segment, segment_prims, segment_records, data);
+    logic [2:0][31:0] wanted;
+    wanted = segment_counts[segment];
+    if (32'(segment_prims) != wanted[0] || 32'(segment_records) != wanted[2])
+      report_error($sformatf("segment %0d: %0d primitives accepted and %0d records received, the case expects %0d and %0d",
+                             segment, segment_prims, segment_records, wanted[0], wanted[2]));
+    expect_register(REG_PRIMS, wanted[0], "PRIM_COUNT");
+    expect_register(REG_DROPS, wanted[1], "DROP_COUNT");
+    expect_register(REG_RECORDS, wanted[2], "RECORD_COUNT");
+    $display("bench: segment %0d PRIM_COUNT %0d DROP_COUNT %0d RECORD_COUNT %0d checked",
+             segment, wanted[0], wanted[1], wanted[2]);
   endtask
 
   task automatic print_figures();
@@ -928,7 +1023,6 @@ module tlr_tb;
     longint records;
     int     flush_rate;
     string  prefix;
-    bit     measured;
     cycles     = window_last - window_first + 1;
     offered    = offered_at_last - offered_before;
     records    = records_at_last - records_before;
@@ -936,14 +1030,14 @@ module tlr_tb;
     flush_rate = (cycles > 0) ? int'((records * 100) / cycles) : 0;
     $display("bench: accepted %0d in %0d offered cycles, window cycles %0d to %0d, records in window %0d",
              accepted_at_last, offered, window_first, window_last, records);
-    measured = 1'b1;
+    rate_measured = 1'b1;
     if (test_name == "workload" || case_name == "workload")
       prefix = "";
     else if (case_name == "one_column" || case_name == "draw_rate")
       prefix = {case_name, "_"};
     else
-      measured = 1'b0;
-    if (measured) begin
+      rate_measured = 1'b0;
+    if (rate_measured) begin
       $display("FIGURE %saccept_pct %0d", prefix, accept_pct);
       $display("FIGURE %sflush_rate %0d", prefix, flush_rate);
     end
@@ -1119,14 +1213,22 @@ module tlr_tb;
     hold_active = 1'b0;
 
     // drain, idle and counters
+    check_run();
+    run_length = 0;
     wait_idle();
     repeat (SETTLE_CYCLES)
       @(negedge clk);
     check_counters();
     if (expected_left != 0)
       report_leftovers();
-    $display("bench: %0d commits waited over 4 aclk cycles for their response, COMMIT_BUSY read during %0d of them",
-             commits_waited, busy_checks);
+    $display("bench: %0d commits waited for older primitives, the longest %0d aclk cycles, COMMIT_BUSY read during %0d of them",
+             commits_waited, commit_wait_max, busy_checks);
+    if (case_name == "commit") begin
+      $display("FIGURE commit_wait_aclk %0d", commit_wait_max);
+      if (commits_waited == 0 || busy_checks == 0)
+        report_error($sformatf("case commit: %0d commits waited and COMMIT_BUSY was read during %0d; design review DR-5 needs both",
+                               commits_waited, busy_checks));
+    end
     if (hold_strip)
       $display("bench: %0d register writes under a held output, %0d after an input stall, %0d right after a stalled primitive",
                writes_held, writes_stalled, writes_after_wait);
@@ -1143,8 +1245,9 @@ module tlr_tb;
       $finish;
     end else if (error_count > 0) begin
       stop_failed($sformatf("%0d errors", error_count));
-    end else if (test_name == "workload" && accept_pct < 100) begin
-      $display("BENCH FAIL accept_pct %0d is below the goal of 100", accept_pct);
+    end else if (rate_measured && accept_pct < 100) begin
+      $display("BENCH FAIL accept_pct %0d of case %s is below the 100 that specification 7.5 promises",
+               accept_pct, case_name);
       $finish;
     end else begin
       $display("bench: case %s passed at cycle %0d", case_name, cycle);
