@@ -514,9 +514,9 @@ top's return register.
 
 The credit loop from row 3, counted from the admission cycle a:
 
-======= =========================================== ===========
-Cycle   Stage                                       Row R
-======= =========================================== ===========
+======= ===========================================
+Cycle   Stage in row R
+======= ===========================================
 a       admission charges the credit
 a+1     dispatch register
 a+2+R   tile's ``dn`` register, capture
@@ -528,7 +528,7 @@ a+6+2R  ``rt_out`` register of row 0
 a+7+2R  top return register
 a+8+2R  per-tile credit return register
 a+9+2R  credit register updated, usable by admission
-======= =========================================== ===========
+======= ===========================================
 
 Row 3's loop is 15 cycles with an empty FIFO, and up to
 ``PFIFO_DEPTH - 1`` more while entries wait. A record returns its credit
@@ -566,7 +566,9 @@ With the mirror, the credits and the two slots a column, the block accepts
 one primitive a cycle for primitives up to 16 bands tall while flushed
 records average at most two a cycle, and while no column's share of them
 averages over two a cycle. A close costs no cycle. Primitives taller than 16
-bands cost ``ceil(n / 16)`` stepper cycles in some tile.
+bands cost ``ceil(n / 16)`` stepper cycles in some tile, so a stream of
+primitives n bands tall that flush few records is accepted at one every
+``ceil(n / 16)`` cycles.
 
 7.6 Ordering
 ------------
@@ -633,9 +635,12 @@ flop. Tiles are placed unmirrored, so that each ``dn``, ``rt``, scan, reset
 and scan-enable pin pair lines up across every channel.
 
 The top strip is set by the SRAMs (8.36 x 33.6 um each). Under each column
-lie its SRAM bank, dispatch register and return register. The centre holds
-the input, expansion, bound, setup, admission, AXI slave and output. The
-block's ports are on the south edge in the order of that data flow.
+lie its dispatch register and return register. The strip queue is one FIFO
+striped over all four SRAM banks, so no bank belongs to a column: the four
+banks stand in the centre of the strip beside the output, their pins turned
+to the logic. The centre also holds the input, expansion, bound, setup,
+admission and AXI slave. The block's ports are on the south edge in the order
+of that data flow.
 
 10.2 Tile
 ---------
@@ -688,3 +693,16 @@ own registers and the SRAM clocks are balanced to the tiles' total, and
 ----------------------
 
 Cells are LVT and SLVT. SLVT is at most 28% of the cells at each level.
+
+10.7 Port drivers, loads and partition budgets
+----------------------------------------------
+
+Every input of either level is taken as driven by ``BUFx4_ASAP7_75t_L`` and
+every output as loading 10 fF. ``rst_n`` and the scan ports have no budget of
+their own in the statement of work and take the primitive port's 400 ps.
+
+The tile's ports face a neighbour tile across an 8 um channel. Each side of a
+tile-to-tile path gets at most 35% of the period (311 ps) inside its tile, so
+a tile's port budget is 65% (578 ps) outside. Inputs also hold against data
+that arrives 50 ps early, which covers adverse clock skew between adjacent
+tiles.
