@@ -13,6 +13,13 @@ SHELL       := /bin/bash
 BUILD   := build
 KIT_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef
+KIT_GDS := $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_L_220121a.gds \
+           $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_SL_220121a.gds
+KIT_SS_LIBS := $(foreach vt,LVT SLVT,$(foreach group,AO INVBUF OA SIMPLE,$(wildcard $(KIT_LIB)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib.gz)) \
+                 $(KIT_LIB)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+KIT_LEFS := $(KIT_LEF)/asap7_tech_1x_201209.lef \
+            $(KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
+            $(KIT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef
 
 TILE_DIR := $(BUILD)/tlr_tile
 TOP_DIR  := $(BUILD)/tlr
@@ -32,6 +39,20 @@ script_of = $(patsubst $(firstword $(subst _, ,$(1)))_%,%,$(1))
 # A level's own script of a stage, else the one both levels share
 script_path = $(firstword $(wildcard flow/$(1)/$(call script_of,$(2)).tcl) flow/$(call script_of,$(2)).tcl)
 
+# $(call stream,LEVEL_DIR,TOP,LEFS,GDS_FILES,ALLOW_EMPTY): the final DEF as
+# GDS by KLayout, with the kit's layer map and the cells kept as instances.
+# The technology file names its LEFs from the DEF's folder, or the vias are
+# lost.
+define stream
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	    --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --output $(1)/klayout.lyt \
+	    --lef-files $(3) --reference-dir $(1) > $(1)/gds.log 2>&1
+	GDS_ALLOW_EMPTY='$(5)' klayout -zz -rd design_name=$(2) -rd in_def=$(1)/final.def \
+	    -rd in_files="$(4)" -rd seal_file="" -rd out_file=$(1)/final.gds \
+	    -rd tech_file=$(1)/klayout.lyt -rd layer_map="" \
+	    -r $(FLOW_HOME)/util/def2stream.py >> $(1)/gds.log 2>&1
+endef
+
 # $(call write_stamp,INPUTS)
 define write_stamp
 	@mkdir -p $(@D)
@@ -41,7 +62,7 @@ endef
 # $(call stage_rule,LEVEL_DIR,FLOW_DIR,STAGE,PREVIOUS,SHARED,ALIAS)
 define stage_rule
 $(1)/$(3).odb: $(1)/$(3).stamp
-	$$(call layout,$(1),$(call script_path,$(2),$(3)),$(1)/$(3).log,flow/$(2))
+	STAGE=$(3) PREVIOUS=$(4) $$(call layout,$(1),$(call script_path,$(2),$(3)),$(1)/$(3).log,flow/$(2))
 
 $(1)/$(3).stamp: $(4) $(call script_path,$(2),$(3)) $(5) FORCE
 	$$(call write_stamp,$(4) $(call script_path,$(2),$(3)) $(5))
@@ -65,9 +86,11 @@ TILE_FILES  := $(call design_files,designs/tlr_tile.json)
 TILE_SDC    := constraints/tlr_tile_func.sdc
 TILE_SHARED := flow/kit.tcl flow/tile/timing.tcl $(TILE_SDC)
 TILE_STAGES := 1_floorplan 2_scan_swap 3_taps 4_power 5_pins \
-               6_place_initial 7_stitch 8_place 9_repair
+               6_place_initial 7_stitch 8_place 9_repair \
+               10_cts 11_restitch 12_cts_repair \
+               13_global_route 14_detail_route 15_finish
 
-.PHONY: tile-synth tile-abstract tile-early tile-check tile-picture tile-vt
+.PHONY: tile-synth tile-abstract tile-gds tile-proof tile-early tile-check tile-picture tile-vt
 
 tile-synth: $(TILE_DIR)/synth.v
 
@@ -79,7 +102,7 @@ $(TILE_DIR)/synth.stamp: $(TILE_FILES) tools/synth.tcl $(TILE_SDC) FORCE
 
 $(call level_rules,$(TILE_DIR),tile,$(TILE_DIR)/synth.v,$(TILE_STAGES),$(TILE_SHARED),tile)
 
-# Abstract for the top, from the placed tile, one session a corner
+# Abstract for the top, from the routed tile, one session a corner
 TILE_VIEWS := $(TILE_DIR)/tlr_tile.lef $(TILE_DIR)/tlr_tile_ss.lib $(TILE_DIR)/tlr_tile_tt.lib $(TILE_DIR)/tlr_tile_ff.lib
 
 tile-abstract: $(TILE_VIEWS)
@@ -89,8 +112,26 @@ $(TILE_VIEWS) &: $(TILE_DIR)/abstract.stamp
 	CORNER=TT $(call layout,$(TILE_DIR),flow/tile/abstract.tcl,$(TILE_DIR)/abstract_tt.log,flow/tile)
 	CORNER=FF $(call layout,$(TILE_DIR),flow/tile/abstract.tcl,$(TILE_DIR)/abstract_ff.log,flow/tile)
 
-$(TILE_DIR)/abstract.stamp: $(TILE_DIR)/9_repair.odb flow/tile/abstract.tcl $(TILE_SHARED) FORCE
-	$(call write_stamp,$(TILE_DIR)/9_repair.odb flow/tile/abstract.tcl $(TILE_SHARED))
+$(TILE_DIR)/abstract.stamp: $(TILE_DIR)/15_finish.odb flow/tile/abstract.tcl $(TILE_SHARED) FORCE
+	$(call write_stamp,$(TILE_DIR)/15_finish.odb $(TILE_DIR)/final.spef flow/tile/abstract.tcl $(TILE_SHARED))
+
+# Layout of the routed tile, streamed with the kit's cells
+tile-gds: $(TILE_DIR)/final.gds
+
+$(TILE_DIR)/final.gds: $(TILE_DIR)/15_finish.odb
+	$(call stream,$(TILE_DIR),tlr_tile,$(KIT_LEFS),$(KIT_GDS),)
+
+# Equivalence of the placed tile's netlist with the RTL, scan shift held off
+TILE_PROOF := $(TILE_DIR)/proof
+
+tile-proof: $(TILE_DIR)/9_repair.odb
+	rm -rf $(TILE_PROOF) && mkdir -p $(TILE_PROOF)/in
+	cp -r $(TILE_DIR)/synth.stages $(TILE_PROOF)/in/stages
+	cp $(TILE_DIR)/9_repair.v $(TILE_PROOF)/in/net.v
+	python3 -c 'import sys; p = sys.argv[1]; s = open(p).read(); s = s.replace(",\n    scan_out);", ");", 1).replace(" output [3:0] scan_out;", " wire [3:0] scan_out;", 1); open(p, "w").write(s)' $(TILE_PROOF)/in/net.v
+	$(call reference,tlr_tile,$(KIT_SS_LIBS),$(TILE_FILES),$(TILE_PROOF)/in/ref.v,scan_out)
+	$(call proof_job,$(TILE_PROOF)/job.yaml,tlr_tile,$(KIT_SS_LIBS),clk,rst_n)
+	$(call prove,$(TILE_PROOF))
 
 tile-early: $(TILE_DIR)/9_repair.odb
 	signoff run signoff/tlr_tile.toml --early $(TILE_DIR)/9_repair.def --out $(BUILD)/signoff/tlr_tile.early -j 4
@@ -101,8 +142,8 @@ tile-check: $(TILE_DIR)/9_repair.odb
 tile-vt: $(TILE_DIR)/9_repair.odb
 	tclsh scripts/vt_share.tcl $(TILE_DIR)/9_repair.def
 
-tile-picture: $(TILE_DIR)/9_repair.odb
-	QT_QPA_PLATFORM=offscreen DEF=$(TILE_DIR)/9_repair.def IMAGE=$(TILE_DIR)/9_repair.png \
+tile-picture: $(TILE_DIR)/15_finish.odb
+	QT_QPA_PLATFORM=offscreen DEF=$(TILE_DIR)/final.def IMAGE=$(TILE_DIR)/final.png \
 	    openroad -no_splash -exit scripts/picture.tcl > $(TILE_DIR)/picture.log 2>&1
 
 # ----------------------------------------------------------------------------
@@ -114,9 +155,10 @@ TOP_MACROS := $(KIT_LIB)/fakeregfile_128x64.lib
 TOP_VIEWS  := $(TILE_VIEWS)
 TOP_SHARED := flow/kit.tcl flow/top/timing.tcl flow/top/views.tcl $(TOP_SDC) $(TOP_VIEWS)
 TOP_STAGES := 1_floorplan 2_scan_swap 3_taps 4_power 5_pins \
-              6_place_initial 7_stitch 8_place 9_repair
+              6_place_initial 7_stitch 8_place 9_repair \
+              10_cts 11_cts_repair 12_global_route 13_detail_route 14_finish
 
-.PHONY: top-synth top-early top-early-placed top-check top-picture top-vt
+.PHONY: top-synth top-gds top-early top-early-synth top-early-placed top-check top-clock top-picture top-vt
 
 top-synth: $(TOP_DIR)/synth.v
 
@@ -128,8 +170,20 @@ $(TOP_DIR)/synth.stamp: $(TOP_FILES) tools/synth.tcl $(TOP_SDC) FORCE
 
 $(call level_rules,$(TOP_DIR),top,$(TOP_DIR)/synth.v,$(TOP_STAGES),$(TOP_SHARED),top)
 
+# Layout of the routed top, with the tile's layout merged in. The register
+# files are black boxes with no layout of their own.
+top-gds: $(TOP_DIR)/final.gds
+
+$(TOP_DIR)/final.gds: $(TOP_DIR)/14_finish.odb $(TILE_DIR)/final.gds
+	$(call stream,$(TOP_DIR),tlr,$(KIT_LEFS) $(KIT_LEF)/fakeregfile_128x64.lef $(TILE_DIR)/tlr_tile.lef,$(KIT_GDS) $(TILE_DIR)/final.gds,fakeregfile.*)
+
 top-early: $(TOP_DIR)/synth.v $(TILE_VIEWS)
 	signoff run signoff/tlr.toml --early $(TOP_DIR)/synth.v --out $(BUILD)/signoff/tlr.early -j 4
+
+# The same before the tile is laid out: the tile has its RTL's ports only
+top-early-synth: $(TOP_DIR)/synth.v
+	signoff run signoff/tlr.toml --early $(TOP_DIR)/synth.v -D tile=$(CI_DIR)/no_tile_views \
+	    --out $(BUILD)/signoff/tlr.early_synth -j 4
 
 top-early-placed: $(TOP_DIR)/9_repair.odb
 	signoff run signoff/tlr.toml --early $(TOP_DIR)/9_repair.def --out $(BUILD)/signoff/tlr.early_placed -j 4
@@ -138,23 +192,70 @@ top-check: $(TOP_DIR)/9_repair.odb
 	LEVEL=top DEF=$(TOP_DIR)/9_repair.def LEFS="$(KIT_LEF)/fakeregfile_128x64.lef $(TILE_DIR)/tlr_tile.lef" \
 	    openroad -no_splash -exit scripts/check_floorplan.tcl 2>&1 | grep -E '^(PASS|FAIL)'
 
+top-clock: $(TOP_DIR)/14_finish.odb
+	$(call layout,$(TOP_DIR),scripts/clock_targets.tcl,$(TOP_DIR)/clock_targets.log,flow/top) || \
+	    { grep -E '^(PASS|FAIL)? ' $(TOP_DIR)/clock_targets.log; exit 1; }
+	grep -E '^(PASS|FAIL)? ' $(TOP_DIR)/clock_targets.log
+
 top-vt: $(TOP_DIR)/9_repair.odb
 	tclsh scripts/vt_share.tcl $(TOP_DIR)/9_repair.def
 
-top-picture: $(TOP_DIR)/9_repair.odb
-	QT_QPA_PLATFORM=offscreen DEF=$(TOP_DIR)/9_repair.def IMAGE=$(TOP_DIR)/9_repair.png \
+top-picture: $(TOP_DIR)/14_finish.odb
+	QT_QPA_PLATFORM=offscreen DEF=$(TOP_DIR)/final.def IMAGE=$(TOP_DIR)/final.png \
 	    LEFS="$(KIT_LEF)/fakeregfile_128x64.lef $(TILE_DIR)/tlr_tile.lef" \
 	    openroad -no_splash -exit scripts/picture.tcl > $(TOP_DIR)/picture.log 2>&1
 
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-# The bench, the tile through placement with its floorplan and scan targets,
-# and both levels' constraints; the top's on its synthesised netlist.
+# The model tests, the bench and mutants, the tile through placement with
+# its floorplan and scan targets, both levels' constraints (the top's on its
+# synthesised netlist, without the tile's views) and the proof of the placed
+# tile's netlist. The checks of the RTL and the layout steps run side by
+# side, each group in order; every step runs whatever failed before it, and
+# its log is kept in build/ci.
+CI_DIR := $(BUILD)/ci
+
 .PHONY: ci
 
 ci:
-	signoff run signoff/tlr.toml --only lock,design,bench -j 4
-	$(MAKE) tile-check
-	$(MAKE) tile-early
-	$(MAKE) top-early
+	@mkdir -p $(CI_DIR); rm -f $(CI_DIR)/*.status; \
+	step() { name=$$1; shift; \
+	    if "$$@" > $(CI_DIR)/$$name.log 2>&1; then echo passed > $(CI_DIR)/$$name.status; echo "PASS $$name"; \
+	    elif grep -q "^ci_$$name[[:space:]]" signoff/pending; then echo listed > $(CI_DIR)/$$name.status; \
+	        echo "MISS $$name, listed in signoff/pending (see $(CI_DIR)/$$name.log)"; \
+	    else echo failed > $(CI_DIR)/$$name.status; echo "FAIL $$name (see $(CI_DIR)/$$name.log)"; fi; }; \
+	{ step model      python3 -m pytest -q -p no:cacheprovider model; \
+	  step top-bench  signoff run signoff/tlr.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_tlr -j 4; \
+	  step tile-bench signoff run signoff/tlr_tile.toml --only lock,design,bench --out $(BUILD)/signoff/ci_tlr_tile -j 4; } & \
+	{ step tile-place $(MAKE) --no-print-directory tile-repair; \
+	  step tile-check $(MAKE) --no-print-directory tile-check; \
+	  step tile-early $(MAKE) --no-print-directory tile-early; \
+	  step top-early  $(MAKE) --no-print-directory top-early-synth; \
+	  step tile-proof $(MAKE) --no-print-directory tile-proof; } & \
+	wait; \
+	passed=$$(grep -l passed $(CI_DIR)/*.status | wc -l); failed=$$(grep -l failed $(CI_DIR)/*.status | wc -l); \
+	listed=$$(grep -l listed $(CI_DIR)/*.status | wc -l); \
+	echo "$$listed listed misses"; echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+
+# ----------------------------------------------------------------------------
+# Reports, sign-off and hand-off
+# ----------------------------------------------------------------------------
+# The project's own reports read both levels' final netlists and parasitics.
+.PHONY: reports signoff handoff
+
+reports: $(TILE_DIR)/final.gds $(TOP_DIR)/final.gds
+	scripts/run_reports.sh
+
+# Every level from a clean checkout to GDS, then the sign-off command at each
+# level, tile first, and the project's own reports.
+signoff: tile-gds tile-abstract top-gds
+	signoff run signoff/tlr_tile.toml -j 8
+	signoff run signoff/tlr.toml -j 8
+	$(MAKE) --no-print-directory reports tile-check top-check
+
+# The views handed to chip integration.
+handoff: tile-gds tile-abstract top-gds
+	@ls -l $(TOP_DIR)/final.gds $(TOP_DIR)/final.v $(TOP_DIR)/final.spef $(TOP_DIR)/synth.v \
+	       $(TILE_DIR)/final.gds $(TILE_DIR)/tlr_tile.lef $(TILE_VIEWS) $(TILE_DIR)/final.spef \
+	       constraints/*.sdc

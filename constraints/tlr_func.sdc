@@ -72,6 +72,12 @@ set_input_delay  {*}$core_outside -min 0   [get_ports {rst_n scan_en scan_in[*]}
 set_output_delay {*}$core_outside -max 400 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_outside -min 0   [get_ports {scan_out[*]}]
 
+# The column chains enter the tiles of row 3 from scan_in[0] to scan_in[15].
+# In this mode scan_en holds every scan flop on D, which the case analysis
+# shows in the flat netlist, but the tiles' timing views keep the check at
+# their scan inputs. These paths are cut here, and shift mode times them.
+set_false_path -to [get_pins {u_tile_c*_r3/scan_in[*]}]
+
 # ----------------------------------------------------------------------------
 # AXI4-Lite slave, aclk
 # ----------------------------------------------------------------------------

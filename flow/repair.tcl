@@ -22,6 +22,8 @@ report_checks -path_delay max -format full_clock_expanded -fields {slew cap fano
 report_checks -path_delay max -group_path_count 10 -format end -digits 1 >> $reports.paths.txt
 report_design_area                                >> $reports.wns.txt
 
-# The sign-off, the checks and the pictures read the DEF
-write_db  $::env(BUILD_DIR)/9_repair.odb
-write_def $::env(BUILD_DIR)/9_repair.def
+# The sign-off, the checks and the pictures read the DEF, and the
+# equivalence check the netlist
+write_db      $::env(BUILD_DIR)/9_repair.odb
+write_def     $::env(BUILD_DIR)/9_repair.def
+write_verilog -remove_cells {TAPCELL_ASAP7_75t_L} $::env(BUILD_DIR)/9_repair.v

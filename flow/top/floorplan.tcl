@@ -40,11 +40,13 @@ set north        4.32
 set margin       1.08
 set ram_halo     2.16
 
-# Standard cell area of the top after the scan swap, at 60% with room for
-# taps, the clock tree and repair
+# Standard cell area of the top after the scan swap, at 40% with room for
+# taps, the clock tree and repair. The strip's height is set by the level
+# tracks that the buses to the four columns need more than by its cells:
+# at 60% (a strip of 39 um) global routing overflowed along its whole length.
 set scan_growth  0.0729
 set growth       1.10
-set utilisation  0.60
+set utilisation  0.40
 
 set area 0.0
 foreach inst [$block getInsts] {
@@ -106,8 +108,9 @@ for {set column 0} {$column < 4} {incr column} {
 # The four banks of the one strip queue stand in the middle of the strip,
 # where the queue and the output logic are, two on each side of the centre
 # with their left-edge pins turned to it: mirrored in the west, as drawn in
-# the east. Each has 20 um of logic in front of its pins for the queue's
-# registers and hold buffers.
+# the east. Each has 40 um of logic in front of its pins for the queue's
+# registers and hold buffers. Over a bank only M6 runs level, and with 20 um
+# the gaps overflowed global routing.
 set banks {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "fakeregfile_128x64"} { lappend banks [$inst getName] }
@@ -116,8 +119,11 @@ set banks [lsort -dictionary $banks]
 if {[llength $banks] != 4} { error "floorplan: expected four register files, found [llength $banks]" }
 
 set centre   [expr {$margin + $core_width / 2}]
-set ram_gap  20.0
-set ram_y    [snap [expr {$margin + $ram_halo}] 0.27]
+set ram_gap  40.0
+# Their M4 pins must lie on the M4 tracks (0.012 + n * 0.048 um from the
+# die's origin): rows of 2.16 um do so in y, and in x each bank's pin edge
+# is put on an M5 track.
+set ram_y    [snap [expr {$margin + $ram_halo}] 2.16]
 set ram_x    [list \
     [expr {$centre - 2 * ($ram_width + $ram_gap)}] \
     [expr {$centre - $ram_width - $ram_gap}] \
@@ -127,7 +133,9 @@ set ram_x    [list \
 foreach name $banks x $ram_x orient {MY MY R0 R0} {
     set inst [$block findInst $name]
     $inst setOrient $orient
-    $inst setLocation [expr {round([snap $x 0.054] * $dbu)}] [expr {round($ram_y * $dbu)}]
+    set x [snap $x 0.048]
+    if {$orient eq "MY"} { set x [expr {$x + 0.016}] }
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($ram_y * $dbu)}]
     $inst setPlacementStatus FIRM
 }
 

@@ -1,0 +1,41 @@
+# ============================================================================
+# cts_repair.tcl : setup and hold repair behind the tree, SS and FF
+# ============================================================================
+
+set corners {SS FF}
+source flow/kit.tcl
+read_db $::env(PREVIOUS)
+set ::clock_tree_built 1
+source $::env(FLOW_DIR)/timing.tcl
+
+# The HB delay cells give hold repair the most delay for their area. They
+# are barred with the other small cells everywhere else.
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
+
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 5
+
+# Hold keeps 6 ps in hand: timed flat with the other level, hold inside a
+# partition reads a few picoseconds worse than alone.
+repair_timing -hold -hold_margin 6 -max_buffer_percent 40
+detailed_placement
+check_placement
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+estimate_parasitics -placement
+set reports $::env(BUILD_DIR)/$::env(STAGE)
+report_worst_slack -max -digits 1                 > $reports.wns.txt
+report_worst_slack -min -digits 1                >> $reports.wns.txt
+report_tns -digits 1                             >> $reports.wns.txt
+report_tns -min -digits 1                        >> $reports.wns.txt
+report_design_area                               >> $reports.wns.txt
+report_checks -path_delay max -format full_clock_expanded -digits 1 > $reports.paths.txt
+foreach scene {ss ff} {
+    report_checks -path_delay max -corner $scene -format end -group_path_count 5 -digits 1 >> $reports.paths.txt
+    report_checks -path_delay min -corner $scene -format end -group_path_count 5 -digits 1 >> $reports.paths.txt
+}
+report_clock_latency -digits 1                    > $reports.clock.txt
+
+write_db $::env(BUILD_DIR)/$::env(STAGE).odb
