@@ -1,11 +1,12 @@
 # ============================================================================
-# flow.mk : tool commands of the synthesis and layout steps
+# flow.mk : tool commands of the synthesis, layout and proof steps
 # ============================================================================
 # Synthesis runs gatesyn on tools/synth.tcl with 4 threads; every layout stage
-# runs one script of flow/ in laypnr with 8 threads.
+# runs one script of flow/ in laypnr with 8 threads, and eqcheck takes 8.
 
 SYNTH_THREADS := 4
 PNR_THREADS   := 8
+PROOF_THREADS := 8
 
 # $(call synthesize,TOP,SDC,NETLIST,FILES,BOXES,MACRO_LIBS)
 synthesize = gatesyn tools/synth.tcl top $(1) sdc $(2) netlist $(3) \
@@ -15,5 +16,46 @@ synthesize = gatesyn tools/synth.tcl top $(1) sdc $(2) netlist $(3) \
 # $(call layout,BUILD_DIR,SCRIPT,LOG,FLOW_DIR)
 layout = BUILD_DIR=$(1) FLOW_DIR=$(4) laypnr -threads $(PNR_THREADS) -no_splash -exit -log $(3) $(2) > /dev/null
 
-# One layout session of the project's own reports, 4 threads, one corner
-export LAYOUT_SESSION := laypnr -threads 4 -no_splash -exit
+# ----------------------------------------------------------------------------
+# Equivalence of a layout netlist with the RTL
+# ----------------------------------------------------------------------------
+# eqcheck refuses inputs in its working folder and paths through a symbolic
+# link, so a proof runs in the real folder with its inputs in in/. Scan
+# shift is held off, and the scan outputs, which the RTL ties low, are left
+# out of both sides. Registers without a reset (the FIFO and queue words)
+# may power up as the reset leaves them.
+
+comma := ,
+empty :=
+space := $(empty) $(empty)
+
+# $(call reference,TOP,LIBS,FILES,OUT,REMOVED_PORTS)
+reference = gatesyn ref --top $(1) $(addprefix --lib ,$(2)) $(addprefix --remove-port ,$(5)) \
+            -o $(4) --findings $(4).findings $(3) > $(4).log 2>&1
+
+# $(call proof_job,FILE,TOP,LIBS,CLOCK,RESET)
+define proof_job
+	printf '%s\n' \
+	    "input_paths:" \
+	    "  - ['in/ref.v', 'in/ref.v.boxes']" \
+	    "  - ['in/net.v', 'in/ref.v.boxes']" \
+	    "verilog_design1_top: '$(2)'" \
+	    "verilog_design2_top: '$(2)'" \
+	    "liberty_files: [$(subst $(space),$(comma)$(space),$(foreach lib,$(3),'$(lib)'))]" \
+	    "mode: replace" \
+	    "golden_x: free" \
+	    "coarse_cells: true" \
+	    "clock: ['$(4)']" \
+	    "reset: {$(5): 0}" \
+	    "reset_cycles: 4" \
+	    "unset_registers: chosen_after_reset" \
+	    "constants: {scan_en: 0}" \
+	    "hints: ['in/stages']" \
+	    "threads: $(PROOF_THREADS)" \
+	    "budget_wall_s: 600" \
+	    "report_json: 'report.json'" \
+	    "log_file: 'eqcheck.log'" > $(1)
+endef
+
+# $(call prove,JOB_DIR)
+prove = cd "$$(realpath $(1))" && eqcheck --config job.yaml > eqcheck.out 2>&1

@@ -52,7 +52,8 @@ read_sdc -read_dir /opt/signoff [dict get $options sdc]
 # ----------------------------------------------------------------------------
 # Build and write
 # ----------------------------------------------------------------------------
-synthesize
+# The inner stages guide eqcheck's proof of the layout's netlists
+synthesize -stages $reports.stages
 
 write_netlist $netlist
 report_results                  > $reports.results.txt
