@@ -139,6 +139,19 @@ foreach name $banks x $ram_x orient {MY MY R0 R0} {
     $inst setPlacementStatus FIRM
 }
 
+# No V4 cut on a bank's pin column. Each M4 pin ends 24 nm short of the end
+# of one of the bank's own 96 nm supply stripes, and a via onto the pin lays
+# its M4 enclosure and area patch over that stripe end. Entered on M4, a pin
+# takes 0.1 um of wire, which also meets the minimum area.
+set v4_layer  [[$db getTech] findLayer V4]
+set pin_reach [expr {round(0.1 * $dbu)}]
+foreach name $banks {
+    set inst [$block findInst $name]
+    set box  [$inst getBBox]
+    set edge [expr {[$inst getOrient] eq "MY" ? [$box xMax] : [$box xMin]}]
+    odb::dbObstruction_create $block $v4_layer [expr {$edge - $pin_reach}] [$box yMin] [expr {$edge + $pin_reach}] [$box yMax]
+}
+
 # ----------------------------------------------------------------------------
 # Channels
 # ----------------------------------------------------------------------------
