@@ -245,7 +245,7 @@ ci:
 .PHONY: reports signoff handoff
 
 reports: $(TILE_DIR)/final.gds $(TOP_DIR)/final.gds
-	scripts/run_reports.sh
+	TILE_SIGNOFF=$(BUILD)/signoff/tlr_tile TOP_SIGNOFF=$(BUILD)/signoff/tlr scripts/run_reports.sh
 
 # Every level from a clean checkout to GDS, then the sign-off command at each
 # level, tile first, and the project's own reports.

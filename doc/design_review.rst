@@ -10,7 +10,8 @@ The plan was reviewed before any RTL by reviewers who had no part in it. A
 second review of the plan added cases R2-1 to R2-5, and the changes that they
 caused were reviewed again (cases R3-1 to R3-4). Each row gives the failing
 case, its severity, the fix, and the test or run that closes it. A row is
-closed only when that test or run has passed; its state names the run.
+closed only when that test or run has passed; its state names the run. The
+bench runs are those of the sign-off bench check on commit 5d09a50.
 
 1. First review
 ===============
@@ -20,30 +21,30 @@ The following table lists the findings of the first review.
 ===== ======== ================================== ================================ ===================================== ==========
 Case  Severity Failing case                       Fix                              Test or run                           State
 ===== ======== ================================== ================================ ===================================== ==========
-DR-1  high     Steps that touch nothing spent a   A step that writes no record     Bench run ``edges`` (DR-1 triangle,   open
+DR-1  high     Steps that touch nothing spent a   A step that writes no record     Bench run ``edges`` (DR-1 triangle,   closed, bench at 5d09a50
                credit and returned none; tile     queue entry returns its credit   scissor and screen edges); every run
                c1_r1 starved after 16 triangles   at once; STATUS.IDLE needs       ends on STATUS.IDLE
                                                   every credit home
-DR-2  high     16 record credits could not cover  Credits reserve queue entries    Bench run ``workload`` with the       open
+DR-2  high     16 record credits could not cover  Credits reserve queue entries    Bench run ``workload`` with the       closed, bench at 5d09a50
                the 15 to 18 cycle loop            only; ``RQ_DEPTH`` = 32 from     full-screen draw, accept_pct 100
                                                   the loop in specification 7.3
-DR-3  high     A draw end cost 8 stepper cycles   A close is a flag on a ``dn``    Bench run ``small_draws``             open
+DR-3  high     A draw end cost 8 stepper cycles   A close is a flag on a ``dn``    Bench run ``small_draws``             closed, bench at 5d09a50
                on every tile                      beat and costs no cycle; closed
                                                   slots drain through port B
-DR-4  high     Expanded vertices wrapped in       Signed 14.4 vertices; x at b0    Bench run ``edges``; model tests of   open
+DR-4  high     Expanded vertices wrapped in       Signed 14.4 vertices; x at b0    Bench run ``edges``; model tests of   closed, bench at 5d09a50
                unsigned 12.4                      from the unclamped vertex        widest lines and points at edges
-DR-5  medium   Configuration read after the       Shadow set, commit, two sets     Bench run ``commit`` with the output  open
+DR-5  medium   Configuration read after the       Shadow set, commit, two sets     Bench run ``commit`` with the output  closed, bench at 5d09a50
                stall point; a two-word scissor    and an epoch a primitive         held
                passed through an empty range
-DR-6  high     Count and sequence fields could    Full bit cuts at 4095; close at  Bench run ``one_band`` (5,000        open
+DR-6  high     Count and sequence fields could    Full bit cuts at 4095; close at  Bench run ``one_band`` (5,000         closed, bench at 5d09a50
                wrap without a flush               each half of the sequence range  primitives, sequence wrap)
-DR-7  high     A one-cycle reset left records on  Reset stretched to 16 cycles;    Bench run ``reset``; AXI write        open
+DR-7  high     A one-cycle reset left records on  Reset stretched to 16 cycles;    Bench run ``reset``; AXI write        closed, bench at 5d09a50
                the return bus; a core reset       port handshakes reset from the   racing a one-cycle pulse at both
                could drop BVALID                  first sampling register          ``aclk`` phases
-DR-8  high     One record a cycle a column held   Two record slots on ``rt``,      Bench run ``one_column``,             open
+DR-8  high     One record a cycle a column held   Two record slots on ``rt``,      Bench run ``one_column``,             closed, bench at 5d09a50
                a one-column flush stream to half  landing FIFOs and one strip      accept_pct printed
                rate                               queue over four banks (R2-4)
-DR-9  medium   The planned tile outline could     Outline sized from the           First synthesis and placement:        open
+DR-9  medium   The planned tile outline could     Outline sized from the           First synthesis and placement:        closed, run r06 (tile 82.5 x 69.1 um, 63.7%)
                not hold the cells at 62%          synthesised area                 area, utilisation, aspect
 ===== ======== ================================== ================================ ===================================== ==========
 
@@ -59,22 +60,22 @@ The following table lists the cases of the second review.
 ===== ======== ================================== ================================ ===================================== ==========
 Case  Severity Failing case                       Fix                              Test or run                           State
 ===== ======== ================================== ================================ ===================================== ==========
-R2-1  high     Tile and top each met a 3% IR      Level budgets of 1.5% from the   Sign-off ir at each level against     open
+R2-1  high     Tile and top each met a 3% IR      Level budgets of 1.5% from the   Sign-off ir at each level against     open, listed as ir_sum (3.2%)
                drop; their sum reached 4.5%       top supply to the tile pins      its share, summed by a project
                                                   and 1.5% inside the tile         script
-R2-2  high     A near-horizontal edge overflowed  An edge under half a pixel high  Model test and bench run ``edges``:   open
+R2-2  high     A near-horizontal edge overflowed  An edge under half a pixel high  Model test and bench run ``edges``:   closed, bench at 5d09a50
                its slope; band 0 of (0,31.9375),  gives both endpoints in place    band 0 gives columns 0 to 125, which
                (4000,32.0625), (0,64) lost        of its crossings, rounding       covers the exact 0 to 62
                columns 17 to 62                   outward
-R2-3  high     Each inserted draw change took a   The close is a flag on the next  Bench run ``draw_rate``: 16-band      open
+R2-3  high     Each inserted draw change took a   The close is a flag on the next  Bench run ``draw_rate``: 16-band      closed, bench at 5d09a50
                down-bus and stepper cycle, so     item's beat; only a draw end is  primitives, a new draw every ten,
                new draws every ten primitives     an item of its own               accept_pct 100
                reached only 91%
-R2-4  high     One record a column a cycle held   Two slots a column on ``rt``;    Bench run ``one_column``:             open
+R2-4  high     One record a column a cycle held   Two slots a column on ``rt``;    Bench run ``one_column``:             closed, bench at 5d09a50
                a one-column stream at 1.5 records landing FIFOs; one strip queue   accept_pct 100
                a cycle to 67%                     over four banks, four writes a
                                                   cycle
-R2-5  high     A one-cycle reset let ports accept Port handshake registers reset   Bench run ``reset``: one-cycle        open
+R2-5  high     A one-cycle reset let ports accept Port handshake registers reset   Bench run ``reset``: one-cycle        closed, bench at 5d09a50
                transfers that the delayed         at the first edge that samples   pulses at both ``aclk`` phases, an
                internal reset then erased         the reset, held until reset ends access in the first cycle after
 ===== ======== ================================== ================================ ===================================== ==========
@@ -88,18 +89,18 @@ lists what was found.
 ===== ======== ================================== ================================ ===================================== ==========
 Case  Severity Failing case                       Fix                              Test or run                           State
 ===== ======== ================================== ================================ ===================================== ==========
-R3-1  high     With closes on primitives, a tile  The close mask counts the slots  Bench runs ``small_draws`` and        open
+R3-1  high     With closes on primitives, a tile  The close mask counts the slots  Bench runs ``small_draws`` and        closed, bench at 5d09a50
                that owns no band of a closing     stepped since the previous       ``draw_rate`` end on STATUS.IDLE
                primitive still holds pending      close; every tile takes a
                records                            close-only entry and is charged
                                                   one credit a slot in its mask
-R3-2  high     Eight records a cycle can reach    Landing FIFO of 16 a column;     RTL assertions on landing and strip   open
+R3-2  high     Eight records a cycle can reach    Landing FIFO of 16 a column;     RTL assertions on landing and strip   closed, bench at 5d09a50
                the top, where the strip queue     hold at 4 records, or at 160     queue overflow in every bench run
                takes four                         free strip queue entries
-R3-3  medium   A primitive dropped by bound took  The close is carried to the      Model test and bench run ``edges``    open
+R3-3  medium   A primitive dropped by bound took  The close is carried to the      Model test and bench run ``edges``    closed, bench at 5d09a50
                its close with it, leaving a       next dispatched item
                draw's records open
-R3-4  medium   A sequence load could make a new   The first primitive after a      Bench run ``one_band``                open
+R3-4  medium   A sequence load could make a new   The first primitive after a      Bench run ``one_band``                closed, bench at 5d09a50
                primitive match a stale record's   loading commit closes
                stored next number
 ===== ======== ================================== ================================ ===================================== ==========

@@ -41,14 +41,15 @@ records a beat.
 
 The following table lists the levels.
 
-============ =================== ==========================================
-Level        Instances           Contents
-============ =================== ==========================================
-``tlr``      top                 input, expansion, bound, setup, admission,
-                                 dispatch, return, strip queue, output, AXI
-``tlr_tile`` ``u_tile_c<C>_r<R>`` feedthrough, capture, primitive FIFO,
-                                 stepper, span, merge, record queue
-============ =================== ==========================================
+============ ====================== =======================================
+Level        Instances              Contents
+============ ====================== =======================================
+``tlr``      top                    input, expansion, bound, setup,
+                                    admission, dispatch, return, strip
+                                    queue, output, AXI
+``tlr_tile`` ``u_tile_c<C>_r<R>``   feedthrough, capture, primitive FIFO,
+                                    stepper, span, merge, record queue
+============ ====================== =======================================
 
 Column C runs 0 to 3 from west to east and row R runs 0 to 3 from south to
 north. The tile with id ``t = 4R + C`` owns every band ``b`` with

@@ -24,18 +24,18 @@ Each case is a pair of text files in ``tests/cases/``, written by
 
 One command a line, fields in hexadecimal.
 
-========================== ================================================
-Line                       Meaning
-========================== ================================================
-``P <64 digits>``          offer this 256-bit primitive
-``W <3 digits> <8 digits>`` AXI write of a register; the bench first waits
-                           until every primitive offered so far is accepted,
-                           then writes with prim_valid low, waits for the
-                           response and goes on
-``R <2 digits>``           reset: rst_n low for this many clk cycles, at
-                           once, with traffic in flight
-``I <4 digits>``           offer nothing for this many cycles
-========================== ================================================
+============================ ==============================================
+Line                         Meaning
+============================ ==============================================
+``P <64 digits>``            offer this 256-bit primitive
+``W <3 digits> <8 digits>``  AXI write of a register; the bench first waits
+                             until every primitive offered so far is accepted,
+                             then writes with prim_valid low, waits for the
+                             response and goes on
+``R <2 digits>``             reset: rst_n low for this many clk cycles, at
+                             once, with traffic in flight
+``I <4 digits>``             offer nothing for this many cycles
+============================ ==============================================
 
 1.2 Expected records, ``NAME.exp``
 ----------------------------------

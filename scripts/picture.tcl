@@ -2,7 +2,8 @@
 # picture.tcl : layout picture of a DEF
 # ============================================================================
 # Run by openroad with QT_QPA_PLATFORM=offscreen; DEF and IMAGE name the
-# files, LEFS adds macro views, AREA {x0 y0 x1 y1} in um picks a close-up.
+# files, LEFS adds macro views, AREA {x0 y0 x1 y1} in um picks a close-up,
+# WIDTH sets the picture's width in pixels (1200 unless given).
 
 set lef_dir $::env(FLOW_HOME)/platforms/asap7/lef
 read_lef $lef_dir/asap7_tech_1x_201209.lef
@@ -27,4 +28,8 @@ foreach {control visible} {
 if {[info exists ::env(AREA)]} {
     lappend options -area $::env(AREA)
 }
-save_image -width 1200 {*}$options [file normalize $::env(IMAGE)]
+set width 1200
+if {[info exists ::env(WIDTH)]} {
+    set width $::env(WIDTH)
+}
+save_image -width $width {*}$options [file normalize $::env(IMAGE)]

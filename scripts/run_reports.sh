@@ -3,8 +3,10 @@
 # run_reports.sh : flat timing, neighbour and clock reports at SS and FF
 # ============================================================================
 # Usage: scripts/run_reports.sh [flat_timing] [neighbour_report] [clock_report]
-# Runs from any folder and writes to build/reports. A report that can't run
-# counts as failed, and the exit status is 1 if any report failed.
+# Runs from any folder and writes to build/reports. TILE_SIGNOFF and
+# TOP_SIGNOFF may name sign-off output folders whose netlists and extracted
+# parasitics are then used. A report that can't run counts as failed, and the
+# exit status is 1 if any report failed.
 
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -52,8 +54,18 @@ estimate_parasitics -placement -spef_file $::env(ESTIMATE)
 EOF
 
 prepare_level() {
-    local level=$1 dir=$2 flow_dir=$3
+    local level=$1 dir=$2 flow_dir=$3 signoff_dir=$4
     local newest database
+
+    # A sign-off run's own netlist and extracted parasitics come first: they
+    # are what that run judged, one SPEF a corner.
+    if [[ -n $signoff_dir && -f $signoff_dir/layout/final.v && -f $signoff_dir/parasitics/SS.spef ]]; then
+        netlist[$level]=$signoff_dir/layout/final.v
+        spef[$level]=$signoff_dir/parasitics/CORNER.spef
+        parasitics[$level]=extracted
+        origin[$level]="the sign-off run in $signoff_dir, $(date -r "$signoff_dir/layout/final.v" '+%F %T')"
+        return 0
+    fi
 
     newest=$(ls -t "$dir"/[0-9]*_*.odb 2>/dev/null | head -1)
     if [[ -f $dir/final.v && -f $dir/final.spef && ( -z $newest || $dir/final.spef -nt $newest ) ]]; then
@@ -81,8 +93,8 @@ prepare_level() {
     origin[$level]="$database, $(date -r "$database" '+%F %T')"
 }
 
-prepare_level tlr_tile "$tile_dir" flow/tile || exit 1
-prepare_level tlr "$top_dir" flow/top || exit 1
+prepare_level tlr_tile "$tile_dir" flow/tile "${TILE_SIGNOFF:-}" || exit 1
+prepare_level tlr "$top_dir" flow/top "${TOP_SIGNOFF:-}" || exit 1
 
 # ----------------------------------------------------------------------------
 # Reports, one session a corner
@@ -100,9 +112,9 @@ for report in "${reports[@]}"; do
         report_file=$REPORT_DIR/${report%_report}_$corner.txt
         rm -f "$report_file"
         CORNER=$corner \
-        TILE_NETLIST=${netlist[tlr_tile]} TILE_SPEF=${spef[tlr_tile]} \
+        TILE_NETLIST=${netlist[tlr_tile]} TILE_SPEF=${spef[tlr_tile]/CORNER/$corner} \
         TILE_PARASITICS=${parasitics[tlr_tile]} TILE_SOURCE=${origin[tlr_tile]} \
-        TOP_NETLIST=${netlist[tlr]} TOP_SPEF=${spef[tlr]} \
+        TOP_NETLIST=${netlist[tlr]} TOP_SPEF=${spef[tlr]/CORNER/$corner} \
         TOP_PARASITICS=${parasitics[tlr]} TOP_SOURCE=${origin[tlr]} \
             layout_session scripts/$report.tcl > "$log" 2>&1
         status=$?

@@ -1,0 +1,17 @@
+run,date,commit,level,stage,pfifo_depth,cells,area_um2,utilisation_pct,wns_ps,tns_ps,hold_ps,overflow,drc,note
+r01,2026-12-20,8c3be10,tlr_tile,synthesis,4,12338,2317.2,,,,,,,first synthesis; tile far under the 24000 estimate
+r01,2026-12-20,8c3be10,tlr,synthesis,4,28919,6162.6,,,,,,,top's own logic with the SRAMs; 226327 cells with 16 tiles
+r02,2026-12-20,8c3be10,tlr_tile,placement,4,13949,2855,58.0,41.8,0,,,,78.624 x 66.960 um; ideal clocks
+r02,2026-12-20,8c3be10,tlr,placement,4,41271,,,25.4,0,,,,350.352 x 345.600 um; tile by its SS view
+r03,2026-12-20,8c3be10,tlr_tile,clock tree trial,4,,,68,10.9,0,-79,,,stock tree 108 ps skew; hold repair stopped at 3017 buffers with 281 misses
+r06,2026-12-20,235a9a2,tlr_tile,synthesis,6,13360,2568.5,,,,,,,PFIFO_DEPTH 6
+r06,2026-12-20,235a9a2,tlr,synthesis,6,29017,6154,,,,,,,242777 cells with 16 tiles
+r06,2026-12-20,235a9a2,tlr_tile,placement,6,15457,,59.8,37.8,0,,,,82.512 x 69.120 um
+r06,2026-12-20,235a9a2,tlr_tile,clock tree repair,6,,3390,63,0.3,0,6.3,,,hold at FF
+r06,2026-12-20,235a9a2,tlr_tile,global route,6,,3410,64,-1.3,-2.2,8.1,0,,
+r06,2026-12-20,235a9a2,tlr_tile,detailed route,6,,3412,64,7.4,0,6.9,0,0,extracted
+r06,2026-12-20,235a9a2,tlr,placement,6,41107,,75.8,29.8,0,,,,365.904 x 365.040 um; strip 49.68 um
+r06,2026-12-20,235a9a2,tlr,clock tree repair,6,,,,1.4,0,6.0,,,
+r06,2026-12-20,235a9a2,tlr,global route,6,,,,-7.8,-32.1,-12.0,0,,hold at register-file inputs
+r06,2026-12-20,235a9a2,tlr,detailed route,6,51025,,,-7.3,,-3.0,,1748,flow estimate; markers at register-file pins
+r06,2026-12-20,235a9a2,tlr,sign-off timing,6,51025,,,6.6,0,4.1,,1748,signoff slack 36 of 36
