@@ -25,11 +25,32 @@ The strip was raised to 49.68 um and the gaps between register files to
 40 um; the banks are now placed so their M4 pins sit on tracks. Global
 routing then had no overflow.
 
-3. Open
-=======
+3. Cause of the markers
+=======================
 
-The kit's ``fakeregfile_128x64`` abstract puts each signal pin 24 nm from the
-end of its own M4 supply stripe, and the end-of-line rule is 25 nm, so every
-access on M4 breaks that rule. An access from M5 through a via onto the pin,
-or a halo that keeps other wires off the stripe ends, has not been tried.
-The markers are listed as pending.
+Each of the register file's 210 signal pins is a 24 x 24 nm M4 square at its
+left edge, and the bank's own M4 supply stripes end 24 nm beyond the pin
+edge. The router entered 491 of the 840 pins by a via from M5 on the pin's
+centre. The via's M4 pad (46 x 24 nm) is under the 2,000 nm2 minimum area,
+so the router added an M4 patch reaching 73 nm into the bank, over the
+stripe's end: shorts, spacing to the bank's obstruction (27 nm against 72)
+and end-of-line keep-out markers. Pins entered on M4 were clean.
+
+4. Fix and result
+=================
+
+A V4 obstruction 0.1 um either side of each bank's pin edge keeps vias off
+the pin column, so every pin is entered on M4 with 0.1 um of wire, which also
+meets the minimum area. On a one-bank test design the markers fell from 351
+(R0) and 395 (MY) to 0; an M4 obstruction over the stripe ends (942) and a
+placement halo (344) did not help. On the whole top (stages 1 to 14 rerun
+with the fix in ``flow/top/floorplan.tcl``, commit 7035bb7):
+
+====================== ============== ==============
+Figure                 Before         After
+====================== ============== ==============
+router markers         1,748          0
+vias on bank pins      491            0
+setup, flow estimate   -7.3 ps        +19.4 ps
+hold, flow estimate    -3.0 ps        +5.9 ps
+====================== ============== ==============
