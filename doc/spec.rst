@@ -380,6 +380,14 @@ is band ``first + 16 j`` with ``x_top = x_first + j * (slope << 9)`` and
 ``x_bot = x_top + (slope << 5)``. A close-only entry issues one step with
 no band. The entry leaves the FIFO at the end of the cycle of its last step.
 
+Stepping adds exact multiples of the slope, so the only error is the slope's
+rounding to 18 fraction bits: at most 2^-19 pixel a row, or 2^-7 pixel over
+4096 rows, under half a sub-pixel (1/32). This is the accumulation bound of
+the division-based DDA in the reference paper on a power-aware dynamically
+reconfigurable rendering engine, section II (algorithm level design), with
+its error term set to the slope's last bit. The outward margin E of section
+5.4 covers it.
+
 The occupancy in a cycle counts every entry written before it whose last
 step is in that cycle or later. An entry may be written only while the
 occupancy is below ``PFIFO_DEPTH``. The top guarantees this (section 7.2);
@@ -647,7 +655,11 @@ of that data flow.
 ---------
 
 The tile is about 1.2 times as wide as it is tall, and its core is sized for
-62% utilisation from the synthesised area. Every pin pair stands at one x on
+62% utilisation from the synthesised area. The synthesised tile (13,360 cells,
+2,568.5 um2 at ``PFIFO_DEPTH`` 6) grows by scan flops and by about 10% for the
+clock tree and hold repair, which gives a core of 79.92 x 66.96 um
+(5,351 um2) and a die of 82.512 x 69.120 um. The routed tile fills 63.7% of
+its core. Every pin pair stands at one x on
 the south and north edges, on M5 (M3 where tracks run short), grouped by
 field. Each edge's slope and x bits lie over that edge's stepper. The merge
 and the record queue sit near the south edge, where ``rt_out`` leaves.

@@ -15,3 +15,6 @@ r06,2026-12-20,235a9a2,tlr,clock tree repair,6,,,,1.4,0,6.0,,,
 r06,2026-12-20,235a9a2,tlr,global route,6,,,,-7.8,-32.1,-12.0,0,,hold at register-file inputs
 r06,2026-12-20,235a9a2,tlr,detailed route,6,51025,,,-7.3,,-3.0,,1748,flow estimate; markers at register-file pins
 r06,2026-12-20,235a9a2,tlr,sign-off timing,6,51025,,,6.6,0,4.1,,1748,signoff slack 36 of 36
+r07,2026-12-20,7035bb7,tlr,detailed route,6,,,,19.4,0,5.9,0,0,V4 kept off the register files' pin columns; flow estimate
+r07,2026-12-20,7035bb7,tlr,sign-off,6,,,,23.6,0,5.5,0,,slack 36 of 36; routing and lvs pass; clock slew 33 pins over 60 ps at TT
+r07,2026-12-20,7e0e295,tlr_tile,sign-off,6,13360,3385.1,63.7,10.8,0,6.2,0,0,SIGNOFF PASS
