@@ -54,3 +54,16 @@ vias on bank pins      491            0
 setup, flow estimate   -7.3 ps        +19.4 ps
 hold, flow estimate    -3.0 ps        +5.9 ps
 ====================== ============== ==============
+
+5. Clock slew after the fix
+===========================
+
+The sign-off run on the rerouted top (``build/signoff/tlr_final``) passes
+routing, LVS and slack, and fails the clock slew limit at TT on 33 of 10,057
+clock pins (worst 92 ps against 60). The register files' clock pins are
+disconnected before the tree and hung on the nearest register leaf after it;
+bank 1's two pins sit on ``clknet_leaf_57_clk`` with the column-1 return
+registers, and the wire out to the bank is the likely cause of the slow
+edges; no report of that leaf alone has confirmed it yet. The next step is
+a buffer of their own for the banks' clock pins, as a scripted ECO on the
+routed database.

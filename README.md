@@ -56,6 +56,7 @@ measured results.
 |---|---|---|---|
 | Core clock at SS (0.63 V, 100 C) | 889 ps | tile setup slack +10.8 ps; top +23.6 ps | sign-off slack, tile and top |
 | Hold, worst corner | 0 ps | tile +6.2 ps; top +5.5 ps (both at FF) | sign-off slack |
+| Setup at FF, hold at SS | 0 ps | tile +141.6 ps and +26.9 ps; top +205.0 ps and +18.6 ps | sign-off slack |
 | Uncertainty, derates, port budgets | 25/8 ps, 5%, 400/355/890 ps | met | sign-off sdc and constrained, both levels |
 | Throughput, up to 16 bands, 2 records a cycle | 1 primitive a cycle | 100% (workload), 100% (one column at 1.5 records a cycle), 100% (new draw every ten) | bench, 5d09a50 |
 | Tile cells (estimate) | 24,000 | 13,360 synthesised at `PFIFO_DEPTH` 6 (12,338 at 4) | r01, r06 |
@@ -71,6 +72,7 @@ measured results.
 | Clock slew at registers, TT | 60 ps | tile met; top 92 ps on 33 of 10,057 pins (open) | sign-off clocks |
 | SLVT share | at most 28% | tile 12.8%, top 10.4% | Vt-share script, routed |
 | IR drop | 3% per rail, both levels together | tile 0.34% + top 2.88% = 3.2% (open) | sign-off ir |
+| Power, workload at TT | none | tile 5.44 mW; top 145.6 mW with its 16 tiles (layout before the register-file fix) | sign-off power, tile final and top's run of r04 |
 | Span merge | 1 cycle | 1 cycle | RTL, specification 5.5 |
 | Column crossing | at most 5 cycles each way | 4 down, 4 up | RTL, specification 7.3 |
 | Neighbour setup and hold | met at SS and FF, per boundary | all 32 met; least hold 22.9 ps (FF), least setup 172.6 ps (SS) | neighbour report, extracted |
