@@ -208,7 +208,7 @@ top-picture: $(TOP_DIR)/14_finish.odb
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-# The model tests, the bench and mutants, the tile through placement with
+# The model tests, the bench, coverage and mutants, the tile through placement with
 # its floorplan and scan targets, both levels' constraints (the top's on its
 # synthesised netlist, without the tile's views) and the proof of the placed
 # tile's netlist. The checks of the RTL and the layout steps run side by
@@ -226,7 +226,7 @@ ci:
 	        echo "MISS $$name, listed in signoff/pending (see $(CI_DIR)/$$name.log)"; \
 	    else echo failed > $(CI_DIR)/$$name.status; echo "FAIL $$name (see $(CI_DIR)/$$name.log)"; fi; }; \
 	{ step model      python3 -m pytest -q -p no:cacheprovider model; \
-	  step top-bench  signoff run signoff/tlr.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_tlr -j 4; \
+	  step top-bench  signoff run signoff/tlr.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_tlr -j 4; \
 	  step tile-bench signoff run signoff/tlr_tile.toml --only lock,design,bench --out $(BUILD)/signoff/ci_tlr_tile -j 4; } & \
 	{ step tile-place $(MAKE) --no-print-directory tile-repair; \
 	  step tile-check $(MAKE) --no-print-directory tile-check; \

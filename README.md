@@ -97,7 +97,8 @@ the `signoff` command, which is the project's sign-off.
 |---|---|
 | `make ci` | the test command: model tests, bench, coverage and mutants, the tile through placement with its floorplan check, early constraint checks and equivalence |
 | `make tile-synth`, `make top-synth` | synthesis of each level |
-| `make tile-finish`, `make top-finish` | each level through routing, final DEF, GDS, netlist and parasitics |
+| `make tile-gds`, `make top-gds` | each level through routing to its final DEF, netlist, parasitics and GDS; `make tile-abstract` writes the tile's LEF and Liberty views |
+| `make handoff` | the hand-off views: GDS, LEF, Liberty, netlists, SPEF and SDC |
 | `make reports` | flat timing, neighbour timing and clock reports |
 | `make signoff` | every level from a clean checkout to GDS, then `signoff run` at both levels |
 
