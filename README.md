@@ -32,7 +32,8 @@ LVS, timing in both modes at SS, TT and FF, electrical, constraints,
 equivalence, gate-level simulation, power and IR pass. Flat timing across
 the hierarchy, all 32 tile boundaries, and clock insertion and skew over both
 levels meet their limits on extracted parasitics. `make ci` passed on a fresh
-clone (7 passed, 0 failed, 1 listed miss). RTL freeze is declared at commit
+clone of commit a38d1a2 in about 27 minutes (7 passed, 0 failed, 1 listed
+miss; `runs/excerpts/ci_dry_run.txt`). RTL freeze is declared at commit
 07ee4a7: a later RTL change needs a reason from a report, a review or a
 failing test.
 
