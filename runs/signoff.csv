@@ -1,4 +1,24 @@
 name,figure,value
+tlr,bench_accept_pct,100
+tlr,bench_commit_wait_aclk,217
+tlr,bench_cycles,4279
+tlr,bench_draw_rate_accept_pct,100
+tlr,bench_draw_rate_flush_rate,157
+tlr,bench_flush_rate,102
+tlr,bench_one_column_accept_pct,100
+tlr,bench_one_column_flush_rate,148
+tlr,cell_area_um2,7720.96
+tlr,core_area_um2,131995
+tlr,die_area_um2,133570
+tlr,excepted_endpoints,16
+tlr,exceptions,3
+tlr,hold_slack_ns,0.005519
+tlr,period_ns,0.889
+tlr,power_mw,145.668
+tlr,setup_slack_ns,0.023637
+tlr,synth_cells,28997
+tlr,timed_endpoints,57798
+tlr,wire_length_um,571209
 tlr_tile,bench_accept_pct,100
 tlr_tile,bench_cycles,4279
 tlr_tile,bench_flush_rate,102

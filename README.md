@@ -38,9 +38,11 @@ miss; `runs/excerpts/ci_dry_run.txt`). RTL freeze is declared at commit
 failing test.
 
 **Open.** The design is **not signed off**. At the top, 33 of 10,057 clock
-pins exceed the 60 ps slew limit at TT (worst 92 ps), and the top's DRC
-has not completed: the deck was still checking its 274 windows of 10 um
-when these figures were committed. The
+pins exceed the 60 ps slew limit at TT (worst 92 ps), and the DRC deck
+finds 450 markers of M7.W.2 (M7 wider than 640 nm) in the top strip. The
+top's whole sign-off run (`runs/excerpts/signoff_tlr.txt`) gives SIGNOFF FAIL
+on these two checks; its routing and LVS failures were two pending rows that
+the fix had made stale, and are gone. The
 top's IR drop of 2.88% plus the tile's 0.34% exceeds the 3% per rail of the
 statement of work, split 1.5% + 1.5% in the specification. The top's tree
 reaches the tile clock pins at up to 257 ps at SS against the 245 ps of the
@@ -73,12 +75,12 @@ measured results.
 | Clock slew at registers, TT | 60 ps | tile met; top 92 ps on 33 of 10,057 pins (open) | sign-off clocks |
 | SLVT share | at most 28% | tile 12.8%, top 10.4% | Vt-share script, routed |
 | IR drop | 3% per rail, both levels together | tile 0.34% + top 2.88% = 3.2% (open) | sign-off ir |
-| Power, workload at TT | none | tile 5.44 mW; top 145.6 mW with its 16 tiles (layout before the register-file fix) | sign-off power, tile final and top's run of r04 |
+| Power, workload at TT | none | tile 5.44 mW; top 145.7 mW with its 16 tiles | sign-off power |
 | Span merge | 1 cycle | 1 cycle | RTL, specification 5.5 |
 | Column crossing | at most 5 cycles each way | 4 down, 4 up | RTL, specification 7.3 |
 | Neighbour setup and hold | met at SS and FF, per boundary | all 32 met; least hold 22.9 ps (FF), least setup 172.6 ps (SS) | neighbour report, extracted |
 | Flat timing across the hierarchy | met | setup +19.4 ps (SS), hold +5.5 ps (FF) | flat timing report, extracted |
-| Sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS; top not passed (clock slew, DRC incomplete) | sign-off |
+| Sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS; top SIGNOFF FAIL on clock slew and DRC | sign-off |
 
 The tile estimate of 24,000 cells is corrected to the synthesised figure:
 with `PFIFO_DEPTH` at its largest allowed value the tile is 13,360 cells, and
