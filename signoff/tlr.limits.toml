@@ -1,10 +1,13 @@
 # Sign-off limits of the top level (tlr), from the statement of work.
 kind = "block"
 kit = "asap7"
-cells = 30000                 # twice the estimate of 15,000 cells of the top's own logic
+cells = 58000                 # twice the top's own synthesised size of 29,017 cells, which
+                              # replaces the estimate of 15,000 (four landing FIFOs of the
+                              # two-slot return bus)
 
 [limits]
-ir_drop_pct = 3               # IR drop at most 3% per rail
+ir_drop_pct = 2.0             # the top's share of the 3% per rail: its supply to the tile pins;
+                              # the tile takes 1.0% inside
 
 [routing]
 top_layer = "M7"              # top signals up to M7; M8 and M9 carry power only
@@ -52,3 +55,23 @@ output_ns = [0.0, 0.890]
 [[goal]]                      # one primitive accepted every cycle in the workload run
 figure = "bench_accept_pct"
 min = 100
+
+[[goal]]                      # the same, with a new draw every ten primitives
+figure = "bench_draw_rate_accept_pct"
+min = 100
+
+[[goal]]                      # the same, with the records of one column only
+figure = "bench_one_column_accept_pct"
+min = 100
+
+[[goal]]                      # the same at the flush-rate limit: run peak_flush, primitives up
+figure = "bench_peak_flush_accept_pct"   # to 16 bands tall, records flushed at 1.9 to 2
+min = 100                     # a cycle on average
+
+[[goal]]                      # run peak_flush reaches the flush-rate limit: at least
+figure = "bench_peak_flush_flush_rate"   # 190 records per 100 cycles
+min = 190
+
+[[goal]]                      # block outline: four columns of four tiles at the 62% outline
+figure = "die_area_um2"       # (83.5 x 69.6 um), 8 um channels, a 49.68 um top strip
+max = 135500

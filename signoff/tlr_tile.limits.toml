@@ -1,10 +1,12 @@
 # Sign-off limits of the tile partition (tlr_tile), from the statement of work.
 kind = "block"
 kit = "asap7"
-cells = 48000                 # twice the estimate of 24,000 cells per tile
+cells = 27000                 # twice the tile's synthesised size of 13,360 cells at PFIFO_DEPTH 6,
+                              # which replaces the estimate of 24,000
 
 [limits]
-ir_drop_pct = 3               # IR drop at most 3% per rail
+ir_drop_pct = 1.0             # the tile's share of the 3% per rail: its pins to its rails;
+                              # the top takes 2.0% from its supply to the tile pins
 
 [routing]
 top_layer = "M6"              # the tile uses M1 to M6
@@ -21,3 +23,7 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.025]
+
+[[goal]]                      # outline at the 62% utilisation of the statement of work:
+figure = "die_area_um2"       # routed cell area 3,385 um2 / 0.62 = 5,460 um2 of core, plus
+max = 5815                    # a ring of 355 um2 between core and die
