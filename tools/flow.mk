@@ -1,12 +1,14 @@
 # ============================================================================
-# flow.mk : tool commands of the synthesis, layout and proof steps
+# flow.mk : tool commands of synthesis, layout, proof and scan test
 # ============================================================================
 # Synthesis runs gatesyn on tools/synth.tcl with 4 threads; every layout stage
-# runs one script of flow/ in laypnr with 8 threads, and eqcheck takes 8.
+# runs one script of flow/ in laypnr with 8 threads, eqcheck takes 8 and the
+# scan test's simulation in poppy 4.
 
 SYNTH_THREADS := 4
 PNR_THREADS   := 8
 PROOF_THREADS := 8
+SIM_THREADS   := 4
 
 # $(call synthesize,TOP,SDC,NETLIST,FILES,BOXES,MACRO_LIBS)
 synthesize = gatesyn tools/synth.tcl top $(1) sdc $(2) netlist $(3) \
@@ -59,3 +61,14 @@ endef
 
 # $(call prove,JOB_DIR)
 prove = cd "$$(realpath $(1))" && eqcheck --config job.yaml > eqcheck.out 2>&1
+
+# ----------------------------------------------------------------------------
+# Scan shift test
+# ----------------------------------------------------------------------------
+# Four-state simulation from unknown flops, without cell delays or timing
+# checks (-nospecify): the shift timing is the sign-off's. poppy exits 1 when
+# the bench calls $error.
+
+# $(call scan_shift,DIR)
+scan_shift = poppy sim -f $(1)/files.f -f $(1)/plusargs.f --top tlr_scan_tb -nospecify \
+             --threads $(SIM_THREADS) > $(1)/sim.log 2>&1
