@@ -206,6 +206,29 @@ top-picture: $(TOP_DIR)/14_finish.odb
 	    openroad -no_splash -exit scripts/picture.tcl > $(TOP_DIR)/picture.log 2>&1
 
 # ----------------------------------------------------------------------------
+# Scan shift test
+# ----------------------------------------------------------------------------
+# A pattern through each of the 20 chains of the routed top and its sixteen
+# tiles in shift mode, each chain's length checked against the stitch logs.
+# Another netlist or log can be given on the command line.
+SCAN_DIR       := $(BUILD)/scan
+SCAN_TOP       := $(TOP_DIR)/final.v
+SCAN_TILE      := $(TILE_DIR)/final.v
+SCAN_TOP_PLAN  := $(TOP_DIR)/7_stitch.log
+SCAN_TILE_PLAN := $(TILE_DIR)/11_restitch.log
+
+.PHONY: scan-test
+
+scan-test: $(SCAN_TOP) $(SCAN_TILE) $(SCAN_TOP_PLAN) $(SCAN_TILE_PLAN)
+	scripts/scan_inputs.sh $(SCAN_DIR) $(SCAN_TOP) $(SCAN_TILE) $(SCAN_TOP_PLAN) $(SCAN_TILE_PLAN)
+	@$(call scan_shift,$(SCAN_DIR)); status=$$?; \
+	grep -E '^(PASS|FAIL|SCAN) ' $(SCAN_DIR)/sim.log; \
+	if [ $$status -ne 0 ] || ! grep -q '^SCAN PASS' $(SCAN_DIR)/sim.log; then \
+	    grep -q '^SCAN ' $(SCAN_DIR)/sim.log || echo "SCAN FAIL: no verdict, exit $$status (see $(SCAN_DIR)/sim.log)"; \
+	    exit 1; \
+	fi
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 # The model tests, the bench, coverage and mutants, the tile through placement with
@@ -248,11 +271,11 @@ reports: $(TILE_DIR)/final.gds $(TOP_DIR)/final.gds
 	TILE_SIGNOFF=$(BUILD)/signoff/tlr_tile TOP_SIGNOFF=$(BUILD)/signoff/tlr scripts/run_reports.sh
 
 # Every level from a clean checkout to GDS, then the sign-off command at each
-# level, tile first, and the project's own reports.
+# level, tile first, and the project's own reports and scan test.
 signoff: tile-gds tile-abstract top-gds
 	signoff run signoff/tlr_tile.toml -j 8
 	signoff run signoff/tlr.toml -j 8
-	$(MAKE) --no-print-directory reports tile-check top-check
+	$(MAKE) --no-print-directory reports tile-check top-check scan-test
 
 # The views handed to chip integration.
 handoff: tile-gds tile-abstract top-gds

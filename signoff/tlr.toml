@@ -94,3 +94,23 @@ reason = "reserved primitive bits 255:202 are ignored, AXI byte-address bits 1:0
 what   = "constant_output"
 names  = ["s_axi_bresp", "s_axi_rresp"]
 reason = "every AXI response is OKAY (interface, section 1.4)"
+
+# ----------------------------------------------------------------------------
+# Scan shift test
+# ----------------------------------------------------------------------------
+# The project's own gate-level test of the chains runs on the routed
+# netlists of both levels. It must pass as built, and fail when one link of
+# a tile chain skips a flop or one link of a top chain is tied low.
+[[fault]]
+name    = "scan_tile_link_skipped"
+build   = "python3 tests/cases/scan_fault.py build/tlr_tile/final.v skip"
+command = "make scan-test"
+says    = "FAIL chain"
+needs   = ["build/tlr/final.v", "build/tlr_tile/final.v"]
+
+[[fault]]
+name    = "scan_top_link_open"
+build   = "python3 tests/cases/scan_fault.py build/tlr/final.v open"
+command = "make scan-test"
+says    = "FAIL chain"
+needs   = ["build/tlr/final.v", "build/tlr_tile/final.v"]

@@ -103,6 +103,7 @@ the `signoff` command, which is the project's sign-off.
 | `make tile-gds`, `make top-gds` | each level through routing to its final DEF, netlist, parasitics and GDS; `make tile-abstract` writes the tile's LEF and Liberty views |
 | `make handoff` | the hand-off views: GDS, LEF, Liberty, netlists, SPEF and SDC |
 | `make reports` | flat timing, neighbour timing and clock reports |
+| `make scan-test` | a pattern through each of the 20 scan chains of the routed netlists in shift mode, with each chain's length against the stitch plan |
 | `make signoff` | every level from a clean checkout to GDS, then `signoff run` at both levels |
 
 `.ci/run` installs what it needs and runs `make ci`.
