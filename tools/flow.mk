@@ -24,6 +24,14 @@ layout = BUILD_DIR=$(1) FLOW_DIR=$(4) laypnr -threads $(PNR_THREADS) -no_splash 
 # shift is held off, and the scan outputs, which the RTL ties low, are left
 # out of both sides. Registers without a reset (the FIFO and queue words)
 # may power up as the reset leaves them.
+#
+# An x of the reference may take any value (golden_x: dont_care), as the
+# help of gatesyn ref asks where its findings name x. Its only x are the
+# FIFO's head reads at a read pointer of 6 or 7, past the end of the six
+# entries (SV-276): the language leaves that value open and the netlist
+# picks one. Under golden_x: free the netlist had to match every value
+# there, and the proof ended undecided at its budget. The tile's proof
+# stops where the reference has any other x.
 
 comma := ,
 empty :=
@@ -43,7 +51,7 @@ define proof_job
 	    "verilog_design2_top: '$(2)'" \
 	    "liberty_files: [$(subst $(space),$(comma)$(space),$(foreach lib,$(3),'$(lib)'))]" \
 	    "mode: replace" \
-	    "golden_x: free" \
+	    "golden_x: dont_care" \
 	    "coarse_cells: true" \
 	    "clock: ['$(4)']" \
 	    "reset: {$(5): 0}" \
