@@ -130,6 +130,9 @@ tile-proof: $(TILE_DIR)/9_repair.odb
 	cp $(TILE_DIR)/9_repair.v $(TILE_PROOF)/in/net.v
 	python3 -c 'import sys; p = sys.argv[1]; s = open(p).read(); s = s.replace(",\n    scan_out);", ");", 1).replace(" output [3:0] scan_out;", " wire [3:0] scan_out;", 1); open(p, "w").write(s)' $(TILE_PROOF)/in/net.v
 	$(call reference,tlr_tile,$(KIT_SS_LIBS),$(TILE_FILES),$(TILE_PROOF)/in/ref.v,scan_out)
+	@# The job lets the reference's x take any value: stop at any x but the FIFO's head reads
+	! grep -E '^(x|z|undriven|full_case|parallel_case) ' $(TILE_PROOF)/in/ref.v.findings | grep -vxE 'x (Index in tlr_tile|u_fifo\.head_[a-z_]+)'
+	! grep 'SV-276' $(TILE_PROOF)/in/ref.v.log | grep -v 'tlr_tile_fifo.sv:[0-9]*: this read of stored_'
 	$(call proof_job,$(TILE_PROOF)/job.yaml,tlr_tile,$(KIT_SS_LIBS),clk,rst_n)
 	$(call prove,$(TILE_PROOF))
 
