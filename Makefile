@@ -247,15 +247,79 @@ ci:
 reports: $(TILE_DIR)/final.gds $(TOP_DIR)/final.gds
 	TILE_SIGNOFF=$(BUILD)/signoff/tlr_tile TOP_SIGNOFF=$(BUILD)/signoff/tlr scripts/run_reports.sh
 
-# Every level from a clean checkout to GDS, then the sign-off command at each
-# level, tile first, and the project's own reports.
-signoff: tile-gds tile-abstract top-gds
+# Every level from a clean checkout to GDS and its hand-off views, then the
+# sign-off command at each level, tile first, and the project's own reports.
+# The views are built first, because the sign-off compares the committed
+# copies in handoff/ with them.
+signoff: tile-gds tile-abstract top-gds handoff-views
 	signoff run signoff/tlr_tile.toml -j 8
 	signoff run signoff/tlr.toml -j 8
 	$(MAKE) --no-print-directory reports tile-check top-check
 
-# The views handed to chip integration.
-handoff: tile-gds tile-abstract top-gds
-	@ls -l $(TOP_DIR)/final.gds $(TOP_DIR)/final.v $(TOP_DIR)/final.spef $(TOP_DIR)/synth.v \
-	       $(TILE_DIR)/final.gds $(TILE_DIR)/tlr_tile.lef $(TILE_VIEWS) $(TILE_DIR)/final.spef \
-	       constraints/*.sdc
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# Every view goes to build/handoff. The small text views (the tile's LEF and
+# Liberty, the top's SDC of each mode) are copied to handoff/ and committed,
+# and the manifest there lists every view with its size and checksum.
+# ASAP7 has one set of extraction rules, so the parasitics of the three
+# corners are one extraction under three names.
+HANDOFF_DIR     := $(BUILD)/handoff
+HANDOFF_CORNERS := ss tt ff
+HANDOFF_SMALL   := $(HANDOFF_DIR)/tlr_tile.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/tlr_tile_$(corner).lib) \
+                   $(HANDOFF_DIR)/tlr_func.sdc $(HANDOFF_DIR)/tlr_shift.sdc
+HANDOFF_LARGE   := $(foreach level,tlr tlr_tile,$(HANDOFF_DIR)/$(level).gds $(HANDOFF_DIR)/$(level).v $(HANDOFF_DIR)/$(level)_physical.v \
+                     $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(level)_$(corner).spef))
+
+.PHONY: handoff-views
+
+handoff-views: $(HANDOFF_SMALL) $(HANDOFF_LARGE)
+
+handoff: handoff-views scripts/handoff_manifest.sh
+	cp $(HANDOFF_SMALL) handoff/
+	scripts/handoff_manifest.sh $(HANDOFF_SMALL) $(HANDOFF_LARGE) > handoff/manifest.txt
+
+# Tile abstract and timing views, under the project's banner
+$(HANDOFF_DIR)/tlr_tile.lef: $(TILE_DIR)/tlr_tile.lef scripts/handoff_header.tcl
+	@mkdir -p $(@D)
+	tclsh scripts/handoff_header.tcl $< $@ "abstract of the tile partition"
+
+$(HANDOFF_DIR)/tlr_tile_%.lib: $(TILE_DIR)/tlr_tile_%.lib scripts/handoff_header.tcl
+	@mkdir -p $(@D)
+	tclsh scripts/handoff_header.tcl $< $@ "timing view of the tile partition, corner $*"
+
+# Top constraints of each mode, standing alone
+$(HANDOFF_DIR)/tlr_%.sdc: constraints/tlr_%.sdc $(TOP_DIR)/14_finish.odb $(TILE_VIEWS) \
+                          scripts/handoff_sdc.tcl scripts/handoff_header.tcl
+	@mkdir -p $(@D)
+	MODE=$* OUT=$(TOP_DIR)/handoff_$*.sdc $(call layout,$(TOP_DIR),scripts/handoff_sdc.tcl,$(TOP_DIR)/handoff_$*.log,flow/top)
+	tclsh scripts/handoff_header.tcl $(TOP_DIR)/handoff_$*.sdc $@ "top constraints, mode $*" \
+	    "The reason for each exception is given in constraints/tlr_$*.sdc."
+
+# Netlists with and without physical cells
+$(HANDOFF_DIR)/tlr.v $(HANDOFF_DIR)/tlr_physical.v &: $(TOP_DIR)/14_finish.odb scripts/handoff_netlist.tcl
+	@mkdir -p $(@D)
+	STAGE=14_finish NETLIST=$(HANDOFF_DIR)/tlr.v PHYSICAL=$(HANDOFF_DIR)/tlr_physical.v \
+	    $(call layout,$(TOP_DIR),scripts/handoff_netlist.tcl,$(TOP_DIR)/handoff_netlist.log,flow/top)
+
+$(HANDOFF_DIR)/tlr_tile.v $(HANDOFF_DIR)/tlr_tile_physical.v &: $(TILE_DIR)/15_finish.odb scripts/handoff_netlist.tcl
+	@mkdir -p $(@D)
+	STAGE=15_finish NETLIST=$(HANDOFF_DIR)/tlr_tile.v PHYSICAL=$(HANDOFF_DIR)/tlr_tile_physical.v \
+	    $(call layout,$(TILE_DIR),scripts/handoff_netlist.tcl,$(TILE_DIR)/handoff_netlist.log,flow/tile)
+
+# Layouts (the top's with the sixteen tiles merged) and parasitics
+$(HANDOFF_DIR)/tlr.gds: $(TOP_DIR)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/tlr_tile.gds: $(TILE_DIR)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/tlr_$(corner).spef): $(TOP_DIR)/14_finish.odb
+	@mkdir -p $(@D)
+	cp $(TOP_DIR)/final.spef $@
+
+$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/tlr_tile_$(corner).spef): $(TILE_DIR)/15_finish.odb
+	@mkdir -p $(@D)
+	cp $(TILE_DIR)/final.spef $@

@@ -94,3 +94,12 @@ reason = "reserved primitive bits 255:202 are ignored, AXI byte-address bits 1:0
 what   = "constant_output"
 names  = ["s_axi_bresp", "s_axi_rresp"]
 reason = "every AXI response is OKAY (interface, section 1.4)"
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# The top's constraints of each mode, written to stand alone, are committed
+# in handoff/ and equal the ones that make handoff builds from the routed top.
+[[rebuilt]]
+committed = "handoff/tlr_*.sdc"
+built     = "build/handoff/tlr_*.sdc"

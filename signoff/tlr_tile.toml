@@ -41,3 +41,16 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops replace the flops and the chains are stitched by the layout stages"
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# The tile's abstract and timing views are committed in handoff/, and equal
+# the ones that make handoff builds from the routed tile.
+[[rebuilt]]
+committed = "handoff/tlr_tile.lef"
+built     = "build/handoff/tlr_tile.lef"
+
+[[rebuilt]]
+committed = "handoff/tlr_tile_*.lib"
+built     = "build/handoff/tlr_tile_*.lib"
