@@ -142,6 +142,7 @@ tile-check: $(TILE_DIR)/9_repair.odb
 tile-vt: $(TILE_DIR)/9_repair.odb
 	tclsh scripts/vt_share.tcl $(TILE_DIR)/9_repair.def
 
+# Pictures of placement and routing: final_placement.png and final_routing.png
 tile-picture: $(TILE_DIR)/15_finish.odb
 	QT_QPA_PLATFORM=offscreen DEF=$(TILE_DIR)/final.def IMAGE=$(TILE_DIR)/final.png \
 	    openroad -no_splash -exit scripts/picture.tcl > $(TILE_DIR)/picture.log 2>&1
@@ -200,6 +201,7 @@ top-clock: $(TOP_DIR)/14_finish.odb
 top-vt: $(TOP_DIR)/9_repair.odb
 	tclsh scripts/vt_share.tcl $(TOP_DIR)/9_repair.def
 
+# Pictures of placement and routing: final_placement.png and final_routing.png
 top-picture: $(TOP_DIR)/14_finish.odb
 	QT_QPA_PLATFORM=offscreen DEF=$(TOP_DIR)/final.def IMAGE=$(TOP_DIR)/final.png \
 	    LEFS="$(KIT_LEF)/fakeregfile_128x64.lef $(TILE_DIR)/tlr_tile.lef" \

@@ -6,76 +6,317 @@
 Jamesonite-TLR: integration notes
 ==================================
 
-1. Clocks and reset
-===================
+Jamesonite-TLR is delivered as one hard macro ``tlr`` on ASAP7. It holds
+sixteen copies of the hardened tile partition ``tlr_tile`` in four columns
+of four, and a top strip on the south edge with four 128 x 64 register files
+and the top's own logic. The core clock ``clk`` runs at 1.125 GHz (889 ps)
+at SS, 0.63 V, 100 C. The figures that come from the current layouts are
+collected in section 11, because they will be measured again after the
+final rebuild. Every other figure is set by the specification or the flow's
+scripts.
 
-``aclk`` must be ``clk`` divided by two from the same source, with rising
-edges aligned at the block's pins. The block has no synchroniser between the
-two domains, so a phase error between them is taken from the timing budget of
-every path between the AXI slave and the core. Balance the two clock pins of
-the block within the skew that the chip's clock plan allows between
-synchronous domains.
+1. Instantiation
+================
 
-``rst_n`` is synchronous to ``clk``. Any assertion, even of one cycle, resets
-the whole block for at least 16 cycles and is seen by the AXI slave at the
-next aligned edge. An AXI master on ``aclk`` that samples the reset only at
-its own edges may miss a one-cycle pulse: it then sees its ready signals low
-until the block's reset has ended, and a transfer that it had in flight is
-abandoned with no response.
+The following table gives what the chip's floorplan needs.
 
-2. Ports and budgets
-====================
+======================== ==================================================
+Item                     Value
+======================== ==================================================
+cell                     ``tlr``, orientation R0 (ports to the south)
+outline                  365.904 x 365.040 um, rectangle
+signal pins              every port on the south edge, on M5
+routing inside           M1 to M7; M7 is the only layer over the tiles
+supply                   ``VDD`` and ``VSS`` on the block's M9 straps
+power mesh               M8 and M9 over the whole block
+hard macros inside       16 ``tlr_tile``, 4 ``fakeregfile_128x64``
+======================== ==================================================
 
-Every port is on the south edge of the block. The following table gives the
-time that the block leaves outside it, from the mean clock arrival at its
-port registers.
+The outline and the channels below are those of run ``r06`` and the
+floorplan check of the placed top. The block leaves no routing resource to
+the chip below M9. The chip's supply must land on the M9 straps of both
+nets.
 
-================== ============ =============
-Interface          Clock        Outside
-================== ============ =============
-prim_*             clk          400 ps
-strip_*            clk          355 ps
-s_axi_*            aclk         890 ps
-rst_n, scan_*      clk          400 ps
-================== ============ =============
+The register files are the kit's ``fakeregfile_128x64``, which has a LEF
+and a Liberty view but no layout. In the GDS they are empty cells of that
+name, and the chip must place the memory's own layout in them. Timing
+through them rests on a Liberty with one set of figures for every corner,
+derated by 10% each way in the constraints, so every figure through them is
+an estimate.
 
-Inputs are timed as driven by ``BUFx4_ASAP7_75t_L`` and outputs as loading
-10 fF. Every AXI input goes straight to a register and every AXI output comes
-straight from one.
+2. Clocks
+=========
 
-3. Views handed over
-====================
+The block has two clock ports, both on the south edge. The following table
+gives them in each mode.
 
-The following table lists the views that ``make handoff`` builds.
+======== ================= ================= ============================
+Clock    func              shift             Use
+======== ================= ================= ============================
+``clk``  889 ps            10 ns             core, every tile, SRAMs,
+                                             primitive and strip ports
+``aclk`` 1.778 ns, ``clk`` 10 ns, equal to   AXI4-Lite slave
+         divided by 2      ``clk``
+======== ================= ================= ============================
 
-=================== ==============================================
-View                Contents
-=================== ==============================================
-GDS                 the top with the tile's layout merged
-LEF                 the tile's abstract
-Liberty             the tile at SS, TT and FF, one corner a session
-netlists            the top's synthesised and final netlists
-SPEF                the top's and the tile's parasitics
-SDC                 each level's constraints, ``func`` and ``shift``
-=================== ==============================================
+``aclk`` must come from the same source as ``clk``, with rising edges
+aligned at the block's pins. It is declared as a generated clock of ``clk``
+and the two are timed as one synchronous system: there is no synchroniser
+between them. A phase error between the two pins is taken from the budget
+of every path between the AXI slave and the core, so the two pins must be
+balanced within the skew that the chip allows between synchronous domains.
+In shift mode both clocks run at 10 ns with edges aligned.
 
-Timing through the SRAMs rests on the kit's ``fakeregfile_128x64`` Liberty,
-which has one set of figures for every corner. Figures through them are
-estimates.
+Inside the block the tree serves both clocks. Its insertion delay is at most
+595 ps to any register, and at most 350 ps inside a tile, with 100 ps of
+skew over both levels (specification, section 10.5).
 
-4. Power
+3. Reset
 ========
 
-The block's supply enters on its M9 and M8 mesh. The IR-drop budget of 3%
-per rail is split into 1.5% from the chip's supply to the tiles' M6 pins and
-1.5% inside each tile (specification, section 10.4). The chip's own drop to
-the block's mesh must be added to the first share.
+``rst_n`` is active low and synchronous to ``clk``. It is the one reset of
+both clock domains, and it is timed as an input with a 400 ps budget. The
+reset path is as follows.
+
+1. The top samples ``rst_n`` at every ``clk`` edge.
+2. A stretch counter holds the reset asserted for at least 16 cycles after
+   the last cycle in which ``rst_n`` was sampled low. This clears every
+   record in flight on the return bus.
+3. Two pipeline stages give the top's internal reset.
+4. Row 0's tiles take that reset. Each tile registers it once and passes it
+   north, so that row 3 leaves reset three cycles after row 0.
+
+Any assertion of ``rst_n``, even for one cycle, therefore resets the whole
+block. ``prim_ready`` and ``strip_valid`` fall at the first ``clk`` edge at
+which ``rst_n`` is sampled low, and stay low until every tile has left
+reset. The AXI slave sees the reset at the next aligned edge. An AXI master
+on ``aclk`` that samples reset only at its own edges can miss a one-cycle
+pulse: it then sees its ready signals low until the block's reset has
+ended, and a transfer that it had in flight is abandoned with no response.
+The specification, section 2.2, gives the order in which each port stops
+and restarts.
+
+4. Ports, budgets and drivers
+=============================
+
+The budgets are the time left outside the block, counted from the mean
+clock arrival at the block's own registers. The following table gives them.
+
+================== ============ ============= =========================
+Interface          Clock        Outside       Notes
+================== ============ ============= =========================
+``prim_*``         ``clk``      400 ps        in and out
+``strip_*``        ``clk``      355 ps        in and out
+``s_axi_*``        ``aclk``     890 ps        in and out
+``rst_n``          ``clk``      400 ps        the primitive port's
+``scan_*``         ``clk``      400 ps        the primitive port's
+================== ============ ============= =========================
+
+Every input is timed as driven by ``BUFx4_ASAP7_75t_L`` and every output as
+loading 10 fF. Hold is checked against 0 ps outside. Every AXI input goes
+straight to a register and every AXI output comes straight from one.
+``prim_ready`` and ``strip_valid`` are register outputs. The reserved
+primitive bits 255 to 202, AXI address bits 1:0 and AXI write data bits 31
+to 28 are not read.
+
+The tile's own ports face a neighbour tile across a channel. Each side of a
+tile-to-tile path keeps at most 35% of the period (311 ps) inside its tile,
+so the tile's views are timed against 578 ps outside, and its inputs also
+hold against data that arrives 50 ps early.
 
 5. Scan
 =======
 
-There are 20 chains: for each column four chains that run from row 3 south
-through row 0 and on into the top, and four chains of the top's own
-registers. Chains shift in ``shift`` mode (``scan_en`` high) at 100 MHz. The
-scan flops of ASAP7 have an inverted output only, so data inverts at each
-flop along a chain.
+The block has 20 scan chains, which shift with ``scan_en`` high at 100 MHz.
+Every register is a scan flop, and clock gates pass the clock while
+``scan_en`` is high. The following table gives the chains.
+
+====================== ============================ ==========================
+Chains                 Path                         Order inside
+====================== ============================ ==========================
+``4C`` to ``4C+3``     ``scan_in[4C+k]``, tile      each tile's chain ``k``,
+(column ``C``)         ``c<C>_r3`` chain ``k``,     in the order of a walk
+                       then rows 2, 1 and 0, to     down the tile's clock
+                       ``scan_out[4C+k]``           tree
+16, 17, 18             ``scan_in[n]`` to            the top's ``clk``
+                       ``scan_out[n]``              registers in three
+                                                    stripes from west to
+                                                    east, in 10.8 um
+                                                    serpentine columns
+19                     ``scan_in[19]`` to           the top's ``aclk``
+                       ``scan_out[19]``             registers
+====================== ============================ ==========================
+
+No chain mixes the two clock trees. ``scan_en`` enters row 0 of each column
+and is passed north through each tile. ASAP7's scan flop has an inverted
+output only, so each flop inverts the shifted bit, and a chain with an odd
+number of flops inverts its pattern. Section 11 gives the length of each
+chain.
+
+6. Power
+========
+
+The block's supply enters on its M9 straps and its M8 and M9 mesh. The
+mesh reaches the tiles' supply pins, which are M6 straps over each tile
+(``VDD`` and ``VSS`` in the tile's LEF), through via stacks. Inside a tile
+upright M5 straps and level M6 straps feed the M1 and M2 rails. M7 carries
+no power.
+
+The statement of work allows an IR drop of 3% of the supply per rail, and
+the drops of the two levels add. The budget is split between the levels as
+the following table gives.
+
+========================================= =========
+Path                                      Budget
+========================================= =========
+the block's supply to the tiles' M6 pins  2.0%
+the tile's M6 pins to its M1 rails        1.0%
+sum at any cell                           3.0%
+========================================= =========
+
+The top's share is measured from the block's M9 straps, so any drop in the
+chip's own grid above them comes on top of it. Each register file is taken at 3 mW for the analysis.
+
+7. Keep-outs and channels
+=========================
+
+The floorplan places every macro by script, and the chip must keep to it.
+The following table gives the keep-outs.
+
+================================= =========================================
+Item                              Value
+================================= =========================================
+channels between tiles            8.208 um across, 8.100 um up (at most
+                                  10 um); clock buffers, repeaters, tie and
+                                  hold cells only, no datapath flop
+edge margin beside the columns    4.32 um east and west, 4.32 um north
+top strip                         49.68 um, on the south edge
+register file halo                2.16 um
+register file spacing             40 um, the four banks in the strip's
+                                  centre, the west two mirrored (MY)
+V4 keep-out                       0.1 um each side of each register file's
+                                  pin column
+placement above the strip         soft blockage: only clock and repair
+                                  buffers land in the channels
+================================= =========================================
+
+Tiles stand unmirrored, so that every ``dn``, ``rt``, reset, scan and
+scan-enable pin pair lines up across each channel. The floorplan check of
+the placed top finds 6,600 such nets, all at zero offset, and no datapath
+flop in a channel.
+
+8. Clock arrival at the tile pins
+=================================
+
+The top's tree reaches the 16 tile ``clk`` pins, matched within 20 ps and
+at most 245 ps at SS by the plan. Each tile's Liberty view gives the tile's
+own insertion delay as the clock tree path of its ``clk`` pin, so a tool
+that times the top with the views sees the tile's registers at the pin
+arrival plus that delay. The top's own registers and the register files'
+clock pins are balanced to that total. Section 11 gives the measured
+arrivals.
+
+9. Views handed over
+====================
+
+``make handoff`` builds every view in ``build/handoff`` from the routed
+layouts. It copies the small text views to ``handoff/`` in the repository,
+and writes ``handoff/manifest.txt`` with the size and SHA-256 of every view.
+The sign-off compares the committed copies with the built ones. The
+following table lists the views.
+
+============================== ======================================== ==========
+File                           Contents                                 Kept in
+============================== ======================================== ==========
+``tlr_tile.lef``               the tile's abstract: pins, obstructions  handoff/
+                               by layer (M1 to M6), supply pins on M6
+``tlr_tile_ss.lib``,           the tile's timing views, each written    handoff/
+``tlr_tile_tt.lib``,           in a session of its own corner
+``tlr_tile_ff.lib``
+``tlr_func.sdc``,              the top's constraints of each mode,      handoff/
+``tlr_shift.sdc``              standing alone
+``tlr.gds``                    the top with the 16 tiles merged         build
+``tlr.v``                      the top's final netlist without fill,    build
+                               tap and other cells with supply pins
+                               only
+``tlr_physical.v``             the same with every cell and its supply  build
+                               connections
+``tlr_ss.spef``,               the top's parasitics                     build
+``tlr_tt.spef``,
+``tlr_ff.spef``
+``tlr_tile.gds``,              the tile's layout, netlists and          build
+``tlr_tile.v``,                parasitics, for flat timing
+``tlr_tile_physical.v``,
+``tlr_tile_*.spef``
+============================== ======================================== ==========
+
+The tile's views are written without a driving cell on any input, the
+clock included, because the timing model would otherwise count the
+driver's delay into every arc. The top's SDC is read on the routed top with
+all three corners loaded and written out again. Each port budget then
+counts from a fixed reference pin, the register whose clock arrival stands
+closest to the mean at every corner, so the file sources nothing else. The
+reason for each exception is given in the mode's SDC under
+``constraints/``. ASAP7 has one set of extraction rules, so the three SPEF
+files of a level hold the same extraction.
+
+10. Limits of the design
+========================
+
+The design is not signed off. The following items stand in the pending
+list of the sign-off, or are not yet covered, and each is open.
+
+================================ ==========================================
+Item                             State
+================================ ==========================================
+clock slew at the top            33 of 10,057 clock pins over the 60 ps
+                                 limit at TT, at the return lanes of column
+                                 1 on the leaf that also clocks a register
+                                 file bank
+M7 width in the top strip        450 DRC markers of M7 wider than 640 nm,
+                                 likely the M7 landings of the via stacks
+                                 from the mesh down to M6
+IR drop                          the top's drop is over its 2.0% share,
+                                 and the sum of both levels over 3%
+tile clock pin arrival           latest pin over the plan's 245 ps at SS
+equivalence of the placed tile   the project's own proof ends undecided;
+                                 the sign-off's equivalence checks pass at
+                                 both levels
+scan shift                       no simulation has yet shifted a pattern
+                                 through the chains; the floorplan check
+                                 traces them through the placed netlist
+================================ ==========================================
+
+11. Figures of the current layouts
+==================================
+
+**These figures will change with the final rebuild, and must be measured
+again from its runs.** They come from the layouts of the top at commit
+7035bb7 and of the tile at commit 7e0e295 (runs ``r06`` and ``r07`` of the
+run table), judged by the sign-off runs ``tlr_final`` and
+``tlr_tile_final``. The clock figures are extracted and come from the
+project's clock report (``runs/excerpts/clock_SS.txt``,
+``clock_FF.txt``).
+
+=================================== ========================= ====================
+Figure                              Value                     Run
+=================================== ========================= ====================
+tile clk pin arrival, SS            241.7 to 256.6 ps         clock report, SS
+tile clk pin arrival, FF            165.9 to 179.2 ps         clock report, FF
+insertion inside a tile, SS / FF    166.6 / 99.3 ps           clock report
+insertion to any register, SS / FF  457.9 / 306.1 ps          clock report
+skew over both levels, SS / FF      61.4 / 48.9 ps            clock report
+top's setup / hold slack            +23.6 / +5.5 ps           ``tlr_final``
+tile's setup / hold slack           +10.8 / +6.2 ps           ``tlr_tile_final``
+flat setup (SS) / hold (FF)         +19.4 / +5.5 ps           flat timing report
+IR drop, top, VDD / VSS             2.80% / 2.88%             ``tlr_final``
+IR drop, tile                       0.34%                     ``tlr_tile_final``
+clock slew at the top, TT           92 ps, 33 pins over       ``tlr_final``
+DRC markers at the top              450 (M7.W.2)              ``tlr_final``
+power, workload at TT               145.7 mW with 16 tiles    ``tlr_final``
+column chain lengths                5,812 flops (k = 0),      layout log of the
+                                    5,808 (k = 1 to 3)        scan restitch
+top chain lengths                   3,244, 3,244, 3,245 and   layout log of the
+                                    324 flops                 scan stitch
+view sizes and checksums            ``handoff/manifest.txt``  ``make handoff``
+=================================== ========================= ====================
