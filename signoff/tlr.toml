@@ -114,3 +114,12 @@ build   = "python3 tests/cases/scan_fault.py build/tlr/final.v open"
 command = "make scan-test"
 says    = "FAIL chain"
 needs   = ["build/tlr/final.v", "build/tlr_tile/final.v"]
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# The top's constraints of each mode, written to stand alone, are committed
+# in handoff/ and equal the ones that make handoff builds from the routed top.
+[[rebuilt]]
+committed = "handoff/tlr_*.sdc"
+built     = "build/handoff/tlr_*.sdc"
