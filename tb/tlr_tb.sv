@@ -120,6 +120,7 @@ module tlr_tb;
   // ==========================================================================
   // Run options
   // ==========================================================================
+  string       case_list[$];                // cases of this run, in order
   string       case_name    = "";
   string       case_dir     = "tests/cases";
   string       test_name    = "";
@@ -212,12 +213,14 @@ module tlr_tb;
   longint       window_first      = 0;
   longint       window_last       = 0;
   longint       offered_before    = 0;
+  longint       accepted_before   = 0;
   longint       records_before    = 0;
   longint       accepted_at_last  = 0;
   longint       offered_at_last   = 0;
   longint       records_at_last   = 0;
   int           accept_pct        = 0;
   bit           rate_measured     = 1'b0;    // a run of the throughput of specification 7.5
+  string        rate_missed       = "";      // measured cases below one primitive a cycle
 
   // Run of identical accepted primitives
   logic [255:0] run_data          = '0;
@@ -299,11 +302,13 @@ module tlr_tb;
     $finish;
   endtask
 
-  function automatic int unsigned next_random(inout int unsigned state);
-    state = state ^ (state << 13);
-    state = state ^ (state >> 17);
-    state = state ^ (state << 5);
-    return state;
+  // xorshift32; the caller stores the new state
+  function automatic int unsigned next_random(input int unsigned state);
+    int unsigned value;
+    value = state ^ (state << 13);
+    value = value ^ (value >> 17);
+    value = value ^ (value << 5);
+    return value;
   endfunction
 
   // ==========================================================================
@@ -540,6 +545,7 @@ module tlr_tb;
             window_open    = 1'b1;
             window_first   = cycle;
             offered_before = offered_total - 1;
+            accepted_before = accepted_total - 1;
             records_before = records_total;
           end
         end
@@ -671,9 +677,10 @@ module tlr_tb;
   always @(negedge clk) begin
     if (hold_active)
       strip_ready = stall_count >= (hold_firm ? HOLD_FIRM : hold_trickle);
-    else if (bp_strip_pct > 0)
-      strip_ready = (next_random(strip_random) % 100) >= bp_strip_pct;
-    else
+    else if (bp_strip_pct > 0) begin
+      strip_random = next_random(strip_random);
+      strip_ready  = (strip_random % 100) >= bp_strip_pct;
+    end else
       strip_ready = 1'b1;
   end
 
@@ -842,9 +849,11 @@ module tlr_tb;
   task automatic offer(input int index, input bit allow_gap);
     int waited;
     if (allow_gap && bp_prim_pct > 0) begin
-      while ((next_random(prim_random) % 100) < bp_prim_pct) begin
+      prim_random = next_random(prim_random);
+      while ((prim_random % 100) < bp_prim_pct) begin
         prim_valid = 1'b0;
         @(negedge clk);
+        prim_random = next_random(prim_random);
       end
     end
     prim_data  = stim[index].data;
@@ -1026,22 +1035,23 @@ module tlr_tb;
     cycles     = window_last - window_first + 1;
     offered    = offered_at_last - offered_before;
     records    = records_at_last - records_before;
-    accept_pct = (offered > 0) ? int'((accepted_at_last * 100) / offered) : 0;
+    accept_pct = (offered > 0) ? int'(((accepted_at_last - accepted_before) * 100) / offered) : 0;
     flush_rate = (cycles > 0) ? int'((records * 100) / cycles) : 0;
     $display("bench: accepted %0d in %0d offered cycles, window cycles %0d to %0d, records in window %0d",
-             accepted_at_last, offered, window_first, window_last, records);
+             accepted_at_last - accepted_before, offered, window_first, window_last, records);
     rate_measured = 1'b1;
     if (test_name == "workload" || case_name == "workload")
       prefix = "";
-    else if (case_name == "one_column" || case_name == "draw_rate")
+    else if (case_name == "one_column" || case_name == "draw_rate" || case_name == "peak_flush")
       prefix = {case_name, "_"};
     else
       rate_measured = 1'b0;
     if (rate_measured) begin
       $display("FIGURE %saccept_pct %0d", prefix, accept_pct);
       $display("FIGURE %sflush_rate %0d", prefix, flush_rate);
+      if (accept_pct < 100)
+        rate_missed = {rate_missed, " ", case_name};
     end
-    $display("FIGURE cycles %0d", cycle - run_start);
   endtask
 
   // ==========================================================================
@@ -1142,31 +1152,36 @@ module tlr_tb;
   endtask
 
   // ==========================================================================
-  // Main sequence
+  // One case
   // ==========================================================================
-  initial begin : main
+  // Each case of a run starts from its own reset and ends drained, with its
+  // counters and figures checked, so that one run can hold several cases.
+  task automatic clear_case();
+    stim.delete();
+    near_write.delete();
+    expected.delete();
+    segment_start.delete();
+    segment_counts.delete();
+    last_write        = -1;
+    segment           = 0;
+    segment_prims     = 0;
+    segment_records   = 0;
+    window_open       = 1'b0;
+    rate_measured     = 1'b0;
+    run_length        = 0;
+    hold_stall_seen   = 1'b0;
+    writes_held       = 0;
+    writes_stalled    = 0;
+    writes_after_wait = 0;
+    commits_waited    = 0;
+    commit_wait_max   = 0;
+    busy_checks       = 0;
+  endtask
+
+  task automatic run_case();
     string path;
     bit    after_reset;
-    void'($value$plusargs("test=%s", test_name));
-    if (!$value$plusargs("case=%s", case_name))
-      case_name = test_name;
-    void'($value$plusargs("case_dir=%s", case_dir));
-    void'($value$plusargs("bp_strip=%d", bp_strip_pct));
-    void'($value$plusargs("bp_prim=%d", bp_prim_pct));
-    void'($value$plusargs("seed=%d", seed));
-    void'($value$plusargs("max_errors=%d", max_errors));
-    hold_strip = $test$plusargs("hold_strip");
-    void'($value$plusargs("trickle=%d", hold_trickle));
-    if (case_name == "")
-      stop_failed("no case given: +case=NAME");
-    if (bp_strip_pct > 95 || bp_prim_pct > 95)
-      stop_failed("backpressure above 95 percent");
-    strip_random = seed * 32'h9E37_79B9 + 32'h1234_5679;
-    prim_random  = seed * 32'h85EB_CA6B + 32'h2545_F491;
-    if (strip_random == 0)
-      strip_random = 1;
-    if (prim_random == 0)
-      prim_random = 1;
+    clear_case();
 
     // case files
     path = {case_dir, "/", case_name, ".stim"};
@@ -1183,11 +1198,14 @@ module tlr_tb;
     if (stim.size() > 0 && stim[0].kind == "P") begin
       prim_data  = stim[0].data;
       prim_valid = 1'b1;
+    end else begin
+      prim_valid = 1'b0;
     end
     repeat (FIRST_RESET)
       @(negedge clk);
-    rst_n     = 1'b1;
-    run_start = cycle;
+    rst_n = 1'b1;
+    if (run_start < 0)
+      run_start = cycle;
     fork
       read_id_after_reset();
     join_none
@@ -1233,8 +1251,52 @@ module tlr_tb;
       $display("bench: %0d register writes under a held output, %0d after an input stall, %0d right after a stalled primitive",
                writes_held, writes_stalled, writes_after_wait);
     print_figures();
+    $display("bench: case %s done at cycle %0d with %0d errors so far", case_name, cycle, error_count);
+  endtask
 
-    // resets and registers
+  // ==========================================================================
+  // Main sequence
+  // ==========================================================================
+  initial begin : main
+    string names;
+    int    from;
+    void'($value$plusargs("test=%s", test_name));
+    if (!$value$plusargs("case=%s", names))
+      names = test_name;
+    void'($value$plusargs("case_dir=%s", case_dir));
+    void'($value$plusargs("bp_strip=%d", bp_strip_pct));
+    void'($value$plusargs("bp_prim=%d", bp_prim_pct));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("max_errors=%d", max_errors));
+    hold_strip = $test$plusargs("hold_strip");
+    void'($value$plusargs("trickle=%d", hold_trickle));
+    if (bp_strip_pct > 95 || bp_prim_pct > 95)
+      stop_failed("backpressure above 95 percent");
+    strip_random = seed * 32'h9E37_79B9 + 32'h1234_5679;
+    prim_random  = seed * 32'h85EB_CA6B + 32'h2545_F491;
+    if (strip_random == 0)
+      strip_random = 1;
+    if (prim_random == 0)
+      prim_random = 1;
+
+    // +case=NAME or +case=NAME,NAME,...
+    from = 0;
+    for (int i = 0; i <= names.len(); i++) begin
+      if (i == names.len() || names.getc(i) == ",") begin
+        if (i == from)
+          stop_failed($sformatf("no case given, or an empty name in +case=%s", names));
+        case_list.push_back(names.substr(from, i - 1));
+        from = i + 1;
+      end
+    end
+
+    // cases, then resets and registers
+    run_start = -1;
+    foreach (case_list[k]) begin
+      case_name = case_list[k];
+      run_case();
+    end
+    $display("FIGURE cycles %0d", cycle - run_start);
     check_reset_race();
     check_registers();
     repeat (SETTLE_CYCLES)
@@ -1245,12 +1307,11 @@ module tlr_tb;
       $finish;
     end else if (error_count > 0) begin
       stop_failed($sformatf("%0d errors", error_count));
-    end else if (rate_measured && accept_pct < 100) begin
-      $display("BENCH FAIL accept_pct %0d of case %s is below the 100 that specification 7.5 promises",
-               accept_pct, case_name);
+    end else if (rate_missed != "") begin
+      $display("BENCH FAIL accept_pct of case%s is below the 100 that specification 7.5 promises", rate_missed);
       $finish;
     end else begin
-      $display("bench: case %s passed at cycle %0d", case_name, cycle);
+      $display("bench: cases %s passed at cycle %0d", names, cycle);
       $display("BENCH PASS");
       $finish;
     end
