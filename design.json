@@ -59,13 +59,13 @@
     "plusargs": [
       "+test=workload +case=workload",
       "+case=backpressure +bp_strip=30 +bp_prim=20 +seed=1",
-      "+case=small_draws",
-      "+case=edges",
+      "+case=small_draws,one_band",
+      "+case=edges,drop_gap",
       "+case=commit +hold_strip",
-      "+case=one_band",
       "+case=reset",
       "+case=one_column",
       "+case=draw_rate",
+      "+case=peak_flush",
       "+case=tall +bp_strip=20 +seed=2",
       "+case=backpressure +bp_strip=60 +bp_prim=50 +seed=7",
       "+case=backpressure +hold_strip +bp_prim=10 +seed=4"

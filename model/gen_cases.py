@@ -23,6 +23,11 @@ COUNT_MAX   = 4095
 RATE_LIMIT      = 2.0
 WORKLOAD_BANDS  = 16
 
+# run at the flush-rate limit: groups of 32 primitives over 32 bands
+PEAK_GROUPS     = 125
+PEAK_BANDS      = 32
+PEAK_RATE_LOW   = 1.9
+
 
 def px(value):
     return int(round(value * PIXEL))
@@ -86,6 +91,7 @@ class Case:
         self.summary = summary
         self.random = random.Random(seed)
         self.lines = []
+        self.wanted = None      # records of a directed case, segment by segment
 
     # ------------------------------------------------------------------------
     # Commands
@@ -723,8 +729,47 @@ def case_tall():
     return case
 
 
+def case_peak_flush():
+    case = Case("peak_flush", "primitives 1 to 16 bands tall over bands 0 to 31, no two in a row merging, "
+                "64 records every 32 primitives", 1111)
+
+    # Heights of each group of 32 primitives: 64 bands in all. Consecutive
+    # primitives lie 50 columns apart, so every band that a primitive touches
+    # flushes the band's previous record, and the flush rate is the mean
+    # height, two records a primitive.
+    heights = [16, 8, 4, 3, 3, 2, 2, 2] + [1] * 24
+    for group in range(PEAK_GROUPS):
+        case.random.shuffle(heights)
+        for position, bands in enumerate(heights):
+            index = group * len(heights) + position
+            band = case.random.randint(0, PEAK_BANDS - bands)
+            top = px(32 * band + case.random.randint(0, 8))
+            bottom = px(32 * (band + bands - 1) + case.random.randint(20, 31))
+            left = px(case.random.randint(0, 60) + (1600 if index % 2 else 0))
+            right = left + px(case.random.randint(24, 64))
+            case.triangle(1, (left, top), (right, top), (left, bottom))
+    case.draw_end()
+    return case
+
+
+def case_drop_gap():
+    case = Case("drop_gap", "a primitive dropped by the scissor between two that would merge (R2-6)", 1212)
+    case.commit(scissor_x=range_value(0, 999))
+
+    # Column 40 lies right of the scissor. The dropped primitive uses up
+    # sequence number 1, so the third one does not merge with the first.
+    top = px(3 * 32)
+    for column in (2, 40, 2):
+        left = px(column * 32)
+        case.triangle(1, (left + px(2), top + px(2)), (left + px(28), top + px(2)), (left + px(2), top + px(28)))
+    case.draw_end()
+    case.wanted = [[tlr.pack_record(3, tlr.Slot(True, 2, 2, 1, 0, 1, 1), False),
+                    tlr.pack_record(3, tlr.Slot(True, 2, 2, 1, 2, 3, 1), True)]]
+    return case
+
+
 CASES = (case_workload, case_backpressure, case_small_draws, case_edges, case_commit,
-         case_one_band, case_reset, case_one_column, case_draw_rate, case_tall)
+         case_one_band, case_reset, case_one_column, case_draw_rate, case_tall, case_peak_flush, case_drop_gap)
 
 
 # ============================================================================
@@ -824,6 +869,18 @@ def main():
         sys.exit("workload: flush rate above two records a primitive")
     if workload["tallest_bands"] > WORKLOAD_BANDS:
         sys.exit("workload: primitive taller than 16 bands")
+
+    # limits of the run at the flush-rate limit
+    peak = next(case.stats for case in cases if case.name == "peak_flush")
+    if not PEAK_RATE_LOW <= peak["flush_rate"] <= RATE_LIMIT or peak["max_column_rate"] > RATE_LIMIT:
+        sys.exit("peak_flush: flush rate outside 1.9 to 2 records a primitive")
+    if peak["tallest_bands"] > WORKLOAD_BANDS:
+        sys.exit("peak_flush: primitive taller than 16 bands")
+
+    # directed cases
+    for case in cases:
+        if case.wanted is not None and case.model.segments != case.wanted:
+            sys.exit(f"{case.name}: the model's records differ from the case's own")
 
     with open(os.path.join(CASES_DIR, "README.rst"), "w") as handle:
         handle.write(readme(cases))

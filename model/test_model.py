@@ -454,6 +454,19 @@ def test_dropped_primitive_carries_close():
     assert model.read(tlr.REG_RECORD_COUNT) == 2
 
 
+def test_dropped_primitive_uses_its_number():
+    # R2-6: scissor x 0 to 999 pixels, so column 40 lies right of it
+    model = configured(scissor_x=0 | (999 << 16))
+    model.primitive(column_triangle(1, 2, band=3))          # seq 0
+    model.primitive(column_triangle(1, 40, band=3))         # seq 1, same draw and band: dropped
+    model.primitive(column_triangle(1, 2, band=3))          # seq 2: the slot waits for 1, so no merge
+    model.primitive(tlr.draw_end_word())
+    assert model.segments[0] == [record(3, 2, 2, 1, 0, 1),
+                                 record(3, 2, 2, 1, 2, 1, closed=1)]
+    assert model.read(tlr.REG_PRIM_COUNT) == 3
+    assert model.read(tlr.REG_DROP_COUNT) == 1
+
+
 def test_carried_close_is_lost_at_reset():
     model = configured(scissor_y=0 | (1000 << 16))
     model.primitive(column_triangle(1, 0))
