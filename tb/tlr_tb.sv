@@ -542,11 +542,11 @@ module tlr_tb;
           if (prim_data[1:0] != KIND_DRAW_END)
             segment_prims++;
           if (!window_open) begin
-            window_open    = 1'b1;
-            window_first   = cycle;
-            offered_before = offered_total - 1;
+            window_open     = 1'b1;
+            window_first    = cycle;
+            offered_before  = offered_total - 1;
             accepted_before = accepted_total - 1;
-            records_before = records_total;
+            records_before  = records_total;
           end
         end
       end
