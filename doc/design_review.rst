@@ -7,7 +7,7 @@ Jamesonite-TLR: design review
 ================================
 
 The plan was reviewed before any RTL by reviewers who had no part in it. A
-second review of the plan added cases R2-1 to R2-5, and the changes that they
+second review of the plan added cases R2-1 to R2-6, and the changes that they
 caused were reviewed again (cases R3-1 to R3-4). Each row gives the failing
 case, its severity, the fix, and the test or run that closes it. A row is
 closed only when that test or run has passed; its state names the run. The
@@ -57,28 +57,34 @@ of the sign-off timing in ``func`` mode).
 
 The following table lists the cases of the second review.
 
-===== ======== ================================== ================================ ===================================== ==========
-Case  Severity Failing case                       Fix                              Test or run                           State
-===== ======== ================================== ================================ ===================================== ==========
-R2-1  high     Tile and top each met a 3% IR      Level budgets of 1.5% from the   Sign-off ir at each level against     open, listed as ir_sum (3.2%)
+===== ======== ================================== ================================ ========================================== ==========
+Case  Severity Failing case                       Fix                              Test or run                                State
+===== ======== ================================== ================================ ========================================== ==========
+R2-1  high     Tile and top each met a 3% IR      Level budgets of 1.5% from the   Sign-off ir at each level against          open, listed as ir_sum (3.2%)
                drop; their sum reached 4.5%       top supply to the tile pins      its share, summed by a project
                                                   and 1.5% inside the tile         script
-R2-2  high     A near-horizontal edge overflowed  An edge under half a pixel high  Model test and bench run ``edges``:   closed, bench at 5d09a50
+R2-2  high     A near-horizontal edge overflowed  An edge under half a pixel high  Model test and bench run ``edges``:        closed, bench at 5d09a50
                its slope; band 0 of (0,31.9375),  gives both endpoints in place    band 0 gives columns 0 to 125, which
                (4000,32.0625), (0,64) lost        of its crossings, rounding       covers the exact 0 to 62
                columns 17 to 62                   outward
-R2-3  high     Each inserted draw change took a   The close is a flag on the next  Bench run ``draw_rate``: 16-band      closed, bench at 5d09a50
+R2-3  high     Each inserted draw change took a   The close is a flag on the next  Bench run ``draw_rate``: 16-band           closed, bench at 5d09a50
                down-bus and stepper cycle, so     item's beat; only a draw end is  primitives, a new draw every ten,
                new draws every ten primitives     an item of its own               accept_pct 100
                reached only 91%
-R2-4  high     One record a column a cycle held   Two slots a column on ``rt``;    Bench run ``one_column``:             closed, bench at 5d09a50
+R2-4  high     One record a column a cycle held   Two slots a column on ``rt``;    Bench run ``one_column``:                  closed, bench at 5d09a50
                a one-column stream at 1.5 records landing FIFOs; one strip queue   accept_pct 100
                a cycle to 67%                     over four banks, four writes a
                                                   cycle
-R2-5  high     A one-cycle reset let ports accept Port handshake registers reset   Bench run ``reset``: one-cycle        closed, bench at 5d09a50
+R2-5  high     A one-cycle reset let ports accept Port handshake registers reset   Bench run ``reset``: one-cycle             closed, bench at 5d09a50
                transfers that the delayed         at the first edge that samples   pulses at both ``aclk`` phases, an
                internal reset then erased         the reset, held until reset ends access in the first cycle after
-===== ======== ================================== ================================ ===================================== ==========
+R2-6  medium   A primitive dropped by the         None needed, since specification Model test                                 closed, bench at adb8889
+               scissor between two that would     4.4 uses the number up and the   ``test_dropped_primitive_uses_its_number``
+               merge. Were its number not used    third opens a record of its own  and bench case ``drop_gap`` (run
+               up, the third would join the                                        ``edges,drop_gap``) with two records,
+               first's record and the record                                       seq 0 count 1 and seq 2 count 1
+               would count the dropped one
+===== ======== ================================== ================================ ========================================== ==========
 
 3. Review of the changed plan
 =============================

@@ -55,3 +55,134 @@ The bench keeps one queue a band per segment and checks every record on
 stimulus it waits for STATUS.IDLE; every queue must then be empty. It then
 reads the three counters, which must equal the last segment's ``C`` line,
 as must its own counts of accepted primitives and received records.
+
+2. Bench runs
+=============
+
+The sign-off bench check builds the testbench once and runs it once for each
+entry of the run list in ``design.json``. Sign-off allows twelve runs, so a
+run may name several cases (``+case=small_draws,one_band``). Each case of a
+run starts from its own reset, is drained to STATUS.IDLE and has its records,
+counters and figures checked before the next case starts. The reset races and
+register checks follow the last case. A run passes only when every case in it
+passes.
+
+The following table lists the runs.
+
+======================================================= ===============================================
+Run                                                     Purpose
+======================================================= ===============================================
+``+test=workload +case=workload``                       sustained throughput and the activity for power
+``+case=backpressure +bp_strip=30 +bp_prim=20 +seed=1`` random mixed primitives under random stalls
+``+case=small_draws,one_band``                          draws of two triangles, counts to 4095,
+                                                        sequence wrap and half range
+``+case=edges,drop_gap``                                screen and scissor edges, rounding, and the
+                                                        dropped primitive of section 4
+``+case=commit +hold_strip``                            commits with admission stalled
+``+case=reset``                                         resets of 1 to 20 cycles in traffic
+``+case=one_column``                                    1.5 records a cycle from one column at a time
+``+case=draw_rate``                                     a new draw every ten primitives
+``+case=peak_flush``                                    two records a primitive over all four columns
+``+case=tall +bp_strip=20 +seed=2``                     primitives 17 to 128 bands tall
+``+case=backpressure +bp_strip=60 +bp_prim=50 +seed=7`` heavy stalls on both ports
+``+case=backpressure +hold_strip +bp_prim=10 +seed=4``  register writes behind a held output
+======================================================= ===============================================
+
+3. Throughput
+=============
+
+3.1 Measurement
+---------------
+
+The measuring window of a case runs from the first to the last accepted item.
+``accept_pct`` is the accepted items in percent of the cycles in which
+``prim_valid`` was high in the window. ``flush_rate`` is the records received
+on ``strip_data`` in the window, per 100 window cycles. Records still inside
+the block when the window closes are not counted, so ``flush_rate`` is a little
+below the case's own records per item. The runs of this section hold
+``strip_ready`` high and offer a primitive in every cycle. A measured case
+below 100% acceptance fails its run.
+
+3.2 Flush-rate limit
+--------------------
+
+Case ``peak_flush`` loads the block at the limit of the specification,
+section 7.5. It has 4,000 triangles of one draw in bands 0 to 31. Each group
+of 32 triangles has the heights 16, 8, 4, 3, 3, 2, 2, 2 and 24 of one band,
+in random order and at random bands, 64 bands in all. Consecutive triangles
+lie 50 tile columns apart, so no triangle merges with the one before it and
+each flushes one record in every band that it touches. The model gives 8,000
+records for 4,001 items (2.00 a primitive) and 0.50 a primitive in each
+column. The generator fails when the case's flush rate leaves 1.9 to 2.0, a
+column's exceeds 2.0, or a primitive is taller than 16 bands.
+
+3.3 Results
+-----------
+
+The following table gives the figures of the sign-off bench check on commit
+adb8889.
+
+============== ========== ========== ============================================
+Case           accept_pct flush_rate Load
+============== ========== ========== ============================================
+``workload``   100        102        meshes, scattered triangles, lines, points
+``one_column`` 100        148        records of one column at a time
+``draw_rate``  100        157        16-band primitives, a new draw every ten
+``peak_flush`` 100        197        two records a primitive, up to 16 bands
+============== ========== ========== ============================================
+
+In ``peak_flush`` 4,001 items were accepted in 4,001 offered cycles (cycles
+29 to 4029) and 7,911 records were received in that window. The sign-off
+limits require ``peak_flush_accept_pct`` of at least 100 and
+``peak_flush_flush_rate`` of at least 190.
+
+4. Directed cases
+=================
+
+4.1 Dropped primitive between two mergeable ones
+------------------------------------------------
+
+Case ``drop_gap`` sets the scissor to x 0 to 999 pixels and sends three
+triangles of draw 1 in band 3, then a draw end. The first and the third lie
+in tile column 2. The second lies in column 40, right of the scissor, so
+bound drops it. Its sequence number is used up (specification, section 4.4),
+so the stored next number of band 3's record is 1 when the third triangle
+(sequence 2) arrives, and the third opens a record of its own. The case
+expects two records of band 3.
+
+====== ========= ===== ====== ===================
+Record seq_first count closed Flushed by
+====== ========= ===== ====== ===================
+1      0         1     0      the third triangle
+2      2         1     1      the draw end
+====== ========= ===== ====== ===================
+
+The generator checks these two records against the model's, and
+``test_dropped_primitive_uses_its_number`` in ``model/test_model.py`` checks
+the model's. The case ends with PRIM_COUNT 3, DROP_COUNT 1 and RECORD_COUNT 2.
+It passed in run ``+case=edges,drop_gap`` of the sign-off bench check on
+commit adb8889.
+
+5. Coverage and mutants
+=======================
+
+The sign-off coverage and mutant checks on commit adb8889 gave the figures in
+the following table. Both run every bench run of section 2.
+
+====================== ================= =====================================
+Check                  Result            Limit
+====================== ================= =====================================
+line coverage          99.8% (858/860)   at least 90%
+branch coverage        98.7% (313/317)   at least 90%
+mutants, all           30 of 30 caught   26 of 30
+mutants, control       17 of 20 caught   14 of 20
+====================== ================= =====================================
+
+The lines not reached are the two carry-save cases of ``tlr_setup`` at lines
+133 and 134. The branches not reached are those two and the band and column
+clamps of ``tlr_bound`` at lines 118 and 120. Three control mutants survive
+and still need better tests. Two are in the strip queue's round-robin pick
+(bit 1 of ``rotation`` stuck at 0, and the ``several`` term of
+``rotation_next`` stuck at 0), whose order of landing FIFO writes no bench
+check observes. The third holds ``!s_valid`` at 0 in ``advance`` of
+``tlr_admit``.
