@@ -18,6 +18,45 @@ repair_timing -setup -setup_margin 5
 # Hold keeps 6 ps in hand: timed flat with the other level, hold inside a
 # partition reads a few picoseconds worse than alone.
 repair_timing -hold -hold_margin 6 -max_buffer_percent 40
+
+# ----------------------------------------------------------------------------
+# Cells without loads
+# ----------------------------------------------------------------------------
+# Repair can leave a cell whose output no longer reaches a load (an inverter
+# whose loads moved to its copy, a tie whose pins were remapped). Such cells
+# serve no function and are removed before routing, repeated until none is
+# left, since a removal can leave the cell ahead without loads.
+proc drives_nothing {inst} {
+    set outputs 0
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} {
+            continue
+        }
+        incr outputs
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            return 0
+        }
+    }
+    return [expr {$outputs > 0}]
+}
+
+set removed 0
+set found 1
+while {$found} {
+    set found 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock] || [$inst isDoNotTouch] || ![drives_nothing $inst]} {
+            continue
+        }
+        puts "removed [$inst getName] ([[$inst getMaster] getName]): its output drives nothing"
+        odb::dbInst_destroy $inst
+        incr removed
+        set found 1
+    }
+}
+puts "removed $removed cells without loads"
+
 detailed_placement
 check_placement
 
