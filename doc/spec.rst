@@ -695,12 +695,30 @@ Each SRAM is taken at 3 mW for the analysis.
 10.5 Clock
 ----------
 
-Insertion delay is at most 595 ps from ``clk`` to any register, and at most
-350 ps inside a tile. Skew is at most 100 ps over all registers of both
-levels. The top's tree reaches the 16 tile ``clk`` pins, matched within
-20 ps and at most 245 ps. The tile's tree is built to one target. The top's
-own registers and the SRAM clocks are balanced to the tiles' total, and
-``aclk`` is balanced to ``clk``.
+Insertion delay is at most 595 ps from ``clk`` to any register, and skew is
+at most 100 ps over all registers of both levels. The insertion delay is
+shared between the levels as the following table gives. A tile that meets
+its share therefore meets the limit inside any top that meets its own. The
+tile's share lies within the 350 ps that the statement of work allows inside
+a tile.
+
+======================================== =========
+Path                                     Budget
+======================================== =========
+``clk`` port to a tile's ``clk`` pin     295 ps
+tile's ``clk`` pin to its registers      300 ps
+``clk`` port to any register             595 ps
+======================================== =========
+
+A tile's ``clk`` pin is timed at the first cell inside the tile, so the wire
+into the tile counts to the top. The top's tree reaches the 16 tile ``clk``
+pins, matched within 20 ps, as far ahead of the top's own registers as the
+tile's tree takes, so that the registers of both levels are clocked
+together. The tile's tree is built to one target. The register files' clock
+pins are balanced to the registers, and ``aclk`` is balanced to ``clk``.
+Each register file's ``rclk`` and ``wclk`` load the clock with 25 fF each,
+as much as 90 register clock pins, so they have a clock buffer of their own
+beside the bank and share no leaf with registers.
 
 10.6 Threshold voltage
 ----------------------

@@ -6,12 +6,14 @@
 set flat_design_only 1
 source scripts/flat_timing.tcl
 
-# Limits of the specification's clock section, in ps
+# Limits of the specification's clock section, in ps. The overall insertion
+# limit is split into the top's share, up to the tile clk pins, and the
+# tile's share inside it.
 set insertion_limit      595
-set tile_insertion_limit 350
+set top_share_limit      295
+set tile_share_limit     300
 set skew_limit           100
 set tile_pin_match_plan  20
-set tile_pin_latest_plan 245
 
 # Arrivals are taken midway between early and late, so the derates cancel,
 # as for the sign-off's mean clock arrival. Without a tree they run through
@@ -143,13 +145,13 @@ if {[llength $unclocked]} {
 set all [lsort -real -index 0 $all]
 judge "insertion, any register" [lindex $all end 0] $insertion_limit limit [lindex $all end 1]
 set worst_inside [lindex [lsort -real -index 0 $insides] end]
-judge "insertion inside a tile" [lindex $worst_inside 0] $tile_insertion_limit limit [lindex $worst_inside 1]
+judge "insertion inside a tile" [lindex $worst_inside 0] $tile_share_limit limit [lindex $worst_inside 1]
 judge "skew over all registers" [expr {[lindex $all end 0] - [lindex $all 0 0]}] $skew_limit limit \
     "[lindex $all 0 1] .. [lindex $all end 1]"
 
 set pin_times [lsort -real [dict values $pin_arrival]]
 judge "tile clk-pin spread" [expr {[lindex $pin_times end] - [lindex $pin_times 0]}] $tile_pin_match_plan plan ""
-judge "latest tile clk-pin arrival" [lindex $pin_times end] $tile_pin_latest_plan plan ""
+judge "latest tile clk-pin arrival" [lindex $pin_times end] $top_share_limit limit ""
 
 say [expr {$failures ? "FAIL: $failures checks missed" : "PASS"}]
 close $report_channel

@@ -12,20 +12,50 @@ source $::env(FLOW_DIR)/timing.tcl
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
-# Register file clocks off the tree
+# Register file clock drivers
 # ----------------------------------------------------------------------------
-# The builder would put the register files on its macro tree with the tiles,
-# about 150 ps ahead of the top's own registers. Their clock pins leave the
-# net now and join a leaf of the register tree once it is built.
-set ram_clocks {}
+# A bank's rclk and wclk load the clock with 25 fF each, together as much
+# as 90 register clock pins, so a register leaf that also drove them had
+# slow edges. Each bank gets a buffer of its own beside those two pins,
+# ahead of the tree. The tree builder balances the branch behind it to the
+# registers' arrival, as for any cell of the design on the clock, and gives
+# each pin a leaf buffer. Without a cell in front, the builder would put the
+# banks on its macro tree with the tiles, about 150 ps ahead of the top's
+# own registers.
+set ram_driver_master BUFx16f_ASAP7_75t_L
+set ram_driver_gap    1.0
+set ram_driver_room   2.0
+
+set dbu [$block getDbUnitsPerMicron]
+
+set banks {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} continue
-    foreach pin {rclk wclk} {
-        set iterm [$inst findITerm $pin]
-        lappend ram_clocks $iterm
-        $iterm disconnect
-    }
+    if {[[$inst getMaster] getName] eq "fakeregfile_128x64"} { lappend banks [$inst getName] }
 }
+set banks [lsort -dictionary $banks]
+
+set bank_number 0
+foreach name $banks {
+    set bank [$block findInst $name]
+    lassign [[$bank findITerm rclk] getAvgXY] found pin_x pin_y
+
+    # The pins lie on the bank's pin edge, which faces the strip's centre.
+    # The driver stands a gap off that edge, with room for its width.
+    if {[$bank getOrient] eq "MY"} {
+        set x [expr {double($pin_x) / $dbu + $ram_driver_gap}]
+    } else {
+        set x [expr {double($pin_x) / $dbu - $ram_driver_gap - $ram_driver_room}]
+    }
+    set y [expr {double($pin_y) / $dbu}]
+
+    set driver [insert_buffer -buffer_cell $ram_driver_master \
+        -load_pins [get_pins [list $name/rclk $name/wclk]] \
+        -location [list $x $y] \
+        -buffer_name ram_clock_driver_$bank_number -net_name ram_clock_$bank_number]
+    set_dont_touch $driver
+    incr bank_number
+}
+detailed_placement
 
 # ----------------------------------------------------------------------------
 # Trees
@@ -36,58 +66,6 @@ clock_tree_synthesis \
     -root_buf BUFx24_ASAP7_75t_L \
     -buf_list {BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} \
     -max_skew 30
-
-# ----------------------------------------------------------------------------
-# Register files on the register tree
-# ----------------------------------------------------------------------------
-# Each clock pin joins the nearest leaf net of clk that drives registers and
-# lies behind no clock gate.
-proc output_of {inst} {
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal]} { return [$iterm getNet] }
-    }
-    return NULL
-}
-
-proc free_leaves {net} {
-    set leaves {}
-    set registers 0
-    foreach iterm [$net getITerms] {
-        if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
-        set inst [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        if {[string match SDFH* $master]} {
-            incr registers
-        } elseif {[regexp {^(BUF|CKINV|INV)} $master] && [output_of $inst] ne "NULL"} {
-            lappend leaves {*}[free_leaves [output_of $inst]]
-        }
-    }
-    if {$registers} { lappend leaves $net }
-    return $leaves
-}
-
-proc driver_location {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set box [[$iterm getInst] getBBox]
-            return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-        }
-    }
-}
-
-set leaves [free_leaves [[$block findBTerm clk] getNet]]
-foreach iterm $ram_clocks {
-    lassign [$iterm getAvgXY] found x y
-    set best ""
-    set best_distance inf
-    foreach leaf $leaves {
-        lassign [driver_location $leaf] leaf_x leaf_y
-        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-        if {$distance < $best_distance} { set best $leaf; set best_distance $distance }
-    }
-    $iterm connect $best
-    puts "cts: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$best getName]"
-}
 
 # ----------------------------------------------------------------------------
 # aclk balanced to clk
@@ -119,6 +97,24 @@ while {[mean_clock_arrival aclk] < $target - 8} {
     estimate_parasitics -placement
 }
 puts [format "cts: %d buffers at aclk's root, mean arrival %.1f ps against clk's %.1f ps" $delays [mean_clock_arrival aclk] $target]
+
+# ----------------------------------------------------------------------------
+# Register file clock arrivals
+# ----------------------------------------------------------------------------
+proc clock_arrival_of {pin} {
+    with_output_to_variable text { report_arrival -digits 3 $pin }
+    if {![regexp {\(clk \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} { return nan }
+    expr {($early + $late) / 2.0}
+}
+
+foreach name $banks {
+    foreach pin_name {rclk wclk} {
+        set pin    [get_pins $name/$pin_name]
+        set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+        puts [format "cts: %s from %s, %.1f ps against clk's mean %.1f ps" \
+            [get_full_name $pin] [get_full_name $driver] [clock_arrival_of $pin] $target]
+    }
+}
 
 detailed_placement
 check_placement
