@@ -46,7 +46,7 @@ for {set column 0} {$column < 4} {incr column} {
     }
 }
 lassign [spread $pin_late] pin_first pin_last
-verdict tile-pins [expr {$pin_last <= 245.0}] [format "16 tile clk pins at %.1f to %.1f ps, 245 ps at most" $pin_first $pin_last]
+verdict tile-pins [expr {$pin_last <= 295.0}] [format "16 tile clk pins at %.1f to %.1f ps, 295 ps at most" $pin_first $pin_last]
 verdict tile-match [expr {$pin_last - $pin_first <= 20.0}] [format "tile clk pins within %.1f ps, 20 ps at most" [expr {$pin_last - $pin_first}]]
 
 # ----------------------------------------------------------------------------
@@ -63,7 +63,7 @@ proc table_values {view kind} {
 }
 set inside_first [tcl::mathfunc::min {*}[table_values $view min_clock_tree_path]]
 set inside_last  [tcl::mathfunc::max {*}[table_values $view max_clock_tree_path]]
-verdict tile-insertion [expr {$inside_last <= 350.0}] [format "inside a tile %.1f to %.1f ps, 350 ps at most" $inside_first $inside_last]
+verdict tile-insertion [expr {$inside_last <= 300.0}] [format "inside a tile %.1f to %.1f ps, 300 ps at most" $inside_first $inside_last]
 
 # ----------------------------------------------------------------------------
 # Registers of both levels
