@@ -3,10 +3,12 @@
 # ============================================================================
 # Synthesis runs gatesyn on tools/synth.tcl with 4 threads; every layout stage
 # runs one script of flow/ in laypnr with 8 threads, and eqcheck takes 8.
+# The timing reports run laypnr with 4.
 
-SYNTH_THREADS := 4
-PNR_THREADS   := 8
-PROOF_THREADS := 8
+SYNTH_THREADS  := 4
+PNR_THREADS    := 8
+PROOF_THREADS  := 8
+REPORT_THREADS := 4
 
 # $(call synthesize,TOP,SDC,NETLIST,FILES,BOXES,MACRO_LIBS)
 synthesize = gatesyn tools/synth.tcl top $(1) sdc $(2) netlist $(3) \
@@ -15,6 +17,9 @@ synthesize = gatesyn tools/synth.tcl top $(1) sdc $(2) netlist $(3) \
 
 # $(call layout,BUILD_DIR,SCRIPT,LOG,FLOW_DIR)
 layout = BUILD_DIR=$(1) FLOW_DIR=$(4) laypnr -threads $(PNR_THREADS) -no_splash -exit -log $(3) $(2) > /dev/null
+
+# A timing report's session; the report script adds its own and its log
+report_session = laypnr -threads $(REPORT_THREADS) -no_splash -exit
 
 # ----------------------------------------------------------------------------
 # Equivalence of a layout netlist with the RTL
