@@ -241,11 +241,21 @@ ci:
 # ----------------------------------------------------------------------------
 # Reports, sign-off and hand-off
 # ----------------------------------------------------------------------------
-# The project's own reports read both levels' final netlists and parasitics.
-.PHONY: reports signoff handoff
+# The project's own reports read both levels' final layouts, and the
+# netlists and parasitics of their sign-off runs. Alignment and neighbours
+# read the levels' final views as they stand, without a rebuild, as the
+# sign-off's faults run them on its copy of the build.
+.PHONY: reports alignment neighbours signoff handoff
 
 reports: $(TILE_DIR)/final.gds $(TOP_DIR)/final.gds
-	TILE_SIGNOFF=$(BUILD)/signoff/tlr_tile TOP_SIGNOFF=$(BUILD)/signoff/tlr scripts/run_reports.sh
+	LAYOUT_SESSION='$(report_session)' TILE_SIGNOFF=$(BUILD)/signoff/tlr_tile TOP_SIGNOFF=$(BUILD)/signoff/tlr \
+	    scripts/run_reports.sh
+
+alignment:
+	scripts/run_reports.sh alignment_report
+
+neighbours:
+	LAYOUT_SESSION='$(report_session)' scripts/run_reports.sh neighbour_report
 
 # Every level from a clean checkout to GDS, then the sign-off command at each
 # level, tile first, and the project's own reports.

@@ -121,7 +121,7 @@ say [string repeat - 66]
 # ----------------------------------------------------------------------------
 # Limits
 # ----------------------------------------------------------------------------
-set failures 0
+set failures $annotation_failures
 proc judge {label value limit kind note} {
     set within [expr {$value <= $limit}]
     if {$kind eq "limit"} {

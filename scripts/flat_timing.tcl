@@ -67,12 +67,77 @@ if {$clock_tree_built} {
     set clock_description "ideal: no clock tree yet ($widest_clock_net pins on one clk net)"
 }
 
+# ----------------------------------------------------------------------------
 # Drivers without parasitics
+# ----------------------------------------------------------------------------
+# Extraction writes parasitics for wires only. A driver whose net reaches no
+# load, or that has no net, has no wire, so none can be annotated: unread
+# input ports, unused full-adder outputs, a tie or inverter whose load was
+# removed, an unread memory bit. Each is counted by its class. A driver that
+# reaches a load without parasitics, or a net annotated in part, is not
+# explained and fails every report.
+proc driver_class {name} {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+        set port [get_ports -quiet $name]
+        if {$port eq ""} {
+            return [list unexplained "not found in the netlist"]
+        }
+        set net [get_nets -quiet -of_objects $port]
+        set what "top input port"
+    } else {
+        set level [expr {[string match u_tile_c*_r*/* $name] ? "tile" : "top"}]
+        set cell  [get_property [get_property $pin instance] ref_name]
+        set net   [get_nets -quiet -of_objects $pin]
+        set what  "$level $cell/[get_property $pin lib_pin_name]"
+    }
+    if {$net eq ""} {
+        return [list explained "$what, on no net"]
+    }
+    foreach load [get_pins -quiet -of_objects $net] {
+        if {[get_property $load direction] ne "output" && ![get_property $load is_hierarchical]} {
+            return [list unexplained "$what, reaching [get_full_name $load]"]
+        }
+    }
+    return [list explained "$what, with no load"]
+}
+
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 set unannotated_drivers "not reported"
 set partial_drivers     "not reported"
-with_output_to_variable annotation { report_parasitic_annotation }
 regexp {Found ([0-9]+) unannotated} $annotation -> unannotated_drivers
 regexp {Found ([0-9]+) partially} $annotation -> partial_drivers
+if {![regexp {Found ([0-9]+) partially} $annotation]} {
+    set partial_drivers 0
+}
+
+set driver_classes {}
+set unexplained_drivers {}
+set listed 0
+foreach line [lrange [split $annotation \n] 1 end] {
+    set name [string trim $line]
+    if {$name eq "" || [string match "Found *" $name]} continue
+    lassign [driver_class $name] verdict class
+    incr listed
+    if {$verdict eq "explained"} {
+        dict incr driver_classes $class
+    } else {
+        lappend unexplained_drivers "$name: $class"
+    }
+}
+
+# Every driver that the count names must be listed and classed.
+set annotation_faults {}
+if {![string is integer -strict $unannotated_drivers] || $listed != $unannotated_drivers} {
+    lappend annotation_faults "$listed drivers listed against a count of $unannotated_drivers"
+}
+if {[llength $unexplained_drivers]} {
+    lappend annotation_faults "[llength $unexplained_drivers] drivers reach a load without parasitics, such as [lindex $unexplained_drivers 0]"
+}
+if {$partial_drivers ne "0"} {
+    lappend annotation_faults "$partial_drivers drivers annotated in part"
+}
+set annotation_failures [llength $annotation_faults]
 
 # ----------------------------------------------------------------------------
 # Report files
@@ -103,6 +168,12 @@ proc open_report {name title} {
         }
     }
     say [format "%-12s %s" unannotated "$unannotated_drivers drivers without parasitics, $partial_drivers in part"]
+    foreach class [lsort [dict keys $::driver_classes]] {
+        say [format "%-12s %6d  %s" "" [dict get $::driver_classes $class] $class]
+    }
+    foreach fault $::annotation_faults {
+        say [format "%-12s %s" "" "FAIL: $fault"]
+    }
     say [format "%-12s %s" constraints $sdc_file]
     say [format "%-12s %s" clocks $clock_description]
     if {$estimated} {
@@ -120,7 +191,7 @@ if {[info exists flat_design_only]} {
 # ----------------------------------------------------------------------------
 open_report flat_timing "Flat timing of tlr with 16 tlr_tile instances"
 
-set failures 0
+set failures $annotation_failures
 foreach {check side} {setup max hold min} {
     set ends [find_timing_paths -path_delay $side -group_path_count 1 -sort_by_slack]
     if {![llength $ends]} {

@@ -45,8 +45,10 @@ foreach boundary $boundaries {
 }
 
 # ----------------------------------------------------------------------------
-# Worst slack of each boundary
+# Worst slack and paths of each boundary
 # ----------------------------------------------------------------------------
+# A path is counted once for each endpoint that it reaches, the worst path
+# to that endpoint. The verdict needs extracted parasitics at both levels.
 open_report neighbour "Neighbour timing across the tile boundaries"
 set details [open $report_dir/neighbour_${corner}.paths.txt w]
 
@@ -54,25 +56,42 @@ proc path_text {path_end} {
     format "%s -> %s" [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]
 }
 
-say [format "%-12s %-9s %14s %14s  %-6s  %s" boundary direction "setup WNS (ps)" "hold WNS (ps)" corner result]
+set failures $annotation_failures
+foreach level {TILE TOP} {
+    if {$::env(${level}_PARASITICS) ne "extracted"} {
+        say "FAIL: the [string tolower $level] parasitics are estimated, not extracted"
+        incr failures
+    }
+}
+say "Paths: endpoints across the boundary, each timed by its worst path."
+say [format "%-12s %-4s %10s %6s %10s %6s  %-6s %s" boundary dir "setup WNS" paths "hold WNS" paths corner result]
+say [format "%-12s %-4s %10s %6s %10s %6s" "" "" (ps) "" (ps) ""]
 say [string repeat - 78]
 
-set failures 0
 set index 0
+set timed_paths 0
 foreach boundary $boundaries {
     lassign $boundary label direction from to
-    set slacks {}
+    set columns {}
     set faults {}
     foreach {check side} {setup max hold min} {
-        set ends [find_timing_paths -path_group boundary_$index -path_delay $side -group_path_count 1]
+        set ends [find_timing_paths -path_group boundary_$index -path_delay $side \
+            -group_path_count 100000 -endpoint_path_count 1]
         if {![llength $ends]} {
-            lappend slacks "no path"
+            lappend columns "no path" 0
             lappend faults "no $check path"
             continue
         }
-        set slack [get_property [lindex $ends 0] slack]
-        lappend slacks [format %.1f $slack]
-        puts $details [format "%-12s %-3s %-6s %8.1f  %s" $label $direction $check $slack [path_text [lindex $ends 0]]]
+        set worst [lindex $ends 0]
+        foreach path_end $ends {
+            if {[get_property $path_end slack] < [get_property $worst slack]} {
+                set worst $path_end
+            }
+        }
+        set slack [get_property $worst slack]
+        lappend columns [format %.1f $slack] [llength $ends]
+        incr timed_paths [llength $ends]
+        puts $details [format "%-12s %-3s %-6s %8.1f %5d  %s" $label $direction $check $slack [llength $ends] [path_text $worst]]
         if {$slack < 0} {
             lappend faults "$check violated"
         }
@@ -82,13 +101,14 @@ foreach boundary $boundaries {
         set result "FAIL, [join $faults {, }]"
         incr failures
     }
-    say [format "%-12s %-9s %14s %14s  %-6s  %s" $label $direction {*}$slacks $corner $result]
+    say [format "%-12s %-4s %10s %6s %10s %6s  %-6s %s" $label $direction {*}$columns $corner $result]
     incr index
 }
 
 close $details
 say [string repeat - 78]
+say "$timed_paths paths timed over [llength $boundaries] boundaries"
 say "Worst path of each boundary: neighbour_${corner}.paths.txt"
-say [expr {$failures ? "FAIL: $failures of [llength $boundaries] boundaries" : "PASS: [llength $boundaries] boundaries"}]
+say [expr {$failures ? "FAIL: $failures of the lines above" : "PASS: [llength $boundaries] boundaries"}]
 close $report_channel
 exit [expr {$failures > 0}]

@@ -1,19 +1,21 @@
 #!/usr/bin/env bash
 # ============================================================================
-# run_reports.sh : flat timing, neighbour and clock reports at SS and FF
+# run_reports.sh : alignment, flat timing, neighbour and clock reports
 # ============================================================================
-# Usage: scripts/run_reports.sh [flat_timing] [neighbour_report] [clock_report]
+# Usage: scripts/run_reports.sh [alignment_report] [flat_timing]
+#                               [neighbour_report] [clock_report]
 # Runs from any folder and writes to build/reports. TILE_SIGNOFF and
 # TOP_SIGNOFF may name sign-off output folders whose netlists and extracted
-# parasitics are then used. A report that can't run counts as failed, and the
-# exit status is 1 if any report failed.
+# parasitics are then used. The alignment report reads the levels' final
+# layouts and runs once; the others run at each corner. A report that can't
+# run counts as failed, and the exit status is 1 if any report failed.
 
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 reports=("$@")
 if [[ ${#reports[@]} -eq 0 ]]; then
-    reports=(flat_timing neighbour_report clock_report)
+    reports=(alignment_report flat_timing neighbour_report clock_report)
 fi
 
 export REPORT_DIR=${REPORT_DIR:-build/reports}
@@ -25,8 +27,13 @@ top_dir=${TOP_DIR:-build/tlr}
 inputs=$REPORT_DIR/inputs
 mkdir -p "$inputs"
 
+timing_reports=0
+for report in "${reports[@]}"; do
+    [[ $report == alignment_report ]] || timing_reports=1
+done
+
 # The layout tool's command line comes from the tools' make include.
-if [ -z "${LAYOUT_SESSION:-}" ]; then
+if [[ $timing_reports -eq 1 && -z "${LAYOUT_SESSION:-}" ]]; then
     echo "run_reports: LAYOUT_SESSION is not set; run it as 'make reports'" >&2
     exit 1
 fi
@@ -93,8 +100,10 @@ prepare_level() {
     origin[$level]="$database, $(date -r "$database" '+%F %T')"
 }
 
-prepare_level tlr_tile "$tile_dir" flow/tile "${TILE_SIGNOFF:-}" || exit 1
-prepare_level tlr "$top_dir" flow/top "${TOP_SIGNOFF:-}" || exit 1
+if [[ $timing_reports -eq 1 ]]; then
+    prepare_level tlr_tile "$tile_dir" flow/tile "${TILE_SIGNOFF:-}" || exit 1
+    prepare_level tlr "$top_dir" flow/top "${TOP_SIGNOFF:-}" || exit 1
+fi
 
 # ----------------------------------------------------------------------------
 # Reports, one session a corner
@@ -107,6 +116,28 @@ for report in "${reports[@]}"; do
         echo "no report named $report" >&2
         exit 1
     fi
+
+    # Pin alignment, on the routed layouts of both levels
+    if [[ $report == alignment_report ]]; then
+        log=$REPORT_DIR/alignment.log
+        rm -f "$REPORT_DIR/alignment.txt"
+        TOP_DEF=$top_dir/final.def TILE_DEF=$tile_dir/final.def TILE_LEF=$tile_dir/tlr_tile.lef \
+            tclsh scripts/alignment_report.tcl > "$log" 2>&1
+        status=$?
+        if [[ -f $REPORT_DIR/alignment.txt ]]; then
+            cat "$REPORT_DIR/alignment.txt"
+        fi
+        echo
+        if [[ $status -eq 0 ]]; then
+            passed=$((passed + 1))
+            summary+=("PASS  $report")
+        else
+            failed=$((failed + 1))
+            summary+=("FAIL  $report (exit $status, log $log)")
+        fi
+        continue
+    fi
+
     for corner in $corners; do
         log=$REPORT_DIR/${report}_$corner.log
         report_file=$REPORT_DIR/${report%_report}_$corner.txt

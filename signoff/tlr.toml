@@ -94,3 +94,37 @@ reason = "reserved primitive bits 255:202 are ignored, AXI byte-address bits 1:0
 what   = "constant_output"
 names  = ["s_axi_bresp", "s_axi_rresp"]
 reason = "every AXI response is OKAY (interface, section 1.4)"
+
+# ----------------------------------------------------------------------------
+# Faults of the own reports
+# ----------------------------------------------------------------------------
+# Each is planted in the levels' final views as they stand: a tile pin moved
+# one track off its pair, a tile clocked late, one wire between two tiles
+# made slow, and one wire inside the tile left without parasitics.
+[[fault]]
+name    = "moved_tile_pin"
+build   = "tclsh tests/faults/move_tile_pin.tcl"
+command = "make --no-print-directory alignment"
+says    = "FAIL: 12 of 12 boundaries not clean"
+needs   = ["build/tlr/final.def", "build/tlr_tile/final.def"]
+
+[[fault]]
+name    = "late_tile_clock"
+build   = "tclsh tests/faults/late_tile_clock.tcl"
+command = "make --no-print-directory neighbours"
+says    = "FAIL, hold violated"
+needs   = ["build/tlr/final.v", "build/tlr/final.spef", "build/tlr_tile/final.v", "build/tlr_tile/final.spef"]
+
+[[fault]]
+name    = "slow_boundary_wire"
+build   = "tclsh tests/faults/slow_boundary_wire.tcl"
+command = "make --no-print-directory neighbours"
+says    = "setup violated"
+needs   = ["build/tlr/final.v", "build/tlr/final.spef", "build/tlr_tile/final.v", "build/tlr_tile/final.spef"]
+
+[[fault]]
+name    = "tile_wire_without_parasitics"
+build   = "tclsh tests/faults/drop_tile_wire.tcl"
+command = "make --no-print-directory neighbours"
+says    = "drivers reach a load without parasitics"
+needs   = ["build/tlr/final.v", "build/tlr/final.spef", "build/tlr_tile/final.v", "build/tlr_tile/final.spef"]
