@@ -109,7 +109,7 @@ direction, ``dn`` north and ``rt`` south, so 32 boundaries a corner. For
 each it gives setup and hold WNS and the number of endpoints timed across
 it, each by its worst path. It fails on a negative slack, a boundary with
 no path timed, parasitics that are estimated rather than extracted at
-either level, or a driver whose parasitics are missing (section 2.4).
+either level, or a wire without parasitics (section 2.4).
 
 The worst boundaries are given in the following table.
 
@@ -154,6 +154,12 @@ Each timing report lists every driver without parasitics by class. A driver
 that reaches a load without parasitics, or a net annotated in part, fails
 every timing report.
 
+A net through a tile pin has one wire in each level's parasitics, and the
+driver count sees only the driver's side. So each side of the 17,616 tile
+pins that reaches a cell must also have its own wire: the tile's parasitics
+name the pin as a port, the top's name it on the tile instance. A side
+without one fails every timing report as well.
+
 On the sign-off runs' parasitics 781 drivers have none. The following table
 gives their classes, with the tile's counts over its 16 copies.
 
@@ -176,13 +182,14 @@ The ``INVx1`` and ``TIELOx1`` drivers are three inverters and one tie cell
 of each tile that drive nothing. They are cells left by the tile's layout
 flow and serve no function.
 
-The check was seen to fail once: with the net ``*2381`` (a scan flop's
-``QN`` to two loads) taken out of a copy of the tile's sign-off parasitics,
-flat timing at SS reported 797 drivers, of which 16 (one a tile) reach a
-load, and failed. The check sees drivers only. A wire missing on the inner
-side of a tile port, whose driver lies in the top and is annotated there,
-is not seen: with the tile's ``clk`` net taken out the same way, the report
-still passed.
+The checks were seen to fail on bad inputs, each at SS. With the net
+``*2381`` (a scan flop's ``QN`` to two loads) taken out of a copy of the
+tile's sign-off parasitics, flat timing reported 797 drivers, of which 16
+(one a tile) reach a load, and failed. The tile's ``clk`` net taken out the
+same way leaves every driver annotated, since the clock buffer that drives
+it lies in the top. The pin check then failed on the tile pin ``clk``. With
+the top's net ``_12095_`` (``dn[5]`` from c0 r0 to c0 r1) taken out of the
+top's parasitics, it failed on both tile pins of that net.
 
 2.5 Faults
 ----------
@@ -191,18 +198,20 @@ The sign-off configuration of the top plants each fault of the following
 table in a copy of the project and its build, and runs the report on it.
 Each must pass on the clean copy and fail on the faulty one.
 
-================================= ========================================= ==========
-Fault                             Planted                                   Report
-================================= ========================================= ==========
-``moved_tile_pin``                tile pin ``dn_out[5]`` one M5 track east  alignment
-``late_tile_clock``               250 ps on the clock cells of tile c1 r2   neighbours
-``slow_boundary_wire``            800 ps on ``dn[7]`` from c2 r1 to c2 r2   neighbours
-``tile_wire_without_parasitics``  one tile net taken out of its SPEF        neighbours
-================================= ========================================= ==========
+======================================== ========================================== ==========
+Fault                                    Planted                                    Report
+======================================== ========================================== ==========
+``moved_tile_pin``                       tile pin ``dn_out[5]`` one M5 track east   alignment
+``late_tile_clock``                      250 ps on the clock cells of tile c1 r2    neighbours
+``slow_boundary_wire``                   800 ps on ``dn[7]`` from c2 r1 to c2 r2    neighbours
+``tile_wire_without_parasitics``         one tile net taken out of its SPEF         neighbours
+``tile_clock_wire_without_parasitics``   the tile's ``clk`` net taken out           neighbours
+======================================== ========================================== ==========
 
-``signoff run signoff/tlr.toml --only faults -j 1`` of 2026-12-21 found
-all four (4 of 4 items, 587 s). The moved pin gave a 0.048 um offset in all
+``signoff run signoff/tlr.toml --only faults -j 1`` of 2026-12-20 caught
+all five (5 of 5 items, 725 s). The moved pin gave a 0.048 um offset in all
 12 channels. The late clock failed hold into tile c1 r2 by up to 28.6 ps at
 SS and 144.3 ps at FF. The slow wire failed setup of c2 r1-r2 ``dn`` by
-362.3 ps at SS and 180.5 ps at FF. The missing wire left 16 drivers, one a
-tile, that reach a load without parasitics.
+362.3 ps at SS and 180.5 ps at FF. The missing tile net left 16 drivers, one
+a tile, that reach a load without parasitics, and the missing clock wire
+failed the pin check on ``clk``.

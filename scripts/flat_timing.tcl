@@ -126,8 +126,80 @@ foreach line [lrange [split $annotation \n] 1 end] {
     }
 }
 
+# ----------------------------------------------------------------------------
+# Wires at the tile pins
+# ----------------------------------------------------------------------------
+# A net through a tile pin has a wire in each level's parasitics, and the
+# counts above see only the side of its driver. Each side of a tile pin that
+# reaches a cell must have its own wire: the tile's parasitics name the pin
+# as a port (*P), the top's name it on the tile instance (*I).
+proc read_text {file} {
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    return $text
+}
+
+set tile_text [read_text $::env(TILE_SPEF)]
+foreach {all port} [regexp -all -inline -line {^\*P (\S+) } $tile_text] {
+    set tile_wire([string map {\\ ""} $port]) 1
+}
+unset tile_text
+
+set top_text [read_text $::env(TOP_SPEF)]
+set tile_ids {}
+foreach {all id instance} [regexp -all -inline -line {^\*([0-9]+) (u_tile_c[0-9]_r[0-9])$} $top_text] {
+    set tile_of($id) $instance
+    lappend tile_ids $id
+}
+set tile_names [concat $tile_ids $tiles]
+foreach {all id pin} [regexp -all -inline -line "^\\*I \\*?([join $tile_names |]):(\\S+) " $top_text] {
+    set instance [expr {[info exists tile_of($id)] ? $tile_of($id) : $id}]
+    set top_wire($instance/[string map {\\ ""} $pin]) 1
+}
+unset top_text
+
+# A net in the top may reach a port; one inside a tile cannot.
+proc reaches_cell {net except side} {
+    if {$net eq ""} {
+        return 0
+    }
+    if {$side eq "top" && [llength [get_ports -quiet -of_objects $net]]} {
+        return 1
+    }
+    foreach pin [get_pins -quiet -of_objects $net] {
+        if {[get_full_name $pin] ne $except && ([get_property $pin is_hierarchical] == 0 || [string match u_tile_* [get_full_name $pin]])} {
+            return 1
+        }
+    }
+    return 0
+}
+
+set tile_pins 0
+set tile_side_missing {}
+set top_side_missing {}
+foreach tile $tiles {
+    foreach hier_pin [get_pins $tile/*] {
+        set name [get_full_name $hier_pin]
+        set port [string range $name [string length $tile/] end]
+        incr tile_pins
+        if {$tile eq [lindex $tiles 0] && [reaches_cell [get_nets -quiet $name] $name tile] && ![info exists tile_wire($port)]} {
+            lappend tile_side_missing $port
+        }
+        if {[reaches_cell [get_nets -quiet -of_objects $hier_pin] $name top] && ![info exists top_wire($name)]} {
+            lappend top_side_missing $name
+        }
+    }
+}
+
 # Every driver that the count names must be listed and classed.
 set annotation_faults {}
+if {[llength $tile_side_missing]} {
+    lappend annotation_faults "[llength $tile_side_missing] tile pins have no wire in the tile's parasitics, such as [lindex $tile_side_missing 0]"
+}
+if {[llength $top_side_missing]} {
+    lappend annotation_faults "[llength $top_side_missing] tile pins have no wire in the top's parasitics, such as [lindex $top_side_missing 0]"
+}
 if {![string is integer -strict $unannotated_drivers] || $listed != $unannotated_drivers} {
     lappend annotation_faults "$listed drivers listed against a count of $unannotated_drivers"
 }
@@ -171,6 +243,7 @@ proc open_report {name title} {
     foreach class [lsort [dict keys $::driver_classes]] {
         say [format "%-12s %6d  %s" "" [dict get $::driver_classes $class] $class]
     }
+    say [format "%-12s %s" "tile pins" "$::tile_pins pins of 16 tiles, each side checked for its own wire"]
     foreach fault $::annotation_faults {
         say [format "%-12s %s" "" "FAIL: $fault"]
     }

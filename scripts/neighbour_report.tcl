@@ -47,8 +47,8 @@ foreach boundary $boundaries {
 # ----------------------------------------------------------------------------
 # Worst slack and paths of each boundary
 # ----------------------------------------------------------------------------
-# A path is counted once for each endpoint that it reaches, the worst path
-# to that endpoint. The verdict needs extracted parasitics at both levels.
+# One path is counted for each endpoint across a boundary, the worst one to
+# that endpoint. The verdict needs extracted parasitics at both levels.
 open_report neighbour "Neighbour timing across the tile boundaries"
 set details [open $report_dir/neighbour_${corner}.paths.txt w]
 

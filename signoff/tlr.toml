@@ -100,7 +100,8 @@ reason = "every AXI response is OKAY (interface, section 1.4)"
 # ----------------------------------------------------------------------------
 # Each is planted in the levels' final views as they stand: a tile pin moved
 # one track off its pair, a tile clocked late, one wire between two tiles
-# made slow, and one wire inside the tile left without parasitics.
+# made slow, and a wire inside the tile, then the tile's clock wire, left
+# without parasitics.
 [[fault]]
 name    = "moved_tile_pin"
 build   = "tclsh tests/faults/move_tile_pin.tcl"
@@ -127,4 +128,11 @@ name    = "tile_wire_without_parasitics"
 build   = "tclsh tests/faults/drop_tile_wire.tcl"
 command = "make --no-print-directory neighbours"
 says    = "drivers reach a load without parasitics"
+needs   = ["build/tlr/final.v", "build/tlr/final.spef", "build/tlr_tile/final.v", "build/tlr_tile/final.spef"]
+
+[[fault]]
+name    = "tile_clock_wire_without_parasitics"
+build   = "tclsh tests/faults/drop_tile_wire.tcl clk"
+command = "make --no-print-directory neighbours"
+says    = "tile pins have no wire in the tile's parasitics"
 needs   = ["build/tlr/final.v", "build/tlr/final.spef", "build/tlr_tile/final.v", "build/tlr_tile/final.spef"]

@@ -1,13 +1,22 @@
 # ============================================================================
 # drop_tile_wire.tcl : deliberate test bug, one tile wire without parasitics
 # ============================================================================
-# Removes from the tile's extracted parasitics the first net that runs from
-# one cell to another, so that its driver reaches loads without parasitics.
+# Usage: tclsh tests/faults/drop_tile_wire.tcl [PORT]
+# Removes one net from the tile's extracted parasitics: the net of the tile's
+# port PORT, or else the first net that runs from one cell to another.
 
 set parasitics build/tlr_tile/final.spef
+set port [lindex $argv 0]
 set channel [open $parasitics]
 set text [read $channel]
 close $channel
+
+proc wanted {block port} {
+    if {$port ne ""} {
+        return [regexp "\n\\*P [string map {[ \\[ ] \\]} $port] " $block]
+    }
+    expr {![regexp {\n\*P } $block] && [regexp {\n\*I \S+ O } $block] && [regexp {\n\*I \S+ I } $block]}
+}
 
 # A net block runs from its *D_NET line to its *END line.
 set dropped ""
@@ -15,7 +24,7 @@ set start 0
 while {[regexp -start $start -indices {\n\*D_NET (\S+) [^\n]*\n} $text range]} {
     set finish [string first "\n*END" $text [lindex $range 1]]
     set block [string range $text [lindex $range 0] [expr {$finish + 5}]]
-    if {![regexp {\n\*P } $block] && [regexp {\n\*I \S+ O } $block] && [regexp {\n\*I \S+ I } $block]} {
+    if {[wanted $block $port]} {
         regexp {\*D_NET (\S+)} $block -> dropped
         set text [string replace $text [lindex $range 0] [expr {$finish + 5}]]
         break
@@ -23,7 +32,7 @@ while {[regexp -start $start -indices {\n\*D_NET (\S+) [^\n]*\n} $text range]} {
     set start [expr {$finish + 5}]
 }
 if {$dropped eq ""} {
-    puts stderr "no net between two cells in $parasitics"
+    puts stderr "no such net in $parasitics"
     exit 1
 }
 
