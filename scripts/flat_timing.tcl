@@ -67,12 +67,149 @@ if {$clock_tree_built} {
     set clock_description "ideal: no clock tree yet ($widest_clock_net pins on one clk net)"
 }
 
+# ----------------------------------------------------------------------------
 # Drivers without parasitics
+# ----------------------------------------------------------------------------
+# Extraction writes parasitics for wires only. A driver whose net reaches no
+# load, or that has no net, has no wire, so none can be annotated: unread
+# input ports, unused full-adder outputs, a tie or inverter whose load was
+# removed, an unread memory bit. Each is counted by its class. A driver that
+# reaches a load without parasitics, or a net annotated in part, is not
+# explained and fails every report.
+proc driver_class {name} {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+        set port [get_ports -quiet $name]
+        if {$port eq ""} {
+            return [list unexplained "not found in the netlist"]
+        }
+        set net [get_nets -quiet -of_objects $port]
+        set what "top input port"
+    } else {
+        set level [expr {[string match u_tile_c*_r*/* $name] ? "tile" : "top"}]
+        set cell  [get_property [get_property $pin instance] ref_name]
+        set net   [get_nets -quiet -of_objects $pin]
+        set what  "$level $cell/[get_property $pin lib_pin_name]"
+    }
+    if {$net eq ""} {
+        return [list explained "$what, on no net"]
+    }
+    foreach load [get_pins -quiet -of_objects $net] {
+        if {[get_property $load direction] ne "output" && ![get_property $load is_hierarchical]} {
+            return [list unexplained "$what, reaching [get_full_name $load]"]
+        }
+    }
+    return [list explained "$what, with no load"]
+}
+
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 set unannotated_drivers "not reported"
 set partial_drivers     "not reported"
-with_output_to_variable annotation { report_parasitic_annotation }
 regexp {Found ([0-9]+) unannotated} $annotation -> unannotated_drivers
 regexp {Found ([0-9]+) partially} $annotation -> partial_drivers
+if {![regexp {Found ([0-9]+) partially} $annotation]} {
+    set partial_drivers 0
+}
+
+set driver_classes {}
+set unexplained_drivers {}
+set listed 0
+foreach line [lrange [split $annotation \n] 1 end] {
+    set name [string trim $line]
+    if {$name eq "" || [string match "Found *" $name]} continue
+    lassign [driver_class $name] verdict class
+    incr listed
+    if {$verdict eq "explained"} {
+        dict incr driver_classes $class
+    } else {
+        lappend unexplained_drivers "$name: $class"
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Wires at the tile pins
+# ----------------------------------------------------------------------------
+# A net through a tile pin has a wire in each level's parasitics, and the
+# counts above see only the side of its driver. Each side of a tile pin that
+# reaches a cell must have its own wire: the tile's parasitics name the pin
+# as a port (*P), the top's name it on the tile instance (*I).
+proc read_text {file} {
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    return $text
+}
+
+set tile_text [read_text $::env(TILE_SPEF)]
+foreach {all port} [regexp -all -inline -line {^\*P (\S+) } $tile_text] {
+    set tile_wire([string map {\\ ""} $port]) 1
+}
+unset tile_text
+
+set top_text [read_text $::env(TOP_SPEF)]
+set tile_ids {}
+foreach {all id instance} [regexp -all -inline -line {^\*([0-9]+) (u_tile_c[0-9]_r[0-9])$} $top_text] {
+    set tile_of($id) $instance
+    lappend tile_ids $id
+}
+set tile_names [concat $tile_ids $tiles]
+foreach {all id pin} [regexp -all -inline -line "^\\*I \\*?([join $tile_names |]):(\\S+) " $top_text] {
+    set instance [expr {[info exists tile_of($id)] ? $tile_of($id) : $id}]
+    set top_wire($instance/[string map {\\ ""} $pin]) 1
+}
+unset top_text
+
+# A net in the top may reach a port; one inside a tile cannot.
+proc reaches_cell {net except side} {
+    if {$net eq ""} {
+        return 0
+    }
+    if {$side eq "top" && [llength [get_ports -quiet -of_objects $net]]} {
+        return 1
+    }
+    foreach pin [get_pins -quiet -of_objects $net] {
+        if {[get_full_name $pin] ne $except && ([get_property $pin is_hierarchical] == 0 || [string match u_tile_* [get_full_name $pin]])} {
+            return 1
+        }
+    }
+    return 0
+}
+
+set tile_pins 0
+set tile_side_missing {}
+set top_side_missing {}
+foreach tile $tiles {
+    foreach hier_pin [get_pins $tile/*] {
+        set name [get_full_name $hier_pin]
+        set port [string range $name [string length $tile/] end]
+        incr tile_pins
+        if {$tile eq [lindex $tiles 0] && [reaches_cell [get_nets -quiet $name] $name tile] && ![info exists tile_wire($port)]} {
+            lappend tile_side_missing $port
+        }
+        if {[reaches_cell [get_nets -quiet -of_objects $hier_pin] $name top] && ![info exists top_wire($name)]} {
+            lappend top_side_missing $name
+        }
+    }
+}
+
+# Every driver that the count names must be listed and classed.
+set annotation_faults {}
+if {[llength $tile_side_missing]} {
+    lappend annotation_faults "[llength $tile_side_missing] tile pins have no wire in the tile's parasitics, such as [lindex $tile_side_missing 0]"
+}
+if {[llength $top_side_missing]} {
+    lappend annotation_faults "[llength $top_side_missing] tile pins have no wire in the top's parasitics, such as [lindex $top_side_missing 0]"
+}
+if {![string is integer -strict $unannotated_drivers] || $listed != $unannotated_drivers} {
+    lappend annotation_faults "$listed drivers listed against a count of $unannotated_drivers"
+}
+if {[llength $unexplained_drivers]} {
+    lappend annotation_faults "[llength $unexplained_drivers] drivers reach a load without parasitics, such as [lindex $unexplained_drivers 0]"
+}
+if {$partial_drivers ne "0"} {
+    lappend annotation_faults "$partial_drivers drivers annotated in part"
+}
+set annotation_failures [llength $annotation_faults]
 
 # ----------------------------------------------------------------------------
 # Report files
@@ -103,6 +240,13 @@ proc open_report {name title} {
         }
     }
     say [format "%-12s %s" unannotated "$unannotated_drivers drivers without parasitics, $partial_drivers in part"]
+    foreach class [lsort [dict keys $::driver_classes]] {
+        say [format "%-12s %6d  %s" "" [dict get $::driver_classes $class] $class]
+    }
+    say [format "%-12s %s" "tile pins" "$::tile_pins pins of 16 tiles, each side checked for its own wire"]
+    foreach fault $::annotation_faults {
+        say [format "%-12s %s" "" "FAIL: $fault"]
+    }
     say [format "%-12s %s" constraints $sdc_file]
     say [format "%-12s %s" clocks $clock_description]
     if {$estimated} {
@@ -120,7 +264,7 @@ if {[info exists flat_design_only]} {
 # ----------------------------------------------------------------------------
 open_report flat_timing "Flat timing of tlr with 16 tlr_tile instances"
 
-set failures 0
+set failures $annotation_failures
 foreach {check side} {setup max hold min} {
     set ends [find_timing_paths -path_delay $side -group_path_count 1 -sort_by_slack]
     if {![llength $ends]} {

@@ -2,13 +2,14 @@
 # flow.mk : tool commands of synthesis, layout, proof and scan test
 # ============================================================================
 # Synthesis runs gatesyn on tools/synth.tcl with 4 threads; every layout stage
-# runs one script of flow/ in laypnr with 8 threads, eqcheck takes 8 and the
-# scan test's simulation in poppy 4.
+# runs one script of flow/ in laypnr with 8 threads, eqcheck takes 8, the
+# scan test's simulation in poppy 4, and the timing reports laypnr with 4.
 
-SYNTH_THREADS := 4
-PNR_THREADS   := 8
-PROOF_THREADS := 8
-SIM_THREADS   := 4
+SYNTH_THREADS  := 4
+PNR_THREADS    := 8
+PROOF_THREADS  := 8
+SIM_THREADS    := 4
+REPORT_THREADS := 4
 
 # $(call synthesize,TOP,SDC,NETLIST,FILES,BOXES,MACRO_LIBS)
 synthesize = gatesyn tools/synth.tcl top $(1) sdc $(2) netlist $(3) \
@@ -17,6 +18,9 @@ synthesize = gatesyn tools/synth.tcl top $(1) sdc $(2) netlist $(3) \
 
 # $(call layout,BUILD_DIR,SCRIPT,LOG,FLOW_DIR)
 layout = BUILD_DIR=$(1) FLOW_DIR=$(4) laypnr -threads $(PNR_THREADS) -no_splash -exit -log $(3) $(2) > /dev/null
+
+# A timing report's session; the report script adds its own and its log
+report_session = laypnr -threads $(REPORT_THREADS) -no_splash -exit
 
 # ----------------------------------------------------------------------------
 # Equivalence of a layout netlist with the RTL
