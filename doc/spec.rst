@@ -712,9 +712,13 @@ tile's ``clk`` pin to its registers      300 ps
 
 A tile's ``clk`` pin is timed at the first cell inside the tile, so the wire
 into the tile counts to the top. The top's tree reaches the 16 tile ``clk``
-pins, matched within 20 ps, as far ahead of the top's own registers as the
+pins, matched within 30 ps, as far ahead of the top's own registers as the
 tile's tree takes, so that the registers of both levels are clocked
-together. The tile's tree is built to one target. The register files' clock
+together. The 30 ps is the tree builder's skew bound. A bound of 20 ps
+matched the pins within 14 ps but made the tree about 30 ps longer, and the
+reset port's path, whose budget follows the tree, then missed setup by 65 ps
+at global route (run r09). Timing across each tile boundary is judged by the
+neighbour report, not by the match. The tile's tree is built to one target. The register files' clock
 pins are balanced to the registers, and ``aclk`` is balanced to ``clk``.
 Each register file's ``rclk`` and ``wclk`` load the clock with 25 fF each,
 as much as 90 register clock pins, so they have a clock buffer of their own

@@ -19,3 +19,4 @@ r07,2026-12-20,7035bb7,tlr,detailed route,6,,,,19.4,0,5.9,0,0,V4 kept off the re
 r07,2026-12-20,7035bb7,tlr,sign-off,6,,,,23.6,0,5.5,0,,slack 36 of 36; routing and lvs pass; clock slew 33 pins over 60 ps at TT
 r07,2026-12-20,7e0e295,tlr_tile,sign-off,6,13360,3385.1,63.7,10.8,0,6.2,0,0,SIGNOFF PASS
 r08,2026-12-20,548e0f5,both,clean rebuild,6,,,,19.4,0,5.9,,,tile and top byte-equal to the first full pass; 4 threads give the same result as 8
+r09,2026-12-21,090c6d1,tlr,global route,6,,,,-64.6,,1.3,,,trial of -max_skew 20 on the top tree; stopped; bound stays 30

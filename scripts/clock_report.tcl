@@ -13,7 +13,7 @@ set insertion_limit      595
 set top_share_limit      295
 set tile_share_limit     300
 set skew_limit           100
-set tile_pin_match_plan  20
+set tile_pin_match_plan  30
 
 # Arrivals are taken midway between early and late, so the derates cancel,
 # as for the sign-off's mean clock arrival. Without a tree they run through

@@ -47,7 +47,7 @@ for {set column 0} {$column < 4} {incr column} {
 }
 lassign [spread $pin_late] pin_first pin_last
 verdict tile-pins [expr {$pin_last <= 295.0}] [format "16 tile clk pins at %.1f to %.1f ps, 295 ps at most" $pin_first $pin_last]
-verdict tile-match [expr {$pin_last - $pin_first <= 20.0}] [format "tile clk pins within %.1f ps, 20 ps at most" [expr {$pin_last - $pin_first}]]
+verdict tile-match [expr {$pin_last - $pin_first <= 30.0}] [format "tile clk pins within %.1f ps, 30 ps at most" [expr {$pin_last - $pin_first}]]
 
 # ----------------------------------------------------------------------------
 # Insertion inside a tile, from its view
