@@ -24,8 +24,8 @@ commit 6b02ed0, 4 threads). The run was stopped in detailed routing.
 ==================================== ============= =============
 Figure (flow estimate)               max_skew 30   max_skew 20
 ==================================== ============= =============
-tile ``clk`` pins, late, at 10_cts   289 to 303 ps 320 to 333 ps
-spread of the 16 pins at 10_cts      about 14 ps   13.7 ps
+tile ``clk`` pins, late, at 10_cts   289 to 308 ps 320 to 333 ps
+spread of the 16 pins at 10_cts      19.2 ps       13.7 ps
 setup after 11_cts_repair            +14.8 ps      +5.5 ps
 setup at global route                +4.6 ps       -64.6 ps
 hold at global route                 +2.8 ps       +1.3 ps
@@ -38,7 +38,7 @@ so a longer tree takes time from it.
 3. Decision
 ===========
 
-The tighter bound does not narrow the pins' spread at the flow's estimate
-and lengthens the tree, so the bound stays at 30 ps, and the specification
+The tighter bound narrows the pins' spread by 5.5 ps at the flow's estimate
+but makes the tree 30 ps longer and misses setup, so the bound stays at 30 ps, and the specification
 (clocking, insertion split) now matches the pins within 30 ps. The clock
 report and ``make top-clock`` judge that figure as the plan.
