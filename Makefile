@@ -242,17 +242,21 @@ ci:
 # Reports, sign-off and hand-off
 # ----------------------------------------------------------------------------
 # The project's own reports read both levels' final netlists and parasitics.
-.PHONY: reports signoff handoff
+.PHONY: reports ir-sum signoff handoff
 
 reports: $(TILE_DIR)/final.gds $(TOP_DIR)/final.gds
 	TILE_SIGNOFF=$(BUILD)/signoff/tlr_tile TOP_SIGNOFF=$(BUILD)/signoff/tlr scripts/run_reports.sh
+
+# IR drop of both levels' sign-off runs, summed per rail
+ir-sum:
+	python3 scripts/ir_sum.py $(BUILD)/signoff/tlr/report.json $(BUILD)/signoff/tlr_tile/report.json
 
 # Every level from a clean checkout to GDS, then the sign-off command at each
 # level, tile first, and the project's own reports.
 signoff: tile-gds tile-abstract top-gds
 	signoff run signoff/tlr_tile.toml -j 8
 	signoff run signoff/tlr.toml -j 8
-	$(MAKE) --no-print-directory reports tile-check top-check
+	$(MAKE) --no-print-directory reports tile-check top-check ir-sum
 
 # The views handed to chip integration.
 handoff: tile-gds tile-abstract top-gds

@@ -680,17 +680,30 @@ top     M2 to M7; over tiles M7 only          M8 and M9 mesh over the block
 ------------
 
 The statement of work allows 3% of the supply per rail, and the drops of the
-two levels add. The budget is split in two equal shares:
+two levels add. The top takes the larger share, because its strip feeds the
+four SRAMs and its mesh reaches the tiles only through via stacks. The budget
+is split as follows:
 
 ======================================== =========
 Path                                     Budget
 ======================================== =========
-top supply to the tile's M6 pins         1.5%
-tile's M6 pins to its M1 rails           1.5%
+top supply to the tile's M6 pins         2.0%
+tile's M6 pins to its M1 rails           1.0%
 sum at any cell                          3.0%
 ======================================== =========
 
-Each SRAM is taken at 3 mW for the analysis.
+Each level's sign-off holds its drop to its share, and the project's IR sum
+script adds the two levels' drops rail by rail against the 3.0%. Each SRAM
+is taken at 3 mW at least. The sign-off analysis takes a bank's power from
+its timing view on the workload, about 9.2 mW, which is the harder case.
+
+The top's mesh is fed at its M9 straps, 1.6 um wide at a pitch of 10.8 um
+for each rail. Each level M6 strap of the strip, and each M6 pin of a tile,
+meets every M9 strap of its rail by a stack of two columns of cuts, so that
+no M7 landing is wider than the 0.64 um that the PDK allows. Over each SRAM
+the M5 straps are 0.216 um wide at a pitch of 1.62 um, in place of the
+strip's 0.12 um at 5.4 um, because a bank draws its current at one spot and
+the vias from M5 to M6 above it carried most of the drop.
 
 10.5 Clock
 ----------

@@ -18,3 +18,4 @@ r06,2026-12-20,235a9a2,tlr,sign-off timing,6,51025,,,6.6,0,4.1,,1748,signoff sla
 r07,2026-12-20,7035bb7,tlr,detailed route,6,,,,19.4,0,5.9,0,0,V4 kept off the register files' pin columns; flow estimate
 r07,2026-12-20,7035bb7,tlr,sign-off,6,,,,23.6,0,5.5,0,,slack 36 of 36; routing and lvs pass; clock slew 33 pins over 60 ps at TT
 r07,2026-12-20,7e0e295,tlr_tile,sign-off,6,13360,3385.1,63.7,10.8,0,6.2,0,0,SIGNOFF PASS
+r08,2026-12-21,,tlr,sign-off,6,,,,14.1,0,5.0,0,,grid stacks of two cut columns; M9 at 10.8 um; bank M5 straps; IR 1.42% VDD 1.32% VSS; power ir routing grid lvs slack pass; drc not run
