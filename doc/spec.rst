@@ -695,7 +695,8 @@ sum at any cell                          3.0%
 Each level's sign-off holds its drop to its share, and the project's IR sum
 script adds the two levels' drops rail by rail against the 3.0%. Each SRAM
 is taken at 3 mW at least. The sign-off analysis takes a bank's power from
-its timing view on the workload, about 9.2 mW, which is the harder case.
+its timing view on the workload, about 9.2 mW in run r08, which is the
+harder case.
 
 The top's mesh is fed at its M9 straps, 1.6 um wide at a pitch of 10.8 um
 for each rail. Each level M6 strap of the strip, and each M6 pin of a tile,
