@@ -269,18 +269,15 @@ ci:
 # ----------------------------------------------------------------------------
 # Reports, sign-off and hand-off
 # ----------------------------------------------------------------------------
-# The project's own reports read both levels' final layouts, and the
-# netlists and parasitics of their sign-off runs. Alignment and neighbours
-# read the levels' final views as they stand, without a rebuild, as the
-# sign-off's faults run them on its copy of the build.
-.PHONY: reports alignment neighbours signoff handoff
 
 reports: $(TILE_DIR)/final.gds $(TOP_DIR)/final.gds
 	LAYOUT_SESSION='$(report_session)' TILE_SIGNOFF=$(BUILD)/signoff/tlr_tile TOP_SIGNOFF=$(BUILD)/signoff/tlr \
 	    scripts/run_reports.sh
 
-alignment:
-	scripts/run_reports.sh alignment_report
+# IR drop of both levels' sign-off runs, summed per rail
+ir-sum:
+	python3 scripts/ir_sum.py $(BUILD)/signoff/tlr/report.json $(BUILD)/signoff/tlr_tile/report.json
+
 
 neighbours:
 	LAYOUT_SESSION='$(report_session)' scripts/run_reports.sh neighbour_report
@@ -295,7 +292,7 @@ SIGNOFF_FLAGS ?=
 signoff: tile-gds tile-abstract top-gds handoff-views
 	signoff run signoff/tlr_tile.toml -j 8 $(SIGNOFF_FLAGS)
 	signoff run signoff/tlr.toml -j 8 $(SIGNOFF_FLAGS)
-	$(MAKE) --no-print-directory reports tile-check top-check scan-test
+	$(MAKE) --no-print-directory reports tile-check top-check scan-test ir-sum
 
 # ----------------------------------------------------------------------------
 # Hand-off views

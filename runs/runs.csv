@@ -20,3 +20,4 @@ r07,2026-12-20,7035bb7,tlr,sign-off,6,,,,23.6,0,5.5,0,,slack 36 of 36; routing a
 r07,2026-12-20,7e0e295,tlr_tile,sign-off,6,13360,3385.1,63.7,10.8,0,6.2,0,0,SIGNOFF PASS
 r08,2026-12-20,548e0f5,both,clean rebuild,6,,,,19.4,0,5.9,,,tile and top byte-equal to the first full pass; 4 threads give the same result as 8
 r09,2026-12-21,090c6d1,tlr,global route,6,,,,-64.6,,1.3,,,trial of -max_skew 20 on the top tree; stopped; bound stays 30
+r10,2026-12-21,a32f467,tlr,sign-off,6,,,,14.1,0,5.0,0,,grid stacks of two cut columns; M9 at 10.8 um; bank M5 straps; IR 1.42% VDD 1.32% VSS; power ir routing grid lvs slack pass; drc not run
