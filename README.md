@@ -8,7 +8,7 @@ two a beat on a 128-bit output. Screen size, scissor and line width are set
 over AXI4-Lite. The block is a top level `tlr` and sixteen copies of one
 hardened tile partition `tlr_tile`, on ASAP7 at 1.125 GHz (889 ps at SS).
 
-![Top level after routing](doc/images/tlr_layout.png)
+![Top level after routing](doc/images/tlr_routing.png)
 
 ## 1. Status
 
