@@ -532,6 +532,7 @@ def test_stimulus_lines_and_statistics():
         f"P {column_triangle(1, 5):064x}",
         "I 0004",
         "W 01c 00000020",
+        "N 0001",
         f"P {column_triangle(1, 0, band=1):064x}",
         f"P {tlr.draw_end_word():064x}",
         "R 02",

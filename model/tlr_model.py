@@ -470,6 +470,10 @@ class Tiler:
     def idle(self, cycles):
         pass
 
+    # An expectation on the bench's timing alone, with no effect on records
+    def no_stall(self, count):
+        pass
+
     # ------------------------------------------------------------------------
     # Registers
     # ------------------------------------------------------------------------
@@ -575,6 +579,8 @@ class Tiler:
             self.reset(int(words[1], 16))
         elif words[0] == "I":
             self.idle(int(words[1], 16))
+        elif words[0] == "N":
+            self.no_stall(int(words[1], 16))
         else:
             raise ValueError(f"unknown stimulus line: {line!r}")
 

@@ -275,6 +275,10 @@ module tlr_tb;
   longint       commit_wait_max   = 0;       // aclk cycles beyond the two of a commit that waits for nothing
   int           busy_checks       = 0;
 
+  // Primitives that must be taken at the first edge at which they are offered
+  int           no_stall_left     = 0;
+  int           no_stall_checked  = 0;
+
   // ==========================================================================
   // Reporting
   // ==========================================================================
@@ -337,6 +341,7 @@ module tlr_tb;
         "W":     fields = $sscanf(text, "W %h %h", first, second) - 1;
         "R":     fields = $sscanf(text, "R %h", first);
         "I":     fields = $sscanf(text, "I %h", first);
+        "N":     fields = $sscanf(text, "N %h", first);
         default: fields = 0;
       endcase
       if (fields != 1)
@@ -866,6 +871,16 @@ module tlr_tb;
     last_offer_wait = waited;
     if (hold_active && waited > hold_trickle)
       hold_stall_seen = 1'b1;
+
+    // Admission is the only stall point, and it holds an item only for a
+    // tile that the item needs (specification 4.6)
+    if (no_stall_left > 0) begin
+      no_stall_left--;
+      no_stall_checked++;
+      if (waited != 1)
+        report_error($sformatf("stimulus line %0d: primitive waited %0d cycles, but every tile that it needs can take it (specification 4.6)",
+                               index + 1, waited - 1));
+    end
   endtask
 
   task automatic wait_prim_ready();
@@ -1176,6 +1191,8 @@ module tlr_tb;
     commits_waited    = 0;
     commit_wait_max   = 0;
     busy_checks       = 0;
+    no_stall_left     = 0;
+    no_stall_checked  = 0;
   endtask
 
   task automatic run_case();
@@ -1224,6 +1241,7 @@ module tlr_tb;
         "W": do_write(i);
         "R": do_reset(i);
         "I": do_idle(i);
+        "N": no_stall_left = int'(stim[i].first);
         default: ;
       endcase
     end
@@ -1247,6 +1265,10 @@ module tlr_tb;
         report_error($sformatf("case commit: %0d commits waited and COMMIT_BUSY was read during %0d; design review DR-5 needs both",
                                commits_waited, busy_checks));
     end
+    if (no_stall_checked > 0)
+      $display("bench: %0d primitives taken at the edge at which they were offered, as required", no_stall_checked);
+    if (no_stall_left > 0)
+      report_error($sformatf("case %s: %0d primitives of an N line never offered", case_name, no_stall_left));
     if (hold_strip)
       $display("bench: %0d register writes under a held output, %0d after an input stall, %0d right after a stalled primitive",
                writes_held, writes_stalled, writes_after_wait);
