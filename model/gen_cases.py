@@ -31,6 +31,7 @@ PEAK_RATE_LOW   = 1.9
 # items for a free tile behind a full one
 PFIFO_DEPTH     = 6
 FREE_GROUPS     = 20
+FREE_FIRST      = 2
 FREE_FOLLOW     = 10
 
 
@@ -778,23 +779,28 @@ def case_drop_gap():
 
 def case_free_tile():
     case = Case("free_tile", "17-band triangles fill tile 0's FIFO, then after a gap triangles for "
-                "tile 5 alone, which must not wait", 1313)
+                "tile 5 alone and one for tile 0 as it drains, which must not wait", 1313)
 
     # Six 17-band triangles back to back cost tile 0 two steps each and every
     # other tile one, so tile 0's mirror reaches the FIFO depth with the
-    # sixth and frees two cycles later (specification 7.2). A one-cycle gap
-    # follows, then one-band triangles in band 21, which only tile 5 owns.
-    # Tile 5 steps at most once a cycle and its merges return their credits,
-    # so it can take every one of them, and admission must not hold them
-    # behind tile 0 (specification 4.6). Ten of them give tile 0 time to
-    # empty before the next group.
+    # sixth, with seven step cycles to run (specification 7.2). A one-cycle
+    # gap follows, then one-band triangles in band 21, which only tile 5
+    # owns. Tile 5 steps at most once a cycle and its merges return their
+    # credits, so it can take every one of them, and admission must not hold
+    # them behind tile 0 (specification 4.6). After the first two, tile 0's
+    # step cycles are down to three or four, below the depth, so one more
+    # 17-band triangle must not wait either. The last ten give tile 0 time
+    # to empty before the next group.
     full = ((px(1000), px(8)), (px(1040), px(8)), (px(1000), px(520)))
     free = ((px(2000), px(676)), (px(2040), px(676)), (px(2000), px(700)))
     for _ in range(FREE_GROUPS):
         for _ in range(PFIFO_DEPTH):
             case.triangle(1, *full)
         case.idle(1)
-        case.no_stall(FREE_FOLLOW)
+        case.no_stall(FREE_FIRST + 1 + FREE_FOLLOW)
+        for _ in range(FREE_FIRST):
+            case.triangle(1, *free)
+        case.triangle(1, *full)
         for _ in range(FREE_FOLLOW):
             case.triangle(1, *free)
     case.draw_end()
