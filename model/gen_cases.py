@@ -32,6 +32,9 @@ PEAK_RATE_LOW   = 1.9
 PFIFO_DEPTH     = 6
 FREE_GROUPS     = 20
 FREE_FIRST      = 2
+
+# span margin, 2^-7 pixel in 13.18 units
+MARGIN_E        = 1 << 11
 FREE_FOLLOW     = 10
 
 
@@ -807,9 +810,51 @@ def case_free_tile():
     return case
 
 
+def margin_edge(column, offset, rising):
+    """Upper and lower endpoints of an edge whose x at the top of band 5 is
+    column * 2^23 + offset in 13.18 units, with a slope rounded as a sender
+    rounds it. The upper endpoint lies one pixel above that band."""
+    target = column * (1 << 23) + offset
+    top = 512 * 4 + 496
+    starts = range(column * 32 - 40, column * 32 - 2) if rising else range(column * 32 + 2, column * 32 + 40)
+    for start in starts:
+        upper = (start * PIXEL, top)
+        slope = target - (upper[0] << 14)
+        for height in range(4000, 60000):
+            lower = (upper[0] + (slope * height + (1 << 17)) // (1 << 18), top + height)
+            if 0 <= lower[0] <= SCREEN_MAX and tlr.edge_slope(upper, lower) == slope:
+                return upper, lower
+    raise ValueError(f"no edge reaches column {column} offset {offset}")
+
+
+def case_margin():
+    case = Case("margin", "edge crossings within two units of the margin E from a tile column boundary, "
+                "on each edge of a triangle", 1414)
+
+    # The crossing of one edge at the top of band 5 lies at
+    # column * 2^23 +- E + delta, with delta from -2 to 1, so that an error
+    # of two units in that edge's x_b0 moves the record's first or last
+    # column (specification 5.4). A rising edge is the left side of its
+    # triangle and sets col_lo, a falling one the right side and sets
+    # col_hi. Each edge of the triangle takes the role in turn.
+    edge_offsets = [(column, MARGIN_E + delta, True) for column in (12, 20) for delta in (-2, -1, 0, 1)]
+    edge_offsets += [(column, -MARGIN_E + delta, False) for column in (28, 36) for delta in (-2, -1, 0, 1)]
+    for column, offset, rising in edge_offsets:
+        upper, lower = margin_edge(column, offset, rising)
+        third = (upper[0] + (px(100) if rising else -px(100)), upper[1])
+        for role in range(3):
+            corners = [None, None, None]
+            corners[role] = upper
+            corners[(role + 1) % 3] = lower
+            corners[(role + 2) % 3] = third
+            case.triangle(1 + role, *corners)
+            case.draw_end()
+    return case
+
+
 CASES = (case_workload, case_backpressure, case_small_draws, case_edges, case_commit,
          case_one_band, case_reset, case_one_column, case_draw_rate, case_tall, case_peak_flush, case_drop_gap,
-         case_free_tile)
+         case_free_tile, case_margin)
 
 
 # ============================================================================
