@@ -35,6 +35,9 @@ Line                         Meaning
 ``R <2 digits>``             reset: rst_n low for this many clk cycles, at
                              once, with traffic in flight
 ``I <4 digits>``             offer nothing for this many cycles
+``N <4 digits>``             each of the next this many primitives must be
+                             accepted at the first edge at which it is
+                             offered (section 4.2)
 ============================ ==============================================
 
 1.2 Expected records, ``NAME.exp``
@@ -76,8 +79,8 @@ Run                                                     Purpose
 ``+case=backpressure +bp_strip=30 +bp_prim=20 +seed=1`` random mixed primitives under random stalls
 ``+case=small_draws,one_band``                          draws of two triangles, counts to 4095,
                                                         sequence wrap and half range
-``+case=edges,drop_gap``                                screen and scissor edges, rounding, and the
-                                                        dropped primitive of section 4
+``+case=edges,drop_gap,free_tile,margin``               screen and scissor edges, rounding, and the
+                                                        directed cases of section 4
 ``+case=commit +hold_strip``                            commits with admission stalled
 ``+case=reset``                                         resets of 1 to 20 cycles in traffic
 ``+case=one_column``                                    1.5 records a cycle from one column at a time
@@ -163,29 +166,148 @@ the model's. The case ends with PRIM_COUNT 3, DROP_COUNT 1 and RECORD_COUNT 2.
 It passed in run ``+case=edges,drop_gap`` of the sign-off bench check on
 commit adb8889.
 
+4.2 Items for a free tile behind a full one
+-------------------------------------------
+
+Admission is the only stall point after the input, and it holds an item only
+for a tile that the item needs (specification, sections 4.6 and 7). Case
+``free_tile`` checks that a cycle with no item at admission holds nothing
+behind it, even when the item before it filled a tile.
+
+The case sends 20 groups of triangles of draw 1. Each group has six
+triangles over bands 0 to 16, back to back, then a gap of one cycle, then two
+one-band triangles in band 21, one more triangle over bands 0 to 16 and ten
+more in band 21. A triangle over bands 0 to 16 has two bands in tile 0 and
+one in every other tile (specification, section 5.2). After the sixth, tile
+0's FIFO mirror holds six entries and seven step cycles, so tile 0 can take
+no further item until its step cycles fall below six (specification, section
+7.2). Band 21 belongs to tile 5 alone. Tile 5 gets at most one step a cycle,
+so its mirror never holds more than one step cycle, and its credits cover the
+loop of section 7.3 of the specification. Every triangle in band 21 can
+therefore be admitted as soon as it reaches admission. So can the seventh
+triangle over bands 0 to 16, since tile 0's step cycles have fallen to four
+or fewer by then. An ``N`` line marks the thirteen triangles after the gap,
+and the bench fails the run when any of them is not accepted at the first
+edge at which it is offered. The last ten give tile 0 time to empty before
+the next group.
+
+The check was seen to fail on two bad inputs, each a copy of the RTL with one
+change, simulated outside sign-off with run ``+case=free_tile``. The run
+passes on the RTL as it stands, with 260 primitives taken at the first edge.
+
+=============================================== ==================================================
+Change                                          Result
+=============================================== ==================================================
+``advance`` in ``tlr_admit`` ignores            the gap behind the sixth triangle holds the stages
+``s_valid``                                     before admission while tile 0 is full: ``stimulus
+                                                line 13: primitive waited 2 cycles``
+the mirror frees a tile that takes no entry     the seventh triangle over bands 0 to 16 waits:
+only below two step cycles, not six             ``stimulus line 16: primitive waited 3 cycles``
+=============================================== ==================================================
+
+4.3 Crossings at the span margin
+--------------------------------
+
+Case ``margin`` puts one edge crossing of each triangle at the top of band 5
+at a distance from a tile column boundary that is within two 13.18 units of
+``E``, the outward margin of the span (specification, section 5.4). The crossing
+lies at ``c * 2^23 + E + d`` for the left side of a triangle, which sets
+``col_lo``, and at ``c * 2^23 - E + d`` for the right side, which sets
+``col_hi``, with ``d`` from -2 to 1 and four columns ``c``. The edge's upper
+endpoint lies one pixel above band 5, and its slope is dx/dy of its
+endpoints rounded to nearest. Each of the 16 edges is sent as
+edge 0, 1 and 2 of a triangle in turn, each triangle in its own draw, 48 in
+all. An error of two units in any edge's ``x_b0`` moves the first or last
+column of 8 of the 432 records.
+
+The case was seen to fail on a bad input. With bit 4 of one majority term
+inverted in the third carry-save level of edge 1's product in ``tlr_setup``,
+which moves edge 1's ``x_b0`` by two units, run
+``+case=edges,drop_gap,free_tile,margin`` fails when simulated outside
+sign-off:
+
+.. code-block:: text
+
+   BENCH FAIL cycle 7349: segment 0 band 5 slot 1: expected 8516700800004005 (band 5 cols 11..28 draw 2 seq 1 count 1 full 0 closed 1) got 8518700800004005 (band 5 cols 12..28 draw 2 seq 1 count 1 full 0 closed 1)
+
 5. Coverage and mutants
 =======================
 
-The sign-off coverage and mutant checks on commit adb8889 gave the figures in
-the following table. Both run every bench run of section 2.
+The sign-off coverage and mutant checks on commit 1e6ebd5 gave the figures in
+the following table, for the default draw of mutants and for the draw of
+``--seed 2``. Both checks run every bench run of section 2.
 
-====================== ================= =====================================
-Check                  Result            Limit
-====================== ================= =====================================
-line coverage          99.8% (858/860)   at least 90%
-branch coverage        98.7% (313/317)   at least 90%
-mutants, all           30 of 30 caught   26 of 30
-mutants, control       17 of 20 caught   14 of 20
-====================== ================= =====================================
+====================== ================= ================= ==================
+Check                  Default draw      Seed 2            Limit
+====================== ================= ================= ==================
+line coverage          99.8% (858/860)   99.8% (858/860)   at least 90%
+branch coverage        98.7% (313/317)   98.7% (313/317)   at least 90%
+mutants, all           30 of 30 caught   29 of 30 caught   26 of 30
+mutants, control       18 of 20 caught   20 of 20 caught   14 of 20
+====================== ================= ================= ==================
 
 The lines not reached are the two carry-save cases of ``tlr_setup`` at lines
 133 and 134. The branches not reached are those two and the band and column
-clamps of ``tlr_bound`` at lines 118 and 120. Three control mutants survive
-and still need better tests. Two are in the strip queue's round-robin pick
-(bit 1 of ``rotation`` stuck at 0, and the ``several`` term of
-``rotation_next`` stuck at 0), whose order of landing FIFO writes no bench
-check observes. The third holds ``!s_valid`` at 0 in ``advance`` of
-``tlr_admit``.
+clamps of ``tlr_bound`` at lines 118 and 120.
+
+5.1 Mutants caught by the directed cases
+----------------------------------------
+
+Three mutants survived every run until the cases of sections 4.2 and 4.3
+were added to run ``+case=edges,drop_gap,free_tile,margin``. That run now
+catches each of them.
+
+=========================== ======================= ===========================================
+Draw                        Place                   Change
+=========================== ======================= ===========================================
+default, control            ``tlr_admit`` line 83   ``!s_valid`` held at 0 in ``advance``
+seed 2, all                 ``tlr_admit`` line 142  a tile that takes no entry frees its mirror
+                                                    only below two step cycles, not six
+seed 2, all                 ``tlr_setup`` line 64   bit 4 of a majority term inverted in the
+                                                    third carry-save level of edge 1
+=========================== ======================= ===========================================
+
+5.2 Survivors of the default draw
+---------------------------------
+
+Two control mutants survive. Both change which column takes the spare write
+of the strip queue when three columns hold records (specification, section
+7.4). One holds bit 1 of ``rotation`` at 0 (line 88 of ``tlr_strip_q``). The
+other holds the ``several`` condition at 0 in ``rotation_next`` (line 70),
+which leaves ``rotation`` at 0. Every column still gets at least one write a
+cycle and at most two, so they change only the order in which the strip queue
+takes records of different columns.
+
+Neither is equivalent. Each was written into a copy of the RTL of commit
+af398c0 and simulated outside sign-off with its twelve runs. Every
+run passes. In nine runs records of different columns leave ``strip_data`` in
+another order. In run ``+case=edges,drop_gap`` a line diff of the record
+streams marks 4,426 and 4,427 of the 11,940 records. The records of every band, every counter and every
+rate figure stay the same. The only timing change is in case ``edges``, at
+7.1 records a primitive, far above the load of section 7.5 of the
+specification: its 1,680 items take 5,432 offered cycles instead of 5,409.
+The largest number of records that leave ahead of a record that the model
+flushes before them stays the same in ``workload``, ``peak_flush`` and
+``tall``, and falls from 386 to 384 in ``edges``.
+
+The specification allows all of this. Section 7.6 lets records of different
+bands leave in any order, and section 7.5 gives no rate above two records a
+cycle. No port shows which column took the spare write, so no check drawn
+from the specification can fail on these two mutants, and they stay listed
+as survivors. The round-robin rule of section 7.4 is not verified at the
+ports.
+
+5.3 Survivors of the draw of seed 2
+-----------------------------------
+
+One mutant of all logic survives, and every control mutant is caught. The
+survivor holds bit 6 of ``credit_kept`` at 0 where ``spare_next`` is
+formed (line 125 of ``tlr_admit``). It is equivalent. After reset each
+tile's credit lies between 0 and ``RQ_DEPTH`` (32), which the assertions of
+``tlr_admit`` check in every run, and ``credit_return`` adds at most 7, so
+``credit_kept`` lies between 0 and 39 and its bit 6 is always 0. The
+sign-off proof does not decide it, because it cuts the tiles out, which
+leaves ``credit_return`` free, and starts from zero credits.
 
 6. Scan shift test
 ==================

@@ -24,9 +24,9 @@ records of the runs that decided something and excerpts in `runs/excerpts/`.
 **Closed.** The specification, the reference model (71 tests), the whole RTL
 at full size (16 tiles, `PFIFO_DEPTH` 6, `RQ_DEPTH` 32) and the self-checking
 bench (12 runs, about 12.5 s in Verilator) pass. Coverage is 99.8% of lines
-and 98.7% of branches; mutants 30 of 30 and 17 of 20 (control) on the default
-draw. Both levels are synthesised, placed, clock-tree built, routed and
-streamed to GDS. The tile's whole sign-off gives **SIGNOFF PASS** (26 checks,
+and 98.7% of branches; mutants 30 of 30 and 18 of 20 (control) on the default
+draw, 29 of 30 and 20 of 20 with seed 2. Both levels are synthesised, placed,
+clock-tree built, routed and streamed to GDS. The tile's whole sign-off gives **SIGNOFF PASS** (26 checks,
 figures recorded in `runs/signoff.csv`). At the top, routing (0 markers),
 LVS, timing in both modes at SS, TT and FF, electrical, constraints,
 equivalence, gate-level simulation, power and IR pass. Flat timing across
