@@ -334,9 +334,11 @@ in that tile (section 5.2).
 4.6 Admission, ``tlr_admit``
 ----------------------------
 
-Admission is the only stall point after the input. An item is admitted in a
-cycle only if every tile that it needs can take it (section 7). An admitted
-item is dispatched to all four columns in the next cycle.
+Admission is the only stall point after the input. An item is admitted in
+the first cycle in which every tile that it needs can take it (section 7),
+and never before. A cycle with no item at admission never holds the stages
+before it. An admitted item is dispatched to all four columns in the next
+cycle.
 
 4.7 Dispatch, ``tlr_disp``
 --------------------------
@@ -509,8 +511,8 @@ Every cycle W falls by one when it is above zero. Admitting an entry of cost
 w adds w to W and one to N. The
 occupancy estimate is ``min(N, W)``; it is never below the tile's occupancy
 at the cycle the entry reaches the tile, since every entry costs at least
-one cycle. An entry is admitted only when the estimate is below
-``PFIFO_DEPTH``.
+one cycle. An entry is admitted when, and only when, the estimate is below
+``PFIFO_DEPTH`` (and the tile's credits, section 7.3, allow it).
 
 7.3 Record credits
 ------------------
@@ -555,7 +557,8 @@ queue. Each non-empty column gets at least one of the four writes a cycle;
 the rest go round-robin, at most two a column. The strip queue is one ordered
 FIFO of 512 records in four SRAM banks of 128 (``fakeregfile_128x64``);
 record i goes to bank ``i mod 4``, so four consecutive records use four
-different banks.
+different banks. Which column takes a spare write is seen at the ports only
+in the order of records of different bands, which section 7.6 leaves free.
 
 A column's hold bit is set when its landing FIFO holds ``LAND_HOLD`` (4) or
 more records, or when the strip queue has ``SQ_HOLD`` (160) or fewer free
