@@ -160,7 +160,7 @@ TOP_VIEWS  := $(TILE_VIEWS)
 TOP_SHARED := flow/kit.tcl flow/top/timing.tcl flow/top/views.tcl $(TOP_SDC) $(TOP_VIEWS)
 TOP_STAGES := 1_floorplan 2_scan_swap 3_taps 4_power 5_pins \
               6_place_initial 7_stitch 8_place 9_repair \
-              10_cts 11_cts_repair 12_global_route 13_detail_route 14_finish
+              10_cts 11_cts_repair 12_global_route 13_detail_route 14_eco 15_finish
 
 .PHONY: top-synth top-gds top-early top-early-synth top-early-placed top-check top-clock top-picture top-vt
 
@@ -178,7 +178,7 @@ $(call level_rules,$(TOP_DIR),top,$(TOP_DIR)/synth.v,$(TOP_STAGES),$(TOP_SHARED)
 # files are black boxes with no layout of their own.
 top-gds: $(TOP_DIR)/final.gds
 
-$(TOP_DIR)/final.gds: $(TOP_DIR)/14_finish.odb $(TILE_DIR)/final.gds
+$(TOP_DIR)/final.gds: $(TOP_DIR)/15_finish.odb $(TILE_DIR)/final.gds
 	$(call stream,$(TOP_DIR),tlr,$(KIT_LEFS) $(KIT_LEF)/fakeregfile_128x64.lef $(TILE_DIR)/tlr_tile.lef,$(KIT_GDS) $(TILE_DIR)/final.gds,fakeregfile.*)
 
 top-early: $(TOP_DIR)/synth.v $(TILE_VIEWS)
@@ -196,7 +196,7 @@ top-check: $(TOP_DIR)/9_repair.odb
 	LEVEL=top DEF=$(TOP_DIR)/9_repair.def LEFS="$(KIT_LEF)/fakeregfile_128x64.lef $(TILE_DIR)/tlr_tile.lef" \
 	    openroad -no_splash -exit scripts/check_floorplan.tcl 2>&1 | grep -E '^(PASS|FAIL)'
 
-top-clock: $(TOP_DIR)/14_finish.odb
+top-clock: $(TOP_DIR)/15_finish.odb
 	$(call layout,$(TOP_DIR),scripts/clock_targets.tcl,$(TOP_DIR)/clock_targets.log,flow/top) || \
 	    { grep -E '^(PASS|FAIL)? ' $(TOP_DIR)/clock_targets.log; exit 1; }
 	grep -E '^(PASS|FAIL)? ' $(TOP_DIR)/clock_targets.log
@@ -205,7 +205,7 @@ top-vt: $(TOP_DIR)/9_repair.odb
 	tclsh scripts/vt_share.tcl $(TOP_DIR)/9_repair.def
 
 # Pictures of placement and routing: final_placement.png and final_routing.png
-top-picture: $(TOP_DIR)/14_finish.odb
+top-picture: $(TOP_DIR)/15_finish.odb
 	QT_QPA_PLATFORM=offscreen DEF=$(TOP_DIR)/final.def IMAGE=$(TOP_DIR)/final.png \
 	    LEFS="$(KIT_LEF)/fakeregfile_128x64.lef $(TILE_DIR)/tlr_tile.lef" \
 	    openroad -no_splash -exit scripts/picture.tcl > $(TOP_DIR)/picture.log 2>&1
@@ -327,7 +327,7 @@ $(HANDOFF_DIR)/tlr_tile_%.lib: $(TILE_DIR)/tlr_tile_%.lib scripts/handoff_header
 	tclsh scripts/handoff_header.tcl $< $@ "timing view of the tile partition, corner $*"
 
 # Top constraints of each mode, standing alone
-$(HANDOFF_DIR)/tlr_%.sdc: constraints/tlr_%.sdc $(TOP_DIR)/14_finish.odb $(TILE_VIEWS) \
+$(HANDOFF_DIR)/tlr_%.sdc: constraints/tlr_%.sdc $(TOP_DIR)/15_finish.odb $(TILE_VIEWS) \
                           scripts/handoff_sdc.tcl scripts/handoff_header.tcl
 	@mkdir -p $(@D)
 	MODE=$* OUT=$(TOP_DIR)/handoff_$*.sdc $(call layout,$(TOP_DIR),scripts/handoff_sdc.tcl,$(TOP_DIR)/handoff_$*.log,flow/top)
@@ -335,9 +335,9 @@ $(HANDOFF_DIR)/tlr_%.sdc: constraints/tlr_%.sdc $(TOP_DIR)/14_finish.odb $(TILE_
 	    "The reason for each exception is given in constraints/tlr_$*.sdc."
 
 # Netlists with and without physical cells
-$(HANDOFF_DIR)/tlr.v $(HANDOFF_DIR)/tlr_physical.v &: $(TOP_DIR)/14_finish.odb scripts/handoff_netlist.tcl
+$(HANDOFF_DIR)/tlr.v $(HANDOFF_DIR)/tlr_physical.v &: $(TOP_DIR)/15_finish.odb scripts/handoff_netlist.tcl
 	@mkdir -p $(@D)
-	STAGE=14_finish NETLIST=$(HANDOFF_DIR)/tlr.v PHYSICAL=$(HANDOFF_DIR)/tlr_physical.v \
+	STAGE=15_finish NETLIST=$(HANDOFF_DIR)/tlr.v PHYSICAL=$(HANDOFF_DIR)/tlr_physical.v \
 	    $(call layout,$(TOP_DIR),scripts/handoff_netlist.tcl,$(TOP_DIR)/handoff_netlist.log,flow/top)
 
 $(HANDOFF_DIR)/tlr_tile.v $(HANDOFF_DIR)/tlr_tile_physical.v &: $(TILE_DIR)/15_finish.odb scripts/handoff_netlist.tcl
@@ -354,7 +354,7 @@ $(HANDOFF_DIR)/tlr_tile.gds: $(TILE_DIR)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/tlr_$(corner).spef): $(TOP_DIR)/14_finish.odb
+$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/tlr_$(corner).spef): $(TOP_DIR)/15_finish.odb
 	@mkdir -p $(@D)
 	cp $(TOP_DIR)/final.spef $@
 

@@ -8,7 +8,7 @@
 
 set corners SS
 source flow/kit.tcl
-read_db $::env(BUILD_DIR)/14_finish.odb
+read_db $::env(BUILD_DIR)/15_finish.odb
 set ::clock_tree_built 1
 source flow/top/timing.tcl
 read_spef $::env(BUILD_DIR)/final.spef

@@ -8,7 +8,7 @@
 
 set corners {SS TT FF}
 source flow/kit.tcl
-read_db $::env(BUILD_DIR)/14_finish.odb
+read_db $::env(BUILD_DIR)/15_finish.odb
 source flow/top/views.tcl
 foreach corner_name $corners {
     read_spef -corner [string tolower $corner_name] $::env(BUILD_DIR)/final.spef
