@@ -269,6 +269,8 @@ ci:
 # ----------------------------------------------------------------------------
 # Reports, sign-off and hand-off
 # ----------------------------------------------------------------------------
+# The project's own reports read both levels' final netlists and parasitics.
+.PHONY: reports alignment neighbours ir-sum signoff handoff
 
 reports: $(TILE_DIR)/final.gds $(TOP_DIR)/final.gds
 	LAYOUT_SESSION='$(report_session)' TILE_SIGNOFF=$(BUILD)/signoff/tlr_tile TOP_SIGNOFF=$(BUILD)/signoff/tlr \
@@ -278,6 +280,8 @@ reports: $(TILE_DIR)/final.gds $(TOP_DIR)/final.gds
 ir-sum:
 	python3 scripts/ir_sum.py $(BUILD)/signoff/tlr/report.json $(BUILD)/signoff/tlr_tile/report.json
 
+alignment:
+	scripts/run_reports.sh alignment_report
 
 neighbours:
 	LAYOUT_SESSION='$(report_session)' scripts/run_reports.sh neighbour_report
