@@ -396,9 +396,10 @@ Each report writes ``build/reports/NAME_CORNER.txt``, and the command exits
 ``make neighbours`` run one report each on the levels' final views as they
 stand, without a rebuild. The sign-off's fault check runs these two.
 
-The figures below come from ``scripts/run_reports.sh`` on the sign-off runs
-of 2026-12-20 (tile netlist 20:10, top netlist 20:31) and on
-``build/tlr/final.def`` (20:27) and ``build/tlr_tile/final.def`` (18:14).
+The figures below come from ``make reports`` on the layouts of commit
+ed53d31 (run r12): the sign-off runs ``build/signoff/tlr_tile`` and
+``build/signoff/tlr`` of 2026-12-21 and the final DEF of each level. Their
+outputs are kept in ``runs/excerpts/``.
 
 7.1 Pin alignment
 -----------------
@@ -425,8 +426,8 @@ all             4,896 1,632 48     12      12            6,600  0.000 um
 =============== ===== ===== ====== ======= ============= ====== =========
 
 Every pin pair is on M5 and on the top's M5 tracks. Of the 6,600 wires,
-5,980 are one straight M5 segment; the router takes the others through M3
-inside the channel (492 to 507 straight wires a channel).
+5,984 are one straight M5 segment; the router takes the others through M3
+inside the channel (491 to 507 straight wires a channel).
 
 7.2 Neighbour timing
 --------------------
@@ -445,8 +446,8 @@ The worst boundaries are given in the following table.
 ====== ================================ =============================== =======
 Corner Setup WNS                        Hold WNS                        Paths
 ====== ================================ =============================== =======
-SS     128.6 ps, c0 top-r0 ``dn``       58.7 ps, c2 top-r0 ``rt``       17,504
-FF     467.6 ps, c2 top-r0 ``dn``       22.9 ps, c2 top-r0 ``rt``       17,504
+SS     140.6 ps, c0 top-r0 ``dn``       59.6 ps, c0 top-r0 ``rt``       17,504
+FF     473.2 ps, c3 top-r0 ``dn``       21.2 ps, c0 top-r0 ``rt``       17,504
 ====== ================================ =============================== =======
 
 Each boundary between two tile rows has 409 ``dn`` and 140 ``rt``
@@ -463,16 +464,16 @@ both levels against the specification's limits.
 ========================== ========= ========= ========
 Figure                     SS        FF        Limit
 ========================== ========= ========= ========
-flat setup WNS             19.4 ps   219.3 ps  0 ps
-flat hold WNS              18.6 ps   5.5 ps    0 ps
-insertion, any register    457.9 ps  306.1 ps  595 ps
-insertion inside a tile    166.6 ps  99.3 ps   350 ps
-skew over all registers    61.4 ps   48.9 ps   100 ps
+flat setup WNS             3.3 ps    248.1 ps  0 ps
+flat hold WNS              23.3 ps   1.5 ps    0 ps
+insertion, any register    455.7 ps  306.9 ps  595 ps
+insertion inside a tile    167.1 ps  99.5 ps   300 ps
+skew over all registers    58.9 ps   49.8 ps   100 ps
 ========================== ========= ========= ========
 
-The top's tree reaches the 16 tile ``clk`` pins at up to 256.6 ps at SS,
-matched within 15.0 ps, against the plan's 245 ps. The plan's figures do
-not set the verdict, and the miss stands in the pending list.
+The top's tree reaches the 16 tile ``clk`` pins at up to 265.3 ps at SS
+(limit 295 ps), matched within 23.8 ps (plan 30 ps). The match is a plan
+figure and does not set the verdict (specification, section 10.5).
 
 7.4 Drivers without parasitics
 ------------------------------
@@ -489,27 +490,23 @@ pins that reaches a cell must also have its own wire: the tile's parasitics
 name the pin as a port, the top's name it on the tile instance. A side
 without one fails every timing report as well.
 
-On the sign-off runs' parasitics 781 drivers have none. The following table
+On the sign-off runs' parasitics 734 drivers have none. The following table
 gives their classes, with the tile's counts over its 16 copies.
 
 ============================================ ====== ===== =================
 Class                                        Top    Tile  Why no wire
 ============================================ ====== ===== =================
 input port, read by nothing                  62     0     unread input
-``FAx1`` ``CON``, carry out unused           81     544   unused output
-``FAx1`` ``SN``, sum out unused              10     16    unused output
+``FAx1`` ``CON``, carry out unused           104    544   unused output
+``FAx1`` ``SN``, sum out unused              4      16    unused output
 ``fakeregfile_128x64`` ``rdata_out[63]``     4      0     unread bit
-``INVx1`` ``Y``, on no net                   0      48    no load
-``TIELOx1`` ``L``, no load                   0      16    no load
-all                                          157    624
+all                                          174    560
 ============================================ ====== ===== =================
 
-The flow's own extraction (``make neighbours``) gives the unread input ports
-a wire to their pin, so it leaves 719 drivers in the same classes.
-
-The ``INVx1`` and ``TIELOx1`` drivers are three inverters and one tie cell
-of each tile that drive nothing. They are cells left by the tile's layout
-flow and serve no function.
+Three inverters and one tie cell of each tile that drove nothing in an
+earlier layout (run of 2026-12-20) were cells left by repair. The repair
+stage behind the tree now removes every cell whose output reaches no load,
+so none is left.
 
 The checks were seen to fail on bad inputs, each at SS. With the net
 ``*2381`` (a scan flop's ``QN`` to two loads) taken out of a copy of the
