@@ -60,9 +60,10 @@ The following table lists the cases of the second review.
 ===== ======== ================================== ================================ ========================================== ==========
 Case  Severity Failing case                       Fix                              Test or run                                State
 ===== ======== ================================== ================================ ========================================== ==========
-R2-1  high     Tile and top each met a 3% IR      Level budgets of 1.5% from the   Sign-off ir at each level against          open, listed as ir_sum (3.2%)
-               drop; their sum reached 4.5%       top supply to the tile pins      its share, summed by a project
-                                                  and 1.5% inside the tile         script
+R2-1  high     Tile and top each met a 3% IR      Level budgets of 2.0% from the   Sign-off ir at each level against          closed: sum 1.98% (VDD), 2.15% (VSS) (run r12)
+               drop; their sum reached 4.5%       top supply to the tile pins      its share, summed per rail by
+                                                  and 1.0% inside the tile; top    ``make ir-sum`` (run r10)
+                                                  grid rebuilt (run r10)
 R2-2  high     A near-horizontal edge overflowed  An edge under half a pixel high  Model test and bench run ``edges``:        closed, bench at 5d09a50
                its slope; band 0 of (0,31.9375),  gives both endpoints in place    band 0 gives columns 0 to 125, which
                (4000,32.0625), (0,64) lost        of its crossings, rounding       covers the exact 0 to 62

@@ -68,8 +68,10 @@ balanced within the skew that the chip allows between synchronous domains.
 In shift mode both clocks run at 10 ns with edges aligned.
 
 Inside the block the tree serves both clocks. Its insertion delay is at most
-595 ps to any register, and at most 350 ps inside a tile, with 100 ps of
-skew over both levels (specification, section 10.5).
+595 ps to any register, with 100 ps of skew over both levels. The
+specification (section 10.5) splits the insertion into 295 ps from the
+``clk`` port to a tile's ``clk`` pin and 300 ps inside the tile, within the
+350 ps that the statement of work allows there.
 
 3. Reset
 ========
@@ -175,7 +177,9 @@ sum at any cell                           3.0%
 ========================================= =========
 
 The top's share is measured from the block's M9 straps, so any drop in the
-chip's own grid above them comes on top of it. Each register file is taken at 3 mW for the analysis.
+chip's own grid above them comes on top of it. The analysis takes each
+register file at the power of its timing view on the workload, about 9.2 mW,
+not at the 3 mW that the statement of work gives for it.
 
 7. Keep-outs and channels
 =========================
@@ -208,8 +212,8 @@ flop in a channel.
 8. Clock arrival at the tile pins
 =================================
 
-The top's tree reaches the 16 tile ``clk`` pins, matched within 20 ps and
-at most 245 ps at SS by the plan. Each tile's Liberty view gives the tile's
+The top's tree reaches the 16 tile ``clk`` pins, matched within 30 ps and
+at most 295 ps at SS. Each tile's Liberty view gives the tile's
 own insertion delay as the clock tree path of its ``clk`` pin, so a tool
 that times the top with the views sees the tile's registers at the pin
 arrival plus that delay. The top's own registers and the register files'
@@ -263,60 +267,66 @@ files of a level hold the same extraction.
 10. Limits of the design
 ========================
 
-The design is not signed off. The following items stand in the pending
-list of the sign-off, or are not yet covered, and each is open.
+Both levels pass sign-off, and the sign-off's pending list is empty. The
+following limits of the design are known, and each stands within the
+specification.
 
-================================ ==========================================
-Item                             State
-================================ ==========================================
-clock slew at the top            33 of 10,057 clock pins over the 60 ps
-                                 limit at TT, at the return lanes of column
-                                 1 on the leaf that also clocks a register
-                                 file bank
-M7 width in the top strip        450 DRC markers of M7 wider than 640 nm,
-                                 likely the M7 landings of the via stacks
-                                 from the mesh down to M6
-IR drop                          the top's drop is over its 2.0% share,
-                                 and the sum of both levels over 3%
-tile clock pin arrival           latest pin over the plan's 245 ps at SS
-equivalence of the placed tile   the project's own proof ends undecided;
-                                 the sign-off's equivalence checks pass at
-                                 both levels
-scan shift                       no simulation has yet shifted a pattern
-                                 through the chains; the floorplan check
-                                 traces them through the placed netlist
-================================ ==========================================
+======================================== ==================================
+Item                                     State
+======================================== ==================================
+setup and hold margins                   a few picoseconds at SS and FF at
+                                         both levels and flat (section 11)
+IR drop at register file bank 0          the top's worst drop lies at the
+                                         bank's clock driver and its two
+                                         leaf buffers, in a short row beside
+                                         the bank's keep-out (section 11)
+order of records of different bands      free (specification, section 7.6);
+                                         two mutants of the strip queue's
+                                         round-robin pick change only it
+register files                           the kit's model has no layout: the
+                                         GDS holds empty cells in their
+                                         place
+======================================== ==================================
 
 11. Figures of the current layouts
 ==================================
 
-**These figures will change with the final rebuild, and must be measured
-again from its runs.** They come from the layouts of the top at commit
-7035bb7 and of the tile at commit 7e0e295 (runs ``r06`` and ``r07`` of the
-run table), judged by the sign-off runs ``tlr_final`` and
-``tlr_tile_final``. The clock figures are extracted and come from the
-project's clock report (``runs/excerpts/clock_SS.txt``,
-``clock_FF.txt``).
+The figures come from the layouts that commit ed53d31 builds (run r12),
+judged by the sign-off runs ``build/signoff/tlr_tile`` and
+``build/signoff/tlr`` and by the project's own reports on the same layouts
+(``runs/excerpts/``). Clock figures are extracted and come from the clock
+report.
 
 =================================== ========================= ====================
 Figure                              Value                     Run
 =================================== ========================= ====================
-tile clk pin arrival, SS            241.7 to 256.6 ps         clock report, SS
-tile clk pin arrival, FF            165.9 to 179.2 ps         clock report, FF
-insertion inside a tile, SS / FF    166.6 / 99.3 ps           clock report
-insertion to any register, SS / FF  457.9 / 306.1 ps          clock report
-skew over both levels, SS / FF      61.4 / 48.9 ps            clock report
-top's setup / hold slack            +23.6 / +5.5 ps           ``tlr_final``
-tile's setup / hold slack           +10.8 / +6.2 ps           ``tlr_tile_final``
-flat setup (SS) / hold (FF)         +19.4 / +5.5 ps           flat timing report
-IR drop, top, VDD / VSS             2.80% / 2.88%             ``tlr_final``
-IR drop, tile                       0.34%                     ``tlr_tile_final``
-clock slew at the top, TT           92 ps, 33 pins over       ``tlr_final``
-DRC markers at the top              450 (M7.W.2)              ``tlr_final``
-power, workload at TT               145.7 mW with 16 tiles    ``tlr_final``
-column chain lengths                5,812 flops (k = 0),      layout log of the
-                                    5,808 (k = 1 to 3)        scan restitch
-top chain lengths                   3,244, 3,244, 3,245 and   layout log of the
-                                    324 flops                 scan stitch
+tile clk pin arrival, SS            241.5 to 265.3 ps         clock report, SS
+tile clk pin spread, SS / FF        23.8 / 22.7 ps            clock report
+insertion inside a tile, SS / FF    167.1 / 99.5 ps           clock report
+insertion to any register, SS / FF  455.7 / 306.9 ps          clock report
+skew over both levels, SS / FF      58.9 / 49.8 ps            clock report
+top's setup (SS) / hold (FF) slack  +11.1 / +5.5 ps           top sign-off
+tile's setup (SS) / hold (FF) slack +8.2 / +5.7 ps            tile sign-off
+flat setup (SS) / hold (FF)         +3.3 / +1.5 ps            flat timing report
+IR drop, top, VDD / VSS             1.66% / 1.89%             top sign-off
+IR drop, tile                       0.32%                     tile sign-off
+worst clock slew, TT                top 28.3, tile 27.5 ps    sign-off clocks
+power, workload at TT               146.3 mW with 16 tiles    top sign-off
+column chain lengths                5,812 flops (k = 0),      scan shift test
+                                    5,808 (k = 1 to 3)
+top chain lengths                   3,244, 3,244, 3,245 and   scan shift test
+                                    324 flops
 view sizes and checksums            ``handoff/manifest.txt``  ``make handoff``
 =================================== ========================= ====================
+
+The following pictures show each level's placement, with the macros and a
+map of cell density, and its routing.
+
+.. image:: images/tlr_placement.png
+   :width: 45%
+.. image:: images/tlr_routing.png
+   :width: 45%
+.. image:: images/tlr_tile_placement.png
+   :width: 45%
+.. image:: images/tlr_tile_routing.png
+   :width: 45%

@@ -60,7 +60,7 @@ reads the three counters, which must equal the last segment's ``C`` line,
 as must its own counts of accepted primitives and received records.
 
 2. Bench runs
-======
+=============
 
 The sign-off bench check builds the testbench once and runs it once for each
 entry of the run list in ``design.json``. Sign-off allows twelve runs, so a

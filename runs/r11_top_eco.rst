@@ -46,4 +46,6 @@ flow estimate, setup / hold      +2.9 / +6.2 ps   +2.9 / +6.2 ps
 The "after" column was read on the flow's own extraction. With it the flat
 report at SS reads -6.3 ps of setup on ``u_setup`` to ``u_disp``, where the
 sign-off extraction of commit fa9f4fb's layout read +3.3 ps; the ECO does
-not touch that path. The sign-off run of the ECO layout (run r12) decides.
+not touch that path. On the sign-off extraction of the ECO layout (run r12)
+flat timing gives setup +3.3 ps at SS and hold +1.5 ps at FF, now at
+``u_in.taken``, and passes.

@@ -21,3 +21,6 @@ r07,2026-12-20,7e0e295,tlr_tile,sign-off,6,13360,3385.1,63.7,10.8,0,6.2,0,0,SIGN
 r08,2026-12-20,548e0f5,both,clean rebuild,6,,,,19.4,0,5.9,,,tile and top byte-equal to the first full pass; 4 threads give the same result as 8
 r09,2026-12-21,090c6d1,tlr,global route,6,,,,-64.6,,1.3,,,trial of -max_skew 20 on the top tree; stopped; bound stays 30
 r10,2026-12-21,a32f467,tlr,sign-off,6,,,,14.1,0,5.0,0,,grid stacks of two cut columns; M9 at 10.8 um; bank M5 straps; IR 1.42% VDD 1.32% VSS; power ir routing grid lvs slack pass; drc not run
+r11,2026-12-21,754d5a6,tlr,eco,6,,,,2.9,0,6.2,0,0,delay cells at u_in.write_slot and u_in.prim_ready; flat hold at FF -5.0 to +1.5 ps (sign-off SPEF)
+r12,2026-12-21,ed53d31,tlr_tile,sign-off,6,13360,3385.3,63.7,8.2,0,5.7,0,0,SIGNOFF PASS 27 checks
+r12,2026-12-21,ed53d31,tlr,sign-off,6,28997,7905.3,76.3,11.1,0,5.5,0,0,SIGNOFF PASS 30 checks; flat +3.3/+1.5 ps; IR 1.89%

@@ -7,30 +7,32 @@ tlr,bench_draw_rate_flush_rate,157
 tlr,bench_flush_rate,102
 tlr,bench_one_column_accept_pct,100
 tlr,bench_one_column_flush_rate,148
-tlr,cell_area_um2,7720.96
+tlr,bench_peak_flush_accept_pct,100
+tlr,bench_peak_flush_flush_rate,197
+tlr,cell_area_um2,7905.32
 tlr,core_area_um2,131995
 tlr,die_area_um2,133570
 tlr,excepted_endpoints,16
 tlr,exceptions,3
-tlr,hold_slack_ns,0.005519
+tlr,hold_slack_ns,0.005501
 tlr,period_ns,0.889
-tlr,power_mw,145.668
-tlr,setup_slack_ns,0.023637
+tlr,power_mw,146.341
+tlr,setup_slack_ns,0.011145
 tlr,synth_cells,28997
 tlr,timed_endpoints,57798
-tlr,wire_length_um,571209
+tlr,wire_length_um,591912
 tlr_tile,bench_accept_pct,100
 tlr_tile,bench_cycles,4279
 tlr_tile,bench_flush_rate,102
-tlr_tile,cell_area_um2,3385.07
+tlr_tile,cell_area_um2,3385.26
 tlr_tile,core_area_um2,5351.44
 tlr_tile,die_area_um2,5703.23
 tlr_tile,excepted_endpoints,0
 tlr_tile,exceptions,2
-tlr_tile,hold_slack_ns,0.006171
+tlr_tile,hold_slack_ns,0.00574
 tlr_tile,period_ns,0.889
-tlr_tile,power_mw,5.44409
-tlr_tile,setup_slack_ns,0.0108
+tlr_tile,power_mw,5.4437
+tlr_tile,setup_slack_ns,0.008208
 tlr_tile,synth_cells,13360
 tlr_tile,timed_endpoints,24430
-tlr_tile,wire_length_um,139598
+tlr_tile,wire_length_um,139456
