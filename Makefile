@@ -290,12 +290,14 @@ neighbours:
 # sign-off command at each level, tile first, and the project's own reports and scan test.
 # The views are built first, because the sign-off compares the committed
 # copies in handoff/ with them.
-# SIGNOFF_FLAGS passes --record or --release to both runs.
+# SIGNOFF_FLAGS passes --record or --release to both runs; SIGNOFF_JOBS sets
+# the number of checks that each run takes at once (it changes no result).
 SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS  ?= 8
 
 signoff: tile-gds tile-abstract top-gds handoff-views
-	signoff run signoff/tlr_tile.toml -j 8 $(SIGNOFF_FLAGS)
-	signoff run signoff/tlr.toml -j 8 $(SIGNOFF_FLAGS)
+	signoff run signoff/tlr_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	signoff run signoff/tlr.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory reports tile-check top-check scan-test ir-sum
 
 # ----------------------------------------------------------------------------

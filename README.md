@@ -150,7 +150,7 @@ SIGNOFF PASS counts as signed off.
 | `make alignment`, `make neighbours` | one report each, on the views as they stand |
 | `make scan-test` | a pattern through each of the 20 scan chains of the routed netlists in shift mode, with each chain's length against the stitch plan |
 | `make ir-sum` | the IR drop of both levels' sign-off runs, summed per rail against 3% |
-| `make signoff` | every level to GDS and its hand-off views, `signoff run` at both levels (`SIGNOFF_FLAGS=--record` or `--release` passes on), then the reports, floorplan checks, scan test and IR sum |
+| `make signoff` | every level to GDS and its hand-off views, `signoff run` at both levels (`SIGNOFF_FLAGS=--record` or `--release` passes on, `SIGNOFF_JOBS` sets its parallel checks, default 8), then the reports, floorplan checks, scan test and IR sum |
 
 `.ci/run` installs what it needs and runs `make ci`.
 
