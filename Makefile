@@ -319,7 +319,7 @@ HANDOFF_LARGE   := $(foreach level,tlr tlr_tile,$(HANDOFF_DIR)/$(level).gds $(HA
 
 handoff-views: $(HANDOFF_SMALL) $(HANDOFF_LARGE)
 
-handoff: handoff-views scripts/handoff_manifest.sh
+handoff: handoff-views scripts/handoff_manifest.sh scripts/gds_digest.py
 	cp $(HANDOFF_SMALL) handoff/
 	scripts/handoff_manifest.sh $(HANDOFF_SMALL) $(HANDOFF_LARGE) > handoff/manifest.txt
 

@@ -20,3 +20,17 @@ for view in "$@"; do
     fi
     printf '%-26s %12d  %-64s  %s\n' "$name" "$(stat -c %s "$view")" "$(sha256sum "$view" | cut -d' ' -f1)" "$where"
 done
+
+# A GDS file holds the time of its writing, so its checksum changes with
+# every stream of the same layout; this digest leaves the dates out.
+echo "#"
+echo "# GDS views without their date fields (scripts/gds_digest.py)"
+for view in "$@"; do
+    case "$view" in
+        *.gds)
+            # an assignment of its own, so that a failed digest stops the script
+            digest=$(python3 scripts/gds_digest.py "$view")
+            printf '%-26s %12s  %-64s\n' "$(basename "$view")" "" "$digest"
+            ;;
+    esac
+done
