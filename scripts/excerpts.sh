@@ -1,0 +1,58 @@
+#!/bin/bash
+# ============================================================================
+# excerpts.sh : report excerpts of a release run for runs/excerpts/
+# ============================================================================
+# Usage: scripts/excerpts.sh RUN COMMIT LOG BUILD
+#   RUN     the run's name in runs/runs.csv, e.g. r13
+#   COMMIT  the commit that the run built
+#   LOG     the output of 'make signoff' of that run
+#   BUILD   that run's build folder
+#
+# The own reports are copied whole. Of the sign-off runs and the scan test,
+# the lines of the log that state a check's result are kept, with a line
+# that names the run.
+
+set -euo pipefail
+
+run=$1
+commit=$2
+log=$3
+build=$4
+out=runs/excerpts
+
+for report in alignment flat_timing_SS flat_timing_FF neighbour_SS neighbour_FF clock_SS clock_FF; do
+    cp "$build/reports/$report.txt" "$out/$report.txt"
+done
+
+# $(signoff_block LEVEL): from the run's command line to its verdict
+signoff_block() {
+    awk -v level="$1" '
+        $0 == "signoff run signoff/" level ".toml" || index($0, "signoff run signoff/" level ".toml ") == 1 { keep = 1 }
+        keep { print }
+        keep && index($0, "SIGNOFF ") == 1 { exit }
+    ' "$log"
+}
+
+for level in tlr_tile tlr; do
+    block=$(signoff_block "$level")
+    if [ -z "$block" ] || ! grep -q '^SIGNOFF ' <<< "$block"; then
+        echo "excerpts.sh: no sign-off run of $level with a verdict in $log" >&2
+        exit 1
+    fi
+    {
+        echo "Output of make signoff's run of $level on commit $commit (run $run)."
+        echo
+        echo "$block"
+    } > "$out/signoff_$level.txt"
+done
+
+scan=$(grep -E '^(PASS|FAIL) +(chain|scan)|^SCAN ' "$log" || true)
+if ! grep -q '^SCAN PASS' <<< "$scan"; then
+    echo "excerpts.sh: no passing scan shift test in $log" >&2
+    exit 1
+fi
+{
+    echo "Output of make signoff's floorplan checks and scan shift test on commit $commit (run $run)."
+    echo
+    echo "$scan"
+} > "$out/scan_test.txt"
