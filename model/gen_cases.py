@@ -852,9 +852,111 @@ def case_margin():
     return case
 
 
+def vertex_orders(a, b, c):
+    """The six orders of a triangle's vertices, so that each edge takes each
+    role in both directions."""
+    return ((a, b, c), (c, a, b), (b, c, a), (b, a, c), (c, b, a), (a, c, b))
+
+
+def case_flat_edges():
+    case = Case("flat_edges", "edges 2 sub-pixels high across a band boundary, as each edge of a triangle "
+                "in both directions, through every FIFO entry of every tile", 1515)
+
+    # The flat edge runs from one sub-pixel above the top of band u + 1 to
+    # one below it and 200 pixels right, so its slope is representable and
+    # its crossing lies 100 pixels in. A flat edge gives its endpoints
+    # (specification 5.4), so the record of the band that holds only one of
+    # them still reaches the other's column. The third vertex lies nearly
+    # straight below or above the left one. Every item closes, so every
+    # tile writes one entry an item, and the orders rotate against the six
+    # FIFO entries so that each order meets each entry.
+    draw = 1
+    for tile in range(16):
+        upper_band = tile + 16 * (tile % 7)
+        boundary = (upper_band + 1) * 512
+        left = (100 + 180 * tile) * PIXEL
+        a = (left, boundary - 1)
+        b = (left + px(200), boundary + 1)
+        c = (left + PIXEL, boundary + 600) if tile % 2 == 0 else (left + PIXEL, boundary - 600)
+        orders = vertex_orders(a, b, c)
+        for turn in range(PFIFO_DEPTH):
+            for index in range(len(orders)):
+                draw = 3 - draw
+                case.triangle(draw, *orders[(index + turn) % len(orders)])
+    case.draw_end()
+    return case
+
+
+def case_wide_caps():
+    case = Case("wide_caps", "widest points and shallow lines whose vertical ends span whole bands of one "
+                "tile, six in a row, for every tile", 1616)
+
+    # Width 255.9375 pixels: the quad's vertical edges cover whole bands, in
+    # which no other edge is active, so both must be active there
+    # (specification 5.4). Six items in a row have their middle band in one
+    # tile, and the draw changes at every item, so the tile writes one entry
+    # an item and every FIFO entry holds one of them.
+    case.commit(line_width=0xFFF)
+    draw = 1
+    for tile in range(16):
+        middle = tile + 16 * ((tile * 3) % 7) + 8
+        y = middle * 512 + 256
+        for index in range(PFIFO_DEPTH):
+            x = (300 + 200 * tile + 30 * index) * PIXEL
+            draw = 3 - draw
+            if index % 3 == 0:
+                case.point(draw, (x, y))
+            elif index % 3 == 1:
+                case.line(draw, (x, y), (x + px(600), y + px(20)))
+            else:
+                case.line(draw, (x + px(600), y), (x, y - px(20)))
+    case.draw_end()
+    return case
+
+
+def case_multi_step():
+    case = Case("multi_step", "triangles 17 to 128 bands tall from several first bands, two to eight steps "
+                "an entry in every tile", 1717)
+
+    # A triangle over bands f to f + n - 1 gives each tile ceil(n / 16) or
+    # floor(n / 16) steps (specification 5.3), each 16 bands further down.
+    # Its left edge leans, so every band has its own columns. The draw
+    # changes at every triangle, so none merges.
+    draw = 1
+    for first in (0, 5, 16, 27):
+        for bands in range(17, 129 - first, 16):
+            top = first * 512 + 100
+            bottom = (first + bands - 1) * 512 + 400
+            for shift in (0, 7):
+                left = (200 + 40 * shift + bands) * PIXEL
+                draw = 3 - draw
+                case.triangle(draw, (left, top), (left + px(60), top), (left + px(1500), bottom))
+    case.draw_end()
+    return case
+
+
+def case_untouched():
+    case = Case("untouched", "128-band diagonal triangles cut by a scissor, so that steps of every slot of "
+                "every tile touch no column, each followed by a close", 1818)
+
+    # Under a scissor of one half of the screen the diagonal's steps in the
+    # other half touch no column. Their slots are in the close mask and not
+    # open at the draw end, so each gives its credit back there
+    # (specification 5.6), and STATUS.IDLE must be set once the block is
+    # drained.
+    diagonal = ((0, 0), (px(96), 0), (SCREEN_MAX, SCREEN_MAX))
+    anti = ((SCREEN_MAX, 0), (SCREEN_MAX - px(96), 0), (0, SCREEN_MAX))
+    for scissor in ((2048, 4095), (0, 2047)):
+        case.commit(scissor_x=range_value(*scissor))
+        for draw, shape in enumerate((diagonal, anti)):
+            case.triangle(1 + draw, *shape)
+            case.draw_end()
+    return case
+
+
 CASES = (case_workload, case_backpressure, case_small_draws, case_edges, case_commit,
          case_one_band, case_reset, case_one_column, case_draw_rate, case_tall, case_peak_flush, case_drop_gap,
-         case_free_tile, case_margin)
+         case_free_tile, case_margin, case_flat_edges, case_wide_caps, case_multi_step, case_untouched)
 
 
 # ============================================================================
