@@ -53,7 +53,8 @@
     "timescale": "1ns/1ps",
     "instance": "dut.u_tile_c0_r0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+case=flat_edges,wide_caps,multi_step,untouched"
     ]
   },
   "spec": "doc/spec.rst",
