@@ -939,14 +939,14 @@ def case_untouched():
     case = Case("untouched", "128-band diagonal triangles cut by a scissor, so that steps of every slot of "
                 "every tile touch no column, each followed by a close", 1818)
 
-    # Under a scissor of one half of the screen the diagonal's steps in the
-    # other half touch no column. Their slots are in the close mask and not
+    # Under a scissor of a half or a quarter of the screen the diagonal's
+    # steps outside it touch no column. Their slots are in the close mask and not
     # open at the draw end, so each gives its credit back there
     # (specification 5.6), and STATUS.IDLE must be set once the block is
     # drained.
     diagonal = ((0, 0), (px(96), 0), (SCREEN_MAX, SCREEN_MAX))
     anti = ((SCREEN_MAX, 0), (SCREEN_MAX - px(96), 0), (0, SCREEN_MAX))
-    for scissor in ((2048, 4095), (0, 2047)):
+    for scissor in ((2048, 4095), (0, 2047), (0, 1023), (3072, 4095)):
         case.commit(scissor_x=range_value(*scissor))
         for draw, shape in enumerate((diagonal, anti)):
             case.triangle(1 + draw, *shape)
