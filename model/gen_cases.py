@@ -888,8 +888,8 @@ def case_flat_edges():
 
 
 def case_wide_caps():
-    case = Case("wide_caps", "widest points and shallow lines whose vertical ends span whole bands of one "
-                "tile, six in a row, for every tile", 1616)
+    case = Case("wide_caps", "widest points and shallow lines whose vertical edges cross whole bands, six "
+                "in a row about a band of each tile", 1616)
 
     # Width 255.9375 pixels: the quad's vertical edges cover whole bands, in
     # which no other edge is active, so both must be active there
@@ -915,7 +915,7 @@ def case_wide_caps():
 
 
 def case_multi_step():
-    case = Case("multi_step", "triangles 17 to 128 bands tall from several first bands, two to eight steps "
+    case = Case("multi_step", "triangles 17 to 113 bands tall from several first bands, two to eight steps "
                 "an entry in every tile", 1717)
 
     # A triangle over bands f to f + n - 1 gives each tile ceil(n / 16) or
