@@ -862,14 +862,15 @@ def case_flat_edges():
     case = Case("flat_edges", "edges 2 sub-pixels high across a band boundary, as each edge of a triangle "
                 "in both directions, through every FIFO entry of every tile", 1515)
 
-    # The flat edge runs from one sub-pixel above the top of band u + 1 to
-    # one below it and 200 pixels right, so its slope is representable and
-    # its crossing lies 100 pixels in. A flat edge gives its endpoints
-    # (specification 5.4), so the record of the band that holds only one of
-    # them still reaches the other's column. The third vertex lies nearly
-    # straight below or above the left one. Every item closes, so every
-    # tile writes one entry an item, and the orders rotate against the six
-    # FIFO entries so that each order meets each entry.
+    # The flat edge runs from one sub-pixel above the bottom of one of the
+    # tile's bands to one sub-pixel below it and 200 pixels right, so its
+    # slope is representable and its crossing lies 100 pixels in. A flat
+    # edge gives its endpoints (specification 5.4), so the record of the
+    # band that holds only one of them still reaches the other's column.
+    # The third vertex lies nearly straight below or above the left one.
+    # The draw changes at every item, so every tile writes one entry an
+    # item, and the orders rotate against the six FIFO entries so that each
+    # order meets each entry.
     draw = 1
     for tile in range(16):
         upper_band = tile + 16 * (tile % 7)
@@ -940,8 +941,8 @@ def case_untouched():
                 "every tile touch no column, each followed by a close", 1818)
 
     # Under a scissor of a half or a quarter of the screen the diagonal's
-    # steps outside it touch no column. Their slots are in the close mask and not
-    # open at the draw end, so each gives its credit back there
+    # steps outside it touch no column. Their slots are in the close mask
+    # and not open at the draw end, so each gives its credit back there
     # (specification 5.6), and STATUS.IDLE must be set once the block is
     # drained.
     diagonal = ((0, 0), (px(96), 0), (SCREEN_MAX, SCREEN_MAX))
