@@ -72,24 +72,29 @@ passes.
 
 The following table lists the runs.
 
-======================================================= ===============================================
-Run                                                     Purpose
-======================================================= ===============================================
-``+test=workload +case=workload``                       sustained throughput and the activity for power
-``+case=backpressure +bp_strip=30 +bp_prim=20 +seed=1`` random mixed primitives under random stalls
-``+case=small_draws,one_band``                          draws of two triangles, counts to 4095,
-                                                        sequence wrap and half range
-``+case=edges,drop_gap,free_tile,margin``               screen and scissor edges, rounding, and the
-                                                        directed cases of section 4
-``+case=commit +hold_strip``                            commits with admission stalled
-``+case=reset``                                         resets of 1 to 20 cycles in traffic
-``+case=one_column``                                    1.5 records a cycle from one column at a time
-``+case=draw_rate``                                     a new draw every ten primitives
-``+case=peak_flush``                                    two records a primitive over all four columns
-``+case=tall +bp_strip=20 +seed=2``                     primitives 17 to 128 bands tall
-``+case=backpressure +bp_strip=60 +bp_prim=50 +seed=7`` heavy stalls on both ports
-``+case=backpressure +hold_strip +bp_prim=10 +seed=4``  register writes behind a held output
-======================================================= ===============================================
+=================================================================================== ===============================================
+Run                                                                                 Purpose
+=================================================================================== ===============================================
+``+test=workload +case=workload``                                                   sustained throughput and the activity for power
+``+case=backpressure +bp_strip=30 +bp_prim=20 +seed=1``                             random mixed primitives under random stalls
+``+case=small_draws,one_band``                                                      draws of two triangles, counts to 4095,
+                                                                                    sequence wrap and half range
+``+case=edges,drop_gap,free_tile,margin,flat_edges,wide_caps,multi_step,untouched`` screen and scissor edges, rounding, and the
+                                                                                    directed cases of sections 4 and 5.4
+``+case=commit +hold_strip``                                                        commits with admission stalled
+``+case=reset``                                                                     resets of 1 to 20 cycles in traffic
+``+case=one_column``                                                                1.5 records a cycle from one column at a time
+``+case=draw_rate``                                                                 a new draw every ten primitives
+``+case=peak_flush``                                                                two records a primitive over all four columns
+``+case=tall +bp_strip=20 +seed=2``                                                 primitives 17 to 128 bands tall
+``+case=backpressure +bp_strip=60 +bp_prim=50 +seed=7``                             heavy stalls on both ports
+``+case=backpressure +hold_strip +bp_prim=10 +seed=4``                              register writes behind a held output
+=================================================================================== ===============================================
+
+The tile's sign-off configuration tests the tile through this testbench, in
+all sixteen tile instances. Its run list has two runs: ``+test=workload``,
+the workload case alone, and ``+case=flat_edges,wide_caps,multi_step,untouched``
+(section 5.4).
 
 3. Throughput
 =============
@@ -254,8 +259,8 @@ clamps of ``tlr_bound`` at lines 118 and 120.
 ----------------------------------------
 
 Three mutants survived every run until the cases of sections 4.2 and 4.3
-were added to run ``+case=edges,drop_gap,free_tile,margin``. That run now
-catches each of them.
+were added to run ``+case=edges,drop_gap,free_tile,margin``. That run, which
+now also holds the cases of section 5.4, catches each of them.
 
 =========================== ======================= ===========================================
 Draw                        Place                   Change
@@ -308,6 +313,156 @@ tile's credit lies between 0 and ``RQ_DEPTH`` (32), which the assertions of
 ``credit_kept`` lies between 0 and 39 and its bit 6 is always 0. The
 sign-off proof does not decide it, because it cuts the tiles out, which
 leaves ``credit_return`` free, and starts from zero credits.
+
+5.4 Mutants of the tile
+-----------------------
+
+The tile's sign-off mutant check draws its mutants from the tile's RTL alone
+and puts each one into all sixteen tile instances of the top's testbench. Its
+bars are 85% of the 30 mutants of all logic and 70% of the 20 of control
+logic. Its run list held the workload run alone until the run
+``+case=flat_edges,wide_caps,multi_step,untouched`` was added (section 2).
+The following table gives the figures of the release run and of the check
+(``--only design,bench,coverage,mutants``) on commit 1e95a29 of
+2026-12-21, which adds the run. Both have the same draw, mutant by mutant,
+because the RTL is the same. Mutant 96, a control mutant of ``tlr_tile_span``,
+is replaced in both, as set aside in the release run and as proved
+equivalent on commit 1e95a29.
+
+============================= ================= ================= ==========
+Run                           All logic         Control logic     Bars
+============================= ================= ================= ==========
+release run, commit f9584b8   26 of 30 caught   19 of 20 caught   26, 14
+commit 1e95a29                30 of 30 caught   19 of 20 caught   26, 14
+============================= ================= ================= ==========
+
+The tile's two runs took 1.0 s of simulation in that check, and its line
+and branch coverage of the tile's RTL is 100%. The top's check on commit
+6c19279, whose run of the directed cases holds the four new cases, gave 30 of
+30 and 18 of 20 caught, 99.8% of lines and 98.7% of branches, and the same
+two survivors as section 5.2. Its twelve runs took 12.4 s of simulation.
+
+The release run's five survivors are given in the following table. Number
+is the mutant's number in the check's list. Mutants 20 and 25 change FIFO
+entry 2 only, and mutant 22 changes slot 4 only. The loop's text names no
+slot, so the slot was read from the check's mutated netlist.
+
+====== ================================ ============================================ ===========================
+Number Place                            Change                                       Caught by
+====== ================================ ============================================ ===========================
+12     ``tlr_tile_stepper`` line 72     bit 0 of ``step_index`` inverted in          ``multi_step``
+                                        ``step_index + 3'd1``
+20     ``tlr_tile_fifo`` line 116       ``flat`` bit of edge 2 of FIFO entry 2       ``flat_edges``
+                                        held at 0
+22     ``tlr_tile_merge`` line 236      ``close && close_mask[4]`` held at 0 in      ``untouched``
+                                        ``close_return``
+25     ``tlr_tile_fifo`` line 116       ``swap`` bit of edge 3 of FIFO entry 2       ``wide_caps``
+                                        inverted
+95     ``tlr_tile_record_queue`` line   reset of ``head_valid`` lost                 none, equivalent at the
+       114                                                                           block's ports
+====== ================================ ============================================ ===========================
+
+The workload missed the first four for the following reasons.
+
+- Mutant 12 makes the step index run 0, 2, 4, 6. An entry of two or more
+  steps then steps band ``first + 32`` where ``first + 16`` is due
+  (specification, section 5.3), and an entry of an even number of steps never
+  reaches its last step. The workload has no primitive taller than 16 bands,
+  so every entry has one step and the sum is never used.
+- Mutant 20 lets a flat edge 2 take its crossing from its slope in place of
+  its endpoints (specification, section 5.4). The record of the band that
+  holds only the edge's upper endpoint then stops at the crossing. The
+  workload has no triangle whose edge 2 is flat across a band boundary and
+  wider than the rest of the band's record. None of the top's twelve runs
+  caught this mutant either.
+- Mutant 22 keeps the credit of slot 4 at a close when the slot is in the
+  close mask and not open (specification, section 5.6), so the credit never
+  comes home and STATUS.IDLE stays 0 (interface, section 2). The workload
+  passes with this mutant, so slot 4 is open at every close of the workload
+  that has it in its mask.
+- Mutant 25 swaps the endpoints of edge 3. Edge 3 is vertical for a point or
+  a line offset in y, and is then active only in a band that holds it whole.
+  In a band that it crosses from top to bottom, where no other edge of the
+  quad is active, the record loses the columns up to that edge. For a
+  triangle edge 3 has no length, and for a line offset in x it is
+  horizontal, so neither changes. The workload's lines and points are 3
+  pixels wide.
+
+The four cases are generated by ``model/gen_cases.py`` like the others, and
+their checks are the bench's own: every record against the model's, the
+counters, and STATUS.IDLE after the drain.
+
+============== ===== =============================================================================
+Case           Items Content
+============== ===== =============================================================================
+``flat_edges`` 577   for each tile, a triangle with an edge 2 sub-pixels high and 200 pixels wide
+                     across the bottom of one of its bands, 36 times, in the six orders of its
+                     vertices
+``wide_caps``  97    for each tile, six points or shallow lines 255.9375 pixels wide whose middle
+                     band is one of the tile's bands
+``multi_step`` 53    triangles 17 to 113 bands tall from bands 0, 5, 16 and 27, so that each tile
+                     steps entries of two to eight steps
+``untouched``  16    a diagonal and an anti-diagonal over all 128 bands under a scissor of either
+                     half and of either outer quarter of the screen, each followed by a draw end
+============== ===== =============================================================================
+
+In ``flat_edges`` and ``wide_caps`` the draw changes at every item, so every
+tile writes one FIFO entry an item, and six items in a row for one tile
+reach each of its six entries. In ``flat_edges`` the vertex orders rotate
+against the entries, so that each order meets each entry. In ``untouched``
+the steps outside the scissor touch no column, and every slot of every tile
+is in the mask of a close without being open, as the model shows.
+
+Each new check was seen to fail on its mutant. Each mutant was written into
+a copy of the RTL, outside the repository's ``rtl/``, and the run of the four
+cases was simulated outside sign-off. Mutant 22 was written for slot 4
+alone. The first failure of each is given below.
+
+.. code-block:: text
+
+   12: BENCH FAIL cycle 1680: segment 0 band 0 slot 0: expected 801e4c0400004005 (band 0 cols 15..19 draw 1 seq 1 count 1 full 0 closed 1) got 800c280800000005 (band 0 cols 6..10 draw 2 seq 0 count 1 full 0 closed 1)
+   20: BENCH FAIL cycle 51: segment 0 band 0 slot 0: expected 8006240800008005 (band 0 cols 3..9 draw 2 seq 2 count 1 full 0 closed 1) got 8006180800008005 (band 0 cols 3..6 draw 2 seq 2 count 1 full 0 closed 1)
+   22: BENCH FAIL cycle 5615: STATUS.IDLE still 0 (0x00000000) after 2000 cycles without output, 0 expected records not received
+   25: BENCH FAIL cycle 1067: segment 0 band 5 slot 1: expected 8516780800008005 (band 5 cols 11..30 draw 2 seq 2 count 1 full 0 closed 1) got 85162c0800008005 (band 5 cols 11..11 draw 2 seq 2 count 1 full 0 closed 1)
+
+The same copies pass the workload run. On the RTL as it stands every case
+passes.
+
+Mutant 95 is equivalent at the block's ports. Without its reset,
+``head_valid`` keeps its value while the tile is in reset, so a record that
+was at the head of the record queue is placed on ``rt_out`` during the
+reset. The top drops every such record before it can show, for the following
+reasons. Edge 0 is the edge at which the top's internal reset rises.
+
+- A tile's reset comes only from the top's internal reset, through one
+  register a tile row (specification, section 2.2), so row R is in reset
+  from edge 1 + R. The top's internal reset lasts at least 17 cycles, one
+  sampled cycle of ``rst_n`` and the 16 of the stretch, so the top samples
+  it high at edges 1 to 17 at least.
+- The dispatch register clears the column's hold bit at edge 1, and the hold
+  bit is 0 in row R's ``dn`` register from edge 2 + R until the reset ends.
+  From then on ``head_taken`` waits only for a free slot on ``rt``.
+- The record queue's count is cleared at the first edge of the tile's reset,
+  so the head loads at most one more record and then none. Each tile thus
+  places at most two records during its reset. Row 3's ``rt_in`` is tied to
+  zero, so row 3 never finds a slot taken and row 2 never finds both taken.
+  After edge 2 at most 15 records pass row 0's ``rt`` register: 6 held by
+  the registers of rows 0 to 2, 3 placed by rows 2 and 3 before their reset
+  and 6 placed by rows 1 to 3 during it. Row 0 therefore finds both slots
+  taken in at most 7 cycles, and row 1 in at most 5 by the same count.
+  Every tile has placed its stale records by edge 11, and each reaches the
+  top's return register, R + 1 edges after it is placed, by edge 12.
+- The return register's valid bits and the credit registers are held clear
+  while the top samples its internal reset high, so the record is dropped
+  there, as the stretch drops every record in flight.
+
+When the tile's reset ends, ``head_valid`` is 0 with or without the mutant,
+and the state differs only in data registers whose valid bits are clear. Only
+the tile's own ``rt_out`` shows the change, during its reset, and no port of
+the block does. The copy with this mutant passes all twelve runs of section 2
+as they were before this change, the resets of case ``reset`` included, and
+the run of the four new cases. It stays listed as a survivor of the tile's
+check.
 
 6. Scan shift test
 ==================
