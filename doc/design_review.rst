@@ -6,7 +6,8 @@
 Jamesonite-TLR: design review
 ================================
 
-The plan was reviewed before any RTL by reviewers who had no part in it. A
+The plan was reviewed once before any RTL, in three readings that each looked
+for one kind of failure over the whole design (cases DR-1 to DR-9). A
 second review of the plan added cases R2-1 to R2-6, and the changes that they
 caused were reviewed again (cases R3-1 to R3-4). Each row gives the failing
 case, its severity, the fix, and the test or run that closes it. A row is
