@@ -10,10 +10,9 @@ Jamesonite-TLR is delivered as one hard macro ``tlr`` on ASAP7. It holds
 sixteen copies of the hardened tile partition ``tlr_tile`` in four columns
 of four, and a top strip on the south edge with four 128 x 64 register files
 and the top's own logic. The core clock ``clk`` runs at 1.125 GHz (889 ps)
-at SS, 0.63 V, 100 C. The figures that come from the current layouts are
-collected in section 11, because they will be measured again after the
-final rebuild. Every other figure is set by the specification or the flow's
-scripts.
+at SS, 0.63 V, 100 C. The figures that come from the layouts are
+collected in section 11; they come from the release run of release 1.0.
+Every other figure is set by the specification or the flow's scripts.
 
 1. Instantiation
 ================
@@ -288,13 +287,15 @@ register files                           the kit's model has no layout: the
                                          place
 ======================================== ==================================
 
-11. Figures of the current layouts
-==================================
+11. Figures of the released layouts
+===================================
 
-The figures come from the layouts that commit ed53d31 builds (run r12),
-judged by the sign-off runs ``build/signoff/tlr_tile`` and
+The figures come from the release run r14: ``make signoff
+SIGNOFF_FLAGS=--release`` on a clean clone of the commit tagged ``v1.0``
+(d09bcf1), judged by the sign-off runs ``build/signoff/tlr_tile`` and
 ``build/signoff/tlr`` and by the project's own reports on the same layouts
-(``runs/excerpts/``). Clock figures are extracted and come from the clock
+(``runs/excerpts/``). They equal those of runs r12 and r13, whose layouts
+the release layouts equal. Clock figures are extracted and come from the clock
 report.
 
 =================================== ========================= ====================

@@ -553,8 +553,9 @@ stand, without a rebuild. The sign-off's fault check runs these two.
 
 The figures below come from ``make reports`` on the layouts of commit
 ed53d31 (run r12): the sign-off runs ``build/signoff/tlr_tile`` and
-``build/signoff/tlr`` of 2026-12-21 and the final DEF of each level. Their
-outputs are kept in ``runs/excerpts/``.
+``build/signoff/tlr`` of 2026-12-21 and the final DEF of each level. The
+release run r14 (commit d09bcf1, tagged ``v1.0``) built the same layouts
+and gave the same figures. Its outputs are kept in ``runs/excerpts/``.
 
 7.1 Pin alignment
 -----------------
@@ -696,3 +697,8 @@ SS and 144.3 ps at FF. The slow wire failed setup of c2 r1-r2 ``dn`` by
 362.3 ps at SS and 180.5 ps at FF. The missing tile net left 16 drivers, one
 a tile, that reach a load without parasitics, and the missing clock wire
 failed the pin check on ``clk``.
+
+The release run r14 (``signoff run signoff/tlr.toml --release``) caught all
+seven planted faults of the top's configuration: the five above and the two
+of the scan shift test (section 6.3). Each report passed on the clean copy
+and failed on the faulty one with the line that its entry names.

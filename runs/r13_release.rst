@@ -1,10 +1,10 @@
 .. ==========================================================================
-.. r13_release.rst : release run of both levels from a clean clone
+.. r13_release.rst : release-bar run of the release candidate
 .. ==========================================================================
 
-==============================================
-Run r13: release run of both levels
-==============================================
+==================================================
+Run r13: release-bar run of the release candidate
+==================================================
 
 1. Command
 ==========
@@ -78,9 +78,12 @@ The runs' notes state what the checks left out or estimated. The following
 ones bear on the release.
 
 1. The tile's mutant check caught 26 of 30 mutants over all logic (bar 85%)
-   and 19 of 20 in control logic (bar 70%). Five mutants survive: numbers
-   12, 20, 22 and 25 (all) and 95 (control). They are listed in the
-   verification plan, section 5.
+   and 19 of 20 in control logic (bar 70%). Five mutants survived: numbers
+   12, 20, 22 and 25 (all) and 95 (control). The tile's run list held the
+   workload alone. Four directed cases were then added to the bench, which
+   catch the first four; the fifth is equivalent at the block's ports
+   (verification plan, section 5.4). The release was therefore made again
+   from the commit with those cases (run r14).
 2. The top's mutant check caught 30 of 30 and 18 of 20; survivors 92 and 104
    change only the order of records of different bands (verification plan,
    section 5.2).

@@ -24,5 +24,7 @@ r10,2026-12-21,a32f467,tlr,sign-off,6,,,,14.1,0,5.0,0,,grid stacks of two cut co
 r11,2026-12-21,754d5a6,tlr,eco,6,,,,2.9,0,6.2,0,0,delay cells at u_in.write_slot and u_in.prim_ready; flat hold at FF -5.0 to +1.5 ps (sign-off SPEF)
 r12,2026-12-21,ed53d31,tlr_tile,sign-off,6,13360,3385.3,63.7,8.2,0,5.7,0,0,SIGNOFF PASS 27 checks
 r12,2026-12-21,ed53d31,tlr,sign-off,6,28997,7905.3,76.3,11.1,0,5.5,0,0,SIGNOFF PASS 30 checks; flat +3.3/+1.5 ps; IR 1.89%
-r13,2026-12-21,f9584b8,tlr_tile,release,6,13360,3385.3,63.7,8.2,0,5.7,0,0,SIGNOFF PASS 29 checks with --release; make signoff from a clean clone
+r13,2026-12-21,f9584b8,tlr_tile,release,6,13360,3385.3,63.7,8.2,0,5.7,0,0,SIGNOFF PASS 29 checks with --release; make signoff from a clean clone; tile mutants 26/30 and 19/20 led to four new cases
 r13,2026-12-21,f9584b8,tlr,release,6,28997,7905.3,76.3,11.1,0,5.5,0,0,SIGNOFF PASS 32 checks with --release; own reports clean; layouts equal to r12
+r14,2026-12-21,d09bcf1,tlr_tile,release,6,13360,3385.3,63.7,8.2,0,5.7,0,0,release 1.0 (v1.0): SIGNOFF PASS 29 checks with --release; tile mutants 30/30 and 19/20
+r14,2026-12-21,d09bcf1,tlr,release,6,28997,7905.3,76.3,11.1,0,5.5,0,0,release 1.0 (v1.0): SIGNOFF PASS 32 checks with --release; own reports clean; layouts equal to r12 and r13

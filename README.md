@@ -12,37 +12,39 @@ hardened tile partition `tlr_tile`, on ASAP7 at 1.125 GHz (889 ps at SS).
 
 ## 1. Status
 
-The figures below come from the layouts of commit ed53d31 (run r12),
-judged by the sign-off runs `build/signoff/tlr_tile` and `build/signoff/tlr`
-(recorded in `runs/signoff.csv`) and by the project's own reports on the same
-layouts. `make` built both levels in an empty build folder at commit dd0fa8f
-and then ran again, at ed53d31, only the top stages whose inputs had changed
-(the ECO stage, finish and GDS); run r08 showed that such builds repeat a
-clean build byte for byte. Later commits change only documents and records. Runs are listed in `runs/runs.csv`; records of
-the runs that decided something and excerpts of the reports are in `runs/`.
+Release 1.0 is the commit tagged `v1.0` (d09bcf1). The figures below come
+from its release run r14: `make signoff SIGNOFF_FLAGS=--release` on a fresh
+clone of that commit in an empty build folder, which built both levels,
+ran `signoff run --release` at the tile and then at the top, and then the
+project's own reports, floorplan checks, scan shift test and IR sum, with
+exit status 0 (`runs/r14_release.rst`). The release layouts equal those of
+runs r12 and r13, and so do their figures. Later commits change only
+documents and records. Runs are listed in `runs/runs.csv`; records of the
+runs that decided something and excerpts of the reports are in `runs/`.
+Release notes are in `doc/release_notes.rst`.
 
-**Closed.** The specification, the reference model (76 tests), the whole RTL
+**Closed.** The specification, the reference model (80 tests), the whole RTL
 at full size (16 tiles, `PFIFO_DEPTH` 6, `RQ_DEPTH` 32) and the
-self-checking bench pass: 12 runs of 16 cases, about 15 s in Verilator, with
+self-checking bench pass: 12 runs of 18 cases, about 15 s in Verilator, with
 every throughput run at 100% acceptance, including `peak_flush` at 197
-records per 100 cycles. Coverage is 99.8% of lines and 98.7% of branches;
-mutants 30 of 30 and 18 of 20 (control) on the default draw, 29 of 30 and
-20 of 20 on seed 2. Both levels are synthesised, scan-stitched, placed,
-clock-tree built, routed and streamed to GDS by `make`, and both give
-**SIGNOFF PASS**: the tile with 27 checks and the top with 30
-checks, figures recorded in `runs/signoff.csv`. The project's own reports
-on the same layouts are clean: pin alignment (6,600 nets, 0 um), flat
-timing, all 32 tile boundaries at SS and FF, clock insertion and skew over
-both levels, the IR sum of the two levels, and the scan shift test of all
-20 chains. The project's equivalence proof of the placed tile decides
-(EQUIVALENT in 15 s). `make ci` passed on a fresh clone of commit ed53d31
-with an empty HOME (8 passed, 0 failed, no listed miss, exit status 0; 36
-minutes at low priority beside a sign-off run, 18.5 minutes alone on commit
-80dc9a9; `runs/excerpts/ci_dry_run.txt`). RTL freeze is declared at commit 07ee4a7;
-no RTL file has changed since.
+records per 100 cycles. Coverage is 99.8% of lines and 98.7% of branches at
+the top and 100% of both in the tile. The top's mutant check catches 30 of
+30 and 18 of 20 (control) on the default draw, and 29 of 30 and 20 of 20 on
+seed 2; the tile's catches 30 of 30 and 19 of 20. Both levels are
+synthesised, scan-stitched, placed, clock-tree built, routed and streamed
+to GDS by `make`, and both give **SIGNOFF PASS** under the release bars
+(nothing pending, committed hand-off views equal to the built ones, every
+figure within 2% of `runs/signoff.csv`): the tile with 29 checks and the top
+with 32. The project's own reports on the same layouts are clean: pin
+alignment (6,600 nets, 0 um), flat timing, all 32 tile boundaries at SS and
+FF, clock insertion and skew over both levels, the IR sum of the two levels,
+and the scan shift test of all 20 chains; the seven planted faults of these
+reports are caught. The project's equivalence proof of the placed tile
+decides (EQUIVALENT in 15 s). `make ci` passed on a fresh clone of commit
+d09bcf1 with an empty HOME (8 passed, 0 failed, no listed miss, exit status 0, in 21 minutes at low priority beside the release run; `runs/excerpts/ci_dry_run.txt`). No
+RTL file has changed since the RTL freeze at commit 07ee4a7.
 
-**Open.** `signoff/pending` is empty. The release run (`make signoff
-SIGNOFF_FLAGS=--release`) has not been run, and no release is tagged. The
+**Open.** Nothing is pending, and no test fails or is listed as a miss. The
 following weaknesses are known and stand within the limits:
 
 1. Setup at SS is met by +8.2 ps in the tile and +11.1 ps at the
@@ -53,14 +55,20 @@ following weaknesses are known and stand within the limits:
    bank's keep-out, fed by M1 and M2 rails from the nearest M5 strap.
 3. Two control mutants of the strip queue's round-robin pick survive. They
    change only the order of records of different bands, which the
-   specification leaves free (verification plan, section 5).
+   specification leaves free (verification plan, section 5.2). One control
+   mutant of the tile survives: it changes the tile's `rt_out` only during
+   the tile's reset, where the top drops every record (verification plan,
+   section 5.4).
 4. The tile clock pins are matched within 23.8 ps at SS; the plan's
    bound was widened from 20 to 30 ps (run r09).
+5. The register files are the kit's models, with a typical timing view only
+   and no layout, so their timing and power are estimates.
 
 ## 2. Targets and results
 
 The following table compares the statement of work's targets with the
-measured results.
+measured results. Every figure comes from the layouts of release run r14;
+the run column names the check or report that gave it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -90,7 +98,7 @@ measured results.
 | Neighbour setup and hold | met at SS and FF, per boundary | all 32 met; least setup 140.6 ps (SS), least hold 21.2 ps (FF) | neighbour report, extracted |
 | Flat timing across the hierarchy | met | setup +3.3 ps (SS), hold +1.5 ps (FF) | flat timing report, extracted |
 | Scan chains | every chain shifts | 20 chains, lengths as planned | `make scan-test` |
-| Sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS; top SIGNOFF PASS | sign-off |
+| Sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS, 29 checks; top SIGNOFF PASS, 32 checks; both with `--release` | release run r14 |
 
 Both levels together hold 242,649 logic cells (`all_levels_cells`: the
 top's 28,985 and sixteen times the tile's 13,354) and place 329,093 with
@@ -132,7 +140,7 @@ The following decisions shaped the layout. Each names the run that drove it.
    top (run r11).
 
 
-## 3. Building and testing
+## 4. Building and testing
 
 The project needs the installed tools named in `tools/README.rst` (synthesis,
 place and route, simulation, equivalence), Verilator, Python 3 with pytest,
@@ -154,7 +162,7 @@ SIGNOFF PASS counts as signed off.
 
 `.ci/run` installs what it needs and runs `make ci`.
 
-## 4. Repository
+## 5. Repository
 
 | Folder | Contents |
 |---|---|
