@@ -322,18 +322,20 @@ and puts each one into all sixteen tile instances of the top's testbench. Its
 bars are 85% of the 30 mutants of all logic and 70% of the 20 of control
 logic. Its run list held the workload run alone until the run
 ``+case=flat_edges,wide_caps,multi_step,untouched`` was added (section 2).
-The following table gives the figures of the release run and of the check
-(``--only design,bench,coverage,mutants``) on commit 1e95a29 of
-2026-12-21, which adds the run. Both have the same draw, mutant by mutant,
-because the RTL is the same. Mutant 96, a control mutant of ``tlr_tile_span``,
-is replaced in both, as set aside in the release run and as proved
-equivalent on commit 1e95a29.
+The following table gives the figures of run r13 (the release bars on
+commit f9584b8), of the check (``--only design,bench,coverage,mutants``) on
+commit 1e95a29 of 2026-12-21, which adds the run, and of the release run
+r14 (commit d09bcf1). All have the same draw, mutant by mutant, because the
+RTL is the same. Mutant 96, a control mutant of ``tlr_tile_span``, is
+replaced in each, as set aside in runs r13 and r14 and as proved equivalent
+on commit 1e95a29.
 
 ============================= ================= ================= ==========
 Run                           All logic         Control logic     Bars
 ============================= ================= ================= ==========
-release run, commit f9584b8   26 of 30 caught   19 of 20 caught   26, 14
+run r13, commit f9584b8       26 of 30 caught   19 of 20 caught   26, 14
 commit 1e95a29                30 of 30 caught   19 of 20 caught   26, 14
+run r14, commit d09bcf1       30 of 30 caught   19 of 20 caught   26, 14
 ============================= ================= ================= ==========
 
 The tile's two runs took 1.0 s of simulation in that check, and its line
@@ -342,7 +344,7 @@ and branch coverage of the tile's RTL is 100%. The top's check on commit
 30 and 18 of 20 caught, 99.8% of lines and 98.7% of branches, and the same
 two survivors as section 5.2. Its twelve runs took 12.4 s of simulation.
 
-The release run's five survivors are given in the following table. Number
+The five survivors of run r13 are given in the following table. Number
 is the mutant's number in the check's list. Mutants 20 and 25 change FIFO
 entry 2 only, and mutant 22 changes slot 4 only. The loop's text names no
 slot, so the slot was read from the check's mutated netlist.
