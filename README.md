@@ -40,9 +40,10 @@ alignment (6,600 nets, 0 um), flat timing, all 32 tile boundaries at SS and
 FF, clock insertion and skew over both levels, the IR sum of the two levels,
 and the scan shift test of all 20 chains; the seven planted faults of these
 reports are caught. The project's equivalence proof of the placed tile
-decides (EQUIVALENT in 15 s). `make ci` passed on a fresh clone of commit
-d09bcf1 with an empty HOME (8 passed, 0 failed, no listed miss, exit status 0, in 21 minutes at low priority beside the release run; `runs/excerpts/ci_dry_run.txt`). No
-RTL file has changed since the RTL freeze at commit 07ee4a7.
+decides (EQUIVALENT in 15 s). `make ci` passed on fresh clones of commits
+d09bcf1 and eef3aab with an empty HOME (8 passed, 0 failed, no listed miss,
+exit status 0; 17 minutes alone; `runs/excerpts/ci_dry_run.txt`). No RTL
+file has changed since the RTL freeze at commit 07ee4a7.
 
 **Open.** Nothing is pending, and no test fails or is listed as a miss. The
 following weaknesses are known and stand within the limits:
