@@ -211,6 +211,29 @@ top-picture: $(TOP_DIR)/15_finish.odb
 	    openroad -no_splash -exit scripts/picture.tcl > $(TOP_DIR)/picture.log 2>&1
 
 # ----------------------------------------------------------------------------
+# ECO 1 (release 1.1): the patched copy
+# ----------------------------------------------------------------------------
+# Release 1.0's RTL, bench, model, cases and design description stay as
+# they are. The patches in eco/ are applied, in the order of their numbers,
+# to a copy in build/eco1/src, which the ECO's synthesis and sign-off read.
+ECO_DIR     := $(BUILD)/eco1
+ECO_SRC     := $(ECO_DIR)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_COPIED  := rtl tb model tests design.json
+
+.PHONY: eco-source eco-synth
+
+eco-source: $(ECO_SRC)/design.json
+
+$(ECO_SRC)/design.json: $(ECO_DIR)/source.stamp
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	cp -r $(ECO_COPIED) $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -s -d $(ECO_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
+
+$(ECO_DIR)/source.stamp: $(ECO_PATCHES) FORCE
+	$(call write_stamp,$(ECO_PATCHES) $(shell find $(ECO_COPIED) -type f | sort))
+
+# ----------------------------------------------------------------------------
 # Scan shift test
 # ----------------------------------------------------------------------------
 # A pattern through each of the 20 chains of the routed top and its sixteen
