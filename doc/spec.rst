@@ -18,6 +18,13 @@ This document is the specification. It refines the statement of work and
 does not relax it. Names in ``code`` are the RTL's. All parameters live in
 ``tlr_pkg``.
 
+The specification is that of release 1.1. Release 1.1 adds two functional
+changes to release 1.0, made as one ECO on the released top: lines and points
+are expanded at least one pixel wide (section 4.2), and the STALL_COUNT
+register counts the stall edges of the primitive input (section 8.4). The
+tile is the same in both releases. Each section that release 1.1 changes
+says what release 1.0 does.
+
 1. Overview
 ===========
 
@@ -140,7 +147,8 @@ Quantity         Bits    Format
 ================ ======= ===================================================
 input x, y       16      unsigned 12.4, 0 to 4095.9375 pixels
 vertex x, y      18      signed 14.4 after expansion
-line width       12      unsigned 8.4, at most 255.9375 pixels
+line width       12      unsigned 8.4, at most 255.9375 pixels; at least
+                         1.0 in expansion (section 4.2)
 slope dx/dy      32      signed 13.18, two's complement
 edge x           32      signed 13.18, arithmetic modulo 2^32
 band             7       0 to 127; band b holds rows 32b to 32b+31
@@ -253,15 +261,18 @@ Row 3's ``rt_in`` is tied to zero at the top.
 A valid/ready register stage with a two-entry skid buffer. ``prim_ready`` is
 a register. Each accepted triangle, line or point takes the next sequence
 number. Each accepted item is tagged with the current configuration epoch
-(section 8.3).
+(section 8.3). The stall counter of section 8.4 sits beside the port
+registers.
 
 4.2 Expansion, ``tlr_expand``
 -----------------------------
 
 Expansion turns each primitive into a quad of vertices P0 to P3 (signed
 14.4) and four edge slopes. Edge e runs from P(e) to P(e+1 mod 4). The line
-width w is read from the primitive's configuration set. Let
-``lo = w >> 1`` and ``hi = w - lo``.
+width w is read from the primitive's configuration set, into which a commit
+writes ``w = max(LINE_WIDTH, 0x010)`` (section 8.3). Lines and points are
+therefore expanded at least 1.0 pixel wide, and every LINE_WIDTH from 0x010
+up is used as written. Let ``lo = w >> 1`` and ``hi = w - lo``.
 
 =========== ================================================= ===============
 Kind        P0, P1, P2, P3                                    Slopes e0..e3
@@ -281,6 +292,15 @@ column ranges are clamped, never a vertex.
 For each edge, ``swap = y(e+1) < y(e)``. The upper endpoint (xa, ya) is
 P(e+1) when ``swap`` is set and P(e) otherwise; the lower endpoint is
 (xb, yb). ``flat = (yb - ya) < 8``.
+
+Triangles do not use w, so the minimum width does not change them.
+
+Release 1.0 has no minimum width. It expands lines and points with
+LINE_WIDTH as written, 0 included. A width below 0x010 then gives a quad
+narrower than one pixel, and width 0 gives ``lo = hi = 0``: the quad of a
+line is the segment from v0 to v1 and that of a point is v0 alone. At width
+0x00F only ``lo`` differs from width 0x010 (7 against 8 sixteenths), so the
+two quads differ only in their sides at ``-lo``.
 
 4.3 Draw tracking and closes
 ----------------------------
@@ -612,6 +632,15 @@ registers. A write to COMMIT copies the shadow set into the inactive one of
 two configuration sets and makes it active. Every accepted item carries a
 one-bit epoch naming its set, which expansion and bound read.
 
+The commit copies the line width as ``max(LINE_WIDTH, 0x010)``. The
+comparison sits on the copy in the ``aclk`` domain, which has a period of
+1.778 ns, so the expansion stage in ``clk`` gains no logic. LINE_WIDTH itself
+reads back the shadow value as written, below 0x010 included. Both sets reset
+to 0x010, the reset value of LINE_WIDTH, so no set ever holds a width below
+0x010. A set is written only by reset and by a commit, and an item of the
+older epoch keeps its set until it has left bound. Release 1.0 copies the
+line width as written.
+
 The commit's write response is sent at the aligned edge at which the new set
 becomes active. An item accepted at that edge uses the old set. An item
 accepted at any later edge uses the new set. A commit waits, with its
@@ -620,6 +649,27 @@ expansion or bound stages.
 
 A commit after a write to SEQUENCE also loads the sequence counter: the first
 primitive accepted after the commit takes the SEQUENCE value, and closes.
+
+8.4 Stall count
+---------------
+
+STALL_COUNT counts the ``clk`` edges at which ``prim_valid`` is high and
+``prim_ready`` is low. Counting starts after the first edge after a reset at
+which ``prim_ready`` is high. A flag, cleared by reset, is set at that edge,
+and an edge counts only while the flag is set. The port is held not ready
+through the internal reset and its stretch (section 2.2), and those edges are
+never counted, so the count seen at the ports does not depend on the length
+of the stretch.
+
+The counter and its flag are ``clk`` registers in ``tlr_in``, cleared by the
+internal reset. The counter has 32 bits and wraps at 2^32. Reset clears it,
+and it stays 0 until the first stall edge after ``prim_ready`` has risen.
+The AXI slave is released from reset before ``prim_ready`` rises, so the
+first read after reset, made in the first ``aclk`` cycle after it, returns 0.
+The AXI slave reads the counter through the same path as PRIM_COUNT, and a
+write to it is ignored (interface, section 2).
+
+Release 1.0 has no stall counter. Its address 0x02C is unmapped and reads 0.
 
 9. Latency and limits
 =====================
