@@ -6,9 +6,10 @@
 Jamesonite-TLR: interface
 =============================
 
-This document gives what is seen at the ports and registers of ``tlr``,
-fully enough to verify the block from it. Formats of the primitive and the
-strip record are in the specification, section 3.
+This document gives what is seen at the ports and registers of ``tlr`` in
+release 1.1, fully enough to verify the block from it. Formats of the
+primitive and the strip record are in the specification, section 3. Section 4
+gives where release 1.0 differs.
 
 1. Ports
 ========
@@ -104,10 +105,14 @@ Offset  Name         Kind Reset        Fields
 0x010   SCREEN       RW   0x0FFF0FFF   11:0 width - 1, 27:16 height - 1
 0x014   SCISSOR_X    RW   0x0FFF0000   11:0 x0, 27:16 x1, pixels inclusive
 0x018   SCISSOR_Y    RW   0x0FFF0000   11:0 y0, 27:16 y1, pixels inclusive
-0x01C   LINE_WIDTH   RW   0x00000010   11:0 width, 8.4 pixels
+0x01C   LINE_WIDTH   RW   0x00000010   11:0 width, 8.4 pixels (shadow); reads
+                                       as written, committed as at least
+                                       0x010
 0x020   PRIM_COUNT   RO   0            accepted triangles, lines and points
 0x024   DROP_COUNT   RO   0            primitives that touched no band
 0x028   RECORD_COUNT RO   0            records sent on strip_data
+0x02C   STALL_COUNT  RO   0            clk edges with prim_valid high and
+                                       prim_ready low since reset
 ======= ============ ==== ============ ======================================
 
 Unused bits read as zero. The counters wrap at 2^32.
@@ -125,9 +130,47 @@ A write to COMMIT is answered only once the new set is active
 (specification, section 8.3). A COMMIT written while another is waiting is
 taken only after the first is answered.
 
+LINE_WIDTH reads back the value last written to it, values below 0x010
+included. A commit copies it into the new configuration set as
+``max(LINE_WIDTH, 0x010)``, so lines and points are expanded at least 1.0
+pixel wide (specification, section 4.2), while triangles do not use it. A
+width written below 0x010 is therefore drawn as 0x010 and still reads back
+as written.
+
+STALL_COUNT is the number of ``clk`` edges at which ``prim_valid`` is high
+and ``prim_ready`` is low, counted from the first edge after a reset at
+which ``prim_ready`` is high. The edges at which reset holds ``prim_ready``
+low are not counted, however long the internal reset lasts. Reset clears
+the count, which then reads 0 until the first counted edge. The AXI slave
+leaves reset before ``prim_ready`` rises, so a read made in the first
+``aclk`` cycle after reset returns 0. A read returns the edges counted
+before the edge at which its address handshake completes. The count wraps
+at 2^32. A write to STALL_COUNT is ignored and answered OKAY, as a write to
+any read-only register.
+
 3. Reset of one domain
 ======================
 
 Both clock domains share ``rst_n``. A reset of ``clk`` logic alone does not
 exist. The specification, section 2.2, gives the order in which the ports
 stop and restart.
+
+4. Differences from release 1.0
+===============================
+
+Release 1.1 has the ports of release 1.0, with the same names, widths,
+timing and budgets. Its registers differ as the following table gives.
+
+============================ ========================= =========================
+Item                         Release 1.0               Release 1.1
+============================ ========================= =========================
+LINE_WIDTH below 0x010       lines and points expanded lines and points expanded
+                             as written, 0 included    at 0x010
+LINE_WIDTH read              as written                as written
+0x02C                        unmapped: reads 0, writes STALL_COUNT; writes
+                             ignored                   ignored
+ID                           0x544C5201                0x544C5201
+============================ ========================= =========================
+
+The ID register reads the same value in both releases, so software cannot
+tell them apart by it. Every other register behaves alike in both.

@@ -664,8 +664,8 @@ of the stretch.
 The counter and its flag are ``clk`` registers in ``tlr_in``, cleared by the
 internal reset. The counter has 32 bits and wraps at 2^32. Reset clears it,
 and it stays 0 until the first stall edge after ``prim_ready`` has risen.
-The AXI slave is released from reset before ``prim_ready`` rises, so the
-first read after reset, made in the first ``aclk`` cycle after it, returns 0.
+The AXI slave is released from reset before ``prim_ready`` rises, so a read
+made in the first ``aclk`` cycle after reset returns 0.
 The AXI slave reads the counter through the same path as PRIM_COUNT, and a
 write to it is ignored (interface, section 2).
 
