@@ -13,6 +13,7 @@ and the top's own logic. The core clock ``clk`` runs at 1.125 GHz (889 ps)
 at SS, 0.63 V, 100 C. The figures that come from the layouts are
 collected in section 11; they come from the release run of release 1.0.
 Every other figure is set by the specification or the flow's scripts.
+Section 12 gives what release 1.1 changes for the chip.
 
 1. Instantiation
 ================
@@ -331,3 +332,127 @@ map of cell density, and its routing.
    :width: 45%
 .. image:: images/tlr_tile_routing.png
    :width: 45%
+
+12. Release 1.1
+===============
+
+Release 1.1 adds two functional changes to release 1.0. Lines and points are
+expanded at least 1.0 pixel wide, and the read-only register STALL_COUNT at
+0x02C counts the edges at which the primitive input is offered and not
+taken. Both are made as one ECO on release 1.0's routed top. The tile is not
+touched.
+
+12.1 Ports and registers
+------------------------
+
+No port is added, removed or changed. The ports' names, widths, pins, pin
+order, clocks, budgets and drivers are those of sections 1 to 4, and the
+outline, keep-outs and channels are those of section 7. The chip's
+floorplan and its wiring to the block therefore need no change.
+
+The registers change as the interface document, section 4, gives. A
+LINE_WIDTH below 0x010 is drawn at 0x010 from the commit that copies it,
+and still reads back as written. STALL_COUNT reads 0 after reset and counts
+the ``clk`` edges at which ``prim_valid`` is high and ``prim_ready`` is
+low, from the first edge after the reset at which ``prim_ready`` is high.
+In release 1.0 the address 0x02C reads 0. The ID register reads 0x544C5201
+in both releases, so software cannot tell them apart by it.
+
+12.2 Views
+----------
+
+Only the top's layout changes. The following table gives each view of
+section 9 in release 1.1.
+
+============================== ===========================================
+View                           Release 1.1
+============================== ===========================================
+``tlr.gds``                    from the ECO's layout; the tiles inside are
+                               release 1.0's
+``tlr.v``, ``tlr_physical.v``  from the ECO's layout
+``tlr_ss.spef``,               extracted from the ECO's layout
+``tlr_tt.spef``,
+``tlr_ff.spef``
+``tlr_func.sdc``,              written again from the ECO's layout; the
+``tlr_shift.sdc``              constraints are release 1.0's, since no
+                               port, clock or exception changes
+every view of ``tlr_tile``     release 1.0's
+============================== ===========================================
+
+Whether the SDC files equal release 1.0's byte for byte, and the digests of
+the changed views, are given by the hand-off manifest of the release run
+(figure of run r15).
+
+12.3 The ECO
+------------
+
+Release 1.0's RTL, bench and layout scripts are kept as they are. The change
+is held as patches, which make applies to a copy of the RTL, bench, model,
+cases and design description. A scripted stage then changes release 1.0's
+routed top in the following steps.
+
+1. The patched copy is synthesised.
+2. The changed cones are brought into the database, with the cells of the
+   old cones removed. They are the inputs of 42 existing registers (bits
+   4:0 of the line width in each of the two configuration sets, and the 32
+   AXI read-data registers) and the 33 new registers (the 32 bits of the
+   stall counter and its flag).
+3. New cells are placed in free sites beside their loads, with every other
+   cell fixed.
+4. Each new register, a ``clk`` register, joins the nearest leaf of the
+   ``clk`` tree and the end of the nearest ``clk`` scan chain. No new
+   register joins an ``aclk`` leaf or chain 19.
+5. The whole design is timed flat at SS and FF with the extracted
+   parasitics of both levels, and setup and hold are repaired at the new
+   endpoints.
+6. The changed nets are routed incrementally, and fill, GDS and extraction
+   follow.
+
+The placement, clock tree, pins and outline of release 1.0 are kept except
+for the removed and added cells. Release 1.1's own sign-off configuration
+holds the top's locked limits and judges the ECO's netlist, DEF and GDS
+against release 1.0's routed top, with goals on the cells added, removed
+and moved and on the nets rerouted.
+
+The new registers lengthen one or more of chains 16 to 18 by 33 flops in
+all. Chain 19 and the column chains keep their lengths. Section 12.5 gives
+the lengths.
+
+12.4 Building both releases
+---------------------------
+
+Release 1.0 is commit d09bcf1. Its RTL, bench, constraints and layout
+scripts are unchanged in later commits, so ``make tile-gds`` and ``make top-gds`` on a
+later commit build release 1.0's layouts into ``build/tlr_tile`` and
+``build/tlr``, and ``make handoff`` its views. Their GDS digests are
+compared with those of the hand-off manifest of run r14 (figure of run
+r15).
+
+Release 1.1 is built on top of release 1.0's routed top. ``make
+eco-source`` applies the patches in ``eco/``, in the order of their numbers,
+to a copy in ``build/eco1/src``. The ECO stage (target of run r15) then
+writes the top's netlist, DEF, GDS and parasitics of release 1.1 to
+``build/eco1``, beside release 1.0's, which stay as they are. Release 1.1
+is judged by its own sign-off configuration, ``tlr-eco1``, after the tile
+and release 1.0's top (command of run r15).
+
+12.5 Figures of release 1.1
+---------------------------
+
+The following figures are left open until the release run of release 1.1
+gives them.
+
+=================================== ========================= ====================
+Figure                              Value                     Run
+=================================== ========================= ====================
+top's setup (SS) / hold (FF) slack  (figure of run r15)       sign-off of the ECO
+flat setup (SS) / hold (FF)         (figure of run r15)       flat timing report
+cells added / removed / moved       (figure of run r15)       sign-off of the ECO
+nets rerouted                       (figure of run r15)       sign-off of the ECO
+insertion / skew, SS                (figure of run r15)       clock report
+IR drop, top, VDD / VSS             (figure of run r15)       sign-off of the ECO
+power, workload at TT               (figure of run r15)       sign-off of the ECO
+top chain lengths                   (figure of run r15)       scan shift test
+verdict                             (figure of run r15)       sign-off of the ECO
+view sizes and checksums            (figure of run r15)       ``make handoff``
+=================================== ========================= ====================
