@@ -9,10 +9,12 @@ Jamesonite-TLR: design review
 The plan was reviewed once before any RTL, in three readings that each looked
 for one kind of failure over the whole design (cases DR-1 to DR-9). A
 second review of the plan added cases R2-1 to R2-6, and the changes that they
-caused were reviewed again (cases R3-1 to R3-4). Each row gives the failing
-case, its severity, the fix, and the test or run that closes it. A row is
-closed only when that test or run has passed; its state names the run. The
-bench runs are those of the sign-off bench check on commit 5d09a50.
+caused were reviewed again (cases R3-1 to R3-4). The plan of ECO 1
+(release 1.1) was reviewed in the same way (cases E-1 to E-5). Each row
+gives the failing case, its severity, the fix, and the test or run that
+closes it. A row is closed only when that test or run has passed; its state
+names the run. The bench runs of sections 1 to 3 are those of the sign-off
+bench check on commit 5d09a50.
 
 1. First review
 ===============
@@ -112,3 +114,63 @@ R3-4  medium   A sequence load could make a new   The first primitive after a   
                primitive match a stale record's   loading commit closes
                stored next number
 ===== ======== ================================== ================================ ===================================== ==========
+
+4. Review of ECO 1
+==================
+
+The plan of ECO 1 was read once against the statement of work and release
+1.0's specification, RTL and sign-off configuration. The reading graded its
+five findings serious or minor, and each was fixed in the plan before the
+ECO's RTL. The following table lists them.
+
+===== ======== ================================== ================================ ========================================== ==========
+Case  Severity Failing case                       Fix                              Test or run                                State
+===== ======== ================================== ================================ ========================================== ==========
+E-1   serious  A configuration of the ECO that    The ECO's configuration includes The whole sign-off run of the ECO's        open
+               includes the top's whole           the top's locked limits only and configuration, ``tlr-eco1``, judging
+               configuration inherits its design  repeats the top's entries, with  the patched copy and the ECO's netlist,
+               description and release 1.0's      the design description and files DEF and GDS
+               files. An included key cannot be   of the patched copy and the
+               set again, so the run would judge  ECO's views
+               release 1.0, with its DEF equal
+               to the frozen start
+E-2   serious  STALL_COUNT counted from the end   Counting starts at the first     Every bench run compares STALL_COUNT with  open
+               of the internal reset cannot be    edge after reset at which        the bench's own count of stall edges;
+               checked at the ports. With         ``prim_ready`` is high; the      reads across reset and in the first
+               ``prim_valid`` held high through   first read after reset returns 0 ``aclk`` cycle after it return 0
+               reset, 24 edges have ``rst_n``     (specification, section 8.4)
+               high and ``prim_ready`` low, of
+               which such a counter sees 5, and
+               the bench cannot see the stretch
+               end
+E-3   serious  The ECO stage had no timing step.  Flat timing at SS and FF with    The flat timing report on the ECO's        open
+               The counter's input cone starts at both levels' parasitics after    layout
+               ``prim_valid``, as does the path   the new cells are placed, and
+               to ``u_in.taken`` with the         repair at the new endpoints,
+               release's worst flat hold (+1.5 ps counted in the goal on cells
+               at FF). The 33 new sinks join that added
+               path's clock leaf and delay it at
+               FF. Run r11 needed an ECO for a
+               -5.0 ps hold miss on that input
+E-4   minor    The new flops sit beside the AXI   The new registers join the       The scan shift test of the ECO's netlist   open
+               read mux among ``aclk`` flops of   nearest ``clk`` leaf and the
+               chain 19. An ``aclk`` leaf would   end of the nearest ``clk``
+               count every second ``clk`` edge,   chain; the new length is
+               and chain 19 would cross between   written where the scan shift
+               the trees; the scan shift test     test reads it
+               reads the lengths from the stitch
+               log
+E-5   minor    Release 1.0 reads 0x02C as 0, so   Release 1.0 is judged by the     The directed width case: its records       open
+               the patched bench fails on it in   width case's records with the    mismatch on release 1.0's RTL with the
+               every run from STALL_COUNT alone.  STALL_COUNT check off; the       STALL_COUNT check off, and match on the
+               At width 0.9375 only ``lo``        0.9375 case lies on its low      patched copy (verification plan,
+               differs from 1.0, so a case on the edge (a point at x = 519/16)     section 8.2)
+               high side passes on both
+===== ======== ================================== ================================ ========================================== ==========
+
+The reading found the following sound: the clamp at commit (a set is
+written only by reset or a commit, on ``aclk``; LINE_WIDTH reads back from
+the shadow; items of the older epoch keep their set), widths 0.5 and 1.0
+told apart despite outward rounding (a point at x = 507/16), 0x02C free with
+PRIM_COUNT's read path, and the ports, pins, pin order and outline kept,
+since no port is added.
