@@ -138,8 +138,8 @@ E-2   serious  STALL_COUNT counted from the end   Counting starts at the first  
                of the internal reset cannot be    edge after reset at which        the bench's own count of stall edges;
                checked at the ports. With         ``prim_ready`` is high; the      reads across reset and in the first
                ``prim_valid`` held high through   first read after reset returns 0 ``aclk`` cycle after it return 0
-               reset, 24 edges have ``rst_n``     (specification, section 8.4)
-               high and ``prim_ready`` low, of
+               reset, 24 edges have ``rst_n``     (specification, section 8.4)     (verification plan, sections 8.2 and
+               high and ``prim_ready`` low, of                                     8.3)
                which such a counter sees 5, and
                the bench cannot see the stretch
                end
@@ -164,7 +164,7 @@ E-5   minor    Release 1.0 reads 0x02C as 0, so   Release 1.0 is judged by the  
                the patched bench fails on it in   width case's records with the    mismatch on release 1.0's RTL with the
                every run from STALL_COUNT alone.  STALL_COUNT check off; the       STALL_COUNT check off, and match on the
                At width 0.9375 only ``lo``        0.9375 case lies on its low      patched copy (verification plan,
-               differs from 1.0, so a case on the edge (a point at x = 519/16)     section 8.2)
+               differs from 1.0, so a case on the edge (a point at x = 519/16)     section 8.1)
                high side passes on both
 ===== ======== ================================== ================================ ========================================== ==========
 

@@ -704,3 +704,148 @@ The release run r14 (``signoff run signoff/tlr.toml --release``) caught all
 seven planted faults of the top's configuration: the five above and the two
 of the scan shift test (section 6.3). Each report passed on the clean copy
 and failed on the faulty one with the line that its entry names.
+
+8. Release 1.1
+==============
+
+Release 1.1 adds the minimum line width and STALL_COUNT (specification,
+sections 4.2 and 8.4). Release 1.0's bench, model and cases stay as they
+are and still judge release 1.0. The tests of release 1.1 run on the
+patched copy that ``make eco-source`` writes to ``build/eco1/src``: the
+RTL, bench, model, cases and design description with the patches of
+``eco/`` applied. The model of the patched copy applies the clamp where a
+commit copies the shadow set. The bench keeps the twelve runs of section 2,
+and the new case joins one of them. The figures of this section are left
+open until the runs of release 1.1 give them.
+
+8.1 Width case
+--------------
+
+The width case sends lines and points of width 0, 0.5, 0.9375 and 1.0
+(LINE_WIDTH 0x000, 0x008, 0x00F and 0x010), each width set by its own
+commit, placed where the width decides a column or a band. Column and band
+ranges round outward (specification, sections 4.4 and 5.4), so each
+primitive is placed where one side of its quad crosses a boundary at one
+width and not at the other. At width 0.9375 only ``lo`` differs from width 1.0, so the case places that
+width's primitives on their low side. At x = 519/16 a point spans from
+column 1 at width 0.9375 and from column 0 at width 1.0. On the high side
+(x = 507/16) widths 0 and 0.5 reach column 0 only and width 1.0 reaches
+column 1, while width 0.9375 gives what width 1.0 gives.
+
+The following table gives the columns or bands that such primitives touch,
+as the reference model of release 1.0 computes them on commit 5fc2e4d. The
+points lie at y = 100 (band 3), and the level lines run from x = 100 to 200
+(columns 3 to 6). In release 1.1 every width of the table is committed as
+0x010 and gives the last column of the table.
+
+============================= ========= ========= ========= =========
+Primitive                     0x000     0x008     0x00F     0x010
+============================= ========= ========= ========= =========
+point at x = 507/16           col 0     col 0     col 0-1   col 0-1
+point at x = 519/16           col 1     col 1     col 1     col 0-1
+level line at y = 507/16      band 0    band 0    band 0-1  band 0-1
+level line at y = 519/16      band 1    band 1    band 1    band 0-1
+============================= ========= ========= ========= =========
+
+The case's records must match the model of the patched copy on the patched
+RTL. On release 1.0's RTL, with the bench's STALL_COUNT comparison switched
+off, they must mismatch, so that the case is seen to tell the two releases
+apart by its records alone (design review, case E-5). Release 1.0's RTL
+reads 0x02C as 0, so with the comparison on, every run with a stall edge
+would fail on it whatever the records.
+
+============================================ ==========================
+Run                                          Result
+============================================ ==========================
+patched RTL, patched model                   (figure of run r15)
+release 1.0's RTL, STALL_COUNT check off     (figure of run r15)
+============================================ ==========================
+
+8.2 STALL_COUNT check
+---------------------
+
+The bench keeps its own count of stall edges. At every ``clk`` edge at which
+it drives ``prim_valid`` high and samples ``prim_ready`` low, it counts one,
+but only after it has sampled ``prim_ready`` high at an edge since the last
+reset that it drove. It reads STALL_COUNT after every bench run and compares
+it with its own count. The count does not come from the model, since stalls
+depend on the design's timing, so the comparison checks the register's
+definition and not the number of stalls.
+
+Release 1.0's register check reads 0x02C as an unmapped address and expects
+0. The patched bench reads it as STALL_COUNT, also 0 after the check's
+reset, and keeps its reads of unmapped addresses at 0xFFC and 0x800.
+
+The following table gives the count of each run.
+
+============================================ ==========================
+Run                                          STALL_COUNT and own count
+============================================ ==========================
+each run of section 2                        (figure of run r15)
+============================================ ==========================
+
+8.3 Reads across reset
+----------------------
+
+The bench reads STALL_COUNT across reset and in the first ``aclk`` cycle
+after reset ends. At every ``R`` line of a stimulus it offers the next
+primitive through the reset, so ``prim_valid`` is high while reset holds
+``prim_ready`` low (design review, case E-2). Each read must return 0: the internal reset clears the count, and the edges while
+reset holds ``prim_ready`` low are not counted. A read whose transfer meets
+the reset is abandoned (specification, section 2.2) and is not judged.
+
+8.4 Bad inputs
+--------------
+
+Each new check must be seen to fail once on a bad input. The following
+table gives the inputs and what each must fail.
+
+============================================ ======================== ====================
+Input                                        Check that must fail     Result
+============================================ ======================== ====================
+release 1.0's RTL, STALL_COUNT check off     width case's records     (figure of run r15)
+release 1.0's RTL, check on                  STALL_COUNT comparison   (figure of run r15)
+a copy of the patched RTL without the flag,  reads after reset and    (figure of run r15)
+counting from the end of the internal reset  comparison in ``reset``
+a copy of the patched RTL whose counter is   reads after reset        (figure of run r15)
+not cleared by reset
+============================================ ======================== ====================
+
+8.5 Coverage and mutants of the patched copy
+--------------------------------------------
+
+The sign-off configuration of release 1.1 runs the coverage and mutant
+checks on the patched copy, with the top's bars of section 5. Its mutants
+are drawn from the patched RTL, so they differ from those of release 1.0.
+A mutant that survives gets a better test, and a survivor that no test can
+catch stays listed with its reason.
+
+====================== ===================== ==================
+Check                  Patched copy          Limit
+====================== ===================== ==================
+line coverage          (figure of run r15)   at least 90%
+branch coverage        (figure of run r15)   at least 90%
+mutants, all           (figure of run r15)   26 of 30
+mutants, control       (figure of run r15)   14 of 20
+====================== ===================== ==================
+
+8.6 Netlist and layout of the ECO
+---------------------------------
+
+The ECO's netlist and layout are checked as release 1.0's are, by the
+sign-off of release 1.1 and the project's own reports. Three of these close
+cases of the design review. The scan shift test of section 6 runs on the
+ECO's netlist, with the new chain lengths read where the ECO writes them
+(case E-4). The flat timing report of section 7.3 runs on the ECO's layout
+with both levels' parasitics (case E-3). The whole sign-off run of the ECO's
+configuration closes case E-1.
+
+================================== ===================== ====================
+Check                              Result                Run
+================================== ===================== ====================
+scan shift test, 20 chains         (figure of run r15)   ``make scan-test``
+flat setup (SS) / hold (FF)        (figure of run r15)   flat timing report
+neighbour setup SS / hold FF       (figure of run r15)   neighbour report
+equivalence, ECO netlist to RTL    (figure of run r15)   sign-off of the ECO
+gate-level bench                   (figure of run r15)   sign-off of the ECO
+================================== ===================== ====================
