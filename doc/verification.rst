@@ -726,11 +726,12 @@ The width case sends lines and points of width 0, 0.5, 0.9375 and 1.0
 commit, placed where the width decides a column or a band. Column and band
 ranges round outward (specification, sections 4.4 and 5.4), so each
 primitive is placed where one side of its quad crosses a boundary at one
-width and not at the other. At width 0.9375 only ``lo`` differs from width 1.0, so the case places that
-width's primitives on their low side. At x = 519/16 a point spans from
-column 1 at width 0.9375 and from column 0 at width 1.0. On the high side
-(x = 507/16) widths 0 and 0.5 reach column 0 only and width 1.0 reaches
-column 1, while width 0.9375 gives what width 1.0 gives.
+width and not at the other. At width 0.9375 only ``lo`` differs from width
+1.0, so the case places that width's primitives on their low side. At
+x = 519/16 a point spans from column 1 at width 0.9375 and from column 0 at
+width 1.0. On the high side (x = 507/16) widths 0 and 0.5 reach column 0
+only and width 1.0 reaches column 1, while width 0.9375 gives what width 1.0
+gives.
 
 The following table gives the columns or bands that such primitives touch,
 as the reference model of release 1.0 computes them on commit 5fc2e4d. The
@@ -767,10 +768,11 @@ release 1.0's RTL, STALL_COUNT check off     (figure of run r15)
 The bench keeps its own count of stall edges. At every ``clk`` edge at which
 it drives ``prim_valid`` high and samples ``prim_ready`` low, it counts one,
 but only after it has sampled ``prim_ready`` high at an edge since the last
-reset that it drove. It reads STALL_COUNT after every bench run and compares
-it with its own count. The count does not come from the model, since stalls
-depend on the design's timing, so the comparison checks the register's
-definition and not the number of stalls.
+reset that it drove. It reads STALL_COUNT at the end of every case of every
+run, beside the other counters (section 1.2), and compares it with its own
+count. The count does not come from the model, since stalls depend on the
+design's timing, so the comparison checks the register's definition and not
+the number of stalls.
 
 Release 1.0's register check reads 0x02C as an unmapped address and expects
 0. The patched bench reads it as STALL_COUNT, also 0 after the check's
@@ -790,8 +792,9 @@ each run of section 2                        (figure of run r15)
 The bench reads STALL_COUNT across reset and in the first ``aclk`` cycle
 after reset ends. At every ``R`` line of a stimulus it offers the next
 primitive through the reset, so ``prim_valid`` is high while reset holds
-``prim_ready`` low (design review, case E-2). Each read must return 0: the internal reset clears the count, and the edges while
-reset holds ``prim_ready`` low are not counted. A read whose transfer meets
+``prim_ready`` low (design review, case E-2). Each read must return 0. The
+internal reset clears the count, and the edges while reset holds
+``prim_ready`` low are not counted. A read whose transfer meets
 the reset is abandoned (specification, section 2.2) and is not judged.
 
 8.4 Bad inputs
@@ -805,8 +808,9 @@ Input                                        Check that must fail     Result
 ============================================ ======================== ====================
 release 1.0's RTL, STALL_COUNT check off     width case's records     (figure of run r15)
 release 1.0's RTL, check on                  STALL_COUNT comparison   (figure of run r15)
-a copy of the patched RTL without the flag,  reads after reset and    (figure of run r15)
-counting from the end of the internal reset  comparison in ``reset``
+a copy of the patched RTL without the flag,  reads after reset, or    (figure of run r15)
+counting from the end of the internal reset  the comparison in run
+                                             ``+case=reset``
 a copy of the patched RTL whose counter is   reads after reset        (figure of run r15)
 not cleared by reset
 ============================================ ======================== ====================
