@@ -234,6 +234,85 @@ $(ECO_DIR)/source.stamp: $(ECO_PATCHES) FORCE
 	$(call write_stamp,$(ECO_PATCHES) $(shell find $(ECO_COPIED) -type f | sort))
 
 # ----------------------------------------------------------------------------
+# ECO 1: synthesis, cones and layout
+# ----------------------------------------------------------------------------
+# The patched copy is synthesised like the top. The ECO's stages start from
+# release 1.0's routed top: the patch stage places the change in a trial
+# folder for flat timing, and the ECO stage makes it again with delay cells
+# where that timing asks for them, and routes the touched nets.
+ECO_TRIAL  := $(BUILD)/eco1_trial
+ECO_START  := $(TOP_DIR)/15_finish.odb
+ECO_SCAN   := $(TOP_DIR)/7_stitch.log
+ECO_LEFS   := $(KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(KIT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef \
+              $(KIT_LEF)/fakeregfile_128x64.lef $(TILE_DIR)/tlr_tile.lef
+ECO_SCRIPTS := flow/eco1/cones.tcl flow/eco1/scan_plan.tcl
+ECO_LAYOUT  = START=$(ECO_START) CONES=$(ECO_DIR)/cones.tcl SCAN_PLAN=$(ECO_SCAN)
+eco_files   = $$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_SRC)/design.json)
+
+.PHONY: eco eco-cones eco-gds
+
+eco-synth: $(ECO_DIR)/synth.v
+
+$(ECO_DIR)/synth.v: $(ECO_DIR)/synth.stamp
+	$(call synthesize,tlr,$(TOP_SDC),$@,$(eco_files),tlr_tile,$(TOP_MACROS))
+
+$(ECO_DIR)/synth.stamp: $(ECO_SRC)/design.json tools/synth.tcl $(TOP_SDC) FORCE
+	$(call write_stamp,$(ECO_DIR)/source.stamp tools/synth.tcl $(TOP_SDC))
+
+eco-cones: $(ECO_DIR)/cones.tcl
+
+$(ECO_DIR)/cones.tcl: $(ECO_DIR)/cones.stamp
+	python3 scripts/eco_cones.py --old $(TOP_DIR)/synth.v --new $(ECO_DIR)/synth.v \
+	    --lef $(ECO_LEFS) --lib $(KIT_SS_LIBS) --out $@ --report $(ECO_DIR)/cones.txt
+
+$(ECO_DIR)/cones.stamp: $(TOP_DIR)/synth.v $(ECO_DIR)/synth.v scripts/eco_cones.py $(TILE_DIR)/tlr_tile.lef FORCE
+	$(call write_stamp,$(TOP_DIR)/synth.v $(ECO_DIR)/synth.v scripts/eco_cones.py $(TILE_DIR)/tlr_tile.lef)
+
+# Trial placement and its flat timing, at SS and FF
+$(ECO_TRIAL)/1_patch.odb: $(ECO_TRIAL)/1_patch.stamp
+	STAGE=1_patch $(ECO_LAYOUT) $(call layout,$(ECO_TRIAL),flow/eco1/patch.tcl,$(ECO_TRIAL)/1_patch.log,flow/top)
+
+$(ECO_TRIAL)/1_patch.stamp: $(ECO_START) $(ECO_DIR)/cones.tcl flow/eco1/patch.tcl $(ECO_SCRIPTS) $(TOP_SHARED) FORCE
+	$(call write_stamp,$(ECO_START) $(ECO_SCAN) $(ECO_DIR)/cones.tcl flow/eco1/patch.tcl $(ECO_SCRIPTS) $(TOP_SHARED))
+
+$(ECO_TRIAL)/reports/eco_endpoints_FF.txt: $(ECO_TRIAL)/1_patch.odb scripts/eco_endpoints.tcl $(TILE_DIR)/final.gds
+	rm -f $(ECO_TRIAL)/final.v $(ECO_TRIAL)/final.spef
+	TOP_DIR=$(ECO_TRIAL) REPORT_DIR=$(ECO_TRIAL)/reports CONES=$(ECO_DIR)/cones.tcl \
+	    LAYOUT_SESSION='$(report_session)' scripts/run_reports.sh eco_endpoints > $(ECO_TRIAL)/reports.log 2>&1 || \
+	    { tail -5 $(ECO_TRIAL)/reports.log; exit 1; }
+
+# The ECO, then fill, checks and extraction as in the release's last stage
+ECO_TIMING := $(ECO_TRIAL)/reports/eco_endpoints_SS.txt $(ECO_TRIAL)/reports/eco_endpoints_FF.txt
+
+$(ECO_DIR)/2_eco.odb: $(ECO_DIR)/2_eco.stamp
+	STAGE=2_eco $(ECO_LAYOUT) FLAT_ENDPOINTS_SS=$(word 1,$(ECO_TIMING)) FLAT_ENDPOINTS_FF=$(word 2,$(ECO_TIMING)) \
+	    $(call layout,$(ECO_DIR),flow/eco1/eco.tcl,$(ECO_DIR)/2_eco.log,flow/top)
+
+$(ECO_DIR)/2_eco.stamp: $(ECO_START) $(ECO_DIR)/cones.tcl flow/eco1/eco.tcl $(ECO_SCRIPTS) $(ECO_TRIAL)/reports/eco_endpoints_FF.txt $(TOP_SHARED) FORCE
+	$(call write_stamp,$(ECO_START) $(ECO_SCAN) $(ECO_DIR)/cones.tcl flow/eco1/eco.tcl $(ECO_SCRIPTS) $(ECO_TIMING) $(TOP_SHARED))
+
+$(ECO_DIR)/3_finish.odb: $(ECO_DIR)/3_finish.stamp
+	STAGE=3_finish PREVIOUS=$(ECO_DIR)/2_eco.odb $(call layout,$(ECO_DIR),flow/finish.tcl,$(ECO_DIR)/3_finish.log,flow/top)
+
+$(ECO_DIR)/3_finish.stamp: $(ECO_DIR)/2_eco.odb flow/finish.tcl $(TOP_SHARED) FORCE
+	$(call write_stamp,$(ECO_DIR)/2_eco.odb flow/finish.tcl $(TOP_SHARED))
+
+eco: $(ECO_DIR)/3_finish.odb
+
+eco-gds: $(ECO_DIR)/final.gds
+
+# The frozen check's exceptions, from the ECO stage
+.PHONY: eco-frozen
+
+eco-frozen: $(ECO_DIR)/frozen.toml
+
+$(ECO_DIR)/frozen.toml: $(ECO_DIR)/2_eco.odb scripts/eco_frozen.py
+	python3 scripts/eco_frozen.py $(ECO_DIR)/removed_cells.txt $(ECO_DIR)/cones.tcl $@
+
+$(ECO_DIR)/final.gds: $(ECO_DIR)/3_finish.odb $(TILE_DIR)/final.gds
+	$(call stream,$(ECO_DIR),tlr,$(KIT_LEFS) $(KIT_LEF)/fakeregfile_128x64.lef $(TILE_DIR)/tlr_tile.lef,$(KIT_GDS) $(TILE_DIR)/final.gds,fakeregfile.*)
+
+# ----------------------------------------------------------------------------
 # Scan shift test
 # ----------------------------------------------------------------------------
 # A pattern through each of the 20 chains of the routed top and its sixteen
@@ -293,7 +372,11 @@ ci:
 # Reports, sign-off and hand-off
 # ----------------------------------------------------------------------------
 # The project's own reports read both levels' final netlists and parasitics.
-.PHONY: reports alignment neighbours ir-sum signoff handoff
+# The targets without a prefix judge release 1.0's top; those with eco-
+# judge the top after ECO 1, with the sign-off run's own views where it has
+# run. The tile is the same in both.
+.PHONY: reports alignment neighbours ir-sum signoff handoff handoff-1.0 release-1.0-check
+.PHONY: eco-reports eco-alignment eco-neighbours eco-ir-sum eco-check eco-clock eco-vt eco-scan-test
 
 reports: $(TILE_DIR)/final.gds $(TOP_DIR)/final.gds
 	LAYOUT_SESSION='$(report_session)' TILE_SIGNOFF=$(BUILD)/signoff/tlr_tile TOP_SIGNOFF=$(BUILD)/signoff/tlr \
@@ -309,42 +392,97 @@ alignment:
 neighbours:
 	LAYOUT_SESSION='$(report_session)' scripts/run_reports.sh neighbour_report
 
-# Every level from a clean checkout to GDS and its hand-off views, then the
-# sign-off command at each level, tile first, and the project's own reports and scan test.
-# The views are built first, because the sign-off compares the committed
-# copies in handoff/ with them.
+ECO_SIGNOFF  := $(BUILD)/signoff/tlr-eco1
+ECO_REPORTS  := TOP_DIR=$(ECO_DIR) REPORT_DIR=$(ECO_DIR)/reports CONES=$(ECO_DIR)/cones.tcl
+
+eco-reports: $(TILE_DIR)/final.gds $(ECO_DIR)/final.gds
+	$(ECO_REPORTS) LAYOUT_SESSION='$(report_session)' TILE_SIGNOFF=$(BUILD)/signoff/tlr_tile TOP_SIGNOFF=$(ECO_SIGNOFF) \
+	    scripts/run_reports.sh alignment_report flat_timing neighbour_report clock_report eco_endpoints
+
+eco-ir-sum:
+	python3 scripts/ir_sum.py $(ECO_SIGNOFF)/report.json $(BUILD)/signoff/tlr_tile/report.json
+
+eco-alignment:
+	$(ECO_REPORTS) scripts/run_reports.sh alignment_report
+
+eco-neighbours:
+	$(ECO_REPORTS) LAYOUT_SESSION='$(report_session)' scripts/run_reports.sh neighbour_report
+
+# Floorplan targets, Vt share and clock targets on the ECO's routed top
+eco-check: $(ECO_DIR)/3_finish.odb
+	LEVEL=top DEF=$(ECO_DIR)/final.def LEFS="$(KIT_LEF)/fakeregfile_128x64.lef $(TILE_DIR)/tlr_tile.lef" \
+	    openroad -no_splash -exit scripts/check_floorplan.tcl 2>&1 | grep -E '^(PASS|FAIL)'
+
+eco-vt: $(ECO_DIR)/3_finish.odb
+	tclsh scripts/vt_share.tcl $(ECO_DIR)/final.def
+
+eco-clock: $(ECO_DIR)/3_finish.odb
+	FINAL=3_finish $(call layout,$(ECO_DIR),scripts/clock_targets.tcl,$(ECO_DIR)/clock_targets.log,flow/top) || \
+	    { grep -E '^(PASS|FAIL)? ' $(ECO_DIR)/clock_targets.log; exit 1; }
+	grep -E '^(PASS|FAIL)? ' $(ECO_DIR)/clock_targets.log
+
+# The scan shift test of the ECO's netlist, with the extended chain's length
+eco-scan-test: $(ECO_DIR)/3_finish.odb
+	$(MAKE) --no-print-directory scan-test SCAN_DIR=$(BUILD)/eco1_scan SCAN_TOP=$(ECO_DIR)/final.v SCAN_TOP_PLAN=$(ECO_DIR)/stitch.log
+
+# Release 1.0's hand-off views, rebuilt, against the manifest of release 1.0
+release-1.0-check: handoff-1.0-views
+	scripts/release_check.sh handoff/release-1.0/manifest.txt $(HANDOFF_10_VIEWS)
+
+# Every level from a clean checkout to GDS and its hand-off views: release
+# 1.0, checked against its manifest, then ECO 1 on its routed top. The
+# sign-off command then runs at the tile and on the ECO's top, and the
+# project's own reports and scan test on the ECO's layout. The views are
+# built first, because the sign-off compares the committed copies in
+# handoff/ with them.
 # SIGNOFF_FLAGS passes --record or --release to both runs; SIGNOFF_JOBS sets
 # the number of checks that each run takes at once (it changes no result).
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS  ?= 8
 
-signoff: tile-gds tile-abstract top-gds handoff-views
+signoff: tile-gds tile-abstract top-gds release-1.0-check eco-gds eco-frozen handoff-views
 	signoff run signoff/tlr_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
-	signoff run signoff/tlr.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
-	$(MAKE) --no-print-directory reports tile-check top-check scan-test ir-sum
+	signoff run signoff/tlr_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory eco-reports tile-check eco-check eco-vt eco-clock eco-scan-test eco-ir-sum
 
 # ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
-# Every view goes to build/handoff. The small text views (the tile's LEF and
+# make handoff writes release 1.1's views to build/handoff: the tile's and
+# those of the top after ECO 1. The small text views (the tile's LEF and
 # Liberty, the top's SDC of each mode) are copied to handoff/ and committed,
 # and the manifest there lists every view with its size and checksum.
+# make handoff-1.0 writes release 1.0's top views to build/handoff-1.0, with
+# its committed copies and manifest in handoff/release-1.0.
 # ASAP7 has one set of extraction rules, so the parasitics of the three
 # corners are one extraction under three names.
 HANDOFF_DIR     := $(BUILD)/handoff
+HANDOFF_10_DIR  := $(BUILD)/handoff-1.0
 HANDOFF_CORNERS := ss tt ff
-HANDOFF_SMALL   := $(HANDOFF_DIR)/tlr_tile.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/tlr_tile_$(corner).lib) \
-                   $(HANDOFF_DIR)/tlr_func.sdc $(HANDOFF_DIR)/tlr_shift.sdc
-HANDOFF_LARGE   := $(foreach level,tlr tlr_tile,$(HANDOFF_DIR)/$(level).gds $(HANDOFF_DIR)/$(level).v $(HANDOFF_DIR)/$(level)_physical.v \
-                     $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(level)_$(corner).spef))
 
-.PHONY: handoff-views
+tile_views  = $(1)/tlr_tile.lef $(foreach corner,$(HANDOFF_CORNERS),$(1)/tlr_tile_$(corner).lib)
+large_views = $(1)/$(2).gds $(1)/$(2).v $(1)/$(2)_physical.v $(foreach corner,$(HANDOFF_CORNERS),$(1)/$(2)_$(corner).spef)
+
+HANDOFF_SMALL    := $(call tile_views,$(HANDOFF_DIR)) $(HANDOFF_DIR)/tlr_func.sdc $(HANDOFF_DIR)/tlr_shift.sdc
+HANDOFF_LARGE    := $(call large_views,$(HANDOFF_DIR),tlr) $(call large_views,$(HANDOFF_DIR),tlr_tile)
+HANDOFF_10_SMALL := $(HANDOFF_10_DIR)/tlr_func.sdc $(HANDOFF_10_DIR)/tlr_shift.sdc
+HANDOFF_10_VIEWS := $(call tile_views,$(HANDOFF_DIR)) $(HANDOFF_10_SMALL) \
+                    $(call large_views,$(HANDOFF_10_DIR),tlr) $(call large_views,$(HANDOFF_DIR),tlr_tile)
+
+.PHONY: handoff-views handoff-1.0-views
 
 handoff-views: $(HANDOFF_SMALL) $(HANDOFF_LARGE)
 
+handoff-1.0-views: $(HANDOFF_10_VIEWS)
+
 handoff: handoff-views scripts/handoff_manifest.sh scripts/gds_digest.py
 	cp $(HANDOFF_SMALL) handoff/
-	scripts/handoff_manifest.sh $(HANDOFF_SMALL) $(HANDOFF_LARGE) > handoff/manifest.txt
+	RELEASE=1.1 scripts/handoff_manifest.sh $(HANDOFF_SMALL) $(HANDOFF_LARGE) > handoff/manifest.txt
+
+handoff-1.0: handoff-1.0-views scripts/handoff_manifest.sh scripts/gds_digest.py
+	mkdir -p handoff/release-1.0
+	cp $(HANDOFF_10_SMALL) handoff/release-1.0/
+	COMMITTED=handoff/release-1.0 RELEASE=1.0 scripts/handoff_manifest.sh $(HANDOFF_10_VIEWS) > handoff/release-1.0/manifest.txt
 
 # Tile abstract and timing views, under the project's banner
 $(HANDOFF_DIR)/tlr_tile.lef: $(TILE_DIR)/tlr_tile.lef scripts/handoff_header.tcl
@@ -355,38 +493,43 @@ $(HANDOFF_DIR)/tlr_tile_%.lib: $(TILE_DIR)/tlr_tile_%.lib scripts/handoff_header
 	@mkdir -p $(@D)
 	tclsh scripts/handoff_header.tcl $< $@ "timing view of the tile partition, corner $*"
 
-# Top constraints of each mode, standing alone
-$(HANDOFF_DIR)/tlr_%.sdc: constraints/tlr_%.sdc $(TOP_DIR)/15_finish.odb $(TILE_VIEWS) \
-                          scripts/handoff_sdc.tcl scripts/handoff_header.tcl
-	@mkdir -p $(@D)
-	MODE=$* OUT=$(TOP_DIR)/handoff_$*.sdc $(call layout,$(TOP_DIR),scripts/handoff_sdc.tcl,$(TOP_DIR)/handoff_$*.log,flow/top)
-	tclsh scripts/handoff_header.tcl $(TOP_DIR)/handoff_$*.sdc $@ "top constraints, mode $*" \
-	    "The reason for each exception is given in constraints/tlr_$*.sdc."
-
-# Netlists with and without physical cells
-$(HANDOFF_DIR)/tlr.v $(HANDOFF_DIR)/tlr_physical.v &: $(TOP_DIR)/15_finish.odb scripts/handoff_netlist.tcl
-	@mkdir -p $(@D)
-	STAGE=15_finish NETLIST=$(HANDOFF_DIR)/tlr.v PHYSICAL=$(HANDOFF_DIR)/tlr_physical.v \
-	    $(call layout,$(TOP_DIR),scripts/handoff_netlist.tcl,$(TOP_DIR)/handoff_netlist.log,flow/top)
-
 $(HANDOFF_DIR)/tlr_tile.v $(HANDOFF_DIR)/tlr_tile_physical.v &: $(TILE_DIR)/15_finish.odb scripts/handoff_netlist.tcl
 	@mkdir -p $(@D)
 	STAGE=15_finish NETLIST=$(HANDOFF_DIR)/tlr_tile.v PHYSICAL=$(HANDOFF_DIR)/tlr_tile_physical.v \
 	    $(call layout,$(TILE_DIR),scripts/handoff_netlist.tcl,$(TILE_DIR)/handoff_netlist.log,flow/tile)
 
-# Layouts (the top's with the sixteen tiles merged) and parasitics
-$(HANDOFF_DIR)/tlr.gds: $(TOP_DIR)/final.gds
-	@mkdir -p $(@D)
-	cp $< $@
-
 $(HANDOFF_DIR)/tlr_tile.gds: $(TILE_DIR)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/tlr_$(corner).spef): $(TOP_DIR)/15_finish.odb
-	@mkdir -p $(@D)
-	cp $(TOP_DIR)/final.spef $@
-
 $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/tlr_tile_$(corner).spef): $(TILE_DIR)/15_finish.odb
 	@mkdir -p $(@D)
 	cp $(TILE_DIR)/final.spef $@
+
+# $(call top_views,OUT_DIR,LEVEL_DIR,FINAL_STAGE,RELEASE): the top's views of
+# one release: constraints of each mode standing alone, netlists with and
+# without physical cells, the layout with the sixteen tiles merged, and the
+# parasitics
+define top_views
+$(1)/tlr_%.sdc: constraints/tlr_%.sdc $(2)/$(3).odb $(TILE_VIEWS) scripts/handoff_sdc.tcl scripts/handoff_header.tcl
+	@mkdir -p $$(@D)
+	FINAL=$(3) MODE=$$* OUT=$(2)/handoff_$$*.sdc $$(call layout,$(2),scripts/handoff_sdc.tcl,$(2)/handoff_$$*.log,flow/top)
+	tclsh scripts/handoff_header.tcl $(2)/handoff_$$*.sdc $$@ "top constraints, mode $$*$(4)" \
+	    "The reason for each exception is given in constraints/tlr_$$*.sdc."
+
+$(1)/tlr.v $(1)/tlr_physical.v &: $(2)/$(3).odb scripts/handoff_netlist.tcl
+	@mkdir -p $$(@D)
+	STAGE=$(3) NETLIST=$(1)/tlr.v PHYSICAL=$(1)/tlr_physical.v \
+	    $$(call layout,$(2),scripts/handoff_netlist.tcl,$(2)/handoff_netlist.log,flow/top)
+
+$(1)/tlr.gds: $(2)/final.gds
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(foreach corner,$(HANDOFF_CORNERS),$(1)/tlr_$(corner).spef): $(2)/$(3).odb
+	@mkdir -p $$(@D)
+	cp $(2)/final.spef $$@
+endef
+
+$(eval $(call top_views,$(HANDOFF_10_DIR),$(TOP_DIR),15_finish,))
+$(eval $(call top_views,$(HANDOFF_DIR),$(ECO_DIR),3_finish,$(comma) release 1.1))

@@ -143,10 +143,12 @@ which ``prim_ready`` is high. The edges at which reset holds ``prim_ready``
 low are not counted, however long the internal reset lasts. Reset clears
 the count, which then reads 0 until the first counted edge. The AXI slave
 leaves reset before ``prim_ready`` rises, so a read made in the first
-``aclk`` cycle after reset returns 0. A read returns the edges counted
-before the edge at which its address handshake completes. The count wraps
-at 2^32. A write to STALL_COUNT is ignored and answered OKAY, as a write to
-any read-only register.
+``aclk`` cycle after reset returns 0. A stalled edge is registered
+before it is added, as a taken beat is for PRIM_COUNT, so a read returns
+the edges counted up to the second ``clk`` edge before the edge at which
+its address handshake completes. The count wraps at 2^32. A write to
+STALL_COUNT is ignored and answered OKAY, as a write to any read-only
+register.
 
 3. Reset of one domain
 ======================

@@ -661,13 +661,16 @@ through the internal reset and its stretch (section 2.2), and those edges are
 never counted, so the count seen at the ports does not depend on the length
 of the stretch.
 
-The counter and its flag are ``clk`` registers in ``tlr_in``, cleared by the
-internal reset. The counter has 32 bits and wraps at 2^32. Reset clears it,
+The counter, its flag and a stall register are ``clk`` registers in
+``tlr_in``, cleared by the internal reset. A stall edge is registered first
+and added at the next edge, as a taken beat is for PRIM_COUNT, because
+``prim_valid`` arrives 400 ps into the cycle and a 32-bit increment does not
+fit behind it. The counter has 32 bits and wraps at 2^32. Reset clears it,
 and it stays 0 until the first stall edge after ``prim_ready`` has risen.
 The AXI slave is released from reset before ``prim_ready`` rises, so a read
-made in the first ``aclk`` cycle after reset returns 0.
-The AXI slave reads the counter through the same path as PRIM_COUNT, and a
-write to it is ignored (interface, section 2).
+made in the first ``aclk`` cycle after reset returns 0. The AXI slave reads
+the counter through the same path as PRIM_COUNT, and a write to it is
+ignored (interface, section 2).
 
 Release 1.0 has no stall counter. Its address 0x02C is unmapped and reads 0.
 

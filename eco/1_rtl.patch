@@ -96,22 +96,27 @@ diff -ruN a/rtl/tlr_in.sv b/rtl/tlr_in.sv
  );
  
    // Primitive fields below the reserved bits, in the order of prim_t
-@@ -204,4 +205,19 @@
+@@ -204,4 +205,24 @@
      end
    end
  
 +  // STALL_COUNT
 +  // Counting starts at the first edge after reset at which prim_ready is
-+  // high, so the edges of the internal reset stretch are never counted.
++  // high, so the edges of the internal reset stretch are never counted. A
++  // stalled edge is registered before it is counted, as a taken beat is for
++  // PRIM_COUNT, since prim_valid arrives 400 ps into the cycle.
 +  logic stall_armed;
++  logic stalled;
 +
 +  always_ff @(posedge clk) begin
 +    if (rst) begin
 +      stall_armed <= 1'b0;
++      stalled     <= 1'b0;
 +      stall_count <= '0;
 +    end else begin
 +      stall_armed <= stall_armed || prim_ready;
-+      stall_count <= stall_count + 32'(prim_valid && !prim_ready && stall_armed);
++      stalled     <= prim_valid && !prim_ready && stall_armed;
++      stall_count <= stall_count + 32'(stalled);
 +    end
 +  end
 +

@@ -8,7 +8,10 @@
 
 set corners SS
 source flow/kit.tcl
-read_db $::env(BUILD_DIR)/15_finish.odb
+# The routed top's last stage: release 1.0's unless FINAL names another
+set final_stage 15_finish
+if {[info exists ::env(FINAL)]} { set final_stage $::env(FINAL) }
+read_db $::env(BUILD_DIR)/$final_stage.odb
 set ::clock_tree_built 1
 source flow/top/timing.tcl
 read_spef $::env(BUILD_DIR)/final.spef

@@ -8,7 +8,10 @@
 
 set corners {SS TT FF}
 source flow/kit.tcl
-read_db $::env(BUILD_DIR)/15_finish.odb
+# The routed top's last stage: release 1.0's unless FINAL names another
+set final_stage 15_finish
+if {[info exists ::env(FINAL)]} { set final_stage $::env(FINAL) }
+read_db $::env(BUILD_DIR)/$final_stage.odb
 source flow/top/views.tcl
 foreach corner_name $corners {
     read_spef -corner [string tolower $corner_name] $::env(BUILD_DIR)/final.spef
