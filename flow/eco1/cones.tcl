@@ -49,7 +49,7 @@ proc touch {net} {
 # ----------------------------------------------------------------------------
 # A cone input is a register, macro or tile output, or an input port. An
 # input port reaches the core through its port buffer, so a new load joins
-# the buffer's output.
+# the buffer's output. Hold repair made some port buffers delay cells.
 proc existing_net {reference} {
     set kind [lindex $reference 0]
     if {$kind eq "pin"} {
@@ -63,7 +63,7 @@ proc existing_net {reference} {
     if {$kind eq "port"} {
         set net [[$::block findBTerm [lindex $reference 1]] getNet]
         set loads [lmap iterm [$net getITerms] { $iterm getInst }]
-        if {[llength $loads] == 1 && [string match BUF* [[[lindex $loads 0] getMaster] getName]]} {
+        if {[llength $loads] == 1 && [regexp {^(BUF|HB)} [[[lindex $loads 0] getMaster] getName]]} {
             return [touch [[[lindex $loads 0] findITerm Y] getNet]]
         }
         return [touch $net]
