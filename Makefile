@@ -338,7 +338,8 @@ scan-test: $(SCAN_TOP) $(SCAN_TILE) $(SCAN_TOP_PLAN) $(SCAN_TILE_PLAN)
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-# The model tests, the bench, coverage and mutants, the tile through placement with
+# The model tests, the bench, coverage and mutants, the model tests, lock,
+# design and bench checks of ECO 1's patched copy, the tile through placement with
 # its floorplan and scan targets, both levels' constraints (the top's on its
 # synthesised netlist, without the tile's views) and the proof of the placed
 # tile's netlist. The checks of the RTL and the layout steps run side by
@@ -357,7 +358,10 @@ ci:
 	    else echo failed > $(CI_DIR)/$$name.status; echo "FAIL $$name (see $(CI_DIR)/$$name.log)"; fi; }; \
 	{ step model      python3 -m pytest -q -p no:cacheprovider model; \
 	  step top-bench  signoff run signoff/tlr.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_tlr -j 4; \
-	  step tile-bench signoff run signoff/tlr_tile.toml --only lock,design,bench --out $(BUILD)/signoff/ci_tlr_tile -j 4; } & \
+	  step tile-bench signoff run signoff/tlr_tile.toml --only lock,design,bench --out $(BUILD)/signoff/ci_tlr_tile -j 4; \
+	  step eco-source $(MAKE) --no-print-directory eco-source; \
+	  step eco-model  python3 -m pytest -q -p no:cacheprovider $(ECO_SRC)/model; \
+	  step eco-bench  signoff run signoff/tlr_eco1.toml --only lock,design,bench --out $(BUILD)/signoff/ci_tlr_eco1 -j 4; } & \
 	{ step tile-place $(MAKE) --no-print-directory tile-repair; \
 	  step tile-check $(MAKE) --no-print-directory tile-check; \
 	  step tile-early $(MAKE) --no-print-directory tile-early; \
