@@ -87,7 +87,7 @@
 +      "+test=workload +case=workload +case_dir=build/eco1/src/tests/cases",
 +      "+case=backpressure +bp_strip=30 +bp_prim=20 +seed=1 +case_dir=build/eco1/src/tests/cases",
 +      "+case=small_draws,one_band +case_dir=build/eco1/src/tests/cases",
-+      "+case=edges,drop_gap,free_tile,margin,flat_edges,wide_caps,multi_step,untouched +case_dir=build/eco1/src/tests/cases",
++      "+case=edges,drop_gap,free_tile,margin,flat_edges,wide_caps,multi_step,untouched,min_width +case_dir=build/eco1/src/tests/cases",
 +      "+case=commit +hold_strip +case_dir=build/eco1/src/tests/cases",
 +      "+case=reset +case_dir=build/eco1/src/tests/cases",
 +      "+case=one_column +case_dir=build/eco1/src/tests/cases",
