@@ -233,6 +233,14 @@ $(ECO_SRC)/design.json: $(ECO_DIR)/source.stamp
 $(ECO_DIR)/source.stamp: $(ECO_PATCHES) FORCE
 	$(call write_stamp,$(ECO_PATCHES) $(shell find $(ECO_COPIED) -type f | sort))
 
+# ECO 1's width case and STALL_COUNT check, on release 1.0's RTL and on the
+# patched copy, each with the patched bench and cases. Release 1.0 must fail
+# the width case on its records and the STALL_COUNT check on that register.
+.PHONY: eco-width-release
+
+eco-width-release: eco-source
+	scripts/eco_width_release.sh $(ECO_DIR)/release
+
 # ----------------------------------------------------------------------------
 # Scan shift test
 # ----------------------------------------------------------------------------

@@ -6,9 +6,9 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
  
  
 +def case_min_width():
-+    case = Case("min_width", "points and lines of width 0, 0.5, 0.9375, 1 and 1.5 pixels about tile column "
-+                "and band boundaries, where the minimum width of one pixel decides the first or last column "
-+                "or band; triangles beside them", 1919)
++    case = Case("min_width", "points and lines of width 0, 0.5, 0.9375, 1 and 1.5 pixels beside tile column "
++                "and band boundaries, where the minimum width of one pixel moves the first or last column "
++                "or band, and triangles beside them", 1919)
 +
 +    # Each primitive lies beside a tile boundary, offset from it by the
 +    # sixteenths below, so that the clamp of LINE_WIDTH to 0x010 at commit
@@ -193,7 +193,7 @@ diff -ruN a/model/tlr_model.py b/model/tlr_model.py
      def copy(self):
          return ConfigSet(self.sequence, self.screen, self.scissor_x, self.scissor_y, self.line_width)
  
-+    # Lines and points take at least one pixel; the shadow keeps the value written
++    # Lines and points take at least one pixel. The shadow keeps the value written.
 +    def committed(self):
 +        active = self.copy()
 +        active.line_width = max(self.line_width, MIN_LINE_WIDTH)

@@ -17,18 +17,20 @@ diff -ruN a/tb/tlr_tb.sv b/tb/tlr_tb.sv
    int          max_errors   = 8;
    int          error_count  = 0;
    bit          failed       = 1'b0;
-@@ -208,6 +210,10 @@
+@@ -208,6 +210,12 @@
    longint       segment_prims     = 0;
    longint       segment_records   = 0;
  
 +  // STALL_COUNT as counted at the ports
 +  bit           stalls_armed      = 1'b0;    // prim_ready seen high since the last reset
 +  longint       stalls_counted    = 0;
++  int           stall_reads       = 0;       // STALL_COUNT reads in a reset
++  int           stall_reads_low   = 0;       // the same, issued while rst_n is low
 +
    // Measuring window, first to last accepted primitive
    bit           window_open       = 1'b0;
    longint       window_first      = 0;
-@@ -516,6 +522,17 @@
+@@ -516,6 +524,17 @@
        episode = 1'b0;
      end
  
@@ -46,7 +48,7 @@ diff -ruN a/tb/tlr_tb.sv b/tb/tlr_tb.sv
      prim_accepted = 1'b0;
      beat_taken    = 1'b0;
      seen_aw       = 1'b0;
-@@ -848,6 +865,25 @@
+@@ -848,6 +867,28 @@
        report_error($sformatf("ID reads 0x%08h after reset, expected 0x%08h", data, ID_VALUE));
    endtask
  
@@ -54,6 +56,9 @@ diff -ruN a/tb/tlr_tb.sv b/tb/tlr_tb.sv
 +  // the first aclk cycle after rst_n rises, and answered after the stretch
 +  task automatic read_stalls_in_reset(input int resets_before, input string what);
 +    wait (axi_resets != resets_before);
++    stall_reads++;
++    if (!rst_n)
++      stall_reads_low++;
 +    expect_register(REG_STALLS, 32'h0, {"STALL_COUNT ", what});
 +  endtask
 +
@@ -72,7 +77,7 @@ diff -ruN a/tb/tlr_tb.sv b/tb/tlr_tb.sv
    // ==========================================================================
    // Primitive driver
    // ==========================================================================
-@@ -966,9 +1002,11 @@
+@@ -966,9 +1007,11 @@
    task automatic do_reset(input int index);
      int  length;
      bit  next_prim;
@@ -87,7 +92,7 @@ diff -ruN a/tb/tlr_tb.sv b/tb/tlr_tb.sv
      if (next_prim) begin
        prim_data  = stim[index + 1].data;
        prim_valid = 1'b1;
-@@ -983,11 +1021,23 @@
+@@ -983,11 +1026,23 @@
      load_segment(segment);
      segment_prims   = 0;
      segment_records = 0;
@@ -112,7 +117,7 @@ diff -ruN a/tb/tlr_tb.sv b/tb/tlr_tb.sv
      join_none
      if (!next_prim)
        wait_prim_ready();
-@@ -1039,6 +1089,7 @@
+@@ -1039,6 +1094,7 @@
      expect_register(REG_RECORDS, wanted[2], "RECORD_COUNT");
      $display("bench: segment %0d PRIM_COUNT %0d DROP_COUNT %0d RECORD_COUNT %0d checked",
               segment, wanted[0], wanted[1], wanted[2]);
@@ -120,7 +125,7 @@ diff -ruN a/tb/tlr_tb.sv b/tb/tlr_tb.sv
    endtask
  
    task automatic print_figures();
-@@ -1091,9 +1142,14 @@
+@@ -1091,9 +1147,14 @@
      expect_register(REG_PRIMS, 32'h0, "PRIM_COUNT after reset");
      expect_register(REG_DROPS, 32'h0, "DROP_COUNT after reset");
      expect_register(REG_RECORDS, 32'h0, "RECORD_COUNT after reset");
@@ -136,7 +141,7 @@ diff -ruN a/tb/tlr_tb.sv b/tb/tlr_tb.sv
      expect_register(12'hFFC, 32'h0, "unmapped 0xFFC");
      write_register(12'h800, 32'hFFFF_FFFF, 4'hF);
      expect_register(12'h800, 32'h0, "unmapped 0x800 after a write");
-@@ -1110,6 +1166,11 @@
+@@ -1110,6 +1171,11 @@
      expect_register(REG_SCISSOR_Y, 32'h0FFF_0FFF, "SCISSOR_Y written with ones at 0x01A");
      expect_register(REG_WIDTH, 32'h0000_0FFF, "LINE_WIDTH written with ones");
  
@@ -148,7 +153,26 @@ diff -ruN a/tb/tlr_tb.sv b/tb/tlr_tb.sv
      // byte strobes, with responses taken late
      response_delay = 3;
      write_register(REG_SCREEN, 32'h0ABC_0DEF, 4'hF);
-@@ -1291,6 +1352,7 @@
+@@ -1193,6 +1259,8 @@
+     busy_checks       = 0;
+     no_stall_left     = 0;
+     no_stall_checked  = 0;
++    stall_reads       = 0;
++    stall_reads_low   = 0;
+   endtask
+ 
+   task automatic run_case();
+@@ -1265,6 +1333,9 @@
+         report_error($sformatf("case commit: %0d commits waited and COMMIT_BUSY was read during %0d; design review DR-5 needs both",
+                                commits_waited, busy_checks));
+     end
++    if (stall_reads > 0)
++      $display("bench: STALL_COUNT read as 0 in %0d resets, %0d times issued while rst_n was low",
++               stall_reads, stall_reads_low);
+     if (no_stall_checked > 0)
+       $display("bench: %0d primitives taken at the edge at which they were offered, as required", no_stall_checked);
+     if (no_stall_left > 0)
+@@ -1291,6 +1362,7 @@
      void'($value$plusargs("seed=%d", seed));
      void'($value$plusargs("max_errors=%d", max_errors));
      hold_strip = $test$plusargs("hold_strip");

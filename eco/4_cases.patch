@@ -6,10 +6,10 @@ diff -ruN a/tests/cases/README.rst b/tests/cases/README.rst
  The following table lists the cases.
  
 -============ ======================================================================================================================================
-+============ ======================================================================================================================================================================================================
++============ =========================================================================================================================================================================================================
  Case         Content
 -============ ======================================================================================================================================
-+============ ======================================================================================================================================================================================================
++============ =========================================================================================================================================================================================================
  workload     sustained draws of meshes, scattered triangles, sprites, lines and points
  backpressure random mixed primitives up to 128 bands, random commits
  small_draws  draws of 2 triangles in band 5 and draws of 64 triangles
@@ -18,8 +18,8 @@ diff -ruN a/tests/cases/README.rst b/tests/cases/README.rst
  multi_step   triangles 17 to 113 bands tall from several first bands, two to eight steps an entry in every tile
  untouched    128-band diagonal triangles cut by a scissor, so that steps of every slot of every tile touch no column, each followed by a close
 -============ ======================================================================================================================================
-+min_width    points and lines of width 0, 0.5, 0.9375, 1 and 1.5 pixels about tile column and band boundaries, where the minimum width of one pixel decides the first or last column or band; triangles beside them
-+============ ======================================================================================================================================================================================================
++min_width    points and lines of width 0, 0.5, 0.9375, 1 and 1.5 pixels beside tile column and band boundaries, where the minimum width of one pixel moves the first or last column or band, and triangles beside them
++============ =========================================================================================================================================================================================================
  
  2. Figures
  ==========
