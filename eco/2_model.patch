@@ -1,7 +1,7 @@
 diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
-@@ -955,9 +955,74 @@
+@@ -955,9 +955,72 @@
      return case
  
  
@@ -40,12 +40,10 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 +            x = 512 * boundary + offset
 +            draw += 1
 +            if kind == "point":
-+                y = 512 * band + 256
-+                case.point(draw, (x, y))
-+                expect((band, band), ((x - low) >> 9, (x + high) >> 9))
++                case.point(draw, (x, 512 * band + 256))
 +            else:
 +                case.line(draw, (x, 512 * band + 64), (x, 512 * band + 448))
-+                expect((band, band), ((x - low) >> 9, (x + high) >> 9))
++            expect((band, band), ((x - low) >> 9, (x + high) >> 9))
 +            case.draw_end()
 +
 +        # shallow line at band boundary 21 + 4i
