@@ -292,8 +292,8 @@ register files                           the kit's model has no layout: the
 ===================================
 
 The figures come from the release run r14: ``make signoff
-SIGNOFF_FLAGS=--release`` on a clean clone of the commit tagged ``v1.0``
-(d09bcf1), judged by the sign-off runs ``build/signoff/tlr_tile`` and
+SIGNOFF_FLAGS=--release`` on a clean clone of commit d09bcf1,
+judged by the sign-off runs ``build/signoff/tlr_tile`` and
 ``build/signoff/tlr`` and by the project's own reports on the same layouts
 (``runs/excerpts/``). They equal those of runs r12 and r13, whose layouts
 the release layouts equal. Clock figures are extracted and come from the clock

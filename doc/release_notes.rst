@@ -9,7 +9,7 @@ Jamesonite-TLR: release notes
 1. Release 1.0
 ==============
 
-Release 1.0 is the commit tagged ``v1.0`` (d09bcf1). It holds the RTL of
+Release 1.0 is commit d09bcf1. It holds the RTL of
 both levels at full size (sixteen tiles, ``PFIFO_DEPTH`` 6, ``RQ_DEPTH``
 32), their constraints and layout stages, the bench and reference model,
 the sign-off configurations and the hand-off views of section 4.
@@ -17,7 +17,7 @@ the sign-off configurations and the hand-off views of section 4.
 1.1 Release run
 ---------------
 
-Run r14 made the release. A fresh clone of the tagged commit, in an empty
+Run r14 made the release. A fresh clone of commit d09bcf1, in an empty
 build folder, ran ``make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=14``
 on 2026-12-21, which ended with exit status 0 after 98 minutes. The
 command built both levels from the RTL to GDS and the hand-off views, ran
@@ -28,8 +28,8 @@ run is recorded in ``runs/r14_release.rst``, with excerpts of its output in
 
 An earlier run of the same command on commit f9584b8 (run r13) also passed
 every release bar. Its tile mutant check, which then ran the workload
-alone, left four mutants that a better test could catch. The tagged
-commit differs from f9584b8 in four directed cases of the bench that catch
+alone, left four mutants that a better test could catch. Commit d09bcf1
+differs from f9584b8 in four directed cases of the bench that catch
 them, with the tile's run list and the verification plan (section 5.4), in
 a digest of each GDS without its date fields in the hand-off manifest, and
 in the record of run r13 with its report excerpts. Its RTL, constraints and

@@ -556,7 +556,7 @@ stand, without a rebuild. The sign-off's fault check runs these two.
 The figures below come from ``make reports`` on the layouts of commit
 ed53d31 (run r12): the sign-off runs ``build/signoff/tlr_tile`` and
 ``build/signoff/tlr`` of 2026-12-21 and the final DEF of each level. The
-release run r14 (commit d09bcf1, tagged ``v1.0``) built the same layouts
+release run r14 (commit d09bcf1) built the same layouts
 and gave the same figures. Its outputs are kept in ``runs/excerpts/``.
 
 7.1 Pin alignment

@@ -9,7 +9,7 @@ Run r14: release run of release 1.0
 1. Command
 ==========
 
-A fresh clone of commit d09bcf1, tagged ``v1.0``, with an empty build
+A fresh clone of commit d09bcf1, with an empty build
 folder, ran
 
 ``make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=14``

@@ -26,5 +26,5 @@ r12,2026-12-21,ed53d31,tlr_tile,sign-off,6,13360,3385.3,63.7,8.2,0,5.7,0,0,SIGNO
 r12,2026-12-21,ed53d31,tlr,sign-off,6,28997,7905.3,76.3,11.1,0,5.5,0,0,SIGNOFF PASS 30 checks; flat +3.3/+1.5 ps; IR 1.89%
 r13,2026-12-21,f9584b8,tlr_tile,release,6,13360,3385.3,63.7,8.2,0,5.7,0,0,SIGNOFF PASS 29 checks with --release; make signoff from a clean clone; tile mutants 26/30 and 19/20 led to four new cases
 r13,2026-12-21,f9584b8,tlr,release,6,28997,7905.3,76.3,11.1,0,5.5,0,0,SIGNOFF PASS 32 checks with --release; own reports clean; layouts equal to r12
-r14,2026-12-21,d09bcf1,tlr_tile,release,6,13360,3385.3,63.7,8.2,0,5.7,0,0,release 1.0 (v1.0): SIGNOFF PASS 29 checks with --release; tile mutants 30/30 and 19/20
-r14,2026-12-21,d09bcf1,tlr,release,6,28997,7905.3,76.3,11.1,0,5.5,0,0,release 1.0 (v1.0): SIGNOFF PASS 32 checks with --release; own reports clean; layouts equal to r12 and r13
+r14,2026-12-21,d09bcf1,tlr_tile,release,6,13360,3385.3,63.7,8.2,0,5.7,0,0,release 1.0: SIGNOFF PASS 29 checks with --release; tile mutants 30/30 and 19/20
+r14,2026-12-21,d09bcf1,tlr,release,6,28997,7905.3,76.3,11.1,0,5.5,0,0,release 1.0: SIGNOFF PASS 32 checks with --release; own reports clean; layouts equal to r12 and r13
