@@ -241,6 +241,12 @@ $(ECO_DIR)/source.stamp: $(ECO_PATCHES) FORCE
 eco-width-release: eco-source
 	scripts/eco_width_release.sh $(ECO_DIR)/release
 
+# The bench's STALL_COUNT checks against two faulty counters
+.PHONY: eco-bad-counter
+
+eco-bad-counter: eco-source
+	scripts/eco_bad_counter.sh $(ECO_DIR)/bad_counter
+
 # ----------------------------------------------------------------------------
 # ECO 1: synthesis, cones and layout
 # ----------------------------------------------------------------------------
