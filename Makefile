@@ -315,6 +315,18 @@ eco: $(ECO_DIR)/3_finish.odb
 
 eco-gds: $(ECO_DIR)/final.gds
 
+# Pictures of the ECO's cells on the routed top: the strip and a close-up
+.PHONY: eco-picture
+
+eco-picture: $(ECO_DIR)/3_finish.odb scripts/eco_picture.tcl
+	@mkdir -p $(ECO_DIR)/pictures
+	QT_QPA_PLATFORM=offscreen DEF=$(ECO_DIR)/final.def IMAGE=$(ECO_DIR)/pictures/tlr_eco1_cells.png AREA="55 0 320 50" \
+	    LEFS="$(KIT_LEF)/fakeregfile_128x64.lef $(TILE_DIR)/tlr_tile.lef" \
+	    openroad -gui -no_splash -exit scripts/eco_picture.tcl > $(ECO_DIR)/pictures/cells.log 2>&1
+	QT_QPA_PLATFORM=offscreen DEF=$(ECO_DIR)/final.def IMAGE=$(ECO_DIR)/pictures/tlr_eco1_close.png AREA="96 0 136 16" \
+	    LEFS="$(KIT_LEF)/fakeregfile_128x64.lef $(TILE_DIR)/tlr_tile.lef" \
+	    openroad -gui -no_splash -exit scripts/eco_picture.tcl > $(ECO_DIR)/pictures/close.log 2>&1
+
 # The frozen check's exceptions, from the ECO stage
 .PHONY: eco-frozen
 

@@ -714,9 +714,11 @@ are and still judge release 1.0. The tests of release 1.1 run on the
 patched copy that ``make eco-source`` writes to ``build/eco1/src``: the
 RTL, bench, model, cases and design description with the patches of
 ``eco/`` applied. The model of the patched copy applies the clamp where a
-commit copies the shadow set. The bench keeps the twelve runs of section 2,
-and the new case joins one of them. The figures of this section are left
-open until the runs of release 1.1 give them.
+commit copies the shadow set, and its 104 tests pass (80 of release 1.0 and
+24 of the clamp). The bench keeps the twelve runs of section 2, and the new
+case ``min_width`` joins the fourth. The figures of this section come from
+run r15, the ECO's sign-off run with ``--record``, and from the make targets
+that each table names.
 
 8.1 Width case
 --------------
@@ -755,12 +757,20 @@ apart by its records alone (design review, case E-5). Release 1.0's RTL
 reads 0x02C as 0, so with the comparison on, every run with a stall edge
 would fail on it whatever the records.
 
-============================================ ==========================
-Run                                          Result
-============================================ ==========================
-patched RTL, patched model                   (figure of run r15)
-release 1.0's RTL, STALL_COUNT check off     (figure of run r15)
-============================================ ==========================
+The case holds a point, a steep line, a shallow line and a triangle at
+each width, and at 1.5 pixels. ``make eco-width-release`` runs it with the
+patched bench on both RTLs, through the sign-off's bench check.
+
+============================================ ===================================
+Run                                          Result (``make eco-width-release``)
+============================================ ===================================
+patched RTL, patched model                   pass, 25 records match
+release 1.0's RTL, STALL_COUNT check off     fail on records alone: 9 of 25
+                                             wrong or missing (six records
+                                             lose their low column at widths
+                                             0, 0.5 and 0.9375; three shallow
+                                             lines' records never arrive)
+============================================ ===================================
 
 8.2 STALL_COUNT check
 ---------------------
@@ -780,11 +790,26 @@ reset, and keeps its reads of unmapped addresses at 0xFFC and 0x800.
 
 The following table gives the count of each run.
 
-============================================ ==========================
-Run                                          STALL_COUNT and own count
-============================================ ==========================
-each run of section 2                        (figure of run r15)
-============================================ ==========================
+================================================ ==========================
+Run                                              STALL_COUNT, equal to own
+                                                 count at the end of each case
+================================================ ==========================
+``workload``                                     0
+``backpressure``, seed 1                         526
+``small_draws``, ``one_band``                    0, 0
+directed cases (nine, ``min_width`` last)        5,027 in all, 3,729 at most
+``commit``, strip held                           13,443
+``reset``                                        0 in each segment
+``one_column``                                   0
+``draw_rate``                                    0
+``peak_flush``                                   0
+``tall``, seed 2                                 32,964
+``backpressure``, seed 7                         1,248
+``backpressure``, strip held, seed 4             11,010
+================================================ ==========================
+
+No run wraps the counter: the largest count is 32,964. The wrap at 2^32 is
+not exercised.
 
 8.3 Reads across reset
 ----------------------
@@ -795,7 +820,9 @@ primitive through the reset, so ``prim_valid`` is high while reset holds
 ``prim_ready`` low (design review, case E-2). Each read must return 0. The
 internal reset clears the count, and the edges while reset holds
 ``prim_ready`` low are not counted. A read whose transfer meets
-the reset is abandoned (specification, section 2.2) and is not judged.
+the reset is abandoned (specification, section 2.2) and is not judged. In
+run r15 the reset case read STALL_COUNT as 0 in 11 resets, 5 of them read
+while ``rst_n`` was low.
 
 8.4 Bad inputs
 --------------
@@ -803,17 +830,22 @@ the reset is abandoned (specification, section 2.2) and is not judged.
 Each new check must be seen to fail once on a bad input. The following
 table gives the inputs and what each must fail.
 
-============================================ ======================== ====================
+============================================ ======================== ========================
 Input                                        Check that must fail     Result
-============================================ ======================== ====================
-release 1.0's RTL, STALL_COUNT check off     width case's records     (figure of run r15)
-release 1.0's RTL, check on                  STALL_COUNT comparison   (figure of run r15)
-a copy of the patched RTL without the flag,  reads after reset, or    (figure of run r15)
-counting from the end of the internal reset  the comparison in run
-                                             ``+case=reset``
-a copy of the patched RTL whose counter is   reads after reset        (figure of run r15)
-not cleared by reset
-============================================ ======================== ====================
+============================================ ======================== ========================
+release 1.0's RTL, STALL_COUNT check off     width case's records     fails, 9 of 25 records
+release 1.0's RTL, check on (case margin)    STALL_COUNT comparison   fails: reads 0, expects
+                                                                      10; passes with the
+                                                                      check off
+a copy of the patched RTL without the flag,  reads across reset in    fails, 8 errors (reads
+counting from the end of the internal reset  case ``reset``           4 across a reset)
+a copy of the patched RTL whose counter is   reads across and after   fails, 8 errors
+not cleared by reset                         reset
+============================================ ======================== ========================
+
+The first two rows come from ``make eco-width-release``, the last two from
+``make eco-bad-counter``, which also passes the reset case on the patched
+copy as it is.
 
 8.5 Coverage and mutants of the patched copy
 --------------------------------------------
