@@ -451,8 +451,10 @@ eco-clock: $(ECO_DIR)/3_finish.odb
 	    { grep -E '^(PASS|FAIL)? ' $(ECO_DIR)/clock_targets.log; exit 1; }
 	grep -E '^(PASS|FAIL)? ' $(ECO_DIR)/clock_targets.log
 
-# The scan shift test of the ECO's netlist, with the extended chain's length
-eco-scan-test: $(ECO_DIR)/3_finish.odb
+# The scan shift test of the ECO's netlist, with the extended chain's length.
+# Like scan-test it reads the views as they stand and builds nothing, so
+# that a fault planted in them is what it tests.
+eco-scan-test:
 	$(MAKE) --no-print-directory scan-test SCAN_DIR=$(BUILD)/eco1_scan SCAN_TOP=$(ECO_DIR)/final.v SCAN_TOP_PLAN=$(ECO_DIR)/stitch.log
 
 # Release 1.0's hand-off views, rebuilt, against the manifest of release 1.0

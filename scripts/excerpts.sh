@@ -10,7 +10,9 @@
 #
 # The own reports are copied whole. Of the sign-off runs and the scan test,
 # the lines of the log that state a check's result are kept, with a line
-# that names the run.
+# that names the run. LEVELS names the sign-off configurations (release
+# 1.0's by default), REPORTS the folder of the own reports and OUT the
+# folder of the excerpts.
 
 set -euo pipefail
 
@@ -18,10 +20,18 @@ run=$1
 commit=$2
 log=$3
 build=$4
-out=runs/excerpts
+out=${OUT:-runs/excerpts}
+levels=${LEVELS:-tlr_tile tlr}
+reports=${REPORTS:-$build/reports}
+mkdir -p "$out"
 
 for report in alignment flat_timing_SS flat_timing_FF neighbour_SS neighbour_FF clock_SS clock_FF; do
-    cp "$build/reports/$report.txt" "$out/$report.txt"
+    cp "$reports/$report.txt" "$out/$report.txt"
+done
+for report in eco_endpoints_SS eco_endpoints_FF; do
+    if [ -f "$reports/$report.txt" ]; then
+        cp "$reports/$report.txt" "$out/$report.txt"
+    fi
 done
 
 # $(signoff_block LEVEL): from the run's command line to its verdict
@@ -33,7 +43,7 @@ signoff_block() {
     ' "$log"
 }
 
-for level in tlr_tile tlr; do
+for level in $levels; do
     block=$(signoff_block "$level")
     if [ -z "$block" ] || ! grep -q '^SIGNOFF ' <<< "$block"; then
         echo "excerpts.sh: no sign-off run of $level with a verdict in $log" >&2
@@ -46,13 +56,13 @@ for level in tlr_tile tlr; do
     } > "$out/signoff_$level.txt"
 done
 
-scan=$(grep -E '^(PASS|FAIL) +(chain|scan)|^SCAN ' "$log" || true)
+scan=$(grep -E '^(PASS|FAIL) +[a-z-]+ |^SCAN |^SLVT share|^release check' "$log" || true)
 if ! grep -q '^SCAN PASS' <<< "$scan"; then
     echo "excerpts.sh: no passing scan shift test in $log" >&2
     exit 1
 fi
 {
-    echo "Output of make signoff's floorplan checks and scan shift test on commit $commit (run $run)."
+    echo "Output of make signoff's release check, floorplan checks, Vt share, clock targets and scan shift test on commit $commit (run $run)."
     echo
     echo "$scan"
 } > "$out/scan_test.txt"

@@ -150,14 +150,14 @@ name    = "scan_tile_link_skipped"
 build   = "python3 tests/cases/scan_fault.py build/tlr_tile/final.v skip"
 command = "make eco-scan-test"
 says    = "FAIL chain"
-needs   = ["build/eco1/final.v", "build/tlr_tile/final.v"]
+needs   = ["build/eco1/final.v", "build/eco1/stitch.log", "build/tlr_tile/final.v"]
 
 [[fault]]
 name    = "scan_top_link_open"
 build   = "python3 tests/cases/scan_fault.py build/eco1/final.v open"
 command = "make eco-scan-test"
 says    = "FAIL chain"
-needs   = ["build/eco1/final.v", "build/tlr_tile/final.v"]
+needs   = ["build/eco1/final.v", "build/eco1/stitch.log", "build/tlr_tile/final.v"]
 
 # ----------------------------------------------------------------------------
 # Hand-off views
