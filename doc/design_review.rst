@@ -126,7 +126,7 @@ ECO's RTL. The following table lists them.
 ===== ======== ================================== ================================ ========================================== ==========
 Case  Severity Failing case                       Fix                              Test or run                                State
 ===== ======== ================================== ================================ ========================================== ==========
-E-1   serious  A configuration of the ECO that    The ECO's configuration includes The whole sign-off run of the ECO's        open
+E-1   serious  A configuration of the ECO that    The ECO's configuration includes The whole sign-off run of the ECO's        closed
                includes the top's whole           the top's locked limits only and configuration, ``tlr-eco1``, judging
                configuration inherits its design  repeats the top's entries, with  the patched copy and the ECO's netlist,
                description and release 1.0's      the design description and files DEF and GDS
@@ -134,7 +134,7 @@ E-1   serious  A configuration of the ECO that    The ECO's configuration includ
                set again, so the run would judge  ECO's views
                release 1.0, with its DEF equal
                to the frozen start
-E-2   serious  STALL_COUNT counted from the end   Counting starts at the first     Every bench run compares STALL_COUNT with  open
+E-2   serious  STALL_COUNT counted from the end   Counting starts at the first     Every bench run compares STALL_COUNT with  closed
                of the internal reset cannot be    edge after reset at which        the bench's own count of stall edges;
                checked at the ports. With         ``prim_ready`` is high; the      reads across reset and in the first
                ``prim_valid`` held high through   first read after reset returns 0 ``aclk`` cycle after it return 0
@@ -143,7 +143,7 @@ E-2   serious  STALL_COUNT counted from the end   Counting starts at the first  
                which such a counter sees 5, and
                the bench cannot see the stretch
                end
-E-3   serious  The ECO stage had no timing step.  Flat timing at SS and FF with    The flat timing report on the ECO's        open
+E-3   serious  The ECO stage had no timing step.  Flat timing at SS and FF with    The flat timing report on the ECO's        closed
                The counter's input cone starts at both levels' parasitics after    layout
                ``prim_valid``, as does the path   the new cells are placed, and
                to ``u_in.taken`` with the         repair at the new endpoints,
@@ -152,7 +152,7 @@ E-3   serious  The ECO stage had no timing step.  Flat timing at SS and FF with 
                path's clock leaf and delay it at
                FF. Run r11 needed an ECO for a
                -5.0 ps hold miss on that input
-E-4   minor    The new flops sit beside the AXI   The new registers join the       The scan shift test of the ECO's netlist   open
+E-4   minor    The new flops sit beside the AXI   The new registers join the       The scan shift test of the ECO's netlist   closed
                read mux among ``aclk`` flops of   nearest ``clk`` leaf and the
                chain 19. An ``aclk`` leaf would   end of the nearest ``clk``
                count every second ``clk`` edge,   chain; the new length is
@@ -160,13 +160,28 @@ E-4   minor    The new flops sit beside the AXI   The new registers join the    
                the trees; the scan shift test     test reads it
                reads the lengths from the stitch
                log
-E-5   minor    Release 1.0 reads 0x02C as 0, so   Release 1.0 is judged by the     The directed width case: its records       open
+E-5   minor    Release 1.0 reads 0x02C as 0, so   Release 1.0 is judged by the     The directed width case: its records       closed
                the patched bench fails on it in   width case's records with the    mismatch on release 1.0's RTL with the
                every run from STALL_COUNT alone.  STALL_COUNT check off; the       STALL_COUNT check off, and match on the
                At width 0.9375 only ``lo``        0.9375 case lies on its low      patched copy (verification plan,
                differs from 1.0, so a case on the edge (a point at x = 519/16)     section 8.1)
                high side passes on both
 ===== ======== ================================== ================================ ========================================== ==========
+
+Run r15, the ECO's sign-off run with ``--record`` and the project's own
+checks on its layout, closed each case. E-1: ``tlr-eco1`` judged the
+patched copy and the ECO's views and gave SIGNOFF PASS, its frozen check
+against release 1.0's routed top included. E-2: STALL_COUNT equalled the
+bench's own count at the end of every case of the twelve runs, and read 0
+in 11 resets of the reset case, 5 of them while ``rst_n`` was low; a counter
+without the flag failed. E-3: flat hold at FF on the trial placement was
+-21.3 ps at ``u_in.stalled``, which got one delay cell; on the extracted
+layout the new endpoints have +19.5 ps of hold at FF and +6.8 ps of setup
+at SS, and ``u_in.taken`` +19.5 ps of hold. E-4: the 34 new registers
+joined two ``clk`` leaves and chain 16, whose new length of 3,278 flops
+the scan shift test confirmed; with release 1.0's lengths it failed on
+chain 16. E-5: on release 1.0's RTL with the STALL_COUNT check off, 9 of
+the width case's 25 records were wrong or missing.
 
 The reading found the following sound: the clamp at commit (a set is
 written only by reset or a commit, on ``aclk``; LINE_WIDTH reads back from

@@ -379,9 +379,11 @@ View                           Release 1.1
 every view of ``tlr_tile``     release 1.0's
 ============================== ===========================================
 
-Whether the SDC files equal release 1.0's byte for byte, and the digests of
-the changed views, are given by the hand-off manifest of the release run
-(figure of run r15).
+The SDC files differ from release 1.0's only in the reference pins that
+their port budgets count from, which the new sinks move: the constraints
+are the same. The hand-off manifest in ``handoff/`` gives the size and
+checksum of every view of release 1.1, and ``handoff/release-1.0`` holds
+release 1.0's.
 
 12.3 The ECO
 ------------
@@ -395,16 +397,18 @@ routed top in the following steps.
 2. The changed cones are brought into the database, with the cells of the
    old cones removed. They are the inputs of 42 existing registers (bits
    4:0 of the line width in each of the two configuration sets, and the 32
-   AXI read-data registers) and the 33 new registers (the 32 bits of the
-   stall counter and its flag).
+   AXI read-data registers) and the 34 new registers (the 32 bits of the
+   stall counter, its flag and the register of a stalled edge).
 3. New cells are placed in free sites beside their loads, with every other
    cell fixed.
 4. Each new register, a ``clk`` register, joins the nearest leaf of the
    ``clk`` tree and the end of the nearest ``clk`` scan chain. No new
    register joins an ``aclk`` leaf or chain 19.
-5. The whole design is timed flat at SS and FF with the extracted
-   parasitics of both levels, and setup and hold are repaired at the new
-   endpoints.
+5. The new logic alone is sized and buffered on placement estimates, with
+   every release cell and net held. The whole design is then timed flat at
+   SS and FF with both levels' parasitics (the tile's extracted, the top's
+   estimated from the placement), and each new endpoint whose hold at FF is
+   under 10 ps gets delay cells.
 6. The changed nets are routed incrementally, and fill, GDS and extraction
    follow.
 
@@ -414,27 +418,32 @@ holds the top's locked limits and judges the ECO's netlist, DEF and GDS
 against release 1.0's routed top, with goals on the cells added, removed
 and moved and on the nets rerouted.
 
-The new registers lengthen one or more of chains 16 to 18 by 33 flops in
-all. Chain 19 and the column chains keep their lengths. Section 12.5 gives
-the lengths.
+The new registers lengthen chain 16 from 3,244 to 3,278 flops. Chains 17
+to 19 and the column chains keep their lengths.
+
+Release 1.0 has no spare cells, so the ECO changes the base layers: 466
+cells are added and 256 removed, none moves, and the wires of 1,935 nets
+change on M1 to M7. The supply grid is unchanged (run r15).
 
 12.4 Building both releases
 ---------------------------
 
 Release 1.0 is commit d09bcf1. Its RTL, bench, constraints and layout
-scripts are unchanged in later commits, so ``make tile-gds`` and ``make top-gds`` on a
-later commit build release 1.0's layouts into ``build/tlr_tile`` and
-``build/tlr``, and ``make handoff`` its views. Their GDS digests are
-compared with those of the hand-off manifest of run r14 (figure of run
-r15).
+scripts are unchanged in later commits, so ``make tile-gds`` and ``make
+top-gds`` on a later commit build release 1.0's layouts into
+``build/tlr_tile`` and ``build/tlr``, and ``make handoff-1.0`` its top
+views. ``make release-1.0-check`` compares the 18 views with release 1.0's
+manifest: in run r15 every checksum was equal, and both GDS files were
+equal without their date fields.
 
 Release 1.1 is built on top of release 1.0's routed top. ``make
 eco-source`` applies the patches in ``eco/``, in the order of their numbers,
-to a copy in ``build/eco1/src``. The ECO stage (target of run r15) then
-writes the top's netlist, DEF, GDS and parasitics of release 1.1 to
-``build/eco1``, beside release 1.0's, which stay as they are. Release 1.1
-is judged by its own sign-off configuration, ``tlr-eco1``, after the tile
-and release 1.0's top (command of run r15).
+to a copy in ``build/eco1/src``. ``make eco-gds`` then writes the top's
+netlist, DEF, GDS and parasitics of release 1.1 to ``build/eco1``, beside
+release 1.0's, which stay as they are, and ``make handoff`` release 1.1's
+views. Release 1.1 is judged by its own sign-off configuration,
+``tlr-eco1``, after the tile. ``make signoff`` does all of this from a clean
+checkout.
 
 12.5 Figures of release 1.1
 ---------------------------

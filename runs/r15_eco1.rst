@@ -15,7 +15,9 @@ layout stages stay as they are. The patches in ``eco/`` are applied to a
 copy in ``build/eco1/src``, which is synthesised, and the stages of
 ``flow/eco1`` bring the changed cones into release 1.0's routed top. The
 tile is not touched. The run was made on this machine from an empty build
-folder: ``make tile-gds tile-abstract top-gds handoff-views`` rebuilt
+folder, with the layout stages of commit 64cdf4b, equal to those of
+commit bfc1529 that the sign-off run judged: ``make tile-gds tile-abstract
+top-gds handoff-views`` rebuilt
 release 1.0, then ``make eco eco-gds eco-frozen handoff`` made the ECO, and
 ``signoff run signoff/tlr_eco1.toml --record`` judged it.
 
@@ -92,7 +94,57 @@ new scan input was under the margin.
 5. Result
 =========
 
-RESULT_TABLE
+``signoff run signoff/tlr_eco1.toml --record`` gave SIGNOFF PASS with 32
+checks (antenna and record not applicable), and wrote the 22 figures of
+``tlr-eco1`` to ``runs/signoff.csv``. The tile's run on the same build gave
+SIGNOFF PASS with 29 checks, as in release 1.0. The following table compares
+release 1.0's top (run r14) with the ECO's.
+
+=================================== ================== ==================
+Figure                              release 1.0 (r14)  ECO 1 (r15)
+=================================== ================== ==================
+setup slack, SS                     +11.1 ps           +6.9 ps
+hold slack, FF                      +5.5 ps            +5.5 ps
+flat setup, SS                      +3.3 ps            +3.3 ps
+flat hold, FF                       +1.5 ps            +5.5 ps
+flat hold, FF, ``u_in.taken``       +1.5 ps            +19.5 ps
+new endpoints, flat setup SS        none               +6.8 ps
+new endpoints, flat hold FF         none               +19.5 ps
+synthesised cells                   28,997             29,127
+placed cells                        54,181             54,391
+cell area                           7,905.3 um2        7,932.1 um2
+IR drop, VDD / VSS                  1.66% / 1.89%      1.65% / 1.89%
+power, workload at TT               146.3 mW           146.2 mW
+clock insertion / skew, SS          455.7 / 58.9 ps    455.9 / 58.9 ps
+SLVT share                          8.9%               8.9%
+chain 16                            3,244 flops        3,278 flops
+DRC, router markers                 0, 0               0, 0
+=================================== ================== ==================
+
+The frozen check passed with the exceptions of
+``signoff/tlr_eco1_frozen.toml`` (256 removed gates, 34 new clock sinks)
+and its own goals:
+
+=================================== ========== ==================================
+Figure                              r15        Goal
+=================================== ========== ==================================
+cells added                         466        at most 509, (373 + 34) x 1.25
+cells removed                       256        at most 256, the old cones' gates
+cells moved                         0          0
+cells resized                       0          0
+nets rerouted                       1,935      at most 2,308, (407 + 747) x 2
+=================================== ========== ==================================
+
+The new setup path is the counter's own increment: ``stall_count[30]``
+has +6.8 ps flat at SS on extracted wires, against +36.4 ps on the trial's
+placement estimates, and the top's worst setup moved to it from +11.1 ps.
+The seven planted faults of the own reports and the scan test were caught
+on the ECO's views. The own reports on the ECO's layout (alignment, flat,
+neighbour, clock, new endpoints) passed at SS and FF, as did the floorplan
+and scan targets, the Vt share, the clock targets, the scan shift test of
+20 chains, and the IR sum (1.98% VDD, 2.15% VSS). Flat hold at FF improved
+at the primitive input, since the new stall register's cone loads the
+output of ``prim_valid``'s port buffer.
 
 6. What changed in the layout
 =============================

@@ -117,7 +117,7 @@ reason = "ECO 1 removes the old cones of the 42 rejoined register inputs (10 LIN
 # cones hold 256 gates. Repair of the new logic and hold delay cells may add
 # a quarter of the new cells again. No release cell moves or changes size.
 # The router may redo at most twice the nets that the ECO connects or
-# disconnects (about 1,200: the new cones' nets and 747 existing ones).
+# disconnects: the new cones' 407 nets and 747 existing ones.
 [[goal]]
 figure = "cells_added"
 max    = 509                  # (373 + 34) x 1.25
@@ -136,7 +136,7 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 2400
+max    = 2308                 # (407 + 747) x 2
 
 # ----------------------------------------------------------------------------
 # Scan shift test

@@ -23,20 +23,110 @@ layout stages are unchanged, the change is held as patches in `eco/`, and
 the stages in `flow/eco1` bring the changed cones into the routed top. The
 tile is release 1.0's. Release 1.0 is commit d09bcf1.
 
-The figures below come from the release run RELEASE_RUN. STATUS_RUN_TEXT
+The figures below come from run r15: `signoff run signoff/tlr_eco1.toml --record` on the ECO's layouts, built from an empty build folder on this commit's scripts, with the tile's sign-off run and the project's own reports on the same layouts (`runs/r15_eco1.rst`). Runs are listed in
+`runs/runs.csv`; records of the runs that decided something and excerpts of
+the reports are in `runs/`. Release notes are in `doc/release_notes.rst`.
 
-**Closed.** CLOSED_TEXT
+**Closed.** Release 1.0 rebuilds byte for byte from this checkout: `make
+release-1.0-check` finds all 18 hand-off views equal to release 1.0's
+manifest, the two GDS files without their date fields. ECO 1 changes the
+top only. It brings in 373 gates and 34 registers and removes the 256
+gates of the old cones, found by simulating the netlists synthesised from
+both RTLs. No release cell moves or changes size, and the clock tree, pins
+and outline are kept; the sign-off's frozen check against release 1.0's
+routed top passes with its own goals (466 cells added, 256 removed, 0 moved, 0 resized, 1,935 nets rerouted). The patched copy's model
+passes 104 tests and its bench its 12 runs, with the new case `min_width`,
+STALL_COUNT compared with the bench's own count after every case, and reads
+of it across reset. Coverage is 99.8% of lines and 98.8% of
+branches, and the mutant check catches 30 of 30 and 18 of 20
+(control). The width case fails on release 1.0's RTL on its records alone,
+and the STALL_COUNT checks fail on release 1.0's RTL and on two faulty
+counters. The tile gives **SIGNOFF PASS** with 29 checks and the ECO's
+top with 32 (`tlr-eco1`). The
+project's own reports on the ECO's layout are clean: pin alignment, flat
+timing, all 32 tile boundaries at SS and FF, the new endpoints, clock
+insertion and skew, the IR sum, the floorplan and scan targets and the scan
+shift test of all 20 chains with chain 16 at its new length; the seven
+planted faults of these reports are caught on the ECO's views.
 
-**Open.** OPEN_TEXT
+**Open.** Nothing is pending, and no test fails or is listed as a miss. The
+following weaknesses are known and stand within the limits:
+
+1. Setup at SS is met by +8.2 ps in the tile and +6.9 ps at the top
+   (+11.1 ps in release 1.0), where the new stall counter's increment is
+   now the worst path; flat, +3.3 ps at SS, and the counter's own endpoint
+   +6.8 ps. Hold at FF is met by +5.7 and +5.5 ps, and flat by +5.5 ps; the
+   primitive input (`u_in.taken`) gained hold, from +1.5 to +19.5 ps.
+2. The top's worst IR drop, 1.89%, lies at the clock driver of register
+   file bank 0 and its two leaf buffers.
+3. Two control mutants of the strip queue's round-robin pick survive. They
+   change only the order of records of different bands, which the
+   specification leaves free (verification plan, section 5.2). One control
+   mutant of the tile survives: it changes the tile's `rt_out` only during
+   the tile's reset (verification plan, section 5.4). No mutant of the
+   sign-off's draw falls on ECO 1's logic; its checks were seen to fail on
+   release 1.0's RTL and on two faulty counters instead, and the counter's
+   wrap at 2^32 is not exercised.
+4. The tile clock pins are matched within 23.8 ps at SS; the plan's bound
+   was widened from 20 to 30 ps (run r09).
+5. The register files are the kit's models, with a typical timing view only
+   and no layout, so their timing and power are estimates.
+6. The ID register reads as in release 1.0, so software cannot tell the two
+   releases apart by it (interface, section 4).
 
 ## 2. Targets and results
 
 The following table compares the statement of work's targets with the
 measured results of release 1.1. Every figure comes from the layouts of
-release run RELEASE_RUN; the run column names the check or report that gave it.
+run r15; the run column names the check or report that gave it.
 The tile's figures are those of release 1.0, whose tile release 1.1 keeps.
 
-TARGET_TABLE
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Core clock at SS (0.63 V, 100 C) | 889 ps | tile setup slack +8.2 ps; top +6.9 ps | sign-off slack, tile and top |
+| Hold, worst corner | 0 ps | tile +5.7 ps; top +5.5 ps (both at FF) | sign-off slack |
+| Setup at FF, hold at SS | 0 ps | tile +142.8 ps and +26.9 ps; top +228.6 ps and +23.3 ps | sign-off slack |
+| Uncertainty, derates, port budgets | 25/8 ps, 5%, 400/355/890 ps | met | sign-off sdc and constrained, both levels |
+| Throughput, up to 16 bands, 2 records a cycle | 1 primitive a cycle | 100% in every run: workload, one column (1.48 records a cycle), new draw every ten (1.57), peak_flush (1.97) | sign-off bench, top |
+| Tile cells (estimate) | 24,000 | 13,360 synthesised at `PFIFO_DEPTH` 6 (12,338 at 4); 17,182 placed | r01, sign-off size |
+| Top's own cells (estimate) | 15,000 | 29,127 synthesised; 54,391 placed | sign-off size |
+| Both levels, cells | about 400,000 placed | 242,779 logic cells (`all_levels_cells`); 329,303 placed | sign-off levels and size |
+| Tile utilisation | 62% | 63.7% routed | sign-off placement |
+| Tile outline | about 1.2 wide to tall | 82.512 x 69.120 um (1.19), 5,703 um2 against at most 5,815 | sign-off goals |
+| Block outline | rectangle | 365.904 x 365.040 um, 133,570 um2 against at most 135,500; strip 49.68 um | sign-off goals |
+| Channels | at most 10 um, no datapath flop | 8.208 and 8.100 um, none | floorplan check |
+| Pin pairs across channels | zero offset, same layer and track | 6,600 nets on 12 boundaries, largest offset 0 um, all on M5 | alignment report |
+| Layers | tile M1-M6; top M1-M7, M7 over tiles | met at both levels, 0 router markers | sign-off routing |
+| DRC | no marker | 0 at both levels | sign-off drc |
+| Clock insertion | 595 ps overall, 350 ps in a tile | 455.9 ps; 167.1 ps | clock report at SS, extracted |
+| Clock skew, both levels | 100 ps | 58.9 ps (SS) | clock report, extracted |
+| Clock slew at registers, TT | 60 ps | tile 27.5 ps; top 28.4 ps | sign-off clocks |
+| SLVT share | at most 28% | tile 12.9%, top 8.9% | Vt-share script on the routed DEF |
+| IR drop | 3% per rail, both levels together; 2.0% top and 1.0% tile | VDD: top 1.65% + tile 0.32% = 1.98%; VSS: top 1.89% + tile 0.26% = 2.15% | sign-off ir, `make eco-ir-sum` |
+| Power, workload at TT | none | tile 5.44 mW; top 146.2 mW with its 16 tiles | sign-off power |
+| Span merge | 1 cycle | 1 cycle | RTL, specification 5.5 |
+| Column crossing | at most 5 cycles each way | 4 down, 4 up | RTL, specification 7.3 |
+| Neighbour setup and hold | met at SS and FF, per boundary | all 32 met | neighbour report, extracted |
+| Flat timing across the hierarchy | met | setup +3.3 ps (SS), hold +5.5 ps (FF); new endpoints +6.8 ps and +19.5 ps | flat timing and new-endpoint reports, extracted |
+| Scan chains | every chain shifts | 20 chains, lengths as planned, chain 16 at 3,278 flops | `make eco-scan-test` |
+| ECO 1 frozen check | release 1.0's ports, pins, pin order, outline, placement and clock tree kept | passed; 466 cells added (at most 509), 256 removed (at most 256), 0 moved, 0 resized, 1,935 nets rerouted (at most 2,308) | sign-off frozen and goals |
+| Sign-off | SIGNOFF PASS at every level | tile SIGNOFF PASS, 29 checks; top after ECO 1 SIGNOFF PASS, 32 checks | run r15 |
+
+Both levels together hold 242,779 logic cells (`all_levels_cells`: the
+top's 29,115 and sixteen times the tile's 13,354) and place 329,303 with
+scan, clock trees, repair, taps and fill (54,391 at the top and sixteen
+times 17,182), against the statement of work's "about 400,000". The
+statement's figure rests on the tile estimate of 24,000 cells. The tile
+synthesises to 13,360 cells with `PFIFO_DEPTH` at 6, the largest value
+allowed (12,338 at 4), and the design is neither padded nor cut to reach
+the estimate (run r01). The top's own logic is about twice its estimate of
+15,000 because of the four landing FIFOs (4,032 flops) that the two-slot
+return bus needs (specification, section 7.4); it lies within the limit of
+58,000 cells. ECO 1 added 130 logic cells to the top.
+
+Release 1.0's figures are in `doc/release_notes.rst`, section 2, and its
+release run is recorded in `runs/r14_release.rst`.
+
 
 ## 3. Design decisions
 
