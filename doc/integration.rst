@@ -448,20 +448,21 @@ checkout.
 12.5 Figures of release 1.1
 ---------------------------
 
-The following figures are left open until the release run of release 1.1
-gives them.
+The following figures come from run r15, the ECO's sign-off run with
+``--record``, and the project's own reports on the same layouts.
 
 =================================== ========================= ====================
 Figure                              Value                     Run
 =================================== ========================= ====================
-top's setup (SS) / hold (FF) slack  (figure of run r15)       sign-off of the ECO
-flat setup (SS) / hold (FF)         (figure of run r15)       flat timing report
-cells added / removed / moved       (figure of run r15)       sign-off of the ECO
-nets rerouted                       (figure of run r15)       sign-off of the ECO
-insertion / skew, SS                (figure of run r15)       clock report
-IR drop, top, VDD / VSS             (figure of run r15)       sign-off of the ECO
-power, workload at TT               (figure of run r15)       sign-off of the ECO
-top chain lengths                   (figure of run r15)       scan shift test
-verdict                             (figure of run r15)       sign-off of the ECO
-view sizes and checksums            (figure of run r15)       ``make handoff``
+top's setup (SS) / hold (FF) slack  +6.9 ps / +5.5 ps         sign-off of the ECO
+flat setup (SS) / hold (FF)         +3.3 ps / +5.5 ps         flat timing report
+new endpoints, setup / hold         +6.8 ps / +19.5 ps        new-endpoint report
+cells added / removed / moved       466 / 256 / 0             sign-off of the ECO
+nets rerouted                       1,935                     sign-off of the ECO
+insertion / skew, SS                455.9 ps / 58.9 ps        clock report
+IR drop, top, VDD / VSS             1.65% / 1.89%             sign-off of the ECO
+power, workload at TT               146.2 mW                  sign-off of the ECO
+top chain lengths                   3,278, 3,244, 3,245, 324  scan shift test
+verdict                             SIGNOFF PASS, 32 checks   sign-off of the ECO
+view sizes and checksums            ``handoff/manifest.txt``  ``make handoff``
 =================================== ========================= ====================

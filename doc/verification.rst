@@ -857,13 +857,20 @@ A mutant that survives gets a better test, and a survivor that no test can
 catch stays listed with its reason.
 
 ====================== ===================== ==================
-Check                  Patched copy          Limit
+Check                  Patched copy, r15     Limit
 ====================== ===================== ==================
-line coverage          (figure of run r15)   at least 90%
-branch coverage        (figure of run r15)   at least 90%
-mutants, all           (figure of run r15)   26 of 30
-mutants, control       (figure of run r15)   14 of 20
+line coverage          99.8% (867 of 869)    at least 90%
+branch coverage        98.8% (318 of 322)    at least 90%
+mutants, all           30 of 30              26 of 30
+mutants, control       18 of 20              14 of 20
 ====================== ===================== ==================
+
+The lines and branches not reached are release 1.0's (section 4). The two
+control survivors, 92 and 104, are release 1.0's round-robin mutants of
+section 5.2. The draw of seed 2 caught 29 of 30 and 20 of 20; its survivor
+is the equivalent mutant of section 5.3. No mutant of either draw fell on
+the stall counter, the clamp or the new read-mux entry: their checks were
+seen to fail on the inputs of section 8.4 instead.
 
 8.6 Netlist and layout of the ECO
 ---------------------------------
@@ -876,12 +883,20 @@ ECO's netlist, with the new chain lengths read where the ECO writes them
 with both levels' parasitics (case E-3). The whole sign-off run of the ECO's
 configuration closes case E-1.
 
-================================== ===================== ====================
-Check                              Result                Run
-================================== ===================== ====================
-scan shift test, 20 chains         (figure of run r15)   ``make scan-test``
-flat setup (SS) / hold (FF)        (figure of run r15)   flat timing report
-neighbour setup SS / hold FF       (figure of run r15)   neighbour report
-equivalence, ECO netlist to RTL    (figure of run r15)   sign-off of the ECO
-gate-level bench                   (figure of run r15)   sign-off of the ECO
-================================== ===================== ====================
+================================== =========================== =========================
+Check                              Result, run r15             Run
+================================== =========================== =========================
+scan shift test, 20 chains         pass, chain 16 at 3,278     ``make eco-scan-test``
+                                   flops; fails on chain 16
+                                   with release 1.0's lengths
+flat setup (SS) / hold (FF)        +3.3 ps / +5.5 ps           flat timing report
+new endpoints, setup SS / hold FF  +6.8 ps / +19.5 ps          new-endpoint report
+neighbour setup SS / hold FF       32 boundaries met at each   neighbour report
+equivalence, ECO netlist to RTL    pass, against the patched   sign-off of the ECO
+                                   copy's synthesis and RTL
+gate-level bench                   12 runs pass on each of the sign-off of the ECO
+                                   synthesised and final
+                                   netlists
+planted faults of the own reports  7 of 7 caught on the ECO's  sign-off of the ECO
+                                   views
+================================== =========================== =========================
