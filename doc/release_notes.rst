@@ -6,7 +6,125 @@
 Jamesonite-TLR: release notes
 ================================
 
-1. Release 1.0
+1. Release 1.1
+==============
+
+Release 1.1 is release 1.0 with ECO 1. The tile is release 1.0's.
+
+1.1 Changes
+-----------
+
+The following table gives what release 1.1 changes at the registers. No
+port changes, in name, width, timing or budget.
+
+============================ =========================== =========================
+Item                         Release 1.0                 Release 1.1
+============================ =========================== =========================
+lines and points             expanded at LINE_WIDTH as   expanded at
+                             committed, 0 included       ``max(LINE_WIDTH, 0x010)``
+LINE_WIDTH read              as written                  as written
+0x02C                        unmapped, reads 0           STALL_COUNT, read-only
+ID                           0x544C5201                  0x544C5201
+============================ =========================== =========================
+
+The clamp is applied where a commit copies the shadow set into the
+inactive configuration set, on ``aclk``. STALL_COUNT counts the ``clk``
+edges at which ``prim_valid`` is high and ``prim_ready`` low, from the
+first edge after a reset at which ``prim_ready`` is high; a stalled edge is
+registered before it is counted (interface, section 2; specification,
+sections 4.2 and 8.4).
+
+The change was made as an ECO on release 1.0's routed top. Release 1.0's
+RTL, bench, constraints and layout stages are unchanged. The RTL, model,
+bench, case and design description changes are patches in ``eco/``, which
+``make eco-source`` applies to a copy, and the stages of ``flow/eco1``
+bring the changed cones into the routed top: 373 gates and 34 registers in,
+the 256 gates of the old cones out, no release cell moved or resized, the
+new registers on the nearest ``clk`` leaves and at the end of scan chain 16,
+and 1,935 nets routed again. Release 1.0 has no spare cells, so the change
+uses the base layers and every mask of the top from the cells to M7; the
+supply grid on M1 to M9 and the tile are unchanged (run r15).
+
+1.2 Release run
+---------------
+
+Run r16 made the release. A fresh clone of commit 6c70167, in an empty
+build folder, ran ``make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=14``
+on 2026-12-21, which ended with exit status 0 after 61 minutes. The
+command built release 1.0 from the RTL to GDS and its views, found them
+equal to release 1.0's manifest, made ECO 1 on release 1.0's routed top,
+wrote release 1.1's views, ran ``signoff run --release`` at the tile and on
+the ECO's top, and then the project's own reports on the ECO's layout, the
+floorplan checks, the Vt share, the clock targets, the scan shift test and
+the IR sum. The run is recorded in ``runs/r16_release.rst``, with excerpts of
+its output in ``runs/excerpts/r16/``. Its layouts and figures equal those of
+run r15, the ECO's sign-off run that recorded the figures.
+
+1.3 Verdicts and figures
+------------------------
+
+The following table gives the release run's verdicts and the top's
+figures beside release 1.0's (run r14).
+
+=================================== ================== ==================
+Figure                              release 1.0        release 1.1
+=================================== ================== ==================
+sign-off of the top                 SIGNOFF PASS, 32   SIGNOFF PASS, 33
+                                    checks (``tlr``)   checks
+                                                       (``tlr-eco1``)
+setup slack, SS                     +11.1 ps           +6.9 ps
+hold slack, FF                      +5.5 ps            +5.5 ps
+flat setup (SS) / hold (FF)         +3.3 / +1.5 ps     +3.3 / +5.5 ps
+IR drop, VDD / VSS, top             1.66% / 1.89%      1.65% / 1.89%
+IR sum with the tile, VDD / VSS     1.98% / 2.15%      1.98% / 2.15%
+power, workload at TT               146.3 mW           146.2 mW
+synthesised / placed cells, top     28,997 / 54,181    29,127 / 54,391
+frozen check, cells added /         none               466 / 256 / 0 /
+removed / moved / nets rerouted                        1,935
+scan chain 16                       3,244 flops        3,278 flops
+=================================== ================== ==================
+
+The tile's sign-off (SIGNOFF PASS, 29 checks) and figures are those of
+release 1.0 (section 2.3). The project's own reports on release 1.1's
+layouts are clean: alignment, flat timing, 32 tile boundaries at SS and FF,
+the new endpoints, clock insertion and skew, the floorplan and scan
+targets, the Vt share, the clock targets, the scan shift test of 20 chains
+and the IR sum. ``make release-1.0-check`` found release 1.0's 18 hand-off
+views equal to its manifest.
+
+1.4 Listed misses and known weaknesses
+--------------------------------------
+
+No test fails, and the bench lists no miss. The weaknesses of release 1.0
+(section 2.4) stand, but for the first, which changes as follows, and the
+following are added.
+
+1. The top's setup slack at SS fell from +11.1 to +6.9 ps: the new stall
+   counter's increment is the worst path (+6.8 ps flat at
+   ``stall_count[30]``, against +36.4 ps on the trial's placement
+   estimates). Flat hold at FF rose from +1.5 to +5.5 ps, and at
+   ``u_in.taken`` to +19.5 ps.
+2. No mutant of the sign-off's draw falls on ECO 1's logic. Its checks were
+   seen to fail on release 1.0's RTL and on two faulty counters instead
+   (verification plan, section 8.4). The counter's wrap at 2^32 is not
+   exercised; the largest count in the bench is 32,964.
+3. The ID register reads as in release 1.0, so software cannot tell the two
+   releases apart by it.
+
+1.5 Hand-off views
+------------------
+
+``make handoff`` writes release 1.1's views to ``build/handoff``: the tile's
+views, which are release 1.0's, and the top's netlists, GDS with the tiles
+merged, SPEF of each corner and SDC of each mode from the ECO's layout. The
+top's SDC files are committed in ``handoff/`` and checked by the sign-off's
+``rebuilt`` check. They hold release 1.0's constraints, with the reference
+pins of the port budgets moved by the new sinks. ``handoff/manifest.txt``
+gives the size and SHA-256 of every view, and a digest of each GDS without
+its date fields. ``make handoff-1.0`` still writes release 1.0's top views
+to ``build/handoff-1.0``.
+
+2. Release 1.0
 ==============
 
 Release 1.0 is commit d09bcf1. It holds the RTL of
@@ -14,7 +132,7 @@ both levels at full size (sixteen tiles, ``PFIFO_DEPTH`` 6, ``RQ_DEPTH``
 32), their constraints and layout stages, the bench and reference model,
 the sign-off configurations and the hand-off views of section 4.
 
-1.1 Release run
+2.1 Release run
 ---------------
 
 Run r14 made the release. A fresh clone of commit d09bcf1, in an empty
@@ -35,7 +153,7 @@ a digest of each GDS without its date fields in the hand-off manifest, and
 in the record of run r13 with its report excerpts. Its RTL, constraints and
 layout stages are those of f9584b8, and the release layouts equal r13's.
 
-1.2 Verdicts
+2.2 Verdicts
 ------------
 
 ================================== =========================================
@@ -59,8 +177,8 @@ scan shift test                    20 chains, lengths as planned
 IR sum of both levels              1.98% VDD, 2.15% VSS, against 3%
 ================================== =========================================
 
-2. Figures
-==========
+2.3 Figures
+-----------
 
 Every figure comes from run r14. They equal those of runs r12 and r13,
 whose layouts the release layouts equal (``runs/r14_release.rst``).
@@ -90,8 +208,8 @@ placed cells                        329,093, of which 242,649 logic cells
 throughput, every bench run         one primitive a cycle (100%)
 =================================== =========================================
 
-3. Listed misses and known weaknesses
-=====================================
+2.4 Listed misses and known weaknesses
+--------------------------------------
 
 No test fails, and the bench lists no miss. The following weaknesses are
 known. Each stands within the specification's limits.
@@ -117,12 +235,13 @@ known. Each stands within the specification's limits.
    The project's own proof of the placed tile decides every point
    (``make tile-proof``, part of ``make ci``).
 
-4. Hand-off views
-=================
+2.5 Hand-off views
+------------------
 
 ``make handoff`` writes every view to ``build/handoff``. The tile's LEF and
 Liberty (SS, TT, FF) and the top's SDC of each mode are committed in
 ``handoff/``; the sign-off's ``rebuilt`` check showed them equal to the
-views that run r14 built. ``handoff/manifest.txt`` gives the size and
+views that run r14 built. Release 1.0's manifest, now in
+``handoff/release-1.0/manifest.txt`` beside its top SDC files, gives the size and
 SHA-256 of every view of run r14, and for each GDS a digest without its date
 fields. The integration notes describe each view.

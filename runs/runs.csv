@@ -29,3 +29,5 @@ r13,2026-12-21,f9584b8,tlr,release,6,28997,7905.3,76.3,11.1,0,5.5,0,0,SIGNOFF PA
 r14,2026-12-21,d09bcf1,tlr_tile,release,6,13360,3385.3,63.7,8.2,0,5.7,0,0,release 1.0: SIGNOFF PASS 29 checks with --release; tile mutants 30/30 and 19/20
 r14,2026-12-21,d09bcf1,tlr,release,6,28997,7905.3,76.3,11.1,0,5.5,0,0,release 1.0: SIGNOFF PASS 32 checks with --release; own reports clean; layouts equal to r12 and r13
 r15,2026-12-21,bfc1529,tlr,eco1,6,29127,7932.1,76.3,6.9,0,5.5,0,0,ECO 1 on release 1.0's routed top: SIGNOFF PASS 32 checks (tlr-eco1) with --record; 466 cells added 256 removed 0 moved; 1935 nets rerouted; own reports clean
+r16,2026-12-21,6c70167,tlr_tile,release,6,13360,3385.3,63.7,8.2,0,5.7,0,0,release 1.1: SIGNOFF PASS 29 checks with --release; tile of release 1.0
+r16,2026-12-21,6c70167,tlr,release,6,29127,7932.1,76.3,6.9,0,5.5,0,0,release 1.1: tlr-eco1 SIGNOFF PASS 33 checks with --release; release 1.0 rebuilt equal to its manifest; own reports clean; layouts equal to r15

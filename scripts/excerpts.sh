@@ -56,7 +56,7 @@ for level in $levels; do
     } > "$out/signoff_$level.txt"
 done
 
-scan=$(grep -E '^(PASS|FAIL) +[a-z-]+ |^SCAN |^SLVT share|^release check' "$log" || true)
+scan=$(grep -E '^(PASS|FAIL) [a-z-]+ |^(PASS|FAIL)  ir_sum|^SCAN |^SLVT share|^release check' "$log" || true)
 if ! grep -q '^SCAN PASS' <<< "$scan"; then
     echo "excerpts.sh: no passing scan shift test in $log" >&2
     exit 1

@@ -23,7 +23,15 @@ layout stages are unchanged, the change is held as patches in `eco/`, and
 the stages in `flow/eco1` bring the changed cones into the routed top. The
 tile is release 1.0's. Release 1.0 is commit d09bcf1.
 
-The figures below come from run r15: `signoff run signoff/tlr_eco1.toml --record` on the ECO's layouts, built from an empty build folder on this commit's scripts, with the tile's sign-off run and the project's own reports on the same layouts (`runs/r15_eco1.rst`). Runs are listed in
+Release 1.1 is commit 6c70167. The figures below come from its release run
+r16: `make signoff SIGNOFF_FLAGS=--release` on a fresh clone of that commit
+in an empty build folder, which rebuilt release 1.0 and checked it against
+release 1.0's manifest, made ECO 1, ran `signoff run --release` at the tile
+and on the ECO's top, and then the project's own reports, floorplan checks,
+Vt share, clock targets, scan shift test and IR sum, with exit status 0 in
+61 minutes (`runs/r16_release.rst`). Its layouts and figures equal those
+of run r15, the ECO's sign-off run that recorded them (`runs/r15_eco1.rst`).
+Later commits change only documents and records. Runs are listed in
 `runs/runs.csv`; records of the runs that decided something and excerpts of
 the reports are in `runs/`. Release notes are in `doc/release_notes.rst`.
 
@@ -42,12 +50,17 @@ branches, and the mutant check catches 30 of 30 and 18 of 20
 (control). The width case fails on release 1.0's RTL on its records alone,
 and the STALL_COUNT checks fail on release 1.0's RTL and on two faulty
 counters. The tile gives **SIGNOFF PASS** with 29 checks and the ECO's
-top with 32 (`tlr-eco1`). The
+top with 33 (`tlr-eco1`), both under the release bars (nothing pending,
+committed views equal to the built ones, every figure within 2% of
+`runs/signoff.csv`). The
 project's own reports on the ECO's layout are clean: pin alignment, flat
 timing, all 32 tile boundaries at SS and FF, the new endpoints, clock
 insertion and skew, the IR sum, the floorplan and scan targets and the scan
 shift test of all 20 chains with chain 16 at its new length; the seven
-planted faults of these reports are caught on the ECO's views.
+planted faults of these reports are caught on the ECO's views. `make ci`
+passed on a fresh clone of commit 6c70167 with an empty HOME (11 passed, 0
+failed, no listed miss, exit status 0, 16 minutes;
+`runs/excerpts/ci_dry_run.txt`).
 
 **Open.** Nothing is pending, and no test fails or is listed as a miss. The
 following weaknesses are known and stand within the limits:
@@ -78,7 +91,7 @@ following weaknesses are known and stand within the limits:
 
 The following table compares the statement of work's targets with the
 measured results of release 1.1. Every figure comes from the layouts of
-run r15; the run column names the check or report that gave it.
+release run r16 (equal to those of run r15); the run column names the check or report that gave it.
 The tile's figures are those of release 1.0, whose tile release 1.1 keeps.
 
 | Target | Limit | Measured | Run |
@@ -110,7 +123,7 @@ The tile's figures are those of release 1.0, whose tile release 1.1 keeps.
 | Flat timing across the hierarchy | met | setup +3.3 ps (SS), hold +5.5 ps (FF); new endpoints +6.8 ps and +19.5 ps | flat timing and new-endpoint reports, extracted |
 | Scan chains | every chain shifts | 20 chains, lengths as planned, chain 16 at 3,278 flops | `make eco-scan-test` |
 | ECO 1 frozen check | release 1.0's ports, pins, pin order, outline, placement and clock tree kept | passed; 466 cells added (at most 509), 256 removed (at most 256), 0 moved, 0 resized, 1,935 nets rerouted (at most 2,308) | sign-off frozen and goals |
-| Sign-off | SIGNOFF PASS at every level | tile SIGNOFF PASS, 29 checks; top after ECO 1 SIGNOFF PASS, 32 checks | run r15 |
+| Sign-off | SIGNOFF PASS at every level | tile SIGNOFF PASS, 29 checks; top after ECO 1 SIGNOFF PASS, 33 checks; both with `--release` | release run r16 |
 
 Both levels together hold 242,779 logic cells (`all_levels_cells`: the
 top's 29,115 and sixteen times the tile's 13,354) and place 329,303 with
@@ -160,7 +173,10 @@ The following decisions shaped the layout. Each names the run that drove it.
    mistaken for a change. New cells go into free sites beside their loads
    with every release cell locked, only new cells are sized and buffered,
    hold at the new endpoints is repaired from flat timing of both levels,
-   and only the touched nets are routed again (run r15).
+   and only the touched nets are routed again (run r15). The picture shows
+   the new gates (green) and registers (yellow) beside register file bank 0.
+
+   ![ECO 1's cells on the routed top](doc/images/tlr_eco1_close.png)
 
 
 ## 4. Building and testing
