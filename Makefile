@@ -211,134 +211,6 @@ top-picture: $(TOP_DIR)/15_finish.odb
 	    openroad -no_splash -exit scripts/picture.tcl > $(TOP_DIR)/picture.log 2>&1
 
 # ----------------------------------------------------------------------------
-# ECO 1 (release 1.1): the patched copy
-# ----------------------------------------------------------------------------
-# Release 1.0's RTL, bench, model, cases and design description stay as
-# they are. The patches in eco/ are applied, in the order of their numbers,
-# to a copy in build/eco1/src, which the ECO's synthesis and sign-off read.
-ECO_DIR     := $(BUILD)/eco1
-ECO_SRC     := $(ECO_DIR)/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_COPIED  := rtl tb model tests design.json
-
-.PHONY: eco-source eco-synth
-
-eco-source: $(ECO_SRC)/design.json
-
-$(ECO_SRC)/design.json: $(ECO_DIR)/source.stamp
-	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
-	cp -r $(ECO_COPIED) $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do patch -s -d $(ECO_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
-
-$(ECO_DIR)/source.stamp: $(ECO_PATCHES) FORCE
-	$(call write_stamp,$(ECO_PATCHES) $(shell find $(ECO_COPIED) -type f | sort))
-
-# ECO 1's width case and STALL_COUNT check, on release 1.0's RTL and on the
-# patched copy, each with the patched bench and cases. Release 1.0 must fail
-# the width case on its records and the STALL_COUNT check on that register.
-.PHONY: eco-width-release
-
-eco-width-release: eco-source
-	scripts/eco_width_release.sh $(ECO_DIR)/release
-
-# The bench's STALL_COUNT checks against two faulty counters
-.PHONY: eco-bad-counter
-
-eco-bad-counter: eco-source
-	scripts/eco_bad_counter.sh $(ECO_DIR)/bad_counter
-
-# ----------------------------------------------------------------------------
-# ECO 1: synthesis, cones and layout
-# ----------------------------------------------------------------------------
-# The patched copy is synthesised like the top. The ECO's stages start from
-# release 1.0's routed top: the patch stage places the change in a trial
-# folder for flat timing, and the ECO stage makes it again with delay cells
-# where that timing asks for them, and routes the touched nets.
-ECO_TRIAL  := $(BUILD)/eco1_trial
-ECO_START  := $(TOP_DIR)/15_finish.odb
-ECO_SCAN   := $(TOP_DIR)/7_stitch.log
-ECO_LEFS   := $(KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(KIT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef \
-              $(KIT_LEF)/fakeregfile_128x64.lef $(TILE_DIR)/tlr_tile.lef
-ECO_SCRIPTS := flow/eco1/cones.tcl flow/eco1/scan_plan.tcl
-ECO_LAYOUT  = START=$(ECO_START) CONES=$(ECO_DIR)/cones.tcl SCAN_PLAN=$(ECO_SCAN)
-eco_files   = $$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_SRC)/design.json)
-
-.PHONY: eco eco-cones eco-gds
-
-eco-synth: $(ECO_DIR)/synth.v
-
-$(ECO_DIR)/synth.v: $(ECO_DIR)/synth.stamp
-	$(call synthesize,tlr,$(TOP_SDC),$@,$(eco_files),tlr_tile,$(TOP_MACROS))
-
-$(ECO_DIR)/synth.stamp: $(ECO_SRC)/design.json tools/synth.tcl $(TOP_SDC) FORCE
-	$(call write_stamp,$(ECO_DIR)/source.stamp tools/synth.tcl $(TOP_SDC))
-
-eco-cones: $(ECO_DIR)/cones.tcl
-
-$(ECO_DIR)/cones.tcl: $(ECO_DIR)/cones.stamp
-	python3 scripts/eco_cones.py --old $(TOP_DIR)/synth.v --new $(ECO_DIR)/synth.v \
-	    --lef $(ECO_LEFS) --lib $(KIT_SS_LIBS) --out $@ --report $(ECO_DIR)/cones.txt
-
-$(ECO_DIR)/cones.stamp: $(TOP_DIR)/synth.v $(ECO_DIR)/synth.v scripts/eco_cones.py $(TILE_DIR)/tlr_tile.lef FORCE
-	$(call write_stamp,$(TOP_DIR)/synth.v $(ECO_DIR)/synth.v scripts/eco_cones.py $(TILE_DIR)/tlr_tile.lef)
-
-# Trial placement and its flat timing, at SS and FF
-$(ECO_TRIAL)/1_patch.odb: $(ECO_TRIAL)/1_patch.stamp
-	STAGE=1_patch $(ECO_LAYOUT) $(call layout,$(ECO_TRIAL),flow/eco1/patch.tcl,$(ECO_TRIAL)/1_patch.log,flow/top)
-
-$(ECO_TRIAL)/1_patch.stamp: $(ECO_START) $(ECO_DIR)/cones.tcl flow/eco1/patch.tcl $(ECO_SCRIPTS) $(TOP_SHARED) FORCE
-	$(call write_stamp,$(ECO_START) $(ECO_SCAN) $(ECO_DIR)/cones.tcl flow/eco1/patch.tcl $(ECO_SCRIPTS) $(TOP_SHARED))
-
-$(ECO_TRIAL)/reports/eco_endpoints_FF.txt: $(ECO_TRIAL)/1_patch.odb scripts/eco_endpoints.tcl $(TILE_DIR)/final.gds
-	rm -f $(ECO_TRIAL)/final.v $(ECO_TRIAL)/final.spef
-	TOP_DIR=$(ECO_TRIAL) REPORT_DIR=$(ECO_TRIAL)/reports CONES=$(ECO_DIR)/cones.tcl \
-	    LAYOUT_SESSION='$(report_session)' scripts/run_reports.sh eco_endpoints > $(ECO_TRIAL)/reports.log 2>&1 || \
-	    { tail -5 $(ECO_TRIAL)/reports.log; exit 1; }
-
-# The ECO, then fill, checks and extraction as in the release's last stage
-ECO_TIMING := $(ECO_TRIAL)/reports/eco_endpoints_SS.txt $(ECO_TRIAL)/reports/eco_endpoints_FF.txt
-
-$(ECO_DIR)/2_eco.odb: $(ECO_DIR)/2_eco.stamp
-	STAGE=2_eco $(ECO_LAYOUT) FLAT_ENDPOINTS_SS=$(word 1,$(ECO_TIMING)) FLAT_ENDPOINTS_FF=$(word 2,$(ECO_TIMING)) \
-	    $(call layout,$(ECO_DIR),flow/eco1/eco.tcl,$(ECO_DIR)/2_eco.log,flow/top)
-
-$(ECO_DIR)/2_eco.stamp: $(ECO_START) $(ECO_DIR)/cones.tcl flow/eco1/eco.tcl $(ECO_SCRIPTS) $(ECO_TRIAL)/reports/eco_endpoints_FF.txt $(TOP_SHARED) FORCE
-	$(call write_stamp,$(ECO_START) $(ECO_SCAN) $(ECO_DIR)/cones.tcl flow/eco1/eco.tcl $(ECO_SCRIPTS) $(ECO_TIMING) $(TOP_SHARED))
-
-$(ECO_DIR)/3_finish.odb: $(ECO_DIR)/3_finish.stamp
-	STAGE=3_finish PREVIOUS=$(ECO_DIR)/2_eco.odb $(call layout,$(ECO_DIR),flow/finish.tcl,$(ECO_DIR)/3_finish.log,flow/top)
-
-$(ECO_DIR)/3_finish.stamp: $(ECO_DIR)/2_eco.odb flow/finish.tcl $(TOP_SHARED) FORCE
-	$(call write_stamp,$(ECO_DIR)/2_eco.odb flow/finish.tcl $(TOP_SHARED))
-
-eco: $(ECO_DIR)/3_finish.odb
-
-eco-gds: $(ECO_DIR)/final.gds
-
-# Pictures of the ECO's cells on the routed top: the strip and a close-up
-.PHONY: eco-picture
-
-eco-picture: $(ECO_DIR)/3_finish.odb scripts/eco_picture.tcl
-	@mkdir -p $(ECO_DIR)/pictures
-	QT_QPA_PLATFORM=offscreen DEF=$(ECO_DIR)/final.def IMAGE=$(ECO_DIR)/pictures/tlr_eco1_cells.png AREA="55 0 320 50" \
-	    LEFS="$(KIT_LEF)/fakeregfile_128x64.lef $(TILE_DIR)/tlr_tile.lef" \
-	    openroad -gui -no_splash -exit scripts/eco_picture.tcl > $(ECO_DIR)/pictures/cells.log 2>&1
-	QT_QPA_PLATFORM=offscreen DEF=$(ECO_DIR)/final.def IMAGE=$(ECO_DIR)/pictures/tlr_eco1_close.png AREA="96 0 136 16" \
-	    LEFS="$(KIT_LEF)/fakeregfile_128x64.lef $(TILE_DIR)/tlr_tile.lef" \
-	    openroad -gui -no_splash -exit scripts/eco_picture.tcl > $(ECO_DIR)/pictures/close.log 2>&1
-
-# The frozen check's exceptions, from the ECO stage
-.PHONY: eco-frozen
-
-eco-frozen: $(ECO_DIR)/frozen.toml
-
-$(ECO_DIR)/frozen.toml: $(ECO_DIR)/2_eco.odb scripts/eco_frozen.py
-	python3 scripts/eco_frozen.py $(ECO_DIR)/removed_cells.txt $(ECO_DIR)/cones.tcl $@
-
-$(ECO_DIR)/final.gds: $(ECO_DIR)/3_finish.odb $(TILE_DIR)/final.gds
-	$(call stream,$(ECO_DIR),tlr,$(KIT_LEFS) $(KIT_LEF)/fakeregfile_128x64.lef $(TILE_DIR)/tlr_tile.lef,$(KIT_GDS) $(TILE_DIR)/final.gds,fakeregfile.*)
-
-# ----------------------------------------------------------------------------
 # Scan shift test
 # ----------------------------------------------------------------------------
 # A pattern through each of the 20 chains of the routed top and its sixteen
@@ -364,9 +236,8 @@ scan-test: $(SCAN_TOP) $(SCAN_TILE) $(SCAN_TOP_PLAN) $(SCAN_TILE_PLAN)
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-# The model tests, the bench, coverage and mutants, the model tests, lock,
-# design and bench checks of ECO 1's patched copy, the tile through placement with
-# its floorplan and scan targets, both levels' constraints (the top's on its
+# The model tests, the bench, coverage and mutants, the tile through
+# placement with its floorplan and scan targets, both levels' constraints (the top's on its
 # synthesised netlist, without the tile's views) and the proof of the placed
 # tile's netlist. The checks of the RTL and the layout steps run side by
 # side, each group in order; every step runs whatever failed before it, and
@@ -384,10 +255,7 @@ ci:
 	    else echo failed > $(CI_DIR)/$$name.status; echo "FAIL $$name (see $(CI_DIR)/$$name.log)"; fi; }; \
 	{ step model      python3 -m pytest -q -p no:cacheprovider model; \
 	  step top-bench  signoff run signoff/tlr.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_tlr -j 4; \
-	  step tile-bench signoff run signoff/tlr_tile.toml --only lock,design,bench --out $(BUILD)/signoff/ci_tlr_tile -j 4; \
-	  step eco-source $(MAKE) --no-print-directory eco-source; \
-	  step eco-model  python3 -m pytest -q -p no:cacheprovider $(ECO_SRC)/model; \
-	  step eco-bench  signoff run signoff/tlr_eco1.toml --only lock,design,bench --out $(BUILD)/signoff/ci_tlr_eco1 -j 4; } & \
+	  step tile-bench signoff run signoff/tlr_tile.toml --only lock,design,bench --out $(BUILD)/signoff/ci_tlr_tile -j 4; } & \
 	{ step tile-place $(MAKE) --no-print-directory tile-repair; \
 	  step tile-check $(MAKE) --no-print-directory tile-check; \
 	  step tile-early $(MAKE) --no-print-directory tile-early; \
@@ -401,12 +269,9 @@ ci:
 # ----------------------------------------------------------------------------
 # Reports, sign-off and hand-off
 # ----------------------------------------------------------------------------
-# The project's own reports read both levels' final netlists and parasitics.
-# The targets without a prefix judge release 1.0's top; those with eco-
-# judge the top after ECO 1, with the sign-off run's own views where it has
-# run. The tile is the same in both.
-.PHONY: reports alignment neighbours ir-sum signoff handoff handoff-1.0 release-1.0-check
-.PHONY: eco-reports eco-alignment eco-neighbours eco-ir-sum eco-check eco-clock eco-vt eco-scan-test
+# The project's own reports read both levels' final netlists and parasitics,
+# with the sign-off runs' own views where they have run.
+.PHONY: reports alignment neighbours ir-sum signoff handoff
 
 reports: $(TILE_DIR)/final.gds $(TOP_DIR)/final.gds
 	LAYOUT_SESSION='$(report_session)' TILE_SIGNOFF=$(BUILD)/signoff/tlr_tile TOP_SIGNOFF=$(BUILD)/signoff/tlr \
@@ -422,99 +287,44 @@ alignment:
 neighbours:
 	LAYOUT_SESSION='$(report_session)' scripts/run_reports.sh neighbour_report
 
-ECO_SIGNOFF  := $(BUILD)/signoff/tlr-eco1
-ECO_REPORTS  := TOP_DIR=$(ECO_DIR) REPORT_DIR=$(ECO_DIR)/reports CONES=$(ECO_DIR)/cones.tcl
-
-eco-reports: $(TILE_DIR)/final.gds $(ECO_DIR)/final.gds
-	$(ECO_REPORTS) LAYOUT_SESSION='$(report_session)' TILE_SIGNOFF=$(BUILD)/signoff/tlr_tile TOP_SIGNOFF=$(ECO_SIGNOFF) \
-	    scripts/run_reports.sh alignment_report flat_timing neighbour_report clock_report eco_endpoints
-
-eco-ir-sum:
-	python3 scripts/ir_sum.py $(ECO_SIGNOFF)/report.json $(BUILD)/signoff/tlr_tile/report.json
-
-eco-alignment:
-	$(ECO_REPORTS) scripts/run_reports.sh alignment_report
-
-eco-neighbours:
-	$(ECO_REPORTS) LAYOUT_SESSION='$(report_session)' scripts/run_reports.sh neighbour_report
-
-# Floorplan targets, Vt share and clock targets on the ECO's routed top
-eco-check: $(ECO_DIR)/3_finish.odb
-	LEVEL=top DEF=$(ECO_DIR)/final.def LEFS="$(KIT_LEF)/fakeregfile_128x64.lef $(TILE_DIR)/tlr_tile.lef" \
-	    openroad -no_splash -exit scripts/check_floorplan.tcl 2>&1 | grep -E '^(PASS|FAIL)'
-
-eco-vt: $(ECO_DIR)/3_finish.odb
-	tclsh scripts/vt_share.tcl $(ECO_DIR)/final.def
-
-eco-clock: $(ECO_DIR)/3_finish.odb
-	FINAL=3_finish $(call layout,$(ECO_DIR),scripts/clock_targets.tcl,$(ECO_DIR)/clock_targets.log,flow/top) || \
-	    { grep -E '^(PASS|FAIL)? ' $(ECO_DIR)/clock_targets.log; exit 1; }
-	grep -E '^(PASS|FAIL)? ' $(ECO_DIR)/clock_targets.log
-
-# The scan shift test of the ECO's netlist, with the extended chain's length.
-# Like scan-test it reads the views as they stand and builds nothing, so
-# that a fault planted in them is what it tests.
-eco-scan-test:
-	$(MAKE) --no-print-directory scan-test SCAN_DIR=$(BUILD)/eco1_scan SCAN_TOP=$(ECO_DIR)/final.v SCAN_TOP_PLAN=$(ECO_DIR)/stitch.log
-
-# Release 1.0's hand-off views, rebuilt, against the manifest of release 1.0
-release-1.0-check: handoff-1.0-views
-	scripts/release_check.sh handoff/release-1.0/manifest.txt $(HANDOFF_10_VIEWS)
-
-# Every level from a clean checkout to GDS and its hand-off views: release
-# 1.0, checked against its manifest, then ECO 1 on its routed top. The
-# sign-off command then runs at the tile and on the ECO's top, and the
-# project's own reports and scan test on the ECO's layout. The views are
-# built first, because the sign-off compares the committed copies in
-# handoff/ with them.
+# Every level from a clean checkout to GDS and its hand-off views, then the
+# sign-off command at each level, tile first, and the project's own reports
+# and scan test. The views are built first, because the sign-off compares
+# the committed copies in handoff/ with them.
 # SIGNOFF_FLAGS passes --record or --release to both runs; SIGNOFF_JOBS sets
 # the number of checks that each run takes at once (it changes no result).
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS  ?= 8
 
-signoff: tile-gds tile-abstract top-gds release-1.0-check eco-gds eco-frozen handoff-views
+signoff: tile-gds tile-abstract top-gds handoff-views
 	signoff run signoff/tlr_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
-	signoff run signoff/tlr_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
-	$(MAKE) --no-print-directory eco-reports tile-check eco-check eco-vt eco-clock eco-scan-test eco-ir-sum
+	signoff run signoff/tlr.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory reports tile-check top-check top-vt top-clock scan-test ir-sum
 
 # ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
-# make handoff writes release 1.1's views to build/handoff: the tile's and
-# those of the top after ECO 1. The small text views (the tile's LEF and
-# Liberty, the top's SDC of each mode) are copied to handoff/ and committed,
-# and the manifest there lists every view with its size and checksum.
-# make handoff-1.0 writes release 1.0's top views to build/handoff-1.0, with
-# its committed copies and manifest in handoff/release-1.0.
-# ASAP7 has one set of extraction rules, so the parasitics of the three
-# corners are one extraction under three names.
+# make handoff writes the views to build/handoff. The small text views (the
+# tile's LEF and Liberty, the top's SDC of each mode) are copied to handoff/
+# and committed, and the manifest there lists every view with its size and
+# checksum. The views and manifests of releases 1.0 and 1.1 stay in
+# handoff/release-1.0 and handoff/release-1.1 as records; each is rebuilt
+# from its own commit. ASAP7 has one set of extraction rules, so the
+# parasitics of the three corners are one extraction under three names.
 HANDOFF_DIR     := $(BUILD)/handoff
-HANDOFF_10_DIR  := $(BUILD)/handoff-1.0
 HANDOFF_CORNERS := ss tt ff
+HANDOFF_SMALL   := $(HANDOFF_DIR)/tlr_tile.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/tlr_tile_$(corner).lib) \
+                   $(HANDOFF_DIR)/tlr_func.sdc $(HANDOFF_DIR)/tlr_shift.sdc
+HANDOFF_LARGE   := $(foreach level,tlr tlr_tile,$(HANDOFF_DIR)/$(level).gds $(HANDOFF_DIR)/$(level).v $(HANDOFF_DIR)/$(level)_physical.v \
+                     $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(level)_$(corner).spef))
 
-tile_views  = $(1)/tlr_tile.lef $(foreach corner,$(HANDOFF_CORNERS),$(1)/tlr_tile_$(corner).lib)
-large_views = $(1)/$(2).gds $(1)/$(2).v $(1)/$(2)_physical.v $(foreach corner,$(HANDOFF_CORNERS),$(1)/$(2)_$(corner).spef)
-
-HANDOFF_SMALL    := $(call tile_views,$(HANDOFF_DIR)) $(HANDOFF_DIR)/tlr_func.sdc $(HANDOFF_DIR)/tlr_shift.sdc
-HANDOFF_LARGE    := $(call large_views,$(HANDOFF_DIR),tlr) $(call large_views,$(HANDOFF_DIR),tlr_tile)
-HANDOFF_10_SMALL := $(HANDOFF_10_DIR)/tlr_func.sdc $(HANDOFF_10_DIR)/tlr_shift.sdc
-HANDOFF_10_VIEWS := $(call tile_views,$(HANDOFF_DIR)) $(HANDOFF_10_SMALL) \
-                    $(call large_views,$(HANDOFF_10_DIR),tlr) $(call large_views,$(HANDOFF_DIR),tlr_tile)
-
-.PHONY: handoff-views handoff-1.0-views
+.PHONY: handoff-views
 
 handoff-views: $(HANDOFF_SMALL) $(HANDOFF_LARGE)
 
-handoff-1.0-views: $(HANDOFF_10_VIEWS)
-
 handoff: handoff-views scripts/handoff_manifest.sh scripts/gds_digest.py
 	cp $(HANDOFF_SMALL) handoff/
-	RELEASE=1.1 scripts/handoff_manifest.sh $(HANDOFF_SMALL) $(HANDOFF_LARGE) > handoff/manifest.txt
-
-handoff-1.0: handoff-1.0-views scripts/handoff_manifest.sh scripts/gds_digest.py
-	mkdir -p handoff/release-1.0
-	cp $(HANDOFF_10_SMALL) handoff/release-1.0/
-	COMMITTED=handoff/release-1.0 RELEASE=1.0 scripts/handoff_manifest.sh $(HANDOFF_10_VIEWS) > handoff/release-1.0/manifest.txt
+	RELEASE=1.2 scripts/handoff_manifest.sh $(HANDOFF_SMALL) $(HANDOFF_LARGE) > handoff/manifest.txt
 
 # Tile abstract and timing views, under the project's banner
 $(HANDOFF_DIR)/tlr_tile.lef: $(TILE_DIR)/tlr_tile.lef scripts/handoff_header.tcl
@@ -525,43 +335,38 @@ $(HANDOFF_DIR)/tlr_tile_%.lib: $(TILE_DIR)/tlr_tile_%.lib scripts/handoff_header
 	@mkdir -p $(@D)
 	tclsh scripts/handoff_header.tcl $< $@ "timing view of the tile partition, corner $*"
 
+# Top constraints of each mode, standing alone
+$(HANDOFF_DIR)/tlr_%.sdc: constraints/tlr_%.sdc $(TOP_DIR)/15_finish.odb $(TILE_VIEWS) \
+                          scripts/handoff_sdc.tcl scripts/handoff_header.tcl
+	@mkdir -p $(@D)
+	FINAL=15_finish MODE=$* OUT=$(TOP_DIR)/handoff_$*.sdc $(call layout,$(TOP_DIR),scripts/handoff_sdc.tcl,$(TOP_DIR)/handoff_$*.log,flow/top)
+	tclsh scripts/handoff_header.tcl $(TOP_DIR)/handoff_$*.sdc $@ "top constraints, mode $*" \
+	    "The reason for each exception is given in constraints/tlr_$*.sdc."
+
+# Netlists with and without physical cells
+$(HANDOFF_DIR)/tlr.v $(HANDOFF_DIR)/tlr_physical.v &: $(TOP_DIR)/15_finish.odb scripts/handoff_netlist.tcl
+	@mkdir -p $(@D)
+	STAGE=15_finish NETLIST=$(HANDOFF_DIR)/tlr.v PHYSICAL=$(HANDOFF_DIR)/tlr_physical.v \
+	    $(call layout,$(TOP_DIR),scripts/handoff_netlist.tcl,$(TOP_DIR)/handoff_netlist.log,flow/top)
+
 $(HANDOFF_DIR)/tlr_tile.v $(HANDOFF_DIR)/tlr_tile_physical.v &: $(TILE_DIR)/15_finish.odb scripts/handoff_netlist.tcl
 	@mkdir -p $(@D)
 	STAGE=15_finish NETLIST=$(HANDOFF_DIR)/tlr_tile.v PHYSICAL=$(HANDOFF_DIR)/tlr_tile_physical.v \
 	    $(call layout,$(TILE_DIR),scripts/handoff_netlist.tcl,$(TILE_DIR)/handoff_netlist.log,flow/tile)
 
+# Layouts (the top's with the sixteen tiles merged) and parasitics
+$(HANDOFF_DIR)/tlr.gds: $(TOP_DIR)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
 $(HANDOFF_DIR)/tlr_tile.gds: $(TILE_DIR)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
+$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/tlr_$(corner).spef): $(TOP_DIR)/15_finish.odb
+	@mkdir -p $(@D)
+	cp $(TOP_DIR)/final.spef $@
+
 $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/tlr_tile_$(corner).spef): $(TILE_DIR)/15_finish.odb
 	@mkdir -p $(@D)
 	cp $(TILE_DIR)/final.spef $@
-
-# $(call top_views,OUT_DIR,LEVEL_DIR,FINAL_STAGE,RELEASE): the top's views of
-# one release: constraints of each mode standing alone, netlists with and
-# without physical cells, the layout with the sixteen tiles merged, and the
-# parasitics
-define top_views
-$(1)/tlr_%.sdc: constraints/tlr_%.sdc $(2)/$(3).odb $(TILE_VIEWS) scripts/handoff_sdc.tcl scripts/handoff_header.tcl
-	@mkdir -p $$(@D)
-	FINAL=$(3) MODE=$$* OUT=$(2)/handoff_$$*.sdc $$(call layout,$(2),scripts/handoff_sdc.tcl,$(2)/handoff_$$*.log,flow/top)
-	tclsh scripts/handoff_header.tcl $(2)/handoff_$$*.sdc $$@ "top constraints, mode $$*$(4)" \
-	    "The reason for each exception is given in constraints/tlr_$$*.sdc."
-
-$(1)/tlr.v $(1)/tlr_physical.v &: $(2)/$(3).odb scripts/handoff_netlist.tcl
-	@mkdir -p $$(@D)
-	STAGE=$(3) NETLIST=$(1)/tlr.v PHYSICAL=$(1)/tlr_physical.v \
-	    $$(call layout,$(2),scripts/handoff_netlist.tcl,$(2)/handoff_netlist.log,flow/top)
-
-$(1)/tlr.gds: $(2)/final.gds
-	@mkdir -p $$(@D)
-	cp $$< $$@
-
-$(foreach corner,$(HANDOFF_CORNERS),$(1)/tlr_$(corner).spef): $(2)/$(3).odb
-	@mkdir -p $$(@D)
-	cp $(2)/final.spef $$@
-endef
-
-$(eval $(call top_views,$(HANDOFF_10_DIR),$(TOP_DIR),15_finish,))
-$(eval $(call top_views,$(HANDOFF_DIR),$(ECO_DIR),3_finish,$(comma) release 1.1))

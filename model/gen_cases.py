@@ -955,9 +955,72 @@ def case_untouched():
     return case
 
 
+def case_min_width():
+    case = Case("min_width", "points and lines of width 0, 0.5, 0.9375, 1 and 1.5 pixels beside tile column "
+                "and band boundaries, where the minimum width of one pixel moves the first or last column "
+                "or band, and triangles beside them", 1919)
+
+    # Each primitive lies beside a tile boundary, offset from it by the
+    # sixteenths below, so that the clamp of LINE_WIDTH to 0x010 at commit
+    # moves its first column (point and steep line) or band (shallow line)
+    # across the boundary. At 0.9375 only the low half-width changes (7
+    # against 8 sixteenths), so that case sits on the low edge. Width 1.5 is
+    # above the minimum and keeps its own half-widths.
+    placements = ((0x000, -5), (0x008, -5), (0x00F, 7), (0x010, 7), (0x018, 11))
+    wanted = []
+    sequence = 0
+    draw = 0
+
+    def expect(bands, columns):
+        nonlocal sequence
+        for band in sorted(range(bands[0], bands[1] + 1), key=lambda number: (number % tlr.TILES, number)):
+            wanted.append(tlr.pack_record(band, tlr.Slot(True, columns[0], columns[1], draw, sequence,
+                                                          sequence + 1, 1, False), True))
+        sequence += 1
+
+    for index, (width, offset) in enumerate(placements):
+        case.commit(line_width=width)
+        used = max(width, tlr.MIN_LINE_WIDTH)
+        low = used >> 1
+        high = used - low
+
+        # point and steep line at column boundaries 1 + 4i and 3 + 4i
+        for kind, boundary in (("point", 1 + 4 * index), ("line", 3 + 4 * index)):
+            band = 2 + 4 * index
+            x = 512 * boundary + offset
+            draw += 1
+            if kind == "point":
+                case.point(draw, (x, 512 * band + 256))
+            else:
+                case.line(draw, (x, 512 * band + 64), (x, 512 * band + 448))
+            expect((band, band), ((x - low) >> 9, (x + high) >> 9))
+            case.draw_end()
+
+        # shallow line at band boundary 21 + 4i
+        boundary = 21 + 4 * index
+        y = 512 * boundary + offset
+        left = 512 * (1 + 4 * index) + 64
+        right = 512 * (2 + 4 * index) + 448
+        draw += 1
+        case.line(draw, (left, y), (right, y))
+        expect(((y - low) >> 9, (y + high) >> 9), (left >> 9, right >> 9))
+        case.draw_end()
+
+        # triangle with a vertex on the same boundary, which no width moves
+        draw += 1
+        case.triangle(draw, (512 * (3 + 4 * index), 512 * 30 + 64), (512 * (3 + 4 * index) + 400, 512 * 30 + 64),
+                      (512 * (3 + 4 * index), 512 * 30 + 400))
+        expect((30, 30), (3 + 4 * index, 3 + 4 * index))
+        case.draw_end()
+
+    case.wanted = [wanted]
+    return case
+
+
 CASES = (case_workload, case_backpressure, case_small_draws, case_edges, case_commit,
          case_one_band, case_reset, case_one_column, case_draw_rate, case_tall, case_peak_flush, case_drop_gap,
-         case_free_tile, case_margin, case_flat_edges, case_wide_caps, case_multi_step, case_untouched)
+         case_free_tile, case_margin, case_flat_edges, case_wide_caps, case_multi_step, case_untouched,
+         case_min_width)
 
 
 # ============================================================================

@@ -522,6 +522,81 @@ def test_reset_restores_configuration_and_sequence():
 
 
 # ============================================================================
+# Minimum line width
+# ============================================================================
+
+
+@pytest.mark.parametrize("width", [0x000, 0x008, 0x00F, 0x010, 0x018, 0xFFF])
+def test_line_width_reads_back_as_written(width):
+    model = configured(line_width=width)
+    assert model.read(tlr.REG_LINE_WIDTH) == width
+    assert model.active.line_width == max(width, 0x010)
+    model.reset(1)
+    assert model.read(tlr.REG_LINE_WIDTH) == 0x010
+
+
+# Point at (x, 3.5 bands): the clamp to 16 sixteenths at commit moves its
+# first or last column across the boundary at 512 (1 pixel is 16 units)
+@pytest.mark.parametrize("width, x, first, last", [
+    (0x000, 507, 0, 1),                                     # 499 to 515; unclamped 507 alone
+    (0x008, 507, 0, 1),                                     # 499 to 515; unclamped 503 to 511
+    (0x00F, 519, 0, 1),                                     # 511 to 527; unclamped 512 to 527
+    (0x010, 519, 0, 1),
+    (0x018, 523, 0, 1),                                     # 511 to 535, its own width
+    (0x010, 523, 1, 1),
+])
+def test_minimum_width_of_points_and_steep_lines(width, x, first, last):
+    model = configured(line_width=width)
+    model.primitive(tlr.point_word(1, (x, 1792)))
+    model.primitive(tlr.line_word(2, (x, 1600), (x, 1980)))
+    model.primitive(tlr.draw_end_word())
+    assert model.segments[0] == [record(3, first, last, 1, 0, 1, closed=1),
+                                 record(3, first, last, 2, 1, 1, closed=1)]
+
+
+@pytest.mark.parametrize("width, y, bands", [
+    (0x000, 507, [0, 1]), (0x008, 507, [0, 1]), (0x00F, 519, [0, 1]), (0x010, 519, [0, 1]),
+    (0x018, 523, [0, 1]), (0x010, 523, [1]),
+])
+def test_minimum_width_of_shallow_lines(width, y, bands):
+    model = configured(line_width=width)
+    model.primitive(tlr.line_word(1, (600, y), (1400, y)))
+    model.primitive(tlr.draw_end_word())
+    assert model.segments[0] == [record(band, 1, 2, 1, 0, 1, closed=1) for band in bands]
+
+
+def test_expansion_itself_is_not_clamped():
+    primitive = tlr.Primitive(tlr.KIND_POINT, 0, (519, 0, 0), (1792, 0, 0), (0, 0, 0))
+    vertices, _ = tlr.expand(primitive, 0x00F)
+    assert vertices[0] == (512, 1785)
+
+
+@pytest.mark.parametrize("width", [0x000, 0x008, 0x00F])
+def test_triangles_ignore_the_width(width):
+    triangle = tlr.triangle_word(1, (512, 1600), (900, 1600), (512, 1980))
+    narrow = configured(line_width=width)
+    wide = configured(line_width=0xFFF)
+    for model in (narrow, wide):
+        model.primitive(triangle)
+        model.primitive(tlr.draw_end_word())
+    assert narrow.segments == wide.segments == [[record(3, 1, 1, 1, 0, 1, closed=1)]]
+
+
+def test_commit_clamps_only_the_set_it_fills():
+    # the point before the commit keeps the reset width; LINE_WIDTH 0 reads back
+    model = tlr.Tiler()
+    model.write(tlr.REG_LINE_WIDTH, 0)
+    model.primitive(tlr.point_word(1, (519, 1792)))
+    assert model.read(tlr.REG_LINE_WIDTH) == 0
+    model.write(tlr.REG_COMMIT, 0)
+    model.write(tlr.REG_LINE_WIDTH, 0x00F)
+    model.primitive(tlr.point_word(2, (507, 1792)))
+    model.primitive(tlr.draw_end_word())
+    assert model.segments[0] == [record(3, 0, 1, 1, 0, 1, closed=1), record(3, 0, 1, 2, 1, 1, closed=1)]
+    assert model.read(tlr.REG_STALL_COUNT) == 0
+
+
+# ============================================================================
 # Stimulus, statistics and the band check
 # ============================================================================
 

@@ -44,9 +44,11 @@ REG_LINE_WIDTH   = 0x01C
 REG_PRIM_COUNT   = 0x020
 REG_DROP_COUNT   = 0x024
 REG_RECORD_COUNT = 0x028
+REG_STALL_COUNT  = 0x02C
 
-ID_VALUE     = 0x544C5201
-STATUS_IDLE  = 0x00000001
+ID_VALUE       = 0x544C5201
+STATUS_IDLE    = 0x00000001
+MIN_LINE_WIDTH = 0x010
 
 # shadowed registers: field of the configuration set, writable bits
 SHADOW_REGISTERS = {
@@ -78,7 +80,8 @@ SHADOW_REGISTERS = {
 #       and idle cycles for the next dispatched item. A reset discards it.
 # OP-6  The model has no timing. STATUS reads as idle, and RECORD_COUNT as
 #       the records flushed since reset, its value once the block is idle
-#       after a draw end.
+#       after a draw end. STALL_COUNT depends on timing alone, so the model
+#       reads it as 0 and the testbench keeps its own count.
 
 # ============================================================================
 # Number helpers
@@ -230,6 +233,12 @@ class ConfigSet:
 
     def copy(self):
         return ConfigSet(self.sequence, self.screen, self.scissor_x, self.scissor_y, self.line_width)
+
+    # Lines and points take at least one pixel. The shadow keeps the value written.
+    def committed(self):
+        active = self.copy()
+        active.line_width = max(self.line_width, MIN_LINE_WIDTH)
+        return active
 
 
 def bound(vertices, config):
@@ -481,7 +490,7 @@ class Tiler:
     def write(self, address, data):
         address &= 0xFFC
         if address == REG_COMMIT:
-            self.active = self.shadow.copy()
+            self.active = self.shadow.committed()
             # open point OP-4
             if self.sequence_written:
                 self.sequence = self.shadow.sequence
@@ -506,6 +515,7 @@ class Tiler:
             REG_PRIM_COUNT:   self.prim_count & MASK32,
             REG_DROP_COUNT:   self.drop_count & MASK32,
             REG_RECORD_COUNT: self.record_count & MASK32,
+            REG_STALL_COUNT:  0,
         }
         return values.get(address, 0)
 

@@ -80,6 +80,7 @@ module tlr
   logic [31:0]              prim_count;
   logic [31:0]              drop_count;
   logic [31:0]              record_count;
+  logic [31:0]              stall_count;
 
   tlr_axi u_axi (
     .aclk              (aclk),
@@ -108,6 +109,7 @@ module tlr
     .prim_count        (prim_count),
     .drop_count        (drop_count),
     .record_count      (record_count),
+    .stall_count       (stall_count),
     .epoch             (epoch),
     .seq_load          (seq_load),
     .seq_load_value    (seq_load_value),
@@ -158,7 +160,8 @@ module tlr
     .head_seq_loaded (head_seq_loaded),
     .epoch_held      (in_epoch_held),
     .empty           (in_empty),
-    .prim_count      (prim_count)
+    .prim_count      (prim_count),
+    .stall_count     (stall_count)
   );
 
   // ==========================================================================

@@ -35,6 +35,7 @@ module tlr_axi
   input  logic [31:0]              prim_count,
   input  logic [31:0]              drop_count,
   input  logic [31:0]              record_count,
+  input  logic [31:0]              stall_count,
 
   // Configuration sets and epoch
   output logic                     epoch,
@@ -63,8 +64,11 @@ module tlr_axi
   localparam logic [9:0] ADDR_PRIM_COUNT   = 10'h008;
   localparam logic [9:0] ADDR_DROP_COUNT   = 10'h009;
   localparam logic [9:0] ADDR_RECORD_COUNT = 10'h00A;
+  localparam logic [9:0] ADDR_STALL_COUNT  = 10'h00B;
 
   localparam logic [31:0] BLOCK_ID = 32'h544C_5201;
+
+  localparam logic [11:0] MIN_LINE_WIDTH = 12'h010;
 
   // Bits 31:28 belong to no field
   function automatic logic [27:0] merge (input logic [27:0] current,
@@ -210,9 +214,13 @@ module tlr_axi
   // --------------------------------------------------------------------------
   // The commit overwrites the set that items of the older epoch read, so it
   // waits until none of them is left ahead of the bound register.
-  logic old_held;
+  logic        old_held;
+  logic [11:0] committed_line_width;
 
   assign old_held    = in_epoch_held[!epoch] || expand_epoch_held[!epoch];
+
+  // LINE_WIDTH reads back as written; lines and points take at least one pixel
+  assign committed_line_width = (shadow_line_width < MIN_LINE_WIDTH) ? MIN_LINE_WIDTH : shadow_line_width;
   assign commit_fire = commit_pending && !old_held;
 
   always_ff @(posedge aclk) begin
@@ -241,7 +249,7 @@ module tlr_axi
       epoch                  <= !epoch;
       seq_load               <= shadow_seq_written;
       seq_load_value         <= shadow_seq;
-      line_width[!epoch]     <= shadow_line_width;
+      line_width[!epoch]     <= committed_line_width;
       width_m1[!epoch]       <= shadow_width_m1;
       height_m1[!epoch]      <= shadow_height_m1;
       scissor_x0[!epoch]     <= shadow_x0;
@@ -286,6 +294,7 @@ module tlr_axi
       ADDR_PRIM_COUNT:   read_value = prim_count;
       ADDR_DROP_COUNT:   read_value = drop_count;
       ADDR_RECORD_COUNT: read_value = record_count;
+      ADDR_STALL_COUNT:  read_value = stall_count;
       default:           read_value = '0;
     endcase
   end

@@ -35,7 +35,8 @@ module tlr_in
   // Status
   output logic [1:0]               epoch_held,
   output logic                     empty,
-  output logic [31:0]              prim_count
+  output logic [31:0]              prim_count,
+  output logic [31:0]              stall_count
 );
 
   // Primitive fields below the reserved bits, in the order of prim_t
@@ -201,6 +202,26 @@ module tlr_in
       prim_count <= '0;
     end else begin
       prim_count <= prim_count + 32'(taken);
+    end
+  end
+
+  // STALL_COUNT
+  // Counting starts at the first edge after reset at which prim_ready is
+  // high, so the edges of the internal reset stretch are never counted. A
+  // stalled edge is registered before it is counted, as a taken beat is for
+  // PRIM_COUNT, since prim_valid arrives 400 ps into the cycle.
+  logic stall_armed;
+  logic stalled;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stall_armed <= 1'b0;
+      stalled     <= 1'b0;
+      stall_count <= '0;
+    end else begin
+      stall_armed <= stall_armed || prim_ready;
+      stalled     <= prim_valid && !prim_ready && stall_armed;
+      stall_count <= stall_count + 32'(stalled);
     end
   end
 

@@ -12,7 +12,8 @@
 # the lines of the log that state a check's result are kept, with a line
 # that names the run. LEVELS names the sign-off configurations (release
 # 1.0's by default), REPORTS the folder of the own reports and OUT the
-# folder of the excerpts.
+# folder of the excerpts. Paths in the build folder are quoted relative to
+# the project (build/...), whatever folder the run's build link named.
 
 set -euo pipefail
 
@@ -25,13 +26,16 @@ levels=${LEVELS:-tlr_tile tlr}
 reports=${REPORTS:-$build/reports}
 mkdir -p "$out"
 
+
+# $(relative): the run's build folder, and the folder that its link names,
+# as build/
+real_build=$(realpath "$build")
+relative() {
+    sed -e "s|\.\./\.\.$real_build/|build/|g" -e "s|$real_build/|build/|g" -e "s|$build/|build/|g"
+}
+
 for report in alignment flat_timing_SS flat_timing_FF neighbour_SS neighbour_FF clock_SS clock_FF; do
-    cp "$reports/$report.txt" "$out/$report.txt"
-done
-for report in eco_endpoints_SS eco_endpoints_FF; do
-    if [ -f "$reports/$report.txt" ]; then
-        cp "$reports/$report.txt" "$out/$report.txt"
-    fi
+    relative < "$reports/$report.txt" > "$out/$report.txt"
 done
 
 # $(signoff_block LEVEL): from the run's command line to its verdict
@@ -52,7 +56,7 @@ for level in $levels; do
     {
         echo "Output of make signoff's run of $level on commit $commit (run $run)."
         echo
-        echo "$block"
+        echo "$block" | relative
     } > "$out/signoff_$level.txt"
 done
 
@@ -64,5 +68,5 @@ fi
 {
     echo "Output of make signoff's release check, floorplan checks, Vt share, clock targets and scan shift test on commit $commit (run $run)."
     echo
-    echo "$scan"
+    echo "$scan" | relative
 } > "$out/scan_test.txt"

@@ -119,11 +119,10 @@ needs   = ["build/tlr/final.v", "build/tlr_tile/final.v"]
 # Hand-off views
 # ----------------------------------------------------------------------------
 # The top's constraints of each mode, written to stand alone, are committed
-# in handoff/release-1.0 and equal the ones that make handoff-1.0 builds
-# from the routed top.
+# in handoff/ and equal the ones that make handoff builds from the routed top.
 [[rebuilt]]
-committed = "handoff/release-1.0/tlr_*.sdc"
-built     = "build/handoff-1.0/tlr_*.sdc"
+committed = "handoff/tlr_*.sdc"
+built     = "build/handoff/tlr_*.sdc"
 
 # Faults of the own reports
 # ----------------------------------------------------------------------------
