@@ -44,6 +44,7 @@ module tlr_tile
   tlr_tile_return u_return (
     .clk           (clk),
     .rst_n         (reset_n),
+    .scan_en       (scan_en),
     .dn_in         (dn_in),
     .dn_out        (dn_out),
     .dn            (dn),
@@ -208,6 +209,7 @@ module tlr_tile
   tlr_tile_span u_span (
     .clk            (clk),
     .rst_n          (reset_n),
+    .scan_en        (scan_en),
     .step_valid     (step_valid),
     .step_close     (step_close),
     .step_band      (step_band),

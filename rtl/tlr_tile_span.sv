@@ -7,6 +7,7 @@ module tlr_tile_span
 (
   input  logic                         clk,
   input  logic                         rst_n,
+  input  logic                         scan_en,
 
   // Step register
   input  logic                         step_valid,
@@ -102,7 +103,18 @@ module tlr_tile_span
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The payload loads only with a valid step, and the span valid stays on
+  // the free clock.
+  logic span_clk;
+
+  tlr_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (step_valid),
+    .test_enable (scan_en),
+    .gated_clk   (span_clk)
+  );
+
+  always_ff @(posedge span_clk) begin
     span_close   <= step_close;
     span_band    <= step_band;
     span_slot    <= step_slot;

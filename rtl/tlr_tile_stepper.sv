@@ -167,7 +167,8 @@ module tlr_tile_stepper
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The payload shares the next x's gate and loads only on a step
+  always_ff @(posedge stepper_clk) begin
     step_close     <= head_close && first_step;
     step_band      <= head_band;
     step_slot      <= slot;
