@@ -370,3 +370,70 @@ $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/tlr_$(corner).spef): $(TOP_DI
 $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/tlr_tile_$(corner).spef): $(TILE_DIR)/15_finish.odb
 	@mkdir -p $(@D)
 	cp $(TILE_DIR)/final.spef $@
+
+# ----------------------------------------------------------------------------
+# Port trace and clock gate enable checks
+# ----------------------------------------------------------------------------
+# Release 1.1's RTL, taken from git, and the working tree's RTL each run
+# every bench run of design.json in Verilator, with a port trace monitor and
+# a counter on every clock gate's enable bound in from scripts/trace (the
+# bench is not edited). trace-compare passes only if each run's trace is the
+# same on both and the bench passes on both; gate-enables passes only if
+# every gate's enable of the working tree's RTL is high at some cycle and
+# low at another. trace-fault and gate-fault plant one fault in a copy of the
+# working tree's RTL and pass only if the check fails on it. Builds take two
+# jobs each, side by side, and the runs four at a time.
+TRACE_DIR           := $(BUILD)/trace
+TRACE_REFERENCE     ?= 7f2771f
+TRACE_LIMIT_S       := 600
+GATE_FAULT_FILE     ?= tlr_tile_stepper.sv
+GATE_FAULT_INSTANCE ?= u_gate
+
+.PHONY: trace-sources trace-runs trace-compare gate-enables trace-fault gate-fault
+
+trace-sources:
+	@git diff --quiet $(TRACE_REFERENCE) -- tb/tlr_tb.sv || \
+	    { echo "TRACE FAIL: tb/tlr_tb.sv differs from $(TRACE_REFERENCE)"; exit 1; }
+	rm -rf $(TRACE_DIR)/reference/src $(TRACE_DIR)/work/src
+	mkdir -p $(TRACE_DIR)/reference/src $(TRACE_DIR)/work/src
+	git archive $(TRACE_REFERENCE) rtl design.json | tar -x -C $(TRACE_DIR)/reference/src
+	cp -r rtl design.json $(TRACE_DIR)/work/src/
+
+trace-runs: trace-sources
+	@start=$$(date +%s); \
+	scripts/trace/build.sh $(TRACE_DIR)/reference/src $(TRACE_DIR)/reference/obj 2 & reference=$$!; \
+	scripts/trace/build.sh $(TRACE_DIR)/work/src $(TRACE_DIR)/work/obj 2 & work=$$!; \
+	wait $$reference; first=$$?; wait $$work; second=$$?; \
+	[ $$first -eq 0 ] && [ $$second -eq 0 ] && \
+	scripts/trace/run_bench.sh $(TRACE_LIMIT_S) $(TRACE_DIR)/reference $(TRACE_DIR)/work && \
+	echo "TRACE wall time $$(( $$(date +%s) - start )) s for both builds and both copies' runs"
+
+trace-compare: trace-runs
+	python3 scripts/trace/compare.py $(TRACE_DIR)/reference $(TRACE_DIR)/work | tee $(TRACE_DIR)/compare.txt
+
+gate-enables: trace-runs
+	python3 scripts/trace/gate_enables.py $(TRACE_DIR)/work scripts/trace/constant_gates.txt $(TRACE_DIR)/gate_enables.txt
+
+# strip_valid and strip_data one register later
+trace-fault: trace-runs
+	python3 scripts/trace/make_fault.py $(TRACE_DIR)/work/src $(TRACE_DIR)/fault_delay/src delay_strip
+	scripts/trace/build.sh $(TRACE_DIR)/fault_delay/src $(TRACE_DIR)/fault_delay/obj 4
+	scripts/trace/run_bench.sh $(TRACE_LIMIT_S) $(TRACE_DIR)/fault_delay
+	@! python3 scripts/trace/compare.py $(TRACE_DIR)/reference $(TRACE_DIR)/fault_delay > $(TRACE_DIR)/fault_delay/compare.txt; \
+	cat $(TRACE_DIR)/fault_delay/compare.txt; \
+	if grep -q 'first difference' $(TRACE_DIR)/fault_delay/compare.txt; then \
+	    echo "FAULT CAUGHT: the port trace check fails on the delayed strip output"; \
+	else echo "FAULT MISSED: the port trace check found no difference"; exit 1; fi
+
+# One gate's enable tied to 1'b1; the trace comparison is shown as well
+gate-fault: trace-runs
+	python3 scripts/trace/make_fault.py $(TRACE_DIR)/work/src $(TRACE_DIR)/fault_gate/src tie_gate $(GATE_FAULT_FILE) $(GATE_FAULT_INSTANCE)
+	scripts/trace/build.sh $(TRACE_DIR)/fault_gate/src $(TRACE_DIR)/fault_gate/obj 4
+	scripts/trace/run_bench.sh $(TRACE_LIMIT_S) $(TRACE_DIR)/fault_gate
+	-python3 scripts/trace/compare.py $(TRACE_DIR)/reference $(TRACE_DIR)/fault_gate | tail -1
+	@! python3 scripts/trace/gate_enables.py $(TRACE_DIR)/fault_gate scripts/trace/constant_gates.txt \
+	    $(TRACE_DIR)/fault_gate/gate_enables.txt > $(TRACE_DIR)/fault_gate/report.txt; \
+	grep -E 'FAIL|^GATES' $(TRACE_DIR)/fault_gate/report.txt; \
+	if grep -q 'FAIL enable always high' $(TRACE_DIR)/fault_gate/report.txt; then \
+	    echo "FAULT CAUGHT: the gate enable report fails on the gate tied open"; \
+	else echo "FAULT MISSED: the gate enable report found no constant gate"; exit 1; fi
