@@ -900,3 +900,109 @@ gate-level bench                   12 runs pass on each of the sign-off of the E
 planted faults of the own reports  7 of 7 caught on the ECO's  sign-off of the ECO
                                    views
 ================================== =========================== =========================
+
+9. Release 1.2: port trace and clock gate enables
+=================================================
+
+Release 1.2 adds clock gates at both levels to lower power, and its function
+must stay release 1.1's at the ports, cycle for cycle. Two checks stand
+beside the locked bench. Both build the bench in Verilator with the options
+of the sign-off's bench check, and bind their monitors into ``tlr`` and
+``tlr_clock_gate`` from ``scripts/trace``, so the bench is not edited and
+does not know about them. Each build runs every entry of the run list in
+``design.json`` (section 2). The two builds take two jobs each, side by side,
+and the runs go four at a time.
+
+9.1 Port trace comparison
+-------------------------
+
+``make trace-compare`` takes release 1.1's RTL and design description from
+git at commit 7f2771f and the working tree's RTL. Both run with the working
+tree's bench, cases and run list, and the bench must equal that of commit
+7f2771f. A monitor reads the ports at each rising ``clk`` edge, as the bench
+does, and writes one trace a run. The following table gives its lines.
+
+======= ====================================================================
+Line    Content
+======= ====================================================================
+``C``   every ``clk`` cycle: ``rst_n``, ``prim_valid``, ``prim_ready``,
+        ``strip_valid`` and ``strip_ready``
+``S``   each strip beat taken (valid and ready), with ``strip_data``
+``A``   each ``aclk`` rising edge: valid and ready of AW, W, B, AR and R
+``B``   each write response taken, with ``bresp``
+``R``   each read taken, with ``rdata`` and ``rresp``
+``END`` the last cycle, written when the run ends
+======= ====================================================================
+
+Each line carries its ``clk`` cycle. A run passes when the simulator ends
+normally, the bench prints BENCH PASS on both copies, both traces reach
+their ``END`` line and the two traces are equal. Otherwise the check prints,
+for each failing run, the reason and the first differing line of each copy.
+A missing log or trace, a run past 600 s and a trace cut short all fail.
+
+9.2 Clock gate enable report
+----------------------------
+
+``make gate-enables`` counts, in every run of the working tree's RTL, the
+``clk`` cycles at which each ``tlr_clock_gate`` instance has its enable high
+and low, read at the rising edge of the gate's clock input. The sixteen tile
+instances of a gate are counted together under one name, such as
+``u_tile_c*_r*.u_stepper.u_gate``. Every other instance, generate index
+included, is a gate of its own. A gate passes when its enable is high at
+some cycle and low at another over all runs. A gate on the list of constant
+gates (``scripts/trace/constant_gates.txt``) may be constant, with the reason
+that the list gives. A listed gate that toggles or is not found fails, and
+so does a run that does not end normally, lacks BENCH PASS or prints no
+counts. The report also notes a gate that is constant in some tile instances
+only. The return slot gate of row 3 is such a gate, because ``rt_in`` is
+tied off there (design review, case P-2). It toggles in rows 0 to 2, so it
+passes in the counted view and is not listed. The list is empty.
+
+9.3 Bad inputs
+--------------
+
+Each check was seen to fail on a copy of the working tree's RTL with one
+planted fault. The following table gives the inputs and the results of
+``make trace-fault`` and ``make gate-fault`` on commit b933654.
+
+============================================= ================= ===================================
+Input                                         Check             Result
+============================================= ================= ===================================
+``strip_valid`` and ``strip_data`` through    port trace        fails, 12 of 12 runs differ. The
+one more register (the top renamed and                          bench passes 7 of them (runs 1, 3,
+wrapped)                                                        4, 6, 7, 8 and 9). In the workload
+                                                                run the first difference is at
+                                                                cycle 1,092, ``strip_valid`` 1 in
+                                                                release 1.1 and 0 in the copy
+the stepper's gate (``tlr_tile_stepper``,     gate enables      fails on
+enable ``head_valid``) tied to 1'b1                             ``u_tile_c*_r*.u_stepper.u_gate``,
+                                                                high in all 2,171,040 instance
+                                                                cycles
+the same copy                                 port trace        passes, 12 of 12 runs equal
+============================================= ================= ===================================
+
+The stepper's registers are used only while ``head_valid`` is high, so the
+gate tied open changes nothing at the ports. Only the enable report sees it.
+
+9.4 Results
+-----------
+
+The following table gives the figures of ``make trace-compare`` and
+``make gate-enables`` on commit b933654. Its RTL is still release 1.1's, so
+the comparison runs release 1.1 against itself. It shows that the check runs
+and that the trace is repeatable, not that the gates of release 1.2 keep the
+function. The check has not yet been run on release 1.2's RTL.
+
+=============================== ===================================================
+Figure                          Value
+=============================== ===================================================
+bench runs                      12 on each copy, BENCH PASS in every one
+``clk`` cycles traced           135,690 a copy (2,821 to 39,047 a run)
+strip beats, AXI responses      34,723 and 2,156 a copy
+port trace                      12 of 12 runs equal
+clock gates                     132 (852 instances), each enable high and low
+wall time, ``trace-compare``    59 s from an empty build folder (both builds and
+                                24 runs, 4 jobs at most), 7 s with both builds
+                                unchanged
+wall time, all four targets     2 min 12 s from an empty build folder
+=============================== ===================================================
