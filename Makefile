@@ -236,8 +236,9 @@ scan-test: $(SCAN_TOP) $(SCAN_TILE) $(SCAN_TOP_PLAN) $(SCAN_TILE_PLAN)
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-# The model tests, the bench, coverage and mutants, the tile through
-# placement with its floorplan and scan targets, both levels' constraints (the top's on its
+# The model tests, the bench, coverage and mutants, the port trace
+# comparison with release 1.1 and the clock gate enable report, the tile
+# through placement with its floorplan and scan targets, both levels' constraints (the top's on its
 # synthesised netlist, without the tile's views) and the proof of the placed
 # tile's netlist. The checks of the RTL and the layout steps run side by
 # side, each group in order; every step runs whatever failed before it, and
@@ -255,7 +256,9 @@ ci:
 	    else echo failed > $(CI_DIR)/$$name.status; echo "FAIL $$name (see $(CI_DIR)/$$name.log)"; fi; }; \
 	{ step model      python3 -m pytest -q -p no:cacheprovider model; \
 	  step top-bench  signoff run signoff/tlr.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_tlr -j 4; \
-	  step tile-bench signoff run signoff/tlr_tile.toml --only lock,design,bench --out $(BUILD)/signoff/ci_tlr_tile -j 4; } & \
+	  step tile-bench signoff run signoff/tlr_tile.toml --only lock,design,bench --out $(BUILD)/signoff/ci_tlr_tile -j 4; \
+	  step trace-compare $(MAKE) --no-print-directory trace-compare; \
+	  step gate-enables  $(MAKE) --no-print-directory gate-enables; } & \
 	{ step tile-place $(MAKE) --no-print-directory tile-repair; \
 	  step tile-check $(MAKE) --no-print-directory tile-check; \
 	  step tile-early $(MAKE) --no-print-directory tile-early; \
@@ -300,6 +303,32 @@ signoff: tile-gds tile-abstract top-gds handoff-views
 	signoff run signoff/tlr_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	signoff run signoff/tlr.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory reports tile-check top-check top-vt top-clock scan-test ir-sum
+
+# ----------------------------------------------------------------------------
+# Power: tables by unit and class, and the idle figures
+# ----------------------------------------------------------------------------
+# power-tables sums each level's sign-off power table by unit, cell class
+# and register group. idle-power runs the sign-off's power check on the
+# idle window (the idle case of the run '+case=idle,one_column'): the tile
+# by signoff/tlr_tile_idle.toml, then the top with its sixteen tiles at the
+# tile's idle figure, by a configuration written into the build folder
+# (the figure comes from the tile's run, so it is not committed).
+IDLE_DIR := $(BUILD)/idle
+
+.PHONY: power-tables idle-power
+
+power-tables:
+	python3 scripts/power_table.py $(BUILD)/signoff/tlr_tile > $(BUILD)/signoff/tlr_tile_power_table.txt
+	python3 scripts/power_table.py $(BUILD)/signoff/tlr > $(BUILD)/signoff/tlr_power_table.txt
+	head -20 $(BUILD)/signoff/tlr_tile_power_table.txt $(BUILD)/signoff/tlr_power_table.txt
+
+idle-power:
+	@mkdir -p $(IDLE_DIR)
+	signoff run signoff/tlr_tile_idle.toml --only power --out $(BUILD)/signoff/tlr_tile_idle -j 4
+	python3 scripts/idle_config.py signoff/tlr_idle.toml $(BUILD)/signoff/tlr_tile_idle/report.json > $(IDLE_DIR)/tlr_idle.toml
+	signoff run $(IDLE_DIR)/tlr_idle.toml --only power --out $(BUILD)/signoff/tlr_idle -j 4
+	python3 scripts/power_table.py $(BUILD)/signoff/tlr_tile_idle > $(BUILD)/signoff/tlr_tile_idle_power_table.txt
+	python3 scripts/power_table.py $(BUILD)/signoff/tlr_idle > $(BUILD)/signoff/tlr_idle_power_table.txt
 
 # ----------------------------------------------------------------------------
 # Hand-off views
@@ -392,6 +421,9 @@ GATE_FAULT_INSTANCE ?= u_gate
 .PHONY: trace-sources trace-runs trace-compare gate-enables trace-fault gate-fault
 
 trace-sources:
+	@git cat-file -e $(TRACE_REFERENCE)^{commit} 2>/dev/null || git fetch --quiet --unshallow 2>/dev/null || true
+	@git cat-file -e $(TRACE_REFERENCE)^{commit} || \
+	    { echo "TRACE FAIL: commit $(TRACE_REFERENCE) (release 1.1's RTL) is not in this clone"; exit 1; }
 	@git diff --quiet $(TRACE_REFERENCE) -- tb/tlr_tb.sv || \
 	    { echo "TRACE FAIL: tb/tlr_tb.sv differs from $(TRACE_REFERENCE)"; exit 1; }
 	rm -rf $(TRACE_DIR)/reference/src $(TRACE_DIR)/work/src

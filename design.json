@@ -63,7 +63,7 @@
       "+case=edges,drop_gap,free_tile,margin,flat_edges,wide_caps,multi_step,untouched,min_width",
       "+case=commit +hold_strip",
       "+case=reset",
-      "+case=one_column",
+      "+case=idle,one_column",
       "+case=draw_rate",
       "+case=peak_flush",
       "+case=tall +bp_strip=20 +seed=2",

@@ -54,7 +54,8 @@
     "instance": "dut.u_tile_c0_r0",
     "plusargs": [
       "+test=workload",
-      "+case=flat_edges,wide_caps,multi_step,untouched"
+      "+case=flat_edges,wide_caps,multi_step,untouched",
+      "+case=idle,one_column"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1017,10 +1017,22 @@ def case_min_width():
     return case
 
 
+IDLE_CYCLES = 0x2000
+
+
+def case_idle():
+    case = Case("idle", f"reset, one commit of a phone-sized screen, then {IDLE_CYCLES} cycles with no traffic: "
+                "the window of the idle power figure", 2020)
+    case.commit(screen=screen_value(*PHONE), scissor_x=range_value(0, PHONE[0] - 1),
+                scissor_y=range_value(0, PHONE[1] - 1), line_width=px(1))
+    case.idle(IDLE_CYCLES)
+    return case
+
+
 CASES = (case_workload, case_backpressure, case_small_draws, case_edges, case_commit,
          case_one_band, case_reset, case_one_column, case_draw_rate, case_tall, case_peak_flush, case_drop_gap,
          case_free_tile, case_margin, case_flat_edges, case_wide_caps, case_multi_step, case_untouched,
-         case_min_width)
+         case_min_width, case_idle)
 
 
 # ============================================================================

@@ -9,12 +9,13 @@
 # Release 1.1's function is release 1.0's RTL (commit d09bcf1) with ECO 1's
 # RTL patch (eco/1_rtl.patch of commit 6c70167). Both are taken from git,
 # the patch is applied to a copy, and each of the two levels is proved
-# equal to the folded RTL by Yosys's equivalence commands: the tile, and
-# the top with the tile and the register files as black boxes, whose
-# instances equiv_make pairs by name. The proof is one of sequential
-# equivalence from equal state: every register is matched by name, and
-# equiv_induct proves what equiv_simple leaves. It passes only when
-# equiv_status -assert finds no unproven cell.
+# equal to the folded RTL by Yosys's equivalence commands: the tile alone,
+# and the top, which the reader elaborates into one module with its sixteen
+# tiles and the register files' behavioural models. The proof is one of
+# sequential equivalence from equal state: every register is matched by
+# name, and equiv_induct proves what equiv_simple leaves. It passes only
+# when equiv_status -assert finds no unproven cell. The top takes about 45
+# minutes on one core.
 
 set -euo pipefail
 
@@ -37,10 +38,10 @@ files_of() {
     python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$1"
 }
 
-# $(read_level SIDE RTL_DIR TOP BLACK_BOXES): Yosys commands that read one
-# side, flatten it below its black boxes and stash it under SIDE
+# $(read_level SIDE RTL_DIR TOP): Yosys commands that read one side,
+# flatten it and stash it under SIDE
 read_level() {
-    local side=$1 dir=$2 top=$3 boxes=$4 list=""
+    local side=$1 dir=$2 top=$3 list=""
     for file in $(files_of design.json); do
         list="$list $dir/${file#rtl/}"
     done
@@ -48,20 +49,17 @@ read_level() {
     echo "read_liberty -lib $cells"
     echo "read_slang --top $top $list"
     echo "hierarchy -top $top"
-    for box in $boxes; do
-        echo "blackbox $box"
-    done
     echo "proc; flatten; memory; opt_clean"
     echo "rename $top $side"
     echo "design -stash $side"
 }
 
-# $(prove LEVEL TOP BLACK_BOXES)
+# $(prove LEVEL TOP)
 prove() {
-    local level=$1 top=$2 boxes=$3 script=$out/$1.ys
+    local level=$1 top=$2 script=$out/$1.ys
     {
-        read_level gold "$ref/rtl" "$top" "$boxes"
-        read_level gate "$folded" "$top" "$boxes"
+        read_level gold "$ref/rtl" "$top"
+        read_level gate "$folded" "$top"
         echo "design -copy-from gold -as gold gold"
         echo "design -copy-from gate -as gate gate"
         echo "equiv_make gold gate equiv"
@@ -79,6 +77,6 @@ prove() {
 }
 
 status=0
-prove tile tlr_tile "" || status=1
-prove top tlr "tlr_tile fakeregfile_128x64" || status=1
+prove tile tlr_tile || status=1
+prove top tlr || status=1
 exit $status

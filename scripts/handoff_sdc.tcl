@@ -33,3 +33,54 @@ regsub -all -line {^(set_driving_cell) -library \S+ } $text {\1 } text
 set handle [open $::env(OUT) w]
 puts -nonewline $handle $text
 close $handle
+
+# ----------------------------------------------------------------------------
+# Reference pins, stated by their RTL names
+# ----------------------------------------------------------------------------
+# The port budgets are the specification's at the port registers, and the
+# tree's insertion differs by corner, so each port delay counts from the
+# clock pin of one register (-reference_pin): the one that the sign-off's
+# helper finds nearest the tree's mean arrival at every corner. The head of
+# the view names that register by its RTL name (the netlist adds the
+# synthesis suffix $_DFF_P_) and gives its insertion and the tree's mean at
+# each corner, so that an integrator can also count the budgets from the
+# clock port: input delay at the port = budget + insertion, output delay at
+# the port = budget - insertion.
+set references [dict create]
+foreach {whole pin} [regexp -all -inline {\-reference_pin \[get_pins \{([^\}]+)\}\]} $text] {
+    dict set references $pin 1
+}
+set notes [list \
+    "Port delays count from the clock pin of one register of each clock (-reference_pin)," \
+    "the register nearest the clock tree's mean insertion at every corner, since the port" \
+    "budgets are the specification's at the port registers and the insertion differs by" \
+    "corner. From the clock port: input delay = budget + insertion; output delay = budget" \
+    "- insertion. Insertion of the reference register and the tree's mean, in ps:"]
+foreach clock {clk aclk} {
+    set sinks [::clock_arrival::sinks $clock]
+    foreach reference [dict keys $references] {
+        set line ""
+        dict for {corner pins} $sinks {
+            dict for {pin latency} $pins {
+                if {[get_full_name $pin] ne $reference} continue
+                append line [format " %s %.1f (mean %.1f)" $corner $latency [::clock_arrival::mean $pins]]
+            }
+        }
+        if {$line eq ""} continue
+        regsub {\$_[A-Z_]+_/CLK$|/CLK$} $reference "" register
+        lappend notes "  $clock: register $register (netlist pin $reference):$line"
+    }
+}
+if {[llength $notes] < 6} {
+    error "handoff_sdc.tcl: no reference pin of the mode's SDC found among the registers"
+}
+# The notes go after the tool's own header lines, which the banner replaces
+set lines [split $text "\n"]
+set head 0
+while {[regexp {^# (generated-by|libraries):} [lindex $lines $head]]} { incr head }
+set lines [concat [lrange $lines 0 [expr {$head - 1}]] \
+                  [lmap note $notes { string cat "# " $note }] \
+                  [lrange $lines $head end]]
+set handle [open $::env(OUT) w]
+puts -nonewline $handle [join $lines "\n"]
+close $handle

@@ -16,6 +16,14 @@ def   = "build/tlr/final.def"
 gds   = "build/tlr/final.gds"
 
 # ----------------------------------------------------------------------------
+# Power goal of release 1.2
+# ----------------------------------------------------------------------------
+# Workload power, TT, at least 10% off release 1.1's 146.2 mW, with the register files' estimate unchanged.
+[[goal]]
+figure = "power_mw"
+max    = 135.0
+
+# ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
 [[mode]]

@@ -11,6 +11,14 @@ def   = "build/tlr_tile/final.def"
 gds   = "build/tlr_tile/final.gds"
 
 # ----------------------------------------------------------------------------
+# Power goal of release 1.2
+# ----------------------------------------------------------------------------
+# Workload power, TT, at least 10% below release 1.1's 5.44 mW a tile (design review P-4).
+[[goal]]
+figure = "power_mw"
+max    = 4.89
+
+# ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
 [[mode]]
