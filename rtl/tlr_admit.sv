@@ -8,6 +8,7 @@ module tlr_admit
   input  logic                         clk,
   input  logic                         rst,
   input  logic                         port_block,
+  input  logic                         scan_en,
 
   // Setup register
   input  logic                         s_valid,
@@ -147,21 +148,54 @@ module tlr_admit
   // --------------------------------------------------------------------------
   // State registers
   // --------------------------------------------------------------------------
-  always_ff @(posedge clk) begin
-    for (int t = 0; t < TILES; t++) begin
+  // Each tile's state is clocked only when it can change. The credits and
+  // the mask change on a return or on an item that the tile takes; with
+  // neither, the next state equals the state, because a tile without an
+  // entry has a zero count and band mask, and spare is always credit less
+  // the mask's size. The mirror changes while W is above zero or when the
+  // tile takes an item; at W of zero, N is zero and the tile is free. Reset
+  // opens both gates, so the synchronous reset is always clocked in.
+  for (genvar t = 0; t < TILES; t++) begin : gen_tile
+    logic credit_clk;
+    logic mirror_clk;
+    logic taken;
+
+    assign taken = s_valid && s_entry[t];
+
+    tlr_clock_gate u_credit_gate (
+      .clk         (clk),
+      .enable      (rst || taken || (credit_return[t] != 3'd0)),
+      .test_enable (scan_en),
+      .gated_clk   (credit_clk)
+    );
+
+    tlr_clock_gate u_mirror_gate (
+      .clk         (clk),
+      .enable      (rst || taken || (cycles[t] != '0)),
+      .test_enable (scan_en),
+      .gated_clk   (mirror_clk)
+    );
+
+    always_ff @(posedge credit_clk) begin
       if (rst) begin
         credit[t]    <= credit_t'(RQ_DEPTH);
         spare[t]     <= credit_t'(RQ_DEPTH);
         mask[t]      <= '0;
         mask_size[t] <= '0;
-        cycles[t]    <= '0;
-        entries[t]   <= '0;
-        free[t]      <= 1'b1;
       end else begin
         credit[t]    <= credit_next[t];
         spare[t]     <= spare_next[t];
         mask[t]      <= mask_next[t];
         mask_size[t] <= mask_size_next[t];
+      end
+    end
+
+    always_ff @(posedge mirror_clk) begin
+      if (rst) begin
+        cycles[t]    <= '0;
+        entries[t]   <= '0;
+        free[t]      <= 1'b1;
+      end else begin
         cycles[t]    <= cycles_next[t];
         entries[t]   <= entries_next[t];
         free[t]      <= free_next[t];

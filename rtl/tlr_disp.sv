@@ -10,6 +10,7 @@ module tlr_disp
   input  logic                          scan_en,
   input  logic                          admit,
   input  logic [COLUMNS-1:0]            hold,
+  input  logic [TILES-1:0]              s_entry,
 
   // Setup register and second setup stage
   input  logic                          s_close,
@@ -30,14 +31,18 @@ module tlr_disp
   output logic                          empty
 );
 
-  // Every field of the down bus below the valid, hold and tile bits
+  // Fields that decide whether a tile takes the item
   typedef struct packed {
     logic                     close;
     logic                     prim;
-    logic [DRAW_W-1:0]        draw;
-    logic [SEQ_W-1:0]         seq;
     logic [BAND_W-1:0]        band_first;
     logic [BAND_W-1:0]        band_last;
+  } control_t;
+
+  // Fields that only a taking tile reads
+  typedef struct packed {
+    logic [DRAW_W-1:0]        draw;
+    logic [SEQ_W-1:0]         seq;
     logic [COL_W-1:0]         col_first;
     logic [COL_W-1:0]         col_last;
     vertex_t [3:0]            vtx;
@@ -47,35 +52,53 @@ module tlr_disp
     logic [2:0][X_W-1:0]      x_b0;
   } payload_t;
 
+  control_t item_control;
   payload_t item;
 
-  assign item.close      = s_close;
-  assign item.prim       = s_prim;
-  assign item.draw       = s_draw;
-  assign item.seq        = s_seq;
-  assign item.band_first = s_band_first;
-  assign item.band_last  = s_band_last;
-  assign item.col_first  = s_col_first;
-  assign item.col_last   = s_col_last;
-  assign item.vtx        = s_vtx;
-  assign item.flat       = s_flat;
-  assign item.swap       = s_swap;
-  assign item.slope      = s_slope;
-  assign item.x_b0       = x_b0;
+  assign item_control.close      = s_close;
+  assign item_control.prim       = s_prim;
+  assign item_control.band_first = s_band_first;
+  assign item_control.band_last  = s_band_last;
+
+  assign item.draw      = s_draw;
+  assign item.seq       = s_seq;
+  assign item.col_first = s_col_first;
+  assign item.col_last  = s_col_last;
+  assign item.vtx       = s_vtx;
+  assign item.flat      = s_flat;
+  assign item.swap      = s_swap;
+  assign item.slope     = s_slope;
+  assign item.x_b0      = x_b0;
 
   // --------------------------------------------------------------------------
   // Column registers
   // --------------------------------------------------------------------------
+  // Every column sees every admitted item, and its tiles take it by the
+  // control fields. The other fields are loaded only when a tile of the
+  // column takes the item (tile c + 4 * row has an entry), and keep an older
+  // item's values otherwise, which no tile of the column then reads.
   logic [COLUMNS-1:0] valid;
 
   for (genvar c = 0; c < COLUMNS; c++) begin : gen_column
+    logic      control_clk;
     logic      column_clk;
     logic      column_hold;
+    logic      column_entry;
+    control_t  control_n;
     payload_t  payload_n;
+
+    assign column_entry = s_entry[c] || s_entry[c + 4] || s_entry[c + 8] || s_entry[c + 12];
 
     tlr_clock_gate u_gate (
       .clk         (clk),
       .enable      (admit),
+      .test_enable (scan_en),
+      .gated_clk   (control_clk)
+    );
+
+    tlr_clock_gate u_send_gate (
+      .clk         (clk),
+      .enable      (admit && column_entry),
       .test_enable (scan_en),
       .gated_clk   (column_clk)
     );
@@ -90,27 +113,33 @@ module tlr_disp
       end
     end
 
-    // The register holds the complement. The library's flip-flop has only an
+    // The registers hold the complement. The library's flip-flop has only an
     // inverted output, so the bus then leaves the register without an
     // inverter on each of its bits.
+    always_ff @(posedge control_clk) begin
+      control_n <= ~item_control;
+    end
+
     always_ff @(posedge column_clk) begin
       payload_n <= ~item;
     end
 
-    payload_t payload;
+    control_t  control;
+    payload_t  payload;
 
+    assign control = ~control_n;
     assign payload = ~payload_n;
 
     always_comb begin
       dispatch[c].valid      = valid[c];
       dispatch[c].hold       = column_hold;
       dispatch[c].tile       = 4'(c);
-      dispatch[c].close      = payload.close;
-      dispatch[c].prim       = payload.prim;
+      dispatch[c].close      = control.close;
+      dispatch[c].prim       = control.prim;
       dispatch[c].draw       = payload.draw;
       dispatch[c].seq        = payload.seq;
-      dispatch[c].band_first = payload.band_first;
-      dispatch[c].band_last  = payload.band_last;
+      dispatch[c].band_first = control.band_first;
+      dispatch[c].band_last  = control.band_last;
       dispatch[c].col_first  = payload.col_first;
       dispatch[c].col_last   = payload.col_last;
       dispatch[c].vtx        = payload.vtx;

@@ -46,9 +46,20 @@ module tlr_return
     end
   end
 
-  always_ff @(posedge clk) begin
-    slot_data_q[0] <= rt_bus.slot[0][62:0];
-    slot_data_q[1] <= rt_bus.slot[1][62:0];
+  // A slot's record is read only while its valid bit is set
+  for (genvar s = 0; s < 2; s++) begin : gen_slot
+    logic slot_clk;
+
+    tlr_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (rt_bus.slot[s].valid),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      slot_data_q[s] <= rt_bus.slot[s][62:0];
+    end
   end
 
   // --------------------------------------------------------------------------
