@@ -242,13 +242,27 @@ module tlr_bound
   // DROP_COUNT
   // --------------------------------------------------------------------------
   logic counted;
+  logic drop_count_clk;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      counted    <= 1'b0;
+      counted <= 1'b0;
+    end else begin
+      counted <= take && dropped;
+    end
+  end
+
+  tlr_clock_gate u_drop_count_gate (
+    .clk         (clk),
+    .enable      (rst || counted),
+    .test_enable (scan_en),
+    .gated_clk   (drop_count_clk)
+  );
+
+  always_ff @(posedge drop_count_clk) begin
+    if (rst) begin
       drop_count <= '0;
     end else begin
-      counted    <= take && dropped;
       drop_count <= drop_count + 32'(counted);
     end
   end

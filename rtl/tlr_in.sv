@@ -196,8 +196,17 @@ module tlr_in
 
   assign empty = !(|occupied);
 
-  // PRIM_COUNT
-  always_ff @(posedge clk) begin
+  // PRIM_COUNT, clocked only at reset and on a count
+  logic prim_count_clk;
+
+  tlr_clock_gate u_prim_count_gate (
+    .clk         (clk),
+    .enable      (rst || taken),
+    .test_enable (scan_en),
+    .gated_clk   (prim_count_clk)
+  );
+
+  always_ff @(posedge prim_count_clk) begin
     if (rst) begin
       prim_count <= '0;
     end else begin
@@ -212,15 +221,29 @@ module tlr_in
   // PRIM_COUNT, since prim_valid arrives 400 ps into the cycle.
   logic stall_armed;
   logic stalled;
+  logic stall_count_clk;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       stall_armed <= 1'b0;
       stalled     <= 1'b0;
-      stall_count <= '0;
     end else begin
       stall_armed <= stall_armed || prim_ready;
       stalled     <= prim_valid && !prim_ready && stall_armed;
+    end
+  end
+
+  tlr_clock_gate u_stall_count_gate (
+    .clk         (clk),
+    .enable      (rst || stalled),
+    .test_enable (scan_en),
+    .gated_clk   (stall_count_clk)
+  );
+
+  always_ff @(posedge stall_count_clk) begin
+    if (rst) begin
+      stall_count <= '0;
+    end else begin
       stall_count <= stall_count + 32'(stalled);
     end
   end

@@ -78,7 +78,16 @@ module tlr_out (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic record_count_clk;
+
+  tlr_clock_gate u_record_count_gate (
+    .clk         (clk),
+    .enable      (rst || taken_records != 2'd0),
+    .test_enable (scan_en),
+    .gated_clk   (record_count_clk)
+  );
+
+  always_ff @(posedge record_count_clk) begin
     if (rst) begin
       record_count <= '0;
     end else begin
