@@ -237,6 +237,15 @@ x_b0        128   each edge's x at the top of band b0, 13.18 modulo 2^32
 
 The packed order is that of ``dn_t`` in ``tlr_pkg``, ``valid`` highest.
 
+Every admitted item is sent to all four columns, so ``valid`` and ``hold``
+are equal in every column. A tile takes an item when ``valid`` is set and
+either ``close`` is set or ``prim`` is set and one of its bands lies in
+``band_first`` to ``band_last``. Only these four fields are loaded with
+every item. The top loads a column's other fields (``draw`` to ``x_b0``
+except the band range) only when a tile of that column takes the item,
+and otherwise they keep an older item's values. A tile must read them only
+in a beat that it takes.
+
 3.5 Return bus ``rt``
 ---------------------
 
