@@ -9,8 +9,11 @@ instance, the clk cycles at which its enable was high and low. The sixteen
 tile instances are counted together under one name (u_tile_c*_r*); every
 other instance, generate index included, is its own gate. A gate passes if
 its enable was high at some cycle and low at another over all runs; a gate
-on the constant list may be constant, with its reason. Gates constant in some
-tile instances only are noted. The table also goes to TABLE if given.
+on the constant list may be constant, with its reason. A tile gate that is
+constant in some tile instances only must have those instances on the list
+too (an entry that names the tiles, such as u_tile_c?_r3..., with its
+reason), and a listed instance must be constant. The table also goes to
+TABLE if given.
 """
 
 import re
@@ -24,6 +27,17 @@ TILE = re.compile(r"u_tile_c\d_r\d")
 def gate_name(path):
     """Instance path of the gate, without the bench and the monitor."""
     return path.removeprefix("tlr_tb.dut.").removesuffix(".u_enable_count")
+
+
+def instance_pattern(name):
+    """A list entry as a regular expression: ? and * match, all else is literal."""
+    text = "".join({"?": ".", "*": ".*"}.get(c, re.escape(c)) for c in name)
+    return re.compile(text + "$")
+
+
+def is_instance_entry(name):
+    """An entry that names tile instances rather than the sixteen together."""
+    return TILE.search(name.replace("?", "0")) is not None and "u_tile_c*_r*" not in name
 
 
 def read_constant_list(path):
@@ -76,7 +90,9 @@ def read_runs(folder):
 
 def main():
     folder = Path(sys.argv[1])
-    listed = read_constant_list(sys.argv[2])
+    entries = read_constant_list(sys.argv[2])
+    listed = {name: reason for name, reason in entries.items() if not is_instance_entry(name)}
+    listed_instances = {name: reason for name, reason in entries.items() if is_instance_entry(name)}
     table_path = Path(sys.argv[3]) if len(sys.argv) > 3 else None
 
     instances, problems, run_count = read_runs(folder)
@@ -108,13 +124,30 @@ def main():
             rows.append(f"{name:<72} {'':>4} {'':>12} {'':>12}  FAIL listed but not found")
             failed += 1
 
-    # Per-instance view, for information
+    # Per-instance view: a gate constant in some tile instances only needs
+    # each of them on the list, and each listed instance must be constant
     notes = []
     for name in sorted(constant_instances):
         count = gates[name][0]
         if count > 1 and len(constant_instances[name]) < count:
-            where = " ".join(sorted(constant_instances[name]))
-            notes.append(f"NOTE {name}: constant in {len(constant_instances[name])} of {count} instances ({where})")
+            for tile in sorted(constant_instances[name]):
+                path = name.replace("u_tile_c*_r*", tile)
+                reasons = [reason for entry, reason in listed_instances.items() if instance_pattern(entry).match(path)]
+                if reasons:
+                    notes.append(f"LISTED {path}: constant, {reasons[0]}")
+                else:
+                    notes.append(f"FAIL {path}: constant in this instance and not on the list")
+                    failed += 1
+    for entry in listed_instances:
+        matched = [path for path in instances if instance_pattern(entry).match(path)]
+        if not matched:
+            notes.append(f"FAIL {entry}: listed but not found")
+            failed += 1
+        for path in matched:
+            high, low = instances[path]
+            if high > 0 and low > 0:
+                notes.append(f"FAIL {path}: listed as constant but toggles")
+                failed += 1
 
     table = "\n".join(rows + notes)
     print(table)
@@ -126,7 +159,7 @@ def main():
     total_instances = sum(gate[0] for gate in gates.values())
     verdict = "PASS" if not problems and not failed and gates else "FAIL"
     print(f"GATES {verdict}: {len(gates)} gates ({total_instances} instances) over {run_count} runs, "
-          f"{failed} failing, {len(listed)} listed as constant")
+          f"{failed} failing, {len(listed)} listed as constant, {len(listed_instances)} entries of tile instances")
     return 0 if verdict == "PASS" else 1
 
 
