@@ -18,12 +18,14 @@ This document is the specification. It refines the statement of work and
 does not relax it. Names in ``code`` are the RTL's. All parameters live in
 ``tlr_pkg``.
 
-The specification is that of release 1.1. Release 1.1 adds two functional
+The specification is that of release 1.2. Release 1.1 adds two functional
 changes to release 1.0, made as one ECO on the released top: lines and points
 are expanded at least one pixel wide (section 4.2), and the STALL_COUNT
 register counts the stall edges of the primitive input (section 8.4). The
 tile is the same in both releases. Each section that release 1.1 changes
-says what release 1.0 does.
+says what release 1.0 does. Release 1.2 has the function, ports and cycle
+timing of release 1.1 and lowers the power of both levels with clock gates
+(section 11).
 
 1. Overview
 ===========
@@ -134,7 +136,7 @@ shift 1         ``clk`` and ``aclk`` at 10 ns, scan chains shift
 ===== ========= ============================================================
 
 Clock gates are ICGs whose test enable is ``scan_en``, so every register
-shifts in ``shift`` mode.
+shifts in ``shift`` mode (section 11.1).
 
 3. Data formats
 ===============
@@ -386,6 +388,8 @@ register with ``tile + 4``. ``rt_out`` is the ``rt`` register with this
 tile's credit lane (lane R) replaced and at most one of this tile's records
 placed in the first empty slot, slot 0 before slot 1, unless the ``hold`` bit
 of the ``dn`` register is set. Records from the north are never displaced.
+The valid, hold, tile and credit fields of both registers are clocked every
+cycle, and the rest of each only with its valid (section 11).
 
 5.2 Capture
 -----------
@@ -800,8 +804,10 @@ at global route (run r09). Timing across each tile boundary is judged by the
 neighbour report, not by the match. The tile's tree is built to one target. The register files' clock
 pins are balanced to the registers, and ``aclk`` is balanced to ``clk``.
 Each register file's ``rclk`` and ``wclk`` load the clock with 25 fF each,
-as much as 90 register clock pins, so they have a clock buffer of their own
-beside the bank and share no leaf with registers.
+as much as 45 register clock pins each. Each of the two pins is driven by
+its own clock gate (section 11.2) and then by a clock buffer of its own
+beside the bank, and shares no leaf with registers. At each level the tree
+builder balances the branches behind the clock gates against the free ones.
 
 10.6 Threshold voltage
 ----------------------
@@ -820,3 +826,139 @@ tile-to-tile path gets at most 35% of the period (311 ps) inside its tile, so
 a tile's port budget is 65% (578 ps) outside. Inputs also hold against data
 that arrives 50 ps early, which covers adverse clock skew between adjacent
 tiles.
+
+11. Clock gating
+================
+
+Release 1.2 lowers the power of both levels by clock gating. In release
+1.1 the block drew 146.2 mW on the workload at TT: 87.1 mW in its sixteen
+tiles (5.44 mW each), 36.8 mW in the four register files and 22.3 mW in the
+top's own cells (run r17, by unit from release 1.1's sign-off power table).
+A register that is clocked while its value does not change still draws the
+power of its clock pin and of the tree that drives it, and a clock gate
+stops both. Each register file draws 1.345 pJ at every rising and every
+falling edge of ``rclk`` and of ``wclk`` in its timing view, whether it
+reads or writes or not, so its power is clock power too. Gating changes no
+port, no cycle and no register value that logic reads (interface, section
+5).
+
+11.1 Rule
+---------
+
+Every clock gate is a ``tlr_clock_gate``, an ICG whose enable is latched
+while its clock is low and whose test enable is ``scan_en``. The following
+registers stay on the free clock at both levels:
+
+- the valid bit of every pipeline stage, bus slot and queue entry;
+- the column hold bit and the tile id of ``dn``;
+- the credit lanes of ``rt``;
+- the reset registers of both levels, and the forwarding of reset and
+  ``scan_en`` through the tiles.
+
+Payload is gated by its valid. It loads in each cycle in which its valid
+bit is loaded with 1, and otherwise holds an older item's value, which no
+logic reads while the valid bit is clear. A valid bit behind a gate would
+hold a stale 1 after the last transfer, and the next stage would take the
+same item again in every cycle. A hold bit behind a gate would stay set
+after the landing FIFO drained, and the column would deadlock (design
+review, case P-1).
+
+``scan_en`` opens every gate, so every register shifts in ``shift`` mode,
+gated or not.
+
+A synchronously reset register behind a gate has reset in its gate's
+enable, so that the reset is clocked in. The status counters and the
+admission state of section 11.2 are such registers. Every other gated
+register has no reset.
+
+Each enable is a register output or a short cone of register outputs. The
+enables of the tile's ``dn`` and ``rt`` gates come from the tile's input
+pins, so their setup to the gate is taken from the 35% of the period that
+a tile-to-tile path has inside the tile (section 10.7).
+
+11.2 Gated groups
+-----------------
+
+The following table gives every gated register group, with the release that
+added its gate. A count in parentheses is the number of gates of the group.
+The top has 140 gates, and each tile 52. Releases 1.0 and 1.1 had 84 and 48.
+
+========================= ============================= ============================= ============================================ =======
+Unit                      Registers                     Enable                        Why no stale value is read                   Release
+========================= ============================= ============================= ============================================ =======
+``tlr_in``                the two skid buffer entries   ``prim_ready``, at the entry  an entry is read only while its occupied     1.0
+                          (2)                           that is written next          bit is set
+``tlr_in``                PRIM_COUNT                    reset, or a primitive taken   none is stale: without a taken primitive     1.2
+                                                        at the last edge              the next count is the count
+``tlr_in``                STALL_COUNT                   reset, or a stall edge        none is stale, as for PRIM_COUNT             1.2
+                                                        registered at the last edge
+``tlr_expand``            the expansion register but    an item advances into it      read only while ``x_valid`` is set           1.0
+                          its valid bit
+``tlr_bound``             the bound register but its    an item advances into it      read only while ``b_valid`` is set; a        1.0
+                          valid bit                                                   dropped item loads it with ``b_valid`` clear
+``tlr_bound``             DROP_COUNT                    reset, or a drop registered   none is stale, as for PRIM_COUNT             1.2
+                                                        at the last edge
+``tlr_setup``             the setup register but its    an item advances into it      read only while ``s_valid`` is set           1.0
+                          valid bit
+``tlr_admit``             each tile's credits, spare    reset, an item that the tile  none is stale: with no item and no return    1.2
+                          credits, close mask and mask  takes, or a credit return     the next state is the state, since a tile
+                          size (16)                     for the tile                  that takes no item adds nothing to its mask
+``tlr_admit``             each tile's FIFO mirror: W,   reset, an item that the tile  none is stale: at W of zero, N is zero and   1.2
+                          N and the free flag (16)      takes, or W above zero        the tile is free, and they stay so
+``tlr_disp``              each column's ``close``,      an item is admitted           a tile reads them only while ``valid`` of    1.0;
+                          ``prim`` and band range (4)                                 ``dn`` is set (section 3.4)                  1.2
+``tlr_disp``              each column's other fields,   an item is admitted and a     a tile reads them only in a beat that it     1.2
+                          ``draw`` to ``x_b0`` (4)      tile of the column takes it   takes (section 3.4)
+``tlr_return``            each column's two slot        the slot's valid bit on       a slot is landed and its credit counted      1.2
+                          records (8)                   ``rt_in``                     only while its valid bit is set
+``tlr_return``            landing FIFO entries (64)     the entry is written          read only from its write to its pop          1.0
+``tlr_strip_q``           each bank's write address     the bank is written           the bank writes them only at the next edge,  1.0
+                          and data (4)                                                with its registered write enable
+``tlr_strip_q``           prefetch entries (6)          the entry is written          read only while it holds a record            1.0
+``tlr_sram``              each register file's          the bank's read enable        the register file reads only at an edge      1.2
+                          ``rclk`` (4)                                                with its read enable, and its read word
+                                                                                      holds until the next read
+``tlr_sram``              each register file's          the bank's write enable       the register file writes only at an edge     1.2
+                          ``wclk`` (4)                                                with its write enable
+``tlr_out``               the output beat but           a beat is loaded              ``strip_data`` is taken only with            1.0
+                          ``strip_valid``                                             ``strip_valid`` set
+``tlr_out``               RECORD_COUNT                  reset, or a beat taken at     none is stale, as for PRIM_COUNT             1.2
+                                                        the last edge
+``tlr_tile_return``       ``dn`` but ``valid``,         ``valid`` on ``dn_in``        capture writes only with ``valid`` set;      1.2
+                          ``hold`` and ``tile``                                       ``dn_out`` carries the held fields north
+                          (466 bits)                                                  with ``valid`` clear
+``tlr_tile_return``       each ``rt`` slot's record     the slot's valid bit on       a slot with its valid bit clear is empty:    1.2
+                          but its valid bit (2)         ``rt_in``                     the tile may place its record there, and
+                                                                                      the top loads nothing from it
+``tlr_tile_fifo``         primitive FIFO entries (6)    the entry is written          read only from its write to its last step    1.0
+``tlr_tile_stepper``      next x of each edge; the      the FIFO head holds an entry  next x is read only at a later step of the   1.0;
+                          step register but                                           same entry; the step register only while     1.2
+                          ``step_valid``                                              ``step_valid`` is set
+``tlr_tile_span``         the span register but         ``step_valid``                read only while ``span_valid`` is set        1.2
+                          ``span_valid``
+``tlr_tile_merge``        pending record slots (8)      a touched step of the slot    read only while the slot is open or closed;  1.0
+                                                                                      the slot states are on the free clock
+``tlr_tile_record_queue`` record queue entries (32)     the entry is written          read only from its write to its load into    1.0
+                                                                                      the head
+``tlr_tile_record_queue`` head record                   the head loads                read only while ``head_valid`` is set        1.0
+========================= ============================= ============================= ============================================ =======
+
+In ``tlr_disp`` release 1.0's gate, enabled by an admitted item, clocked
+every field of a column but ``valid``, ``hold`` and ``tile``. Release 1.2
+keeps it for the four fields that decide whether a tile takes the item,
+and adds the column's own gate for the rest. In ``tlr_tile_stepper`` the
+step register joins the gate of the next x, which release 1.0 added.
+
+The status counters count registered events, a taken primitive, a stall
+edge, a drop or a taken beat, one edge after they happen (section 8.4), so
+their enables are register outputs. The gates of admission include reset,
+since their registers are reset synchronously (section 11.1).
+
+11.3 Constant enables
+---------------------
+
+Row 3's ``rt_in`` is tied to zero (section 3.5), so the row-3 tiles never
+open their two ``rt`` slot gates. Row 3 places its records in slot 0, the
+first empty slot (section 5.1), so row 2 never receives a record in slot 1
+and never opens its slot 1 gate. These gates toggle in the other rows. The
+tile is one design for all sixteen places, so they stay.
