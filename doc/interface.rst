@@ -7,9 +7,10 @@ Jamesonite-TLR: interface
 =============================
 
 This document gives what is seen at the ports and registers of ``tlr`` in
-release 1.1, fully enough to verify the block from it. Formats of the
-primitive and the strip record are in the specification, section 3. Section 4
-gives where release 1.0 differs.
+releases 1.1 and 1.2, fully enough to verify the block from it. Formats of
+the primitive and the strip record are in the specification, section 3.
+Section 4 gives where release 1.0 differs, and section 5 how release 1.2
+keeps release 1.1's behaviour.
 
 1. Ports
 ========
@@ -176,3 +177,19 @@ ID                           0x544C5201                0x544C5201
 
 The ID register reads the same value in both releases, so software cannot
 tell them apart by it. Every other register behaves alike in both.
+
+5. Release 1.2
+==============
+
+Release 1.2 adds clock gates at both levels (specification, section 11).
+Its ports behave exactly as in release 1.1, cycle for cycle: ``prim_ready``
+and ``strip_valid`` in every ``clk`` cycle, every strip beat taken with its
+data, the valid and ready of every AXI4-Lite channel at every ``aclk``
+edge, and every response with its data. Its ports, widths, budgets,
+registers, reset values and ID (0x544C5201) are release 1.1's, so software
+cannot tell the two releases apart.
+
+The port trace comparison checks this on every bench run, the backpressure
+runs and the runs with the strip output held included (verification plan,
+section 9.1). It runs release 1.1's RTL and release 1.2's RTL on the same
+bench and cases, and fails on any difference of a port trace.
