@@ -13,7 +13,8 @@ and the top's own logic. The core clock ``clk`` runs at 1.125 GHz (889 ps)
 at SS, 0.63 V, 100 C. The figures that come from the layouts are
 collected in section 11; they come from the release run of release 1.0.
 Every other figure is set by the specification or the flow's scripts.
-Section 12 gives what release 1.1 changes for the chip.
+Section 12 gives what release 1.1 changes for the chip, and section 13 what
+release 1.2 changes.
 
 1. Instantiation
 ================
@@ -178,8 +179,9 @@ sum at any cell                           3.0%
 
 The top's share is measured from the block's M9 straps, so any drop in the
 chip's own grid above them comes on top of it. The analysis takes each
-register file at the power of its timing view on the workload, about 9.2 mW,
-not at the 3 mW that the statement of work gives for it.
+register file at the power of its timing view on the workload, about
+9.2 mW in release 1.0, not at the 3 mW that the statement of work gives
+for it. Section 13.2 gives how release 1.2 changes it.
 
 7. Keep-outs and channels
 =========================
@@ -218,7 +220,7 @@ own insertion delay as the clock tree path of its ``clk`` pin, so a tool
 that times the top with the views sees the tile's registers at the pin
 arrival plus that delay. The top's own registers and the register files'
 clock pins are balanced to that total. Section 11 gives the measured
-arrivals.
+arrivals of release 1.0, and section 13.3 those of release 1.2.
 
 9. Views handed over
 ====================
@@ -257,11 +259,19 @@ File                           Contents                                 Kept in
 The tile's views are written without a driving cell on any input, the
 clock included, because the timing model would otherwise count the
 driver's delay into every arc. The top's SDC is read on the routed top with
-all three corners loaded and written out again. Each port budget then
-counts from a fixed reference pin, the register whose clock arrival stands
-closest to the mean at every corner, so the file sources nothing else. The
-reason for each exception is given in the mode's SDC under
-``constraints/``. ASAP7 has one set of extraction rules, so the three SPEF
+all three corners loaded and written out again, so the file sources nothing
+else. Each port delay counts from the clock pin of one register of its
+clock (``-reference_pin``), the register whose clock arrival stands closest
+to the tree's mean at every corner. The port budgets are the
+specification's at the port registers, and the clock insertion differs by
+corner, so no single delay at the clock port would hold them at every
+corner. From release 1.2 the head of each SDC view names that register by
+its RTL name (the netlist pin adds the synthesis suffix ``$_DFF_P_``), and
+gives its insertion and the tree's mean insertion at SS, TT and FF in ps.
+A tool that counts port delays from the clock port instead takes, at each
+corner, input delay = budget + insertion and output delay = budget -
+insertion, with the reference register's insertion. The reason for each
+exception is given in the mode's SDC under ``constraints/``. ASAP7 has one set of extraction rules, so the three SPEF
 files of a level hold the same extraction.
 
 10. Limits of the design
@@ -381,17 +391,18 @@ every view of ``tlr_tile``     release 1.0's
 
 The SDC files differ from release 1.0's only in the reference pins that
 their port budgets count from, which the new sinks move: the constraints
-are the same. The hand-off manifest in ``handoff/`` gives the size and
-checksum of every view of release 1.1, and ``handoff/release-1.0`` holds
-release 1.0's.
+are the same. ``handoff/release-1.1`` holds release 1.1's committed views
+and its manifest, which gives the size and checksum of every view, and
+``handoff/release-1.0`` holds release 1.0's SDC files and manifest.
 
 12.3 The ECO
 ------------
 
-Release 1.0's RTL, bench and layout scripts are kept as they are. The change
-is held as patches, which make applies to a copy of the RTL, bench, model,
-cases and design description. A scripted stage then changes release 1.0's
-routed top in the following steps.
+In release 1.1 (commit 6c70167) release 1.0's RTL, bench and layout scripts
+were kept as they were. The change was held as patches, which make applied
+to a copy of the RTL, bench, model, cases and design description. A
+scripted stage then changed release 1.0's routed top in the following
+steps.
 
 1. The patched copy is synthesised.
 2. The changed cones are brought into the database, with the cells of the
@@ -418,6 +429,13 @@ holds the top's locked limits and judges the ECO's netlist, DEF and GDS
 against release 1.0's routed top, with goals on the cells added, removed
 and moved and on the nets rerouted.
 
+From commit 7f2771f on, ECO 1 is folded into the RTL, the bench, the model
+and the cases, which carry release 1.1's function. The patches, the ECO's
+layout stages and its sign-off configuration are no longer part of the
+repository and stay in commit 6c70167. A proof of equivalence shows the
+folded RTL equal to release 1.0's RTL with the ECO's patch applied, at the
+tile and at the top (run r17).
+
 The new registers lengthen chain 16 from 3,244 to 3,278 flops. Chains 17
 to 19 and the column chains keep their lengths.
 
@@ -425,25 +443,17 @@ Release 1.0 has no spare cells, so the ECO changes the base layers: 466
 cells are added and 256 removed, none moves, and the wires of 1,935 nets
 change on M1 to M7. The supply grid is unchanged (run r15).
 
-12.4 Building both releases
----------------------------
+12.4 Building releases 1.0 and 1.1
+----------------------------------
 
-Release 1.0 is commit d09bcf1. Its RTL, bench, constraints and layout
-scripts are unchanged in later commits, so ``make tile-gds`` and ``make
-top-gds`` on a later commit build release 1.0's layouts into
-``build/tlr_tile`` and ``build/tlr``, and ``make handoff-1.0`` its top
-views. ``make release-1.0-check`` compares the 18 views with release 1.0's
-manifest: in run r15 every checksum was equal, and both GDS files were
-equal without their date fields.
-
-Release 1.1 is built on top of release 1.0's routed top. ``make
-eco-source`` applies the patches in ``eco/``, in the order of their numbers,
-to a copy in ``build/eco1/src``. ``make eco-gds`` then writes the top's
-netlist, DEF, GDS and parasitics of release 1.1 to ``build/eco1``, beside
-release 1.0's, which stay as they are, and ``make handoff`` release 1.1's
-views. Release 1.1 is judged by its own sign-off configuration,
-``tlr-eco1``, after the tile. ``make signoff`` does all of this from a clean
-checkout.
+Each release is built from its own commit: release 1.0 from d09bcf1 and
+release 1.1 from 6c70167. ``git checkout d09bcf1`` or ``git checkout
+6c70167`` in a clean clone, then ``make signoff``, builds that release's
+layouts, views and sign-off. On 6c70167 the command builds release 1.0,
+compares its views with release 1.0's manifest, makes ECO 1 on its routed
+top and judges release 1.1 by its own sign-off configuration. Release 1.1
+was built this way in run r16. The views and manifests of both releases
+stay in ``handoff/release-1.0`` and ``handoff/release-1.1`` as records.
 
 12.5 Figures of release 1.1
 ---------------------------
@@ -466,3 +476,111 @@ top chain lengths                   3,278, 3,244, 3,245, 324  scan shift test
 verdict                             SIGNOFF PASS, 32 checks   sign-off of the ECO
 view sizes and checksums            ``handoff/manifest.txt``  ``make handoff``
 =================================== ========================= ====================
+
+13. Release 1.2
+===============
+
+Release 1.2 lowers the block's power with clock gates at both levels
+(specification, section 11). Its function, ports and cycle timing are
+release 1.1's (interface, section 5). Both levels are built again from the
+RTL by the flow of sections 1 to 11. It is not an ECO.
+
+13.1 What changes for the chip
+------------------------------
+
+No port, pin, pin order, clock, mode, budget, driver or load changes, and
+the outline, keep-outs and channels are those of section 7. The chip's
+floorplan and its wiring to the block therefore need no change. The
+registers read as in release 1.1, and the ID register still reads
+0x544C5201.
+
+The following change:
+
+- The tile's registers sit behind clock gates, so the tile's insertion
+  delay from its ``clk`` pin changes. Its Liberty views give the new
+  insertion as the clock tree path of the ``clk`` pin (section 8). The
+  insertion inside a tile is TBD-R19 ps at SS and TBD-R19 ps at FF.
+- The top's tree matches the 16 tile ``clk`` pins to the new insertion.
+  The pins are reached at TBD-R19 ps at most at SS, matched within TBD-R19
+  ps.
+- The block draws less power, as section 13.2 gives.
+- The head of each SDC view names the reference register of each clock by
+  its RTL name, with its insertion and the tree's mean at each corner
+  (section 9). The reference registers of release 1.2 are TBD-R19.
+- The 20 scan chains keep their ports and their path through the tiles.
+  Their lengths are TBD-R19 (section 13.3).
+
+13.2 Power
+----------
+
+The following table gives the power of both releases at TT. Workload power
+is the sign-off's power check on the activity of the workload run. Idle
+power is the same check on the window from 1,000 to 7,000 ns of the run
+``+case=idle,one_column``, which lies inside the idle case: reset, one
+commit, then 8,192 cycles without traffic (verification plan, section 10).
+The block's figure counts each register file at the power of its timing
+view plus the 3.0 mW a bank that the analysis assumes, and each tile at
+the tile's own figure.
+
+=============================== ============ ================ ===============
+Figure                          Release 1.1  Release 1.2      Goal
+=============================== ============ ================ ===============
+tile, workload                  5.44 mW      TBD-R19 mW       at most 4.89 mW
+block, workload                 146.2 mW     TBD-R19 mW       at most 135.0 mW
+four register files, timing     24.8 mW      TBD-R19 mW
+view, workload
+tile, idle                      2.146 mW     TBD-R19 mW       at most 1.43 mW
+block, idle                     77.08 mW     TBD-R19 mW       at most 51.38 mW
+=============================== ============ ================ ===============
+
+Release 1.1's workload figures come from its release run r16, and their
+split from run r17: 87.1 mW in the sixteen tiles, 36.8 mW in the four
+register files (6.2 mW each from the timing view and 3.0 mW each assumed)
+and 22.3 mW in the top's own cells. Release 1.1's idle figures come from
+run r17, by ``scripts/release11_idle.sh`` on release 1.1's layouts from its
+own commit. The goals are 10% below release 1.1's workload power and a
+third below its idle power. In trials of run r17 the register file gates
+alone brought the block from 146.2 to 127.4 mW, with the banks' timing
+views falling from 24.8 to 5.9 mW, and the tile with its gates drew
+4.57 mW. Release 1.2's figures come from its release run.
+
+The IR drop analysis of section 6 takes each register file at its power on
+the workload, which the register file gates change. The top's worst drop is
+TBD-R19 (VDD) and TBD-R19 (VSS), and the tile's TBD-R19.
+
+13.3 Figures of release 1.2
+---------------------------
+
+The following figures will come from the release run of release 1.2 and
+the project's own reports on the same layouts.
+
+=================================== ========================= ====================
+Figure                              Value                     Run
+=================================== ========================= ====================
+tile clk pin arrival, SS            TBD-R19 ps                clock report, SS
+tile clk pin spread, SS / FF        TBD-R19 / TBD-R19 ps      clock report
+insertion inside a tile, SS / FF    TBD-R19 / TBD-R19 ps      clock report
+insertion to any register, SS / FF  TBD-R19 / TBD-R19 ps      clock report
+skew over both levels, SS / FF      TBD-R19 / TBD-R19 ps      clock report
+top's setup (SS) / hold (FF) slack  TBD-R19 / TBD-R19 ps      top sign-off
+tile's setup (SS) / hold (FF) slack TBD-R19 / TBD-R19 ps      tile sign-off
+flat setup (SS) / hold (FF)         TBD-R19 / TBD-R19 ps      flat timing report
+IR drop, top, VDD / VSS             TBD-R19 / TBD-R19         top sign-off
+IR drop, tile                       TBD-R19                   tile sign-off
+column chain lengths                TBD-R19 flops             scan shift test
+top chain lengths                   TBD-R19 flops             scan shift test
+verdicts                            TBD-R19                   sign-off of both
+                                                              levels
+view sizes and checksums            ``handoff/manifest.txt``  ``make handoff``
+=================================== ========================= ====================
+
+13.4 Building release 1.2
+-------------------------
+
+``make signoff`` on release 1.2's commit builds both levels from the RTL
+to GDS and the hand-off views, runs the sign-off command at the tile and
+then at the top, and then the project's own reports, scan shift test and
+IR sum, as for release 1.0 (section 11). ``make idle-power``, run after
+it, gives the idle figures: the sign-off's power check on the idle window,
+the tile first and then the top with each tile at the tile's idle figure. Releases 1.0 and 1.1 are
+built from their own commits (section 12.4).
