@@ -10,7 +10,8 @@ The plan was reviewed once before any RTL, in three readings that each looked
 for one kind of failure over the whole design (cases DR-1 to DR-9). A
 second review of the plan added cases R2-1 to R2-6, and the changes that they
 caused were reviewed again (cases R3-1 to R3-4). The plan of ECO 1
-(release 1.1) was reviewed in the same way (cases E-1 to E-5). Each row
+(release 1.1) was reviewed in the same way (cases E-1 to E-5), and so was
+the plan of the power recovery (release 1.2, cases P-1 to P-4). Each row
 gives the failing case, its severity, the fix, and the test or run that
 closes it. A row is closed only when that test or run has passed; its state
 names the run. The bench runs of sections 1 to 3 are those of the sign-off
@@ -189,3 +190,76 @@ the shadow; items of the older epoch keep their set), widths 0.5 and 1.0
 told apart despite outward rounding (a point at x = 507/16), 0x02C free with
 PRIM_COUNT's read path, and the ports, pins, pin order and outline kept,
 since no port is added.
+
+5. Review of the power recovery
+===============================
+
+The plan of the power recovery (release 1.2) was read once against the
+statement of work and release 1.1's specification. It adds clock gates at
+both levels and keeps the function, ports and cycle timing of release 1.1.
+The reading graded one finding serious and three minor, and each was fixed
+in the plan before the RTL of release 1.2. The following table lists them.
+
+===== ======== ================================== ================================ ========================================== ==========
+Case  Severity Failing case                       Fix                              Test or run                                State
+===== ======== ================================== ================================ ========================================== ==========
+P-1   serious  A column's ``dn`` valid and hold   At both levels valid bits, the   The port trace comparison with release 1.1 closed on
+               bit were gated with its payload.   hold bit, the tile id, the       on every bench run, the backpressure runs  a4d15ef
+               Column 0 is sent a primitive at    credit lanes and the reset and   and the runs with the strip output held
+               cycle t and none at t+1. Gated by  scan forwarding stay on the free included (``make trace-compare``,
+               the send, its valid stays 1 from   clock, and only payload is       verification plan, section 9.1), and the
+               t+1, so row 0 takes the same       gated, by its valid              clock gate enable report (section 9.2)
+               primitive again in every cycle and (specification, section 11.1)
+               overflows FIFOs that the mirror
+               never counted. A hold bit frozen
+               at 1 after ``strip_ready`` returns
+               keeps the record queues full, the
+               credits never return and the
+               column deadlocks
+P-2   minor    Row 3's ``rt_in`` is tied off, so  Enables are counted over the     The clock gate enable report over the      closed on
+               the enable of its ``rt`` slot gate sixteen instances of a tile      sixteen instances (``make gate-enables``,  a4d15ef
+               is 0 in every run, and "every      gate. A gate constant in some    verification plan, section 9.2)
+               enable both high and low" cannot   instances only is noted, with
+               be met there                       the tie-off as its reason: the
+                                                  row-3 tiles' slot 0 and slot 1
+                                                  gates and the row-2 tiles' slot
+                                                  1 gate (specification, section
+                                                  11.3)
+P-3   minor    The bench is locked at release 1.1 An idle case that the bench      The idle power of both releases on their   open:
+               with its twelve runs, none of them reads (reset, one commit, 8,192  routed netlists: ``make idle-power`` for   release
+               idle, so an idle figure could only cycles without traffic), joined  release 1.2, ``scripts/release11_idle.sh`` 1.1 done
+               come from editing a locked bench   ahead of ``one_column`` in run   for release 1.1 from its commit 6c70167    (run r17),
+                                                  7, measured in the window from   (verification plan, section 10)            release
+                                                  1,000 to 7,000 ns by the                                                    1.2
+                                                  sign-off's power check                                                      TBD-R19
+P-4   minor    10% below 5.444 mW is 4.90 mW      Tile goal 4.89 mW in the tile's  The power check of the tile's sign-off     open:
+               rounded, so a tile at 4.899 mW     sign-off configuration           against its goal in the release run        TBD-R19
+               saves only 9.99%
+===== ======== ================================== ================================ ========================================== ==========
+
+The runs of ``make trace-compare`` and ``make gate-enables`` on commit
+a4d15ef closed cases P-1 and P-2. P-1: all twelve bench runs gave equal
+port traces on release 1.1's RTL (commit 7f2771f) and on release 1.2's,
+with BENCH PASS on both: 144,044 ``clk`` cycles, 34,723 strip beats and
+2,169 AXI responses a copy. The backpressure runs 2, 11 and 12 and the
+runs with the strip output held, 5 and 12, are among them. The check was
+seen to fail on a strip output delayed by one cycle (verification plan,
+section 9.3). P-2: every one of the 192 gates (972 instances) had its
+enable both high and low, and the constant list is empty. The report noted
+the slot 0 gate of ``tlr_tile_return`` as constant in the four row-3
+tiles, and the slot 1 gate as constant in the eight tiles of rows 2 and 3.
+
+P-3: release 1.1's idle power is 2.146 mW a tile and 77.08 mW for the block
+(run r17, ``scripts/release11_idle.sh``). Release 1.2's is TBD-R19 mW a
+tile and TBD-R19 mW for the block, against goals of a third less, 1.43 and
+51.38 mW. P-4: the tile's power on the workload in the release run is
+TBD-R19 mW against 4.89 mW. A trial of the tile with its gates gave
+4.57 mW (run r17).
+
+The reading found the following sound: enable setup at SS with 5% OCV and
+25 ps uncertainty, enable hold at an early gate clock, the clock insertion
+and skew budgets, reset entry and exit with reset in the enables, scan
+shift entry and exit, the configuration commit and the throughput. It noted
+that a gate whose enable comes from a tile input pin takes its setup out of
+the 35% of the period that a tile-to-tile path has inside the tile, less
+the gate's clock lead.
