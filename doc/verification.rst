@@ -72,29 +72,32 @@ passes.
 
 The following table lists the runs.
 
-=================================================================================== ===============================================
-Run                                                                                 Purpose
-=================================================================================== ===============================================
-``+test=workload +case=workload``                                                   sustained throughput and the activity for power
-``+case=backpressure +bp_strip=30 +bp_prim=20 +seed=1``                             random mixed primitives under random stalls
-``+case=small_draws,one_band``                                                      draws of two triangles, counts to 4095,
-                                                                                    sequence wrap and half range
-``+case=edges,drop_gap,free_tile,margin,flat_edges,wide_caps,multi_step,untouched`` screen and scissor edges, rounding, and the
-                                                                                    directed cases of sections 4 and 5.4
-``+case=commit +hold_strip``                                                        commits with admission stalled
-``+case=reset``                                                                     resets of 1 to 20 cycles in traffic
-``+case=one_column``                                                                1.5 records a cycle from one column at a time
-``+case=draw_rate``                                                                 a new draw every ten primitives
-``+case=peak_flush``                                                                two records a primitive over all four columns
-``+case=tall +bp_strip=20 +seed=2``                                                 primitives 17 to 128 bands tall
-``+case=backpressure +bp_strip=60 +bp_prim=50 +seed=7``                             heavy stalls on both ports
-``+case=backpressure +hold_strip +bp_prim=10 +seed=4``                              register writes behind a held output
-=================================================================================== ===============================================
+============================================================================================= ===============================================
+Run                                                                                           Purpose
+============================================================================================= ===============================================
+``+test=workload +case=workload``                                                             sustained throughput and the activity for power
+``+case=backpressure +bp_strip=30 +bp_prim=20 +seed=1``                                       random mixed primitives under random stalls
+``+case=small_draws,one_band``                                                                draws of two triangles, counts to 4095,
+                                                                                              sequence wrap and half range
+``+case=edges,drop_gap,free_tile,margin,flat_edges,wide_caps,multi_step,untouched,min_width`` screen and scissor edges, rounding, the
+                                                                                              directed cases of sections 4 and 5.4, and the
+                                                                                              minimum line width (section 8.1)
+``+case=commit +hold_strip``                                                                  commits with admission stalled
+``+case=reset``                                                                               resets of 1 to 20 cycles in traffic
+``+case=idle,one_column``                                                                     8,192 cycles without traffic (section 10), then
+                                                                                              1.5 records a cycle from one column at a time
+``+case=draw_rate``                                                                           a new draw every ten primitives
+``+case=peak_flush``                                                                          two records a primitive over all four columns
+``+case=tall +bp_strip=20 +seed=2``                                                           primitives 17 to 128 bands tall
+``+case=backpressure +bp_strip=60 +bp_prim=50 +seed=7``                                       heavy stalls on both ports
+``+case=backpressure +hold_strip +bp_prim=10 +seed=4``                                        register writes behind a held output
+============================================================================================= ===============================================
 
 The tile's sign-off configuration tests the tile through this testbench, in
-all sixteen tile instances. Its run list has two runs: ``+test=workload``,
-the workload case alone, and ``+case=flat_edges,wide_caps,multi_step,untouched``
-(section 5.4).
+all sixteen tile instances. Its run list has three runs: ``+test=workload``,
+the workload case alone, ``+case=flat_edges,wide_caps,multi_step,untouched``
+(section 5.4), and ``+case=idle,one_column``, whose idle case gives the
+tile's idle power (section 10).
 
 3. Throughput
 =============
@@ -709,16 +712,20 @@ and failed on the faulty one with the line that its entry names.
 ==============
 
 Release 1.1 adds the minimum line width and STALL_COUNT (specification,
-sections 4.2 and 8.4). Release 1.0's bench, model and cases stay as they
-are and still judge release 1.0. The tests of release 1.1 run on the
-patched copy that ``make eco-source`` writes to ``build/eco1/src``: the
-RTL, bench, model, cases and design description with the patches of
-``eco/`` applied. The model of the patched copy applies the clamp where a
-commit copies the shadow set, and its 104 tests pass (80 of release 1.0 and
-24 of the clamp). The bench keeps the twelve runs of section 2, and the new
-case ``min_width`` joins the fourth. The figures of this section come from
-run r15, the ECO's sign-off run with ``--record``, and from the make targets
-that each table names.
+sections 4.2 and 8.4). From commit 7f2771f on, both changes are folded into
+the RTL, the bench, the model, the cases and the design description. The
+bench equals the locked bench, the model applies the clamp where a commit
+copies the shadow set, and the case ``min_width`` joins the fourth run of
+section 2. Release 1.0's bench, model and cases stay in its commit d09bcf1
+and judge release 1.0 there.
+
+In release 1.1 itself (commit 6c70167) the changes were patches, which make
+applied to a copy of release 1.0's RTL, bench, model, cases and design
+description, and the tests of this section ran on that patched copy. Its
+model's 104 tests passed (80 of release 1.0 and 24 of the clamp). The
+figures of this section come from run r15, the ECO's sign-off run with
+``--record``, and from the make targets of commit 6c70167 that each table
+names.
 
 8.1 Width case
 --------------
@@ -758,7 +765,7 @@ reads 0x02C as 0, so with the comparison on, every run with a stall edge
 would fail on it whatever the records.
 
 The case holds a point, a steep line, a shallow line and a triangle at
-each width, and at 1.5 pixels. ``make eco-width-release`` runs it with the
+each width, and at 1.5 pixels. ``make eco-width-release`` ran it with the
 patched bench on both RTLs, through the sign-off's bench check.
 
 ============================================ ===================================
@@ -843,16 +850,16 @@ a copy of the patched RTL whose counter is   reads across and after   fails, 8 e
 not cleared by reset                         reset
 ============================================ ======================== ========================
 
-The first two rows come from ``make eco-width-release``, the last two from
-``make eco-bad-counter``, which also passes the reset case on the patched
-copy as it is.
+The first two rows came from ``make eco-width-release``, the last two from
+``make eco-bad-counter``, which also passed the reset case on the patched
+copy as it was.
 
 8.5 Coverage and mutants of the patched copy
 --------------------------------------------
 
-The sign-off configuration of release 1.1 runs the coverage and mutant
+The sign-off configuration of release 1.1 ran the coverage and mutant
 checks on the patched copy, with the top's bars of section 5. Its mutants
-are drawn from the patched RTL, so they differ from those of release 1.0.
+were drawn from the patched RTL, so they differ from those of release 1.0.
 A mutant that survives gets a better test, and a survivor that no test can
 catch stays listed with its reason.
 
@@ -954,9 +961,12 @@ gates (``scripts/trace/constant_gates.txt``) may be constant, with the reason
 that the list gives. A listed gate that toggles or is not found fails, and
 so does a run that does not end normally, lacks BENCH PASS or prints no
 counts. The report also notes a gate that is constant in some tile instances
-only. The return slot gate of row 3 is such a gate, because ``rt_in`` is
-tied off there (design review, case P-2). It toggles in rows 0 to 2, so it
-passes in the counted view and is not listed. The list is empty.
+only. Two gates of the tile are such gates (specification, section 11.3;
+design review, case P-2). The slot 0 gate of the ``rt`` register is
+constant in the four row-3 tiles, whose ``rt_in`` is tied off. The slot 1
+gate is constant in the eight tiles of rows 2 and 3, since row 3 places its
+records in slot 0 only. Both toggle in the other rows, so they pass in the
+counted view and are not listed. The list is empty.
 
 9.3 Bad inputs
 --------------
@@ -987,22 +997,84 @@ gate tied open changes nothing at the ports. Only the enable report sees it.
 9.4 Results
 -----------
 
-The following table gives the figures of ``make trace-compare`` and
-``make gate-enables`` on commit b933654. Its RTL is still release 1.1's, so
-the comparison runs release 1.1 against itself. It shows that the check runs
-and that the trace is repeatable, not that the gates of release 1.2 keep the
-function. The check has not yet been run on release 1.2's RTL.
+The following table gives the figures of ``make trace-compare`` and ``make
+gate-enables`` on two commits. The RTL of commit b933654 is still release
+1.1's, so there the comparison runs release 1.1 against itself. It shows
+that the check runs and that the trace is repeatable. The RTL of commit
+a4d15ef is release 1.2's, with every gate of the specification, section
+11.2, and there the comparison shows that the gates keep release 1.1's
+behaviour at the ports on every bench run. On a4d15ef run 7 also holds the
+idle case (section 10).
 
-=============================== ===================================================
-Figure                          Value
-=============================== ===================================================
-bench runs                      12 on each copy, BENCH PASS in every one
-``clk`` cycles traced           135,690 a copy (2,821 to 39,047 a run)
-strip beats, AXI responses      34,723 and 2,156 a copy
-port trace                      12 of 12 runs equal
-clock gates                     132 (852 instances), each enable high and low
-wall time, ``trace-compare``    59 s from an empty build folder (both builds and
-                                24 runs, 4 jobs at most), 7 s with both builds
-                                unchanged
-wall time, all four targets     2 min 12 s from an empty build folder
-=============================== ===================================================
+=============================== ============================ ============================
+Figure                          b933654                      a4d15ef
+=============================== ============================ ============================
+bench runs                      12 on each copy, BENCH PASS  12 on each copy, BENCH PASS
+                                in every one                 in every one
+``clk`` cycles traced           135,690 a copy (2,821 to     144,044 a copy (2,821 to
+                                39,047 a run)                39,047 a run)
+strip beats, AXI responses      34,723 and 2,156 a copy      34,723 and 2,169 a copy
+port trace                      12 of 12 runs equal          12 of 12 runs equal
+clock gates                     132 (852 instances), each    192 (972 instances), each
+                                enable high and low          enable high and low
+wall time, ``trace-compare``    59 s from an empty build     38 s, release 1.2's build
+                                folder (both builds and 24   only; 5 s with both builds
+                                runs, 4 jobs at most), 7 s   unchanged
+                                with both builds unchanged
+wall time, all four targets     2 min 12 s from an empty     not run
+                                build folder
+=============================== ============================ ============================
+
+10. Release 1.2: idle case
+==========================
+
+Release 1.2 has a goal on idle power: clocks running, reset released, the
+configuration committed and no traffic (integration notes, section 13.2).
+The locked bench has no idle run, so the idle stimulus is a case file that
+the bench reads, and no bench file is edited (design review, case P-3).
+
+10.1 Case
+---------
+
+``tests/cases/idle.stim`` and ``tests/cases/idle.exp`` are generated by
+``model/gen_cases.py`` and committed with it, like every other case. The
+stimulus writes SCREEN, SCISSOR_X, SCISSOR_Y and LINE_WIDTH for a screen
+of 1080 x 2400 pixels, commits them, and then offers nothing for 8,192
+``clk`` cycles (``I 2000``). The expected file holds one segment with no
+record and all three counters at zero. As for every case, the bench starts
+the case with its own reset, waits for STATUS.IDLE after the stimulus,
+waits 64 more cycles and checks the counters.
+
+The case is joined ahead of ``one_column`` in bench run 7
+(``+case=idle,one_column``), so the bench keeps its twelve runs. It is the
+first case of the run, so its cycles count from the run's start. The tile's
+sign-off configuration has the same run (section 2), so both levels take
+their idle activity from one run.
+
+10.2 Window
+-----------
+
+The power check takes its activity from a window of a bench run, given in
+ns. The window was chosen from the bench log of run 7, which puts the end
+of the idle case at cycle 8,359 (``bench: case idle done at cycle 8359``).
+That is 8,192 idle cycles and 64 settling cycles after a commit that ends
+by cycle 103. The idle lines therefore cover at least cycles 103 to 8,192.
+The window from 1,000 to 7,000 ns holds 6,749 cycles of 0.889 ns, about
+cycles 1,125 to 7,874, and lies inside the idle lines with a margin of more
+than 300 cycles at each end. The same window is used for both releases.
+
+``make idle-power`` runs the power check on this window, the tile first and
+then the top with each of its sixteen tiles at the tile's idle figure.
+``scripts/release11_idle.sh`` does the same on release 1.1's layouts from
+its commit 6c70167, with the idle case added to that commit's cases and
+joined to its run 7. The following table gives the figures.
+
+=========== ============================ ============================
+Level       Release 1.1 (run r17)        Release 1.2
+=========== ============================ ============================
+tile        2.146 mW                     TBD-R19 mW
+block       77.08 mW                     TBD-R19 mW
+=========== ============================ ============================
+
+The release 1.2 figures will come from ``make idle-power`` on the layouts
+of its release run.
