@@ -6,12 +6,123 @@
 Jamesonite-TLR: release notes
 ================================
 
-1. Release 1.1
+1. Release 1.2
+==============
+
+Release 1.2 lowers the power of release 1.1 by clock gating at both levels.
+Both levels are built again from the RTL. It is not an ECO. Its function,
+ports, registers and cycle timing are release 1.1's, and its targets are
+release 1.1's, with goals on workload and idle power added.
+
+1.1 Changes
+-----------
+
+The following changes against release 1.1 are made.
+
+- Clock gates behind ``tlr_clock_gate``: 140 at the top and 52 in each
+  tile, in place of 84 and 48 (specification, section 11.2). The new gates
+  clock each register file's ``rclk`` only at reads and ``wclk`` only at
+  writes, each column's dispatch payload only when a tile of the column
+  takes the item, admission's per-tile state only when it can change, the
+  top's return slot records only with their valid bits, and the four status
+  counters only at reset and at a counted event. In the tile they clock the
+  ``dn`` payload, each ``rt`` slot's record, and the step and span payloads
+  only with their valid bits.
+- Valid bits, the column hold bit, the tile id, the credit lanes and the
+  reset and scan forwarding stay on the free clock at both levels, and
+  ``scan_en`` opens every gate (specification, section 11.1).
+- ECO 1 is folded into the RTL, the bench, the model and the cases (commit
+  7f2771f). A proof of equivalence shows the folded RTL equal to release
+  1.0's RTL with the ECO's patch, at the tile and at the top (run r17). The
+  ECO's patches, layout stages and sign-off configuration are no longer in
+  the repository. The views and manifests of releases 1.0 and 1.1 stay in
+  ``handoff/release-1.0`` and ``handoff/release-1.1``.
+- The idle case joins bench run 7 ahead of ``one_column``, and the tile's
+  run list gains the same run (verification plan, section 10).
+- The sign-off configurations of both levels carry the workload power
+  goals of section 1.3, 4.89 mW a tile and 135.0 mW for the block. ``make
+  idle-power`` measures the idle figures, whose goals are judged against
+  release 1.1's idle figures.
+- The head of each hand-off SDC view names the reference register of each
+  clock by its RTL name, with its insertion and the tree's mean at each
+  corner (integration notes, section 9).
+- ``make ci`` runs the port trace comparison and the clock gate enable
+  report (verification plan, section 9).
+
+1.2 Function
+------------
+
+The function is release 1.1's, cycle for cycle at the ports (interface,
+section 5). ``make trace-compare`` on commit a4d15ef ran release 1.1's RTL
+and release 1.2's RTL through the twelve bench runs, and found every port
+trace equal, with BENCH PASS on both: 144,044 ``clk`` cycles, 34,723 strip
+beats and 2,169 AXI responses a copy. ``make gate-enables`` on the same
+commit found every one of the 192 gates (972 instances) with its enable
+both high and low, counted over the sixteen tile instances. The runs on the
+release commit are TBD-R19.
+
+1.3 Goals and figures
+---------------------
+
+The goals are 10% below release 1.1's workload power and a third below its
+idle power, at each level. The following table gives them with the figures
+of both releases at TT. Idle power is measured in the window from 1,000 to
+7,000 ns of the run ``+case=idle,one_column``: reset, one commit, then
+8,192 cycles without traffic (verification plan, section 10).
+
+=========================== ================ ================ ================
+Figure                      Release 1.1      Release 1.2      Goal
+=========================== ================ ================ ================
+tile, workload              5.44 mW          TBD-R19 mW       at most 4.89 mW
+block, workload             146.2 mW         TBD-R19 mW       at most 135.0 mW
+tile, idle                  2.146 mW         TBD-R19 mW       at most 1.43 mW
+block, idle                 77.08 mW         TBD-R19 mW       at most 51.38 mW
+=========================== ================ ================ ================
+
+Release 1.1's workload figures come from its release run r16, and its idle
+figures from run r17 (``scripts/release11_idle.sh`` on release 1.1's
+layouts, from its own commit). In trials of run r17 the register file gates
+alone brought the block from 146.2 to 127.4 mW on the workload, and the tile
+with its gates drew 4.57 mW. Every other figure of release 1.1 must stay
+within its limit: setup and hold at SS, TT and FF, flat and per tile
+boundary, the port budgets, clock insertion, skew and the tile clock pin
+match, slew, IR drop of both levels, pin alignment, scan, the SLVT share,
+cells, outline and throughput. Release 1.2's figures are TBD-R19.
+
+1.4 Release run
+---------------
+
+The release run and its verdicts are TBD-R19.
+
+1.5 Building releases 1.0 and 1.1
+---------------------------------
+
+Release 1.0 is commit d09bcf1 and release 1.1 is commit 6c70167. Each is
+built from its own commit in a clean clone: ``git checkout d09bcf1`` or
+``git checkout 6c70167``, then ``make signoff``. On 6c70167 the command
+builds release 1.0, checks its views against release 1.0's manifest and
+makes ECO 1 on its routed top (section 2.2). The release runs of the two
+were runs r14 and r16.
+
+1.6 Listed misses and known weaknesses
+--------------------------------------
+
+The following weaknesses are known at the time of writing. The release
+run's list is TBD-R19.
+
+1. The port trace comparison runs the RTL of both releases, not their
+   netlists. The netlists are judged by the sign-off's bench on them and by
+   its equivalence check against the RTL.
+2. The ``rt`` slot 0 gate of the tile never opens in the four row-3 tiles,
+   and the slot 1 gate never opens in the eight tiles of rows 2 and 3. The
+   tile is one design for all sixteen places (specification, section 11.3).
+
+2. Release 1.1
 ==============
 
 Release 1.1 is release 1.0 with ECO 1. The tile is release 1.0's.
 
-1.1 Changes
+2.1 Changes
 -----------
 
 The following table gives what release 1.1 changes at the registers. No
@@ -34,18 +145,19 @@ first edge after a reset at which ``prim_ready`` is high; a stalled edge is
 registered before it is counted (interface, section 2; specification,
 sections 4.2 and 8.4).
 
-The change was made as an ECO on release 1.0's routed top. Release 1.0's
-RTL, bench, constraints and layout stages are unchanged. The RTL, model,
-bench, case and design description changes are patches in ``eco/``, which
-``make eco-source`` applies to a copy, and the stages of ``flow/eco1``
+The change was made as an ECO on release 1.0's routed top. In commit
+6c70167 release 1.0's RTL, bench, constraints and layout stages are
+unchanged. The RTL, model, bench, case and design description changes are
+patches there, which make applies to a copy, and the ECO's layout stages
 bring the changed cones into the routed top: 373 gates and 34 registers in,
 the 256 gates of the old cones out, no release cell moved or resized, the
 new registers on the nearest ``clk`` leaves and at the end of scan chain 16,
 and 1,935 nets routed again. Release 1.0 has no spare cells, so the change
 uses the base layers and every mask of the top from the cells to M7; the
-supply grid on M1 to M9 and the tile are unchanged (run r15).
+supply grid on M1 to M9 and the tile are unchanged (run r15). Release 1.2
+folds the change into the RTL, bench, model and cases (section 1.1).
 
-1.2 Release run
+2.2 Release run
 ---------------
 
 Run r16 made the release. A fresh clone of commit 6c70167, in an empty
@@ -60,7 +172,7 @@ the IR sum. The run is recorded in ``runs/r16_release.rst``, with excerpts of
 its output in ``runs/excerpts/r16/``. Its layouts and figures equal those of
 run r15, the ECO's sign-off run that recorded the figures.
 
-1.3 Verdicts and figures
+2.3 Verdicts and figures
 ------------------------
 
 The following table gives the release run's verdicts and the top's
@@ -85,18 +197,18 @@ scan chain 16                       3,244 flops        3,278 flops
 =================================== ================== ==================
 
 The tile's sign-off (SIGNOFF PASS, 29 checks) and figures are those of
-release 1.0 (section 2.3). The project's own reports on release 1.1's
+release 1.0 (section 3.3). The project's own reports on release 1.1's
 layouts are clean: alignment, flat timing, 32 tile boundaries at SS and FF,
 the new endpoints, clock insertion and skew, the floorplan and scan
 targets, the Vt share, the clock targets, the scan shift test of 20 chains
 and the IR sum. ``make release-1.0-check`` found release 1.0's 18 hand-off
 views equal to its manifest.
 
-1.4 Listed misses and known weaknesses
+2.4 Listed misses and known weaknesses
 --------------------------------------
 
 No test fails, and the bench lists no miss. The weaknesses of release 1.0
-(section 2.4) stand, but for the first, which changes as follows, and the
+(section 3.4) stand, but for the first, which changes as follows, and the
 following are added.
 
 1. The top's setup slack at SS fell from +11.1 to +6.9 ps: the new stall
@@ -111,28 +223,28 @@ following are added.
 3. The ID register reads as in release 1.0, so software cannot tell the two
    releases apart by it.
 
-1.5 Hand-off views
+2.5 Hand-off views
 ------------------
 
-``make handoff`` writes release 1.1's views to ``build/handoff``: the tile's
-views, which are release 1.0's, and the top's netlists, GDS with the tiles
-merged, SPEF of each corner and SDC of each mode from the ECO's layout. The
-top's SDC files are committed in ``handoff/`` and checked by the sign-off's
-``rebuilt`` check. They hold release 1.0's constraints, with the reference
-pins of the port budgets moved by the new sinks. ``handoff/manifest.txt``
-gives the size and SHA-256 of every view, and a digest of each GDS without
-its date fields. ``make handoff-1.0`` still writes release 1.0's top views
-to ``build/handoff-1.0``.
+On commit 6c70167 ``make handoff`` writes release 1.1's views to
+``build/handoff``: the tile's views, which are release 1.0's, and the top's
+netlists, GDS with the tiles merged, SPEF of each corner and SDC of each
+mode from the ECO's layout, and ``make handoff-1.0`` writes release 1.0's
+top views to ``build/handoff-1.0``. The top's SDC files hold release 1.0's
+constraints, with the reference pins of the port budgets moved by the new
+sinks. Release 1.1's committed views and its manifest, which gives the size
+and SHA-256 of every view and a digest of each GDS without its date fields,
+are kept in ``handoff/release-1.1``.
 
-2. Release 1.0
+3. Release 1.0
 ==============
 
 Release 1.0 is commit d09bcf1. It holds the RTL of
 both levels at full size (sixteen tiles, ``PFIFO_DEPTH`` 6, ``RQ_DEPTH``
 32), their constraints and layout stages, the bench and reference model,
-the sign-off configurations and the hand-off views of section 4.
+the sign-off configurations and the hand-off views of section 3.5.
 
-2.1 Release run
+3.1 Release run
 ---------------
 
 Run r14 made the release. A fresh clone of commit d09bcf1, in an empty
@@ -153,7 +265,7 @@ a digest of each GDS without its date fields in the hand-off manifest, and
 in the record of run r13 with its report excerpts. Its RTL, constraints and
 layout stages are those of f9584b8, and the release layouts equal r13's.
 
-2.2 Verdicts
+3.2 Verdicts
 ------------
 
 ================================== =========================================
@@ -177,7 +289,7 @@ scan shift test                    20 chains, lengths as planned
 IR sum of both levels              1.98% VDD, 2.15% VSS, against 3%
 ================================== =========================================
 
-2.3 Figures
+3.3 Figures
 -----------
 
 Every figure comes from run r14. They equal those of runs r12 and r13,
@@ -208,7 +320,7 @@ placed cells                        329,093, of which 242,649 logic cells
 throughput, every bench run         one primitive a cycle (100%)
 =================================== =========================================
 
-2.4 Listed misses and known weaknesses
+3.4 Listed misses and known weaknesses
 --------------------------------------
 
 No test fails, and the bench lists no miss. The following weaknesses are
@@ -221,7 +333,7 @@ known. Each stands within the specification's limits.
 3. Two control mutants of the top's strip queue survive; they change only
    the order of records of different bands, which the specification leaves
    free (verification plan, section 5.2). On the draw of seed 2 one mutant
-   of all logic survives and is equivalent (section 5.3).
+   of all logic survives and is equivalent (verification plan, section 5.3).
 4. One control mutant of the tile survives its mutant check (30 of 30 and
    19 of 20 caught): without its reset, the record queue's head is placed
    on the tile's ``rt_out`` during the tile's reset, where the top drops
@@ -235,12 +347,12 @@ known. Each stands within the specification's limits.
    The project's own proof of the placed tile decides every point
    (``make tile-proof``, part of ``make ci``).
 
-2.5 Hand-off views
+3.5 Hand-off views
 ------------------
 
-``make handoff`` writes every view to ``build/handoff``. The tile's LEF and
-Liberty (SS, TT, FF) and the top's SDC of each mode are committed in
-``handoff/``; the sign-off's ``rebuilt`` check showed them equal to the
+On commit d09bcf1 ``make handoff`` writes every view to ``build/handoff``.
+The tile's LEF and Liberty (SS, TT, FF) and the top's SDC of each mode are
+committed in ``handoff/``; the sign-off's ``rebuilt`` check showed them equal to the
 views that run r14 built. Release 1.0's manifest, now in
 ``handoff/release-1.0/manifest.txt`` beside its top SDC files, gives the size and
 SHA-256 of every view of run r14, and for each GDS a digest without its date
