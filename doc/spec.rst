@@ -846,18 +846,20 @@ port, no cycle and no register value that logic reads (interface, section
 ---------
 
 Every clock gate is a ``tlr_clock_gate``, an ICG whose enable is latched
-while its clock is low and whose test enable is ``scan_en``. The following
-registers stay on the free clock at both levels:
+while its clock is low and whose test enable is ``scan_en``. Every register
+that section 11.2 does not name is on the free clock. At both levels these
+include the following:
 
-- the valid bit of every pipeline stage, bus slot and queue entry;
+- the valid bit of every pipeline stage and bus slot, and the pointers and
+  counts of every queue;
 - the column hold bit and the tile id of ``dn``;
 - the credit lanes of ``rt``;
 - the reset registers of both levels, and the forwarding of reset and
   ``scan_en`` through the tiles.
 
-Payload is gated by its valid. It loads in each cycle in which its valid
-bit is loaded with 1, and otherwise holds an older item's value, which no
-logic reads while the valid bit is clear. A valid bit behind a gate would
+Payload is gated by its valid. It loads only in a cycle in which a valid
+item arrives, or in some of them (section 11.2), and otherwise holds an
+older item's value, which no logic reads. A valid bit behind a gate would
 hold a stale 1 after the last transfer, and the next stage would take the
 same item again in every cycle. A hold bit behind a gate would stay set
 after the landing FIFO drained, and the column would deadlock (design
@@ -871,7 +873,7 @@ enable, so that the reset is clocked in. The status counters and the
 admission state of section 11.2 are such registers. Every other gated
 register has no reset.
 
-Each enable is a register output or a short cone of register outputs. The
+An enable is timed to its gate like any other path, at SS and at FF. The
 enables of the tile's ``dn`` and ``rt`` gates come from the tile's input
 pins, so their setup to the gate is taken from the 35% of the period that
 a tile-to-tile path has inside the tile (section 10.7).
