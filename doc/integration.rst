@@ -271,8 +271,9 @@ gives its insertion and the tree's mean insertion at SS, TT and FF in ps.
 A tool that counts port delays from the clock port instead takes, at each
 corner, input delay = budget + insertion and output delay = budget -
 insertion, with the reference register's insertion. The reason for each
-exception is given in the mode's SDC under ``constraints/``. ASAP7 has one set of extraction rules, so the three SPEF
-files of a level hold the same extraction.
+exception is given in the mode's SDC under ``constraints/``. ASAP7 has one
+set of extraction rules, so the three SPEF files of a level hold the same
+extraction.
 
 10. Limits of the design
 ========================
@@ -328,7 +329,7 @@ column chain lengths                5,812 flops (k = 0),      scan shift test
                                     5,808 (k = 1 to 3)
 top chain lengths                   3,244, 3,244, 3,245 and   scan shift test
                                     324 flops
-view sizes and checksums            ``handoff/manifest.txt``  ``make handoff``
+view sizes and checksums            release 1.0's manifest    ``make handoff``
 =================================== ========================= ====================
 
 The following pictures show each level's placement, with the macros and a
@@ -474,7 +475,7 @@ IR drop, top, VDD / VSS             1.65% / 1.89%             sign-off of the EC
 power, workload at TT               146.2 mW                  sign-off of the ECO
 top chain lengths                   3,278, 3,244, 3,245, 324  scan shift test
 verdict                             SIGNOFF PASS, 32 checks   sign-off of the ECO
-view sizes and checksums            ``handoff/manifest.txt``  ``make handoff``
+view sizes and checksums            release 1.1's manifest    ``make handoff``
 =================================== ========================= ====================
 
 13. Release 1.2
@@ -482,8 +483,8 @@ view sizes and checksums            ``handoff/manifest.txt``  ``make handoff``
 
 Release 1.2 lowers the block's power with clock gates at both levels
 (specification, section 11). Its function, ports and cycle timing are
-release 1.1's (interface, section 5). Both levels are built again from the
-RTL by the flow of sections 1 to 11. It is not an ECO.
+release 1.1's (interface, section 5). Both levels are synthesised, placed
+and routed again from the RTL. It is not an ECO.
 
 13.1 What changes for the chip
 ------------------------------
@@ -503,7 +504,7 @@ The following change:
 - The top's tree matches the 16 tile ``clk`` pins to the new insertion.
   The pins are reached at TBD-R19 ps at most at SS, matched within TBD-R19
   ps.
-- The block draws less power, as section 13.2 gives.
+- The block's power changes as section 13.2 gives.
 - The head of each SDC view names the reference register of each clock by
   its RTL name, with its insertion and the tree's mean at each corner
   (section 9). The reference registers of release 1.2 are TBD-R19.
