@@ -9,7 +9,7 @@ Jamesonite-TLR: release notes
 1. Release 1.2
 ==============
 
-Release 1.2 lowers the power of release 1.1 by clock gating at both levels.
+Release 1.2 lowers the block's power by clock gating at both levels.
 Both levels are built again from the RTL. It is not an ECO. Its function,
 ports, registers and cycle timing are release 1.1's, and its targets are
 release 1.1's, with goals on workload and idle power added.
