@@ -291,8 +291,8 @@ neighbours:
 	LAYOUT_SESSION='$(report_session)' scripts/run_reports.sh neighbour_report
 
 # Every level from a clean checkout to GDS and its hand-off views, then the
-# sign-off command at each level, tile first, and the project's own reports
-# and scan test. The views are built first, because the sign-off compares
+# sign-off command at each level, tile first, and the project's own reports,
+# scan test, power tables and idle power. The views are built first, because the sign-off compares
 # the committed copies in handoff/ with them.
 # SIGNOFF_FLAGS passes --record or --release to both runs; SIGNOFF_JOBS sets
 # the number of checks that each run takes at once (it changes no result).
@@ -302,18 +302,19 @@ SIGNOFF_JOBS  ?= 8
 signoff: tile-gds tile-abstract top-gds handoff-views
 	signoff run signoff/tlr_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	signoff run signoff/tlr.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
-	$(MAKE) --no-print-directory reports tile-check top-check top-vt top-clock scan-test ir-sum
+	$(MAKE) --no-print-directory reports tile-check top-check top-vt top-clock scan-test ir-sum power-tables idle-power
 
 # ----------------------------------------------------------------------------
 # Power: tables by unit and class, and the idle figures
 # ----------------------------------------------------------------------------
 # power-tables sums each level's sign-off power table by unit, cell class
 # and register group. idle-power runs the sign-off's power check on the
-# idle window (the idle case of the run '+case=idle,one_column'): the tile
-# by signoff/tlr_tile_idle.toml, then the top with its sixteen tiles at the
-# tile's idle figure, by a configuration written into the build folder
+# idle window (the idle case of the run '+case=idle,one_column') and judges
+# the idle goals: the tile by signoff/tlr_tile_idle.toml, then the top with
+# its sixteen tiles at the tile's idle figure, by a configuration written into the build folder
 # (the figure comes from the tile's run, so it is not committed).
-IDLE_DIR := $(BUILD)/idle
+IDLE_DIR    := $(BUILD)/idle
+IDLE_CHECKS := bench,placement,power,goals
 
 .PHONY: power-tables idle-power
 
@@ -324,9 +325,9 @@ power-tables:
 
 idle-power:
 	@mkdir -p $(IDLE_DIR)
-	signoff run signoff/tlr_tile_idle.toml --only power --out $(BUILD)/signoff/tlr_tile_idle -j 4
+	signoff run signoff/tlr_tile_idle.toml --only $(IDLE_CHECKS) --out $(BUILD)/signoff/tlr_tile_idle -j 4
 	python3 scripts/idle_config.py signoff/tlr_idle.toml $(BUILD)/signoff/tlr_tile_idle/report.json > $(IDLE_DIR)/tlr_idle.toml
-	signoff run $(IDLE_DIR)/tlr_idle.toml --only power --out $(BUILD)/signoff/tlr_idle -j 4
+	signoff run $(IDLE_DIR)/tlr_idle.toml --only $(IDLE_CHECKS) --out $(BUILD)/signoff/tlr_idle -j 4
 	python3 scripts/power_table.py $(BUILD)/signoff/tlr_tile_idle > $(BUILD)/signoff/tlr_tile_idle_power_table.txt
 	python3 scripts/power_table.py $(BUILD)/signoff/tlr_idle > $(BUILD)/signoff/tlr_idle_power_table.txt
 

@@ -804,9 +804,8 @@ at global route (run r09). Timing across each tile boundary is judged by the
 neighbour report, not by the match. The tile's tree is built to one target. The register files' clock
 pins are balanced to the registers, and ``aclk`` is balanced to ``clk``.
 Each register file's ``rclk`` and ``wclk`` load the clock with 25 fF each,
-as much as 45 register clock pins each. Each of the two pins is driven by
-its own clock gate (section 11.2) and then by a clock buffer of its own
-beside the bank, and shares no leaf with registers. At each level the tree
+as much as 90 register clock pins, so they have a clock buffer of their own
+beside the bank and share no leaf with registers. At each level the tree
 builder balances the branches behind the clock gates against the free ones.
 
 10.6 Threshold voltage
@@ -836,9 +835,8 @@ tiles (5.44 mW each), 36.8 mW in the four register files and 22.3 mW in the
 top's own cells (run r17, by unit from release 1.1's sign-off power table).
 A register that is clocked while its value does not change still draws the
 power of its clock pin and of the tree that drives it, and a clock gate
-stops both. Each register file draws 1.345 pJ at every rising and every
-falling edge of ``rclk`` and of ``wclk`` in its timing view, whether it
-reads or writes or not, so its power is clock power too. Gating changes no
+stops both. The register files stay on the free clock (section 11.4).
+Gating changes no
 port, no cycle and no register value that logic reads (interface, section
 5).
 
@@ -917,11 +915,6 @@ Unit                      Registers                     Enable                  
 ``tlr_strip_q``           each bank's write address     the bank is written           the bank writes them only at the next edge,  1.0
                           and data (4)                                                with its registered write enable
 ``tlr_strip_q``           prefetch entries (6)          the entry is written          read only while it holds a record            1.0
-``tlr_sram``              each register file's          the bank's read enable        the register file reads only at an edge      1.2
-                          ``rclk`` (4)                                                with its read enable, and its read word
-                                                                                      holds until the next read
-``tlr_sram``              each register file's          the bank's write enable       the register file writes only at an edge     1.2
-                          ``wclk`` (4)                                                with its write enable
 ``tlr_out``               the output beat but           a beat is loaded              ``strip_data`` is taken only with            1.0
                           ``strip_valid``                                             ``strip_valid`` set
 ``tlr_out``               RECORD_COUNT                  reset, or a beat taken at     none is stale, as for PRIM_COUNT             1.2
@@ -964,3 +957,19 @@ open their two ``rt`` slot gates. Row 3 places its records in slot 0, the
 first empty slot (section 5.1), so row 2 never receives a record in slot 1
 and never opens its slot 1 gate. These gates toggle in the other rows. The
 tile is one design for all sixteen places, so they stay.
+
+11.4 Register files
+-------------------
+
+The four register files stay on the free clock in release 1.2. Their
+timing view gives 1.345 pJ at every rising and every falling edge of
+``rclk`` and of ``wclk``, whether the bank reads or writes or not, so their
+power is clock power: 6.2 mW a bank on the workload, besides the 3 mW a bank
+that the sign-off analysis assumes. A trial of run r17 clocked each
+``rclk`` only at reads and each ``wclk`` only at writes, behind two gates in
+the bank wrapper. The block's workload power fell from 146.2 to 127.4 mW
+with release 1.1's other logic. Together with the top's other gates, the
+global route's congestion beside bank 2's pin edge (x 225 to 250 um, y 0
+to 75 um) doubled, the router left 2,205 violations there, and setup and
+slew failed on the strip queue's nets. The gates were taken out; gating the
+banks needs that channel opened first.

@@ -260,7 +260,6 @@ module tlr_strip_q
   for (genvar b = 0; b < BANKS; b++) begin : gen_bank
     tlr_sram u_sram (
       .clk           (clk),
-      .scan_en       (scan_en),
       .read_enable   (read_enable[b]),
       .read_address  (read_address[b]),
       .read_data     (read_data[b]),

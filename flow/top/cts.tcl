@@ -14,15 +14,14 @@ set block [ord::get_db_block]
 # ----------------------------------------------------------------------------
 # Register file clock drivers
 # ----------------------------------------------------------------------------
-# A bank's rclk and wclk load the clock with 25 fF each, as much as 45
-# register clock pins each, so a register leaf that also drove them had
-# slow edges. Each pin is driven by its own clock gate (the bank wrapper
-# clocks rclk only at reads and wclk only at writes), and gets a buffer of
-# its own beside it, between the gate and the pin, ahead of the tree. The
-# tree builder balances the gated branch to the registers' arrival, as for
-# any clock gate of the design. Without a cell in front, the builder would
-# put the banks on its macro tree with the tiles, about 150 ps ahead of the
-# top's own registers.
+# A bank's rclk and wclk load the clock with 25 fF each, together as much
+# as 90 register clock pins, so a register leaf that also drove them had
+# slow edges. Each bank gets a buffer of its own beside those two pins,
+# ahead of the tree. The tree builder balances the branch behind it to the
+# registers' arrival, as for any cell of the design on the clock, and gives
+# each pin a leaf buffer. Without a cell in front, the builder would put the
+# banks on its macro tree with the tiles, about 150 ps ahead of the top's
+# own registers.
 set ram_driver_master BUFx16f_ASAP7_75t_L
 set ram_driver_gap    1.0
 set ram_driver_room   2.0
@@ -49,13 +48,11 @@ foreach name $banks {
     }
     set y [expr {double($pin_y) / $dbu}]
 
-    foreach pin {rclk wclk} {
-        set driver [insert_buffer -buffer_cell $ram_driver_master \
-            -load_pins [get_pins $name/$pin] \
-            -location [list $x $y] \
-            -buffer_name ram_clock_driver_${bank_number}_$pin -net_name ram_clock_${bank_number}_$pin]
-        set_dont_touch $driver
-    }
+    set driver [insert_buffer -buffer_cell $ram_driver_master \
+        -load_pins [get_pins [list $name/rclk $name/wclk]] \
+        -location [list $x $y] \
+        -buffer_name ram_clock_driver_$bank_number -net_name ram_clock_$bank_number]
+    set_dont_touch $driver
     incr bank_number
 }
 detailed_placement
