@@ -157,7 +157,7 @@ TOP_FILES  := $(call design_files,design.json)
 TOP_SDC    := constraints/tlr_func.sdc
 TOP_MACROS := $(KIT_LIB)/fakeregfile_128x64.lib
 TOP_VIEWS  := $(TILE_VIEWS)
-TOP_SHARED := flow/kit.tcl flow/top/timing.tcl flow/top/views.tcl $(TOP_SDC) $(TOP_VIEWS)
+TOP_SHARED := flow/kit.tcl flow/top/timing.tcl flow/top/views.tcl flow/top/margins.tcl $(TOP_SDC) $(TOP_VIEWS)
 TOP_STAGES := 1_floorplan 2_scan_swap 3_taps 4_power 5_pins \
               6_place_initial 7_stitch 8_place 9_repair \
               10_cts 11_cts_repair 12_global_route 13_detail_route 14_eco 15_finish

@@ -540,13 +540,15 @@ register files (6.2 mW each from the timing view and 3.0 mW each assumed)
 and 22.3 mW in the top's own cells. Release 1.1's idle figures come from
 run r17, by ``scripts/release11_idle.sh`` on release 1.1's layouts from its
 own commit. The goals are 10% below release 1.1's workload power and a
-third below its idle power. In trials of run r17 the register file gates
-alone brought the block from 146.2 to 127.4 mW, with the banks' timing
-views falling from 24.8 to 5.9 mW, and the tile with its gates drew
-4.57 mW. Release 1.2's figures come from its release run.
+third below its idle power. In trials of run r17 the tile with its gates
+drew 4.57 mW, and gates on the register files' clocks brought the block
+from 146.2 to 127.4 mW, with the banks' timing views falling from 24.8 to
+5.9 mW; they congested the strip queue's channel beside bank 2 and were
+taken out (specification, section 11.4). The register files' power is
+therefore release 1.1's. Release 1.2's figures come from its release run.
 
 The IR drop analysis of section 6 takes each register file at its power on
-the workload, which the register file gates change. The top's worst drop is
+the workload, as in release 1.1. The top's worst drop is
 TBD-R19 (VDD) and TBD-R19 (VSS), and the tile's TBD-R19.
 
 13.3 Figures of release 1.2

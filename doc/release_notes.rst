@@ -19,15 +19,15 @@ release 1.1's, with goals on workload and idle power added.
 
 The following changes against release 1.1 are made.
 
-- Clock gates behind ``tlr_clock_gate``: 140 at the top and 52 in each
+- Clock gates behind ``tlr_clock_gate``: 132 at the top and 52 in each
   tile, in place of 84 and 48 (specification, section 11.2). The new gates
-  clock each register file's ``rclk`` only at reads and ``wclk`` only at
-  writes, each column's dispatch payload only when a tile of the column
-  takes the item, admission's per-tile state only when it can change, the
-  top's return slot records only with their valid bits, and the four status
+  clock each column's dispatch payload only when a tile of the column takes
+  the item, admission's per-tile state only when it can change, the top's
+  return slot records only with their valid bits, and the four status
   counters only at reset and at a counted event. In the tile they clock the
   ``dn`` payload, each ``rt`` slot's record, and the step and span payloads
-  only with their valid bits.
+  only with their valid bits. The register files stay on the free clock
+  (specification, section 11.4).
 - Valid bits, the column hold bit, the tile id, the credit lanes and the
   reset and scan forwarding stay on the free clock at both levels, and
   ``scan_en`` opens every gate (specification, section 11.1).
@@ -81,9 +81,10 @@ block, idle                 77.08 mW         TBD-R19 mW       at most 51.38 mW
 
 Release 1.1's workload figures come from its release run r16, and its idle
 figures from run r17 (``scripts/release11_idle.sh`` on release 1.1's
-layouts, from its own commit). In trials of run r17 the register file gates
-alone brought the block from 146.2 to 127.4 mW on the workload, and the tile
-with its gates drew 4.57 mW. Every other figure of release 1.1 must stay
+layouts, from its own commit). In trials of run r17 the tile with its gates
+drew 4.57 mW, and gates on the register files' clocks brought the block
+from 146.2 to 127.4 mW but congested the strip queue's channel beside bank 2,
+so they were taken out (specification, section 11.4). Every other figure of release 1.1 must stay
 within its limit: setup and hold at SS, TT and FF, flat and per tile
 boundary, the port budgets, clock insertion, skew and the tile clock pin
 match, slew, IR drop of both levels, pin alignment, scan, the SLVT share,

@@ -881,7 +881,7 @@ a tile-to-tile path has inside the tile (section 10.7).
 
 The following table gives every gated register group, with the release that
 added its gate. A count in parentheses is the number of gates of the group.
-The top has 140 gates, and each tile 52. Releases 1.0 and 1.1 had 84 and 48.
+The top has 132 gates, and each tile 52. Releases 1.0 and 1.1 had 84 and 48.
 
 ========================= ============================= ============================= ============================================ =======
 Unit                      Registers                     Enable                        Why no stale value is read                   Release

@@ -20,8 +20,14 @@ detailed_route -output_drc $reports.drc.rpt -verbose 1
 # ----------------------------------------------------------------------------
 # Repair on extracted wires
 # ----------------------------------------------------------------------------
+# A level may ask for more setup margin on the extracted wires in its own
+# margins.tcl (see there why).
+set routed_setup_margin 2
+if {[file exists $::env(FLOW_DIR)/margins.tcl]} {
+    source $::env(FLOW_DIR)/margins.tcl
+}
 repair_routed_timing \
-    -setup_margin 2 \
+    -setup_margin $routed_setup_margin \
     -hold_margin 2 \
     -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
     -hold_args {-max_buffer_percent 40} \

@@ -16,12 +16,14 @@ source $::env(FLOW_DIR)/timing.tcl
 # lies about 50 ps ahead of the top's own input registers at FF. The flat
 # timing report at FF on the layouts of commit fa9f4fb then found two hold
 # misses that the top's own sign-off does not see: u_in.write_slot by 5.0 ps
-# and u_in.prim_ready by 0.4 ps. Both have over 150 ps of setup slack at SS,
-# so each gets a delay cell at its D pin.
+# and u_in.prim_ready by 0.4 ps. u_in.write_slot has over 150 ps of setup
+# slack at SS, so it gets a delay cell at its D pin. In release 1.2's layout
+# (run r17) u_in.prim_ready had +49.6 ps of flat hold at FF with such a
+# cell and missed flat setup at SS by 41.1 ps with it, the cell taking
+# 66 ps there; it no longer gets one.
 set hold_cell HB3xp67_ASAP7_75t_L
 set endpoints {
     u_in.write_slot$_DFF_P_/D
-    u_in.prim_ready$_SDFF_PP0_/D
 }
 
 # ----------------------------------------------------------------------------
