@@ -204,6 +204,13 @@ top-clock: $(TOP_DIR)/15_finish.odb
 top-vt: $(TOP_DIR)/9_repair.odb
 	tclsh scripts/vt_share.tcl $(TOP_DIR)/9_repair.def
 
+# SLVT share of both levels' routed layouts
+.PHONY: vt-final
+
+vt-final: $(TILE_DIR)/15_finish.odb $(TOP_DIR)/15_finish.odb
+	tclsh scripts/vt_share.tcl $(TILE_DIR)/final.def
+	tclsh scripts/vt_share.tcl $(TOP_DIR)/final.def
+
 # Pictures of placement and routing: final_placement.png and final_routing.png
 top-picture: $(TOP_DIR)/15_finish.odb
 	QT_QPA_PLATFORM=offscreen DEF=$(TOP_DIR)/final.def IMAGE=$(TOP_DIR)/final.png \
@@ -302,7 +309,7 @@ SIGNOFF_JOBS  ?= 8
 signoff: tile-gds tile-abstract top-gds handoff-views
 	signoff run signoff/tlr_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	signoff run signoff/tlr.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
-	$(MAKE) --no-print-directory reports tile-check top-check top-vt top-clock scan-test ir-sum power-tables idle-power
+	$(MAKE) --no-print-directory reports tile-check top-check vt-final top-clock scan-test ir-sum power-tables idle-power
 
 # ----------------------------------------------------------------------------
 # Power: tables by unit and class, and the idle figures

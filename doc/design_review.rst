@@ -204,7 +204,7 @@ in the plan before the RTL of release 1.2. The following table lists them.
 Case  Severity Failing case                       Fix                              Test or run                                State
 ===== ======== ================================== ================================ ========================================== ==========
 P-1   serious  A column's ``dn`` valid and hold   At both levels valid bits, the   The port trace comparison with release 1.1 closed on
-               bit were gated with its payload.   hold bit, the tile id, the       on every bench run, the backpressure runs  a4d15ef
+               bit were gated with its payload.   hold bit, the tile id, the       on every bench run, the backpressure runs  0e969e7
                Column 0 is sent a primitive at    credit lanes and the reset and   and the runs with the strip output held
                cycle t and none at t+1. Gated by  scan forwarding stay on the free included (``make trace-compare``,
                the send, its valid stays 1 from   clock, and only payload is       verification plan, section 9.1), and the
@@ -217,10 +217,11 @@ P-1   serious  A column's ``dn`` valid and hold   At both levels valid bits, the
                credits never return and the
                column deadlocks
 P-2   minor    Row 3's ``rt_in`` is tied off, so  Enables are counted over the     The clock gate enable report over the      closed on
-               the enable of its ``rt`` slot gate sixteen instances of a tile      sixteen instances (``make gate-enables``,  a4d15ef
+               the enable of its ``rt`` slot gate sixteen instances of a tile      sixteen instances (``make gate-enables``,  0e969e7
                is 0 in every run, and "every      gate. A gate constant in some    verification plan, section 9.2)
-               enable both high and low" cannot   instances only is noted, with
-               be met there                       the tie-off as its reason: the
+               enable both high and low" cannot   instances only is listed by
+               be met there                       instance, with the tie-off as
+                                                  its reason: the
                                                   row-3 tiles' slot 0 and slot 1
                                                   gates and the row-2 tiles' slot
                                                   1 gate (specification, section
@@ -238,16 +239,18 @@ P-4   minor    10% below 5.444 mW is 4.90 mW      Tile goal 4.89 mW in the tile'
 ===== ======== ================================== ================================ ========================================== ==========
 
 The runs of ``make trace-compare`` and ``make gate-enables`` on commit
-a4d15ef closed cases P-1 and P-2. P-1: all twelve bench runs gave equal
+0e969e7, release 1.2's RTL, closed cases P-1 and P-2 (run r17). P-1: all twelve bench runs gave equal
 port traces on release 1.1's RTL (commit 7f2771f) and on release 1.2's,
 with BENCH PASS on both: 144,044 ``clk`` cycles, 34,723 strip beats and
 2,169 AXI responses a copy. The backpressure runs 2, 11 and 12 and the
 runs with the strip output held, 5 and 12, are among them. The check was
 seen to fail on a strip output delayed by one cycle (verification plan,
-section 9.3). P-2: every one of the 192 gates (972 instances) had its
-enable both high and low, and the constant list is empty. The report noted
-the slot 0 gate of ``tlr_tile_return`` as constant in the four row-3
-tiles, and the slot 1 gate as constant in the eight tiles of rows 2 and 3.
+section 9.3). P-2: every one of the 184 gates (964 instances) had its
+enable both high and low, the sixteen tiles counted together. The slot 0
+gate of ``tlr_tile_return`` is constant in the four row-3 tiles and the
+slot 1 gate in the eight tiles of rows 2 and 3; the report fails on a
+constant tile instance that is not listed, and these twelve are listed by
+instance with the tie-off as their reason (``scripts/trace/constant_gates.txt``).
 
 P-3: release 1.1's idle power is 2.146 mW a tile and 77.08 mW for the block
 (run r17, ``scripts/release11_idle.sh``). Release 1.2's is TBD-R19 mW a

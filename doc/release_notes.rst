@@ -53,12 +53,13 @@ The following changes against release 1.1 are made.
 ------------
 
 The function is release 1.1's, cycle for cycle at the ports (interface,
-section 5). ``make trace-compare`` on commit a4d15ef ran release 1.1's RTL
+section 5). ``make trace-compare`` on commit 0e969e7 ran release 1.1's RTL
 and release 1.2's RTL through the twelve bench runs, and found every port
 trace equal, with BENCH PASS on both: 144,044 ``clk`` cycles, 34,723 strip
 beats and 2,169 AXI responses a copy. ``make gate-enables`` on the same
-commit found every one of the 192 gates (972 instances) with its enable
-both high and low, counted over the sixteen tile instances. The runs on the
+commit found every one of the 184 gates (964 instances) with its enable
+both high and low, counted over the sixteen tile instances, and the twelve
+constant tile instances on its list (design review, case P-2). The runs on the
 release commit are TBD-R19.
 
 1.3 Goals and figures

@@ -960,13 +960,16 @@ some cycle and low at another over all runs. A gate on the list of constant
 gates (``scripts/trace/constant_gates.txt``) may be constant, with the reason
 that the list gives. A listed gate that toggles or is not found fails, and
 so does a run that does not end normally, lacks BENCH PASS or prints no
-counts. The report also notes a gate that is constant in some tile instances
-only. Two gates of the tile are such gates (specification, section 11.3;
+counts. A gate that is constant in some tile instances only must have
+each of those instances on the list too, by an entry that names the tiles
+(such as ``u_tile_c?_r3.u_return.g_slot[0].u_gate``) with its reason; an
+unlisted constant instance fails, and so does a listed instance that
+toggles. Two gates of the tile are such gates (specification, section 11.3;
 design review, case P-2). The slot 0 gate of the ``rt`` register is
 constant in the four row-3 tiles, whose ``rt_in`` is tied off. The slot 1
 gate is constant in the eight tiles of rows 2 and 3, since row 3 places its
-records in slot 0 only. Both toggle in the other rows, so they pass in the
-counted view and are not listed. The list is empty.
+records in slot 0 only. The list holds these three entries and no gate
+constant in all instances.
 
 9.3 Bad inputs
 --------------
@@ -1001,13 +1004,13 @@ The following table gives the figures of ``make trace-compare`` and ``make
 gate-enables`` on two commits. The RTL of commit b933654 is still release
 1.1's, so there the comparison runs release 1.1 against itself. It shows
 that the check runs and that the trace is repeatable. The RTL of commit
-a4d15ef is release 1.2's, with every gate of the specification, section
+0e969e7 is release 1.2's, with every gate of the specification, section
 11.2, and there the comparison shows that the gates keep release 1.1's
-behaviour at the ports on every bench run. On a4d15ef run 7 also holds the
+behaviour at the ports on every bench run. On 0e969e7 run 7 also holds the
 idle case (section 10).
 
 =============================== ============================ ============================
-Figure                          b933654                      a4d15ef
+Figure                          b933654                      0e969e7
 =============================== ============================ ============================
 bench runs                      12 on each copy, BENCH PASS  12 on each copy, BENCH PASS
                                 in every one                 in every one
@@ -1015,9 +1018,11 @@ bench runs                      12 on each copy, BENCH PASS  12 on each copy, BE
                                 39,047 a run)                39,047 a run)
 strip beats, AXI responses      34,723 and 2,156 a copy      34,723 and 2,169 a copy
 port trace                      12 of 12 runs equal          12 of 12 runs equal
-clock gates                     132 (852 instances), each    192 (972 instances), each
-                                enable high and low          enable high and low
-wall time, ``trace-compare``    59 s from an empty build     38 s, release 1.2's build
+clock gates                     132 (852 instances), each    184 (964 instances), each
+                                enable high and low          enable high and low; 12
+                                                             tile instances constant and
+                                                             listed (design review, P-2)
+wall time, ``trace-compare``    59 s from an empty build     40 s, release 1.2's build
                                 folder (both builds and 24   only; 5 s with both builds
                                 runs, 4 jobs at most), 7 s   unchanged
                                 with both builds unchanged
