@@ -38,10 +38,11 @@ for report in alignment flat_timing_SS flat_timing_FF neighbour_SS neighbour_FF 
     relative < "$reports/$report.txt" > "$out/$report.txt"
 done
 
-# $(signoff_block LEVEL): from the run's command line to its verdict
+# $(signoff_block LEVEL [FOLDER]): from the run's command line to its
+# verdict; the configuration lies in signoff/ unless FOLDER names another
 signoff_block() {
-    awk -v level="$1" '
-        $0 == "signoff run signoff/" level ".toml" || index($0, "signoff run signoff/" level ".toml ") == 1 { keep = 1 }
+    awk -v level="$1" -v folder="${2:-signoff}" '
+        $0 == "signoff run " folder "/" level ".toml" || index($0, "signoff run " folder "/" level ".toml ") == 1 { keep = 1 }
         keep { print }
         keep && index($0, "SIGNOFF ") == 1 { exit }
     ' "$log"
@@ -58,6 +59,19 @@ for level in $levels; do
         echo
         echo "$block" | relative
     } > "$out/signoff_$level.txt"
+done
+
+# The idle power runs, where the log has them
+for idle in "tlr_tile_idle signoff" "tlr_idle build/idle"; do
+    set -- $idle
+    block=$(signoff_block "$1" "$2")
+    if [ -n "$block" ]; then
+        {
+            echo "Output of make signoff's idle power run of $1 on commit $commit (run $run)."
+            echo
+            echo "$block" | relative
+        } > "$out/idle_$1.txt"
+    fi
 done
 
 scan=$(grep -E '^(PASS|FAIL) [a-z-]+ |^(PASS|FAIL)  ir_sum|^SCAN |^SLVT share|^release check' "$log" || true)
