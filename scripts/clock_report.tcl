@@ -42,7 +42,13 @@ proc arrival {pin} {
 # ----------------------------------------------------------------------------
 # Register arrivals by partition
 # ----------------------------------------------------------------------------
-# Memories and clock gates are no registers of the tree.
+# Memories and clock gates are no registers of the tree. The row-3 tiles'
+# rt_in is tied off at the top, so the clock gates of their two return slot
+# registers have a constant enable and those registers get no clock in
+# this mode (design review, case P-2); they are counted apart, and any
+# other register without a clock fails.
+set tied_off_registers {^u_tile_c[0-3]_r3/u_return\.g_slot\[[01]\]\.payload\[[0-9]+\]\$_DFF_P_/CLK$}
+set stopped {}
 set unclocked {}
 set memory_arrivals {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
@@ -55,6 +61,10 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
         continue
     }
     set name [get_full_name $pin]
+    if {$arrived eq "" && [regexp $tied_off_registers $name]} {
+        lappend stopped $name
+        continue
+    }
     if {$arrived eq ""} {
         lappend unclocked $name
         continue
@@ -137,6 +147,9 @@ proc judge {label value limit kind note} {
     say [format "%-28s %8.1f ps  %-5s %4d  %-11s %s" $label $value $kind $limit $verdict $note]
 }
 
+if {[llength $stopped]} {
+    say "note: [llength $stopped] clock pins stopped by a gate whose enable is tied off: the return slot registers of the row-3 tiles, such as [lindex $stopped 0]"
+}
 if {[llength $unclocked]} {
     say "FAIL: [llength $unclocked] clock pins have no clock arrival, such as [lindex $unclocked 0]"
     incr failures
