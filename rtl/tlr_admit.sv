@@ -176,31 +176,50 @@ module tlr_admit
       .gated_clk   (mirror_clk)
     );
 
+    // Each tile's state is a register of its own, not an element of an
+    // array written under two clocks, which synthesis would take for a
+    // memory.
+    credit_t             credit_q;
+    credit_t             spare_q;
+    logic [SLOTS-1:0]    mask_q;
+    logic [MASK_W-1:0]   mask_size_q;
+    logic [CYCLE_W-1:0]  cycles_q;
+    logic [ENTRY_W-1:0]  entries_q;
+    logic                free_q;
+
     always_ff @(posedge credit_clk) begin
       if (rst) begin
-        credit[t]    <= credit_t'(RQ_DEPTH);
-        spare[t]     <= credit_t'(RQ_DEPTH);
-        mask[t]      <= '0;
-        mask_size[t] <= '0;
+        credit_q    <= credit_t'(RQ_DEPTH);
+        spare_q     <= credit_t'(RQ_DEPTH);
+        mask_q      <= '0;
+        mask_size_q <= '0;
       end else begin
-        credit[t]    <= credit_next[t];
-        spare[t]     <= spare_next[t];
-        mask[t]      <= mask_next[t];
-        mask_size[t] <= mask_size_next[t];
+        credit_q    <= credit_next[t];
+        spare_q     <= spare_next[t];
+        mask_q      <= mask_next[t];
+        mask_size_q <= mask_size_next[t];
       end
     end
 
     always_ff @(posedge mirror_clk) begin
       if (rst) begin
-        cycles[t]    <= '0;
-        entries[t]   <= '0;
-        free[t]      <= 1'b1;
+        cycles_q  <= '0;
+        entries_q <= '0;
+        free_q    <= 1'b1;
       end else begin
-        cycles[t]    <= cycles_next[t];
-        entries[t]   <= entries_next[t];
-        free[t]      <= free_next[t];
+        cycles_q  <= cycles_next[t];
+        entries_q <= entries_next[t];
+        free_q    <= free_next[t];
       end
     end
+
+    assign credit[t]    = credit_q;
+    assign spare[t]     = spare_q;
+    assign mask[t]      = mask_q;
+    assign mask_size[t] = mask_size_q;
+    assign cycles[t]    = cycles_q;
+    assign entries[t]   = entries_q;
+    assign free[t]      = free_q;
   end
 
   // --------------------------------------------------------------------------

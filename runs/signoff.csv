@@ -9,18 +9,18 @@ tlr,bench_one_column_accept_pct,100
 tlr,bench_one_column_flush_rate,148
 tlr,bench_peak_flush_accept_pct,100
 tlr,bench_peak_flush_flush_rate,197
-tlr,cell_area_um2,7766.56
+tlr,cell_area_um2,8117.21
 tlr,core_area_um2,131995
 tlr,die_area_um2,133570
 tlr,excepted_endpoints,16
 tlr,exceptions,3
-tlr,hold_slack_ns,0.008406
+tlr,hold_slack_ns,0.006993
 tlr,period_ns,0.889
-tlr,power_mw,120.778
-tlr,setup_slack_ns,0.024589
+tlr,power_mw,121.737
+tlr,setup_slack_ns,0.030827
 tlr,synth_cells,29556
 tlr,timed_endpoints,58030
-tlr,wire_length_um,576818
+tlr,wire_length_um,593020
 tlr_tile,bench_accept_pct,100
 tlr_tile,bench_cycles,4297
 tlr_tile,bench_flush_rate,102

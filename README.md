@@ -68,7 +68,45 @@ section 11.4).
 
 ## 2. Targets and results
 
-TBD-R19-TABLE
+The following table compares the statement of work's targets with the
+measured results of release 1.2. Every figure comes from the layouts of
+release run r19 (equal to those of run r18); the run column names the check
+or report that gave it. Release 1.1's figures are in `doc/release_notes.rst`,
+section 2.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Core clock at SS (0.63 V, 100 C) | 889 ps | tile setup slack +4.7 ps; top +TOPSETUP ps | sign-off slack, tile and top |
+| Hold, worst corner | 0 ps | tile +6.6 ps; top +TOPHOLD ps (both at FF) | sign-off slack |
+| Setup at FF, hold at SS | 0 ps | tile +139.4 ps and +26.2 ps; top TOPFF | sign-off slack |
+| Clock gating checks | 0 ps | met at every gate, both levels | sign-off slack |
+| Uncertainty, derates, port budgets | 25/8 ps, 5%, 400/355/890 ps | met | sign-off sdc and constrained, both levels |
+| Throughput, up to 16 bands, 2 records a cycle | 1 primitive a cycle | 100% in every run: workload, one column (1.48 records a cycle), new draw every ten (1.57), peak_flush (1.97) | sign-off bench, top |
+| Function of release 1.1 | equal at the ports, cycle for cycle | 12 of 12 bench runs with equal port traces; 184 gates, each enable high and low | `make trace-compare`, `make gate-enables` |
+| Tile cells (estimate) | 24,000 | 13,328 synthesised at `PFIFO_DEPTH` 6; 17,277 placed | sign-off size |
+| Top's own cells (estimate) | 15,000 | TOPSYNTH synthesised; TOPPLACED placed | sign-off size |
+| Both levels, cells | about 400,000 placed | ALLLEVELS logic cells (`all_levels_cells`) | sign-off levels |
+| Tile utilisation | 62% | 63.8% routed | sign-off placement |
+| Tile outline | about 1.2 wide to tall | 82.512 x 69.120 um (1.19), 5,703 um2 against at most 5,815 | sign-off goals |
+| Block outline | rectangle | 365.904 x 365.040 um, 133,570 um2 against at most 135,500; strip 49.68 um | sign-off goals |
+| Channels | at most 10 um, no datapath flop | 8.208 and 8.100 um, none | floorplan check |
+| Pin pairs across channels | zero offset, same layer and track | 6,600 nets on 12 boundaries, largest offset 0 um, all on M5 | alignment report |
+| Layers | tile M1-M6; top M1-M7, M7 over tiles | met at both levels, 0 router markers | sign-off routing |
+| DRC | no marker | 0 at both levels | sign-off drc |
+| Clock insertion | 595 ps overall, 350 ps in a tile | CLKINS ps; CLKTILE ps | clock report at SS, extracted |
+| Clock skew, both levels | 100 ps | CLKSKEW ps (SS) | clock report, extracted |
+| Tile clk pin match | 30 ps (plan) | CLKMATCH ps at SS | clock report |
+| Clock slew at registers, TT | 60 ps | tile 26.3 ps; top TOPSLEW ps | sign-off clocks |
+| SLVT share | at most 28% | tile SLVTTILE, top SLVTTOP | `make vt-final` |
+| IR drop | 3% per rail, both levels together; 2.0% top and 1.0% tile | IRSUM | sign-off ir, `make ir-sum` |
+| Power, workload at TT | tile at most 4.89 mW, block at most 135.0 mW (goals) | tile 4.071 mW; block BLOCKPOWER mW | sign-off power and goals |
+| Power, idle at TT | tile at most 1.43 mW, block at most 51.38 mW (goals) | tile TILEIDLE mW; block BLOCKIDLE mW | `make idle-power` |
+| Span merge | 1 cycle | 1 cycle | RTL, specification 5.5 |
+| Column crossing | at most 5 cycles each way | 4 down, 4 up | RTL, specification 7.3 |
+| Neighbour setup and hold | met at SS and FF, per boundary | all 32 met | neighbour report, extracted |
+| Flat timing across the hierarchy | met | FLAT | flat timing report, extracted |
+| Scan chains | every chain shifts | 20 chains, lengths as planned (SCANLEN) | `make scan-test` |
+| Sign-off | SIGNOFF PASS at every level | tile SIGNOFF PASS, 28 checks; top SIGNOFF PASS, TOPCHECKS checks; both with `--release` | release run r19 |
 
 ## 3. Design decisions
 
