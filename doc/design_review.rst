@@ -204,7 +204,7 @@ in the plan before the RTL of release 1.2. The following table lists them.
 Case  Severity Failing case                       Fix                              Test or run                                State
 ===== ======== ================================== ================================ ========================================== ==========
 P-1   serious  A column's ``dn`` valid and hold   At both levels valid bits, the   The port trace comparison with release 1.1 closed on
-               bit were gated with its payload.   hold bit, the tile id, the       on every bench run, the backpressure runs  0e969e7
+               bit were gated with its payload.   hold bit, the tile id, the       on every bench run, the backpressure runs  0870da6
                Column 0 is sent a primitive at    credit lanes and the reset and   and the runs with the strip output held
                cycle t and none at t+1. Gated by  scan forwarding stay on the free included (``make trace-compare``,
                the send, its valid stays 1 from   clock, and only payload is       verification plan, section 9.1), and the
@@ -217,7 +217,7 @@ P-1   serious  A column's ``dn`` valid and hold   At both levels valid bits, the
                credits never return and the
                column deadlocks
 P-2   minor    Row 3's ``rt_in`` is tied off, so  Enables are counted over the     The clock gate enable report over the      closed on
-               the enable of its ``rt`` slot gate sixteen instances of a tile      sixteen instances (``make gate-enables``,  0e969e7
+               the enable of its ``rt`` slot gate sixteen instances of a tile      sixteen instances (``make gate-enables``,  0870da6
                is 0 in every run, and "every      gate. A gate constant in some    verification plan, section 9.2)
                enable both high and low" cannot   instances only is listed by
                be met there                       instance, with the tie-off as
@@ -226,20 +226,20 @@ P-2   minor    Row 3's ``rt_in`` is tied off, so  Enables are counted over the  
                                                   gates and the row-2 tiles' slot
                                                   1 gate (specification, section
                                                   11.3)
-P-3   minor    The bench is locked at release 1.1 An idle case that the bench      The idle power of both releases on their   open:
-               with its twelve runs, none of them reads (reset, one commit, 8,192  routed netlists: ``make idle-power`` for   release
-               idle, so an idle figure could only cycles without traffic), joined  release 1.2, ``scripts/release11_idle.sh`` 1.1 done
-               come from editing a locked bench   ahead of ``one_column`` in run   for release 1.1 from its commit 6c70167    (run r17),
-                                                  7, measured in the window from   (verification plan, section 10)            release
-                                                  1,000 to 7,000 ns by the                                                    1.2
-                                                  sign-off's power check                                                      TBD-R19
-P-4   minor    10% below 5.444 mW is 4.90 mW      Tile goal 4.89 mW in the tile's  The power check of the tile's sign-off     open:
-               rounded, so a tile at 4.899 mW     sign-off configuration           against its goal in the release run        TBD-R19
+P-3   minor    The bench is locked at release 1.1 An idle case that the bench      The idle power of both releases on their   closed
+               with its twelve runs, none of them reads (reset, one commit, 8,192  routed netlists: ``make idle-power`` for   (runs r17,
+               idle, so an idle figure could only cycles without traffic), joined  release 1.2, ``scripts/release11_idle.sh`` r19)
+               come from editing a locked bench   ahead of ``one_column`` in run   for release 1.1 from its commit 6c70167
+                                                  7, measured in the window from   (verification plan, section 10)
+                                                  1,000 to 7,000 ns by the
+                                                  sign-off's power check
+P-4   minor    10% below 5.444 mW is 4.90 mW      Tile goal 4.89 mW in the tile's  The power check of the tile's sign-off     closed
+               rounded, so a tile at 4.899 mW     sign-off configuration           against its goal in the release run        (run r19)
                saves only 9.99%
 ===== ======== ================================== ================================ ========================================== ==========
 
 The runs of ``make trace-compare`` and ``make gate-enables`` on commit
-0e969e7, release 1.2's RTL, closed cases P-1 and P-2 (run r17). P-1: all twelve bench runs gave equal
+0870da6, release 1.2's RTL, closed cases P-1 and P-2 (runs r17 and r18). P-1: all twelve bench runs gave equal
 port traces on release 1.1's RTL (commit 7f2771f) and on release 1.2's,
 with BENCH PASS on both: 144,044 ``clk`` cycles, 34,723 strip beats and
 2,169 AXI responses a copy. The backpressure runs 2, 11 and 12 and the
@@ -253,11 +253,12 @@ constant tile instance that is not listed, and these twelve are listed by
 instance with the tie-off as their reason (``scripts/trace/constant_gates.txt``).
 
 P-3: release 1.1's idle power is 2.146 mW a tile and 77.08 mW for the block
-(run r17, ``scripts/release11_idle.sh``). Release 1.2's is TBD-R19 mW a
-tile and TBD-R19 mW for the block, against goals of a third less, 1.43 and
-51.38 mW. P-4: the tile's power on the workload in the release run is
-TBD-R19 mW against 4.89 mW. A trial of the tile with its gates gave
-4.57 mW (run r17).
+(run r17, ``scripts/release11_idle.sh``). Release 1.2's is 0.451 mW a
+tile and 47.74 mW for the block (release run r19, ``make idle-power``), against
+goals of a third less, 1.43 and 51.38 mW, which the goals check of both idle
+runs found met. P-4: the tile's power on the workload in the release run is
+4.071 mW against 4.89 mW, and the tile's goals check passed. A trial of the
+tile with its gates and release 1.1's top gave 4.57 mW (run r17).
 
 The reading found the following sound: enable setup at SS with 5% OCV and
 25 ps uncertainty, enable hold at an early gate clock, the clock insertion

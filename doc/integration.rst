@@ -500,16 +500,19 @@ The following change:
 - The tile's registers sit behind clock gates, so the tile's insertion
   delay from its ``clk`` pin changes. Its Liberty views give the new
   insertion as the clock tree path of the ``clk`` pin (section 8). The
-  insertion inside a tile is TBD-R19 ps at SS and TBD-R19 ps at FF.
+  insertion inside a tile is at most 166.1 ps at SS and 99.8 ps at FF
+  (clock report, run r19), against 167.1 ps at SS in release 1.1.
 - The top's tree matches the 16 tile ``clk`` pins to the new insertion.
-  The pins are reached at TBD-R19 ps at most at SS, matched within TBD-R19
-  ps.
+  The pins are reached at 242.2 ps at most at SS, matched within 16.9 ps
+  (clock report, run r19).
 - The block's power changes as section 13.2 gives.
 - The head of each SDC view names the reference register of each clock by
   its RTL name, with its insertion and the tree's mean at each corner
-  (section 9). The reference registers of release 1.2 are TBD-R19.
+  (section 9). The views of release 1.2 name them; they follow the layout,
+  since the register nearest the tree's mean changes with it.
 - The 20 scan chains keep their ports and their path through the tiles.
-  Their lengths are TBD-R19 (section 13.3).
+  Their lengths are 5,808 to 5,812 flops for the sixteen column chains and
+  3,255, 3,256, 3,256 and 324 for the top's four (section 13.3).
 
 13.2 Power
 ----------
@@ -526,12 +529,12 @@ the tile's own figure.
 =============================== ============ ================ ===============
 Figure                          Release 1.1  Release 1.2      Goal
 =============================== ============ ================ ===============
-tile, workload                  5.44 mW      TBD-R19 mW       at most 4.89 mW
-block, workload                 146.2 mW     TBD-R19 mW       at most 135.0 mW
-four register files, timing     24.8 mW      TBD-R19 mW
+tile, workload                  5.44 mW      4.071 mW         at most 4.89 mW
+block, workload                 146.2 mW     121.74 mW        at most 135.0 mW
+four register files, timing     24.8 mW      24.8 mW
 view, workload
-tile, idle                      2.146 mW     TBD-R19 mW       at most 1.43 mW
-block, idle                     77.08 mW     TBD-R19 mW       at most 51.38 mW
+tile, idle                      2.146 mW     0.451 mW         at most 1.43 mW
+block, idle                     77.08 mW     47.74 mW         at most 51.38 mW
 =============================== ============ ================ ===============
 
 Release 1.1's workload figures come from its release run r16, and their
@@ -549,31 +552,34 @@ therefore release 1.1's. Release 1.2's figures come from its release run.
 
 The IR drop analysis of section 6 takes each register file at its power on
 the workload, as in release 1.1. The top's worst drop is
-TBD-R19 (VDD) and TBD-R19 (VSS), and the tile's TBD-R19.
+1.68% (VDD) and 1.94% (VSS), and the tile's 0.28% and 0.26%; summed
+per rail, 1.96% and 2.20% against 3% (run r19).
 
 13.3 Figures of release 1.2
 ---------------------------
 
-The following figures will come from the release run of release 1.2 and
-the project's own reports on the same layouts.
+The following figures come from release run r19 and the project's own
+reports on its layouts.
 
 =================================== ========================= ====================
 Figure                              Value                     Run
 =================================== ========================= ====================
-tile clk pin arrival, SS            TBD-R19 ps                clock report, SS
-tile clk pin spread, SS / FF        TBD-R19 / TBD-R19 ps      clock report
-insertion inside a tile, SS / FF    TBD-R19 / TBD-R19 ps      clock report
-insertion to any register, SS / FF  TBD-R19 / TBD-R19 ps      clock report
-skew over both levels, SS / FF      TBD-R19 / TBD-R19 ps      clock report
-top's setup (SS) / hold (FF) slack  TBD-R19 / TBD-R19 ps      top sign-off
-tile's setup (SS) / hold (FF) slack TBD-R19 / TBD-R19 ps      tile sign-off
-flat setup (SS) / hold (FF)         TBD-R19 / TBD-R19 ps      flat timing report
-IR drop, top, VDD / VSS             TBD-R19 / TBD-R19         top sign-off
-IR drop, tile                       TBD-R19                   tile sign-off
-column chain lengths                TBD-R19 flops             scan shift test
-top chain lengths                   TBD-R19 flops             scan shift test
-verdicts                            TBD-R19                   sign-off of both
-                                                              levels
+tile clk pin arrival, SS            242.2 ps at most          clock report, SS
+tile clk pin spread, SS / FF        16.9 / 18.4 ps            clock report
+insertion inside a tile, SS / FF    166.1 / 99.8 ps           clock report
+insertion to any register, SS / FF  437.6 / 281.9 ps          clock report
+skew over both levels, SS / FF      59.2 / 40.3 ps            clock report
+top's setup (SS) / hold (FF) slack  +30.8 / +7.0 ps           top sign-off
+tile's setup (SS) / hold (FF) slack +4.7 / +6.6 ps            tile sign-off
+flat setup (SS) / hold (FF)         +21.9 / +6.9 ps           flat timing report
+IR drop, top, VDD / VSS             1.68% / 1.94%             top sign-off
+IR drop, tile, VDD / VSS            0.28% / 0.26%             tile sign-off
+IR drop summed, VDD / VSS           1.96% / 2.20%             ``make ir-sum``
+SLVT share, tile / top              15.48% / 10.92%           ``make vt-final``
+column chain lengths                5,808 to 5,812 flops      scan shift test
+top chain lengths                   3,255, 3,256, 3,256, 324  scan shift test
+verdicts                            SIGNOFF PASS at both      sign-off of both
+                                    levels with ``--release`` levels
 view sizes and checksums            ``handoff/manifest.txt``  ``make handoff``
 =================================== ========================= ====================
 

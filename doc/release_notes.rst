@@ -53,14 +53,15 @@ The following changes against release 1.1 are made.
 ------------
 
 The function is release 1.1's, cycle for cycle at the ports (interface,
-section 5). ``make trace-compare`` on commit 0e969e7 ran release 1.1's RTL
+section 5). ``make trace-compare`` on commit 0870da6 ran release 1.1's RTL
 and release 1.2's RTL through the twelve bench runs, and found every port
 trace equal, with BENCH PASS on both: 144,044 ``clk`` cycles, 34,723 strip
 beats and 2,169 AXI responses a copy. ``make gate-enables`` on the same
 commit found every one of the 184 gates (964 instances) with its enable
 both high and low, counted over the sixteen tile instances, and the twelve
-constant tile instances on its list (design review, case P-2). The runs on the
-release commit are TBD-R19.
+constant tile instances on its list (design review, case P-2). The two
+checks passed again on the release commit 0870da6 in its CI dry run
+(run r19).
 
 1.3 Goals and figures
 ---------------------
@@ -74,10 +75,10 @@ of both releases at TT. Idle power is measured in the window from 1,000 to
 =========================== ================ ================ ================
 Figure                      Release 1.1      Release 1.2      Goal
 =========================== ================ ================ ================
-tile, workload              5.44 mW          TBD-R19 mW       at most 4.89 mW
-block, workload             146.2 mW         TBD-R19 mW       at most 135.0 mW
-tile, idle                  2.146 mW         TBD-R19 mW       at most 1.43 mW
-block, idle                 77.08 mW         TBD-R19 mW       at most 51.38 mW
+tile, workload              5.44 mW          4.071 mW          at most 4.89 mW
+block, workload             146.2 mW         121.74 mW         at most 135.0 mW
+tile, idle                  2.146 mW         0.451 mW         at most 1.43 mW
+block, idle                 77.08 mW         47.74 mW         at most 51.38 mW
 =========================== ================ ================ ================
 
 Release 1.1's workload figures come from its release run r16, and its idle
@@ -89,12 +90,21 @@ so they were taken out (specification, section 11.4). Every other figure of rele
 within its limit: setup and hold at SS, TT and FF, flat and per tile
 boundary, the port budgets, clock insertion, skew and the tile clock pin
 match, slew, IR drop of both levels, pin alignment, scan, the SLVT share,
-cells, outline and throughput. Release 1.2's figures are TBD-R19.
+cells, outline and throughput. Release 1.2's figures come from its release
+run r19, and each of those targets was met there (README, section 2).
 
 1.4 Release run
 ---------------
 
-The release run and its verdicts are TBD-R19.
+Release 1.2 is commit 0870da6. Its release run r19 ran ``make signoff
+SIGNOFF_FLAGS=--release SIGNOFF_JOBS=14`` on a fresh clone of that commit
+in an empty build folder and ended with exit status 0 after 50
+minutes (``runs/r19_release.rst``). The tile gave SIGNOFF PASS with 28
+checks and the top SIGNOFF PASS with 31 checks, both with ``--release``.
+The project's own reports on its layouts were clean, the scan shift test
+passed on all 20 chains, and the idle power of both levels met its goals.
+``make ci`` passed on a fresh clone of the same commit with an empty HOME
+(10 passed, 0 failed, no listed miss, exit status 0, 15 minutes; ``runs/excerpts/ci_dry_run.txt``).
 
 1.5 Building releases 1.0 and 1.1
 ---------------------------------
@@ -109,8 +119,8 @@ were runs r14 and r16.
 1.6 Listed misses and known weaknesses
 --------------------------------------
 
-The following weaknesses are known at the time of writing. The release
-run's list is TBD-R19.
+Nothing is pending, and no test fails or is listed as a miss. The
+following weaknesses are known and stand within the limits.
 
 1. The port trace comparison runs the RTL of both releases, not their
    netlists. The netlists are judged by the sign-off's bench on them and by
@@ -118,6 +128,41 @@ run's list is TBD-R19.
 2. The ``rt`` slot 0 gate of the tile never opens in the four row-3 tiles,
    and the slot 1 gate never opens in the eight tiles of rows 2 and 3. The
    tile is one design for all sixteen places (specification, section 11.3).
+   In ``func`` mode the row-3 tiles' slot registers get no clock at all,
+   since their gates' enable is tied off; the clock report counts their 504
+   clock pins apart with that reason.
+3. The register files stay on the free clock and draw 36.8 mW of the
+   block's 121.74 mW on the workload, and 36.7 mW of its 47.74 mW idle. Gating their
+   clocks cut the block to 127.4 mW in a trial but congested the strip
+   queue's channel beside bank 2 (run r17); that channel must be opened
+   first (specification, section 11.4). Their power is the kit model's
+   timing view plus 3.0 mW a bank assumed, an estimate.
+4. The tile's ``dn`` gate drives 402 registers across the tile's width, so
+   the tree builder puts it one buffer below the tile's root, about 125 ps
+   ahead of its registers; its enable, from the ``dn_in`` valid pin, meets
+   setup with about 58 ps to spare at SS (run r17). The tile's setup slack
+   at SS is +4.7 ps, against +8.2 ps in release 1.1.
+5. The top's clock slew at the registers at TT is 51.0 ps against the
+   limit of 60 ps (28.4 ps in release 1.1), on the gated branches.
+6. The top's ECO stage places a delay cell at ``u_in.write_slot`` from a
+   list fixed by flat timing runs (runs r11 and r17); the list is not
+   derived again in each build.
+7. The block's idle figure counts each tile at the tile's idle figure by a
+   generated configuration (``power.macro_mw``), since the sign-off counts
+   a hardened block at its own run's power, which is the workload's.
+8. Mutants that survive the bench (release run r19; the draw catches 30
+   of 30 and 17 of 20 control mutants at the top, 30 of 30 and 19 of 20 in
+   the tile). Two change only the strip queue's round-robin order of
+   records of different bands, which the specification leaves free
+   (survivors 94 and 110, as in release 1.1). In the tile, the record
+   queue's ``head_valid`` reset lost changes ``rt_out`` only during the
+   tile's reset (survivor 95, as in release 1.1). One is open: admission's
+   FIFO mirror keeping its entry count N when its cycle count W reaches
+   zero (survivor 98, ``tlr_admit``), which can only show as a stall of a
+   tile that a tall primitive follows after the tile has drained; no case
+   of the bench builds that sequence yet, and a directed case for it is
+   the next test to write.
+9. The ID register reads as in releases 1.0 and 1.1.
 
 2. Release 1.1
 ==============

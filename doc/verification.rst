@@ -1004,13 +1004,13 @@ The following table gives the figures of ``make trace-compare`` and ``make
 gate-enables`` on two commits. The RTL of commit b933654 is still release
 1.1's, so there the comparison runs release 1.1 against itself. It shows
 that the check runs and that the trace is repeatable. The RTL of commit
-0e969e7 is release 1.2's, with every gate of the specification, section
+0870da6 is release 1.2's, with every gate of the specification, section
 11.2, and there the comparison shows that the gates keep release 1.1's
-behaviour at the ports on every bench run. On 0e969e7 run 7 also holds the
+behaviour at the ports on every bench run. On 0870da6 run 7 also holds the
 idle case (section 10).
 
 =============================== ============================ ============================
-Figure                          b933654                      0e969e7
+Figure                          b933654                      0870da6
 =============================== ============================ ============================
 bench runs                      12 on each copy, BENCH PASS  12 on each copy, BENCH PASS
                                 in every one                 in every one
@@ -1077,9 +1077,9 @@ joined to its run 7. The following table gives the figures.
 =========== ============================ ============================
 Level       Release 1.1 (run r17)        Release 1.2
 =========== ============================ ============================
-tile        2.146 mW                     TBD-R19 mW
-block       77.08 mW                     TBD-R19 mW
+tile        2.146 mW                     0.451 mW (run r19)
+block       77.08 mW                     47.74 mW (run r19)
 =========== ============================ ============================
 
-The release 1.2 figures will come from ``make idle-power`` on the layouts
-of its release run.
+The release 1.2 figures come from ``make idle-power`` on the layouts of its
+release run r19, whose goals check found both within their goals.

@@ -2,9 +2,9 @@
 .. r17_power_trials.rst : baselines and trials of the power recovery
 .. ==========================================================================
 
-==================================================
+===================================================
 Run r17: baselines and trials of the power recovery
-==================================================
+===================================================
 
 1. Purpose
 ==========
@@ -135,7 +135,8 @@ slack check passed (``build/signoff/integ_top4``).
 5. Checks of the RTL
 ====================
 
-On the final RTL (commit 0e969e7) ``make trace-compare`` gave TRACE PASS,
-12 of 12 runs with equal port traces and BENCH PASS on both RTLs, and
+On commit 0e969e7's RTL, and again on 0870da6's after the change of run
+r18 (section 3), ``make trace-compare`` gave TRACE PASS, 12 of 12 runs
+with equal port traces and BENCH PASS on both RTLs, and
 ``make gate-enables`` GATES PASS, 184 gates (964 instances) toggling, with
 the row-3 return slot gates and row 2's slot 1 gate listed by instance.

@@ -2,9 +2,9 @@
 .. r18_record.rst : release 1.2's figures recorded
 .. ==========================================================================
 
-==================================
+=======================================
 Run r18: release 1.2's figures recorded
-==================================
+=======================================
 
 1. Command
 ==========

@@ -31,3 +31,8 @@ r14,2026-12-21,d09bcf1,tlr,release,6,28997,7905.3,76.3,11.1,0,5.5,0,0,release 1.
 r15,2026-12-21,bfc1529,tlr,eco1,6,29127,7932.1,76.3,6.9,0,5.5,0,0,ECO 1 on release 1.0's routed top: SIGNOFF PASS 32 checks (tlr-eco1) with --record; 466 cells added 256 removed 0 moved; 1935 nets rerouted; own reports clean
 r16,2026-12-21,6c70167,tlr_tile,release,6,13360,3385.3,63.7,8.2,0,5.7,0,0,release 1.1: SIGNOFF PASS 29 checks with --release; tile of release 1.0
 r16,2026-12-21,6c70167,tlr,release,6,29127,7932.1,76.3,6.9,0,5.5,0,0,release 1.1: tlr-eco1 SIGNOFF PASS 33 checks with --release; release 1.0 rebuilt equal to its manifest; own reports clean; layouts equal to r15
+r17,2026-12-21,0e969e7,tlr,trials,6,29556,7766.6,76.4,24.6,0,8.4,0,0,power trials: release 1.1 idle 2.146/77.08 mW; bank gates 127.4 mW but 2205 router violations beside bank 2 (taken out); tile gates 4.071 mW; top closure with 15 ps routed margin; fold proof passed
+r18,2026-12-21,0870da6,tlr_tile,record,6,13328,3391.1,63.8,4.7,0,6.6,0,0,release 1.2 figures recorded: SIGNOFF PASS 28 checks with --record; 4.071 mW
+r18,2026-12-21,0870da6,tlr,record,6,29556,8117.2,76.4,30.8,0,7.0,0,0,release 1.2 figures recorded (11 checks with --record); 121.74 mW
+r19,2026-12-21,0870da6,tlr_tile,release,6,13328,3391.1,63.8,4.7,0,6.6,0,0,release 1.2: SIGNOFF PASS 28 checks with --release; 4.071 mW workload
+r19,2026-12-21,0870da6,tlr,release,6,29556,8117.2,76.4,30.8,0,7.0,0,0,release 1.2: SIGNOFF PASS 31 checks with --release; 121.74 mW workload; own reports clean; CI dry run 10 passed

@@ -80,7 +80,7 @@ if ! grep -q '^SCAN PASS' <<< "$scan"; then
     exit 1
 fi
 {
-    echo "Output of make signoff's release check, floorplan checks, Vt share, clock targets and scan shift test on commit $commit (run $run)."
+    echo "Output of make signoff's floorplan checks, Vt share, clock targets, scan shift test and IR sum on commit $commit (run $run)."
     echo
     echo "$scan" | relative
 } > "$out/scan_test.txt"

@@ -30,30 +30,61 @@ bit, the tile id, the credit lanes and the reset and scan forwarding stay on
 the free clock (specification, section 11). The top has 132 gates and each
 tile 52, against 84 and 48 in release 1.1.
 
-Release 1.2 is commit TBD-R19-COMMIT. The figures below come from its
+Release 1.2 is commit 0870da6. The figures below come from its
 release run r19: `make signoff SIGNOFF_FLAGS=--release` on a fresh clone of
 that commit in an empty build folder, which built both levels from the RTL
 to GDS and their hand-off views, ran `signoff run --release` at the tile and
 at the top, and then the project's own reports, floorplan checks, Vt share,
 clock targets, scan shift test, IR sum, power tables and the idle power of
 both levels (`runs/r19_release.rst`). Its layouts and figures equal those
-of run r18, which recorded them (`runs/r18_record.rst`). The trials that
+of run r18, which recorded them (`runs/r18_record.rst`). Later commits
+change only documents, records, report excerpts and pictures. The trials that
 decided the design are in `runs/r17_power_trials.rst`. Runs are listed in
 `runs/runs.csv`; excerpts of the reports are in `runs/excerpts/`. Release
 notes are in `doc/release_notes.rst`.
 
-**Closed.** TBD-R19-CLOSED
+**Closed.** Both levels give **SIGNOFF PASS** under the release bars
+(nothing pending, committed views equal to the built ones, every figure
+within 2% of `runs/signoff.csv`): the tile with 28 checks and the top with
+31, in run r19. The power goals are met: the tile draws 4.071 mW and
+the block 121.74 mW on the workload (goals 4.89 and 135.0 mW; release 1.1
+5.444 and 146.2 mW), and 0.451 mW and 47.74 mW idle (goals 1.43 and 51.38 mW;
+release 1.1 2.146 and 77.08 mW), each judged by the sign-off's goals check.
+Release 1.1's function holds at the ports cycle for cycle: all twelve bench
+runs give port traces equal to release 1.1's RTL, and every one of the 184
+clock gates (964 instances) opens and closes in the bench, with the twelve
+tile instances whose enable is tied off listed by instance (design review,
+cases P-1 and P-2). Both checks were seen to fail on a planted fault. The
+bench passes on RTL and netlists, with coverage of 99.8% of lines and 98.8% of branches at the top and 100% of both in the tile and mutants
+caught 30 of 30 and 17 of 20 (control) at the top and 30 of 30 and 19 of
+20 in the tile. The project's own reports on the release
+layouts are clean: pin alignment, flat timing, all 32 tile boundaries at SS
+and FF, clock insertion and skew across the hierarchy, the floorplan and
+scan targets, the SLVT share, the IR sum and the scan shift test of all 20
+chains at their new lengths. `make ci` passed on a fresh clone of commit
+0870da6 with an empty HOME (10 passed, 0 failed, no listed miss, exit status 0, 15 minutes; `runs/excerpts/ci_dry_run.txt`).
 
-**Open.** TBD-R19-OPEN
+**Open.** Nothing is pending, and no test fails or is listed as a miss. The
+weaknesses known at release are listed in the release notes, section 1.6:
+the register files stay on the free clock (36.8 mW of the block's
+workload power), since gating them congested the strip queue's channel;
+the tile's `dn` gate sits high in the tile's tree, and the tile's setup
+slack at SS is +4.7 ps; the top's clock slew at TT is 51.0 ps against
+60 ps; the top's ECO stage places its delay cell from a fixed list; the
+block's idle figure counts the tiles at the tile's idle figure by a
+generated configuration; the port trace comparison runs on the RTL only;
+three mutants that no test at the ports can catch (the strip queue's free
+order, a reset of the tile's record queue); and one mutant of admission's
+FIFO mirror for which no case exists yet.
 
 ### 1.1 Power
 
 | Figure (TT) | Release 1.1 | Release 1.2 | Goal | Run |
 |---|---|---|---|---|
-| Tile, workload | 5.444 mW | TBD-R19 | at most 4.89 mW | r16; r19 sign-off power |
-| Block, workload | 146.2 mW | TBD-R19 | at most 135.0 mW | r16; r19 sign-off power |
-| Tile, idle | 2.146 mW | TBD-R19 | at most 1.43 mW | r17; r19 `make idle-power` |
-| Block, idle | 77.08 mW | TBD-R19 | at most 51.38 mW | r17; r19 `make idle-power` |
+| Tile, workload | 5.444 mW | 4.071 mW | at most 4.89 mW | r16; r19 sign-off power |
+| Block, workload | 146.2 mW | 121.74 mW | at most 135.0 mW | r16; r19 sign-off power |
+| Tile, idle | 2.146 mW | 0.451 mW | at most 1.43 mW | r17; r19 `make idle-power` |
+| Block, idle | 77.08 mW | 47.74 mW | at most 51.38 mW | r17; r19 `make idle-power` |
 
 The block's figure counts its sixteen tiles at the tile's own figure and
 each register file bank at its timing view's power plus 3.0 mW assumed
@@ -76,16 +107,16 @@ section 2.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS (0.63 V, 100 C) | 889 ps | tile setup slack +4.7 ps; top +TOPSETUP ps | sign-off slack, tile and top |
-| Hold, worst corner | 0 ps | tile +6.6 ps; top +TOPHOLD ps (both at FF) | sign-off slack |
-| Setup at FF, hold at SS | 0 ps | tile +139.4 ps and +26.2 ps; top TOPFF | sign-off slack |
+| Core clock at SS (0.63 V, 100 C) | 889 ps | tile setup slack +4.7 ps; top ++30.8 ps | sign-off slack, tile and top |
+| Hold, worst corner | 0 ps | tile +6.6 ps; top ++7.0 ps (both at FF) | sign-off slack |
+| Setup at FF, hold at SS | 0 ps | tile +139.4 ps and +26.2 ps; top +224.0 ps and +23.8 ps | sign-off slack |
 | Clock gating checks | 0 ps | met at every gate, both levels | sign-off slack |
 | Uncertainty, derates, port budgets | 25/8 ps, 5%, 400/355/890 ps | met | sign-off sdc and constrained, both levels |
 | Throughput, up to 16 bands, 2 records a cycle | 1 primitive a cycle | 100% in every run: workload, one column (1.48 records a cycle), new draw every ten (1.57), peak_flush (1.97) | sign-off bench, top |
 | Function of release 1.1 | equal at the ports, cycle for cycle | 12 of 12 bench runs with equal port traces; 184 gates, each enable high and low | `make trace-compare`, `make gate-enables` |
 | Tile cells (estimate) | 24,000 | 13,328 synthesised at `PFIFO_DEPTH` 6; 17,277 placed | sign-off size |
-| Top's own cells (estimate) | 15,000 | TOPSYNTH synthesised; TOPPLACED placed | sign-off size |
-| Both levels, cells | about 400,000 placed | ALLLEVELS logic cells (`all_levels_cells`) | sign-off levels |
+| Top's own cells (estimate) | 15,000 | 29,556 synthesised; 56,585 placed | sign-off size |
+| Both levels, cells | about 400,000 placed | 242,696 logic cells (`all_levels_cells`) | sign-off levels |
 | Tile utilisation | 62% | 63.8% routed | sign-off placement |
 | Tile outline | about 1.2 wide to tall | 82.512 x 69.120 um (1.19), 5,703 um2 against at most 5,815 | sign-off goals |
 | Block outline | rectangle | 365.904 x 365.040 um, 133,570 um2 against at most 135,500; strip 49.68 um | sign-off goals |
@@ -93,20 +124,20 @@ section 2.
 | Pin pairs across channels | zero offset, same layer and track | 6,600 nets on 12 boundaries, largest offset 0 um, all on M5 | alignment report |
 | Layers | tile M1-M6; top M1-M7, M7 over tiles | met at both levels, 0 router markers | sign-off routing |
 | DRC | no marker | 0 at both levels | sign-off drc |
-| Clock insertion | 595 ps overall, 350 ps in a tile | CLKINS ps; CLKTILE ps | clock report at SS, extracted |
-| Clock skew, both levels | 100 ps | CLKSKEW ps (SS) | clock report, extracted |
-| Tile clk pin match | 30 ps (plan) | CLKMATCH ps at SS | clock report |
-| Clock slew at registers, TT | 60 ps | tile 26.3 ps; top TOPSLEW ps | sign-off clocks |
-| SLVT share | at most 28% | tile SLVTTILE, top SLVTTOP | `make vt-final` |
-| IR drop | 3% per rail, both levels together; 2.0% top and 1.0% tile | IRSUM | sign-off ir, `make ir-sum` |
-| Power, workload at TT | tile at most 4.89 mW, block at most 135.0 mW (goals) | tile 4.071 mW; block BLOCKPOWER mW | sign-off power and goals |
-| Power, idle at TT | tile at most 1.43 mW, block at most 51.38 mW (goals) | tile TILEIDLE mW; block BLOCKIDLE mW | `make idle-power` |
+| Clock insertion | 595 ps overall, 350 ps in a tile | 437.6 ps; 166.1 ps | clock report at SS, extracted |
+| Clock skew, both levels | 100 ps | 59.2 ps (SS) | clock report, extracted |
+| Tile clk pin match | 30 ps (plan) | 16.9 ps at SS | clock report |
+| Clock slew at registers, TT | 60 ps | tile 26.3 ps; top 51.0 ps | sign-off clocks |
+| SLVT share | at most 28% | tile 15.48%, top 10.92% | `make vt-final` |
+| IR drop | 3% per rail, both levels together; 2.0% top and 1.0% tile | VDD: top 1.68% + tile 0.28% = 1.96%; VSS: top 1.94% + tile 0.26% = 2.20% | sign-off ir, `make ir-sum` |
+| Power, workload at TT | tile at most 4.89 mW, block at most 135.0 mW (goals) | tile 4.071 mW; block 121.74 mW | sign-off power and goals |
+| Power, idle at TT | tile at most 1.43 mW, block at most 51.38 mW (goals) | tile 0.451 mW; block 47.74 mW | `make idle-power` |
 | Span merge | 1 cycle | 1 cycle | RTL, specification 5.5 |
 | Column crossing | at most 5 cycles each way | 4 down, 4 up | RTL, specification 7.3 |
 | Neighbour setup and hold | met at SS and FF, per boundary | all 32 met | neighbour report, extracted |
-| Flat timing across the hierarchy | met | FLAT | flat timing report, extracted |
-| Scan chains | every chain shifts | 20 chains, lengths as planned (SCANLEN) | `make scan-test` |
-| Sign-off | SIGNOFF PASS at every level | tile SIGNOFF PASS, 28 checks; top SIGNOFF PASS, TOPCHECKS checks; both with `--release` | release run r19 |
+| Flat timing across the hierarchy | met | setup +21.9 ps (SS), hold +6.9 ps (FF) | flat timing report, extracted |
+| Scan chains | every chain shifts | 20 chains, lengths as planned (column chains 5,808 to 5,812 flops, top chains 3,255, 3,256, 3,256 and 324) | `make scan-test` |
+| Sign-off | SIGNOFF PASS at every level | tile SIGNOFF PASS, 28 checks; top SIGNOFF PASS, 31 checks; both with `--release` | release run r19 |
 
 ## 3. Design decisions
 
