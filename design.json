@@ -31,13 +31,13 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 0.889,
-      "target_ns": 0.889
+      "period_ns": 0.800,
+      "target_ns": 0.800
     },
     {
       "port": "aclk",
-      "period_ns": 1.778,
-      "target_ns": 1.778
+      "period_ns": 1.600,
+      "target_ns": 1.600
     }
   ],
   "reset": {

@@ -8,7 +8,7 @@ source /opt/signoff/sdc.tcl
 # ----------------------------------------------------------------------------
 # Clock clk
 # ----------------------------------------------------------------------------
-set period 889
+set period 800
 
 create_clock -name clk -period $period [get_ports clk]
 

@@ -1,4 +1,5 @@
-# Sign-off limits of the top level (tlr), from the statement of work.
+# Sign-off limits of the top level (tlr), as the specification sets them,
+# at the 1.25 GHz speed grade (release 2.0).
 kind = "block"
 kit = "asap7"
 cells = 58000                 # twice the top's own synthesised size of 29,017 cells, which
@@ -6,8 +7,8 @@ cells = 58000                 # twice the top's own synthesised size of 29,017 c
                               # two-slot return bus)
 
 [limits]
-ir_drop_pct = 2.0             # the top's share of the 3% per rail: its supply to the tile pins;
-                              # the tile takes 1.0% inside
+ir_drop_pct = 2.4             # the top's share of the 3% per rail: its supply to the tile pins;
+                              # the tile takes 0.6% inside
 
 [routing]
 top_layer = "M7"              # top signals up to M7; M8 and M9 carry power only
@@ -16,16 +17,16 @@ top_supply_layer = "M9"
 [power]
 macro_mw.fakeregfile_128x64 = 3.0   # 3 mW per SRAM assumed for analysis
 
-[[timing.clock]]              # core clock, 1.125 GHz at SS 0.63 V 100 C
-name = "clk"
+[[timing.clock]]              # core clock, 1.25 GHz at SS 0.63 V 100 C; releases 1.0 to 1.2
+name = "clk"                  # were closed at 1.125 GHz
 modes = ["func"]
-period_ns = 0.889
+period_ns = 0.800
 uncertainty_ns = [0.008, 0.025]
 
-[[timing.clock]]              # AXI4-Lite clock, 562.5 MHz, clk divided 2:1
+[[timing.clock]]              # AXI4-Lite clock, 625 MHz, clk divided 2:1
 name = "aclk"
 modes = ["func"]
-period_ns = 1.778
+period_ns = 1.600
 uncertainty_ns = [0.008, 0.025]
 
 [[timing.clock]]              # scan shift at 100 MHz

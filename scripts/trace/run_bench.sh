@@ -32,7 +32,7 @@ one_run() {
     local dir=$1 number=$2
     shift 2
     # shellcheck disable=SC2086
-    timeout "$limit" "$dir/obj/trace" +verilator+seed+1 "$@" +case_dir=tests/cases +period_ns=0.889 \
+    timeout "$limit" "$dir/obj/trace" +verilator+seed+1 "$@" +case_dir=tests/cases +period_ns=0.800 \
         +port_trace="$dir/runs/$number.trace" > "$dir/runs/$number.log" 2>&1
     echo "exit $?" >> "$dir/runs/$number.log"
 }
