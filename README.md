@@ -107,8 +107,8 @@ section 2.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS (0.63 V, 100 C) | 889 ps | tile setup slack +4.7 ps; top ++30.8 ps | sign-off slack, tile and top |
-| Hold, worst corner | 0 ps | tile +6.6 ps; top ++7.0 ps (both at FF) | sign-off slack |
+| Core clock at SS (0.63 V, 100 C) | 889 ps | tile setup slack +4.7 ps; top +30.8 ps | sign-off slack, tile and top |
+| Hold, worst corner | 0 ps | tile +6.6 ps; top +7.0 ps (both at FF) | sign-off slack |
 | Setup at FF, hold at SS | 0 ps | tile +139.4 ps and +26.2 ps; top +224.0 ps and +23.8 ps | sign-off slack |
 | Clock gating checks | 0 ps | met at every gate, both levels | sign-off slack |
 | Uncertainty, derates, port budgets | 25/8 ps, 5%, 400/355/890 ps | met | sign-off sdc and constrained, both levels |
