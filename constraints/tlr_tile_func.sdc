@@ -38,10 +38,13 @@ set_load 10 [all_outputs]
 # Partition budgets, every port against clk
 # ----------------------------------------------------------------------------
 # A neighbour tile spends 65% of the period outside this one, so pin to
-# register and register to pin each keep at most 35%. The early input delay
-# of -50 ps lets a neighbour's clock lead this tile's by 50 ps.
+# register and register to pin each keep at most 35%, and the channel the
+# rest. A neighbour's clock may lead this tile's by 40 ps: the top matches
+# the tiles' clk pins within 30 ps, and 5% OCV each way on the 100 ps of
+# tree (FF) that two neighbours' branches do not share adds 10 ps. Any
+# further hold padding goes into the channel.
 set outside_late [expr {0.65 * $period}]
-set neighbour_skew 50
+set neighbour_skew 40
 
 set outside [at_mean_arrival clk]
 set_input_delay  {*}$outside -max $outside_late             [all_inputs -no_clocks]

@@ -36,10 +36,10 @@ set_load 10 [all_outputs]
 # ----------------------------------------------------------------------------
 # Partition budgets, every port against clk
 # ----------------------------------------------------------------------------
-# The functional budgets hold in shift as well: 578 ps outside the tile, and
-# 50 ps of lead for a neighbour's clock in the early delay.
-set outside_late 578
-set neighbour_skew 50
+# The functional budgets hold in shift as well: 520 ps outside the tile, and
+# 40 ps of lead for a neighbour's clock in the early delay.
+set outside_late 520
+set neighbour_skew 40
 
 set outside [at_mean_arrival clk]
 set_input_delay  {*}$outside -max $outside_late             [all_inputs -no_clocks]

@@ -33,10 +33,10 @@ sdc  = ["constraints/tlr_tile_shift.sdc"]
 # Partition budgets
 # ----------------------------------------------------------------------------
 # A neighbour tile takes 65% of the period outside this one (520 ps), and
-# its clock may lead by 50 ps. Ports are driven and loaded like a neighbour's.
+# its clock may lead by 40 ps. Ports are driven and loaded like a neighbour's.
 [[timing.port]]
 name      = "*"
-input_ns  = [-0.050, 0.520]
+input_ns  = [-0.040, 0.520]
 output_ns = [0.000, 0.520]
 driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 10
