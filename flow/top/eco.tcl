@@ -23,7 +23,6 @@ source $::env(FLOW_DIR)/timing.tcl
 # 66 ps there; it no longer gets one.
 set hold_cell HB3xp67_ASAP7_75t_L
 set endpoints {
-    u_in.write_slot$_DFF_P_/D
 }
 
 # ----------------------------------------------------------------------------
