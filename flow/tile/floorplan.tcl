@@ -11,17 +11,23 @@ read_sdc constraints/tlr_tile_func.sdc
 source $platform/setRC.tcl
 
 # ----------------------------------------------------------------------------
-# Cell area after the scan swap
+# Outline
 # ----------------------------------------------------------------------------
-# Each DFFHQNx1 becomes an SDFHx1, 0.0729 um2 larger. The growth of 10% is
-# what placement added to the scan netlist here (taps, port buffers and
-# repair, 8%), and room for the clock tree and the hold buffers that the
-# inputs' 50 ps of neighbour skew will take, so that the finished tile
-# lands near 62%.
+# The outline is release 1.2's, so that the tile stays a drop-in for the
+# chip: release 1.2 sized it from its synthesised area for 62% and got a
+# die of 82.512 x 69.120 um. Widths step by 0.432 um (sites of 0.054 and
+# M5 tracks of 0.048) and heights by 2.16 um (eight rows, M4 tracks of
+# 0.048), so every copy puts its pins on the top's tracks.
+set die_width  82.512
+set die_height 69.120
+set margin_x   1.296
+set margin_y   1.08
+
+# Expected utilisation of that core: each DFFHQNx1 becomes an SDFHx1,
+# 0.0729 um2 larger, and taps, port buffers, repair, the clock tree and
+# hold buffers add about 10%. The floorplan check holds the placed figure.
 set scan_growth 0.0729
 set growth      1.10
-set utilisation 0.62
-set aspect      1.2
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -33,24 +39,9 @@ foreach inst [$block getInsts] {
         set area [expr {$area + $scan_growth}]
     }
 }
-set core_area [expr {$area * $growth / $utilisation}]
-puts [format "floorplan: cell area %.1f um2 after scan, core %.1f um2" $area $core_area]
-
-# ----------------------------------------------------------------------------
-# Outline
-# ----------------------------------------------------------------------------
-# Widths step by 0.432 um (sites of 0.054 and M5 tracks of 0.048), so that
-# every copy of the tile puts its pins on the top's tracks. Heights step
-# by 2.16 um (eight rows, M4 tracks of 0.048).
-set margin_x 1.296
-set margin_y 1.08
-set step_x   0.432
-set step_y   2.16
-
-set core_width  [expr {sqrt($core_area * $aspect)}]
-set core_height [expr {$core_width / $aspect}]
-set die_width   [expr {ceil(($core_width + 2 * $margin_x) / $step_x) * $step_x}]
-set die_height  [expr {ceil(($core_height + 2 * $margin_y) / $step_y) * $step_y}]
+set core_area [expr {($die_width - 2 * $margin_x) * ($die_height - 2 * $margin_y)}]
+puts [format "floorplan: cell area %.1f um2 after scan, expected %.1f%% of the core" \
+    $area [expr {100.0 * $area * $growth / $core_area}]]
 
 initialize_floorplan -site asap7sc7p5t \
     -die_area  [list 0 0 $die_width $die_height] \

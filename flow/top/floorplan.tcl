@@ -59,8 +59,14 @@ foreach inst [$block getInsts] {
 set columns_width [expr {4 * [snap [expr {$tile_width + $channel}] 0.432] - $channel}]
 set core_width    [snap [expr {$columns_width + 2 * $edge}] 0.432]
 set ram_area      [expr {4 * ($ram_width + $ram_halo) * ($ram_height + $ram_halo)}]
-set strip_height  [expr {max($ram_height + 2 * $ram_halo, ($area * $growth / $utilisation + $ram_area) / $core_width)}]
-set strip_height  [snap $strip_height 2.16]
+set strip_needed  [expr {max($ram_height + 2 * $ram_halo, ($area * $growth / $utilisation + $ram_area) / $core_width)}]
+
+# The strip keeps release 1.2's height, which that release sized by the rule
+# above, so that the block stays a drop-in for the chip with the same outline.
+set strip_height  49.68
+if {$strip_needed > $strip_height} {
+    puts [format "floorplan: the strip needs %.2f um at 40%%, more than release 1.2's" $strip_needed]
+}
 set core_height   [snap [expr {$strip_height + 4 * [snap [expr {$tile_height + $channel}] 0.27] + $north}] 2.16]
 puts [format "floorplan: top cells %.1f um2, strip %.2f um" $area $strip_height]
 
