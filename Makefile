@@ -344,9 +344,10 @@ idle-power:
 # make handoff writes the views to build/handoff. The small text views (the
 # tile's LEF and Liberty, the top's SDC of each mode) are copied to handoff/
 # and committed, and the manifest there lists every view with its size and
-# checksum. The views and manifests of releases 1.0 and 1.1 stay in
-# handoff/release-1.0 and handoff/release-1.1 as records; each is rebuilt
-# from its own commit. ASAP7 has one set of extraction rules, so the
+# checksum. The views and manifests of releases 1.0, 1.1 and 1.2 stay in
+# handoff/release-1.0, handoff/release-1.1 and handoff/release-1.2 as
+# records; each is rebuilt from its own commit. Release 1.2's tile LEF and
+# top pin list there are the reference of the drop-in check. ASAP7 has one set of extraction rules, so the
 # parasitics of the three corners are one extraction under three names.
 HANDOFF_DIR     := $(BUILD)/handoff
 HANDOFF_CORNERS := ss tt ff

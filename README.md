@@ -204,10 +204,11 @@ SIGNOFF PASS counts as signed off.
 | `make signoff` | both levels to GDS and their views, `signoff run` at the tile and at the top (`SIGNOFF_FLAGS=--record` or `--release` passes on, `SIGNOFF_JOBS` sets its parallel checks, default 8), then the reports, floorplan checks, Vt share, clock targets, scan test, IR sum, power tables and idle power |
 | `scripts/fold_equiv.sh OUT` | the proof that the folded RTL equals release 1.0's RTL with ECO 1's patch (about 45 minutes) |
 
-Releases 1.0 and 1.1 are built from their own commits: `git checkout
-d09bcf1` (release 1.0) or `git checkout 6c70167` (release 1.1), then `make
-signoff` in an empty build folder. Their hand-off views and manifests stay
-in `handoff/release-1.0` and `handoff/release-1.1`.
+Releases 1.0, 1.1 and 1.2 are built from their own commits: `git checkout
+d09bcf1` (release 1.0), `git checkout 6c70167` (release 1.1) or `git
+checkout 0870da6` (release 1.2), then `make signoff` in an empty build
+folder. Their hand-off views and manifests stay in `handoff/release-1.0`,
+`handoff/release-1.1` and `handoff/release-1.2`.
 
 `.ci/run` installs what it needs and runs `make ci`.
 
@@ -224,6 +225,6 @@ in `handoff/release-1.0` and `handoff/release-1.1`.
 | `scripts/` | the project's own checks, reports and hand-off writers; `scripts/trace/` holds the port trace and gate enable checks |
 | `tools/` | everything that names a tool: synthesis script, make include, notes |
 | `signoff/` | sign-off configurations (`tlr_tile`, `tlr`, and `tlr_tile_idle` and `tlr_idle` for the idle power), locked limits and the pending list |
-| `handoff/` | release 1.2's committed hand-off views (tile LEF and Liberty, top SDC) and manifest; those of releases 1.0 and 1.1 in `handoff/release-1.0` and `handoff/release-1.1` |
+| `handoff/` | release 1.2's committed hand-off views (tile LEF and Liberty, top SDC) and manifest; those of releases 1.0, 1.1 and 1.2 in `handoff/release-1.0`, `handoff/release-1.1` and `handoff/release-1.2` |
 | `doc/` | specification, interface, verification plan, design review, integration notes, release notes, pictures |
 | `runs/` | the run table, the records of runs that decided something, and report excerpts |
