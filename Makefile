@@ -299,7 +299,7 @@ neighbours:
 
 # Every level from a clean checkout to GDS and its hand-off views, then the
 # sign-off command at each level, tile first, and the project's own reports,
-# scan test, power tables and idle power. The views are built first, because the sign-off compares
+# scan test, power tables, idle power and the drop-in check. The views are built first, because the sign-off compares
 # the committed copies in handoff/ with them.
 # SIGNOFF_FLAGS passes --record or --release to both runs; SIGNOFF_JOBS sets
 # the number of checks that each run takes at once (it changes no result).
@@ -309,7 +309,8 @@ SIGNOFF_JOBS  ?= 8
 signoff: tile-gds tile-abstract top-gds handoff-views
 	signoff run signoff/tlr_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	signoff run signoff/tlr.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
-	$(MAKE) --no-print-directory reports tile-check top-check vt-final top-clock scan-test ir-sum power-tables idle-power
+	$(MAKE) --no-print-directory reports tile-check top-check vt-final top-clock scan-test ir-sum power-tables idle-power \
+	    dropin-check
 
 # ----------------------------------------------------------------------------
 # Power: tables by unit and class, and the idle figures
@@ -408,6 +409,51 @@ $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/tlr_$(corner).spef): $(TOP_DI
 $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/tlr_tile_$(corner).spef): $(TILE_DIR)/15_finish.odb
 	@mkdir -p $(@D)
 	cp $(TILE_DIR)/final.spef $@
+
+# ----------------------------------------------------------------------------
+# Drop-in check against release 1.2
+# ----------------------------------------------------------------------------
+# dropin-check compares the built tile LEF with release 1.2's (size, class,
+# site and every pin's direction, use, layers and shapes; obstructions
+# aside) and the pin list of the built top, written to build/dropin, with
+# release 1.2's (die area and every pin's shapes and placement). It reads
+# the views as they stand, so make signoff builds them first; DROPIN_LEF and
+# DROPIN_DEF judge another build. dropin-fault moves one pin in a copy of
+# each reference and passes only if the check fails on each copy and passes
+# on the unmoved copies.
+DROPIN_DIR       := $(BUILD)/dropin
+DROPIN_LEF       ?= $(TILE_DIR)/tlr_tile.lef
+DROPIN_DEF       ?= $(TOP_DIR)/final.def
+DROPIN_COMMIT    ?= $(shell git rev-parse --short HEAD)
+DROPIN_REFERENCE := --ref-lef handoff/release-1.2/tlr_tile.lef --ref-pins handoff/release-1.2/tlr_pins.txt
+
+.PHONY: dropin-check dropin-fault
+
+dropin-check:
+	@mkdir -p $(DROPIN_DIR)
+	python3 scripts/dropin_check.py $(DROPIN_REFERENCE) --pins-out $(DROPIN_DIR)/tlr_pins.txt \
+	    --commit $(DROPIN_COMMIT) $(DROPIN_LEF) $(DROPIN_DEF) | tee $(DROPIN_DIR)/report.txt
+
+# Each moved copy must make the check exit non-zero with DROPIN FAIL and
+# name the moved pin.
+DROPIN_FAULT := $(DROPIN_DIR)/fault
+
+dropin-fault:
+	python3 scripts/dropin_fault.py handoff/release-1.2/tlr_tile.lef handoff/release-1.2/tlr_pins.txt $(DROPIN_FAULT)
+	python3 scripts/dropin_check.py $(DROPIN_REFERENCE) $(DROPIN_FAULT)/same_tile.lef $(DROPIN_FAULT)/same_pins.txt \
+	    > $(DROPIN_FAULT)/check_same.txt || { cat $(DROPIN_FAULT)/check_same.txt; echo "FAULT TEST BROKEN: the unmoved copies fail"; exit 1; }
+	@python3 scripts/dropin_check.py $(DROPIN_REFERENCE) $(DROPIN_FAULT)/moved_tile.lef $(DROPIN_FAULT)/same_pins.txt \
+	    > $(DROPIN_FAULT)/check_moved_lef.txt; status=$$?; cat $(DROPIN_FAULT)/check_moved_lef.txt; \
+	if [ $$status -ne 0 ] && tail -1 $(DROPIN_FAULT)/check_moved_lef.txt | grep -qx 'DROPIN FAIL' && \
+	    grep -q '^DIFF  MACRO tlr_tile PIN dn_in\[0\]:' $(DROPIN_FAULT)/check_moved_lef.txt; then \
+	    echo "FAULT CAUGHT: the drop-in check fails on the tile pin moved one track"; \
+	else echo "FAULT MISSED: the drop-in check did not fail on the moved tile pin"; exit 1; fi
+	@python3 scripts/dropin_check.py $(DROPIN_REFERENCE) $(DROPIN_FAULT)/same_tile.lef $(DROPIN_FAULT)/moved_pins.txt \
+	    > $(DROPIN_FAULT)/check_moved_pins.txt; status=$$?; cat $(DROPIN_FAULT)/check_moved_pins.txt; \
+	if [ $$status -ne 0 ] && tail -1 $(DROPIN_FAULT)/check_moved_pins.txt | grep -qx 'DROPIN FAIL' && \
+	    grep -q '^DIFF  top prim_data\[0\]:' $(DROPIN_FAULT)/check_moved_pins.txt; then \
+	    echo "FAULT CAUGHT: the drop-in check fails on the top pin moved one track"; \
+	else echo "FAULT MISSED: the drop-in check did not fail on the moved top pin"; exit 1; fi
 
 # ----------------------------------------------------------------------------
 # Port trace and clock gate enable checks

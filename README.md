@@ -201,7 +201,8 @@ SIGNOFF PASS counts as signed off.
 | `make tile-check`, `make top-check`, `make vt-final`, `make top-clock` | floorplan and scan targets, SLVT share of both routed levels, clock targets of the routed top |
 | `make ir-sum` | the IR drop of both levels' sign-off runs, summed per rail against 3% |
 | `make power-tables`, `make idle-power` | both levels' sign-off power by unit, class and register group (`scripts/power_table.py`); the power check on the idle window at both levels, with the idle goals |
-| `make signoff` | both levels to GDS and their views, `signoff run` at the tile and at the top (`SIGNOFF_FLAGS=--record` or `--release` passes on, `SIGNOFF_JOBS` sets its parallel checks, default 8), then the reports, floorplan checks, Vt share, clock targets, scan test, IR sum, power tables and idle power |
+| `make dropin-check`, `make dropin-fault` | the built tile LEF and the built top's pin list against release 1.2's in `handoff/release-1.2` (`scripts/dropin_check.py`, `scripts/pin_list.py`); the same check on copies with one pin moved, which must fail |
+| `make signoff` | both levels to GDS and their views, `signoff run` at the tile and at the top (`SIGNOFF_FLAGS=--record` or `--release` passes on, `SIGNOFF_JOBS` sets its parallel checks, default 8), then the reports, floorplan checks, Vt share, clock targets, scan test, IR sum, power tables, idle power and drop-in check |
 | `scripts/fold_equiv.sh OUT` | the proof that the folded RTL equals release 1.0's RTL with ECO 1's patch (about 45 minutes) |
 
 Releases 1.0, 1.1 and 1.2 are built from their own commits: `git checkout
