@@ -14,7 +14,8 @@ at SS, 0.63 V, 100 C. The figures that come from the layouts are
 collected in section 11; they come from the release run of release 1.0.
 Every other figure is set by the specification or the flow's scripts.
 Section 12 gives what release 1.1 changes for the chip, and section 13 what
-release 1.2 changes.
+release 1.2 changes. Section 14 gives the check that holds later releases
+to release 1.2's outline and pins.
 
 1. Instantiation
 ================
@@ -593,3 +594,70 @@ IR sum, as for release 1.0 (section 11). ``make idle-power``, run after
 it, gives the idle figures: the sign-off's power check on the idle window,
 the tile first and then the top with each tile at the tile's idle figure. Releases 1.0 and 1.1 are
 built from their own commits (section 12.4).
+
+14. Drop-in check
+=================
+
+Release 2.0 must take release 1.2's place in the chip with no change to the
+chip's floorplan or wiring. The tile's abstract (size, pins, their layers
+and shapes) and the top's outline and pin list must therefore equal release
+1.2's. ``make dropin-check`` compares the built views with release 1.2's
+committed ones, and ``make signoff`` runs it after the other reports.
+
+The following table gives what is compared, and against which file.
+
+===== ============================================= ======================================
+Level Compared                                      Reference
+===== ============================================= ======================================
+tile  ``build/tlr_tile/tlr_tile.lef``: the macro's  ``handoff/release-1.2/tlr_tile.lef``
+      size, class and foreign cell (and site,
+      origin and symmetry where given), and every
+      pin's direction, use, and each port's layers
+      and shapes; obstructions and antenna figures
+      are not compared
+top   the pin list of ``build/tlr/final.def``: the  ``handoff/release-1.2/tlr_pins.txt``
+      die area, and every block pin's direction,
+      use, layer, shape and placement
+===== ============================================= ======================================
+
+``scripts/pin_list.py`` writes the top's pin list from the routed DEF, one
+line for each shape, and the check writes the built list to
+``build/dropin/tlr_pins.txt``. Release 1.2's list was written by the same
+script from the top's DEF of a clean build of commit 0870da6. The
+netlists and parasitics of that build equal the ones that release 1.2's
+manifest lists. The list holds the die area (365.904 x 365.040 um) and 540
+pins: 538 signal pins on M5 and the 135 M9 shapes of ``VDD`` and ``VSS``.
+Its absolute shapes equal those that the layout database of the same build
+gives. Numbers are compared by value, and shapes without regard to order.
+
+The check prints each difference and ends with ``DROPIN PASS`` or ``DROPIN
+FAIL``. It fails on any difference, and on an input that is missing or
+can't be read. ``DROPIN_LEF`` and ``DROPIN_DEF`` name the views of another
+build. ``make dropin-fault`` moves one pin by one M5 track (0.048 um) in
+copies of the references (``dn_in[0]`` of the tile, ``prim_data[0]`` of
+the top). It passes only if the check passes on the unmoved copies and
+fails on each moved copy, naming the pin.
+
+The following table gives the runs of the check.
+
+===================================== =========== ==========================================
+Views                                 Verdict     Figures
+===================================== =========== ==========================================
+clean build of commit 0870da6         DROPIN PASS 1,103 tile pins equal; 674 lines of the
+(release 1.2)                                     top's list equal; 0 differences
+``make dropin-fault``                 both faults 2 differences each, the moved pin named
+                                      caught
+first layouts at 800 ps, commit       DROPIN FAIL 3,272 differences: tile 82.944 um wide
+7d40fbe                                           against 82.512 um, 1,041 of 1,103 tile
+                                                  pins moved; top die 367.632 um wide
+                                                  against 365.904 um, all 538 signal pins
+                                                  moved east by 0.048 to 2.496 um, 14 of
+                                                  ``VDD``'s M9 shapes changed
+===================================== =========== ==========================================
+
+The layouts at 800 ps fail because the tile's floorplan derives its outline
+from the synthesised cell area. At 800 ps the tile's netlist holds
+3,026.6 um2 after the scan swap, against 2,992.6 um2 in release 1.2, so its
+width steps up by one 0.432 um step. The top places four columns of tiles,
+so its die grows by four steps (1.728 um), and the pins of both levels
+spread over the new widths. The miss stands in ``signoff/pending``.
