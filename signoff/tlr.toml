@@ -16,12 +16,15 @@ def   = "build/tlr/final.def"
 gds   = "build/tlr/final.gds"
 
 # ----------------------------------------------------------------------------
-# Power goal of release 1.2
+# Power goal of release 2.0
 # ----------------------------------------------------------------------------
-# Workload power, TT, at least 10% off release 1.1's 146.2 mW, with the register files' estimate unchanged.
+# Workload power, TT, at 800 ps: energy per cycle of the logic at most 5%
+# above release 1.2's, whose 121.74 mW hold 12.0 mW assumed for the register
+# files that do not scale with the clock (design review S-3):
+# (121.74 - 12.0) x 889 / 800 x 1.05 + 12.0 = 140.0 mW.
 [[goal]]
 figure = "power_mw"
-max    = 135.0
+max    = 140.0
 
 # ----------------------------------------------------------------------------
 # Modes

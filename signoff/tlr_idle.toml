@@ -14,11 +14,12 @@ include = "signoff/tlr.toml"
 [power]
 workload = "+case=idle,one_column"
 from_ns  = 1000
-to_ns    = 7000
+to_ns    = 6000
 macro_mw.tlr_tile = TILE_IDLE_MW
 
-# Idle power at least a third below release 1.1's 77.08 mW for the block
-# (its idle run, scripts/release11_idle.sh)
+# Idle power at 800 ps: energy per cycle of the logic at most 5% above
+# release 1.2's 47.74 mW, less the 12.0 mW assumed for the register files:
+# (47.74 - 12.0) x 889 / 800 x 1.05 + 12.0 = 53.70 mW
 [[goal]]
 figure = "power_mw"
-max    = 51.38
+max    = 53.70

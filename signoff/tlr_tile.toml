@@ -11,12 +11,13 @@ def   = "build/tlr_tile/final.def"
 gds   = "build/tlr_tile/final.gds"
 
 # ----------------------------------------------------------------------------
-# Power goal of release 1.2
+# Power goal of release 2.0
 # ----------------------------------------------------------------------------
-# Workload power, TT, at least 10% below release 1.1's 5.44 mW a tile (design review P-4).
+# Workload power, TT, at 800 ps: energy per cycle at most 5% above release
+# 1.2's 4.071 mW at 889 ps, so 4.071 x 889 / 800 x 1.05 = 4.75 mW a tile.
 [[goal]]
 figure = "power_mw"
-max    = 4.89
+max    = 4.75
 
 # ----------------------------------------------------------------------------
 # Modes

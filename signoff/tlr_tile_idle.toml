@@ -7,7 +7,8 @@
 # '+case=idle,one_column'). The bench's log of that run puts the end of the
 # commit at or before cycle 103 (the idle case ends at cycle 8,359, after
 # the 8,192 idle cycles and 64 settling cycles), so the window from 1,000 ns
-# to 7,000 ns (6,749 cycles of 0.889 ns) lies inside the idle lines.
+# to 6,000 ns (cycles 1,250 to 7,500 of 0.800 ns) lies inside the idle lines.
+# Release 1.2 took 1,000 to 7,000 ns at 0.889 ns (cycles 1,125 to 7,874).
 # Only the power check and the goals, with the checks that give the goals'
 # figures, are run on it (make idle-power).
 
@@ -16,10 +17,10 @@ include = "signoff/tlr_tile.toml"
 [power]
 workload = "+case=idle,one_column"
 from_ns  = 1000
-to_ns    = 7000
+to_ns    = 6000
 
-# Idle power at least a third below release 1.1's 2.146 mW a tile (its idle
-# run, scripts/release11_idle.sh)
+# Idle power at 800 ps: energy per cycle at most 5% above release 1.2's
+# 0.451 mW a tile at 889 ps, so 0.451 x 889 / 800 x 1.05 = 0.53 mW
 [[goal]]
 figure = "power_mw"
-max    = 1.43
+max    = 0.53
