@@ -905,10 +905,10 @@ Unit                      Registers                     Enable                  
                           size (16)                     for the tile                  that takes no item adds nothing to its mask
 ``tlr_admit``             each tile's FIFO mirror: W,   reset, an item that the tile  none is stale: at W of zero, N is zero and   1.2
                           N and the free flag (16)      takes, or W above zero        the tile is free, and they stay so
-``tlr_disp``              each column's ``close``,      an item is admitted           a tile reads them only while ``valid`` of    1.0;
-                          ``prim`` and band range (4)                                 ``dn`` is set (section 3.4)                  1.2
-``tlr_disp``              each column's other fields,   an item is admitted and a     a tile reads them only in a beat that it     1.2
-                          ``draw`` to ``x_b0`` (4)      tile of the column takes it   takes (section 3.4)
+``tlr_disp``              each column's ``close``,      the setup register holds an   a tile reads them only while ``valid`` of    1.0;
+                          ``prim`` and band range (4)   item (``s_valid``)            ``dn`` is set (section 3.4)                  2.0
+``tlr_disp``              each column's other fields,   ``s_valid`` and a tile of     a tile reads them only in a beat that it     1.2;
+                          ``draw`` to ``x_b0`` (4)      the column has an entry       takes (section 3.4)                          2.0
 ``tlr_return``            each column's two slot        the slot's valid bit on       a slot is landed and its credit counted      1.2
                           records (8)                   ``rt_in``                     only while its valid bit is set
 ``tlr_return``            landing FIFO entries (64)     the entry is written          read only from its write to its pop          1.0
@@ -941,7 +941,13 @@ Unit                      Registers                     Enable                  
 In ``tlr_disp`` release 1.0's gate, enabled by an admitted item, clocked
 every field of a column but ``valid``, ``hold`` and ``tile``. Release 1.2
 keeps it for the four fields that decide whether a tile takes the item,
-and adds the column's own gate for the rest. In ``tlr_tile_stepper`` the
+and adds the column's own gate for the rest. Release 2.0 opens both gates
+for the item that the setup register holds, admitted or not, so that the
+enables come from registers. At 800 ps the admission decision reached the
+column 0 gate's enable 2.0 ps late in the routed top (run r20), since a
+gate's clock arrives ahead of its registers. While admission stalls, the
+registers load the held item again, and ``valid`` stays clear until the
+item is admitted. In ``tlr_tile_stepper`` the
 step register joins the gate of the next x, which release 1.0 added.
 
 The status counters count registered events, a taken primitive, a stall

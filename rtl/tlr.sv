@@ -352,6 +352,7 @@ module tlr
     .clk          (clk),
     .rst          (rst),
     .scan_en      (scan_en),
+    .s_valid      (s_valid),
     .admit        (admit),
     .hold         (hold),
     .s_entry      (s_entry),

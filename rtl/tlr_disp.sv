@@ -8,6 +8,7 @@ module tlr_disp
   input  logic                          clk,
   input  logic                          rst,
   input  logic                          scan_en,
+  input  logic                          s_valid,
   input  logic                          admit,
   input  logic [COLUMNS-1:0]            hold,
   input  logic [TILES-1:0]              s_entry,
@@ -75,8 +76,14 @@ module tlr_disp
   // --------------------------------------------------------------------------
   // Every column sees every admitted item, and its tiles take it by the
   // control fields. The other fields are loaded only when a tile of the
-  // column takes the item (tile c + 4 * row has an entry), and keep an older
+  // column has an entry in the item (tile c + 4 * row), and keep an older
   // item's values otherwise, which no tile of the column then reads.
+  //
+  // The gates open for the item that the setup stage holds, admitted or
+  // not, so that their enables come straight from registers and not from
+  // the admission decision. While admission stalls, the registers load the
+  // same held item again; no tile reads them until valid rises with the
+  // admission.
   logic [COLUMNS-1:0] valid;
 
   for (genvar c = 0; c < COLUMNS; c++) begin : gen_column
@@ -91,14 +98,14 @@ module tlr_disp
 
     tlr_clock_gate u_gate (
       .clk         (clk),
-      .enable      (admit),
+      .enable      (s_valid),
       .test_enable (scan_en),
       .gated_clk   (control_clk)
     );
 
     tlr_clock_gate u_send_gate (
       .clk         (clk),
-      .enable      (admit && column_entry),
+      .enable      (s_valid && column_entry),
       .test_enable (scan_en),
       .gated_clk   (column_clk)
     );
