@@ -12,7 +12,9 @@ setup primitives (triangles, lines and points) and reports, for each band of
 columns each primitive touches. Consecutive primitives of one draw that touch
 one band are merged into a strip record. The block is a top level ``tlr`` and
 sixteen copies of one hardened tile partition ``tlr_tile``, clocked at
-1.125 GHz (889 ps) at the SS corner of ASAP7.
+1.25 GHz (800 ps) at the SS corner of ASAP7. The statement of work asks
+for 1.125 GHz (889 ps), which releases 1.0 to 1.2 meet; release 2.0 is the
+faster speed grade.
 
 This document is the specification. It refines the statement of work and
 does not relax it. Names in ``code`` are the RTL's. All parameters live in
@@ -26,6 +28,12 @@ tile is the same in both releases. Each section that release 1.1 changes
 says what release 1.0 does. Release 1.2 has the function, ports and cycle
 timing of release 1.1 and lowers the power of both levels with clock gates
 (section 11).
+
+Release 2.0 is the 1.25 GHz speed grade and a drop-in for release 1.2: the
+same function, registers, cycle timing at the ports, pins and outline. It
+changes the clocks (section 2.1), the IR drop split (section 10.4), the
+partition budgets (section 10.7) and the enables of the dispatch gates
+(section 11.2). The other targets of the statement of work are unchanged.
 
 1. Overview
 ===========
@@ -74,8 +82,8 @@ primitive up to 16 bands tall has at most one band in each tile.
 =========== ========= ===================================================
 Clock       Period    Use
 =========== ========= ===================================================
-``clk``     0.889 ns  core, every tile, SRAMs, input and strip output
-``aclk``    1.778 ns  AXI4-Lite slave, configuration sets
+``clk``     0.800 ns  core, every tile, SRAMs, input and strip output
+``aclk``    1.600 ns  AXI4-Lite slave, configuration sets
 =========== ========= ===================================================
 
 ``aclk`` is an input port. It is ``clk`` divided by two, with rising edges
@@ -131,7 +139,7 @@ counter and the draw tracking to their reset values.
 ===== ========= ============================================================
 Mode  scan_en   Clocks
 ===== ========= ============================================================
-func  0         ``clk`` 0.889 ns, ``aclk`` 1.778 ns
+func  0         ``clk`` 0.800 ns, ``aclk`` 1.600 ns
 shift 1         ``clk`` and ``aclk`` at 10 ns, scan chains shift
 ===== ========= ============================================================
 
@@ -647,7 +655,7 @@ one-bit epoch naming its set, which expansion and bound read.
 
 The commit copies the line width as ``max(LINE_WIDTH, 0x010)``. The
 comparison sits on the copy in the ``aclk`` domain, which has a period of
-1.778 ns, so the expansion stage in ``clk`` gains no logic. LINE_WIDTH itself
+1.600 ns, so the expansion stage in ``clk`` gains no logic. LINE_WIDTH itself
 reads back the shadow value as written, below 0x010 included. Both sets reset
 to 0x010, the reset value of LINE_WIDTH, so no set ever holds a width below
 0x010. A set is written only by reset and by a commit, and an item of the
@@ -728,7 +736,10 @@ The tile is about 1.2 times as wide as it is tall, and its core is sized for
 2,568.5 um2 at ``PFIFO_DEPTH`` 6) grows by scan flops and by about 10% for the
 clock tree and hold repair, which gives a core of 79.92 x 66.96 um
 (5,351 um2) and a die of 82.512 x 69.120 um. The routed tile fills 63.7% of
-its core. Every pin pair stands at one x on
+its core. Release 2.0 keeps this outline and every pin,
+so that the tile stays a drop-in. Synthesised for 800 ps it has 13,709
+cells (3,026.6 um2 after the scan swap) and places at 61.0% of the core
+(run r21). Every pin pair stands at one x on
 the south and north edges, on M5 (M3 where tracks run short), grouped by
 field. Each edge's slope and x bits lie over that edge's stepper. The merge
 and the record queue sit near the south edge, where ``rt_out`` leaves.
@@ -753,13 +764,17 @@ two levels add. The top takes the larger share, because its strip feeds the
 four SRAMs and its mesh reaches the tiles only through via stacks. The budget
 is split as follows:
 
-======================================== =========
-Path                                     Budget
-======================================== =========
-top supply to the tile's M6 pins         2.0%
-tile's M6 pins to its M1 rails           1.0%
-sum at any cell                          3.0%
-======================================== =========
+======================================== ========= =============
+Path                                     Budget    Releases 1.x
+======================================== ========= =============
+top supply to the tile's M6 pins         2.4%      2.0%
+tile's M6 pins to its M1 rails           0.6%      1.0%
+sum at any cell                          3.0%      3.0%
+======================================== ========= =============
+
+The current rises with the clock. At 889 ps the top's VSS drop was 1.94% of
+its 2.0% and the tile's 0.28% of its 1.0% (run r19), so release 2.0 moves
+0.4% of the sum from the tile to the top.
 
 Each level's sign-off holds its drop to its share, and the project's IR sum
 script adds the two levels' drops rail by rail against the 3.0%. Each SRAM
@@ -820,11 +835,24 @@ Every input of either level is taken as driven by ``BUFx4_ASAP7_75t_L`` and
 every output as loading 10 fF. ``rst_n`` and the scan ports have no budget of
 their own in the statement of work and take the primitive port's 400 ps.
 
-The tile's ports face a neighbour tile across an 8 um channel. Each side of a
-tile-to-tile path gets at most 35% of the period (311 ps) inside its tile, so
-a tile's port budget is 65% (578 ps) outside. Inputs also hold against data
-that arrives 50 ps early, which covers adverse clock skew between adjacent
-tiles.
+The tile's ports face a neighbour tile across an 8 um channel. A
+tile-to-tile path starts and ends in the same tile design, so the two
+sides must fit one period together. Each side gets at most 35% of the
+period (280 ps, 255 ps after the 25 ps of uncertainty) inside its tile, so a
+tile's port budget is 65% (520 ps) outside, and the channel keeps 30%
+(240 ps) for its wire and any hold cells. On release 1.2's layouts the
+input path took 281.5 ps and the output path 238.2 ps, 519.7 ps against
+510, because three hold cells stood on each ``dn_in`` input.
+
+Inputs also hold against data that arrives early, since a neighbour's clock
+may lead. The allowance is 40 ps at every corner. The top matches the
+sixteen ``clk`` pins within 30 ps (section 10.5; 18.4 ps at FF in run r19),
+and the branches of two neighbours part three buffers above their pins,
+which leaves about 100 ps of tree at FF that they do not share. 5% OCV on
+that tree, early on one side and late on the other, adds 10 ps. The tile's
+own OCV is timed inside the tile. Hold padding beyond the allowance goes
+into the channels, where the top's hold repair places it, and the neighbour
+report times every boundary at SS and FF. Release 1.2 used a round 50 ps.
 
 11. Clock gating
 ================
