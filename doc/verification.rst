@@ -72,26 +72,26 @@ passes.
 
 The following table lists the runs.
 
-============================================================================================= ===============================================
-Run                                                                                           Purpose
-============================================================================================= ===============================================
-``+test=workload +case=workload``                                                             sustained throughput and the activity for power
-``+case=backpressure +bp_strip=30 +bp_prim=20 +seed=1``                                       random mixed primitives under random stalls
-``+case=small_draws,one_band``                                                                draws of two triangles, counts to 4095,
-                                                                                              sequence wrap and half range
-``+case=edges,drop_gap,free_tile,margin,flat_edges,wide_caps,multi_step,untouched,min_width`` screen and scissor edges, rounding, the
-                                                                                              directed cases of sections 4 and 5.4, and the
-                                                                                              minimum line width (section 8.1)
-``+case=commit +hold_strip``                                                                  commits with admission stalled
-``+case=reset``                                                                               resets of 1 to 20 cycles in traffic
-``+case=idle,one_column``                                                                     8,192 cycles without traffic (section 10), then
-                                                                                              1.5 records a cycle from one column at a time
-``+case=draw_rate``                                                                           a new draw every ten primitives
-``+case=peak_flush``                                                                          two records a primitive over all four columns
-``+case=tall +bp_strip=20 +seed=2``                                                           primitives 17 to 128 bands tall
-``+case=backpressure +bp_strip=60 +bp_prim=50 +seed=7``                                       heavy stalls on both ports
-``+case=backpressure +hold_strip +bp_prim=10 +seed=4``                                        register writes behind a held output
-============================================================================================= ===============================================
+========================================================================================================== ===============================================
+Run                                                                                                        Purpose
+========================================================================================================== ===============================================
+``+test=workload +case=workload``                                                                          sustained throughput and the activity for power
+``+case=backpressure +bp_strip=30 +bp_prim=20 +seed=1``                                                    random mixed primitives under random stalls
+``+case=small_draws,one_band``                                                                             draws of two triangles, counts to 4095,
+                                                                                                           sequence wrap and half range
+``+case=edges,drop_gap,free_tile,margin,flat_edges,wide_caps,multi_step,untouched,min_width,drained_tile`` screen and scissor edges, rounding, the
+                                                                                                           directed cases of sections 4, 5.4 and 5.5, and
+                                                                                                           the minimum line width (section 8.1)
+``+case=commit +hold_strip``                                                                               commits with admission stalled
+``+case=reset``                                                                                            resets of 1 to 20 cycles in traffic
+``+case=idle,one_column``                                                                                  8,192 cycles without traffic (section 10), then
+                                                                                                           1.5 records a cycle from one column at a time
+``+case=draw_rate``                                                                                        a new draw every ten primitives
+``+case=peak_flush``                                                                                       two records a primitive over all four columns
+``+case=tall +bp_strip=20 +seed=2``                                                                        primitives 17 to 128 bands tall
+``+case=backpressure +bp_strip=60 +bp_prim=50 +seed=7``                                                    heavy stalls on both ports
+``+case=backpressure +hold_strip +bp_prim=10 +seed=4``                                                     register writes behind a held output
+========================================================================================================== ===============================================
 
 The tile's sign-off configuration tests the tile through this testbench, in
 all sixteen tile instances. Its run list has three runs: ``+test=workload``,
@@ -468,6 +468,97 @@ the block does. The copy with this mutant passes all twelve runs of section 2
 as they were before this change, the resets of case ``reset`` included, and
 the run of the four new cases. It stays listed as a survivor of the tile's
 check.
+
+5.5 Survivor 98 of release 1.2
+------------------------------
+
+The top's mutant check of release run r19 left three control survivors.
+Survivors 94 and 110 change only the strip queue's round-robin order, as in
+section 5.2. Survivor 98 holds the condition ``cycles_left == '0`` at 0
+where ``entries_left`` is formed (line 119 of ``tlr_admit``), so that the
+FIFO mirror's N keeps its count when W reaches zero (specification, section
+7.2). The loop's text names no tile. The check's mutated netlist puts the
+mutant on tile 3, in the register that ``gen_tile[3].u_mirror_gate``
+clocks.
+
+The mutant's N climbs to ``PFIFO_DEPTH`` (6) and stays there. The tile is
+still free whenever W is below 6 after an admission, so the mutant changes
+admission only once an entry leaves W at 6 or more, which takes a primitive
+of at least 81 bands. It then holds the tile's next entry until W falls
+below 6, where release 1.2 admits up to five entries after W has been zero. Case
+``tall`` has such primitives, but a wait there is allowed and not checked.
+A wait at admission also reaches ``prim_ready`` only once the stages ahead
+of admission are full.
+
+Case ``drained_tile`` builds the sequence for every tile t in turn. It is
+generated by ``model/gen_cases.py`` like the others. After a commit of
+the scissor to x 0 to 999 pixels, each of its 16 groups has the following
+items, in a draw of its own.
+
+1. Eight one-band triangles in a band of tile t, back to back, which keep
+   W at one.
+2. A gap of 32 cycles, which brings W to zero and lets every credit return.
+3. An ``N`` line for the 21 primitives that follow (section 1.1).
+4. Four triangles over 81 bands from band t. Each costs tile t 6 step
+   cycles and every other tile 5, and 6 credits in tile t.
+5. One more one-band triangle in tile t's band, so N reaches 5 and tile t
+   holds 25 credits.
+6. Sixteen triangles right of the scissor, which bound drops. They fill the
+   stages ahead of admission.
+7. A gap of 64 cycles.
+
+The case has 464 primitives (256 dropped) and a draw end, and the model
+gives 1,328 records. It is joined at the end of run 4 of section 2, so the
+bench keeps its twelve runs. The tile's run list does not hold run 4 and is
+unchanged.
+
+The mutant was written into a copy of the RTL and the bench was built as
+the sign-off builds it (Verilator with ``--binary --timing``) and as
+``scripts/trace/build.sh`` does, with the project's model of the clock gate
+cell. The unchanged copy was built in ``build/design98`` in the same way.
+The commands were the following, run from the repository root on commit
+7d40fbe with this case added.
+
+.. code-block:: text
+
+   mkdir -p build/mutant98
+   cp -r rtl design.json build/mutant98/
+   sed -i "119s/(cycles_left == '0)/(cycles_left == '0 \&\& t != 3)/" build/mutant98/rtl/tlr_admit.sv
+   verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+       -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -j 2 --top-module tlr_tb -o bench \
+       -Ibuild/mutant98/rtl -Ibuild/mutant98/rtl/macros --Mdir build/mutant98/obj \
+       scripts/trace/icg_cell.sv FILES tb/tlr_tb.sv
+   build/mutant98/obj/bench +verilator+seed+1 +case_dir=tests/cases +period_ns=0.800 \
+       +case=edges,drop_gap,free_tile,margin,flat_edges,wide_caps,multi_step,untouched,min_width,drained_tile
+
+``FILES`` stands for the copy's RTL files in the order of its
+``design.json``. The following table gives the two outcomes of run 4.
+
+=================== =============================================================================
+Copy                Result of run 4
+=================== =============================================================================
+RTL as it stands    BENCH PASS. The nine earlier cases pass as before. In ``drained_tile`` all
+                    336 marked primitives are taken at the first edge, 465 items in 465
+                    offered cycles, STALL_COUNT 0. The run takes 13,965 cycles.
+mutant 98, tile 3   BENCH FAIL. The nine earlier cases pass. ``drained_tile`` fails in the
+                    groups of tiles 1, 2 and 3, from cycle 11,978, and the bench stops after
+                    8 errors.
+=================== =============================================================================
+
+The first failure of the mutant is the following line.
+
+.. code-block:: text
+
+   BENCH FAIL cycle 11978: stimulus line 52: primitive waited 4 cycles, but every tile that it needs can take it (specification 4.6)
+
+Tile 3 takes the four tall triangles of every group, at 5 step cycles each.
+With the mutant its N keeps the count of group 0 after its W returns to
+zero, so in group 1 its second tall triangle leaves N at 6 and W at 9, and
+the stages ahead of admission fill behind it. The sign-off bench check
+(``signoff run signoff/tlr.toml --only lock,design,bench``) passed all
+twelve runs with the case added, in 20.5 s, 7.2 s of it in simulation. The
+sign-off mutant check was not run again, so the survivor is shown caught by
+the bench here and not yet by that check.
 
 6. Scan shift test
 ==================

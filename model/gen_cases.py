@@ -1029,10 +1029,57 @@ def case_idle():
     return case
 
 
+DRAINED_FILL    = 8
+DRAINED_GAP     = 32
+DRAINED_TALL    = PFIFO_DEPTH - 2
+DRAINED_DROPPED = 16
+DRAINED_SETTLE  = 64
+
+
+def case_drained_tile():
+    case = Case("drained_tile", "for each tile, one-band triangles, a gap that drains its FIFO mirror, then four "
+                "81-band triangles from its band, one more for it and 16 dropped ones, none of which may wait", 2121)
+    case.commit(scissor_x=range_value(0, 999))
+
+    # The mirror's N must clear when W reaches zero (specification 7.2).
+    # Eight one-band triangles in a row keep the tile's W at one, and the
+    # gap brings it to zero and returns every credit. Each triangle over
+    # 16 * (depth - 1) + 1 bands from the tile's own band then costs the tile
+    # depth step cycles and every other tile one less, so W stays at the
+    # depth or above while N counts depth - 2 of them and the one-band
+    # triangle after them up to depth - 1. Admission may hold none of them
+    # (specification 4.6), and the tile's credits cover them. Had N kept its
+    # count from before the gap, each tall triangle would wait until W fell
+    # below the depth. The dropped triangles right of the scissor fill the
+    # stages ahead of admission, so that such a wait reaches prim_ready.
+    for tile in range(tlr.TILES):
+        draw = 1 + tile
+        band = 16 * (tile * 3 % 8) + tile
+        left = px(40 * tile + 100)
+        top = px(32 * band + 2)
+        small = ((left, top), (left + px(24), top), (left, top + px(26)))
+        tall_top = px(32 * tile + 4)
+        tall_bottom = px(32 * (tile + 16 * (PFIFO_DEPTH - 1)) + 28)
+        tall = ((left + px(100), tall_top), (left + px(140), tall_top), (left + px(100), tall_bottom))
+        dropped = ((px(2000), top), (px(2024), top), (px(2000), top + px(26)))
+        for _ in range(DRAINED_FILL):
+            case.triangle(draw, *small)
+        case.idle(DRAINED_GAP)
+        case.no_stall(DRAINED_TALL + 1 + DRAINED_DROPPED)
+        for _ in range(DRAINED_TALL):
+            case.triangle(draw, *tall)
+        case.triangle(draw, *small)
+        for _ in range(DRAINED_DROPPED):
+            case.triangle(draw, *dropped)
+        case.idle(DRAINED_SETTLE)
+    case.draw_end()
+    return case
+
+
 CASES = (case_workload, case_backpressure, case_small_draws, case_edges, case_commit,
          case_one_band, case_reset, case_one_column, case_draw_rate, case_tall, case_peak_flush, case_drop_gap,
          case_free_tile, case_margin, case_flat_edges, case_wide_caps, case_multi_step, case_untouched,
-         case_min_width, case_idle)
+         case_min_width, case_idle, case_drained_tile)
 
 
 # ============================================================================
