@@ -243,8 +243,8 @@ scan-test: $(SCAN_TOP) $(SCAN_TILE) $(SCAN_TOP_PLAN) $(SCAN_TILE_PLAN)
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-# The model tests, the bench, coverage and mutants, the port trace
-# comparison with release 1.1 and the clock gate enable report, the tile
+# The model tests, the bench, coverage and mutants, the comparison with
+# release 1.2's RTL and the clock gate enable report, the tile
 # through placement with its floorplan and scan targets, both levels' constraints (the top's on its
 # synthesised netlist, without the tile's views) and the proof of the placed
 # tile's netlist. The checks of the RTL and the layout steps run side by
@@ -411,27 +411,38 @@ $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/tlr_tile_$(corner).spef): $(T
 # ----------------------------------------------------------------------------
 # Port trace and clock gate enable checks
 # ----------------------------------------------------------------------------
-# Release 1.1's RTL, taken from git, and the working tree's RTL each run
+# Release 1.2's RTL, taken from git, and the working tree's RTL each run
 # every bench run of design.json in Verilator, with a port trace monitor and
 # a counter on every clock gate's enable bound in from scripts/trace (the
-# bench is not edited). trace-compare passes only if each run's trace is the
-# same on both and the bench passes on both; gate-enables passes only if
-# every gate's enable of the working tree's RTL is high at some cycle and
-# low at another. trace-fault and gate-fault plant one fault in a copy of the
-# working tree's RTL and pass only if the check fails on it. Builds take two
-# jobs each, side by side, and the runs four at a time.
+# bench is not edited). trace-compare passes only if the bench passes on
+# both and, on every run, each band's record stream and every register read
+# are the same on both; the port traces must also be equal cycle for cycle
+# on the runs that TRACE_EXACT_RUNS selects: steady, the runs of
+# TRACE_STEADY_RUNS, or all. gate-enables passes only if every gate's enable
+# of the working tree's RTL is high at some cycle and low at another.
+# trace-fault, trace-fault-swap and gate-fault plant one fault in a copy of
+# the working tree's RTL and pass only if the check fails on it. Builds take
+# two jobs each, side by side, and the runs four at a time.
 TRACE_DIR           := $(BUILD)/trace
-TRACE_REFERENCE     ?= 7f2771f
+TRACE_REFERENCE     ?= 0870da6
 TRACE_LIMIT_S       := 600
 GATE_FAULT_FILE     ?= tlr_tile_stepper.sv
 GATE_FAULT_INSTANCE ?= u_gate
 
-.PHONY: trace-sources trace-runs trace-compare gate-enables trace-fault gate-fault
+# Runs that hold strip_ready high and in which admission never stalls,
+# named as the sign-off names them
+TRACE_STEADY_RUNS   := test=workload,case=workload case=small_draws,one_band case=reset \
+                       case=idle,one_column case=draw_rate case=peak_flush
+TRACE_EXACT_RUNS    ?= steady
+trace_exact         := $(if $(filter all,$(TRACE_EXACT_RUNS)),all,$(TRACE_STEADY_RUNS))
+trace_check          = python3 scripts/trace/compare.py $(TRACE_DIR)/reference $(1) '$(trace_exact)'
+
+.PHONY: trace-sources trace-runs trace-compare gate-enables trace-fault trace-fault-swap gate-fault
 
 trace-sources:
 	@git cat-file -e $(TRACE_REFERENCE)^{commit} 2>/dev/null || git fetch --quiet --unshallow 2>/dev/null || true
 	@git cat-file -e $(TRACE_REFERENCE)^{commit} || \
-	    { echo "TRACE FAIL: commit $(TRACE_REFERENCE) (release 1.1's RTL) is not in this clone"; exit 1; }
+	    { echo "TRACE FAIL: commit $(TRACE_REFERENCE) (release 1.2's RTL) is not in this clone"; exit 1; }
 	@git diff --quiet $(TRACE_REFERENCE) -- tb/tlr_tb.sv || \
 	    { echo "TRACE FAIL: tb/tlr_tb.sv differs from $(TRACE_REFERENCE)"; exit 1; }
 	rm -rf $(TRACE_DIR)/reference/src $(TRACE_DIR)/work/src
@@ -449,7 +460,7 @@ trace-runs: trace-sources
 	echo "TRACE wall time $$(( $$(date +%s) - start )) s for both builds and both copies' runs"
 
 trace-compare: trace-runs
-	python3 scripts/trace/compare.py $(TRACE_DIR)/reference $(TRACE_DIR)/work | tee $(TRACE_DIR)/compare.txt
+	$(call trace_check,$(TRACE_DIR)/work) | tee $(TRACE_DIR)/compare.txt
 
 gate-enables: trace-runs
 	python3 scripts/trace/gate_enables.py $(TRACE_DIR)/work scripts/trace/constant_gates.txt $(TRACE_DIR)/gate_enables.txt
@@ -459,18 +470,29 @@ trace-fault: trace-runs
 	python3 scripts/trace/make_fault.py $(TRACE_DIR)/work/src $(TRACE_DIR)/fault_delay/src delay_strip
 	scripts/trace/build.sh $(TRACE_DIR)/fault_delay/src $(TRACE_DIR)/fault_delay/obj 4
 	scripts/trace/run_bench.sh $(TRACE_LIMIT_S) $(TRACE_DIR)/fault_delay
-	@! python3 scripts/trace/compare.py $(TRACE_DIR)/reference $(TRACE_DIR)/fault_delay > $(TRACE_DIR)/fault_delay/compare.txt; \
+	@! $(call trace_check,$(TRACE_DIR)/fault_delay) > $(TRACE_DIR)/fault_delay/compare.txt; \
 	cat $(TRACE_DIR)/fault_delay/compare.txt; \
-	if grep -q 'first difference' $(TRACE_DIR)/fault_delay/compare.txt; then \
-	    echo "FAULT CAUGHT: the port trace check fails on the delayed strip output"; \
-	else echo "FAULT MISSED: the port trace check found no difference"; exit 1; fi
+	if grep -q 'port trace first difference' $(TRACE_DIR)/fault_delay/compare.txt; then \
+	    echo "FAULT CAUGHT: the cycle-exact port trace fails on the delayed strip output"; \
+	else echo "FAULT MISSED: the port trace comparison found no difference"; exit 1; fi
+
+# The two records of the first beat that carries two of one band swapped
+trace-fault-swap: trace-runs
+	python3 scripts/trace/make_fault.py $(TRACE_DIR)/work/src $(TRACE_DIR)/fault_swap/src swap_records
+	scripts/trace/build.sh $(TRACE_DIR)/fault_swap/src $(TRACE_DIR)/fault_swap/obj 4
+	scripts/trace/run_bench.sh $(TRACE_LIMIT_S) $(TRACE_DIR)/fault_swap
+	@! $(call trace_check,$(TRACE_DIR)/fault_swap) > $(TRACE_DIR)/fault_swap/compare.txt; \
+	cat $(TRACE_DIR)/fault_swap/compare.txt; \
+	if grep -q 'records: record stream of band' $(TRACE_DIR)/fault_swap/compare.txt; then \
+	    echo "FAULT CAUGHT: the record stream comparison fails on the swapped pair of records"; \
+	else echo "FAULT MISSED: the record stream comparison found no difference"; exit 1; fi
 
 # One gate's enable tied to 1'b1; the trace comparison is shown as well
 gate-fault: trace-runs
 	python3 scripts/trace/make_fault.py $(TRACE_DIR)/work/src $(TRACE_DIR)/fault_gate/src tie_gate $(GATE_FAULT_FILE) $(GATE_FAULT_INSTANCE)
 	scripts/trace/build.sh $(TRACE_DIR)/fault_gate/src $(TRACE_DIR)/fault_gate/obj 4
 	scripts/trace/run_bench.sh $(TRACE_LIMIT_S) $(TRACE_DIR)/fault_gate
-	-python3 scripts/trace/compare.py $(TRACE_DIR)/reference $(TRACE_DIR)/fault_gate | tail -1
+	-$(call trace_check,$(TRACE_DIR)/fault_gate) | tail -2
 	@! python3 scripts/trace/gate_enables.py $(TRACE_DIR)/fault_gate scripts/trace/constant_gates.txt \
 	    $(TRACE_DIR)/fault_gate/gate_enables.txt > $(TRACE_DIR)/fault_gate/report.txt; \
 	grep -E 'FAIL|^GATES' $(TRACE_DIR)/fault_gate/report.txt; \

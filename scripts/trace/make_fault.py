@@ -4,12 +4,14 @@
 # ============================================================================
 """Usage:
   make_fault.py SRC DST delay_strip
+  make_fault.py SRC DST swap_records
   make_fault.py SRC DST tie_gate FILE INSTANCE
 
-SRC and DST hold rtl/ and design.json. delay_strip renames the copy's top to
-tlr_core and puts fault_delay_strip.sv around it. tie_gate ties the enable of
-the clock gate INSTANCE in rtl/FILE to 1'b1, in every instance of that file's
-module. The copy is for the fault demonstrations only.
+SRC and DST hold rtl/ and design.json. delay_strip and swap_records rename
+the copy's top to tlr_core and put fault_delay_strip.sv or
+fault_swap_records.sv around it. tie_gate ties the enable of the clock gate
+INSTANCE in rtl/FILE to 1'b1, in every instance of that file's module. The
+copy is for the fault demonstrations only.
 """
 
 import json
@@ -29,17 +31,18 @@ def copy_tree(source, target):
     shutil.copy(source / "design.json", target / "design.json")
 
 
-def delay_strip(target):
+def wrap_top(target, wrapper, message):
+    """Rename the copy's top to tlr_core and add a wrapper named tlr."""
     top = target / "rtl" / "tlr.sv"
     text, count = re.subn(r"^module tlr\b", "module tlr_core", top.read_text(), count=1, flags=re.M)
     if count != 1:
         raise SystemExit(f"FAULT FAIL: no 'module tlr' in {top}")
     top.write_text(text)
-    shutil.copy(HERE / "fault_delay_strip.sv", target / "rtl" / "tlr_fault_delay_strip.sv")
+    shutil.copy(HERE / wrapper, target / "rtl" / f"tlr_{wrapper}")
     design = json.loads((target / "design.json").read_text())
-    design["files"].append("rtl/tlr_fault_delay_strip.sv")
+    design["files"].append(f"rtl/tlr_{wrapper}")
     (target / "design.json").write_text(json.dumps(design, indent=2) + "\n")
-    print(f"FAULT strip_valid and strip_data one register later in {target}")
+    print(f"FAULT {message} in {target}")
 
 
 def closing_paren(text, start):
@@ -76,7 +79,9 @@ def main():
     source, target, kind = Path(sys.argv[1]), Path(sys.argv[2]), sys.argv[3]
     copy_tree(source, target)
     if kind == "delay_strip":
-        delay_strip(target)
+        wrap_top(target, "fault_delay_strip.sv", "strip_valid and strip_data one register later")
+    elif kind == "swap_records":
+        wrap_top(target, "fault_swap_records.sv", "the first beat with two records of one band swaps them")
     elif kind == "tie_gate":
         tie_gate(target, sys.argv[4], sys.argv[5])
     else:

@@ -189,12 +189,12 @@ SIGNOFF PASS counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, bench, coverage and mutants, the port trace comparison with release 1.1 and the clock gate enable report, the tile through placement with its floorplan check, early constraint checks and the tile's equivalence proof |
+| `make ci` | the test command: model tests, bench, coverage and mutants, the comparison with release 1.2's RTL and the clock gate enable report, the tile through placement with its floorplan check, early constraint checks and the tile's equivalence proof |
 | `make tile-synth`, `make top-synth` | synthesis of each level |
 | `make tile-gds`, `make top-gds` | each level through routing to its final DEF, netlist, parasitics and GDS; `make tile-abstract` writes the tile's LEF and Liberty, one session a corner |
-| `make trace-compare` | release 1.1's RTL (from git, commit 7f2771f) and this RTL run every bench run with a port trace monitor bound in; passes only on equal traces, cycle for cycle, and BENCH PASS on both |
+| `make trace-compare` | release 1.2's RTL (from git, commit 0870da6) and this RTL run every bench run with a port trace monitor bound in; passes only with BENCH PASS on both, equal record streams of every band and equal register reads on every run, and equal port traces, cycle for cycle, on the runs that `TRACE_EXACT_RUNS` selects (`steady`, the default, or `all`) |
 | `make gate-enables` | every clock gate's enable must be both high and low over the bench runs, the sixteen tiles counted together; constant tile instances must be listed with a reason (`scripts/trace/constant_gates.txt`) |
-| `make trace-fault`, `make gate-fault` | the two checks on a delayed strip output and on a gate tied open, each of which must fail |
+| `make trace-fault`, `make trace-fault-swap`, `make gate-fault` | the checks on a delayed strip output, on a swapped pair of records of one band and on a gate tied open, each of which must fail |
 | `make handoff` | release 1.2's hand-off views in `build/handoff`; the small text views are copied to `handoff/` with a manifest of all |
 | `make reports` | flat timing, neighbour timing, clock and pin alignment reports on both levels' layouts, with the sign-off runs' netlists and parasitics |
 | `make scan-test` | a pattern through each of the 20 scan chains of the routed top and the tile's in shift mode, with each chain's length against the stitch plan |
