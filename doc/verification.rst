@@ -999,44 +999,126 @@ planted faults of the own reports  7 of 7 caught on the ECO's  sign-off of the E
                                    views
 ================================== =========================== =========================
 
-9. Release 1.2: port trace and clock gate enables
-=================================================
+9. Release comparison and clock gate enables
+============================================
 
-Release 1.2 adds clock gates at both levels to lower power, and its function
-must stay release 1.1's at the ports, cycle for cycle. Two checks stand
+Release 1.2 adds clock gates at both levels to lower power, and its
+function had to stay release 1.1's at the ports, cycle for cycle. Release
+2.0 adds pipeline stages for the 1.25 GHz speed grade. It must keep release
+1.2's records, record order, registers and reset behaviour, and its port
+timing may change only where an added stage needs it. Two checks stand
 beside the locked bench. Both build the bench in Verilator with the options
 of the sign-off's bench check, and bind their monitors into ``tlr`` and
 ``tlr_clock_gate`` from ``scripts/trace``, so the bench is not edited and
 does not know about them. Each build runs every entry of the run list in
-``design.json`` (section 2). The two builds take two jobs each, side by side,
-and the runs go four at a time.
+``design.json`` (section 2). The two builds take two jobs each, side by
+side, and the runs go four at a time.
 
-9.1 Port trace comparison
--------------------------
+9.1 Comparison with release 1.2
+-------------------------------
 
-``make trace-compare`` takes release 1.1's RTL and design description from
-git at commit 7f2771f and the working tree's RTL. Both run with the working
-tree's bench, cases and run list, and the bench must equal that of commit
-7f2771f. A monitor reads the ports at each rising ``clk`` edge, as the bench
-does, and writes one trace a run. The following table gives its lines.
+``make trace-compare`` takes release 1.2's RTL and design description from
+git at commit 0870da6 (``TRACE_REFERENCE``) and the working tree's RTL.
+Both run with the working tree's bench, cases and run list, and the bench
+must equal that of commit 0870da6. A monitor reads the ports at each rising
+``clk`` edge, as the bench does, and writes one trace a run. The following
+table gives its lines.
 
 ======= ====================================================================
 Line    Content
 ======= ====================================================================
 ``C``   every ``clk`` cycle: ``rst_n``, ``prim_valid``, ``prim_ready``,
         ``strip_valid`` and ``strip_ready``
-``S``   each strip beat taken (valid and ready), with ``strip_data``
+``S``   each strip beat taken (valid and ready, ``rst_n`` high), with
+        ``strip_data``
 ``A``   each ``aclk`` rising edge: valid and ready of AW, W, B, AR and R
+``W``   each write address taken, with the address, data and strobes
 ``B``   each write response taken, with ``bresp``
-``R``   each read taken, with ``rdata`` and ``rresp``
+``R``   each read taken, with the address of its request, ``rdata`` and
+        ``rresp``
 ``END`` the last cycle, written when the run ends
 ======= ====================================================================
 
-Each line carries its ``clk`` cycle. A run passes when the simulator ends
-normally, the bench prints BENCH PASS on both copies, both traces reach
-their ``END`` line and the two traces are equal. Otherwise the check prints,
-for each failing run, the reason and the first differing line of each copy.
-A missing log or trace, a run past 600 s and a trace cut short all fail.
+Each line carries its ``clk`` cycle. The AXI slave answers reads in order,
+so the monitor pairs each read's data with the oldest address taken. A
+transfer that a reset abandons (specification, section 2.2) gets no ``S``
+or ``R`` line: a beat at an edge that samples ``rst_n`` low, and a read in
+flight at the first aligned edge after ``rst_n`` is sampled low or taken at
+that edge.
+
+Three comparisons are made, as the following table gives.
+
+================ ========================================= ==========================================
+Comparison       Runs                                      Equal on both copies
+================ ========================================= ==========================================
+records          every run                                 each band's records as they leave
+                                                           ``strip_data``, content and order, between
+                                                           resets
+register reads   every run                                 address and data of every read, in order,
+                                                           with the exceptions of the next table
+port trace       the steady runs, or every run with        every line of the trace, cycle for cycle
+                 ``TRACE_EXACT_RUNS=all``
+================ ========================================= ==========================================
+
+Records are grouped by the resets of the run, then by band. Records of
+different bands may leave in any order (specification, section 7.6), so
+their interleaving is not compared. A stretch that ends in a reset at which
+either copy's bench drops expected records (the ``discards`` lines of case
+``reset``) may end earlier on one copy, because an added stage holds
+records in flight longer. Each band's shorter stream must then be the start
+of the longer one.
+
+The following table gives how each register's reads are compared.
+
+====================================== ============================================ =============================================
+Register                               Compared                                     Reason
+====================================== ============================================ =============================================
+ID, SEQUENCE, SCREEN, SCISSOR_X,       exactly                                      set by reset and writes alone
+SCISSOR_Y, LINE_WIDTH, unmapped
+PRIM_COUNT, DROP_COUNT, RECORD_COUNT   exactly                                      read only after the drain to STATUS.IDLE,
+                                                                                    where the model fixes them
+STALL_COUNT                            exactly; where the copies differ, each       how long admission waits for credits may
+                                       read must equal its own bench's count of     change with an added stage, and the bench
+                                       stall edges for the case (``STALL_COUNT N    checks every read against its own count
+                                       checked`` in its log)
+STATUS                                 reads with IDLE set, except the first read   a read with IDLE clear is a poll while the
+                                       after a COMMIT is taken                      block drains, and the read after a COMMIT
+                                                                                    looks at COMMIT_BUSY while the commit waits.
+                                                                                    Their number and value follow the block's
+                                                                                    latency, and the bench checks each of them
+====================================== ============================================ =============================================
+
+The steady runs hold ``strip_ready`` high (no ``+bp_strip`` and no
+``+hold_strip``), and admission never stalls in them. They are listed once,
+in ``TRACE_STEADY_RUNS`` of the Makefile, by the sign-off's run names. Six
+of the twelve runs qualify: ``workload``, ``small_draws,one_band``,
+``reset``, ``idle,one_column``, ``draw_rate`` and ``peak_flush``. A
+temporary monitor of ``tlr_admit``, bound in for one pass of the twelve
+runs on the RTL of commit 183f42c and not kept, found no cycle with an item
+held at admission in these six, and from 583 to 32,969 such cycles in each
+of the other six. The check guards the list. A listed run fails when its
+plusargs stall ``strip_ready``, or when the reference trace shows
+``strip_ready`` low or a stall edge at ``prim_ready`` in any cycle.
+``TRACE_EXACT_RUNS=all`` compares every run cycle for cycle, for RTL whose
+added stages do not reach the ports.
+
+The steady runs keep release 1.2's port timing only while no added stage
+changes the latency to the ports. A stage that delays the strip output
+moves every beat, so the cycle-exact trace then fails on these runs as
+well. The specification and the interface must then give the new latency,
+and the comparison of the steady runs must follow it.
+
+A run passes when the simulator ends normally on both copies, the bench
+prints BENCH PASS on both, both traces reach their ``END`` line and every
+comparison that applies finds the copies equal. Its report line names the
+comparisons that applied (``[records+reads]`` or
+``[records+reads+trace]``) and, for a failing run, the first difference of
+each. A missing log or trace, a run past 600 s, a trace cut short and a
+listed run name that the run list does not hold all fail.
+
+Release 1.2's check, on commit 0870da6 and before, took release 1.1's RTL
+from commit 7f2771f and compared the port trace alone, cycle for cycle, on
+every run. Its figures are in section 9.4.
 
 9.2 Clock gate enable report
 ----------------------------
@@ -1067,38 +1149,91 @@ constant in all instances.
 
 Each check was seen to fail on a copy of the working tree's RTL with one
 planted fault. The following table gives the inputs and the results of
-``make trace-fault`` and ``make gate-fault`` on commit b933654.
+``make trace-fault``, ``make trace-fault-swap`` and ``make gate-fault`` on
+commit 5a39a59, whose RTL is release 1.2's.
 
-============================================= ================= ===================================
-Input                                         Check             Result
-============================================= ================= ===================================
-``strip_valid`` and ``strip_data`` through    port trace        fails, 12 of 12 runs differ. The
-one more register (the top renamed and                          bench passes 7 of them (runs 1, 3,
-wrapped)                                                        4, 6, 7, 8 and 9). In the workload
-                                                                run the first difference is at
-                                                                cycle 1,092, ``strip_valid`` 1 in
-                                                                release 1.1 and 0 in the copy
-the stepper's gate (``tlr_tile_stepper``,     gate enables      fails on
-enable ``head_valid``) tied to 1'b1                             ``u_tile_c*_r*.u_stepper.u_gate``,
-                                                                high in all 2,171,040 instance
-                                                                cycles
-the same copy                                 port trace        passes, 12 of 12 runs equal
-============================================= ================= ===================================
+============================================= ===================== ==========================================
+Input                                         Check                 Result
+============================================= ===================== ==========================================
+``strip_valid`` and ``strip_data`` through    comparison with       fails, 11 of 12 runs. The bench passes 7
+one more register (the top renamed and        release 1.2           of them (runs 1, 3, 4, 6, 7, 8 and 9). The
+wrapped, ``trace-fault``)                                           port trace differs in the six steady runs,
+                                                                    first in the workload run at cycle 1,092,
+                                                                    ``strip_valid`` 1 in release 1.2 and 0 in
+                                                                    the copy. Run 4 passes, since its records
+                                                                    and reads are equal and it is not traced
+                                                                    cycle for cycle. The five runs with a
+                                                                    stalled ``strip_ready`` fail the bench (a
+                                                                    beat withdrawn or changed), and their
+                                                                    records and reads stop short
+the two records of the first beat that        comparison with       fails, 8 of 12 runs, each on the record
+carries two records of one band swapped       release 1.2           streams. In the workload run band 57
+(the top renamed and wrapped,                                       differs at its sixth record after the
+``trace-fault-swap``)                                               first reset. The bench fails the same 8
+                                                                    runs. Runs 3, 6, 8 and 10 have no beat
+                                                                    with two records of one band, so the copy
+                                                                    behaves as the design there, and they pass
+the stepper's gate (``tlr_tile_stepper``,     gate enables          fails on
+enable ``head_valid``) tied to 1'b1                                 ``u_tile_c*_r*.u_stepper.u_gate``,
+(``gate-fault``)                                                    high in all 2,340,064 instance cycles
+the same copy                                 comparison with       passes, 12 of 12 runs
+                                              release 1.2
+============================================= ===================== ==========================================
 
 The stepper's registers are used only while ``head_valid`` is high, so the
-gate tied open changes nothing at the ports. Only the enable report sees it.
+gate tied open changes nothing at the ports. Only the enable report sees
+it. The record streams and reads do not see a strip output one cycle late
+while ``strip_ready`` stays high, which is why the steady runs keep the
+cycle-exact trace. The former check of section 9.1 was run on the delay and
+gate faults on commit b933654 against release 1.1. The port trace then
+differed in 12 of 12 runs on the delay, and the enable report failed on the
+stepper's gate (2,171,040 instance cycles) while the traces stayed equal.
 
 9.4 Results
 -----------
 
-The following table gives the figures of ``make trace-compare`` and ``make
-gate-enables`` on two commits. The RTL of commit b933654 is still release
-1.1's, so there the comparison runs release 1.1 against itself. It shows
-that the check runs and that the trace is repeatable. The RTL of commit
-0870da6 is release 1.2's, with every gate of the specification, section
-11.2, and there the comparison shows that the gates keep release 1.1's
-behaviour at the ports on every bench run. On 0870da6 run 7 also holds the
-idle case (section 10).
+The following table gives the figures of ``make trace-compare`` on commit
+5a39a59, whose RTL equals release 1.2's, so the comparison runs release 1.2
+against itself. Run 4 holds case ``drained_tile`` (section 5.5).
+
+==== ============================== ======= ===== =================== ============
+Run  Comparisons                    Records Reads STATUS reads        Cycles
+                                                  left out, each copy traced
+==== ============================== ======= ===== =================== ============
+1    records, reads, port trace     4,383   49    19                  4,963
+2    records, reads                 4,699   49    21                  -
+3    records, reads, port trace     691     56    10                  13,083
+4    records, reads                 20,681  112   329                 -
+5    records, reads                 3,807   49    100                 -
+6    records, reads, port trace     3,480   71    30                  3,765
+7    records, reads, port trace     3,012   56    5                   11,175
+8    records, reads, port trace     3,200   49    5                   2,821
+9    records, reads, port trace     8,000   49    9                   4,845
+10   records, reads                 7,381   49    7                   -
+11   records, reads                 4,699   49    23                  -
+12   records, reads                 4,699   49    44                  -
+all  12 of 12 pass                  68,732  687   602                 40,652
+==== ============================== ======= ===== =================== ============
+
+The 687 reads compared are of ID (58), STATUS (59), SEQUENCE (24), SCREEN
+(132), SCISSOR_X (24), SCISSOR_Y (120), LINE_WIDTH (36), PRIM_COUNT (47),
+DROP_COUNT (35), RECORD_COUNT (35), STALL_COUNT (81, 22 of them not zero)
+and unmapped addresses (36). Every STALL_COUNT read was equal on both
+copies. With ``TRACE_EXACT_RUNS=all`` the same commit passed 12 of 12
+runs, with 146,254 cycles traced cycle for cycle. ``make trace-compare``
+took 33 s from an empty build folder (both builds and 24 runs, 4 jobs at
+most) and 6 s with both builds unchanged. ``make trace-fault`` and ``make
+trace-fault-swap`` took 25 s and 27 s after it. ``make gate-enables`` on
+the same commit passed, with 184 gates (964 instances) each high and low.
+
+The following table gives the figures of release 1.2's two checks, its
+port trace comparison with release 1.1 and the enable report, on two
+commits. The RTL of commit b933654 is still release
+1.1's, so there the comparison runs release 1.1 against itself. The RTL of
+commit 0870da6 is release 1.2's, with every gate of the specification,
+section 11.2, and there the comparison shows that the gates keep release
+1.1's behaviour at the ports on every bench run. On 0870da6 run 7 also
+holds the idle case (section 10).
 
 =============================== ============================ ============================
 Figure                          b933654                      0870da6
