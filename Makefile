@@ -480,7 +480,8 @@ GATE_FAULT_INSTANCE ?= u_gate
 # named as the sign-off names them
 TRACE_STEADY_RUNS   := test=workload,case=workload case=small_draws,one_band case=reset \
                        case=idle,one_column case=draw_rate case=peak_flush
-TRACE_EXACT_RUNS    ?= steady
+# Release 2.0 adds no stage on the way to a port, so every run stays exact.
+TRACE_EXACT_RUNS    ?= all
 trace_exact         := $(if $(filter all,$(TRACE_EXACT_RUNS)),all,$(TRACE_STEADY_RUNS))
 trace_check          = python3 scripts/trace/compare.py $(TRACE_DIR)/reference $(1) '$(trace_exact)'
 
