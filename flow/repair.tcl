@@ -8,6 +8,17 @@ source $::env(FLOW_DIR)/timing.tcl
 
 estimate_parasitics -placement
 repair_timing -setup
+
+# At 800 ps the repair spends more area than the slack needs: the tile drew
+# 4.79 mW against its goal of 4.75 (run r21). The spare slack goes back to
+# power, and a second setup repair restores 10 ps of margin for the tree
+# and the wires.
+# The port buffers stay, so that every port keeps its buffer.
+set port_buffers [get_cells -quiet {input* output*}]
+set_dont_touch $port_buffers
+repair_timing -recover_power 100
+unset_dont_touch $port_buffers
+repair_timing -setup -setup_margin 10
 detailed_placement
 check_placement
 
