@@ -6,6 +6,23 @@ source flow/kit.tcl
 read_db $::env(BUILD_DIR)/8_place.odb
 source $::env(FLOW_DIR)/timing.tcl
 
+# Every port keeps the buffer that placement gave it: its net is fixed for
+# the rest of the flow, so no repair takes the buffer out or hangs logic on
+# the port itself (the tile's dn_in[407] lost its buffer to the clock gate's
+# enable in run r21). Clock ports are left to the tree.
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        lappend clock_ports [get_full_name $source]
+    }
+}
+foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getName] in $clock_ports} continue
+    if {[$net getSigType] in {POWER GROUND}} continue
+    $net setDoNotTouch 1
+}
+
 estimate_parasitics -placement
 repair_timing -setup
 
@@ -13,11 +30,7 @@ repair_timing -setup
 # 4.79 mW against its goal of 4.75 (run r21). The spare slack goes back to
 # power, and a second setup repair restores 10 ps of margin for the tree
 # and the wires.
-# The port buffers stay, so that every port keeps its buffer.
-set port_buffers [get_cells -quiet {input* output*}]
-set_dont_touch $port_buffers
 repair_timing -recover_power 100
-unset_dont_touch $port_buffers
 repair_timing -setup -setup_margin 10
 detailed_placement
 check_placement
