@@ -84,7 +84,7 @@ endef
 # ----------------------------------------------------------------------------
 TILE_FILES  := $(call design_files,designs/tlr_tile.json)
 TILE_SDC    := constraints/tlr_tile_func.sdc
-TILE_SHARED := flow/kit.tcl flow/tile/timing.tcl $(TILE_SDC)
+TILE_SHARED := flow/kit.tcl flow/tile/timing.tcl flow/tile/margins.tcl $(TILE_SDC)
 TILE_STAGES := 1_floorplan 2_scan_swap 3_taps 4_power 5_pins \
                6_place_initial 7_stitch 8_place 9_repair \
                10_cts 11_restitch 12_cts_repair \
