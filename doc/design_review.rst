@@ -11,7 +11,8 @@ for one kind of failure over the whole design (cases DR-1 to DR-9). A
 second review of the plan added cases R2-1 to R2-6, and the changes that they
 caused were reviewed again (cases R3-1 to R3-4). The plan of ECO 1
 (release 1.1) was reviewed in the same way (cases E-1 to E-5), and so was
-the plan of the power recovery (release 1.2, cases P-1 to P-4). Each row
+the plan of the power recovery (release 1.2, cases P-1 to P-4) and that of
+the 1.25 GHz speed grade (release 2.0, cases S-1 to S-5). Each row
 gives the failing case, its severity, the fix, and the test or run that
 closes it. A row is closed only when that test or run has passed; its state
 names the run. The bench runs of sections 1 to 3 are those of the sign-off
@@ -267,3 +268,51 @@ shift entry and exit, the configuration commit and the throughput. It noted
 that a gate whose enable comes from a tile input pin takes its setup out of
 the 35% of the period that a tile-to-tile path has inside the tile, less
 the gate's clock lead.
+
+6. Review of the 1.25 GHz speed grade
+=====================================
+
+The plan of the 1.25 GHz speed grade (release 2.0) was read once against
+the statement of work and release 1.2's records. It closes both levels at
+800 ps as a drop-in for release 1.2. The reading graded two findings
+serious and three minor, and each was fixed in the plan before any design
+change. The following table lists them.
+
+===== ======== ================================== ================================ ========================================== ==========
+Case  Severity Failing case                       Fix                              Test or run                                State
+===== ======== ================================== ================================ ========================================== ==========
+S-1   serious  The tile's outline is fixed at     Narrow fixes first, area and     The floorplan check at placement (61.0% of closed
+               79.92 x 66.96 um with 107 um2 of   power of each change counted;    the core, run r21) and the sign-off's      (run r22)
+               placed headroom (60.0% of 62%); a  ``PFIFO_DEPTH`` 4 as a lever.    outline goal; the baseline's path classes
+               364-bit register stage at the FIFO The baseline met every register  by unit (run r20) with the fix of each
+               head (133 um2) breaks it and costs class after repair, so no stage
+               0.26 mW against 0.23 mW left under was added and the depth stays 6;
+               the power goal                     the outline is release 1.2's
+S-2   serious  With one more stage on the record  Every bench run compares each    ``make trace-compare`` against release     closed on
+               path a cycle-exact port trace      band's record stream and every   1.2's RTL (verification plan, section 9):  607866b
+               fails on a correct design: {A},    register read with release 1.2's 12 of 12 runs, 68,732 records, 687 reads,
+               {B,C} become {A}, {B}, {C}         RTL, and the cycle-exact trace   and 146,254 cycles cycle for cycle, since
+                                                  the runs with ``strip_ready``    no stage reaches a port; fails on a
+                                                  high and no admission stall, or  swapped pair of records in one band and
+                                                  every run if no stage reaches a  on a one-cycle delay
+                                                  port
+S-3   minor    Scaling 121.74 mW whole let the    Block goal (121.74 - 12.0) x     The top's sign-off goals check in the      closed
+               logic use 6.6% more energy a cycle 889/800 x 1.05 + 12.0 = 140.0 mW release run                               (run r22)
+               than release 1.2, not 5%
+S-4   minor    The credit loop was counted at     Loop 15 to 20 cycles (21 for a   No stage was added, so the loop is         closed
+               ``PFIFO_DEPTH`` 4; at 6 a span and record's credit); each added     release 1.2's; the bench's ``peak_flush``  (run r22)
+               a head stage leave one cycle, not  tile stage counted against 24    and ``draw_rate`` runs at 100% acceptance
+               six
+S-5   minor    The ``dn_in`` path's loss at 800   Early arrival 40 ps from the     The tile's sign-off slack and the          closed
+               ps was counted as 89 ps, not 31;   30 ps clk pin match and OCV on   neighbour report at SS and FF on every     (run r22)
+               moving hold padding to the sender  the unshared tree; padding beyond tile boundary
+               fails, since both ends are the     that in the channels
+               same tile
+===== ======== ================================== ================================ ========================================== ==========
+
+The reading found the following sound: the IR split (the top about 2.26%
+of 2.4%, the tile about 0.33% of 0.6%), the tile power goal of 4.75 mW,
+the landing FIFO with one more cycle (at most 14 entries) and ``SQ_HOLD``
+(156 of 157), the column crossing of 4 cycles, AXI at 1.600 ns (685 ps
+each side) and the register file read (218 ps).
+

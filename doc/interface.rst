@@ -7,10 +7,11 @@ Jamesonite-TLR: interface
 =============================
 
 This document gives what is seen at the ports and registers of ``tlr`` in
-releases 1.1 and 1.2, fully enough to verify the block from it. Formats of
-the primitive and the strip record are in the specification, section 3.
-Section 4 gives where release 1.0 differs, and section 5 how release 1.2
-keeps release 1.1's behaviour.
+releases 1.1, 1.2 and 2.0, fully enough to verify the block from it.
+Formats of the primitive and the strip record are in the specification,
+section 3. Section 4 gives where release 1.0 differs, section 5 how release
+1.2 keeps release 1.1's behaviour, and section 6 how release 2.0 keeps
+release 1.2's.
 
 1. Ports
 ========
@@ -24,7 +25,7 @@ the block, from the mean clock arrival at the block's registers.
 =============== ===== ====== ==============================================
 Port            Dir   Width  Meaning
 =============== ===== ====== ==============================================
-clk             in    1      core clock, 0.889 ns
+clk             in    1      core clock, 0.800 ns (0.889 ns in releases 1.x)
 aclk            in    1      AXI clock, clk divided by 2, rising edges aligned
 rst_n           in    1      reset, active low, synchronous to clk
 scan_en         in    1      scan shift enable
@@ -193,3 +194,16 @@ The port trace comparison checks this on every bench run, the backpressure
 runs and the runs with the strip output held included (verification plan,
 section 9.1). It runs release 1.1's RTL and release 1.2's RTL on the same
 bench and cases, and fails on any difference of a port trace.
+
+6. Release 2.0
+==============
+
+Release 2.0 runs ``clk`` at 800 ps and ``aclk`` at 1.600 ns. Its ports
+behave exactly as in release 1.2, cycle for cycle, and its ports, widths,
+budgets outside the block, registers, reset values and ID (0x544C5201) are
+release 1.2's. No pipeline stage was added, so no latency changes.
+
+The comparison with release 1.2's RTL checks this on every bench run
+(verification plan, section 9). It compares each band's record stream and
+every register read, and the port traces cycle for cycle on every run, and
+fails on any difference.

@@ -1292,7 +1292,9 @@ That is 8,192 idle cycles and 64 settling cycles after a commit that ends
 by cycle 103. The idle lines therefore cover at least cycles 103 to 8,192.
 The window from 1,000 to 7,000 ns holds 6,749 cycles of 0.889 ns, about
 cycles 1,125 to 7,874, and lies inside the idle lines with a margin of more
-than 300 cycles at each end. The same window is used for both releases.
+than 300 cycles at each end. The same window is used for releases 1.1 and
+1.2. At 800 ps release 2.0 takes 1,000 to 6,000 ns, cycles 1,250 to 7,500,
+since 7,000 ns would reach cycle 8,750, past the idle lines.
 
 ``make idle-power`` runs the power check on this window, the tile first and
 then the top with each of its sixteen tiles at the tile's idle figure.

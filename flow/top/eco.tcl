@@ -11,16 +11,12 @@ source $::env(FLOW_DIR)/timing.tcl
 # ----------------------------------------------------------------------------
 # Endpoints
 # ----------------------------------------------------------------------------
-# Timed flat with the tiles' netlists, the primitive input's port budget
-# counts from the mean clock arrival over the registers of both levels, which
-# lies about 50 ps ahead of the top's own input registers at FF. The flat
-# timing report at FF on the layouts of commit fa9f4fb then found two hold
-# misses that the top's own sign-off does not see: u_in.write_slot by 5.0 ps
-# and u_in.prim_ready by 0.4 ps. u_in.write_slot has over 150 ps of setup
-# slack at SS, so it gets a delay cell at its D pin. In release 1.2's layout
-# (run r17) u_in.prim_ready had +49.6 ps of flat hold at FF with such a
-# cell and missed flat setup at SS by 41.1 ps with it, the cell taking
-# 66 ps there; it no longer gets one.
+# Endpoints that only flat timing finds short of hold get a delay cell at
+# their D pin. Release 1.2 gave u_in.write_slot one for a flat hold miss of
+# 5.0 ps at FF (runs r11 and r17). At 800 ps that cell cost the primitive
+# input 60 ps of setup at SS (-17.3 ps routed), and without it the flow's
+# own hold repair leaves +8.2 ps of flat hold at FF (run r21), so the list
+# is empty.
 set hold_cell HB3xp67_ASAP7_75t_L
 set endpoints {
 }
