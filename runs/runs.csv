@@ -36,3 +36,13 @@ r18,2026-12-21,0870da6,tlr_tile,record,6,13328,3391.1,63.8,4.7,0,6.6,0,0,release
 r18,2026-12-21,0870da6,tlr,record,6,29556,8117.2,76.4,30.8,0,7.0,0,0,release 1.2 figures recorded (11 checks with --record); 121.74 mW
 r19,2026-12-21,0870da6,tlr_tile,release,6,13328,3391.1,63.8,4.7,0,6.6,0,0,release 1.2: SIGNOFF PASS 28 checks with --release; 4.071 mW workload
 r19,2026-12-21,0870da6,tlr,release,6,29556,8117.2,76.4,30.8,0,7.0,0,0,release 1.2: SIGNOFF PASS 31 checks with --release; 121.74 mW workload; own reports clean; CI dry run 10 passed
+r20,2026-12-22,7d40fbe,tlr_tile,route,6,13709,3466.0,64,-2.4,-28.4,-0.2,0,0,baseline at 800 ps: release 1.2 RTL and flow; placed +38.1 ps; routed miss on dn_in/rt_in behind hold cells (50 ps early arrival)
+r20,2026-12-22,7d40fbe,tlr,route,6,30003,101246.0,76,-16.2,-16.2,6.3,0,0,baseline at 800 ps: placed +43.8 ps; routed miss prim_valid to u_in.write_slot behind the fixed ECO delay cell
+r21,2026-12-22,e1a6d2a,tlr_tile,route,6,13709,3456.0,64,5.1,0,3.7,0,0,early arrival 40 ps: sign-off slack +7.8/+3.2 ps
+r21,2026-12-22,fe8ec1e,tlr,route,6,30003,101150.0,76,28.1,0,8.2,0,0,ECO delay cell taken out; flat +7.6 ps SS and +8.2 ps FF
+r21,2026-12-22,de292c9,tlr,route,6,30003,100929.0,76,-2.0,-2.0,8.2,0,0,fixed outlines (drop-in passes); admission to column 0 send gate enable -2.0 ps
+r21,2026-12-22,86d0c0c,tlr,route,6,30003,100802.0,76,15.6,0,7.2,0,0,dispatch gates on the held item; flat +9.3/+7.2 ps
+r21,2026-12-22,86d0c0c,tlr_tile,signoff,6,13709,3437.9,64,3.8,0,5.1,0,0,first full tile sign-off: 4.791 mW against 4.75 (goals fail); 26 checks passed
+r21,2026-12-22,26eed3e,tlr_tile,power,6,13709,3428.0,64,2.7,0,1.5,0,0,power recovery and 40 ps leaf slew: 4.607 mW; port buffer of dn_in[407] lost
+r21,2026-12-22,343920c,tlr_tile,record,6,13709,3423.9,64,2.2,0,3.5,0,0,routed setup margin 10 ps: SIGNOFF PASS 28 checks with --record; 4.588 mW
+r21,2026-12-22,343920c,tlr,record,6,29951,7886.8,76,21.8,0,4.1,0,0,SIGNOFF PASS 31 checks with --record; 134.99 mW; IR sum 1.83%/2.03%

@@ -9,32 +9,32 @@ tlr,bench_one_column_accept_pct,100
 tlr,bench_one_column_flush_rate,148
 tlr,bench_peak_flush_accept_pct,100
 tlr,bench_peak_flush_flush_rate,197
-tlr,cell_area_um2,8117.21
+tlr,cell_area_um2,7886.79
 tlr,core_area_um2,131995
 tlr,die_area_um2,133570
 tlr,excepted_endpoints,16
 tlr,exceptions,3
-tlr,hold_slack_ns,0.006993
-tlr,period_ns,0.889
-tlr,power_mw,121.737
-tlr,setup_slack_ns,0.030827
-tlr,synth_cells,29556
+tlr,hold_slack_ns,0.004055
+tlr,period_ns,0.8
+tlr,power_mw,134.989
+tlr,setup_slack_ns,0.021821
+tlr,synth_cells,29951
 tlr,timed_endpoints,58030
-tlr,wire_length_um,593020
+tlr,wire_length_um,579437
 tlr_tile,bench_accept_pct,100
 tlr_tile,bench_cycles,4297
 tlr_tile,bench_flush_rate,102
 tlr_tile,bench_one_column_accept_pct,100
 tlr_tile,bench_one_column_flush_rate,148
-tlr_tile,cell_area_um2,3391.06
+tlr_tile,cell_area_um2,3423.87
 tlr_tile,core_area_um2,5351.44
 tlr_tile,die_area_um2,5703.23
 tlr_tile,excepted_endpoints,0
 tlr_tile,exceptions,2
-tlr_tile,hold_slack_ns,0.006633
-tlr_tile,period_ns,0.889
-tlr_tile,power_mw,4.07117
-tlr_tile,setup_slack_ns,0.004699
-tlr_tile,synth_cells,13328
+tlr_tile,hold_slack_ns,0.003469
+tlr_tile,period_ns,0.8
+tlr_tile,power_mw,4.58796
+tlr_tile,setup_slack_ns,0.00218
+tlr_tile,synth_cells,13709
 tlr_tile,timed_endpoints,24438
-tlr_tile,wire_length_um,140904
+tlr_tile,wire_length_um,138940
