@@ -9,13 +9,15 @@ Jamesonite-TLR: integration notes
 Jamesonite-TLR is delivered as one hard macro ``tlr`` on ASAP7. It holds
 sixteen copies of the hardened tile partition ``tlr_tile`` in four columns
 of four, and a top strip on the south edge with four 128 x 64 register files
-and the top's own logic. The core clock ``clk`` runs at 1.125 GHz (889 ps)
-at SS, 0.63 V, 100 C. The figures that come from the layouts are
+and the top's own logic. The core clock ``clk`` runs at 1.25 GHz (800 ps)
+at SS, 0.63 V, 100 C, in release 2.0, and at 1.125 GHz (889 ps) in
+releases 1.0 to 1.2. The figures that come from the layouts are
 collected in section 11; they come from the release run of release 1.0.
 Every other figure is set by the specification or the flow's scripts.
-Section 12 gives what release 1.1 changes for the chip, and section 13 what
-release 1.2 changes. Section 14 gives the check that holds later releases
-to release 1.2's outline and pins.
+Section 12 gives what release 1.1 changes for the chip, section 13 what
+release 1.2 changes and section 15 what release 2.0 changes. Section 14
+gives the check that holds later releases to release 1.2's outline and
+pins.
 
 1. Instantiation
 ================
@@ -55,11 +57,13 @@ gives them in each mode.
 ======== ================= ================= ============================
 Clock    func              shift             Use
 ======== ================= ================= ============================
-``clk``  889 ps            10 ns             core, every tile, SRAMs,
+``clk``  800 ps            10 ns             core, every tile, SRAMs,
                                              primitive and strip ports
-``aclk`` 1.778 ns, ``clk`` 10 ns, equal to   AXI4-Lite slave
+``aclk`` 1.600 ns, ``clk`` 10 ns, equal to   AXI4-Lite slave
          divided by 2      ``clk``
 ======== ================= ================= ============================
+
+Releases 1.0 to 1.2 ran ``clk`` at 889 ps and ``aclk`` at 1.778 ns.
 
 ``aclk`` must come from the same source as ``clk``, with rising edges
 aligned at the block's pins. It is declared as a generated clock of ``clk``
@@ -661,3 +665,102 @@ from the synthesised cell area. At 800 ps the tile's netlist holds
 width steps up by one 0.432 um step. The top places four columns of tiles,
 so its die grows by four steps (1.728 um), and the pins of both levels
 spread over the new widths. The miss stands in ``signoff/pending``.
+
+15. Release 2.0
+===============
+
+Release 2.0 is the 1.25 GHz speed grade: ``clk`` at 800 ps at SS and
+``aclk`` at 1.600 ns. Its function, registers, ports and cycle timing are
+release 1.2's (interface, section 6). Both levels are synthesised, placed
+and routed again from the RTL.
+
+15.1 What changes for the chip
+------------------------------
+
+No port, pin, pin shape, layer, pin order, mode, budget outside the block,
+driver or load changes, and the outline, keep-outs and channels are those
+of section 7. The drop-in check (section 14) holds the tile's LEF and the
+top's pin list to release 1.2's. The chip's floorplan and its wiring to the
+block therefore need no change. The registers read as in release 1.2, and
+the ID register still reads 0x544C5201.
+
+The following change:
+
+- The clocks. The chip must deliver ``clk`` at 800 ps and ``aclk`` at
+  1.600 ns, divided 2:1 from ``clk`` with rising edges aligned. The port
+  budgets outside the block (400 ps primitive, 355 ps strip, 890 ps AXI)
+  are unchanged, so the chip's wiring to the ports has less time inside
+  the block's cycle.
+- The SDC views give the new periods, and their heads name the reference
+  registers of this layout (section 9).
+- The tile's Liberty views are new, with the tile's new insertion and
+  arcs. The tile's LEF equals release 1.2's.
+- The tile's inputs now hold against 40 ps of early arrival, not 50 ps
+  (specification, section 10.7). The top's tree keeps the 16 tile ``clk``
+  pins within 30 ps at every corner, and hold beyond that is padded in the
+  channels.
+- Power and IR drop rise with the clock (section 15.2). The IR drop budget
+  is split 2.4% at the top and 0.6% in the tile.
+
+15.2 Power and IR drop
+----------------------
+
+The following table gives the power of both releases at TT, counted as in
+section 13.2. The goals allow 5% more energy a cycle than release 1.2.
+
+=============================== ============ ================ ===============
+Figure                          Release 1.2  Release 2.0      Goal
+=============================== ============ ================ ===============
+tile, workload                  4.071 mW     4.588 mW        at most 4.75 mW
+block, workload                 121.74 mW    134.99 mW       at most 140.0 mW
+tile, idle                      0.451 mW     0.525 mW      at most 0.53 mW
+block, idle                     47.74 mW     52.49 mW     at most 53.70 mW
+=============================== ============ ================ ===============
+
+Idle power is measured in the window from 1,000 to 6,000 ns of the run
+``+case=idle,one_column`` at 800 ps (cycles 1,250 to 7,500). The IR drop
+analysis takes each register file at its power on the workload. The top's worst drop
+is 1.52% (VDD) and 1.73% (VSS) against its 2.4%, and the tile's 0.31% and
+0.30% against its 0.6%; summed per rail, 1.83% and 2.03% against 3% (run
+r22). The top's drop is lower than release 1.2's 1.94% although its power
+is higher; the grid is unchanged, and the cause was not analysed.
+
+15.3 Figures of release 2.0
+---------------------------
+
+The following figures come from release run r22 and the project's own
+reports on its layouts.
+
+=================================== ========================= ====================
+Figure                              Value                     Run
+=================================== ========================= ====================
+tile clk pin arrival, SS            276.1 ps at most          clock report, SS
+tile clk pin spread, SS / FF        15.2 / 11.9 ps            clock report
+insertion inside a tile, SS / FF    167.5 / 97.6 ps           clock report
+insertion to any register, SS / FF  468.1 / 297.6 ps          clock report
+skew over both levels, SS / FF      61.4 / 43.4 ps            clock report
+top's setup (SS) / hold (FF) slack  +21.8 / +4.1 ps           top sign-off
+tile's setup (SS) / hold (FF) slack +2.2 / +3.5 ps            tile sign-off
+flat setup (SS) / hold (FF)         +19.8 / +4.1 ps           flat timing report
+tile-to-tile hold at FF, least      89.5 ps                   neighbour report
+IR drop, top, VDD / VSS             1.52% / 1.73%             top sign-off
+IR drop, tile, VDD / VSS            0.31% / 0.30%             tile sign-off
+IR drop summed, VDD / VSS           1.83% / 2.03%             ``make ir-sum``
+SLVT share, tile / top              20.22% / 13.61%           ``make vt-final``
+column chain lengths                5,808 to 5,812 flops      scan shift test
+top chain lengths                   3,255, 3,256, 3,256, 324  scan shift test
+drop-in check                       1,103 tile pins and 674   ``make dropin-check``
+                                    top lines equal
+verdicts                            SIGNOFF PASS at both      sign-off of both
+                                    levels with ``--release`` levels
+view sizes and checksums            ``handoff/manifest.txt``  ``make handoff``
+=================================== ========================= ====================
+
+15.4 Building release 2.0
+-------------------------
+
+``make signoff`` on release 2.0's commit builds both levels from the RTL
+to GDS and the hand-off views, runs the sign-off command at the tile and
+then at the top, and then the project's own reports, the drop-in check,
+the scan shift test, the IR sum, the power tables and the idle power.
+Releases 1.0 to 1.2 are built from their own commits (section 13.4).

@@ -6,7 +6,147 @@
 Jamesonite-TLR: release notes
 ================================
 
-1. Release 1.2
+1. Release 2.0
+==============
+
+Release 2.0 is the 1.25 GHz speed grade: both levels are closed at 800 ps
+at SS (0.63 V, 100 C), with ``aclk`` at 1.600 ns, as a drop-in for release
+1.2. Its function, registers, reset behaviour, ports, pins, layers and
+outline are release 1.2's, and so is its cycle timing at every port. Every
+other target of the statement of work is kept. Both levels are built again
+from the RTL.
+
+1.1 Changes
+-----------
+
+The following changes against release 1.2 are made.
+
+- Clocks of the speed grade in both functional SDCs and the locked limits:
+  ``clk`` 0.800 ns and ``aclk`` 1.600 ns (specification, section 2.1).
+- The IR drop split of 2.4% at the top and 0.6% in the tile, in place of
+  2.0% and 1.0% (specification, section 10.4).
+- The tile's partition budgets derived again: 520 ps outside at 65% of the
+  period, and 40 ps of early arrival in place of 50 ps (specification,
+  section 10.7). The ``dn_in`` and ``rt_in`` inputs carry less hold padding.
+- The dispatch gates open for the item that the setup register holds, so
+  that their enables come from registers and not from the admission
+  decision (specification, section 11.2). No other RTL changes.
+- The tile's outline and the top's strip are fixed at release 1.2's sizes.
+  Release 1.2 sized them from the synthesised area, which grows at 800 ps.
+- The top's ECO stage no longer places a delay cell at
+  ``u_in.write_slot``. The cell cost 60 ps of setup at SS, and the flow's
+  own hold repair covers the path (run r21).
+- After setup repair at placement, spare slack is given back to power at
+  both levels, with the port buffers kept, and the tile's tree aims its
+  leaves at 40 ps of slew (run r21).
+- A case that drains a tile and then sends tall primitives to it
+  (``drained_tile``, joined to run 4), which catches mutant 98, the FIFO
+  mirror's entry count kept when its cycle count reaches zero
+  (verification plan, section 5.5).
+- The comparison with release 1.2's RTL takes each band's record stream and
+  every register read on every bench run, and the port trace cycle for
+  cycle on every run, since no stage reaches a port (verification plan,
+  section 9). ``make dropin-check`` holds the tile's LEF and the top's pin
+  list to release 1.2's (integration notes, section 14).
+
+1.2 Function
+------------
+
+``make trace-compare`` on the release commit compares every bench run with
+release 1.2's RTL (commit 0870da6). All twelve runs pass: 68,732 records in
+their bands, 687 register reads and 146,254 ``clk`` cycles of port trace are
+equal. The check fails on a strip output delayed by one cycle and on a
+swapped pair of records in one band. ``make gate-enables`` finds every one
+of the 184 gates (964 instances) with its enable both high and low.
+
+1.3 Goals and figures
+---------------------
+
+The power goals allow 5% more energy a cycle than release 1.2 on the
+workload at TT (design review, case S-3), and the idle goals follow the
+same rule. The following table gives them with the figures of both
+releases. Idle power is measured in the window from 1,000 to 6,000 ns of
+the run ``+case=idle,one_column`` at 800 ps (1,000 to 7,000 ns at 889 ps
+in release 1.2).
+
+=========================== ================ ================ ================
+Figure                      Release 1.2      Release 2.0      Goal
+=========================== ================ ================ ================
+tile, workload              4.071 mW         4.588 mW        at most 4.75 mW
+block, workload             121.74 mW        134.99 mW       at most 140.0 mW
+tile, idle                  0.451 mW         0.525 mW      at most 0.53 mW
+block, idle                 47.74 mW         52.49 mW     at most 53.70 mW
+=========================== ================ ================ ================
+
+Release 2.0's figures come from its release run r22.
+
+1.4 Release run
+---------------
+
+Release 2.0 is commit bc79f7b. Its release run r22 ran ``make signoff
+SIGNOFF_FLAGS=--release SIGNOFF_JOBS=12`` on a fresh clone of that commit,
+beside the locked limits, in an empty build folder, and ended with exit
+status 0 after 49 minutes (``runs/r22_release.rst``). The tile gave
+SIGNOFF PASS with 29 checks and the top SIGNOFF PASS with 32 checks, both
+with ``--release`` and the lock check included. The project's own reports
+on its layouts were clean, the scan shift test passed on all 20 chains,
+the idle power of both levels met its goals, and the drop-in check passed.
+``make ci`` on a fresh clone of the same commit is recorded in
+``runs/excerpts/ci_dry_run.txt``. Run r20 is the baseline of release 1.2's
+RTL at 800 ps, and run r21 the trials that closed both levels.
+
+1.5 Building releases 1.0 to 1.2
+--------------------------------
+
+Release 1.0 is commit d09bcf1, release 1.1 commit 6c70167 and release 1.2
+commit 0870da6. Each is built from its own commit in a clean clone with
+``git checkout COMMIT``, then ``make signoff``. The release runs were runs
+r14, r16 and r19.
+
+1.6 Listed misses and known weaknesses
+--------------------------------------
+
+Nothing is pending, and no test fails or is listed as a miss. The
+following weaknesses are known and stand within the limits.
+
+1. The tile's setup slack at SS is +2.2 ps and its hold slack at FF
+   +3.5 ps (+4.7 and +6.6 ps in release 1.2). The worst setup paths are
+   the ``dn_in`` inputs through their port buffer and hold cells, which the
+   sign-off reads up to 8 ps worse than the flow's extraction; the tile's
+   routed repair keeps 10 ps of margin for it (run r21). A larger margin
+   gained nothing, since the repair stops at the hold cells, whose hold
+   slack at FF is 20 to 31 ps. An ECO that trades that hold slack for setup
+   is the next measure.
+2. The top's hold slack at FF is +4.1 ps, between two registers of the
+   AXI slave, and the flat report's +4.1 ps, on a scan path between two
+   landing FIFO entries (+7.0 and +6.9 ps in release 1.2).
+3. The tile draws 4.588 mW against 4.75 mW, 1.4% more energy a cycle than
+   release 1.2, and the block 134.99 mW against 140.0 mW. The tile's idle
+   figure is 0.525 mW against its goal of 0.53 mW. The tile's clock tree and
+   combinational cells grew most at 800 ps (run r21).
+4. The register files stay on the free clock and draw 39.5 mW of the
+   block's 134.99 mW (27.5 mW from their timing views and 12.0 mW assumed);
+   gating them congested the strip queue's channel in release 1.2's trial
+   (specification, section 11.4). Their power is an estimate.
+5. The dispatch gates open while an admitted item is held at admission, so
+   the column registers load the same item again during such stalls. No
+   tile reads them without ``valid``, and the comparison with release 1.2
+   found every record, read and port cycle equal (section 1.2).
+6. The tile's ``dn`` gate sits one buffer below the tile's root, so its
+   registers are clocked about 30 ps ahead of the tree's mean at SS, which
+   costs the ``dn_in`` inputs setup time.
+7. The comparison with release 1.2 runs the RTL of both releases, not
+   their netlists. The netlists are judged by the sign-off's bench on them
+   and its equivalence check against the RTL.
+8. The ``rt`` slot gates that never open in rows 2 and 3, the block's idle
+   figure counted by a generated configuration, and the survivors 94, 110
+   (the strip queue's free order) and 95 (the tile record queue's reset)
+   stand as in release 1.2 (section 2.6). Mutant 98 of release 1.2 is now
+   caught by the case ``drained_tile`` in the sign-off's mutant check
+   (run r22).
+9. The ID register reads as in releases 1.0 to 1.2.
+
+2. Release 1.2
 ==============
 
 Release 1.2 lowers the block's power by clock gating at both levels.
@@ -14,7 +154,7 @@ Both levels are built again from the RTL. It is not an ECO. Its function,
 ports, registers and cycle timing are release 1.1's, and its targets are
 release 1.1's, with goals on workload and idle power added.
 
-1.1 Changes
+2.1 Changes
 -----------
 
 The following changes against release 1.1 are made.
@@ -40,7 +180,7 @@ The following changes against release 1.1 are made.
 - The idle case joins bench run 7 ahead of ``one_column``, and the tile's
   run list gains the same run (verification plan, section 10).
 - The sign-off configurations of both levels carry the workload power
-  goals of section 1.3, 4.89 mW a tile and 135.0 mW for the block. ``make
+  goals of section 2.3, 4.89 mW a tile and 135.0 mW for the block. ``make
   idle-power`` measures the idle figures, whose goals are judged against
   release 1.1's idle figures.
 - The head of each hand-off SDC view names the reference register of each
@@ -49,7 +189,7 @@ The following changes against release 1.1 are made.
 - ``make ci`` runs the port trace comparison and the clock gate enable
   report (verification plan, section 9).
 
-1.2 Function
+2.2 Function
 ------------
 
 The function is release 1.1's, cycle for cycle at the ports (interface,
@@ -63,7 +203,7 @@ constant tile instances on its list (design review, case P-2). The two
 checks passed again on the release commit 0870da6 in its CI dry run
 (run r19).
 
-1.3 Goals and figures
+2.3 Goals and figures
 ---------------------
 
 The goals are 10% below release 1.1's workload power and a third below its
@@ -93,7 +233,7 @@ match, slew, IR drop of both levels, pin alignment, scan, the SLVT share,
 cells, outline and throughput. Release 1.2's figures come from its release
 run r19, and each of those targets was met there (README, section 2).
 
-1.4 Release run
+2.4 Release run
 ---------------
 
 Release 1.2 is commit 0870da6. Its release run r19 ran ``make signoff
@@ -106,17 +246,17 @@ passed on all 20 chains, and the idle power of both levels met its goals.
 ``make ci`` passed on a fresh clone of the same commit with an empty HOME
 (10 passed, 0 failed, no listed miss, exit status 0, 15 minutes; ``runs/excerpts/ci_dry_run.txt``).
 
-1.5 Building releases 1.0 and 1.1
+2.5 Building releases 1.0 and 1.1
 ---------------------------------
 
 Release 1.0 is commit d09bcf1 and release 1.1 is commit 6c70167. Each is
 built from its own commit in a clean clone: ``git checkout d09bcf1`` or
 ``git checkout 6c70167``, then ``make signoff``. On 6c70167 the command
 builds release 1.0, checks its views against release 1.0's manifest and
-makes ECO 1 on its routed top (section 2.2). The release runs of the two
+makes ECO 1 on its routed top (section 3.2). The release runs of the two
 were runs r14 and r16.
 
-1.6 Listed misses and known weaknesses
+2.6 Listed misses and known weaknesses
 --------------------------------------
 
 Nothing is pending, and no test fails or is listed as a miss. The
@@ -164,12 +304,12 @@ following weaknesses are known and stand within the limits.
    the next test to write.
 9. The ID register reads as in releases 1.0 and 1.1.
 
-2. Release 1.1
+3. Release 1.1
 ==============
 
 Release 1.1 is release 1.0 with ECO 1. The tile is release 1.0's.
 
-2.1 Changes
+3.1 Changes
 -----------
 
 The following table gives what release 1.1 changes at the registers. No
@@ -202,9 +342,9 @@ new registers on the nearest ``clk`` leaves and at the end of scan chain 16,
 and 1,935 nets routed again. Release 1.0 has no spare cells, so the change
 uses the base layers and every mask of the top from the cells to M7; the
 supply grid on M1 to M9 and the tile are unchanged (run r15). Release 1.2
-folds the change into the RTL, bench, model and cases (section 1.1).
+folds the change into the RTL, bench, model and cases (section 2.1).
 
-2.2 Release run
+3.2 Release run
 ---------------
 
 Run r16 made the release. A fresh clone of commit 6c70167, in an empty
@@ -219,7 +359,7 @@ the IR sum. The run is recorded in ``runs/r16_release.rst``, with excerpts of
 its output in ``runs/excerpts/r16/``. Its layouts and figures equal those of
 run r15, the ECO's sign-off run that recorded the figures.
 
-2.3 Verdicts and figures
+3.3 Verdicts and figures
 ------------------------
 
 The following table gives the release run's verdicts and the top's
@@ -244,18 +384,18 @@ scan chain 16                       3,244 flops        3,278 flops
 =================================== ================== ==================
 
 The tile's sign-off (SIGNOFF PASS, 29 checks) and figures are those of
-release 1.0 (section 3.3). The project's own reports on release 1.1's
+release 1.0 (section 4.3). The project's own reports on release 1.1's
 layouts are clean: alignment, flat timing, 32 tile boundaries at SS and FF,
 the new endpoints, clock insertion and skew, the floorplan and scan
 targets, the Vt share, the clock targets, the scan shift test of 20 chains
 and the IR sum. ``make release-1.0-check`` found release 1.0's 18 hand-off
 views equal to its manifest.
 
-2.4 Listed misses and known weaknesses
+3.4 Listed misses and known weaknesses
 --------------------------------------
 
 No test fails, and the bench lists no miss. The weaknesses of release 1.0
-(section 3.4) stand, but for the first, which changes as follows, and the
+(section 4.4) stand, but for the first, which changes as follows, and the
 following are added.
 
 1. The top's setup slack at SS fell from +11.1 to +6.9 ps: the new stall
@@ -270,7 +410,7 @@ following are added.
 3. The ID register reads as in release 1.0, so software cannot tell the two
    releases apart by it.
 
-2.5 Hand-off views
+3.5 Hand-off views
 ------------------
 
 On commit 6c70167 ``make handoff`` writes release 1.1's views to
@@ -283,15 +423,15 @@ sinks. Release 1.1's committed views and its manifest, which gives the size
 and SHA-256 of every view and a digest of each GDS without its date fields,
 are kept in ``handoff/release-1.1``.
 
-3. Release 1.0
+4. Release 1.0
 ==============
 
 Release 1.0 is commit d09bcf1. It holds the RTL of
 both levels at full size (sixteen tiles, ``PFIFO_DEPTH`` 6, ``RQ_DEPTH``
 32), their constraints and layout stages, the bench and reference model,
-the sign-off configurations and the hand-off views of section 3.5.
+the sign-off configurations and the hand-off views of section 4.5.
 
-3.1 Release run
+4.1 Release run
 ---------------
 
 Run r14 made the release. A fresh clone of commit d09bcf1, in an empty
@@ -312,7 +452,7 @@ a digest of each GDS without its date fields in the hand-off manifest, and
 in the record of run r13 with its report excerpts. Its RTL, constraints and
 layout stages are those of f9584b8, and the release layouts equal r13's.
 
-3.2 Verdicts
+4.2 Verdicts
 ------------
 
 ================================== =========================================
@@ -336,7 +476,7 @@ scan shift test                    20 chains, lengths as planned
 IR sum of both levels              1.98% VDD, 2.15% VSS, against 3%
 ================================== =========================================
 
-3.3 Figures
+4.3 Figures
 -----------
 
 Every figure comes from run r14. They equal those of runs r12 and r13,
@@ -367,7 +507,7 @@ placed cells                        329,093, of which 242,649 logic cells
 throughput, every bench run         one primitive a cycle (100%)
 =================================== =========================================
 
-3.4 Listed misses and known weaknesses
+4.4 Listed misses and known weaknesses
 --------------------------------------
 
 No test fails, and the bench lists no miss. The following weaknesses are
@@ -394,7 +534,7 @@ known. Each stands within the specification's limits.
    The project's own proof of the placed tile decides every point
    (``make tile-proof``, part of ``make ci``).
 
-3.5 Hand-off views
+4.5 Hand-off views
 ------------------
 
 On commit d09bcf1 ``make handoff`` writes every view to ``build/handoff``.

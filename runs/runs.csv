@@ -46,3 +46,5 @@ r21,2026-12-22,86d0c0c,tlr_tile,signoff,6,13709,3437.9,64,3.8,0,5.1,0,0,first fu
 r21,2026-12-22,26eed3e,tlr_tile,power,6,13709,3428.0,64,2.7,0,1.5,0,0,power recovery and 40 ps leaf slew: 4.607 mW; port buffer of dn_in[407] lost
 r21,2026-12-22,343920c,tlr_tile,record,6,13709,3423.9,64,2.2,0,3.5,0,0,routed setup margin 10 ps: SIGNOFF PASS 28 checks with --record; 4.588 mW
 r21,2026-12-22,343920c,tlr,record,6,29951,7886.8,76,21.8,0,4.1,0,0,SIGNOFF PASS 31 checks with --record; 134.99 mW; IR sum 1.83%/2.03%
+r22,2026-12-22,bc79f7b,tlr_tile,release,6,13709,3423.9,64,2.2,0,3.5,0,0,release 2.0: SIGNOFF PASS 29 checks with --release; 4.588 mW workload; idle 0.525 mW
+r22,2026-12-22,bc79f7b,tlr,release,6,29951,7886.8,76,21.8,0,4.1,0,0,release 2.0: SIGNOFF PASS 32 checks with --release; 134.99 mW workload; idle 52.49 mW; own reports clean; drop-in check passes
