@@ -20,7 +20,7 @@ This document is the specification. It refines the statement of work and
 does not relax it. Names in ``code`` are the RTL's. All parameters live in
 ``tlr_pkg``.
 
-The specification is that of release 1.2. Release 1.1 adds two functional
+The specification is that of release 2.0. Release 1.1 adds two functional
 changes to release 1.0, made as one ECO on the released top: lines and points
 are expanded at least one pixel wide (section 4.2), and the STALL_COUNT
 register counts the stall edges of the primitive input (section 8.4). The
@@ -586,7 +586,11 @@ Row 3's loop is 15 cycles with an empty FIFO, and up to
 ``PFIFO_DEPTH - 1`` more while entries wait. A record returns its credit
 one cycle later, once it is placed on ``rt``. With one step a cycle a tile
 needs about 18 credits in flight, and a close charges up to 8 more.
-``RQ_DEPTH`` = 32 covers both with margin.
+``RQ_DEPTH`` = 32 covers both with margin. At ``PFIFO_DEPTH`` 6 row 3's
+loop is 15 to 20 cycles, 21 for a record's credit, within ``RQ_DEPTH``
+less a close's 8, that is 24 (design review, case S-4). Release 2.0 adds
+no stage to the loop, the return path or the column crossing, so this
+table and those of sections 7.4 and 9 are release 1.2's.
 
 7.4 Return path and hold
 ------------------------

@@ -1056,8 +1056,9 @@ records          every run                                 each band's records a
                                                            resets
 register reads   every run                                 address and data of every read, in order,
                                                            with the exceptions of the next table
-port trace       the steady runs, or every run with        every line of the trace, cycle for cycle
-                 ``TRACE_EXACT_RUNS=all``
+port trace       every run (``TRACE_EXACT_RUNS=all``, the  every line of the trace, cycle for cycle
+                 default of release 2.0), or the steady
+                 runs with ``TRACE_EXACT_RUNS=steady``
 ================ ========================================= ==========================================
 
 Records are grouped by the resets of the run, then by band. Records of
@@ -1102,8 +1103,11 @@ plusargs stall ``strip_ready``, or when the reference trace shows
 ``TRACE_EXACT_RUNS=all`` compares every run cycle for cycle, for RTL whose
 added stages do not reach the ports.
 
-The steady runs keep release 1.2's port timing only while no added stage
-changes the latency to the ports. A stage that delays the strip output
+Release 2.0 adds no stage on the way to a port, so the Makefile's default
+compares every run cycle for cycle. On commit 01b6cb8, with the dispatch
+gates' new enables, all twelve runs passed so: 146,254 cycles of port trace
+equal. The steady runs keep release 1.2's port timing only while no added
+stage changes the latency to the ports. A stage that delays the strip output
 moves every beat, so the cycle-exact trace then fails on these runs as
 well. The specification and the interface must then give the new latency,
 and the comparison of the steady runs must follow it.
