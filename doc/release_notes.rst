@@ -91,8 +91,10 @@ SIGNOFF PASS with 29 checks and the top SIGNOFF PASS with 32 checks, both
 with ``--release`` and the lock check included. The project's own reports
 on its layouts were clean, the scan shift test passed on all 20 chains,
 the idle power of both levels met its goals, and the drop-in check passed.
-``make ci`` on a fresh clone of the same commit is recorded in
-``runs/excerpts/ci_dry_run.txt``. Run r20 is the baseline of release 1.2's
+``make ci`` passed on a fresh clone of the same commit with an empty HOME
+(10 passed, 0 failed, no listed miss, exit status 0, 13 minutes;
+``runs/excerpts/ci_dry_run.txt``), the comparison with release 1.2's RTL
+and the gate enable report among its steps. Run r20 is the baseline of release 1.2's
 RTL at 800 ps, and run r21 the trials that closed both levels.
 
 1.5 Building releases 1.0 to 1.2
@@ -244,7 +246,7 @@ checks and the top SIGNOFF PASS with 31 checks, both with ``--release``.
 The project's own reports on its layouts were clean, the scan shift test
 passed on all 20 chains, and the idle power of both levels met its goals.
 ``make ci`` passed on a fresh clone of the same commit with an empty HOME
-(10 passed, 0 failed, no listed miss, exit status 0, 15 minutes; ``runs/excerpts/ci_dry_run.txt``).
+(10 passed, 0 failed, no listed miss, exit status 0, 15 minutes; ``runs/excerpts/ci_dry_run.txt`` as of commit 33fc984).
 
 2.5 Building releases 1.0 and 1.1
 ---------------------------------

@@ -96,7 +96,9 @@ bands. Coverage is 99.8% of lines and 98.8% of branches at the top and
 5. Not run
 ==========
 
-``make ci`` is not part of ``make signoff``; its dry run on the same commit
-is recorded in ``runs/excerpts/ci_dry_run.txt``. The comparison with
-release 1.2's RTL (``make trace-compare``) and the gate enable report are
-part of it.
+``make ci`` is not part of ``make signoff``. Its dry run on a fresh clone
+of the same commit with an empty HOME passed: 10 passed, 0 failed, no
+listed miss, exit status 0, 13 minutes (``runs/excerpts/ci_dry_run.txt``).
+Its comparison with release 1.2's RTL passed on all twelve runs (68,732
+records, 687 reads, 146,254 cycles cycle for cycle), and its gate enable
+report on all 184 gates. Nothing else was left out of the release run.

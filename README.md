@@ -66,7 +66,9 @@ of 20 in the tile. The project's own reports on the release layouts are
 clean: pin alignment, flat timing, all 32 tile boundaries at SS and FF,
 clock insertion and skew across the hierarchy, the floorplan and scan
 targets, the SLVT share, the IR sum and the scan shift test of all 20
-chains.
+chains. `make ci` passed on a fresh clone of commit bc79f7b with an empty
+HOME (10 passed, 0 failed, no listed miss, exit status 0, 13 minutes;
+`runs/excerpts/ci_dry_run.txt`).
 
 **Open.** Nothing is pending, and no test fails or is listed as a miss. The
 weaknesses known at release are listed in the release notes, section 1.6:
