@@ -59,13 +59,20 @@ define write_stamp
 	@new=$@.$$$$; sha256sum $(1) > $$new; if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
+# Inputs of one stage beside its script, as STAGE_INPUTS_<flow dir>_<stage>
+STAGE_INPUTS_tile_9_spares   := flow/tile/spare_plan.tcl
+STAGE_INPUTS_top_9_spares    := flow/top/spare_plan.tcl
+STAGE_INPUTS_tile_7_stitch   := flow/scan_rule.tcl
+STAGE_INPUTS_top_7_stitch    := flow/scan_rule.tcl
+STAGE_INPUTS_tile_12_restitch := flow/scan_rule.tcl
+
 # $(call stage_rule,LEVEL_DIR,FLOW_DIR,STAGE,PREVIOUS,SHARED,ALIAS)
 define stage_rule
 $(1)/$(3).odb: $(1)/$(3).stamp
 	STAGE=$(3) PREVIOUS=$(4) $$(call layout,$(1),$(call script_path,$(2),$(3)),$(1)/$(3).log,flow/$(2))
 
-$(1)/$(3).stamp: $(4) $(call script_path,$(2),$(3)) $(5) FORCE
-	$$(call write_stamp,$(4) $(call script_path,$(2),$(3)) $(5))
+$(1)/$(3).stamp: $(4) $(call script_path,$(2),$(3)) $(5) $(STAGE_INPUTS_$(2)_$(3)) FORCE
+	$$(call write_stamp,$(4) $(call script_path,$(2),$(3)) $(5) $(STAGE_INPUTS_$(2)_$(3)))
 
 .PHONY: $(6)-$(call script_of,$(3))
 $(6)-$(call script_of,$(3)): $(1)/$(3).odb
@@ -86,9 +93,9 @@ TILE_FILES  := $(call design_files,designs/tlr_tile.json)
 TILE_SDC    := constraints/tlr_tile_func.sdc
 TILE_SHARED := flow/kit.tcl flow/tile/timing.tcl flow/tile/margins.tcl $(TILE_SDC)
 TILE_STAGES := 1_floorplan 2_scan_swap 3_taps 4_power 5_pins \
-               6_place_initial 7_stitch 8_place 9_repair \
-               10_cts 11_restitch 12_cts_repair \
-               13_global_route 14_detail_route 15_finish
+               6_place_initial 7_stitch 8_place 9_spares 10_repair \
+               11_cts 12_restitch 13_cts_repair \
+               14_global_route 15_detail_route 16_finish
 
 .PHONY: tile-synth tile-abstract tile-gds tile-proof tile-early tile-check tile-picture tile-vt
 
@@ -112,22 +119,22 @@ $(TILE_VIEWS) &: $(TILE_DIR)/abstract.stamp
 	CORNER=TT $(call layout,$(TILE_DIR),flow/tile/abstract.tcl,$(TILE_DIR)/abstract_tt.log,flow/tile)
 	CORNER=FF $(call layout,$(TILE_DIR),flow/tile/abstract.tcl,$(TILE_DIR)/abstract_ff.log,flow/tile)
 
-$(TILE_DIR)/abstract.stamp: $(TILE_DIR)/15_finish.odb flow/tile/abstract.tcl $(TILE_SHARED) FORCE
-	$(call write_stamp,$(TILE_DIR)/15_finish.odb $(TILE_DIR)/final.spef flow/tile/abstract.tcl $(TILE_SHARED))
+$(TILE_DIR)/abstract.stamp: $(TILE_DIR)/16_finish.odb flow/tile/abstract.tcl $(TILE_SHARED) FORCE
+	$(call write_stamp,$(TILE_DIR)/16_finish.odb $(TILE_DIR)/final.spef flow/tile/abstract.tcl $(TILE_SHARED))
 
 # Layout of the routed tile, streamed with the kit's cells
 tile-gds: $(TILE_DIR)/final.gds
 
-$(TILE_DIR)/final.gds: $(TILE_DIR)/15_finish.odb
+$(TILE_DIR)/final.gds: $(TILE_DIR)/16_finish.odb
 	$(call stream,$(TILE_DIR),tlr_tile,$(KIT_LEFS),$(KIT_GDS),)
 
 # Equivalence of the placed tile's netlist with the RTL, scan shift held off
 TILE_PROOF := $(TILE_DIR)/proof
 
-tile-proof: $(TILE_DIR)/9_repair.odb
+tile-proof: $(TILE_DIR)/10_repair.odb
 	rm -rf $(TILE_PROOF) && mkdir -p $(TILE_PROOF)/in
 	cp -r $(TILE_DIR)/synth.stages $(TILE_PROOF)/in/stages
-	cp $(TILE_DIR)/9_repair.v $(TILE_PROOF)/in/net.v
+	cp $(TILE_DIR)/10_repair.v $(TILE_PROOF)/in/net.v
 	python3 -c 'import sys; p = sys.argv[1]; s = open(p).read(); s = s.replace(",\n    scan_out);", ");", 1).replace(" output [3:0] scan_out;", " wire [3:0] scan_out;", 1); open(p, "w").write(s)' $(TILE_PROOF)/in/net.v
 	$(call reference,tlr_tile,$(KIT_SS_LIBS),$(TILE_FILES),$(TILE_PROOF)/in/ref.v,scan_out)
 	@# The job lets the reference's x take any value: stop at any x but the FIFO's head reads
@@ -136,17 +143,17 @@ tile-proof: $(TILE_DIR)/9_repair.odb
 	$(call proof_job,$(TILE_PROOF)/job.yaml,tlr_tile,$(KIT_SS_LIBS),clk,rst_n)
 	$(call prove,$(TILE_PROOF))
 
-tile-early: $(TILE_DIR)/9_repair.odb
-	signoff run signoff/tlr_tile.toml --early $(TILE_DIR)/9_repair.def --out $(BUILD)/signoff/tlr_tile.early -j 4
+tile-early: $(TILE_DIR)/10_repair.odb
+	signoff run signoff/tlr_tile.toml --early $(TILE_DIR)/10_repair.def --out $(BUILD)/signoff/tlr_tile.early -j 4
 
-tile-check: $(TILE_DIR)/9_repair.odb
-	LEVEL=tile DEF=$(TILE_DIR)/9_repair.def openroad -no_splash -exit scripts/check_floorplan.tcl 2>&1 | grep -E '^(PASS|FAIL)'
+tile-check: $(TILE_DIR)/10_repair.odb
+	LEVEL=tile DEF=$(TILE_DIR)/10_repair.def openroad -no_splash -exit scripts/check_floorplan.tcl 2>&1 | grep -E '^(PASS|FAIL)'
 
-tile-vt: $(TILE_DIR)/9_repair.odb
-	tclsh scripts/vt_share.tcl $(TILE_DIR)/9_repair.def
+tile-vt: $(TILE_DIR)/10_repair.odb
+	tclsh scripts/vt_share.tcl $(TILE_DIR)/10_repair.def
 
 # Pictures of placement and routing: final_placement.png and final_routing.png
-tile-picture: $(TILE_DIR)/15_finish.odb
+tile-picture: $(TILE_DIR)/16_finish.odb
 	QT_QPA_PLATFORM=offscreen DEF=$(TILE_DIR)/final.def IMAGE=$(TILE_DIR)/final.png \
 	    openroad -no_splash -exit scripts/picture.tcl > $(TILE_DIR)/picture.log 2>&1
 
@@ -159,8 +166,8 @@ TOP_MACROS := $(KIT_LIB)/fakeregfile_128x64.lib
 TOP_VIEWS  := $(TILE_VIEWS)
 TOP_SHARED := flow/kit.tcl flow/top/timing.tcl flow/top/views.tcl flow/top/margins.tcl $(TOP_SDC) $(TOP_VIEWS)
 TOP_STAGES := 1_floorplan 2_scan_swap 3_taps 4_power 5_pins \
-              6_place_initial 7_stitch 8_place 9_repair \
-              10_cts 11_cts_repair 12_global_route 13_detail_route 14_eco 15_finish
+              6_place_initial 7_stitch 8_place 9_spares 10_repair \
+              11_cts 12_cts_repair 13_global_route 14_detail_route 15_eco 16_finish
 
 .PHONY: top-synth top-gds top-early top-early-synth top-early-placed top-check top-clock top-picture top-vt
 
@@ -178,7 +185,7 @@ $(call level_rules,$(TOP_DIR),top,$(TOP_DIR)/synth.v,$(TOP_STAGES),$(TOP_SHARED)
 # files are black boxes with no layout of their own.
 top-gds: $(TOP_DIR)/final.gds
 
-$(TOP_DIR)/final.gds: $(TOP_DIR)/15_finish.odb $(TILE_DIR)/final.gds
+$(TOP_DIR)/final.gds: $(TOP_DIR)/16_finish.odb $(TILE_DIR)/final.gds
 	$(call stream,$(TOP_DIR),tlr,$(KIT_LEFS) $(KIT_LEF)/fakeregfile_128x64.lef $(TILE_DIR)/tlr_tile.lef,$(KIT_GDS) $(TILE_DIR)/final.gds,fakeregfile.*)
 
 top-early: $(TOP_DIR)/synth.v $(TILE_VIEWS)
@@ -189,30 +196,30 @@ top-early-synth: $(TOP_DIR)/synth.v
 	signoff run signoff/tlr.toml --early $(TOP_DIR)/synth.v -D tile=$(CI_DIR)/no_tile_views \
 	    --out $(BUILD)/signoff/tlr.early_synth -j 4
 
-top-early-placed: $(TOP_DIR)/9_repair.odb
-	signoff run signoff/tlr.toml --early $(TOP_DIR)/9_repair.def --out $(BUILD)/signoff/tlr.early_placed -j 4
+top-early-placed: $(TOP_DIR)/10_repair.odb
+	signoff run signoff/tlr.toml --early $(TOP_DIR)/10_repair.def --out $(BUILD)/signoff/tlr.early_placed -j 4
 
-top-check: $(TOP_DIR)/9_repair.odb
-	LEVEL=top DEF=$(TOP_DIR)/9_repair.def LEFS="$(KIT_LEF)/fakeregfile_128x64.lef $(TILE_DIR)/tlr_tile.lef" \
+top-check: $(TOP_DIR)/10_repair.odb
+	LEVEL=top DEF=$(TOP_DIR)/10_repair.def LEFS="$(KIT_LEF)/fakeregfile_128x64.lef $(TILE_DIR)/tlr_tile.lef" \
 	    openroad -no_splash -exit scripts/check_floorplan.tcl 2>&1 | grep -E '^(PASS|FAIL)'
 
-top-clock: $(TOP_DIR)/15_finish.odb
+top-clock: $(TOP_DIR)/16_finish.odb
 	$(call layout,$(TOP_DIR),scripts/clock_targets.tcl,$(TOP_DIR)/clock_targets.log,flow/top) || \
 	    { grep -E '^(PASS|FAIL)? ' $(TOP_DIR)/clock_targets.log; exit 1; }
 	grep -E '^(PASS|FAIL)? ' $(TOP_DIR)/clock_targets.log
 
-top-vt: $(TOP_DIR)/9_repair.odb
-	tclsh scripts/vt_share.tcl $(TOP_DIR)/9_repair.def
+top-vt: $(TOP_DIR)/10_repair.odb
+	tclsh scripts/vt_share.tcl $(TOP_DIR)/10_repair.def
 
 # SLVT share of both levels' routed layouts
 .PHONY: vt-final
 
-vt-final: $(TILE_DIR)/15_finish.odb $(TOP_DIR)/15_finish.odb
+vt-final: $(TILE_DIR)/16_finish.odb $(TOP_DIR)/16_finish.odb
 	tclsh scripts/vt_share.tcl $(TILE_DIR)/final.def
 	tclsh scripts/vt_share.tcl $(TOP_DIR)/final.def
 
 # Pictures of placement and routing: final_placement.png and final_routing.png
-top-picture: $(TOP_DIR)/15_finish.odb
+top-picture: $(TOP_DIR)/16_finish.odb
 	QT_QPA_PLATFORM=offscreen DEF=$(TOP_DIR)/final.def IMAGE=$(TOP_DIR)/final.png \
 	    LEFS="$(KIT_LEF)/fakeregfile_128x64.lef $(TILE_DIR)/tlr_tile.lef" \
 	    openroad -no_splash -exit scripts/picture.tcl > $(TOP_DIR)/picture.log 2>&1
@@ -227,7 +234,7 @@ SCAN_DIR       := $(BUILD)/scan
 SCAN_TOP       := $(TOP_DIR)/final.v
 SCAN_TILE      := $(TILE_DIR)/final.v
 SCAN_TOP_PLAN  := $(TOP_DIR)/7_stitch.log
-SCAN_TILE_PLAN := $(TILE_DIR)/11_restitch.log
+SCAN_TILE_PLAN := $(TILE_DIR)/12_restitch.log
 
 .PHONY: scan-test
 
@@ -375,22 +382,22 @@ $(HANDOFF_DIR)/tlr_tile_%.lib: $(TILE_DIR)/tlr_tile_%.lib scripts/handoff_header
 	tclsh scripts/handoff_header.tcl $< $@ "timing view of the tile partition, corner $*"
 
 # Top constraints of each mode, standing alone
-$(HANDOFF_DIR)/tlr_%.sdc: constraints/tlr_%.sdc $(TOP_DIR)/15_finish.odb $(TILE_VIEWS) \
+$(HANDOFF_DIR)/tlr_%.sdc: constraints/tlr_%.sdc $(TOP_DIR)/16_finish.odb $(TILE_VIEWS) \
                           scripts/handoff_sdc.tcl scripts/handoff_header.tcl
 	@mkdir -p $(@D)
-	FINAL=15_finish MODE=$* OUT=$(TOP_DIR)/handoff_$*.sdc $(call layout,$(TOP_DIR),scripts/handoff_sdc.tcl,$(TOP_DIR)/handoff_$*.log,flow/top)
+	FINAL=16_finish MODE=$* OUT=$(TOP_DIR)/handoff_$*.sdc $(call layout,$(TOP_DIR),scripts/handoff_sdc.tcl,$(TOP_DIR)/handoff_$*.log,flow/top)
 	tclsh scripts/handoff_header.tcl $(TOP_DIR)/handoff_$*.sdc $@ "top constraints, mode $*" \
 	    "The reason for each exception is given in constraints/tlr_$*.sdc."
 
 # Netlists with and without physical cells
-$(HANDOFF_DIR)/tlr.v $(HANDOFF_DIR)/tlr_physical.v &: $(TOP_DIR)/15_finish.odb scripts/handoff_netlist.tcl
+$(HANDOFF_DIR)/tlr.v $(HANDOFF_DIR)/tlr_physical.v &: $(TOP_DIR)/16_finish.odb scripts/handoff_netlist.tcl
 	@mkdir -p $(@D)
-	STAGE=15_finish NETLIST=$(HANDOFF_DIR)/tlr.v PHYSICAL=$(HANDOFF_DIR)/tlr_physical.v \
+	STAGE=16_finish NETLIST=$(HANDOFF_DIR)/tlr.v PHYSICAL=$(HANDOFF_DIR)/tlr_physical.v \
 	    $(call layout,$(TOP_DIR),scripts/handoff_netlist.tcl,$(TOP_DIR)/handoff_netlist.log,flow/top)
 
-$(HANDOFF_DIR)/tlr_tile.v $(HANDOFF_DIR)/tlr_tile_physical.v &: $(TILE_DIR)/15_finish.odb scripts/handoff_netlist.tcl
+$(HANDOFF_DIR)/tlr_tile.v $(HANDOFF_DIR)/tlr_tile_physical.v &: $(TILE_DIR)/16_finish.odb scripts/handoff_netlist.tcl
 	@mkdir -p $(@D)
-	STAGE=15_finish NETLIST=$(HANDOFF_DIR)/tlr_tile.v PHYSICAL=$(HANDOFF_DIR)/tlr_tile_physical.v \
+	STAGE=16_finish NETLIST=$(HANDOFF_DIR)/tlr_tile.v PHYSICAL=$(HANDOFF_DIR)/tlr_tile_physical.v \
 	    $(call layout,$(TILE_DIR),scripts/handoff_netlist.tcl,$(TILE_DIR)/handoff_netlist.log,flow/tile)
 
 # Layouts (the top's with the sixteen tiles merged) and parasitics
@@ -402,11 +409,11 @@ $(HANDOFF_DIR)/tlr_tile.gds: $(TILE_DIR)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/tlr_$(corner).spef): $(TOP_DIR)/15_finish.odb
+$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/tlr_$(corner).spef): $(TOP_DIR)/16_finish.odb
 	@mkdir -p $(@D)
 	cp $(TOP_DIR)/final.spef $@
 
-$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/tlr_tile_$(corner).spef): $(TILE_DIR)/15_finish.odb
+$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/tlr_tile_$(corner).spef): $(TILE_DIR)/16_finish.odb
 	@mkdir -p $(@D)
 	cp $(TILE_DIR)/final.spef $@
 

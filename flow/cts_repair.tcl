@@ -25,7 +25,9 @@ repair_timing -hold -hold_margin 6 -max_buffer_percent 40
 # Repair can leave a cell whose output no longer reaches a load (an inverter
 # whose loads moved to its copy, a tie whose pins were remapped). Such cells
 # serve no function and are removed before routing, repeated until none is
-# left, since a removal can leave the cell ahead without loads.
+# left, since a removal can leave the cell ahead without loads. Spare cells
+# drive nothing by design: the spare flops are not dont_touch (the tree
+# builder stops at such a flop), so every spare_ name is skipped here.
 proc drives_nothing {inst} {
     set outputs 0
     foreach iterm [$inst getITerms] {
@@ -46,7 +48,10 @@ set found 1
 while {$found} {
     set found 0
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[[$inst getMaster] isBlock] || [$inst isDoNotTouch] || ![drives_nothing $inst]} {
+        if {[[$inst getMaster] isBlock] || [$inst isDoNotTouch] || [string match spare_* [$inst getName]]} {
+            continue
+        }
+        if {![drives_nothing $inst]} {
             continue
         }
         puts "removed [$inst getName] ([[$inst getMaster] getName]): its output drives nothing"

@@ -3,7 +3,7 @@
 # ============================================================================
 
 source flow/kit.tcl
-read_db $::env(BUILD_DIR)/8_place.odb
+read_db $::env(PREVIOUS)
 source $::env(FLOW_DIR)/timing.tcl
 
 # Every port keeps the buffer that placement gave it: its net is fixed for
@@ -39,7 +39,7 @@ check_placement
 # Reports
 # ----------------------------------------------------------------------------
 estimate_parasitics -placement
-set reports $::env(BUILD_DIR)/9_repair
+set reports $::env(BUILD_DIR)/10_repair
 report_worst_slack -max -digits 1                  > $reports.wns.txt
 report_tns -digits 1                              >> $reports.wns.txt
 report_checks -path_delay max -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $reports.paths.txt
@@ -48,6 +48,6 @@ report_design_area                                >> $reports.wns.txt
 
 # The sign-off, the checks and the pictures read the DEF, and the
 # equivalence check the netlist
-write_db      $::env(BUILD_DIR)/9_repair.odb
-write_def     $::env(BUILD_DIR)/9_repair.def
-write_verilog -remove_cells {TAPCELL_ASAP7_75t_L} $::env(BUILD_DIR)/9_repair.v
+write_db      $::env(BUILD_DIR)/10_repair.odb
+write_def     $::env(BUILD_DIR)/10_repair.def
+write_verilog -remove_cells {TAPCELL_ASAP7_75t_L} $::env(BUILD_DIR)/10_repair.v

@@ -3,7 +3,7 @@
 # ============================================================================
 
 source flow/kit.tcl
-read_db $::env(BUILD_DIR)/9_repair.odb
+read_db $::env(BUILD_DIR)/10_repair.odb
 source $::env(FLOW_DIR)/timing.tcl
 
 # ----------------------------------------------------------------------------
@@ -30,7 +30,7 @@ set ::clock_tree_built 1
 source $::env(FLOW_DIR)/timing.tcl
 estimate_parasitics -placement
 
-set reports $::env(BUILD_DIR)/10_cts
+set reports $::env(BUILD_DIR)/11_cts
 report_clock_latency -digits 1                    > $reports.clock.txt
 report_clock_skew -digits 1                      >> $reports.clock.txt
 report_worst_slack -max -digits 1                 > $reports.wns.txt
@@ -38,4 +38,4 @@ report_worst_slack -min -digits 1                >> $reports.wns.txt
 report_tns -digits 1                             >> $reports.wns.txt
 report_design_area                               >> $reports.wns.txt
 
-write_db $::env(BUILD_DIR)/10_cts.odb
+write_db $::env(BUILD_DIR)/11_cts.odb

@@ -11,7 +11,8 @@
 # shifted bit.
 
 source flow/kit.tcl
-read_db $::env(BUILD_DIR)/10_cts.odb
+source flow/scan_rule.tcl
+read_db $::env(BUILD_DIR)/11_cts.odb
 
 set block  [ord::get_db_block]
 set chains 4
@@ -75,7 +76,7 @@ set walk_order {}
 walk $clock_net
 
 set scan_flops [lmap inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {![is_chain_flop $inst]} continue
     set inst
 }]
 if {[llength $walk_order] != [llength $scan_flops]} {
@@ -223,4 +224,4 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     puts "restitch: chain $chain holds [llength $members] flops"
 }
 
-write_db $::env(BUILD_DIR)/11_restitch.odb
+write_db $::env(BUILD_DIR)/12_restitch.odb

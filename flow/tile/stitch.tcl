@@ -7,6 +7,7 @@
 # gives only QN, so each flop inverts the shifted bit.
 
 source flow/kit.tcl
+source flow/scan_rule.tcl
 read_db $::env(BUILD_DIR)/6_place_initial.odb
 
 set block  [ord::get_db_block]
@@ -19,7 +20,7 @@ set band   [expr {round(2.16 * $dbu)}]
 # ----------------------------------------------------------------------------
 set flops {}
 foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {![is_chain_flop $inst]} continue
     lassign [$inst getLocation] x y
     lappend flops [list $inst $x $y]
 }

@@ -8,6 +8,7 @@
 # tiles and are wired in the netlist.
 
 source flow/kit.tcl
+source flow/scan_rule.tcl
 read_db $::env(BUILD_DIR)/6_place_initial.odb
 
 set block [ord::get_db_block]
@@ -33,7 +34,7 @@ proc clock_port {net} {
 
 set flops [dict create clk {} aclk {}]
 foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {![is_chain_flop $inst]} continue
     set clock [clock_port [[$inst findITerm CLK] getNet]]
     if {![dict exists $flops $clock]} { error "stitch: [$inst getName] is clocked by '$clock'" }
     lassign [$inst getLocation] x y

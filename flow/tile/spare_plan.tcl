@@ -1,0 +1,63 @@
+# ============================================================================
+# spare_plan.tcl : where the tile's spare clusters stand
+# ============================================================================
+# A grid of 6 by 5 clusters over the core (13.3 by 13.4 um pitch), so that
+# every cell has a cluster within about 10 um, and five clusters with a
+# clock gate beside the control logic: the merge, the record queue (two),
+# the return and the FIFO's pointers (specification, section 16.3).
+
+set spare_reach 10.0
+
+proc anywhere {x0 y0 x1 y1} { return 1 }
+proc cover_kind {x y} { return {full anywhere} }
+
+# Centres of a unit's cells, split into parts along x
+proc unit_centres {pattern parts} {
+    set xs {}
+    foreach inst [$::block getInsts] {
+        if {![string match $pattern [$inst getName]]} continue
+        lassign [$inst getLocation] x y
+        lappend xs [list $x $y]
+    }
+    if {[llength $xs] == 0} {
+        error "spare plan: no cell matches $pattern"
+    }
+    set xs [lsort -integer -index 0 $xs]
+    set size [expr {[llength $xs] / $parts}]
+    set centres {}
+    for {set part 0} {$part < $parts} {incr part} {
+        set sx 0.0
+        set sy 0.0
+        set members [lrange $xs [expr {$part * $size}] [expr {($part + 1) * $size - 1}]]
+        foreach member $members {
+            lassign $member x y
+            set sx [expr {$sx + $x}]
+            set sy [expr {$sy + $y}]
+        }
+        lappend centres [list [expr {$sx / [llength $members] / $::dbu}] [expr {$sy / [llength $members] / $::dbu}]]
+    }
+    return $centres
+}
+
+proc spare_points {} {
+    set core [$::block getCoreArea]
+    set x0 [expr {[$core xMin] / double($::dbu)}]
+    set y0 [expr {[$core yMin] / double($::dbu)}]
+    set w  [expr {[$core dx] / double($::dbu)}]
+    set h  [expr {[$core dy] / double($::dbu)}]
+    set points {}
+    foreach i {0 1 2 3 4 5} {
+        foreach j {0 1 2 3 4} {
+            # The cluster's centre on the grid point: its left end half a
+            # cluster (about 3 um) to the left
+            lappend points [list [expr {$x0 + ($i + 0.5) * $w / 6 - 3.0}] [expr {$y0 + ($j + 0.5) * $h / 5}] full anywhere]
+        }
+    }
+    foreach {pattern parts} {u_merge.* 1 u_record_queue.* 2 u_return.* 1 u_fifo.*ptr* 1} {
+        foreach centre [unit_centres $pattern $parts] {
+            lassign $centre x y
+            lappend points [list [expr {$x - 3.0}] $y gated anywhere]
+        }
+    }
+    return $points
+}
