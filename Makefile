@@ -554,3 +554,104 @@ gate-fault: trace-runs
 	if grep -q 'FAIL enable always high' $(TRACE_DIR)/fault_gate/report.txt; then \
 	    echo "FAULT CAUGHT: the gate enable report fails on the gate tied open"; \
 	else echo "FAULT MISSED: the gate enable report found no constant gate"; exit 1; fi
+
+# ----------------------------------------------------------------------------
+# Metal-only fix
+# ----------------------------------------------------------------------------
+# make tile-fix PATCH=FILE (or top-fix) applies a patch ("Patches of metal-only fixes") to
+# the level's routed base with spare cells, routes only the changed nets
+# with every other wire held, splices their wiring into the base's DEF,
+# checks fill and wiring, extracts, and times at SS, TT and FF: the tile
+# alone and flat at the top, the top flat with its tiles. Hold that the fix
+# breaks is repaired with spare buffers, each round a further patch entry
+# applied from the base again. Then the GDS, the base's timing for the
+# comparison, the fix's record and its sign-off configuration are written.
+# Everything goes to build/fix_<level>. The base is read as it stands in
+# build/tlr_tile and build/tlr, and is never rebuilt from here.
+FIX_ROUNDS      := 4
+FIX_CORNERS     := SS TT FF
+
+# Hold margin of the repair, as in the flow's routed repair
+FIX_HOLD_MARGIN := 2
+
+fix_dir_tile    := $(BUILD)/fix_tlr_tile
+fix_dir_top     := $(BUILD)/fix_tlr
+fix_flow_tile   := flow/tile
+fix_flow_top    := flow/top
+fix_base_tile   := $(TILE_DIR)
+fix_base_top    := $(TOP_DIR)
+fix_lefs_tile   :=
+fix_lefs_top    := $(KIT_LEF)/fakeregfile_128x64.lef $(TILE_DIR)/tlr_tile.lef
+fix_config_tile := signoff/tlr_tile_fix.toml
+fix_config_top  := signoff/tlr_fix.toml
+
+# Timing views: name, tile folder, top folder (empty for the tile alone)
+fix_views_tile  := tile:FIX: flat:FIX:$(TOP_DIR)
+fix_views_top   := flat:$(TILE_DIR):FIX
+fix_repair_view_tile := tile
+fix_repair_view_top  := flat
+
+FIX_DIR  = $(fix_dir_$(FIX))
+FIX_FLOW = $(fix_flow_$(FIX))
+FIX_BASE = $(fix_base_$(FIX))
+
+# $(call fix_session,SCRIPT,LOG_NAME): one session of the fix stage
+fix_session = EXTRA_LEFS="$(fix_lefs_$(FIX))" $(call layout,$(FIX_DIR),$(1),$(FIX_DIR)/$(2).log,$(FIX_FLOW))
+
+# $(call fix_timing,SIDE): every view at every corner, SIDE fix or base. A
+# view's FIX stands for the fix's folder, or on the base's side for the
+# level's base folder.
+define fix_timing
+	fix=$$([ $(1) = fix ] && echo $(FIX_DIR) || echo $(FIX_BASE)); \
+	for view in $(fix_views_$(FIX)); do for corner in $(FIX_CORNERS); do \
+	    name=$${view%%:*}; rest=$${view#*:}; tile=$${rest%%:*}; top=$${rest#*:}; \
+	    tile=$${tile/FIX/$$fix}; top=$${top/FIX/$$fix}; out=$(FIX_DIR)/timing/$(1)_$${name}_$$corner; \
+	    ( if [ -n "$$top" ]; then export TOP_NETLIST=$$top/final.v TOP_SPEF=$$top/final.spef; fi; \
+	      CORNER=$$corner OUT=$$out CHANGED=$(FIX_DIR)/changed_nets.txt \
+	      CHANGED_IN=$$([ $(FIX) = tile ] && echo tiles || echo top) \
+	      TILE_NETLIST=$$tile/final.v TILE_SPEF=$$tile/final.spef \
+	      $(call layout,$(FIX_DIR),flow/fix/timing.tcl,$$out.log,$(FIX_FLOW)) ) || exit 1; \
+	done; done
+endef
+
+.PHONY: tile-fix top-fix fix-level fix-round fix-base-timing
+
+tile-fix:
+	$(MAKE) --no-print-directory fix-level FIX=tile PATCH=$(PATCH)
+
+top-fix:
+	$(MAKE) --no-print-directory fix-level FIX=top PATCH=$(PATCH)
+
+fix-level:
+	@test -f "$(PATCH)" || { echo "fix: name a patch file, as make $(FIX)-fix PATCH=eco/NAME.patch"; exit 1; }
+	rm -rf $(FIX_DIR) && mkdir -p $(FIX_DIR)/timing
+	cp $(PATCH) $(FIX_DIR)/patch.txt
+	: > $(FIX_DIR)/repair.patch
+	@round=1; while true; do \
+	    $(MAKE) --no-print-directory fix-round FIX=$(FIX) || exit 1; \
+	    python3 flow/fix/repair.py $(FIX_DIR)/timing/fix_$(fix_repair_view_$(FIX)) $$round $(FIX_HOLD_MARGIN) $(FIX) \
+	        $(FIX_CORNERS) > $(FIX_DIR)/repair_$$round.patch; status=$$?; \
+	    [ $$status -eq 3 ] && break; \
+	    [ $$status -eq 0 ] || { echo "fix: hold repair failed in round $$round"; exit 1; }; \
+	    [ $$round -lt $(FIX_ROUNDS) ] || { echo "fix: hold still short after $(FIX_ROUNDS) rounds"; exit 1; }; \
+	    cat $(FIX_DIR)/repair_$$round.patch >> $(FIX_DIR)/repair.patch; \
+	    round=$$((round + 1)); \
+	done
+	$(MAKE) --no-print-directory fix-base-timing FIX=$(FIX)
+	$(if $(filter tile,$(FIX)),$(call stream,$(FIX_DIR),tlr_tile,$(KIT_LEFS),$(KIT_GDS),),$(call stream,$(FIX_DIR),tlr,$(KIT_LEFS) $(fix_lefs_top),$(KIT_GDS) $(TILE_DIR)/final.gds,fakeregfile.*))
+	python3 scripts/fix_config.py $(fix_config_$(FIX)) $(FIX_DIR) $(FIX_BASE)/final.def $(FIX_DIR)/changed_nets.txt \
+	    > $(FIX_DIR)/signoff.toml
+	python3 flow/fix/record.py $(FIX_DIR) $(FIX_BASE)/final.def "$(fix_views_$(FIX))" $(FIX_CORNERS) | tee $(FIX_DIR)/record.txt
+
+# One round: patch, route, splice, checks and extraction, timing
+fix-round:
+	BASE=$(FIX_BASE)/16_finish.odb PATCH_FILES="$(FIX_DIR)/patch.txt $(FIX_DIR)/repair.patch" \
+	    $(call fix_session,flow/fix/patch.tcl,patch)
+	$(call fix_session,flow/fix/route.tcl,route)
+	python3 flow/fix/splice.py $(FIX_DIR)/patched.def $(FIX_DIR)/routed.def $(FIX_DIR)/changed_nets.txt $(FIX_DIR)/final.def
+	$(call fix_session,flow/fix/finish.tcl,finish)
+	$(call fix_timing,fix)
+
+# The base timed as the fix is, with the fix's changed nets marked
+fix-base-timing:
+	$(call fix_timing,base)
