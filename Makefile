@@ -655,3 +655,37 @@ fix-round:
 # The base timed as the fix is, with the fix's changed nets marked
 fix-base-timing:
 	$(call fix_timing,base)
+
+# Sign-off of a fix in its own configuration, which holds the level's
+# locked limits and freezes the base: the frozen check and the goals alone
+# (fix-check), or every check (fix-signoff)
+.PHONY: tile-fix-check top-fix-check tile-fix-signoff top-fix-signoff
+
+tile-fix-check top-fix-check: %-fix-check:
+	signoff run $(fix_dir_$*)/signoff.toml --only frozen,goals --out $(BUILD)/signoff/fix_$*_frozen -j 4
+
+tile-fix-signoff top-fix-signoff: %-fix-signoff:
+	signoff run $(fix_dir_$*)/signoff.toml -j 4 --out $(BUILD)/signoff/fix_$*
+
+# Qualification trials of the stage, not released (design review M-4)
+.PHONY: trial-tile trial-top
+
+trial-tile:
+	$(MAKE) --no-print-directory tile-fix PATCH=eco/trial_tile.patch
+	$(MAKE) --no-print-directory tile-fix-signoff
+
+trial-top:
+	$(MAKE) --no-print-directory top-fix PATCH=eco/trial_top.patch
+	$(MAKE) --no-print-directory top-fix-signoff
+
+# The check that every net outside the patch reads as in the base must fail
+# on a copy of the fix's DEF with one such wire moved one track.
+.PHONY: tile-fix-fault top-fix-fault
+
+tile-fix-fault top-fix-fault: %-fix-fault:
+	python3 tests/faults/move_fix_wire.py $(fix_dir_$*)/final.def $(fix_dir_$*)/changed_nets.txt $(fix_dir_$*)/fault.def
+	@python3 flow/fix/untouched.py $(fix_base_$*)/final.def $(fix_dir_$*)/fault.def $(fix_dir_$*)/changed_nets.txt \
+	    > $(fix_dir_$*)/fault.txt; status=$$?; cat $(fix_dir_$*)/fault.txt; \
+	if [ $$status -ne 0 ] && grep -q ': FAIL, such as' $(fix_dir_$*)/fault.txt; then \
+	    echo "FAULT CAUGHT: the untouched-net check fails on the moved wire"; \
+	else echo "FAULT MISSED: the untouched-net check passed on the moved wire"; exit 1; fi

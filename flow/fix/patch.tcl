@@ -2,7 +2,7 @@
 # patch.tcl : a metal-only patch applied to the routed database
 # ============================================================================
 # The patch format is given in "Patches of metal-only fixes", section 1:
-#   spare   ALIAS FUNCTION    the nearest free spare of FUNCTION, named ALIAS
+#   spare   ALIAS FUNCTION    the nearest free spare of FUNCTION (or of A|B), named ALIAS
 #   net     NET               a new net
 #   connect PIN NET           PIN (INSTANCE/PIN or ALIAS/PIN) leaves its net for NET
 #   break   PIN               PIN leaves its net
@@ -182,26 +182,29 @@ proc cost {inst nets} {
     return $total
 }
 
+# FUNCTION may name alternatives, as buf2|buf4: the nearest of any is taken.
 for {set pass 0} {$pass <= [dict size $function_of]} {incr pass} {
-    dict for {alias function} $function_of {
+    dict for {alias functions} $function_of {
         if {[dict exists $chosen $alias]} continue
         set nets [net_points $alias]
         if {![llength $nets]} continue
-        if {![dict exists $free $function] || ![llength [dict get $free $function]]} {
-            error "patch: no free spare of function $function left for $alias"
-        }
         set best {}
         set best_cost {}
-        foreach inst [dict get $free $function] {
-            set c [cost $inst $nets]
-            if {$best_cost eq {} || $c < $best_cost} {
-                set best $inst
-                set best_cost $c
+        foreach function [split $functions |] {
+            if {![dict exists $free $function]} continue
+            foreach inst [dict get $free $function] {
+                set c [cost $inst $nets]
+                if {$best_cost eq {} || $c < $best_cost} {
+                    set best $inst
+                    set best_function $function
+                    set best_cost $c
+                }
             }
         }
-        dict set free $function [lsearch -all -inline -not -exact [dict get $free $function] $best]
+        if {$best eq {}} { error "patch: no free spare of function $functions left for $alias" }
+        dict set free $best_function [lsearch -all -inline -not -exact [dict get $free $best_function] $best]
         dict set chosen $alias $best
-        note [format "spare %s %s = %s, %.2f um to its %d nets" $alias $function [$best getName] \
+        note [format "spare %s %s = %s, %.2f um to its %d nets" $alias $best_function [$best getName] \
             [expr {$best_cost / double([$block getDbUnitsPerMicron])}] [llength $nets]]
     }
 }
@@ -293,11 +296,18 @@ foreach command $commands {
 # ----------------------------------------------------------------------------
 # Wiring of the changed nets
 # ----------------------------------------------------------------------------
+# A net left without pins is removed; it still counts as changed.
 foreach name $changed {
     set net [find_net $name]
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    note [format "net %s: %d pins, wiring removed" $name [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]]
+    set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+    if {$pins == 0} {
+        odb::dbNet_destroy $net
+        note "net $name: no pins left, removed"
+    } else {
+        note "net $name: $pins pins, wiring removed"
+    }
 }
 set list [open $out/changed_nets.txt w]
 puts $list [join $changed \n]

@@ -5,7 +5,8 @@
 # Usage: record.py FIX_DIR BASE_DEF VIEWS CORNER...
 # Prints the spares taken and gates retired (applied.txt), the cells whose
 # pins moved and the nets rerouted (the changed nets' entries in the base
-# and final DEF), the layers that their old and new wiring lies on, and for
+# and final DEF), the layers that their old and new wiring lies on, whether
+# every other net reads as in the base (untouched.py), and for
 # each timing view (VIEWS as the Makefile gives them) the worst slack of
 # base and fix and the largest change on untouched endpoints.
 
@@ -15,6 +16,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from compare import table  # noqa: E402
+from untouched import untouched_line  # noqa: E402
 
 ENTRY = re.compile(r"^\s+- (\S+)")
 PIN = re.compile(r"\( (\S+) (\S+) \)")
@@ -88,17 +90,18 @@ fix = net_entries(f"{fix_dir}/final.def", set(changed))
 moved = set()
 for name in changed:
     before = pins(base.get(name, []))
-    after = pins(fix[name])
+    after = pins(fix.get(name, []))
     moved |= {inst for inst, _ in before ^ after}
 used_layers = set()
 for name in changed:
-    used_layers |= layers(base.get(name, [])) | layers(fix[name])
+    used_layers |= layers(base.get(name, [])) | layers(fix.get(name, []))
 
 print()
 print("2. Cells, nets and layers")
 print(f"   cells reconnected  {len(moved)}: {' '.join(sorted(moved))}")
 print(f"   nets rerouted      {len(changed)}: {' '.join(changed)}")
 print(f"   layers changed     {' '.join(sorted(used_layers, key=lambda layer: (layer[0] != 'M', layer)))}")
+print(f"   other nets         {untouched_line(base_def, f'{fix_dir}/final.def', set(changed))[0]}")
 
 # ----------------------------------------------------------------------------
 # Timing

@@ -7,7 +7,7 @@
 # its NETS section, which are taken from ROUTED_DEF, and the via
 # definitions that the router added, which join its VIAS section. A changed
 # net that the router left without wiring, or a via name defined two ways,
-# is an error.
+# is an error. A changed net that neither DEF has was removed by the patch.
 
 import re
 import sys
@@ -59,9 +59,14 @@ patched_nets, net_order = entries(patched, net_start, net_end)
 routed_start, routed_end = section(routed, "NETS")
 routed_nets, _ = entries(routed, routed_start, routed_end)
 
+removed = 0
 for name in changed:
     if name not in patched_nets:
-        raise SystemExit(f"splice: changed net {name} is not in {patched_path}")
+        # The patch removed a net that it left without pins
+        if name in routed_nets:
+            raise SystemExit(f"splice: changed net {name} is routed but not in {patched_path}")
+        removed += 1
+        continue
     if name not in routed_nets:
         raise SystemExit(f"splice: changed net {name} is not a routed net of {routed_path}")
     new = routed_nets[name]
@@ -103,4 +108,5 @@ via_lines.append(patched[via_end])
 out = patched[:via_start] + via_lines + patched[via_end + 1:net_start] + net_lines + patched[net_end + 1:]
 with open(out_path, "w") as f:
     f.write("\n".join(out))
-print(f"splice: {len(changed)} nets spliced, {len(added)} vias added{': ' + ' '.join(added) if added else ''}")
+print(f"splice: {len(changed) - removed} nets spliced, {removed} removed, {len(added)} vias added"
+      f"{': ' + ' '.join(added) if added else ''}")
