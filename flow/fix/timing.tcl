@@ -1,12 +1,11 @@
 # ============================================================================
 # timing.tcl : slack of every endpoint at one corner, tile or flat top
 # ============================================================================
-# CORNER names the corner. The tile is timed alone from TILE_NETLIST and
-# TILE_SPEF; with TOP_NETLIST and TOP_SPEF the top is timed flat with its
-# sixteen tiles, loaded as scripts/flat_timing.tcl loads them. OUT is the
-# prefix of the files written. Endpoints that the patch reaches (CHANGED,
-# its nets) are listed apart, so that the comparison with the base can
-# leave them out.
+# The tile is timed alone from TILE_NETLIST and TILE_SPEF; given TOP_NETLIST
+# and TOP_SPEF, the top is timed flat with its sixteen tiles, loaded as
+# scripts/flat_timing.tcl loads them. Endpoints that the changed nets reach
+# (CHANGED, nets of the tile or the top as CHANGED_IN says) are listed
+# apart, so that the comparison with the base can leave them out.
 
 set out $::env(OUT)
 
@@ -39,7 +38,10 @@ set summary [open $out.summary.txt w]
 foreach {check side} {setup max hold min} {
     with_output_to_variable worst { report_worst_slack -$side -digits 2 }
     with_output_to_variable total { report_tns -$side -digits 2 }
-    puts $summary [format "%-5s %s, %s" $check [string trim $worst] [string trim $total]]
+    # The captured text may hold the timer's warnings too
+    set worst [lsearch -inline -regexp [split $worst \n] {^worst}]
+    set total [lsearch -inline -regexp [split $total \n] {^tns}]
+    puts $summary [format "%-5s %s, %s" $check $worst $total]
 }
 
 # The SDC counts port budgets from the register nearest the mean clock
