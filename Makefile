@@ -689,3 +689,15 @@ tile-fix-fault top-fix-fault: %-fix-fault:
 	if [ $$status -ne 0 ] && grep -q ': FAIL, such as' $(fix_dir_$*)/fault.txt; then \
 	    echo "FAULT CAUGHT: the untouched-net check fails on the moved wire"; \
 	else echo "FAULT MISSED: the untouched-net check passed on the moved wire"; exit 1; fi
+
+# The base's sign-off slack (its own configuration, slack alone) beside the
+# fix's sign-off run, on the endpoints that the patch does not reach
+fix_signoff_base_tile := signoff/tlr_tile.toml
+fix_signoff_base_top  := signoff/tlr.toml
+
+.PHONY: tile-fix-compare top-fix-compare
+
+tile-fix-compare top-fix-compare: %-fix-compare:
+	signoff run $(fix_signoff_base_$*) --only slack --out $(BUILD)/signoff/fix_$*_base_slack -j 4
+	python3 flow/fix/signoff_compare.py $(BUILD)/signoff/fix_$*_base_slack $(BUILD)/signoff/fix_$* \
+	    $(fix_dir_$*)/timing/fix_$(fix_repair_view_$*) func $(FIX_CORNERS) | tee $(fix_dir_$*)/signoff_compare.txt
