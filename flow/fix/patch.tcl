@@ -26,9 +26,9 @@ proc note {text} {
 # Read the patch
 # ----------------------------------------------------------------------------
 set commands {}
-set number 0
 foreach file $::env(PATCH_FILES) {
     set channel [open $file]
+    set number 0
     foreach line [split [read $channel] \n] {
         incr number
         regsub {#.*$} $line {} line
@@ -37,7 +37,7 @@ foreach file $::env(PATCH_FILES) {
         set arity [dict create spare 3 net 2 connect 3 break 2 tie 3 retire 2]
         set verb [lindex $words 0]
         if {![dict exists $arity $verb] || [llength $words] != [dict get $arity $verb]} {
-            error "patch: $file: cannot read '$line'"
+            error "patch: $file line $number: cannot read '$line'"
         }
         lappend commands $words
     }
