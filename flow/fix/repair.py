@@ -12,7 +12,8 @@
 #
 # Exit status: 0 with entries printed, 3 when every endpoint meets the
 # margin, 1 when an endpoint is short and can't take a buffer (an output
-# port, or too little setup slack at SS).
+# port, or too little setup slack at SS), or when an endpoint that the
+# patch reaches misses setup.
 
 import os
 import sys
@@ -41,6 +42,19 @@ for corner in corners:
             continue
         if slack < margin and (pin not in short or slack < short[pin][1]):
             short[pin] = (net, slack, corner)
+
+# Setup is not repaired: an endpoint that the patch reaches and that misses
+# setup at any corner fails the fix.
+late = []
+for corner in corners:
+    reached = {line.strip() for line in open(f"{prefix}_{corner}.touched.txt") if line.strip()}
+    for pin, slack in slacks(f"{prefix}_{corner}.setup.txt").items():
+        if pin in reached and slack < 0:
+            late.append(f"{pin}: setup {slack:+.2f} ps at {corner}")
+if late:
+    for reason in late[:10]:
+        print(f"repair: the patch misses setup at {reason}", file=sys.stderr)
+    sys.exit(1)
 
 if not short:
     print(f"repair: every endpoint meets {margin} ps of hold", file=sys.stderr)
