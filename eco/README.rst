@@ -65,5 +65,6 @@ A NOR2 of the record queue's count rebuilt from a spare::
 The stage times the fix at SS, TT and FF. An endpoint whose hold slack is
 under 2 ps at any corner gets a spare ``buf2`` or ``buf4`` ahead of it, written as
 further commands to ``repair.patch`` in the fix's folder, and the fix is
-made again from the base with both patches. Setup is not repaired: a fix
-that misses setup fails the stage, and its patch must be changed.
+made again from the base with both patches. Setup is not repaired: an
+endpoint that the patch reaches and that misses setup at any corner fails
+the stage, and the patch must be changed.
