@@ -3,7 +3,7 @@
 # ============================================================================
 # Clusters of spare gates stand on a regular grid over the level's cell area,
 # with more beside the control logic, as the specification sets them
-# (section 16). The level's spare_plan.tcl gives the grid, the extra
+# (section 12). The level's spare_plan.tcl gives the grid, the extra
 # clusters and where each kind of cluster may stand. Every spare input is
 # tied to its cluster's tie cells, every output is left open, and the clock
 # pin of each spare flop and clock gate is tied low, so that no spare is on
@@ -23,7 +23,12 @@ set db    [ord::get_db]
 # Cluster contents
 # ----------------------------------------------------------------------------
 # Function name, cell, and the tie of its inputs (hi or lo). Clock, data and
-# scan pins of the flop and the clock gate are tied low.
+# scan pins of the flop and the clock gate are tied low. The mix follows the
+# project's own changes and the netlists' cell use (specification, section
+# 12.1): inverters and buffers of two strengths and a delay cell for hold
+# fixes, the simple gates, XOR2 (used twice as often as XNOR2), a majority
+# cell for counters, one scan flop, and a clock gate in the clusters beside
+# the control logic.
 set spare_cells {
     tiehi  TIEHIx1_ASAP7_75t_L  -
     tielo  TIELOx1_ASAP7_75t_L  -
@@ -31,19 +36,20 @@ set spare_cells {
     inv4   INVx4_ASAP7_75t_L    lo
     buf2   BUFx2_ASAP7_75t_L    lo
     buf4   BUFx4_ASAP7_75t_L    lo
+    dly    HB1xp67_ASAP7_75t_L  lo
     nand2  NAND2x1_ASAP7_75t_L  hi
     nor2   NOR2x1_ASAP7_75t_L   lo
     aoi22  AOI22x1_ASAP7_75t_L  hi
     oai22  OAI22x1_ASAP7_75t_L  lo
-    xnor2  XNOR2x1_ASAP7_75t_L  lo
+    xor2   XOR2x1_ASAP7_75t_L   lo
     maj    MAJx2_ASAP7_75t_L    hi
     dff    SDFHx1_ASAP7_75t_L   lo
     icg    ICGx1_ASAP7_75t_L    lo
 }
 set kinds {
-    full    {tiehi tielo inv2 inv4 buf2 buf4 nand2 nor2 aoi22 oai22 xnor2 maj dff}
-    gated   {tiehi tielo inv2 inv4 buf2 buf4 nand2 nor2 aoi22 oai22 xnor2 maj dff icg}
-    channel {tiehi tielo inv2 inv4 buf2 buf4}
+    full    {tiehi tielo inv2 inv4 buf2 buf4 dly nand2 nor2 aoi22 oai22 xor2 maj dff}
+    gated   {tiehi tielo inv2 inv4 buf2 buf4 dly nand2 nor2 aoi22 oai22 xor2 maj dff icg}
+    channel {tiehi tielo inv2 inv4 buf2 buf4 dly}
 }
 foreach {function cell tie} $spare_cells {
     set cell_of($function) $cell

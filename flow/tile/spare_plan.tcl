@@ -1,12 +1,14 @@
 # ============================================================================
 # spare_plan.tcl : where the tile's spare clusters stand
 # ============================================================================
-# A grid of 6 by 5 clusters over the core (13.3 by 13.4 um pitch), so that
-# every cell has a cluster within about 10 um, and five clusters with a
-# clock gate beside the control logic: the merge, the record queue (two),
-# the return and the FIFO's pointers (specification, section 16.3).
+# A grid of 5 by 5 clusters over the core (16.0 by 13.4 um pitch), so that
+# every cell has a cluster within about 10 um (10.4 um from a core corner
+# to the nearest grid point; the stage's cover holds 10.5 um), and five
+# clusters with a clock gate beside the control logic: the merge, the
+# record queue (two), the return and the FIFO's pointers (specification,
+# section 12.3).
 
-set spare_reach 10.0
+set spare_reach 10.5
 
 proc anywhere {x0 y0 x1 y1} { return 1 }
 proc cover_kind {x y} { return {full anywhere} }
@@ -46,11 +48,11 @@ proc spare_points {} {
     set w  [expr {[$core dx] / double($::dbu)}]
     set h  [expr {[$core dy] / double($::dbu)}]
     set points {}
-    foreach i {0 1 2 3 4 5} {
+    foreach i {0 1 2 3 4} {
         foreach j {0 1 2 3 4} {
             # The cluster's centre on the grid point: its left end half a
             # cluster (about 3 um) to the left
-            lappend points [list [expr {$x0 + ($i + 0.5) * $w / 6 - 3.0}] [expr {$y0 + ($j + 0.5) * $h / 5}] full anywhere]
+            lappend points [list [expr {$x0 + ($i + 0.5) * $w / 5 - 3.0}] [expr {$y0 + ($j + 0.5) * $h / 5}] full anywhere]
         }
     }
     foreach {pattern parts} {u_merge.* 1 u_record_queue.* 2 u_return.* 1 u_fifo.*ptr* 1} {

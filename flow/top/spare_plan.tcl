@@ -6,7 +6,7 @@
 # its configuration, the input, admission and dispatch (two). The channels
 # between the tiles hold no datapath flop, so their clusters hold only
 # inverters, buffers and ties; they are added where a cell is still more
-# than 20 um from a cluster (specification, section 16.3).
+# than 20 um from a cluster (specification, section 12.3).
 
 set spare_reach 20.0
 
