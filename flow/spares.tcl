@@ -242,9 +242,12 @@ foreach point [spare_points] {
 # ----------------------------------------------------------------------------
 # Cover
 # ----------------------------------------------------------------------------
-# Where a placed cell is still farther than the plan's reach from every
-# cluster (the channels at the top), a cluster of the kind that the plan
-# allows there is added at that cell, until every cell has one in reach.
+# Where a placed cell, or a point where a cell may yet stand, is still
+# farther than the plan's reach from every cluster, a cluster of the kind
+# that the plan allows there is added at that point, until every one has a
+# cluster in reach. The points lie on a 5 um lattice over the rows outside
+# blocks: the tree and repair put cells in the top's channels after this
+# stage (28 of them stood beyond 20 um when only placed cells counted).
 set core_cells {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -252,6 +255,35 @@ foreach inst [$block getInsts] {
     if {[string match TAPCELL* [$master getName]]} continue
     lassign [$inst getLocation] ix iy
     lappend core_cells [list $ix $iy]
+}
+
+# Lattice points over the rows, outside blocks and hard blockages
+set lattice [expr {round(5.0 * $dbu)}]
+set block_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend block_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} continue
+    set box [$blockage getBBox]
+    lappend block_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set core [$block getCoreArea]
+for {set ly [expr {[$core yMin] + $lattice / 2}]} {$ly < [$core yMax]} {incr ly $lattice} {
+    for {set lx [expr {[$core xMin] + $lattice / 2}]} {$lx < [$core xMax]} {incr lx $lattice} {
+        set inside 0
+        foreach box $block_boxes {
+            lassign $box a0 b0 a1 b1
+            if {$lx >= $a0 && $lx <= $a1 && $ly >= $b0 && $ly <= $b1} {
+                set inside 1
+                break
+            }
+        }
+        if {!$inside} { lappend core_cells [list $lx $ly] }
+    }
 }
 
 proc distances {cells centres} {
@@ -271,7 +303,8 @@ proc distances {cells centres} {
 
 set reach [expr {$spare_reach * $dbu}]
 set nearest [distances $core_cells $centres]
-for {set round 0} {$round < 200} {incr round} {
+set covered 0
+for {set round 0} {$round < 400} {incr round} {
     set worst -1
     set worst_d 0
     set i 0
@@ -282,13 +315,16 @@ for {set round 0} {$round < 200} {incr round} {
         }
         incr i
     }
-    if {$worst_d <= $reach} break
+    if {$worst_d <= $reach} {
+        set covered 1
+        break
+    }
     lassign [lindex $core_cells $worst] x y
     lassign [cover_kind [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] kind allowed
     set before [llength $placed_spares]
     add_cluster $x $y $kind $allowed
     if {[llength $placed_spares] == $before} {
-        error "spares: no cluster fits near the cell at ([expr {$x / double($dbu)}], [expr {$y / double($dbu)}])"
+        error "spares: no cluster fits near the point at ([expr {$x / double($dbu)}], [expr {$y / double($dbu)}])"
     }
     set centre [lindex $centres end]
     set updated {}
@@ -298,6 +334,9 @@ for {set round 0} {$round < 200} {incr round} {
         lappend updated [expr {min($d, hypot($ix - $cx, $iy - $cy))}]
     }
     set nearest $updated
+}
+if {!$covered} {
+    error "spares: 400 clusters added and a point is still beyond the reach"
 }
 
 global_connect

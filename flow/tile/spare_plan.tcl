@@ -13,30 +13,39 @@ set spare_reach 10.5
 proc anywhere {x0 y0 x1 y1} { return 1 }
 proc cover_kind {x y} { return {full anywhere} }
 
-# Centres of a unit's cells, split into parts along x
+# Where a unit's cells stand densest: its cells, split into parts along x,
+# are counted in 4 um bins, and each part's fullest bin gives a point. A
+# centroid can fall among another unit's cells.
 proc unit_centres {pattern parts} {
-    set xs {}
+    set cells {}
     foreach inst [$::block getInsts] {
         if {![string match $pattern [$inst getName]]} continue
         lassign [$inst getLocation] x y
-        lappend xs [list $x $y]
+        lappend cells [list $x $y]
     }
-    if {[llength $xs] == 0} {
+    if {[llength $cells] == 0} {
         error "spare plan: no cell matches $pattern"
     }
-    set xs [lsort -integer -index 0 $xs]
-    set size [expr {[llength $xs] / $parts}]
+    set cells [lsort -integer -index 0 $cells]
+    set size [expr {[llength $cells] / $parts}]
+    set bin  [expr {4.0 * $::dbu}]
     set centres {}
     for {set part 0} {$part < $parts} {incr part} {
-        set sx 0.0
-        set sy 0.0
-        set members [lrange $xs [expr {$part * $size}] [expr {($part + 1) * $size - 1}]]
-        foreach member $members {
-            lassign $member x y
-            set sx [expr {$sx + $x}]
-            set sy [expr {$sy + $y}]
+        set counts [dict create]
+        foreach cell [lrange $cells [expr {$part * $size}] [expr {($part + 1) * $size - 1}]] {
+            lassign $cell x y
+            dict incr counts "[expr {int($x / $bin)}] [expr {int($y / $bin)}]"
         }
-        lappend centres [list [expr {$sx / [llength $members] / $::dbu}] [expr {$sy / [llength $members] / $::dbu}]]
+        set best {}
+        set best_count 0
+        dict for {key count} $counts {
+            if {$count > $best_count} {
+                set best $key
+                set best_count $count
+            }
+        }
+        lassign $best bx by
+        lappend centres [list [expr {($bx + 0.5) * $bin / $::dbu}] [expr {($by + 0.5) * $bin / $::dbu}]]
     }
     return $centres
 }

@@ -1,12 +1,13 @@
 # ============================================================================
 # spare_plan.tcl : where the top's spare clusters stand
 # ============================================================================
-# Full clusters on a grid of 20 by 2 over the strip (18.2 by 24.8 um pitch)
+# Full clusters on a grid of 14 by 2 over the strip (26.0 by 24.8 um pitch)
 # and six with a clock gate beside the control logic: the AXI slave and
 # its configuration, the input, admission and dispatch (two). The channels
 # between the tiles hold no datapath flop, so their clusters hold only
-# inverters, buffers and ties; they are added where a cell is still more
-# than 20 um from a cluster (specification, section 12.3).
+# inverters, buffers, a delay cell and ties; the stage adds them wherever a
+# cell, or a point of the rows outside the tiles, is still more than 20 um
+# from a cluster (specification, section 12.3).
 
 set spare_reach 20.0
 
@@ -26,30 +27,39 @@ proc cover_kind {x y} {
     return {channel in_channel}
 }
 
-# Centres of a unit's cells, split into parts along x
+# Where a unit's cells stand densest: its cells, split into parts along x,
+# are counted in 4 um bins, and each part's fullest bin gives a point. A
+# centroid can fall among another unit's cells.
 proc unit_centres {pattern parts} {
-    set xs {}
+    set cells {}
     foreach inst [$::block getInsts] {
         if {![string match $pattern [$inst getName]]} continue
         lassign [$inst getLocation] x y
-        lappend xs [list $x $y]
+        lappend cells [list $x $y]
     }
-    if {[llength $xs] == 0} {
+    if {[llength $cells] == 0} {
         error "spare plan: no cell matches $pattern"
     }
-    set xs [lsort -integer -index 0 $xs]
-    set size [expr {[llength $xs] / $parts}]
+    set cells [lsort -integer -index 0 $cells]
+    set size [expr {[llength $cells] / $parts}]
+    set bin  [expr {4.0 * $::dbu}]
     set centres {}
     for {set part 0} {$part < $parts} {incr part} {
-        set sx 0.0
-        set sy 0.0
-        set members [lrange $xs [expr {$part * $size}] [expr {($part + 1) * $size - 1}]]
-        foreach member $members {
-            lassign $member x y
-            set sx [expr {$sx + $x}]
-            set sy [expr {$sy + $y}]
+        set counts [dict create]
+        foreach cell [lrange $cells [expr {$part * $size}] [expr {($part + 1) * $size - 1}]] {
+            lassign $cell x y
+            dict incr counts "[expr {int($x / $bin)}] [expr {int($y / $bin)}]"
         }
-        lappend centres [list [expr {$sx / [llength $members] / $::dbu}] [expr {$sy / [llength $members] / $::dbu}]]
+        set best {}
+        set best_count 0
+        dict for {key count} $counts {
+            if {$count > $best_count} {
+                set best $key
+                set best_count $count
+            }
+        }
+        lassign $best bx by
+        lappend centres [list [expr {($bx + 0.5) * $bin / $::dbu}] [expr {($by + 0.5) * $bin / $::dbu}]]
     }
     return $centres
 }
@@ -61,9 +71,9 @@ proc spare_points {} {
     set w  [expr {[$core dx] / double($::dbu)}]
     set h  [expr {([strip_top] - [$core yMin]) / double($::dbu)}]
     set points {}
-    for {set i 0} {$i < 20} {incr i} {
+    for {set i 0} {$i < 14} {incr i} {
         foreach j {0 1} {
-            lappend points [list [expr {$x0 + ($i + 0.5) * $w / 20 - 3.0}] [expr {$y0 + ($j + 0.5) * $h / 2}] full in_strip]
+            lappend points [list [expr {$x0 + ($i + 0.5) * $w / 14 - 3.0}] [expr {$y0 + ($j + 0.5) * $h / 2}] full in_strip]
         }
     }
     foreach {pattern parts} {u_axi.* 1 u_setup.* 1 u_in.* 1 u_admit.* 1 u_disp.* 2} {
