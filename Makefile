@@ -248,6 +248,43 @@ scan-test: $(SCAN_TOP) $(SCAN_TILE) $(SCAN_TOP_PLAN) $(SCAN_TILE_PLAN)
 	fi
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# A level's spare list holds every spare cell of one of its databases with
+# its location and connections. The spare stage's list is the spare
+# report's reference, and the routed level's list goes to the hand-off.
+# spare-report judges both routed levels against their spare stages' lists
+# and prints each level's summary and faults.
+SPARE_DIR := $(BUILD)/spares
+
+$(TILE_DIR)/%.spare_list.txt: $(TILE_DIR)/%.odb scripts/spare_list.tcl
+	DATABASE=$< OUT=$@ $(call layout,$(TILE_DIR),scripts/spare_list.tcl,$(TILE_DIR)/$*.spare_list.log,flow/tile)
+
+$(TOP_DIR)/%.spare_list.txt: $(TOP_DIR)/%.odb scripts/spare_list.tcl
+	DATABASE=$< OUT=$@ $(call layout,$(TOP_DIR),scripts/spare_list.tcl,$(TOP_DIR)/$*.spare_list.log,flow/top)
+
+# $(call spare_run,LEVEL_DIR,FLOW_DIR,DATABASE,REPORT): the report's shell
+# commands; they print its summary and faults and set failed=1 unless it
+# exits 0 with SPARES PASS
+spare_run = rm -f $(4); \
+	DATABASE=$(3) REFERENCE=$(1)/9_spares.spare_list.txt REPORT=$(4) \
+	    $(call layout,$(1),scripts/spare_report.tcl,$(basename $(4)).log,$(2)); status=$$?; \
+	grep -E '^(SPARES|FAIL) ' $(4) 2>/dev/null; \
+	if [ $$status -ne 0 ] || ! grep -q '^SPARES PASS' $(4) 2>/dev/null; then \
+	    failed=1; grep -q '^SPARES ' $(4) 2>/dev/null || \
+	        echo "SPARES FAIL $(3): no verdict, exit $$status (see $(basename $(4)).log)"; \
+	fi
+
+.PHONY: spare-report
+
+spare-report: $(TILE_DIR)/16_finish.odb $(TILE_DIR)/9_spares.spare_list.txt $(TOP_DIR)/16_finish.odb $(TOP_DIR)/9_spares.spare_list.txt \
+              scripts/spare_report.tcl
+	@mkdir -p $(SPARE_DIR); failed=0; \
+	$(call spare_run,$(TILE_DIR),flow/tile,$(TILE_DIR)/16_finish.odb,$(SPARE_DIR)/tlr_tile.txt); \
+	$(call spare_run,$(TOP_DIR),flow/top,$(TOP_DIR)/16_finish.odb,$(SPARE_DIR)/tlr.txt); \
+	exit $$failed
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 # The model tests, the bench, coverage and mutants, the comparison with
