@@ -254,8 +254,13 @@ scan-test: $(SCAN_TOP) $(SCAN_TILE) $(SCAN_TOP_PLAN) $(SCAN_TILE_PLAN)
 # its location and connections. The spare stage's list is the spare
 # report's reference, and the routed level's list goes to the hand-off.
 # spare-report judges both routed levels against their spare stages' lists
-# and prints each level's summary and faults.
-SPARE_DIR := $(BUILD)/spares
+# and prints each level's summary and faults. spare-report-fault plants a
+# removed, a moved and a clocked spare in a copy of the routed tile and
+# passes only if the report passes on an unmodified copy and fails on the
+# faulty one, naming each fault.
+SPARE_DIR     := $(BUILD)/spares
+SPARE_FAULT   := $(SPARE_DIR)/fault
+SPARE_CLUSTER ?= c07
 
 $(TILE_DIR)/%.spare_list.txt: $(TILE_DIR)/%.odb scripts/spare_list.tcl
 	DATABASE=$< OUT=$@ $(call layout,$(TILE_DIR),scripts/spare_list.tcl,$(TILE_DIR)/$*.spare_list.log,flow/tile)
@@ -275,7 +280,7 @@ spare_run = rm -f $(4); \
 	        echo "SPARES FAIL $(3): no verdict, exit $$status (see $(basename $(4)).log)"; \
 	fi
 
-.PHONY: spare-report
+.PHONY: spare-report spare-report-fault
 
 spare-report: $(TILE_DIR)/16_finish.odb $(TILE_DIR)/9_spares.spare_list.txt $(TOP_DIR)/16_finish.odb $(TOP_DIR)/9_spares.spare_list.txt \
               scripts/spare_report.tcl
@@ -283,6 +288,24 @@ spare-report: $(TILE_DIR)/16_finish.odb $(TILE_DIR)/9_spares.spare_list.txt $(TO
 	$(call spare_run,$(TILE_DIR),flow/tile,$(TILE_DIR)/16_finish.odb,$(SPARE_DIR)/tlr_tile.txt); \
 	$(call spare_run,$(TOP_DIR),flow/top,$(TOP_DIR)/16_finish.odb,$(SPARE_DIR)/tlr.txt); \
 	exit $$failed
+
+spare-report-fault: $(TILE_DIR)/16_finish.odb $(TILE_DIR)/9_spares.spare_list.txt scripts/spare_report.tcl scripts/spare_fault.tcl
+	@mkdir -p $(SPARE_FAULT)
+	rm -f $(SPARE_FAULT)/*.odb $(SPARE_FAULT)/faults.txt
+	DATABASE=$(TILE_DIR)/16_finish.odb CLUSTER=$(SPARE_CLUSTER) SAME=$(SPARE_FAULT)/same.odb \
+	    FAULTY=$(SPARE_FAULT)/faulty.odb FAULTS=$(SPARE_FAULT)/faults.txt \
+	    $(call layout,$(TILE_DIR),scripts/spare_fault.tcl,$(SPARE_FAULT)/fault.log,flow/tile)
+	@failed=0; $(call spare_run,$(TILE_DIR),flow/tile,$(SPARE_FAULT)/same.odb,$(SPARE_FAULT)/same.txt); \
+	if [ $$failed -ne 0 ]; then echo "FAULT TEST BROKEN: the report fails on the unmodified copy"; exit 1; fi
+	@failed=0; $(call spare_run,$(TILE_DIR),flow/tile,$(SPARE_FAULT)/faulty.odb,$(SPARE_FAULT)/faulty.txt); \
+	missed=0; \
+	while read kind name; do \
+	    if grep -q "^FAIL $$kind $$name:" $(SPARE_FAULT)/faulty.txt; then echo "FAULT CAUGHT: $$kind $$name"; \
+	    else echo "FAULT MISSED: $$kind $$name"; missed=1; fi; \
+	done < $(SPARE_FAULT)/faults.txt; \
+	if [ $$failed -eq 0 ] || [ $$(wc -l < $(SPARE_FAULT)/faults.txt) -ne 3 ]; then \
+	    echo "FAULT MISSED: the report does not fail on the three planted faults"; exit 1; fi; \
+	exit $$missed
 
 # ----------------------------------------------------------------------------
 # Continuous integration
