@@ -410,17 +410,19 @@ idle-power:
 # Hand-off views
 # ----------------------------------------------------------------------------
 # make handoff writes the views to build/handoff. The small text views (the
-# tile's LEF and Liberty, the top's SDC of each mode) are copied to handoff/
-# and committed, and the manifest there lists every view with its size and
-# checksum. The views and manifests of releases 1.0, 1.1 and 1.2 stay in
-# handoff/release-1.0, handoff/release-1.1 and handoff/release-1.2 as
-# records; each is rebuilt from its own commit. Release 1.2's tile LEF and
-# top pin list there are the reference of the drop-in check. ASAP7 has one set of extraction rules, so the
-# parasitics of the three corners are one extraction under three names.
+# tile's LEF and Liberty, the top's SDC of each mode, each level's spare
+# list) are copied to handoff/ and committed, and the manifest there lists
+# every view with its size and checksum. The views and manifests of
+# releases 1.0, 1.1 and 1.2 stay in handoff/release-1.0, handoff/release-1.1
+# and handoff/release-1.2 as records; each is rebuilt from its own commit.
+# Release 1.2's tile LEF and top pin list there are the reference of the
+# drop-in check. ASAP7 has one set of extraction rules, so the parasitics of
+# the three corners are one extraction under three names.
 HANDOFF_DIR     := $(BUILD)/handoff
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_SMALL   := $(HANDOFF_DIR)/tlr_tile.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/tlr_tile_$(corner).lib) \
-                   $(HANDOFF_DIR)/tlr_func.sdc $(HANDOFF_DIR)/tlr_shift.sdc
+                   $(HANDOFF_DIR)/tlr_func.sdc $(HANDOFF_DIR)/tlr_shift.sdc \
+                   $(HANDOFF_DIR)/tlr_tile_spares.txt $(HANDOFF_DIR)/tlr_spares.txt
 HANDOFF_LARGE   := $(foreach level,tlr tlr_tile,$(HANDOFF_DIR)/$(level).gds $(HANDOFF_DIR)/$(level).v $(HANDOFF_DIR)/$(level)_physical.v \
                      $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(level)_$(corner).spef))
 
@@ -459,6 +461,15 @@ $(HANDOFF_DIR)/tlr_tile.v $(HANDOFF_DIR)/tlr_tile_physical.v &: $(TILE_DIR)/16_f
 	@mkdir -p $(@D)
 	STAGE=16_finish NETLIST=$(HANDOFF_DIR)/tlr_tile.v PHYSICAL=$(HANDOFF_DIR)/tlr_tile_physical.v \
 	    $(call layout,$(TILE_DIR),scripts/handoff_netlist.tcl,$(TILE_DIR)/handoff_netlist.log,flow/tile)
+
+# Spare cells of each routed level
+$(HANDOFF_DIR)/tlr_tile_spares.txt: $(TILE_DIR)/16_finish.spare_list.txt scripts/handoff_header.tcl
+	@mkdir -p $(@D)
+	tclsh scripts/handoff_header.tcl $< $@ "spare cells of the tile partition"
+
+$(HANDOFF_DIR)/tlr_spares.txt: $(TOP_DIR)/16_finish.spare_list.txt scripts/handoff_header.tcl
+	@mkdir -p $(@D)
+	tclsh scripts/handoff_header.tcl $< $@ "spare cells of the top"
 
 # Layouts (the top's with the sixteen tiles merged) and parasitics
 $(HANDOFF_DIR)/tlr.gds: $(TOP_DIR)/final.gds
