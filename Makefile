@@ -366,8 +366,9 @@ neighbours:
 
 # Every level from a clean checkout to GDS and its hand-off views, then the
 # sign-off command at each level, tile first, and the project's own reports,
-# scan test, power tables, idle power and the drop-in check. The views are built first, because the sign-off compares
-# the committed copies in handoff/ with them.
+# scan test, power tables, idle power, the drop-in check and the spare
+# report. The views are built first, because the sign-off compares the
+# committed copies in handoff/ with them.
 # SIGNOFF_FLAGS passes --record or --release to both runs; SIGNOFF_JOBS sets
 # the number of checks that each run takes at once (it changes no result).
 SIGNOFF_FLAGS ?=
@@ -377,7 +378,7 @@ signoff: tile-gds tile-abstract top-gds handoff-views
 	signoff run signoff/tlr_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	signoff run signoff/tlr.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory reports tile-check top-check vt-final top-clock scan-test ir-sum power-tables idle-power \
-	    dropin-check
+	    dropin-check spare-report
 
 # ----------------------------------------------------------------------------
 # Power: tables by unit and class, and the idle figures
