@@ -248,6 +248,66 @@ scan-test: $(SCAN_TOP) $(SCAN_TILE) $(SCAN_TOP_PLAN) $(SCAN_TILE_PLAN)
 	fi
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# A level's spare list holds every spare cell of one of its databases with
+# its location and connections. The spare stage's list is the spare
+# report's reference, and the routed level's list goes to the hand-off.
+# spare-report judges both routed levels against their spare stages' lists
+# and prints each level's summary and faults. spare-report-fault plants a
+# removed, a moved and a clocked spare in a copy of the routed tile and
+# passes only if the report passes on an unmodified copy and fails on the
+# faulty one, naming each fault.
+SPARE_DIR     := $(BUILD)/spares
+SPARE_FAULT   := $(SPARE_DIR)/fault
+SPARE_CLUSTER ?= c07
+
+$(TILE_DIR)/%.spare_list.txt: $(TILE_DIR)/%.odb scripts/spare_list.tcl
+	DATABASE=$< OUT=$@ $(call layout,$(TILE_DIR),scripts/spare_list.tcl,$(TILE_DIR)/$*.spare_list.log,flow/tile)
+
+$(TOP_DIR)/%.spare_list.txt: $(TOP_DIR)/%.odb scripts/spare_list.tcl
+	DATABASE=$< OUT=$@ $(call layout,$(TOP_DIR),scripts/spare_list.tcl,$(TOP_DIR)/$*.spare_list.log,flow/top)
+
+# $(call spare_run,LEVEL_DIR,FLOW_DIR,DATABASE,REPORT): the report's shell
+# commands; they print its summary and faults and set failed=1 unless it
+# exits 0 with SPARES PASS
+spare_run = rm -f $(4); \
+	DATABASE=$(3) REFERENCE=$(1)/9_spares.spare_list.txt REPORT=$(4) \
+	    $(call layout,$(1),scripts/spare_report.tcl,$(basename $(4)).log,$(2)); status=$$?; \
+	grep -E '^(SPARES|FAIL) ' $(4) 2>/dev/null; \
+	if [ $$status -ne 0 ] || ! grep -q '^SPARES PASS' $(4) 2>/dev/null; then \
+	    failed=1; grep -q '^SPARES ' $(4) 2>/dev/null || \
+	        echo "SPARES FAIL $(3): no verdict, exit $$status (see $(basename $(4)).log)"; \
+	fi
+
+.PHONY: spare-report spare-report-fault
+
+spare-report: $(TILE_DIR)/16_finish.odb $(TILE_DIR)/9_spares.spare_list.txt $(TOP_DIR)/16_finish.odb $(TOP_DIR)/9_spares.spare_list.txt \
+              scripts/spare_report.tcl
+	@mkdir -p $(SPARE_DIR); failed=0; \
+	$(call spare_run,$(TILE_DIR),flow/tile,$(TILE_DIR)/16_finish.odb,$(SPARE_DIR)/tlr_tile.txt); \
+	$(call spare_run,$(TOP_DIR),flow/top,$(TOP_DIR)/16_finish.odb,$(SPARE_DIR)/tlr.txt); \
+	exit $$failed
+
+spare-report-fault: $(TILE_DIR)/16_finish.odb $(TILE_DIR)/9_spares.spare_list.txt scripts/spare_report.tcl scripts/spare_fault.tcl
+	@mkdir -p $(SPARE_FAULT)
+	rm -f $(SPARE_FAULT)/*.odb $(SPARE_FAULT)/faults.txt
+	DATABASE=$(TILE_DIR)/16_finish.odb CLUSTER=$(SPARE_CLUSTER) SAME=$(SPARE_FAULT)/same.odb \
+	    FAULTY=$(SPARE_FAULT)/faulty.odb FAULTS=$(SPARE_FAULT)/faults.txt \
+	    $(call layout,$(TILE_DIR),scripts/spare_fault.tcl,$(SPARE_FAULT)/fault.log,flow/tile)
+	@failed=0; $(call spare_run,$(TILE_DIR),flow/tile,$(SPARE_FAULT)/same.odb,$(SPARE_FAULT)/same.txt); \
+	if [ $$failed -ne 0 ]; then echo "FAULT TEST BROKEN: the report fails on the unmodified copy"; exit 1; fi
+	@failed=0; $(call spare_run,$(TILE_DIR),flow/tile,$(SPARE_FAULT)/faulty.odb,$(SPARE_FAULT)/faulty.txt); \
+	missed=0; \
+	while read kind name; do \
+	    if grep -q "^FAIL $$kind $$name:" $(SPARE_FAULT)/faulty.txt; then echo "FAULT CAUGHT: $$kind $$name"; \
+	    else echo "FAULT MISSED: $$kind $$name"; missed=1; fi; \
+	done < $(SPARE_FAULT)/faults.txt; \
+	if [ $$failed -eq 0 ] || [ $$(wc -l < $(SPARE_FAULT)/faults.txt) -ne 3 ]; then \
+	    echo "FAULT MISSED: the report does not fail on the three planted faults"; exit 1; fi; \
+	exit $$missed
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 # The model tests, the bench, coverage and mutants, the comparison with
@@ -306,8 +366,9 @@ neighbours:
 
 # Every level from a clean checkout to GDS and its hand-off views, then the
 # sign-off command at each level, tile first, and the project's own reports,
-# scan test, power tables, idle power and the drop-in check. The views are built first, because the sign-off compares
-# the committed copies in handoff/ with them.
+# scan test, power tables, idle power, the drop-in check and the spare
+# report. The views are built first, because the sign-off compares the
+# committed copies in handoff/ with them.
 # SIGNOFF_FLAGS passes --record or --release to both runs; SIGNOFF_JOBS sets
 # the number of checks that each run takes at once (it changes no result).
 SIGNOFF_FLAGS ?=
@@ -317,7 +378,7 @@ signoff: tile-gds tile-abstract top-gds handoff-views
 	signoff run signoff/tlr_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	signoff run signoff/tlr.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory reports tile-check top-check vt-final top-clock scan-test ir-sum power-tables idle-power \
-	    dropin-check
+	    dropin-check spare-report
 
 # ----------------------------------------------------------------------------
 # Power: tables by unit and class, and the idle figures
@@ -350,17 +411,19 @@ idle-power:
 # Hand-off views
 # ----------------------------------------------------------------------------
 # make handoff writes the views to build/handoff. The small text views (the
-# tile's LEF and Liberty, the top's SDC of each mode) are copied to handoff/
-# and committed, and the manifest there lists every view with its size and
-# checksum. The views and manifests of releases 1.0, 1.1 and 1.2 stay in
-# handoff/release-1.0, handoff/release-1.1 and handoff/release-1.2 as
-# records; each is rebuilt from its own commit. Release 1.2's tile LEF and
-# top pin list there are the reference of the drop-in check. ASAP7 has one set of extraction rules, so the
-# parasitics of the three corners are one extraction under three names.
+# tile's LEF and Liberty, the top's SDC of each mode, each level's spare
+# list) are copied to handoff/ and committed, and the manifest there lists
+# every view with its size and checksum. The views and manifests of
+# releases 1.0, 1.1 and 1.2 stay in handoff/release-1.0, handoff/release-1.1
+# and handoff/release-1.2 as records; each is rebuilt from its own commit.
+# Release 1.2's tile LEF and top pin list there are the reference of the
+# drop-in check. ASAP7 has one set of extraction rules, so the parasitics of
+# the three corners are one extraction under three names.
 HANDOFF_DIR     := $(BUILD)/handoff
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_SMALL   := $(HANDOFF_DIR)/tlr_tile.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/tlr_tile_$(corner).lib) \
-                   $(HANDOFF_DIR)/tlr_func.sdc $(HANDOFF_DIR)/tlr_shift.sdc
+                   $(HANDOFF_DIR)/tlr_func.sdc $(HANDOFF_DIR)/tlr_shift.sdc \
+                   $(HANDOFF_DIR)/tlr_tile_spares.txt $(HANDOFF_DIR)/tlr_spares.txt
 HANDOFF_LARGE   := $(foreach level,tlr tlr_tile,$(HANDOFF_DIR)/$(level).gds $(HANDOFF_DIR)/$(level).v $(HANDOFF_DIR)/$(level)_physical.v \
                      $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(level)_$(corner).spef))
 
@@ -399,6 +462,15 @@ $(HANDOFF_DIR)/tlr_tile.v $(HANDOFF_DIR)/tlr_tile_physical.v &: $(TILE_DIR)/16_f
 	@mkdir -p $(@D)
 	STAGE=16_finish NETLIST=$(HANDOFF_DIR)/tlr_tile.v PHYSICAL=$(HANDOFF_DIR)/tlr_tile_physical.v \
 	    $(call layout,$(TILE_DIR),scripts/handoff_netlist.tcl,$(TILE_DIR)/handoff_netlist.log,flow/tile)
+
+# Spare cells of each routed level
+$(HANDOFF_DIR)/tlr_tile_spares.txt: $(TILE_DIR)/16_finish.spare_list.txt scripts/handoff_header.tcl
+	@mkdir -p $(@D)
+	tclsh scripts/handoff_header.tcl $< $@ "spare cells of the tile partition"
+
+$(HANDOFF_DIR)/tlr_spares.txt: $(TOP_DIR)/16_finish.spare_list.txt scripts/handoff_header.tcl
+	@mkdir -p $(@D)
+	tclsh scripts/handoff_header.tcl $< $@ "spare cells of the top"
 
 # Layouts (the top's with the sixteen tiles merged) and parasitics
 $(HANDOFF_DIR)/tlr.gds: $(TOP_DIR)/final.gds
