@@ -37,7 +37,8 @@ proc output_of {inst} {
 # Walk down the tree
 # ----------------------------------------------------------------------------
 # At each clock net the nearest branch or flop to the last one taken comes
-# next, so the walk stays local.
+# next, so the walk stays local. Spares keep their clock pins tied low, so
+# one found on the tree is an error, not a chain member.
 proc walk {net} {
     set flops {}
     set branches {}
@@ -45,7 +46,10 @@ proc walk {net} {
         if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
         set inst [$iterm getInst]
         set master [[$inst getMaster] getName]
-        if {[string match SDFH* $master]} {
+        if {[is_spare $inst]} {
+            error "restitch: spare [$inst getName] is on the clock tree"
+        }
+        if {[is_chain_flop $inst]} {
             lappend flops $inst
         } elseif {[regexp {^(BUF|CKINV|INV|ICG)} $master] && [output_of $inst] ne "NULL"} {
             lappend branches $inst
