@@ -147,7 +147,7 @@ tile-early: $(TILE_DIR)/10_repair.odb
 	signoff run signoff/tlr_tile.toml --early $(TILE_DIR)/10_repair.def --out $(BUILD)/signoff/tlr_tile.early -j 4
 
 tile-check: $(TILE_DIR)/10_repair.odb
-	LEVEL=tile DEF=$(TILE_DIR)/10_repair.def openroad -no_splash -exit scripts/check_floorplan.tcl 2>&1 | grep -E '^(PASS|FAIL)'
+	LEVEL=tile DEF=$(TILE_DIR)/10_repair.def $(report_session) scripts/check_floorplan.tcl 2>&1 | grep -E '^(PASS|FAIL)'
 
 tile-vt: $(TILE_DIR)/10_repair.odb
 	tclsh scripts/vt_share.tcl $(TILE_DIR)/10_repair.def
@@ -201,7 +201,7 @@ top-early-placed: $(TOP_DIR)/10_repair.odb
 
 top-check: $(TOP_DIR)/10_repair.odb
 	LEVEL=top DEF=$(TOP_DIR)/10_repair.def LEFS="$(KIT_LEF)/fakeregfile_128x64.lef $(TILE_DIR)/tlr_tile.lef" \
-	    openroad -no_splash -exit scripts/check_floorplan.tcl 2>&1 | grep -E '^(PASS|FAIL)'
+	    $(report_session) scripts/check_floorplan.tcl 2>&1 | grep -E '^(PASS|FAIL)'
 
 top-clock: $(TOP_DIR)/16_finish.odb
 	$(call layout,$(TOP_DIR),scripts/clock_targets.tcl,$(TOP_DIR)/clock_targets.log,flow/top) || \
@@ -236,7 +236,7 @@ SCAN_TILE      := $(TILE_DIR)/final.v
 SCAN_TOP_PLAN  := $(TOP_DIR)/7_stitch.log
 SCAN_TILE_PLAN := $(TILE_DIR)/12_restitch.log
 
-.PHONY: scan-test
+.PHONY: scan-test scan-spare-fault
 
 scan-test: $(SCAN_TOP) $(SCAN_TILE) $(SCAN_TOP_PLAN) $(SCAN_TILE_PLAN)
 	scripts/scan_inputs.sh $(SCAN_DIR) $(SCAN_TOP) $(SCAN_TILE) $(SCAN_TOP_PLAN) $(SCAN_TILE_PLAN)
@@ -246,6 +246,22 @@ scan-test: $(SCAN_TOP) $(SCAN_TILE) $(SCAN_TOP_PLAN) $(SCAN_TILE_PLAN)
 	    grep -q '^SCAN ' $(SCAN_DIR)/sim.log || echo "SCAN FAIL: no verdict, exit $$status (see $(SCAN_DIR)/sim.log)"; \
 	    exit 1; \
 	fi
+
+# The floorplan and scan targets check on a copy of the tile's placed DEF in
+# which one spare flop's SE is off its tie net. It must fail there, naming
+# that flop, and pass on an unchanged copy.
+SPARE_FAULT := $(BUILD)/scan_spare_fault
+
+scan-spare-fault: $(TILE_DIR)/10_repair.odb
+	tclsh scripts/spare_fault.tcl $(TILE_DIR)/10_repair.def $(SPARE_FAULT)
+	LEVEL=tile DEF=$(SPARE_FAULT)/same.def $(report_session) scripts/check_floorplan.tcl > $(SPARE_FAULT)/check_same.txt 2>&1 || \
+	    { grep -E '^(PASS|FAIL)' $(SPARE_FAULT)/check_same.txt; echo "FAULT TEST BROKEN: the check fails on the unchanged copy"; exit 1; }
+	@echo "unchanged copy: $$(grep -E '^PASS floorplan' $(SPARE_FAULT)/check_same.txt)"
+	@LEVEL=tile DEF=$(SPARE_FAULT)/untied.def $(report_session) scripts/check_floorplan.tcl > $(SPARE_FAULT)/check_untied.txt 2>&1; \
+	status=$$?; flop=$$(cat $(SPARE_FAULT)/flop.txt); grep -E '^(PASS|FAIL)' $(SPARE_FAULT)/check_untied.txt; \
+	if [ $$status -ne 0 ] && grep -q "^FAIL spares .*$$flop SE not tied low" $(SPARE_FAULT)/check_untied.txt; then \
+	    echo "FAULT CAUGHT: the floorplan and scan targets check fails on $$flop with SE untied"; \
+	else echo "FAULT MISSED: the check did not fail on $$flop with SE untied"; exit 1; fi
 
 # ----------------------------------------------------------------------------
 # Continuous integration

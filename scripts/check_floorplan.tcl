@@ -1,8 +1,12 @@
 # ============================================================================
 # check_floorplan.tcl : placed design against floorplan and scan targets
 # ============================================================================
-# Usage: LEVEL=tile|top DEF=placed.def [LEFS="block.lef .."] openroad -exit scripts/check_floorplan.tcl
-# Prints one line a check and exits 1 if any fails.
+# Usage: LEVEL=tile|top DEF=placed.def [LEFS="block.lef .."] SESSION scripts/check_floorplan.tcl
+# SESSION is the layout tool's batch session, as make tile-check and make
+# top-check run it, or openroad -exit. Both read the DEF. Run from the
+# repository's top folder. Prints one line a check and exits 1 if any fails.
+
+source flow/scan_rule.tcl
 
 set level $::env(LEVEL)
 set lef_dir $::env(FLOW_HOME)/platforms/asap7/lef
@@ -77,10 +81,10 @@ proc check_chain {name in_net out_port} {
     return $flops
 }
 
-proc scan_flops {block} {
+proc chain_flops {block} {
     set names {}
     foreach inst [$block getInsts] {
-        if {[string match SDFH* [[$inst getMaster] getName]]} { lappend names [$inst getName] }
+        if {[is_chain_flop $inst]} { lappend names [$inst getName] }
     }
     return $names
 }
@@ -91,6 +95,65 @@ proc plain_flops {block} {
         if {[regexp {^(DFF|DHL|DLL)} [[$inst getMaster] getName]]} { incr count }
     }
     return $count
+}
+
+# ----------------------------------------------------------------------------
+# Spare flops and clock gates: inputs tied low, outputs open
+# ----------------------------------------------------------------------------
+proc tied_low {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { return 0 }
+    foreach other [$net getITerms] {
+        if {[$other isOutputSignal] && [string match TIELO* [[[$other getInst] getMaster] getName]]} { return 1 }
+    }
+    return 0
+}
+
+# No net, or a net that nothing loads
+proc open_output {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { return 1 }
+    if {[llength [$net getBTerms]]} { return 0 }
+    foreach other [$net getITerms] {
+        if {[$other isInputSignal]} { return 0 }
+    }
+    return 1
+}
+
+proc check_spares {block} {
+    set flops 0
+    set gates 0
+    set faults {}
+    foreach inst [$block getInsts] {
+        if {![is_spare $inst]} continue
+        if {[is_scan_flop $inst]} {
+            incr flops
+            set tied {CLK D SE SI}
+            set open {QN}
+        } elseif {[string match ICG* [[$inst getMaster] getName]]} {
+            incr gates
+            set tied {CLK ENA SE}
+            set open {GCLK}
+        } else {
+            continue
+        }
+        foreach pin $tied {
+            if {![tied_low [$inst findITerm $pin]]} { lappend faults "[$inst getName] $pin not tied low" }
+        }
+        foreach pin $open {
+            if {![open_output [$inst findITerm $pin]]} { lappend faults "[$inst getName] $pin not open" }
+        }
+    }
+
+    set text "inputs tied low and outputs open"
+    if {[llength $faults]} {
+        set text "at fault: [join [lrange $faults 0 9] {, }]"
+        if {[llength $faults] > 10} { append text " and [expr {[llength $faults] - 10}] more" }
+    }
+
+    # Release 2.1 places spare flops at both levels, so none found is a fault.
+    verdict spares [expr {$flops > 0 && ![llength $faults]}] \
+        "$flops spare flops and $gates spare clock gates outside the chains, $text"
 }
 
 # ----------------------------------------------------------------------------
@@ -169,9 +232,10 @@ if {$level eq "tile"} {
         set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
         lappend chained {*}[check_chain "chain $chain" $net "scan_out\[$chain\]"]
     }
-    set flops [scan_flops $block]
-    verdict scan [expr {[llength [lsort -unique $chained]] == [llength $flops] && [llength $chained] == [llength $flops] && [plain_flops $block] == 0}] \
+    set flops [chain_flops $block]
+    verdict scan [expr {[lsort $chained] eq [lsort $flops] && [plain_flops $block] == 0}] \
         "[llength $chained] of [llength $flops] scan flops in chains, [plain_flops $block] flops without scan"
+    check_spares $block
 
     check_layers flow/tile/timing.tcl M6
 } else {
@@ -271,9 +335,10 @@ if {$level eq "tile"} {
         set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
         lappend chained {*}[check_chain "chain $chain" $net "scan_out\[$chain\]"]
     }
-    set flops [scan_flops $block]
-    verdict scan [expr {[llength [lsort -unique $chained]] == [llength $flops] && [llength $chained] == [llength $flops] && [plain_flops $block] == 0}] \
+    set flops [chain_flops $block]
+    verdict scan [expr {[lsort $chained] eq [lsort $flops] && [plain_flops $block] == 0}] \
         "[llength $chained] of [llength $flops] scan flops in the top's chains, [plain_flops $block] flops without scan"
+    check_spares $block
 
     set broken {}
     for {set column 0} {$column < 4} {incr column} {
