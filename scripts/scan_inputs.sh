@@ -43,6 +43,23 @@ cat "${kit_files[@]}" | sed -e 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' > "$out/cells_l
 cat "${kit_files[@]}" | sed -e 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' -e '/^primitive /,/^endprimitive/d' > "$out/cells_slvt.v"
 
 # ----------------------------------------------------------------------------
+# Scan flops of a netlist
+# ----------------------------------------------------------------------------
+# A spare flop (an instance name that starts with spare_) is a scan flop
+# outside the chains, as the layout's scan stages take it.
+scan_flop_lines() {
+    grep -E '^ +SDFH[a-z0-9]*_ASAP7_75t_S?L ' "$1" || [[ $? -eq 1 ]]
+}
+
+chain_flops() {
+    scan_flop_lines "$1" | grep -c -v -E '^ +[^ ]+ \\?spare_' || [[ $? -eq 1 ]]
+}
+
+spare_flops() {
+    scan_flop_lines "$1" | grep -c -E '^ +[^ ]+ \\?spare_' || [[ $? -eq 1 ]]
+}
+
+# ----------------------------------------------------------------------------
 # Expected lengths
 # ----------------------------------------------------------------------------
 # Column chain 4C+K runs through tile chain K of the four tiles of column C,
@@ -81,11 +98,11 @@ done
         echo "+expected_$chain=${top_length[$chain]}"
     done
 
-    # Every scan flop of both netlists must lie on one chain.
-    tile_flops=$(grep -c -E '^ +SDFH[a-z0-9]*_ASAP7_75t_S?L ' "$tile_netlist")
-    top_flops=$(grep -c -E '^ +SDFH[a-z0-9]*_ASAP7_75t_S?L ' "$top_netlist")
-    echo "+scan_flops=$((16 * tile_flops + top_flops))"
+    # Every scan flop of both netlists but the spares must lie on one chain.
+    echo "+scan_flops=$((16 * $(chain_flops "$tile_netlist") + $(chain_flops "$top_netlist")))"
 } > "$out/plusargs.f"
+
+echo "scan_inputs: $(spare_flops "$tile_netlist") spare flops in the tile, $(spare_flops "$top_netlist") in the top, outside the chains"
 
 # ----------------------------------------------------------------------------
 # Sources

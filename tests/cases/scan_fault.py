@@ -21,9 +21,12 @@ FLOP = re.compile(r"^ (SDFH\w+) (\S+)\s+\((.*?)\);", re.MULTILINE | re.DOTALL)
 PIN = re.compile(r"\.(\w+)\(([^()]*)\)")
 
 
+# A spare flop (a name that starts with spare_) is outside the chains.
 def scan_flops(text):
     flops = []
     for match in FLOP.finditer(text):
+        if match.group(2).lstrip("\\").startswith("spare_"):
+            continue
         pins = dict(PIN.findall(match.group(3)))
         flops.append({"name": match.group(2), "pins": pins, "span": match.span(3)})
     return flops
