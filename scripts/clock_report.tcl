@@ -46,9 +46,14 @@ proc arrival {pin} {
 # rt_in is tied off at the top, so the clock gates of their two return slot
 # registers have a constant enable and those registers get no clock in
 # this mode (design review, case P-2); they are counted apart, and any
-# other register without a clock fails.
+# other register without a clock fails. Spare flops (spare_ names) keep
+# their clock pins tied low until a metal-only fix joins one to a leaf, so
+# they are counted apart too, and one that has a clock fails.
 set tied_off_registers {^u_tile_c[0-3]_r3/u_return\.g_slot\[[01]\]\.payload\[[0-9]+\]\$_DFF_P_/CLK$}
+set spare_registers    {(^|/)spare_[^/]*/CLK$}
 set stopped {}
+set spares {}
+set clocked_spares {}
 set unclocked {}
 set memory_arrivals {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
@@ -61,6 +66,14 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
         continue
     }
     set name [get_full_name $pin]
+    if {[regexp $spare_registers $name]} {
+        if {$arrived eq ""} {
+            lappend spares $name
+        } else {
+            lappend clocked_spares $name
+        }
+        continue
+    }
     if {$arrived eq "" && [regexp $tied_off_registers $name]} {
         lappend stopped $name
         continue
@@ -149,6 +162,13 @@ proc judge {label value limit kind note} {
 
 if {[llength $stopped]} {
     say "note: [llength $stopped] clock pins stopped by a gate whose enable is tied off: the return slot registers of the row-3 tiles, such as [lindex $stopped 0]"
+}
+if {[llength $spares]} {
+    say "note: [llength $spares] spare flops outside the trees, clock pins tied low, such as [lindex $spares 0]"
+}
+if {[llength $clocked_spares]} {
+    say "FAIL: [llength $clocked_spares] spare flops on a clock tree, such as [lindex $clocked_spares 0]"
+    incr failures
 }
 if {[llength $unclocked]} {
     say "FAIL: [llength $unclocked] clock pins have no clock arrival, such as [lindex $unclocked 0]"
