@@ -204,7 +204,7 @@ top-check: $(TOP_DIR)/10_repair.odb
 	    $(report_session) scripts/check_floorplan.tcl 2>&1 | grep -E '^(PASS|FAIL)'
 
 top-clock: $(TOP_DIR)/16_finish.odb
-	$(call layout,$(TOP_DIR),scripts/clock_targets.tcl,$(TOP_DIR)/clock_targets.log,flow/top) || \
+	FINAL=16_finish $(call layout,$(TOP_DIR),scripts/clock_targets.tcl,$(TOP_DIR)/clock_targets.log,flow/top) || \
 	    { grep -E '^(PASS|FAIL)? ' $(TOP_DIR)/clock_targets.log; exit 1; }
 	grep -E '^(PASS|FAIL)? ' $(TOP_DIR)/clock_targets.log
 
