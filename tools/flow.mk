@@ -3,7 +3,8 @@
 # ============================================================================
 # Synthesis runs gatesyn on tools/synth.tcl with 4 threads; every layout stage
 # runs one script of flow/ in laypnr with 8 threads, eqcheck takes 8, the
-# scan test's simulation in poppy 4, and the timing reports laypnr with 4.
+# scan test's simulation in poppy 4, and the timing reports and the
+# floorplan and scan targets check laypnr with 4.
 
 SYNTH_THREADS  := 4
 PNR_THREADS    := 8
@@ -38,6 +39,14 @@ report_session = laypnr -threads $(REPORT_THREADS) -no_splash -exit
 # picks one. Under golden_x: free the netlist had to match every value
 # there, and the proof ended undecided at its budget. The tile's proof
 # stops where the reference has any other x.
+#
+# The tile's netlist holds the spare cells, whose outputs are open. With
+# free registers eqcheck takes them as stores that no compare point sees
+# and needs no key for them. Its refusal of registers that nothing reads
+# (unread: refuse) belongs to the per-register reset rule (resets), which
+# this job does not set. The key that accepts them (unread: spare) lets off
+# every such register, whatever its name, and is refused beside
+# golden_x: dont_care.
 
 comma := ,
 empty :=
