@@ -128,7 +128,11 @@ tile-gds: $(TILE_DIR)/final.gds
 $(TILE_DIR)/final.gds: $(TILE_DIR)/16_finish.odb
 	$(call stream,$(TILE_DIR),tlr_tile,$(KIT_LEFS),$(KIT_GDS),)
 
-# Equivalence of the placed tile's netlist with the RTL, scan shift held off
+# Equivalence of the placed tile's netlist with the RTL, scan shift held off.
+# The netlist is proved with its spare cells as placed, under no setting of
+# their own: nothing reads a spare, so no compare point sees one. A netlist
+# written without them would prove less than the one that is built, and the
+# setting that accepts unread registers is not limited to the spares.
 TILE_PROOF := $(TILE_DIR)/proof
 
 tile-proof: $(TILE_DIR)/10_repair.odb
