@@ -128,7 +128,11 @@ tile-gds: $(TILE_DIR)/final.gds
 $(TILE_DIR)/final.gds: $(TILE_DIR)/16_finish.odb
 	$(call stream,$(TILE_DIR),tlr_tile,$(KIT_LEFS),$(KIT_GDS),)
 
-# Equivalence of the placed tile's netlist with the RTL, scan shift held off
+# Equivalence of the placed tile's netlist with the RTL, scan shift held off.
+# The netlist is proved with its spare cells as placed, under no setting of
+# their own: nothing reads a spare, so no compare point sees one. A netlist
+# written without them would prove less than the one that is built, and the
+# setting that accepts unread registers is not limited to the spares.
 TILE_PROOF := $(TILE_DIR)/proof
 
 tile-proof: $(TILE_DIR)/10_repair.odb
@@ -147,7 +151,7 @@ tile-early: $(TILE_DIR)/10_repair.odb
 	signoff run signoff/tlr_tile.toml --early $(TILE_DIR)/10_repair.def --out $(BUILD)/signoff/tlr_tile.early -j 4
 
 tile-check: $(TILE_DIR)/10_repair.odb
-	LEVEL=tile DEF=$(TILE_DIR)/10_repair.def openroad -no_splash -exit scripts/check_floorplan.tcl 2>&1 | grep -E '^(PASS|FAIL)'
+	LEVEL=tile DEF=$(TILE_DIR)/10_repair.def $(report_session) scripts/check_floorplan.tcl 2>&1 | grep -E '^(PASS|FAIL)'
 
 tile-vt: $(TILE_DIR)/10_repair.odb
 	tclsh scripts/vt_share.tcl $(TILE_DIR)/10_repair.def
@@ -201,10 +205,10 @@ top-early-placed: $(TOP_DIR)/10_repair.odb
 
 top-check: $(TOP_DIR)/10_repair.odb
 	LEVEL=top DEF=$(TOP_DIR)/10_repair.def LEFS="$(KIT_LEF)/fakeregfile_128x64.lef $(TILE_DIR)/tlr_tile.lef" \
-	    openroad -no_splash -exit scripts/check_floorplan.tcl 2>&1 | grep -E '^(PASS|FAIL)'
+	    $(report_session) scripts/check_floorplan.tcl 2>&1 | grep -E '^(PASS|FAIL)'
 
 top-clock: $(TOP_DIR)/16_finish.odb
-	$(call layout,$(TOP_DIR),scripts/clock_targets.tcl,$(TOP_DIR)/clock_targets.log,flow/top) || \
+	FINAL=16_finish $(call layout,$(TOP_DIR),scripts/clock_targets.tcl,$(TOP_DIR)/clock_targets.log,flow/top) || \
 	    { grep -E '^(PASS|FAIL)? ' $(TOP_DIR)/clock_targets.log; exit 1; }
 	grep -E '^(PASS|FAIL)? ' $(TOP_DIR)/clock_targets.log
 
@@ -236,7 +240,7 @@ SCAN_TILE      := $(TILE_DIR)/final.v
 SCAN_TOP_PLAN  := $(TOP_DIR)/7_stitch.log
 SCAN_TILE_PLAN := $(TILE_DIR)/12_restitch.log
 
-.PHONY: scan-test
+.PHONY: scan-test scan-spare-fault
 
 scan-test: $(SCAN_TOP) $(SCAN_TILE) $(SCAN_TOP_PLAN) $(SCAN_TILE_PLAN)
 	scripts/scan_inputs.sh $(SCAN_DIR) $(SCAN_TOP) $(SCAN_TILE) $(SCAN_TOP_PLAN) $(SCAN_TILE_PLAN)
@@ -246,6 +250,22 @@ scan-test: $(SCAN_TOP) $(SCAN_TILE) $(SCAN_TOP_PLAN) $(SCAN_TILE_PLAN)
 	    grep -q '^SCAN ' $(SCAN_DIR)/sim.log || echo "SCAN FAIL: no verdict, exit $$status (see $(SCAN_DIR)/sim.log)"; \
 	    exit 1; \
 	fi
+
+# The floorplan and scan targets check on a copy of the tile's placed DEF in
+# which one spare flop's SE is off its tie net. It must fail there, naming
+# that flop, and pass on an unchanged copy.
+SCAN_SPARE_FAULT := $(BUILD)/scan_spare_fault
+
+scan-spare-fault: $(TILE_DIR)/10_repair.odb
+	tclsh scripts/scan_spare_fault.tcl $(TILE_DIR)/10_repair.def $(SCAN_SPARE_FAULT)
+	LEVEL=tile DEF=$(SCAN_SPARE_FAULT)/same.def $(report_session) scripts/check_floorplan.tcl > $(SCAN_SPARE_FAULT)/check_same.txt 2>&1 || \
+	    { grep -E '^(PASS|FAIL)' $(SCAN_SPARE_FAULT)/check_same.txt; echo "FAULT TEST BROKEN: the check fails on the unchanged copy"; exit 1; }
+	@echo "unchanged copy: $$(grep -E '^PASS floorplan' $(SCAN_SPARE_FAULT)/check_same.txt)"
+	@LEVEL=tile DEF=$(SCAN_SPARE_FAULT)/untied.def $(report_session) scripts/check_floorplan.tcl > $(SCAN_SPARE_FAULT)/check_untied.txt 2>&1; \
+	status=$$?; flop=$$(cat $(SCAN_SPARE_FAULT)/flop.txt); grep -E '^(PASS|FAIL)' $(SCAN_SPARE_FAULT)/check_untied.txt; \
+	if [ $$status -ne 0 ] && grep -q "^FAIL spares .*$$flop SE not tied low" $(SCAN_SPARE_FAULT)/check_untied.txt; then \
+	    echo "FAULT CAUGHT: the floorplan and scan targets check fails on $$flop with SE untied"; \
+	else echo "FAULT MISSED: the check did not fail on $$flop with SE untied"; exit 1; fi
 
 # ----------------------------------------------------------------------------
 # Spare cells
