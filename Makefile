@@ -95,7 +95,7 @@ TILE_SHARED := flow/kit.tcl flow/tile/timing.tcl flow/tile/margins.tcl $(TILE_SD
 TILE_STAGES := 1_floorplan 2_scan_swap 3_taps 4_power 5_pins \
                6_place_initial 7_stitch 8_place 9_spares 10_repair \
                11_cts 12_restitch 13_cts_repair \
-               14_global_route 15_detail_route 16_finish
+               14_global_route 15_detail_route 16_hold_recovery 17_finish
 
 .PHONY: tile-synth tile-abstract tile-gds tile-proof tile-early tile-check tile-picture tile-vt
 
@@ -119,13 +119,13 @@ $(TILE_VIEWS) &: $(TILE_DIR)/abstract.stamp
 	CORNER=TT $(call layout,$(TILE_DIR),flow/tile/abstract.tcl,$(TILE_DIR)/abstract_tt.log,flow/tile)
 	CORNER=FF $(call layout,$(TILE_DIR),flow/tile/abstract.tcl,$(TILE_DIR)/abstract_ff.log,flow/tile)
 
-$(TILE_DIR)/abstract.stamp: $(TILE_DIR)/16_finish.odb flow/tile/abstract.tcl $(TILE_SHARED) FORCE
-	$(call write_stamp,$(TILE_DIR)/16_finish.odb $(TILE_DIR)/final.spef flow/tile/abstract.tcl $(TILE_SHARED))
+$(TILE_DIR)/abstract.stamp: $(TILE_DIR)/17_finish.odb flow/tile/abstract.tcl $(TILE_SHARED) FORCE
+	$(call write_stamp,$(TILE_DIR)/17_finish.odb $(TILE_DIR)/final.spef flow/tile/abstract.tcl $(TILE_SHARED))
 
 # Layout of the routed tile, streamed with the kit's cells
 tile-gds: $(TILE_DIR)/final.gds
 
-$(TILE_DIR)/final.gds: $(TILE_DIR)/16_finish.odb
+$(TILE_DIR)/final.gds: $(TILE_DIR)/17_finish.odb
 	$(call stream,$(TILE_DIR),tlr_tile,$(KIT_LEFS),$(KIT_GDS),)
 
 # Equivalence of the placed tile's netlist with the RTL, scan shift held off
@@ -153,7 +153,7 @@ tile-vt: $(TILE_DIR)/10_repair.odb
 	tclsh scripts/vt_share.tcl $(TILE_DIR)/10_repair.def
 
 # Pictures of placement and routing: final_placement.png and final_routing.png
-tile-picture: $(TILE_DIR)/16_finish.odb
+tile-picture: $(TILE_DIR)/17_finish.odb
 	QT_QPA_PLATFORM=offscreen DEF=$(TILE_DIR)/final.def IMAGE=$(TILE_DIR)/final.png \
 	    openroad -no_splash -exit scripts/picture.tcl > $(TILE_DIR)/picture.log 2>&1
 
@@ -214,7 +214,7 @@ top-vt: $(TOP_DIR)/10_repair.odb
 # SLVT share of both levels' routed layouts
 .PHONY: vt-final
 
-vt-final: $(TILE_DIR)/16_finish.odb $(TOP_DIR)/16_finish.odb
+vt-final: $(TILE_DIR)/17_finish.odb $(TOP_DIR)/16_finish.odb
 	tclsh scripts/vt_share.tcl $(TILE_DIR)/final.def
 	tclsh scripts/vt_share.tcl $(TOP_DIR)/final.def
 
@@ -395,9 +395,9 @@ $(HANDOFF_DIR)/tlr.v $(HANDOFF_DIR)/tlr_physical.v &: $(TOP_DIR)/16_finish.odb s
 	STAGE=16_finish NETLIST=$(HANDOFF_DIR)/tlr.v PHYSICAL=$(HANDOFF_DIR)/tlr_physical.v \
 	    $(call layout,$(TOP_DIR),scripts/handoff_netlist.tcl,$(TOP_DIR)/handoff_netlist.log,flow/top)
 
-$(HANDOFF_DIR)/tlr_tile.v $(HANDOFF_DIR)/tlr_tile_physical.v &: $(TILE_DIR)/16_finish.odb scripts/handoff_netlist.tcl
+$(HANDOFF_DIR)/tlr_tile.v $(HANDOFF_DIR)/tlr_tile_physical.v &: $(TILE_DIR)/17_finish.odb scripts/handoff_netlist.tcl
 	@mkdir -p $(@D)
-	STAGE=16_finish NETLIST=$(HANDOFF_DIR)/tlr_tile.v PHYSICAL=$(HANDOFF_DIR)/tlr_tile_physical.v \
+	STAGE=17_finish NETLIST=$(HANDOFF_DIR)/tlr_tile.v PHYSICAL=$(HANDOFF_DIR)/tlr_tile_physical.v \
 	    $(call layout,$(TILE_DIR),scripts/handoff_netlist.tcl,$(TILE_DIR)/handoff_netlist.log,flow/tile)
 
 # Layouts (the top's with the sixteen tiles merged) and parasitics
@@ -413,7 +413,7 @@ $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/tlr_$(corner).spef): $(TOP_DI
 	@mkdir -p $(@D)
 	cp $(TOP_DIR)/final.spef $@
 
-$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/tlr_tile_$(corner).spef): $(TILE_DIR)/16_finish.odb
+$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/tlr_tile_$(corner).spef): $(TILE_DIR)/17_finish.odb
 	@mkdir -p $(@D)
 	cp $(TILE_DIR)/final.spef $@
 

@@ -7,7 +7,7 @@
 # the tile is held to the tile's own port budgets.
 
 source flow/kit.tcl
-read_db $::env(BUILD_DIR)/16_finish.odb
+read_db $::env(BUILD_DIR)/17_finish.odb
 
 set source [open constraints/tlr_tile_func.sdc]
 set lines  [split [read $source] "\n"]
