@@ -48,3 +48,5 @@ r21,2026-12-22,343920c,tlr_tile,record,6,13709,3423.9,64,2.2,0,3.5,0,0,routed se
 r21,2026-12-22,343920c,tlr,record,6,29951,7886.8,76,21.8,0,4.1,0,0,SIGNOFF PASS 31 checks with --record; 134.99 mW; IR sum 1.83%/2.03%
 r22,2026-12-22,bc79f7b,tlr_tile,release,6,13709,3423.9,64,2.2,0,3.5,0,0,release 2.0: SIGNOFF PASS 29 checks with --release; 4.588 mW workload; idle 0.525 mW
 r22,2026-12-22,bc79f7b,tlr,release,6,29951,7886.8,76,21.8,0,4.1,0,0,release 2.0: SIGNOFF PASS 32 checks with --release; 134.99 mW workload; idle 52.49 mW; own reports clean; drop-in check passes
+r23,2026-12-22,3e1bdae,tlr_tile,base,6,13709,,65,8.6,0,3.65,,,spare-bearing tile before the hold recovery stage; --only slack
+r23,2026-12-22,ec6deeb,tlr_tile,hold_recovery,6,13709,3475.2,65,16.9,0,3.65,0,0,stage 16_hold_recovery: 293 cells changed on 264 port paths; --only slack electrical placement routing clocks passed

@@ -169,7 +169,12 @@ The following decisions shaped the layout. Each names the run that drove it.
    keeps 15 ps of setup margin, since flat timing reads the top's own paths
    up to 16 ps worse than the flow's extraction (run r17), and the tile's
    10 ps, since the sign-off read its `dn_in` inputs up to 8 ps worse
-   (run r21). The repair stage removes cells left without loads. The ECO
+   (run r21). Hold repair inserts whole delay cells, so the tile's port
+   paths carried up to one cell more hold than their budget needs; a stage
+   on the routed tile gives that hold back to setup, down to 6 ps at FF,
+   with smaller hold cells and plain port buffers, and took the tile from
+   +8.6 to +16.9 ps of setup at SS (run r23). The repair stage removes
+   cells left without loads. The ECO
    stage on the routed top takes a list of delay cells; release 1.2's cell
    at `u_in.write_slot` cost 60 ps of setup at 800 ps and the flow's own
    hold repair covers the path, so the list is empty (runs r11, r17, r21).
