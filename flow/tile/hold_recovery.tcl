@@ -21,8 +21,8 @@ unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3
 # cell's delay past its hold margin, and pays about twice that in setup at
 # SS. A port path gives back hold down to hold_margin, and only while its
 # setup slack is under setup_target, the worst setup slack between
-# registers at sign-off: past that the tile gains nothing, and the hold is
-# kept for later metal-only fixes.
+# registers at sign-off (+18.1 ps, run r23): past that the tile gains
+# nothing, and the hold is kept for later metal-only fixes.
 set hold_margin  6.0
 set setup_target 18.0
 
