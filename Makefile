@@ -302,17 +302,17 @@ spare_run = rm -f $(4); \
 
 .PHONY: spare-report spare-report-fault
 
-spare-report: $(TILE_DIR)/16_finish.odb $(TILE_DIR)/9_spares.spare_list.txt $(TOP_DIR)/16_finish.odb $(TOP_DIR)/9_spares.spare_list.txt \
+spare-report: $(TILE_DIR)/17_finish.odb $(TILE_DIR)/9_spares.spare_list.txt $(TOP_DIR)/16_finish.odb $(TOP_DIR)/9_spares.spare_list.txt \
               scripts/spare_report.tcl
 	@mkdir -p $(SPARE_DIR); failed=0; \
-	$(call spare_run,$(TILE_DIR),flow/tile,$(TILE_DIR)/16_finish.odb,$(SPARE_DIR)/tlr_tile.txt); \
+	$(call spare_run,$(TILE_DIR),flow/tile,$(TILE_DIR)/17_finish.odb,$(SPARE_DIR)/tlr_tile.txt); \
 	$(call spare_run,$(TOP_DIR),flow/top,$(TOP_DIR)/16_finish.odb,$(SPARE_DIR)/tlr.txt); \
 	exit $$failed
 
-spare-report-fault: $(TILE_DIR)/16_finish.odb $(TILE_DIR)/9_spares.spare_list.txt scripts/spare_report.tcl scripts/spare_fault.tcl
+spare-report-fault: $(TILE_DIR)/17_finish.odb $(TILE_DIR)/9_spares.spare_list.txt scripts/spare_report.tcl scripts/spare_fault.tcl
 	@mkdir -p $(SPARE_FAULT)
 	rm -f $(SPARE_FAULT)/*.odb $(SPARE_FAULT)/faults.txt
-	DATABASE=$(TILE_DIR)/16_finish.odb CLUSTER=$(SPARE_CLUSTER) SAME=$(SPARE_FAULT)/same.odb \
+	DATABASE=$(TILE_DIR)/17_finish.odb CLUSTER=$(SPARE_CLUSTER) SAME=$(SPARE_FAULT)/same.odb \
 	    FAULTY=$(SPARE_FAULT)/faulty.odb FAULTS=$(SPARE_FAULT)/faults.txt \
 	    $(call layout,$(TILE_DIR),scripts/spare_fault.tcl,$(SPARE_FAULT)/fault.log,flow/tile)
 	@failed=0; $(call spare_run,$(TILE_DIR),flow/tile,$(SPARE_FAULT)/same.odb,$(SPARE_FAULT)/same.txt); \
@@ -484,7 +484,7 @@ $(HANDOFF_DIR)/tlr_tile.v $(HANDOFF_DIR)/tlr_tile_physical.v &: $(TILE_DIR)/17_f
 	    $(call layout,$(TILE_DIR),scripts/handoff_netlist.tcl,$(TILE_DIR)/handoff_netlist.log,flow/tile)
 
 # Spare cells of each routed level
-$(HANDOFF_DIR)/tlr_tile_spares.txt: $(TILE_DIR)/16_finish.spare_list.txt scripts/handoff_header.tcl
+$(HANDOFF_DIR)/tlr_tile_spares.txt: $(TILE_DIR)/17_finish.spare_list.txt scripts/handoff_header.tcl
 	@mkdir -p $(@D)
 	tclsh scripts/handoff_header.tcl $< $@ "spare cells of the tile partition"
 
