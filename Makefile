@@ -453,7 +453,7 @@ handoff-views: $(HANDOFF_SMALL) $(HANDOFF_LARGE)
 
 handoff: handoff-views scripts/handoff_manifest.sh scripts/gds_digest.py
 	cp $(HANDOFF_SMALL) handoff/
-	RELEASE=2.0 scripts/handoff_manifest.sh $(HANDOFF_SMALL) $(HANDOFF_LARGE) > handoff/manifest.txt
+	RELEASE=2.1 scripts/handoff_manifest.sh $(HANDOFF_SMALL) $(HANDOFF_LARGE) > handoff/manifest.txt
 
 # Tile abstract and timing views, under the project's banner
 $(HANDOFF_DIR)/tlr_tile.lef: $(TILE_DIR)/tlr_tile.lef scripts/handoff_header.tcl

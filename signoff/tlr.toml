@@ -135,6 +135,11 @@ needs   = ["build/tlr/final.v", "build/tlr_tile/final.v"]
 committed = "handoff/tlr_*.sdc"
 built     = "build/handoff/tlr_*.sdc"
 
+# The spare list of the routed top (release 2.1)
+[[rebuilt]]
+committed = "handoff/tlr_spares.txt"
+built     = "build/handoff/tlr_spares.txt"
+
 # Faults of the own reports
 # ----------------------------------------------------------------------------
 # Each is planted in the levels' final views as they stand: a tile pin moved

@@ -63,3 +63,8 @@ built     = "build/handoff/tlr_tile.lef"
 [[rebuilt]]
 committed = "handoff/tlr_tile_*.lib"
 built     = "build/handoff/tlr_tile_*.lib"
+
+# The spare list of the routed tile (release 2.1)
+[[rebuilt]]
+committed = "handoff/tlr_tile_spares.txt"
+built     = "build/handoff/tlr_tile_spares.txt"
