@@ -95,7 +95,7 @@ TILE_SHARED := flow/kit.tcl flow/tile/timing.tcl flow/tile/margins.tcl $(TILE_SD
 TILE_STAGES := 1_floorplan 2_scan_swap 3_taps 4_power 5_pins \
                6_place_initial 7_stitch 8_place 9_spares 10_repair \
                11_cts 12_restitch 13_cts_repair \
-               14_global_route 15_detail_route 16_finish
+               14_global_route 15_detail_route 16_hold_recovery 17_finish
 
 .PHONY: tile-synth tile-abstract tile-gds tile-proof tile-early tile-check tile-picture tile-vt
 
@@ -119,16 +119,20 @@ $(TILE_VIEWS) &: $(TILE_DIR)/abstract.stamp
 	CORNER=TT $(call layout,$(TILE_DIR),flow/tile/abstract.tcl,$(TILE_DIR)/abstract_tt.log,flow/tile)
 	CORNER=FF $(call layout,$(TILE_DIR),flow/tile/abstract.tcl,$(TILE_DIR)/abstract_ff.log,flow/tile)
 
-$(TILE_DIR)/abstract.stamp: $(TILE_DIR)/16_finish.odb flow/tile/abstract.tcl $(TILE_SHARED) FORCE
-	$(call write_stamp,$(TILE_DIR)/16_finish.odb $(TILE_DIR)/final.spef flow/tile/abstract.tcl $(TILE_SHARED))
+$(TILE_DIR)/abstract.stamp: $(TILE_DIR)/17_finish.odb flow/tile/abstract.tcl $(TILE_SHARED) FORCE
+	$(call write_stamp,$(TILE_DIR)/17_finish.odb $(TILE_DIR)/final.spef flow/tile/abstract.tcl $(TILE_SHARED))
 
 # Layout of the routed tile, streamed with the kit's cells
 tile-gds: $(TILE_DIR)/final.gds
 
-$(TILE_DIR)/final.gds: $(TILE_DIR)/16_finish.odb
+$(TILE_DIR)/final.gds: $(TILE_DIR)/17_finish.odb
 	$(call stream,$(TILE_DIR),tlr_tile,$(KIT_LEFS),$(KIT_GDS),)
 
-# Equivalence of the placed tile's netlist with the RTL, scan shift held off
+# Equivalence of the placed tile's netlist with the RTL, scan shift held off.
+# The netlist is proved with its spare cells as placed, under no setting of
+# their own: nothing reads a spare, so no compare point sees one. A netlist
+# written without them would prove less than the one that is built, and the
+# setting that accepts unread registers is not limited to the spares.
 TILE_PROOF := $(TILE_DIR)/proof
 
 tile-proof: $(TILE_DIR)/10_repair.odb
@@ -147,13 +151,13 @@ tile-early: $(TILE_DIR)/10_repair.odb
 	signoff run signoff/tlr_tile.toml --early $(TILE_DIR)/10_repair.def --out $(BUILD)/signoff/tlr_tile.early -j 4
 
 tile-check: $(TILE_DIR)/10_repair.odb
-	LEVEL=tile DEF=$(TILE_DIR)/10_repair.def openroad -no_splash -exit scripts/check_floorplan.tcl 2>&1 | grep -E '^(PASS|FAIL)'
+	LEVEL=tile DEF=$(TILE_DIR)/10_repair.def $(report_session) scripts/check_floorplan.tcl 2>&1 | grep -E '^(PASS|FAIL)'
 
 tile-vt: $(TILE_DIR)/10_repair.odb
 	tclsh scripts/vt_share.tcl $(TILE_DIR)/10_repair.def
 
 # Pictures of placement and routing: final_placement.png and final_routing.png
-tile-picture: $(TILE_DIR)/16_finish.odb
+tile-picture: $(TILE_DIR)/17_finish.odb
 	QT_QPA_PLATFORM=offscreen DEF=$(TILE_DIR)/final.def IMAGE=$(TILE_DIR)/final.png \
 	    openroad -no_splash -exit scripts/picture.tcl > $(TILE_DIR)/picture.log 2>&1
 
@@ -201,10 +205,10 @@ top-early-placed: $(TOP_DIR)/10_repair.odb
 
 top-check: $(TOP_DIR)/10_repair.odb
 	LEVEL=top DEF=$(TOP_DIR)/10_repair.def LEFS="$(KIT_LEF)/fakeregfile_128x64.lef $(TILE_DIR)/tlr_tile.lef" \
-	    openroad -no_splash -exit scripts/check_floorplan.tcl 2>&1 | grep -E '^(PASS|FAIL)'
+	    $(report_session) scripts/check_floorplan.tcl 2>&1 | grep -E '^(PASS|FAIL)'
 
 top-clock: $(TOP_DIR)/16_finish.odb
-	$(call layout,$(TOP_DIR),scripts/clock_targets.tcl,$(TOP_DIR)/clock_targets.log,flow/top) || \
+	FINAL=16_finish $(call layout,$(TOP_DIR),scripts/clock_targets.tcl,$(TOP_DIR)/clock_targets.log,flow/top) || \
 	    { grep -E '^(PASS|FAIL)? ' $(TOP_DIR)/clock_targets.log; exit 1; }
 	grep -E '^(PASS|FAIL)? ' $(TOP_DIR)/clock_targets.log
 
@@ -214,7 +218,7 @@ top-vt: $(TOP_DIR)/10_repair.odb
 # SLVT share of both levels' routed layouts
 .PHONY: vt-final
 
-vt-final: $(TILE_DIR)/16_finish.odb $(TOP_DIR)/16_finish.odb
+vt-final: $(TILE_DIR)/17_finish.odb $(TOP_DIR)/16_finish.odb
 	tclsh scripts/vt_share.tcl $(TILE_DIR)/final.def
 	tclsh scripts/vt_share.tcl $(TOP_DIR)/final.def
 
@@ -236,7 +240,7 @@ SCAN_TILE      := $(TILE_DIR)/final.v
 SCAN_TOP_PLAN  := $(TOP_DIR)/7_stitch.log
 SCAN_TILE_PLAN := $(TILE_DIR)/12_restitch.log
 
-.PHONY: scan-test
+.PHONY: scan-test scan-spare-fault
 
 scan-test: $(SCAN_TOP) $(SCAN_TILE) $(SCAN_TOP_PLAN) $(SCAN_TILE_PLAN)
 	scripts/scan_inputs.sh $(SCAN_DIR) $(SCAN_TOP) $(SCAN_TILE) $(SCAN_TOP_PLAN) $(SCAN_TILE_PLAN)
@@ -246,6 +250,82 @@ scan-test: $(SCAN_TOP) $(SCAN_TILE) $(SCAN_TOP_PLAN) $(SCAN_TILE_PLAN)
 	    grep -q '^SCAN ' $(SCAN_DIR)/sim.log || echo "SCAN FAIL: no verdict, exit $$status (see $(SCAN_DIR)/sim.log)"; \
 	    exit 1; \
 	fi
+
+# The floorplan and scan targets check on a copy of the tile's placed DEF in
+# which one spare flop's SE is off its tie net. It must fail there, naming
+# that flop, and pass on an unchanged copy.
+SCAN_SPARE_FAULT := $(BUILD)/scan_spare_fault
+
+scan-spare-fault: $(TILE_DIR)/10_repair.odb
+	tclsh scripts/scan_spare_fault.tcl $(TILE_DIR)/10_repair.def $(SCAN_SPARE_FAULT)
+	LEVEL=tile DEF=$(SCAN_SPARE_FAULT)/same.def $(report_session) scripts/check_floorplan.tcl > $(SCAN_SPARE_FAULT)/check_same.txt 2>&1 || \
+	    { grep -E '^(PASS|FAIL)' $(SCAN_SPARE_FAULT)/check_same.txt; echo "FAULT TEST BROKEN: the check fails on the unchanged copy"; exit 1; }
+	@echo "unchanged copy: $$(grep -E '^PASS floorplan' $(SCAN_SPARE_FAULT)/check_same.txt)"
+	@LEVEL=tile DEF=$(SCAN_SPARE_FAULT)/untied.def $(report_session) scripts/check_floorplan.tcl > $(SCAN_SPARE_FAULT)/check_untied.txt 2>&1; \
+	status=$$?; flop=$$(cat $(SCAN_SPARE_FAULT)/flop.txt); grep -E '^(PASS|FAIL)' $(SCAN_SPARE_FAULT)/check_untied.txt; \
+	if [ $$status -ne 0 ] && grep -q "^FAIL spares .*$$flop SE not tied low" $(SCAN_SPARE_FAULT)/check_untied.txt; then \
+	    echo "FAULT CAUGHT: the floorplan and scan targets check fails on $$flop with SE untied"; \
+	else echo "FAULT MISSED: the check did not fail on $$flop with SE untied"; exit 1; fi
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# A level's spare list holds every spare cell of one of its databases with
+# its location and connections. The spare stage's list is the spare
+# report's reference, and the routed level's list goes to the hand-off.
+# spare-report judges both routed levels against their spare stages' lists
+# and prints each level's summary and faults. spare-report-fault plants a
+# removed, a moved and a clocked spare in a copy of the routed tile and
+# passes only if the report passes on an unmodified copy and fails on the
+# faulty one, naming each fault.
+SPARE_DIR     := $(BUILD)/spares
+SPARE_FAULT   := $(SPARE_DIR)/fault
+SPARE_CLUSTER ?= c07
+
+$(TILE_DIR)/%.spare_list.txt: $(TILE_DIR)/%.odb scripts/spare_list.tcl
+	DATABASE=$< OUT=$@ $(call layout,$(TILE_DIR),scripts/spare_list.tcl,$(TILE_DIR)/$*.spare_list.log,flow/tile)
+
+$(TOP_DIR)/%.spare_list.txt: $(TOP_DIR)/%.odb scripts/spare_list.tcl
+	DATABASE=$< OUT=$@ $(call layout,$(TOP_DIR),scripts/spare_list.tcl,$(TOP_DIR)/$*.spare_list.log,flow/top)
+
+# $(call spare_run,LEVEL_DIR,FLOW_DIR,DATABASE,REPORT): the report's shell
+# commands; they print its summary and faults and set failed=1 unless it
+# exits 0 with SPARES PASS
+spare_run = rm -f $(4); \
+	DATABASE=$(3) REFERENCE=$(1)/9_spares.spare_list.txt REPORT=$(4) \
+	    $(call layout,$(1),scripts/spare_report.tcl,$(basename $(4)).log,$(2)); status=$$?; \
+	grep -E '^(SPARES|FAIL) ' $(4) 2>/dev/null; \
+	if [ $$status -ne 0 ] || ! grep -q '^SPARES PASS' $(4) 2>/dev/null; then \
+	    failed=1; grep -q '^SPARES ' $(4) 2>/dev/null || \
+	        echo "SPARES FAIL $(3): no verdict, exit $$status (see $(basename $(4)).log)"; \
+	fi
+
+.PHONY: spare-report spare-report-fault
+
+spare-report: $(TILE_DIR)/17_finish.odb $(TILE_DIR)/9_spares.spare_list.txt $(TOP_DIR)/16_finish.odb $(TOP_DIR)/9_spares.spare_list.txt \
+              scripts/spare_report.tcl
+	@mkdir -p $(SPARE_DIR); failed=0; \
+	$(call spare_run,$(TILE_DIR),flow/tile,$(TILE_DIR)/17_finish.odb,$(SPARE_DIR)/tlr_tile.txt); \
+	$(call spare_run,$(TOP_DIR),flow/top,$(TOP_DIR)/16_finish.odb,$(SPARE_DIR)/tlr.txt); \
+	exit $$failed
+
+spare-report-fault: $(TILE_DIR)/17_finish.odb $(TILE_DIR)/9_spares.spare_list.txt scripts/spare_report.tcl scripts/spare_fault.tcl
+	@mkdir -p $(SPARE_FAULT)
+	rm -f $(SPARE_FAULT)/*.odb $(SPARE_FAULT)/faults.txt
+	DATABASE=$(TILE_DIR)/17_finish.odb CLUSTER=$(SPARE_CLUSTER) SAME=$(SPARE_FAULT)/same.odb \
+	    FAULTY=$(SPARE_FAULT)/faulty.odb FAULTS=$(SPARE_FAULT)/faults.txt \
+	    $(call layout,$(TILE_DIR),scripts/spare_fault.tcl,$(SPARE_FAULT)/fault.log,flow/tile)
+	@failed=0; $(call spare_run,$(TILE_DIR),flow/tile,$(SPARE_FAULT)/same.odb,$(SPARE_FAULT)/same.txt); \
+	if [ $$failed -ne 0 ]; then echo "FAULT TEST BROKEN: the report fails on the unmodified copy"; exit 1; fi
+	@failed=0; $(call spare_run,$(TILE_DIR),flow/tile,$(SPARE_FAULT)/faulty.odb,$(SPARE_FAULT)/faulty.txt); \
+	missed=0; \
+	while read kind name; do \
+	    if grep -q "^FAIL $$kind $$name:" $(SPARE_FAULT)/faulty.txt; then echo "FAULT CAUGHT: $$kind $$name"; \
+	    else echo "FAULT MISSED: $$kind $$name"; missed=1; fi; \
+	done < $(SPARE_FAULT)/faults.txt; \
+	if [ $$failed -eq 0 ] || [ $$(wc -l < $(SPARE_FAULT)/faults.txt) -ne 3 ]; then \
+	    echo "FAULT MISSED: the report does not fail on the three planted faults"; exit 1; fi; \
+	exit $$missed
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -306,8 +386,9 @@ neighbours:
 
 # Every level from a clean checkout to GDS and its hand-off views, then the
 # sign-off command at each level, tile first, and the project's own reports,
-# scan test, power tables, idle power and the drop-in check. The views are built first, because the sign-off compares
-# the committed copies in handoff/ with them.
+# scan test, power tables, idle power, the drop-in check and the spare
+# report. The views are built first, because the sign-off compares the
+# committed copies in handoff/ with them.
 # SIGNOFF_FLAGS passes --record or --release to both runs; SIGNOFF_JOBS sets
 # the number of checks that each run takes at once (it changes no result).
 SIGNOFF_FLAGS ?=
@@ -317,7 +398,7 @@ signoff: tile-gds tile-abstract top-gds handoff-views
 	signoff run signoff/tlr_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	signoff run signoff/tlr.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory reports tile-check top-check vt-final top-clock scan-test ir-sum power-tables idle-power \
-	    dropin-check
+	    dropin-check spare-report
 
 # ----------------------------------------------------------------------------
 # Power: tables by unit and class, and the idle figures
@@ -350,17 +431,19 @@ idle-power:
 # Hand-off views
 # ----------------------------------------------------------------------------
 # make handoff writes the views to build/handoff. The small text views (the
-# tile's LEF and Liberty, the top's SDC of each mode) are copied to handoff/
-# and committed, and the manifest there lists every view with its size and
-# checksum. The views and manifests of releases 1.0, 1.1 and 1.2 stay in
-# handoff/release-1.0, handoff/release-1.1 and handoff/release-1.2 as
-# records; each is rebuilt from its own commit. Release 1.2's tile LEF and
-# top pin list there are the reference of the drop-in check. ASAP7 has one set of extraction rules, so the
-# parasitics of the three corners are one extraction under three names.
+# tile's LEF and Liberty, the top's SDC of each mode, each level's spare
+# list) are copied to handoff/ and committed, and the manifest there lists
+# every view with its size and checksum. The views and manifests of
+# releases 1.0, 1.1 and 1.2 stay in handoff/release-1.0, handoff/release-1.1
+# and handoff/release-1.2 as records; each is rebuilt from its own commit.
+# Release 1.2's tile LEF and top pin list there are the reference of the
+# drop-in check. ASAP7 has one set of extraction rules, so the parasitics of
+# the three corners are one extraction under three names.
 HANDOFF_DIR     := $(BUILD)/handoff
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_SMALL   := $(HANDOFF_DIR)/tlr_tile.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/tlr_tile_$(corner).lib) \
-                   $(HANDOFF_DIR)/tlr_func.sdc $(HANDOFF_DIR)/tlr_shift.sdc
+                   $(HANDOFF_DIR)/tlr_func.sdc $(HANDOFF_DIR)/tlr_shift.sdc \
+                   $(HANDOFF_DIR)/tlr_tile_spares.txt $(HANDOFF_DIR)/tlr_spares.txt
 HANDOFF_LARGE   := $(foreach level,tlr tlr_tile,$(HANDOFF_DIR)/$(level).gds $(HANDOFF_DIR)/$(level).v $(HANDOFF_DIR)/$(level)_physical.v \
                      $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(level)_$(corner).spef))
 
@@ -370,7 +453,7 @@ handoff-views: $(HANDOFF_SMALL) $(HANDOFF_LARGE)
 
 handoff: handoff-views scripts/handoff_manifest.sh scripts/gds_digest.py
 	cp $(HANDOFF_SMALL) handoff/
-	RELEASE=2.0 scripts/handoff_manifest.sh $(HANDOFF_SMALL) $(HANDOFF_LARGE) > handoff/manifest.txt
+	RELEASE=2.1 scripts/handoff_manifest.sh $(HANDOFF_SMALL) $(HANDOFF_LARGE) > handoff/manifest.txt
 
 # Tile abstract and timing views, under the project's banner
 $(HANDOFF_DIR)/tlr_tile.lef: $(TILE_DIR)/tlr_tile.lef scripts/handoff_header.tcl
@@ -395,10 +478,19 @@ $(HANDOFF_DIR)/tlr.v $(HANDOFF_DIR)/tlr_physical.v &: $(TOP_DIR)/16_finish.odb s
 	STAGE=16_finish NETLIST=$(HANDOFF_DIR)/tlr.v PHYSICAL=$(HANDOFF_DIR)/tlr_physical.v \
 	    $(call layout,$(TOP_DIR),scripts/handoff_netlist.tcl,$(TOP_DIR)/handoff_netlist.log,flow/top)
 
-$(HANDOFF_DIR)/tlr_tile.v $(HANDOFF_DIR)/tlr_tile_physical.v &: $(TILE_DIR)/16_finish.odb scripts/handoff_netlist.tcl
+$(HANDOFF_DIR)/tlr_tile.v $(HANDOFF_DIR)/tlr_tile_physical.v &: $(TILE_DIR)/17_finish.odb scripts/handoff_netlist.tcl
 	@mkdir -p $(@D)
-	STAGE=16_finish NETLIST=$(HANDOFF_DIR)/tlr_tile.v PHYSICAL=$(HANDOFF_DIR)/tlr_tile_physical.v \
+	STAGE=17_finish NETLIST=$(HANDOFF_DIR)/tlr_tile.v PHYSICAL=$(HANDOFF_DIR)/tlr_tile_physical.v \
 	    $(call layout,$(TILE_DIR),scripts/handoff_netlist.tcl,$(TILE_DIR)/handoff_netlist.log,flow/tile)
+
+# Spare cells of each routed level
+$(HANDOFF_DIR)/tlr_tile_spares.txt: $(TILE_DIR)/17_finish.spare_list.txt scripts/handoff_header.tcl
+	@mkdir -p $(@D)
+	tclsh scripts/handoff_header.tcl $< $@ "spare cells of the tile partition"
+
+$(HANDOFF_DIR)/tlr_spares.txt: $(TOP_DIR)/16_finish.spare_list.txt scripts/handoff_header.tcl
+	@mkdir -p $(@D)
+	tclsh scripts/handoff_header.tcl $< $@ "spare cells of the top"
 
 # Layouts (the top's with the sixteen tiles merged) and parasitics
 $(HANDOFF_DIR)/tlr.gds: $(TOP_DIR)/final.gds
@@ -413,7 +505,7 @@ $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/tlr_$(corner).spef): $(TOP_DI
 	@mkdir -p $(@D)
 	cp $(TOP_DIR)/final.spef $@
 
-$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/tlr_tile_$(corner).spef): $(TILE_DIR)/16_finish.odb
+$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/tlr_tile_$(corner).spef): $(TILE_DIR)/17_finish.odb
 	@mkdir -p $(@D)
 	cp $(TILE_DIR)/final.spef $@
 

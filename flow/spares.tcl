@@ -3,7 +3,7 @@
 # ============================================================================
 # Clusters of spare gates stand on a regular grid over the level's cell area,
 # with more beside the control logic, as the specification sets them
-# (section 16). The level's spare_plan.tcl gives the grid, the extra
+# (section 12). The level's spare_plan.tcl gives the grid, the extra
 # clusters and where each kind of cluster may stand. Every spare input is
 # tied to its cluster's tie cells, every output is left open, and the clock
 # pin of each spare flop and clock gate is tied low, so that no spare is on
@@ -23,7 +23,12 @@ set db    [ord::get_db]
 # Cluster contents
 # ----------------------------------------------------------------------------
 # Function name, cell, and the tie of its inputs (hi or lo). Clock, data and
-# scan pins of the flop and the clock gate are tied low.
+# scan pins of the flop and the clock gate are tied low. The mix follows the
+# project's own changes and the netlists' cell use (specification, section
+# 12.1): inverters and buffers of two strengths and a delay cell for hold
+# fixes, the simple gates, XOR2 (used twice as often as XNOR2), a majority
+# cell for counters, one scan flop, and a clock gate in the clusters beside
+# the control logic.
 set spare_cells {
     tiehi  TIEHIx1_ASAP7_75t_L  -
     tielo  TIELOx1_ASAP7_75t_L  -
@@ -31,19 +36,20 @@ set spare_cells {
     inv4   INVx4_ASAP7_75t_L    lo
     buf2   BUFx2_ASAP7_75t_L    lo
     buf4   BUFx4_ASAP7_75t_L    lo
+    dly    HB1xp67_ASAP7_75t_L  lo
     nand2  NAND2x1_ASAP7_75t_L  hi
     nor2   NOR2x1_ASAP7_75t_L   lo
     aoi22  AOI22x1_ASAP7_75t_L  hi
     oai22  OAI22x1_ASAP7_75t_L  lo
-    xnor2  XNOR2x1_ASAP7_75t_L  lo
+    xor2   XOR2x1_ASAP7_75t_L   lo
     maj    MAJx2_ASAP7_75t_L    hi
     dff    SDFHx1_ASAP7_75t_L   lo
     icg    ICGx1_ASAP7_75t_L    lo
 }
 set kinds {
-    full    {tiehi tielo inv2 inv4 buf2 buf4 nand2 nor2 aoi22 oai22 xnor2 maj dff}
-    gated   {tiehi tielo inv2 inv4 buf2 buf4 nand2 nor2 aoi22 oai22 xnor2 maj dff icg}
-    channel {tiehi tielo inv2 inv4 buf2 buf4}
+    full    {tiehi tielo inv2 inv4 buf2 buf4 dly nand2 nor2 aoi22 oai22 xor2 maj dff}
+    gated   {tiehi tielo inv2 inv4 buf2 buf4 dly nand2 nor2 aoi22 oai22 xor2 maj dff icg}
+    channel {tiehi tielo inv2 inv4 buf2 buf4 dly}
 }
 foreach {function cell tie} $spare_cells {
     set cell_of($function) $cell
@@ -236,9 +242,12 @@ foreach point [spare_points] {
 # ----------------------------------------------------------------------------
 # Cover
 # ----------------------------------------------------------------------------
-# Where a placed cell is still farther than the plan's reach from every
-# cluster (the channels at the top), a cluster of the kind that the plan
-# allows there is added at that cell, until every cell has one in reach.
+# Where a placed cell, or a point where a cell may yet stand, is still
+# farther than the plan's reach from every cluster, a cluster of the kind
+# that the plan allows there is added at that point, until every one has a
+# cluster in reach. The points lie on a 5 um lattice over the rows outside
+# blocks: the tree and repair put cells in the top's channels after this
+# stage (28 of them stood beyond 20 um when only placed cells counted).
 set core_cells {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -246,6 +255,35 @@ foreach inst [$block getInsts] {
     if {[string match TAPCELL* [$master getName]]} continue
     lassign [$inst getLocation] ix iy
     lappend core_cells [list $ix $iy]
+}
+
+# Lattice points over the rows, outside blocks and hard blockages
+set lattice [expr {round(5.0 * $dbu)}]
+set block_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend block_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} continue
+    set box [$blockage getBBox]
+    lappend block_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set core [$block getCoreArea]
+for {set ly [expr {[$core yMin] + $lattice / 2}]} {$ly < [$core yMax]} {incr ly $lattice} {
+    for {set lx [expr {[$core xMin] + $lattice / 2}]} {$lx < [$core xMax]} {incr lx $lattice} {
+        set inside 0
+        foreach box $block_boxes {
+            lassign $box a0 b0 a1 b1
+            if {$lx >= $a0 && $lx <= $a1 && $ly >= $b0 && $ly <= $b1} {
+                set inside 1
+                break
+            }
+        }
+        if {!$inside} { lappend core_cells [list $lx $ly] }
+    }
 }
 
 proc distances {cells centres} {
@@ -265,7 +303,8 @@ proc distances {cells centres} {
 
 set reach [expr {$spare_reach * $dbu}]
 set nearest [distances $core_cells $centres]
-for {set round 0} {$round < 200} {incr round} {
+set covered 0
+for {set round 0} {$round < 400} {incr round} {
     set worst -1
     set worst_d 0
     set i 0
@@ -276,13 +315,16 @@ for {set round 0} {$round < 200} {incr round} {
         }
         incr i
     }
-    if {$worst_d <= $reach} break
+    if {$worst_d <= $reach} {
+        set covered 1
+        break
+    }
     lassign [lindex $core_cells $worst] x y
     lassign [cover_kind [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] kind allowed
     set before [llength $placed_spares]
     add_cluster $x $y $kind $allowed
     if {[llength $placed_spares] == $before} {
-        error "spares: no cluster fits near the cell at ([expr {$x / double($dbu)}], [expr {$y / double($dbu)}])"
+        error "spares: no cluster fits near the point at ([expr {$x / double($dbu)}], [expr {$y / double($dbu)}])"
     }
     set centre [lindex $centres end]
     set updated {}
@@ -292,6 +334,9 @@ for {set round 0} {$round < 200} {incr round} {
         lappend updated [expr {min($d, hypot($ix - $cx, $iy - $cy))}]
     }
     set nearest $updated
+}
+if {!$covered} {
+    error "spares: 400 clusters added and a point is still beyond the reach"
 }
 
 global_connect

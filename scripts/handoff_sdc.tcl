@@ -9,7 +9,7 @@
 set corners {SS TT FF}
 source flow/kit.tcl
 # The routed top's last stage: release 1.0's unless FINAL names another
-set final_stage 15_finish
+set final_stage 16_finish
 if {[info exists ::env(FINAL)]} { set final_stage $::env(FINAL) }
 read_db $::env(BUILD_DIR)/$final_stage.odb
 source flow/top/views.tcl

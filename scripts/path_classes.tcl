@@ -2,7 +2,7 @@
 # path_classes.tcl : setup paths grouped by start and end unit
 # ============================================================================
 # Run in the layout tool from the project's root:
-#   LEVEL=tile|top DB=build/.../9_repair.odb [CLOCKED=1] [SLACK_MAX=50]
+#   LEVEL=tile|top DB=build/.../10_repair.odb [CLOCKED=1] [SLACK_MAX=50]
 # Every endpoint whose worst setup slack lies under SLACK_MAX (ps, SS) is
 # counted once, in the class of its worst path: start unit, end unit. A unit
 # is the first level of the instance name; ports count as "port NAME".
