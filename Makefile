@@ -672,6 +672,10 @@ fix_flow_tile   := flow/tile
 fix_flow_top    := flow/top
 fix_base_tile   := $(TILE_DIR)
 fix_base_top    := $(TOP_DIR)
+
+# Each level's routed base: its last stage
+fix_odb_tile    := $(TILE_DIR)/17_finish.odb
+fix_odb_top     := $(TOP_DIR)/16_finish.odb
 fix_lefs_tile   :=
 fix_lefs_top    := $(KIT_LEF)/fakeregfile_128x64.lef $(TILE_DIR)/tlr_tile.lef
 fix_config_tile := signoff/tlr_tile_fix.toml
@@ -737,7 +741,7 @@ fix-level:
 
 # One round: patch, route, splice, checks and extraction, timing
 fix-round:
-	BASE=$(FIX_BASE)/16_finish.odb PATCH_FILES="$(FIX_DIR)/patch.txt $(FIX_DIR)/repair.patch" \
+	BASE=$(fix_odb_$(FIX)) PATCH_FILES="$(FIX_DIR)/patch.txt $(FIX_DIR)/repair.patch" \
 	    $(call fix_session,flow/fix/patch.tcl,patch)
 	$(call fix_session,flow/fix/route.tcl,route)
 	python3 flow/fix/splice.py $(FIX_DIR)/patched.def $(FIX_DIR)/routed.def $(FIX_DIR)/changed_nets.txt $(FIX_DIR)/final.def
@@ -769,18 +773,6 @@ trial-tile:
 trial-top:
 	$(MAKE) --no-print-directory top-fix PATCH=eco/trial_top.patch
 	$(MAKE) --no-print-directory top-fix-signoff
-
-# The check that every net outside the patch reads as in the base must fail
-# on a copy of the fix's DEF with one such wire moved one track.
-.PHONY: tile-fix-fault top-fix-fault
-
-tile-fix-fault top-fix-fault: %-fix-fault:
-	python3 tests/faults/move_fix_wire.py $(fix_dir_$*)/final.def $(fix_dir_$*)/changed_nets.txt $(fix_dir_$*)/fault.def
-	@python3 flow/fix/untouched.py $(fix_base_$*)/final.def $(fix_dir_$*)/fault.def $(fix_dir_$*)/changed_nets.txt \
-	    > $(fix_dir_$*)/fault.txt; status=$$?; cat $(fix_dir_$*)/fault.txt; \
-	if [ $$status -ne 0 ] && grep -q ': FAIL, such as' $(fix_dir_$*)/fault.txt; then \
-	    echo "FAULT CAUGHT: the untouched-net check fails on the moved wire"; \
-	else echo "FAULT MISSED: the untouched-net check passed on the moved wire"; exit 1; fi
 
 # The base's sign-off slack (its own configuration, slack alone) beside the
 # fix's sign-off run, on the endpoints that the patch does not reach

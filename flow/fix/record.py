@@ -5,8 +5,7 @@
 # Usage: record.py FIX_DIR BASE_DEF VIEWS CORNER...
 # Prints the spares taken and gates retired (applied.txt), the cells whose
 # pins moved and the nets rerouted (the changed nets' entries in the base
-# and final DEF), the layers that their old and new wiring lies on, whether
-# every other net reads as in the base (untouched.py), and for
+# and final DEF), the layers that their old and new wiring lies on, and for
 # each timing view (VIEWS as the Makefile gives them) the worst slack of
 # base and fix and the largest change on untouched endpoints.
 
@@ -16,7 +15,6 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from compare import table  # noqa: E402
-from untouched import untouched_line  # noqa: E402
 
 ENTRY = re.compile(r"^\s+- (\S+)")
 PIN = re.compile(r"\( (\S+) (\S+) \)")
@@ -101,7 +99,7 @@ print("2. Cells, nets and layers")
 print(f"   cells reconnected  {len(moved)}: {' '.join(sorted(moved))}")
 print(f"   nets rerouted      {len(changed)}: {' '.join(changed)}")
 print(f"   layers changed     {' '.join(sorted(used_layers, key=lambda layer: (layer[0] != 'M', layer)))}")
-print(f"   other nets         {untouched_line(base_def, f'{fix_dir}/final.def', set(changed))[0]}")
+print("   other nets         judged by the sign-off's frozen check (nets_rerouted)")
 
 # ----------------------------------------------------------------------------
 # Timing
