@@ -35,7 +35,7 @@ Command                    Effect
 ========================== ================================================
 
 The functions are those of a spare cluster: ``inv2``, ``inv4``, ``buf2``,
-``buf4``, ``nand2``, ``nor2``, ``aoi22``, ``oai22``, ``xnor2``, ``maj``,
+``buf4``, ``dly`` (HB1xp67), ``nand2``, ``nor2``, ``aoi22``, ``oai22``, ``xor2``, ``maj``,
 ``dff_CLOCK`` and ``icg_CLOCK`` (CLOCK is ``clk`` or ``aclk``), or
 alternatives such as ``buf2|buf4``. A spare is
 free while its outputs are open. Of the free spares of a function, the one
@@ -63,7 +63,7 @@ A NOR2 of the record queue's count rebuilt from a spare::
 =========
 
 The stage times the fix at SS, TT and FF. An endpoint whose hold slack is
-under 2 ps at any corner gets a spare ``buf2`` or ``buf4`` ahead of it, written as
+under 2 ps at any corner gets a spare ``dly``, ``buf2`` or ``buf4`` (the nearest free) ahead of it, written as
 further commands to ``repair.patch`` in the fix's folder, and the fix is
 made again from the base with both patches. Setup is not repaired: an
 endpoint that the patch reaches and that misses setup at any corner fails

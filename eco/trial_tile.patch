@@ -16,11 +16,11 @@ connect pointer_inv/A  fix_write_ptr0_n
 retire  _21282_
 connect pointer_inv/Y  _13439_
 
-# Hold cell HB2 on the feedthrough from rt_in into the return slot's
-# payload bit 1, a short path with 4 ps of hold at FF, made again as a
-# faster spare buffer. The stage's hold repair must then add delay from
-# spares.
+# The two hold cells HB3 on the feedthrough from rt_in[1] into the return
+# slot 0's payload bit 1 made again as one faster spare buffer. The stage's
+# hold repair must then add delay from spares.
 spare   payload_buffer buf2
-connect payload_buffer/A net5223
-retire  hold6724
-connect payload_buffer/Y net5224
+connect payload_buffer/A net1836
+retire  hold4938
+retire  hold4939
+connect payload_buffer/Y net4002

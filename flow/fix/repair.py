@@ -21,10 +21,10 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from compare import slacks  # noqa: E402
 
-# A spare buffer (the nearer of BUFx2 and BUFx4) with its wires adds about
-# 20 ps at SS; an endpoint that takes one keeps at least 10 ps of setup
-# slack beyond that.
-BUFFER_SS_PS = 20.0
+# A spare delay cell or buffer (the nearest free of HB1xp67, BUFx2 and
+# BUFx4) with its wires adds about 20 to 25 ps at SS; an endpoint that takes
+# one keeps at least 10 ps of setup slack beyond that.
+BUFFER_SS_PS = 25.0
 SETUP_KEEP_PS = 10.0
 
 prefix, round_number, margin, scope = sys.argv[1:5]
@@ -75,7 +75,7 @@ for number, pin in enumerate(sorted(short)):
     new_net = f"fix_hold_{round_number}_{number}"
     entries += [
         f"# {pin}: hold {slack:+.2f} ps at {corner}, setup {setup[pin]:+.2f} ps at SS",
-        f"spare   {alias} buf2|buf4",
+        f"spare   {alias} dly|buf2|buf4",
         f"net     {new_net}",
         f"connect {alias}/A {net}",
         f"connect {pin} {new_net}",
