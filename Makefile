@@ -65,6 +65,7 @@ STAGE_INPUTS_top_9_spares    := flow/top/spare_plan.tcl
 STAGE_INPUTS_tile_7_stitch   := flow/scan_rule.tcl
 STAGE_INPUTS_top_7_stitch    := flow/scan_rule.tcl
 STAGE_INPUTS_tile_12_restitch := flow/scan_rule.tcl
+STAGE_INPUTS_top_15_eco      := flow/top/eco_hold_endpoints.txt
 
 # $(call stage_rule,LEVEL_DIR,FLOW_DIR,STAGE,PREVIOUS,SHARED,ALIAS)
 define stage_rule
@@ -761,7 +762,7 @@ tile-fix-check top-fix-check: %-fix-check:
 	signoff run $(fix_dir_$*)/signoff.toml --only frozen,goals --out $(BUILD)/signoff/fix_$*_frozen -j 4
 
 tile-fix-signoff top-fix-signoff: %-fix-signoff:
-	signoff run $(fix_dir_$*)/signoff.toml -j 4 --out $(BUILD)/signoff/fix_$*
+	signoff run $(fix_dir_$*)/signoff.toml -j 4 --out $(BUILD)/signoff/fix_$* $(SIGNOFF_FLAGS)
 
 # Qualification trials of the stage, not released (design review M-4)
 .PHONY: trial-tile trial-top
@@ -785,3 +786,26 @@ tile-fix-compare top-fix-compare: %-fix-compare:
 	signoff run $(fix_signoff_base_$*) --only slack --out $(BUILD)/signoff/fix_$*_base_slack -j 4
 	python3 flow/fix/signoff_compare.py $(BUILD)/signoff/fix_$*_base_slack $(BUILD)/signoff/fix_$* \
 	    $(fix_dir_$*)/timing/fix_$(fix_repair_view_$*) func $(FIX_CORNERS) | tee $(fix_dir_$*)/signoff_compare.txt
+
+# ----------------------------------------------------------------------------
+# Flat hold list of the top's ECO stage
+# ----------------------------------------------------------------------------
+# make eco-hold-list writes flow/top/eco_hold_endpoints.txt from the sign-off
+# runs' netlists and parasitics: the top endpoints under ECO_HOLD_MARGIN ps
+# of hold in flat timing at SS, TT or FF (scripts/flat_hold_list.tcl, one
+# corner a session). The list is committed; the top's ECO stage reads it.
+ECO_HOLD_MARGIN := 3
+ECO_HOLD_DIR    := $(BUILD)/eco_hold
+
+.PHONY: eco-hold-list
+eco-hold-list:
+	mkdir -p $(ECO_HOLD_DIR)
+	for corner in SS TT FF; do \
+	    CORNER=$$corner HOLD_MARGIN=$(ECO_HOLD_MARGIN) LIST=$(ECO_HOLD_DIR)/$$corner.txt \
+	    REPORT_DIR=$(ECO_HOLD_DIR) SDC=constraints/tlr_func.sdc \
+	    TILE_NETLIST=$(BUILD)/signoff/tlr_tile/layout/final.v TOP_NETLIST=$(BUILD)/signoff/tlr/layout/final.v \
+	    TILE_SPEF=$(BUILD)/signoff/tlr_tile/parasitics/$$corner.spef TOP_SPEF=$(BUILD)/signoff/tlr/parasitics/$$corner.spef \
+	    $(report_session) scripts/flat_hold_list.tcl > $(ECO_HOLD_DIR)/$$corner.log 2>&1 & done; \
+	wait
+	python3 scripts/eco_hold_list.py $(ECO_HOLD_MARGIN) $(ECO_HOLD_DIR)/SS.txt $(ECO_HOLD_DIR)/TT.txt $(ECO_HOLD_DIR)/FF.txt \
+	    > flow/top/eco_hold_endpoints.txt

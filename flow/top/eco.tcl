@@ -12,14 +12,27 @@ source $::env(FLOW_DIR)/timing.tcl
 # Endpoints
 # ----------------------------------------------------------------------------
 # Endpoints that only flat timing finds short of hold get a delay cell at
-# their D pin. Release 1.2 gave u_in.write_slot one for a flat hold miss of
-# 5.0 ps at FF (runs r11 and r17). At 800 ps that cell cost the primitive
-# input 60 ps of setup at SS (-17.3 ps routed), and without it the flow's
-# own hold repair leaves +8.2 ps of flat hold at FF (run r21), so the list
-# is empty.
-set hold_cell HB3xp67_ASAP7_75t_L
-set endpoints {
+# their D or SI pin. The flow times the tiles by their views and counts the
+# top's port budgets from the mean clock arrival of the top's own registers;
+# flat timing counts them from the mean over every register, the tiles'
+# included, which lies later, so input paths have less hold there. On the
+# first layouts with spare cells, flat hold missed by 7.9 ps at SS (rst_n to
+# u_axi.write_ready) and by up to 1.75 ps at FF (prim_data to u_in's slots,
+# six endpoints). The list (flow/top/eco_hold_endpoints.txt, make
+# eco-hold-list) holds each top endpoint under 3 ps of flat hold at SS, TT
+# or FF. HB1xp67 adds about 20 ps at SS and 10 ps at FF; the listed
+# endpoints had 142 ps or more of flat setup slack at SS. Release 1.2 used
+# HB3xp67 at u_in.write_slot, which cost the primitive input 60 ps of setup
+# at 800 ps: that register drives the whole slot, and is not listed.
+set hold_cell HB1xp67_ASAP7_75t_L
+set endpoints {}
+set list [open flow/top/eco_hold_endpoints.txt]
+foreach line [split [read $list] "\n"] {
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    if {[llength $line] != 3} { error "eco: unread line in the hold list: $line" }
+    lappend endpoints [lindex $line 0]
 }
+close $list
 
 # ----------------------------------------------------------------------------
 # Edit
