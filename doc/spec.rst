@@ -1011,3 +1011,155 @@ global route's congestion beside bank 2's pin edge (x 225 to 250 um, y 0
 to 75 um) doubled, the router left 2,205 violations there, and setup and
 slew failed on the strip queue's nets. The gates were taken out; gating the
 banks needs that channel opened first.
+
+12. Spare cells and metal-only fixes
+====================================
+
+Release 2.1 is release 2.0 with spare cells at both levels, so that a fix
+after tape-out can be made in the metal and via layers alone. The RTL,
+function, ports, pins, layers, outline and clocks are release 2.0's, and
+every target of release 2.0 holds. This section sets the spare plan and
+the fix stage. The figures of the layouts come from the sign-off runs of
+commit a5074d8's layouts (``make signoff SIGNOFF_FLAGS=--record``, the rows
+of runs/signoff.csv) and from the stage logs of commit 3e1bdae; the run
+records of the spare layouts and of the release run are still to be
+written.
+
+12.1 Mix
+--------
+
+A cluster holds the gates that small fixes need. The mix follows the
+project's own changes and the netlists' cell use.
+
+* Release 2.0's routed tile has 17,582 cells besides fill and taps: 33.0%
+  scan flops, 10.9% inverters, 10.0% buffers and 10.0% delay cells (HB1 to
+  HB4, all of them hold repair), then AND-OR and OR-AND forms, full adders
+  (2.1%), NAND2 (1.4%), XOR2 (0.8%, against 0.4% XNOR2) and NOR2 (0.6%).
+* Release 2.0's routed top has 53,083 cells: 19.3% HB1 delay cells (97% of
+  them hold repair), 19.0% scan flops, 17.5% buffers (78% repair), 8.3%
+  inverters, 2.2% full adders, XOR2 0.7% against XNOR2 0.4%.
+* ECO 1 (run r15) added a 32-bit count and changed 42 register inputs. A
+  count wants a majority or full-adder cell and XOR2; a changed input wants
+  AND-OR and OR-AND forms, which NAND2, NOR2, AOI22 and OAI22 build.
+* The closure runs (r21) repaired setup with buffers and inverters and hold
+  with delay cells. A hold fix from spares needs a delay cell.
+
+The counts come from scripts of the layout tool on the routed netlists of
+release 2.0. A cluster therefore holds the following cells, all LVT, so
+that the SLVT share can only fall.
+
+======== ====================== ========= ======================================
+Function Cell                   Width um  Inputs tied to
+======== ====================== ========= ======================================
+tiehi    TIEHIx1_ASAP7_75t_L    0.162     (drives ``spare_<cluster>_hi``)
+tielo    TIELOx1_ASAP7_75t_L    0.162     (drives ``spare_<cluster>_lo``)
+inv2     INVx2_ASAP7_75t_L      0.216     low
+inv4     INVx4_ASAP7_75t_L      0.324     low
+buf2     BUFx2_ASAP7_75t_L      0.270     low
+buf4     BUFx4_ASAP7_75t_L      0.378     low
+dly      HB1xp67_ASAP7_75t_L    0.216     low
+nand2    NAND2x1_ASAP7_75t_L    0.324     high
+nor2     NOR2x1_ASAP7_75t_L     0.324     low
+aoi22    AOI22x1_ASAP7_75t_L    0.540     high
+oai22    OAI22x1_ASAP7_75t_L    0.540     low
+xor2     XOR2x1_ASAP7_75t_L     0.648     low
+maj      MAJx2_ASAP7_75t_L      0.486     high
+dff      SDFHx1_ASAP7_75t_L     1.350     low (CLK, D, SI and SE)
+icg      ICGx1_ASAP7_75t_L      0.972     low (CLK, ENA and SE)
+======== ====================== ========= ======================================
+
+Three kinds of cluster use this mix. A full cluster holds the first
+fourteen cells (5.94 um of row, 1.60 um2). A gated cluster adds the clock
+gate (6.91 um, 1.87 um2). A channel cluster holds only the ties, the
+inverters, the buffers and the delay cell (1.73 um, 0.47 um2), since the
+channels hold no datapath flop.
+
+12.2 Count and area
+-------------------
+
+The count is about 2% of each level's placed cells.
+
+====== ========================= ======= ========= ============================
+Level  Clusters                  Cells   Area um2  Share
+====== ========================= ======= ========= ============================
+tile   27 full, 5 gated          453     52.6      2.6% of release 2.0's 17,582
+top    30 full, 6 gated,         1,217   106.4     2.3% of release 2.0's 53,083
+       101 channel
+====== ========================= ======= ========= ============================
+
+The tile's outline is fixed. Release 2.0 places at 60.3% of its core of
+5,351 um2, against the 62% that the floorplan check holds: 91 um2 of
+headroom. The tile's spares take 52.6 um2, 1.0% of the core. The
+floorplan check of commit 3e1bdae's tile read about 61.5% with spares
+(3,293 um2 at stage 10_repair).
+
+Spares count in the placed utilisation, in power and in leakage. They are
+never counted toward the statement of work's cell estimates: every cell
+count of this specification and of the sign-off reports names spares apart.
+
+12.3 Placement
+--------------
+
+The spare stage (``9_spares``) runs after placement and before repair.
+Clusters are placed whole in one row, ``FIRM``, so that no later stage
+moves them; the detailed placement then moves the cells beneath them.
+
+* Tile: a grid of 5 by 5 clusters over the core (16.0 by 13.4 um pitch)
+  and five gated clusters beside the control logic, each at the densest
+  4 um bin of its unit's cells: the merge, the record queue (two, one in
+  each half), the return and the FIFO's pointers.
+* Top: a grid of 14 by 2 full clusters over the strip (26.0 by 24.8 um
+  pitch) and six gated clusters beside the AXI slave, the configuration
+  (``u_setup``), the input, the admission and the dispatch (two).
+* Cover. Where a placed cell, or a point of a 5 um lattice over the rows
+  outside blocks, is farther than the reach from every cluster, the stage
+  adds a cluster there: a full cluster in the tile and in the top's strip,
+  a channel cluster in the top's channels and edges. The reach is 10.5 um
+  in the tile (a core corner is 10.4 um from the nearest grid point) and
+  20 um at the top. The lattice covers the channels, where the tree and
+  repair add cells after the stage: with placed cells alone, 28 cells of
+  the routed top stood beyond 20 um (commit 3e1bdae's top).
+
+Names start with ``spare_``, then the cluster and the function:
+``spare_c07_nand2``. The flop and the clock gate also name the clock of
+the nearest register: ``spare_c12_dff_aclk``. At the top 324 of 10,091
+registers (3.2%) are on ``aclk``, and 2 of the 36 spare flops.
+
+12.4 Connections, tree and scan
+-------------------------------
+
+Every spare input is tied to its cluster's tie cells as the table of
+section 12.1 says, and every output is open. No spare is on a clock tree:
+the clock pin of each spare flop and clock gate is tied low, and a fix
+joins it to a leaf of the right clock and gate. A spare on the tree would
+cost the idle goal: a free-running flop draws 1.6 to 1.8 uW and a closed
+gate with its branch about 0.5 uW (run r22).
+
+Spare gates, ties and tie nets are ``dont_touch``, so that repair neither
+uses nor resizes them. Spare flops are left free, since a ``dont_touch``
+flop stops the tree builder, and the removal of cells without loads
+(``13_cts_repair`` in the tile, ``12_cts_repair`` at the top) skips every
+``spare_`` name. Repair never picks a spare: it adds new cells.
+
+A spare flop is a scan flop outside the chains. One name rule
+(``flow/scan_rule.tcl``) takes the chain members for stitching,
+restitching after the tree, the floorplan and scan targets check, the count
+of scan flops against the chains and the scan shift test. The check lists
+spare flops and clock gates apart and fails unless their D, SI, SE and
+clock pins (ENA, SE and clock of a gate) are tied low and their outputs
+open. The chains and their lengths are release 2.0's: 20 chains of
+103,035 flops in all.
+
+12.5 Equivalence
+----------------
+
+The sign-off's equivalence needs no entry for spares. The project's own
+proof of the placed tile (``make tile-proof``, in CI) proves the netlist
+with its spares against the RTL, with no setting of its own for them. The
+equivalence checker refuses registers that nothing reads only under its
+reset setting, which the tile's job does not use; its setting that accepts
+them is not limited to ``spare_`` names and needs settings that the job
+cannot take. On the placed netlist with 35 spare flops and 5 spare clock
+gates the proof passed, 702 of 702 points (make tile-proof on commit
+3e1bdae's 10_repair.v, commit 89b54a1). A netlist written
+without spares would prove less than what is built.
