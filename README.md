@@ -14,6 +14,30 @@ releases 1.0 to 1.2 meet.
 
 ## 1. Status
 
+Release 2.1 (spare cells at both levels and a metal-only fix stage) is in
+progress on this branch and is not released. Its state at commit a3dd4d7:
+
+1. Closed on the layouts of commit a5074d8 (`make signoff
+   SIGNOFF_FLAGS=--record`, rows in runs/signoff.csv): SIGNOFF PASS at
+   `tlr_tile` (28 checks; setup +19.0 ps, hold +1.6 ps at FF, 4.504 mW) and
+   at `tlr` (31 checks; setup +26.1 ps, hold +6.4 ps, 133.2 mW). Spares:
+   tile 453 cells in 32 clusters (52.6 um2), top 1,217 cells in 137
+   clusters (106.4 um2).
+2. Open: flat timing of that run failed hold, -7.9 ps at SS (rst_n to
+   u_axi.write_ready) and -1.75 ps at FF (prim_data to u_in, six
+   endpoints); the neighbour and clock reports passed. The top's ECO stage
+   now puts a delay cell at each of 91 endpoints under 3 ps of flat hold
+   (commit 7028426); that layout has not been signed off.
+3. Open: the metal-only fix trial ran at the tile on a5074d8's base (run
+   r25, section 0: 14 nets rerouted, hold repaired from spares in three
+   rounds, the frozen and goal checks passed); the top trial was not run
+   again on the new base, and the release run from a clean checkout, the
+   hand-off, the release notes and the design review rows of release 2.1
+   are still to be done.
+
+The rest of this section describes release 2.0, whose figures come from
+commit bc79f7b.
+
 Release 2.0 is the 1.25 GHz speed grade: both levels are closed at 800 ps
 at SS (0.63 V, 100 C), with `aclk` at 1.600 ns, as a drop-in for release
 1.2. The function, registers, ports, pins, layers and outline are release
