@@ -35,8 +35,11 @@ The tile trial ran again on the routed tile of commit a5074d8 (stage
 * Sign-off in the frozen configuration (``make tile-fix-signoff``): frozen
   5 of 5 and goals 3 of 3 (nets_rerouted at most 14) passed, and 27 other
   checks passed; the record check failed, since runs/signoff.csv had no row
-  for ``tlr_tile_fix``. A run with ``--record`` followed; its result is in
-  the closing part of this section when it ended.
+  for ``tlr_tile_fix``. The run with ``--record`` (``make tile-fix-signoff
+  SIGNOFF_FLAGS=--record``) gave SIGNOFF PASS tlr_tile_fix, 28 checks
+  passed, frozen and goals among them: setup +18.27 ps (base +18.97 ps),
+  hold +1.584 ps at FF (base +1.583 ps), power 4.504 mW (base 4.504 mW),
+  cell area 3,446.2 um2 (as the base). Its rows are in runs/signoff.csv.
 * The top trial's patch (``eco/trial_top.patch``) still names the cells of
   commit 3e1bdae's top and was not run again.
 
