@@ -30,7 +30,7 @@ progress on this branch and is not released. Its state at commit a3dd4d7:
    (commit 7028426); that layout has not been signed off.
 3. Open: the metal-only fix trial ran at the tile on a5074d8's base (run
    r25, section 0: 14 nets rerouted, hold repaired from spares in three
-   rounds, the frozen and goal checks passed); the top trial was not run
+   rounds, SIGNOFF PASS tlr_tile_fix in the frozen configuration, setup +18.3 ps, hold +1.6 ps); the top trial was not run
    again on the new base, and the release run from a clean checkout, the
    hand-off, the release notes and the design review rows of release 2.1
    are still to be done.
