@@ -1163,3 +1163,71 @@ cannot take. On the placed netlist with 35 spare flops and 5 spare clock
 gates the proof passed, 702 of 702 points (make tile-proof on commit
 3e1bdae's 10_repair.v, commit 89b54a1). A netlist written
 without spares would prove less than what is built.
+
+12.6 Metal-only fix stage
+-------------------------
+
+A fix after tape-out changes the metal and via layers of a routed level
+and nothing else. The stage (``make tile-fix PATCH=...`` or ``make
+top-fix PATCH=...``) makes it on a copy of the level's last routed
+database: the tile's ``17_finish`` and the top's ``16_finish``.
+
+* Input. A patch of plain text names the spares to take by function, the
+  pins to connect and break, the new nets, and the gates to retire. The
+  format is given in the patches' own notes (``eco/README.rst``).
+* Spare choice. Of the free spares of a function, the stage takes the one
+  with the least sum of distances to the nets that it joins. A spare is
+  free while its outputs are open.
+* Connections. Pins move between nets, ties and clock pins included: a
+  spare flop or clock gate joins a leaf of its clock by the patch. A
+  replaced gate stays in place with its inputs tied low at the nearest
+  cluster and its output open.
+* Routing. Only the nets whose pins changed lose their wiring and are
+  routed again; the wiring of every other net is held. The patch's net
+  count therefore includes the tie nets that a spare leaves or a retired
+  gate joins.
+* Fill, extraction and timing. The stage fills, extracts and times the
+  fix at SS, TT and FF; at the top it also times the block flat with the
+  tiles' netlists.
+* Repair. An endpoint whose hold slack is under 2 ps at any corner gets
+  the nearest free spare ``dly``, ``buf2`` or ``buf4`` ahead of it, and
+  the fix is made again from the base. Repair uses spares only. Setup is
+  not repaired: an endpoint that the patch reaches and that misses setup
+  fails the stage, and the patch must change.
+
+A fix is signed off in a configuration of its own, written by the stage
+from ``signoff/tlr_tile_fix.toml`` or ``signoff/tlr_fix.toml``. It holds
+the level's locked limits and goals, and the sign-off's frozen check with
+the routed base as its start. The frozen check keeps the base layers,
+ports, pins, pin order and outline, and a goal bounds ``nets_rerouted`` by
+the patch's own net count. This check is the sign-off's; the project
+writes no check of its own on the base layers.
+
+A trial qualifies the stage at each level. It makes a change that keeps
+the function: a gate of a non-critical cone made again from spares, one
+net beside the tile's clock trunk, and one hold repair from spares only.
+``make trial-tile`` and ``make trial-top`` run it through routing, fill,
+extraction and the sign-off in the frozen configuration. The trials are
+not released.
+
+12.7 Power and margins
+----------------------
+
+Spares count in power. A spare is off the clock tree and its inputs are
+tied, so it draws leakage alone: the goals of release 2.0 hold unchanged.
+
+====================== ========== =========================================
+Figure                 Goal       Source of the goal
+====================== ========== =========================================
+Tile, workload, TT     4.75 mW    Release 2.0 (section 11 and run r22)
+Block, workload, TT    140.0 mW   Release 2.0
+Tile, idle, TT         0.53 mW    Release 2.0 (0.525 mW at release)
+Block, idle, TT        53.70 mW   Release 2.0 (52.49 mW at release)
+====================== ========== =========================================
+
+A fix works inside the slack that the base leaves. The base therefore
+states, per level, the setup and hold slack at sign-off, and release 2.1
+trades the hold padding that the tile's ``dn_in`` and ``rt_in`` inputs
+carry beyond their need at FF for setup (run r23). The margins that a fix
+has are those of the release run of release 2.1, given in the README's
+targets table and in the integration notes.
