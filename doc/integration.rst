@@ -10,14 +10,14 @@ Jamesonite-TLR is delivered as one hard macro ``tlr`` on ASAP7. It holds
 sixteen copies of the hardened tile partition ``tlr_tile`` in four columns
 of four, and a top strip on the south edge with four 128 x 64 register files
 and the top's own logic. The core clock ``clk`` runs at 1.25 GHz (800 ps)
-at SS, 0.63 V, 100 C, in release 2.0, and at 1.125 GHz (889 ps) in
+at SS, 0.63 V, 100 C, in releases 2.0 and 2.1, and at 1.125 GHz (889 ps) in
 releases 1.0 to 1.2. The figures that come from the layouts are
 collected in section 11; they come from the release run of release 1.0.
 Every other figure is set by the specification or the flow's scripts.
 Section 12 gives what release 1.1 changes for the chip, section 13 what
-release 1.2 changes and section 15 what release 2.0 changes. Section 14
-gives the check that holds later releases to release 1.2's outline and
-pins.
+release 1.2 changes, section 15 what release 2.0 changes and section 16
+what release 2.1 changes. Section 14 gives the check that holds later
+releases to release 1.2's outline and pins.
 
 1. Instantiation
 ================
@@ -711,10 +711,10 @@ section 13.2. The goals allow 5% more energy a cycle than release 1.2.
 =============================== ============ ================ ===============
 Figure                          Release 1.2  Release 2.0      Goal
 =============================== ============ ================ ===============
-tile, workload                  4.071 mW     4.588 mW        at most 4.75 mW
-block, workload                 121.74 mW    134.99 mW       at most 140.0 mW
-tile, idle                      0.451 mW     0.525 mW      at most 0.53 mW
-block, idle                     47.74 mW     52.49 mW     at most 53.70 mW
+tile, workload                  4.071 mW     4.588 mW         at most 4.75 mW
+block, workload                 121.74 mW    134.99 mW        at most 140.0 mW
+tile, idle                      0.451 mW     0.525 mW         at most 0.53 mW
+block, idle                     47.74 mW     52.49 mW         at most 53.70 mW
 =============================== ============ ================ ===============
 
 Idle power is measured in the window from 1,000 to 6,000 ns of the run
@@ -764,3 +764,554 @@ to GDS and the hand-off views, runs the sign-off command at the tile and
 then at the top, and then the project's own reports, the drop-in check,
 the scan shift test, the IR sum, the power tables and the idle power.
 Releases 1.0 to 1.2 are built from their own commits (section 13.4).
+
+16. Release 2.1
+===============
+
+Release 2.1 is release 2.0 with spare cells at both levels, so that a fix
+after tape-out can be made in the metal and via layers alone, and with the
+stage that makes such a fix (specification, section 12). Both levels are
+synthesised, placed and routed again from release 2.0's RTL. The stage is
+qualified by a trial at each level, which is not released.
+
+16.1 What changes for the chip
+------------------------------
+
+The RTL, function, registers, ports, pins, pin order, layers, outline,
+modes, clocks (``clk`` at 800 ps, ``aclk`` at 1.600 ns), budgets, drivers
+and loads are release 2.0's (section 15.1), and the keep-outs and channels
+are those of section 7. No file under ``rtl/`` or ``constraints/`` differs
+from release 2.0's commit bc79f7b. The committed tile LEF equals release
+1.2's byte for byte, and the manifests of releases 2.0 and 2.1 give it the
+same checksum. The drop-in check (section 14) still holds the tile's LEF
+and the top's pin list to release 1.2's. The chip's floorplan and its
+wiring to the block therefore need no change, and the ID register still
+reads 0x544C5201.
+
+The following change:
+
+- Both levels hold spare cells, as described below. Spares count in the
+  placed utilisation, in power and in leakage. They never count toward
+  the cell estimates of the statement of work.
+- The layouts are new: spares at both levels, the tile's hold recovery
+  stage (run r23), the top's placement at 62% per bin (commit 91e47ac)
+  and the top's list of flat hold cells (commit 7028426). The tile's
+  Liberty views, both levels' netlists, parasitics and GDS, and the heads
+  of the SDC views (section 9) follow them.
+- Each level's spare list joins the hand-off views.
+
+Every spare is an LVT cell, so the SLVT share can only fall. Its name
+starts with ``spare_``, then gives the cluster and the function
+(``spare_c07_nand2``). A spare flop or clock gate also names the clock of
+the nearest register (``spare_c25_icg_clk``). The following table gives
+the three kinds of cluster (specification, section 12.1).
+
+======== ====== ===================================================
+Cluster  Cells  Contents
+======== ====== ===================================================
+full     14     ``TIEHIx1``, ``TIELOx1``, ``INVx2``, ``INVx4``,
+                ``BUFx2``, ``BUFx4``, ``HB1xp67``, ``NAND2x1``,
+                ``NOR2x1``, ``AOI22x1``, ``OAI22x1``, ``XOR2x1``,
+                ``MAJx2`` and the scan flop ``SDFHx1``
+gated    15     a full cluster and the clock gate ``ICGx1``
+channel  7      the two ties, ``INVx2``, ``INVx4``, ``BUFx2``,
+                ``BUFx4`` and ``HB1xp67``
+======== ====== ===================================================
+
+The following table gives the spares of each level, counted from the
+committed spare lists (``handoff/tlr_tile_spares.txt`` and
+``handoff/tlr_spares.txt``).
+
+===== ========================== ====== ============= ================
+Level Clusters                   Cells  Flops, gates  Clock pins tied
+                                                      low
+===== ========================== ====== ============= ================
+tile  27 full, 5 gated           453    32, 5         37
+top   29 full, 6 gated,          1,217  35, 6         41
+      103 channel
+===== ========================== ====== ============= ================
+
+The tile's 453 spares are 2.6% of release 2.0's 17,582 placed cells and
+take 52.6 um2, 1.0% of its core (specification, section 12.2). The
+specification gives the top 30 full, 6 gated and 101 channel clusters,
+1,217 cells and 106.4 um2. The committed list holds the same 1,217 cells
+in 29 full, 6 gated and 103 channel clusters, so the top's spare area is
+[[R21: top spare area]].
+
+Clusters are placed whole in one row after placement and fixed (``FIRM``),
+so that no later stage moves them. Each level has a grid of clusters over
+its standard-cell area and gated clusters beside its control logic. In the
+tile these stand beside the merge, the record queue (two), the return and
+the FIFO's pointers. At the top they stand beside the AXI slave, the
+configuration, the input, the admission and the dispatch (two). A further
+cluster is added wherever a placed cell, or a point of a 5 um lattice over
+the rows, lies beyond the reach of every cluster. The reach is 10.5 um in
+the tile and 20 um at the top (specification, section 12.3). At the top
+the full and gated clusters stand in the strip. The 103 channel clusters
+stand in the channels and along the edges above it, and hold no flop,
+since the channels hold no datapath flop.
+
+Every spare input is tied to its own cluster's tie cells: the inputs of
+``NAND2x1``, ``AOI22x1`` and ``MAJx2`` to ``spare_<cluster>_hi``, and all
+other inputs to ``spare_<cluster>_lo``. Every output (``Y``, ``QN``,
+``GCLK``) is open. No spare is on a clock tree: the ``CLK`` pin of every
+spare flop and clock gate is tied low, and a fix joins it to a leaf of the
+right clock and gate. A spare flop is a scan flop outside the chains, with
+``D``, ``SI`` and ``SE`` tied low. The 20 chains and their lengths are
+release 2.0's. Spare gates (the clock gates included), tie cells and tie
+nets are ``dont_touch``, so that repair neither uses nor resizes them.
+Spare flops are not, since a ``dont_touch`` flop stops the tree builder.
+The stages that remove cells without loads skip every ``spare_`` name
+instead (specification, section 12.4).
+
+Every spare flop and clock gate of both committed lists is named for
+``clk``. The top's list holds no ``dff_aclk`` or ``icg_aclk``, so a patch
+that names either function finds no spare on this base. A fix that needs a
+flop on ``aclk`` names ``dff_clk`` and joins its clock pin to an ``aclk``
+leaf.
+
+The following table lists the hand-off views of release 2.1, as the
+manifest does. ``make handoff`` writes them to ``build/handoff`` and copies
+the small text views to ``handoff/``, and each level's sign-off compares the
+committed copies, the spare lists included, with the built ones.
+
+============================== ======================================== ==========
+File                           Contents                                 Kept in
+============================== ======================================== ==========
+``tlr_tile.lef``               the tile's abstract, equal to release    handoff/
+                               1.2's
+``tlr_tile_ss.lib``,           the tile's timing views                  handoff/
+``tlr_tile_tt.lib``,
+``tlr_tile_ff.lib``
+``tlr_func.sdc``,              the top's constraints of each mode,      handoff/
+``tlr_shift.sdc``              standing alone
+``tlr_tile_spares.txt``        the tile's spare cells, from its routed  handoff/
+                               layout (stage ``17_finish``)
+``tlr_spares.txt``             the top's spare cells, from its routed   handoff/
+                               layout (stage ``16_finish``)
+``tlr.gds``                    the top with the 16 tiles merged         build
+``tlr.v``, ``tlr_physical.v``  the top's final netlists, as in          build
+                               section 9
+``tlr_ss.spef``,               the top's parasitics                     build
+``tlr_tt.spef``,
+``tlr_ff.spef``
+``tlr_tile.gds``,              the tile's layout, netlists and          build
+``tlr_tile.v``,                parasitics, for flat timing
+``tlr_tile_physical.v``,
+``tlr_tile_*.spef``
+============================== ======================================== ==========
+
+A spare list has one line a spare cell, in the columns that the following
+table gives. Pins read ``pin=net``, or ``pin=open`` where no net joins
+them.
+
+============ ==============================================================
+Column       Contents
+============ ==============================================================
+instance     the spare's name, as in the netlists and the DEF
+cell         the kit's cell
+function     the function that a patch names (section 16.2)
+cluster      the cluster, ``c00`` upwards
+x_um, y_um   the cell's origin in um, in the level's own coordinates
+orient       ``R0`` or ``MX``
+clock        ``CLK=`` and its net for a flop or clock gate, which is the
+             cluster's tie-low net, and ``-`` for the rest
+outputs      the output pins, each ``open``
+inputs       the input pins and their tie nets
+============ ==============================================================
+
+The committed manifest and spare lists (commit 1665323) come from the
+layouts of commit a5074d8, which predate the top's flat hold cells of
+commit 7028426. The release run writes them again: [[R21: manifest]].
+
+16.2 Making a metal-only fix
+----------------------------
+
+A fix is a patch on a level's routed base. It changes only the metal and
+via layers: every cell, its place and the fill stay the base's, and a new
+gate is made from a spare. The patch format is given in ``eco/README.rst``,
+and a patch is kept in ``eco/``. It holds one command a line, and names
+instances, pins and nets as the routed netlist does.
+
+=========================== ===============================================
+Command                     Effect
+=========================== ===============================================
+``spare ALIAS FUNCTION``    takes the nearest free spare of FUNCTION and
+                            names it ALIAS
+``net NET``                 makes a new net
+``connect PIN NET``         moves PIN (``INSTANCE/PIN`` or ``ALIAS/PIN``)
+                            from its net to NET
+``break PIN``               takes PIN off its net
+``tie PIN lo|hi``           ties PIN to the nearest cluster's tie net
+``retire INSTANCE``         ties the gate's inputs low at the nearest
+                            cluster and leaves its output open, with the
+                            cell in place
+=========================== ===============================================
+
+The functions are those of the spare lists: ``inv2``, ``inv4``, ``buf2``,
+``buf4``, ``dly``, ``nand2``, ``nor2``, ``aoi22``, ``oai22``, ``xor2``,
+``maj``, ``dff_<clock>`` and ``icg_<clock>``, or alternatives such as
+``buf2|buf4``. A fix is made in the following steps.
+
+1. The base is built. Each level's base is its last stage, as the level's
+   own flow built it: ``build/tlr_tile/17_finish.odb`` with its DEF
+   ``build/tlr_tile/final.def``, and ``build/tlr/16_finish.odb`` with
+   ``build/tlr/final.def``. A fix of the top reads the tile's views, layout
+   and netlist from ``build/tlr_tile``. The fix's targets read the base as
+   it stands and never rebuild it.
+2. ``make tile-fix PATCH=eco/NAME.patch`` (or ``make top-fix``) copies the
+   patch to ``build/fix_tlr_tile`` (or ``build/fix_tlr``) and applies it to
+   the base (``flow/fix/patch.tcl``). A spare is free while its outputs are
+   open. Of the free spares of the function, the stage takes the one with
+   the least sum of distances to the nearest cell on each net that it
+   joins. On a new net between two spares, the spare taken first stands
+   for its end. The record names each spare taken and its distance.
+3. The pins are moved as the patch says. The ``dont_touch`` mark of a spare
+   and its tie net is lifted for the edit and set again after it. A spare
+   flop's or clock gate's ``CLK`` pin leaves its tie-low net and joins a
+   leaf of its clock by ``connect``, like any other pin. A pin that a patch
+   ties joins the nearest cluster's tie net, and a retired gate's inputs
+   join the nearest cluster's tie-low net.
+4. Every net whose pins change loses its wiring and is listed in
+   ``changed_nets.txt``. The list includes the tie nets that a spare leaves
+   or a retired gate joins, and a net left without pins, which is removed.
+5. The changed nets alone are routed (``flow/fix/route.tcl``). In a scratch
+   session every other routed net is turned into special wiring, which the
+   router only avoids, since the router otherwise moves untouched nets and
+   clock trunks when it routes incrementally. A net that gets wiring and is
+   not on the list fails the stage. ``flow/fix/splice.py`` then puts the
+   changed nets' new wiring into the patched DEF. No other net's wiring is
+   written from the router's session.
+6. Fill and wiring are checked (``flow/fix/finish.tcl``). No cell moved, so
+   the base's fill must still close every row: filler placement is run on
+   the fix, and any filler that it adds is a gap and fails the stage. The
+   placement, the wiring and the router's design rules are checked and
+   reported, and the netlist is written.
+7. The fix is extracted with the rules of the flow's finish stage, and
+   timed at SS, TT and FF (``flow/fix/timing.tcl``). A fix of the tile is
+   timed alone and flat in the base top. A fix of the top is timed flat
+   with the base tile. Endpoints that the changed nets reach are listed
+   apart.
+8. Setup is not repaired. An endpoint that the patch reaches and that
+   misses setup at any corner fails the stage, and the patch must be
+   changed.
+9. Hold is repaired from spares only, since a resized or added cell would
+   change the base layers (``flow/fix/repair.py``). An endpoint under 2 ps
+   of hold at any corner gets the nearest free ``dly``, ``buf2`` or
+   ``buf4`` ahead of it on a new net, if it has at least 35 ps of setup at
+   SS. The tile's own timing is repaired for a tile fix. The top's
+   endpoints in flat timing are repaired for a top fix, since a tile's
+   endpoint can only be mended by a fix of the tile. The repair is written
+   as further patch commands (``repair.patch``), and the fix is made again
+   from the base with both patches. The fix is made at most four times, so
+   there are at most three rounds of repair. An endpoint that can't take a
+   spare (an output port, or one with too little setup) fails the stage,
+   as does a function with no free spare left.
+10. The base is timed as the fix is, and the fix's GDS is written (the
+    top's with the tile's GDS merged). ``scripts/fix_config.py`` writes the
+    fix's sign-off configuration, and ``flow/fix/record.py`` writes
+    ``record.txt``: the spares taken, the gates retired, the cells whose
+    pins moved, the nets rerouted, the layers of their old and new wiring,
+    and for each view and corner the worst slack of base and fix and the
+    largest change on endpoints that the patch does not reach.
+11. The fix is signed off in a configuration of its own:
+    ``build/fix_tlr_tile/signoff.toml``, written from
+    ``signoff/tlr_tile_fix.toml``, or ``build/fix_tlr/signoff.toml``, from
+    ``signoff/tlr_fix.toml``. ``make tile-fix-check`` (or
+    ``top-fix-check``) runs the frozen check and the goals alone. ``make
+    tile-fix-signoff`` (or ``top-fix-signoff``) runs every check, with
+    ``SIGNOFF_FLAGS`` passed on.
+12. ``make tile-fix-compare`` (or ``top-fix-compare``) runs the base's own
+    configuration with the slack check alone, and prints for each corner
+    the worst setup and hold of base and fix at sign-off and the largest
+    change on the endpoints that the patch does not reach.
+
+The fix's configuration includes the level's locked limits and keeps
+release 2.0's power goals (4.75 mW a tile, 140.0 mW for the block). Its
+``[frozen]`` table names the routed base's DEF as ``start`` and keeps
+``base_layers``, ``ports``, ``pins``, ``pin_order`` and ``outline``. A goal
+bounds the frozen check's ``nets_rerouted`` by the number of nets in the
+fix's ``changed_nets.txt``, the patch's own count with its repair, so a
+moved neighbour or clock trunk fails the sign-off. The frozen check is the
+sign-off's. The project writes no check of its own for base layers or
+untouched nets (commit 5da2719 took its own out). The configuration does
+not compare hand-off views, since a fix's views are written again for the
+release that takes it.
+
+The fix's configuration judges the layout against the level's RTL, bench
+and synthesised netlist. That suits a fix that keeps the function, as the
+trials do. The stage applies no RTL or bench patch, so a fix that changes
+the function needs that step added first.
+
+16.3 Worked case
+----------------
+
+The tile trial (``eco/trial_tile.patch``) keeps the function. It makes the
+record queue's write pointer AND2 (``_21282_``) again as a spare NAND2 and
+a spare inverter. One input of that gate, ``_08986_``, runs beside the
+clock root net ``clknet_0_clk`` on M4. It also makes the two HB3 hold
+cells ``hold4938`` and ``hold4939`` on the feedthrough from ``rt_in[1]``
+into ``u_return.g_slot[0].payload[1]`` again as one faster spare
+``BUFx2``, so that the stage's hold repair must add delay from spares.
+``make trial-tile`` ran it at commit 73123ec on the routed tile of commit
+a5074d8 (stage ``17_finish``). The figures below come from run r25,
+section 0, and from ``runs/signoff.csv``.
+
+The stage took the NAND2 and INVx2 of cluster c16 (11.3 and 9.5 um from
+their nets) and the BUFx2 of cluster c13, and retired three gates with
+their inputs tied low. Hold repair took three rounds, which mended
+-25.82 ps at FF, then -14.27 ps, then -2.22 ps. The repair put an HB1xp67
+(c13), a BUFx4 (c13) and a BUFx2 (c18) in series ahead of the D pin, and
+setup there fell from +96.25 to +48.62 ps at SS. The following table gives
+the stage's record, whose timing is the stage's own, on the flow's
+extraction.
+
+============================================ ==============================
+Figure                                       Tile trial
+============================================ ==============================
+cells reconnected                            10
+nets rerouted                                14
+layers of the rerouted nets                  M1 to M6, V1 to V5
+hold repair rounds                           3, spares only
+tile alone, worst setup at SS, base / fix    +12.14 / +11.73 ps
+tile alone, worst hold at FF, base / fix     +2.14 / +2.50 ps
+largest change on an untouched endpoint      -2.35 ps (SS setup, port),
+                                             -2.68 ps (SS hold, port)
+flat, worst hold SS / TT / FF, base          -8.05 / -3.72 / -0.19 ps
+flat, worst hold SS / TT / FF, fix           -7.00 / -4.04 / -0.29 ps
+============================================ ==============================
+
+The flat hold misses are the base top's, not the fix's. The top's list of
+flat hold cells (commit 7028426) addresses them, and its layout has not
+been signed off.
+
+The first sign-off run in the frozen configuration (``make
+tile-fix-signoff``) passed the frozen check (5 of 5 items) and the goals
+(3 of 3, ``nets_rerouted`` at most 14), and failed only the record check,
+since ``runs/signoff.csv`` had no row for ``tlr_tile_fix``. The run with
+``SIGNOFF_FLAGS=--record`` gave SIGNOFF PASS ``tlr_tile_fix`` with 28
+checks passed, the frozen check and the goals among them. The following
+table gives its figures beside the base's sign-off on the same layouts
+(``runs/signoff.csv``, commit a3bdbf9).
+
+========================= =============== ===============
+Figure                    Base            Fix
+========================= =============== ===============
+setup slack, SS           +18.97 ps       +18.27 ps
+hold slack, FF            +1.583 ps       +1.584 ps
+power, workload at TT     4.504 mW        4.504 mW
+cell area                 3,446.2 um2     3,446.2 um2
+wire length               138,421 um      138,478 um
+========================= =============== ===============
+
+The top trial (``eco/trial_top.patch``) makes the AXI slave's OAI22 of
+shadow height bit 0 again as a spare OAI22. Its patch still names the
+cells of commit 3e1bdae's top, and it has not been run again on the
+current base. On that first base it reconnected 2 cells and rerouted 7
+nets on M1 to M5 and V1 to V4, and every other net kept its wiring (run
+r25, section 2). Run r25 records no sign-off of it. [[R21: top trial]]
+
+16.4 Margins at the base
+------------------------
+
+A fix uses the slack that the base leaves, because setup is never repaired
+and hold is repaired only with spares. The following table gives the
+margins of each level's base from the sign-off runs with ``--record`` on
+the layouts of commit a5074d8 (``runs/signoff.csv``, commit a3bdbf9), and
+the flat timing of those layouts. The release run will restate each
+figure.
+
+===== ========================== ====================== =====================
+Level Figure                     Slack                  Source
+===== ========================== ====================== =====================
+tile  setup, SS                  +19.0 ps               tile sign-off
+                                 [[R21: margins]]
+tile  hold, FF                   +1.6 ps                tile sign-off
+                                 [[R21: margins]]
+top   setup, SS                  +26.1 ps               top sign-off
+                                 [[R21: margins]]
+top   hold                       +6.4 ps                top sign-off
+                                 [[R21: margins]]
+flat  hold, SS / FF              -7.9 / -1.75 ps        flat timing report
+                                 [[R21: margins]]
+===== ========================== ====================== =====================
+
+In the tile, the hold recovery stage gave the port paths' excess hold back
+to setup (run r23, on the tile of commit 3e1bdae). It took the tile from
++8.6 to +16.9 ps of setup at SS, left 12 of 547 port endpoints under 18 ps
+of setup, and kept at least +5.9 ps of hold at FF on every path that it
+changed. The worst setup between registers was +18.1 ps. The worst hold
+stayed on ``rt_in[1]``'s path, which the stage does not touch. On the base
+of commit a5074d8 the flow's timing reads the tile's worst hold at FF as
++2.14 ps (run r25, section 0) and the sign-off as +1.58 ps. The fix
+stage's hold repair acts on the flow's timing at 2 ps, and takes a spare
+only where 35 ps of setup at SS remain. It therefore cannot mend hold on
+an endpoint near the tile's worst setup of +19.0 ps.
+
+At the top, the sign-off figures above come from the layout before the
+top's list of flat hold cells (commit 7028426). That layout missed flat
+hold by 7.9 ps at SS (``rst_n`` to ``u_axi.write_ready``) and by up to
+1.75 ps at FF (``prim_data`` to ``u_in``, six endpoints). The list puts an
+``HB1xp67`` at each of the 91 top endpoints under 3 ps of flat hold, and
+its layout has not been signed off. The margins that a top fix has are
+therefore those of the release run. [[R21: margins]]
+
+A fix also moves endpoints that it does not reach, since extraction counts
+a new wire beside an old one. In the first tile trial, on commit
+3e1bdae's base, the sign-off read such endpoints at most 1.20 ps
+(registers) and 1.07 ps (ports) away from the base (run r25, section 3).
+
+16.5 Which clock report binds
+-----------------------------
+
+The project has two clock reports. Both run in ``make signoff``, and both
+passed on release 2.0's layouts. The clock report
+(``scripts/clock_report.tcl``) runs in ``make reports``, through
+``scripts/run_reports.sh``, on the netlists and parasitics of the sign-off
+runs. The clock targets (``scripts/clock_targets.tcl``) run in ``make
+top-clock``, on the routed top. On release 2.0's layouts they gave the
+following figures at SS. The clock report's come from
+``runs/excerpts/r22/clock_SS.txt``, and the clock targets' from
+``runs/excerpts/r22/scan_test.txt`` (run r22).
+
+=================================== ===================== =====================
+Figure                              Clock report          Clock targets
+=================================== ===================== =====================
+tile clk pins, latest               276.1 ps              275.7 ps
+tile clk pin spread                 15.2 ps               13.1 ps
+insertion inside a tile             167.5 ps at most      138.2 to 205.2 ps
+insertion to any register           468.1 ps              480.9 ps
+skew over both levels               61.4 ps               80.1 ps
+=================================== ===================== =====================
+
+The two scripts measure different things, as the following table gives.
+
+=================== ================================ ================================
+Item                Clock report                     Clock targets
+=================== ================================ ================================
+netlists            both levels' netlists from the   the top's routed database
+                    sign-off runs, every tile        (``16_finish``), each tile as
+                    instance linked to the tile's    its Liberty view at SS
+                    netlist
+parasitics          the sign-off's extraction of     the flow's extraction of the
+                    both levels                      top (``build/tlr/final.spef``)
+corners             SS and FF                        SS
+arrival             midway between early and late,   late, with every derate set
+                    so the SDC's 5% derates cancel   to 1.0
+tile clk pin        at the first cell inside the     at the tile's macro pin
+                    tile, so the wire into the tile
+                    counts to the top
+registers           every register of both levels,   the top's own registers, and
+                    each at its own arrival          each tile as its pin arrival
+                                                     plus its view's clock tree
+                                                     path
+tile insertion      the latest register of each      the least entry of the view's
+                    tile less its pin's arrival      minimum clock tree path and
+                                                     the greatest of its maximum,
+                                                     over every tabulated input
+                                                     slew
+skew                latest less earliest arrival     latest pin plus the greatest
+                    over every register              entry, less earliest pin plus
+                                                     the least entry (or the top's
+                                                     own registers, where wider)
+pin match of 30 ps  a plan line, no verdict          a verdict
+=================== ================================ ================================
+
+In release 2.0's SS view (commit bc79f7b) the minimum clock tree path is
+138.2 ps at 0 ps of input slew, and the maximum is 205.2 ps at 310.7 ps,
+the table's last entry. The sign-off's worst clock slew at the registers
+was 28.1 ps in the tile and 25.2 ps at the top, at TT (run r22). The
+clock targets' skew is therefore a bound, not an arrival that any register
+sees. It pairs the latest tile pin with the view's greatest entry (275.7 +
+205.2 = 480.9 ps) and the earliest pin with its least entry (262.6 + 138.2
+= 400.8 ps), so 80.1 ps. The clock report measures every register, and its
+61.4 ps lie between a tile register and an AXI register of the top.
+
+The pin spreads differ because the clock targets stop at the macro pin and
+read the flow's extraction and late arrivals, while the clock report
+counts the wire into the tile, reads the sign-off's extraction and takes
+the mean. The record does not split the 2.1 ps between these causes.
+
+The clock report binds for the statement of work's clock targets (skew of
+100 ps across the hierarchy, insertion of 595 ps overall and 350 ps inside
+a tile). The specification (section 10.5) sets skew over all registers of
+both levels and times a tile's ``clk`` pin at the first cell inside the
+tile. The clock report measures exactly that, flat, over both netlists and
+every register, on the parasitics that the sign-off judged, at SS and FF.
+The clock targets are a quicker bound on the flow's own data. A miss of
+the bound still stops ``make signoff``, but the release figures (sections
+11, 13.3, 15.3 and 16.6) are the clock report's. The 30 ps match of the
+tile ``clk`` pins is the tree builder's plan, not a target of the
+statement of work.
+
+16.6 Figures of release 2.1
+---------------------------
+
+The following table gives the figures of release 2.1 beside release
+2.0's, which come from section 15.3 and section 15.2 (run r22). The
+release run of release 2.1 gives each figure marked ``R21``.
+
+=================================== ========================= ================================ ====================
+Figure                              Release 2.0               Release 2.1                      Run
+=================================== ========================= ================================ ====================
+tile clk pin arrival, SS            276.1 ps at most          [[R21: tile clk pin arrival]]    clock report, SS
+tile clk pin spread, SS / FF        15.2 / 11.9 ps            [[R21: tile clk pin spread]]     clock report
+insertion inside a tile, SS / FF    167.5 / 97.6 ps           [[R21: insertion in a tile]]     clock report
+insertion to any register, SS / FF  468.1 / 297.6 ps          [[R21: insertion]]               clock report
+skew over both levels, SS / FF      61.4 / 43.4 ps            [[R21: skew]]                    clock report
+top's setup (SS) / hold (FF) slack  +21.8 / +4.1 ps           [[R21: top setup and hold]]      top sign-off
+tile's setup (SS) / hold (FF) slack +2.2 / +3.5 ps            [[R21: tile setup and hold]]     tile sign-off
+flat setup (SS) / hold (FF)         +19.8 / +4.1 ps           [[R21: flat setup and hold]]     flat timing report
+tile-to-tile hold at FF, least      89.5 ps                   [[R21: tile-to-tile hold]]       neighbour report
+tile power, workload at TT          4.588 mW                  [[R21: tile power]]              tile sign-off
+block power, workload at TT         134.99 mW                 [[R21: block power]]             top sign-off
+tile power, idle                    0.525 mW                  [[R21: tile idle power]]         ``make idle-power``
+block power, idle                   52.49 mW                  [[R21: block idle power]]        ``make idle-power``
+IR drop, top, VDD / VSS             1.52% / 1.73%             [[R21: IR drop, top]]            top sign-off
+IR drop, tile, VDD / VSS            0.31% / 0.30%             [[R21: IR drop, tile]]           tile sign-off
+IR drop summed, VDD / VSS           1.83% / 2.03%             [[R21: IR drop summed]]          ``make ir-sum``
+SLVT share, tile / top              20.22% / 13.61%           [[R21: SLVT share]]              ``make vt-final``
+spare cells, tile / top             none                      [[R21: spare cells]]             spare lists
+spare report                        none                      [[R21: spare report]]            ``make spare-report``
+column chain lengths                5,808 to 5,812 flops      [[R21: column chain lengths]]    scan shift test
+top chain lengths                   3,255, 3,256, 3,256, 324  [[R21: top chain lengths]]       scan shift test
+drop-in check                       1,103 tile pins and 674   [[R21: drop-in check]]           ``make dropin-check``
+                                    top lines equal
+fix trial, tile                     none                      [[R21: tile trial]]              ``make trial-tile``
+fix trial, top                      none                      [[R21: top trial]]               ``make trial-top``
+verdicts                            SIGNOFF PASS at both      [[R21: verdicts]]                sign-off of both
+                                    levels with ``--release``                                  levels
+view sizes and checksums            ``handoff/manifest.txt``  [[R21: manifest]]                ``make handoff``
+                                    of commit bc79f7b
+=================================== ========================= ================================ ====================
+
+16.7 Building release 2.1 and earlier releases
+----------------------------------------------
+
+Each release is built from its own commit: ``git checkout`` the commit in
+a clean clone, then ``make signoff`` in an empty build folder. The
+following table gives the commits.
+
+======= ======================= =========================================
+Release Commit                  Notes
+======= ======================= =========================================
+1.0     d09bcf1                 section 12.4
+1.1     6c70167                 builds release 1.0, then makes ECO 1 on
+                                its routed top (section 12.4)
+1.2     0870da6                 section 13.4
+2.0     bc79f7b                 section 15.4, release run r22
+2.1     [[R21: commit]]         ``make signoff SIGNOFF_FLAGS=--release``
+======= ======================= =========================================
+
+On release 2.1's commit, ``make signoff SIGNOFF_FLAGS=--release`` builds
+both levels from the RTL to GDS and the hand-off views, the spare lists
+included. It runs the sign-off command at the tile and then at the top,
+and then the project's own reports, the floorplan and scan checks, the Vt
+share, the clock targets, the scan shift test, the IR sum, the power
+tables, the idle power, the drop-in check and the spare report. It does
+not make the fix trials. ``make trial-tile`` and ``make trial-top`` run
+them on the base that it built, each with its sign-off in its frozen
+configuration (``SIGNOFF_FLAGS`` passes on). The views and manifests of
+releases 1.0 to 1.2 stay in ``handoff/release-1.0``,
+``handoff/release-1.1`` and ``handoff/release-1.2``. Release 2.0's stay in
+its commit bc79f7b.
