@@ -11,8 +11,9 @@ for one kind of failure over the whole design (cases DR-1 to DR-9). A
 second review of the plan added cases R2-1 to R2-6, and the changes that they
 caused were reviewed again (cases R3-1 to R3-4). The plan of ECO 1
 (release 1.1) was reviewed in the same way (cases E-1 to E-5), and so was
-the plan of the power recovery (release 1.2, cases P-1 to P-4) and that of
-the 1.25 GHz speed grade (release 2.0, cases S-1 to S-5). Each row
+the plan of the power recovery (release 1.2, cases P-1 to P-4), that of
+the 1.25 GHz speed grade (release 2.0, cases S-1 to S-5) and that of the
+spare-cell base (release 2.1, cases M-1 to M-5). Each row
 gives the failing case, its severity, the fix, and the test or run that
 closes it. A row is closed only when that test or run has passed; its state
 names the run. The bench runs of sections 1 to 3 are those of the sign-off
@@ -297,7 +298,7 @@ S-2   serious  With one more stage on the record  Every bench run compares each 
                                                   every run if no stage reaches a  on a one-cycle delay
                                                   port
 S-3   minor    Scaling 121.74 mW whole let the    Block goal (121.74 - 12.0) x     The top's sign-off goals check in the      closed
-               logic use 6.6% more energy a cycle 889/800 x 1.05 + 12.0 = 140.0 mW release run                               (run r22)
+               logic use 6.6% more energy a cycle 889/800 x 1.05 + 12.0 = 140.0 mW release run                                (run r22)
                than release 1.2, not 5%
 S-4   minor    The credit loop was counted at     Loop 15 to 20 cycles (21 for a   No stage was added, so the loop is         closed
                ``PFIFO_DEPTH`` 4; at 6 a span and record's credit); each added     release 1.2's; the bench's ``peak_flush``  (run r22)
@@ -305,8 +306,8 @@ S-4   minor    The credit loop was counted at     Loop 15 to 20 cycles (21 for a
                six
 S-5   minor    The ``dn_in`` path's loss at 800   Early arrival 40 ps from the     The tile's sign-off slack and the          closed
                ps was counted as 89 ps, not 31;   30 ps clk pin match and OCV on   neighbour report at SS and FF on every     (run r22)
-               moving hold padding to the sender  the unshared tree; padding beyond tile boundary
-               fails, since both ends are the     that in the channels
+               moving hold padding to the sender  the unshared tree; padding       tile boundary
+               fails, since both ends are the     beyond that in the channels
                same tile
 ===== ======== ================================== ================================ ========================================== ==========
 
@@ -316,3 +317,82 @@ the landing FIFO with one more cycle (at most 14 entries) and ``SQ_HOLD``
 (156 of 157), the column crossing of 4 cycles, AXI at 1.600 ns (685 ps
 each side) and the register file read (218 ps).
 
+7. Review of the spare-cell base
+================================
+
+The plan of the spare-cell base (release 2.1) was read once against the
+statement of work, release 2.0's flow and records, and the sign-off's notes
+on metal-only changes. It keeps release 2.0's RTL, function, ports and
+targets, places spare cells at both levels and adds a stage that makes a
+fix in the metal and via layers alone. The reading graded four findings
+serious and one minor, and each was fixed in the plan before any design
+change. The following table lists them.
+
+===== ======== ================================== ================================ ========================================== ==========
+Case  Severity Failing case                       Fix                              Test or run                                State
+===== ======== ================================== ================================ ========================================== ==========
+M-1   serious  The scan stages took every scan    One ``spare_`` name rule for     The floorplan and scan targets check       closed on 3e1bdae's layouts (commits
+               flop as a chain member. Spares     stitching, restitching, the      (``make tile-check``, ``make top-check``), 82c6e7e, 3474b4a and cebc25f). Release
+               placed after global placement stop floorplan and scan targets       the tile's restitch stage and ``make       layouts: [[R21: make tile-check, top-check
+               the tile's restitch, which         check, the flop count and the    scan-test`` on the layouts with spares.    and scan-test on the release layouts, and
+               compares the tree's walk with      scan shift test. The check lists ``make scan-spare-fault`` takes one spare  make scan-spare-fault on the release tile]]
+               every scan flop (5,809 of 5,839).  spare flops and clock gates      flop's SE off its tie in a copy of the
+               Behind a gate a spare would be     apart and fails unless their     placed tile, and the check must fail there
+               stitched in with SE tied and never inputs and clock pins are tied   naming that flop
+               shift, and the scan check and the  low and their outputs open
+               scan test's flop count are off by
+               the spares
+M-2   serious  The tile proof in CI proves the    The placed netlist is proved     ``make tile-proof``, the tile proof of CI, closed on 89b54a1: 3e1bdae's placed tile
+               placed netlist, which holds the    with its spares and no setting   on the placed tile's netlist with its      (35 spare flops, 5 spare clock gates),
+               spares, against the RTL. The proof of their own. Nothing reads a    spare flops and spare clock gates          EQUIVALENT, 702 of 702 compare points.
+               refuses registers that nothing     spare, so no compare point sees                                             [[R21: make ci on the release commit,
+               reads under its reset rule, so     one, and the refusal of unread                                              tile-proof step and its compare points]]
+               spare flops with open outputs      registers belongs to a reset
+               could fail CI                      rule that the job does not set
+M-3   serious  Release 2.0's tile idles at 0.525  No spare on a clock tree. The    ``make idle-power`` on the first layouts   open. Clock report closed on 3e1bdae's
+               mW against 0.53 mW. A closed gate  clock pin of every spare flop    with spares, against 0.53 and 53.70 mW.    layouts (commit bc5feb9). [[R21: idle power
+               with its branch draws about 0.5 uW and spare clock gate is tied     The floorplan and scan targets check, the  of the tile and the block by make idle-power
+               (run r22), so one spare gate on    low, and a fix joins it to a     clock report and the spare report fail on  on the release layouts, against 0.53 and
+               the tree in each of 30 clusters    leaf of the right clock and gate a spare flop whose clock pin is on a clock 53.70 mW, with the release run]]
+               gives at least 0.540 mW. A                                          net
+               free-running spare flop costs 1.6
+               to 1.8 uW
+M-4   serious  When the router routes             The fix stage routes only the    ``make trial-tile`` and ``make             tile closed on a5074d8's base (run r25,
+               incrementally it moves untouched   changed nets and holds all other trial-top``: the fix stage on the routed   section 0): SIGNOFF PASS, 28 checks,
+               neighbours and clock trunks (one   wiring. The fix's sign-off       base, then the sign-off of the fix in its  ``nets_rerouted`` at most 14, untouched
+               reroute that kept its guides moved configuration bounds the frozen  frozen configuration, with the goal on     endpoints within -2.35 ps of setup and
+               slack by up to 7 ps). The base     check's ``nets_rerouted`` by the ``nets_rerouted``                          -2.68 ps of hold (tile alone). Top open: its
+               signs off at +2.2 ps setup and     patch's net count. The trial                                                trial was not rerun on the current base.
+               +3.5 ps hold in the tile and +4.1  touches a net beside the tile's                                             [[R21: make trial-top on the release base,
+               ps flat hold at the top, and a     clock trunk, repairs hold from                                              its frozen sign-off, and the largest
+               trial on a non-critical cone would spares only and records the                                                 untouched slack change of both trials in
+               not show it                        largest slack change on                                                     the flat view]]
+                                                  untouched paths at both levels
+M-5   minor    The removal of cells without loads ``dont_touch`` on spare gates,   ``make spare-report`` on both routed       open: no committed record of either run.
+               after the tree skipped only        ties and tie nets only. Spare    levels against the spare stage's own list. [[R21: make spare-report at both levels
+               ``dont_touch`` cells, which        flops are left free, and the     ``make spare-report-fault`` removes a      and make spare-report-fault on the release
+               invites ``dont_touch`` on every    removal after the tree skips     NAND2, moves an inverter by one site and   layouts]]
+               spare, but a ``dont_touch`` flop   every ``spare_`` name            puts a spare flop on ``clk`` in a copy of
+               stops the tree builder. Left free,                                  the routed tile, and the report must fail
+               spare flops are removed, since                                      there naming all three
+               their outputs drive nothing
+===== ======== ================================== ================================ ========================================== ==========
+
+Cases M-1 and M-2 were closed on commit 3e1bdae's layouts, the first with
+spare cells. The spare plan changed after them (commit 249a00b: 453 spare
+cells in the tile and 1,217 at the top), and the tile gained its hold
+recovery stage (commit a5074d8), so the release run repeats their tests on
+the release layouts. The tile trial of case M-4 ran on commit a5074d8's
+base and passed the sign-off of the fix in its frozen configuration. Cases
+M-3 and M-5 wait for the release run of release 2.1.
+
+The reading found the following sound: the area (a cluster of 13 cells
+takes about 1.3 to 1.5 um2, so 30 clusters take 40 to 45 um2 of the tile's
+91 um2 of headroom), the SLVT share, which LVT spares can only lower, the
+channel rule against the top's channel check, and the frozen check's keep
+list, which leaves the netlist and the clock tree free for a spare swap.
+A replaced gate left in place with its inputs tied, and hold repair from
+spares only, keep the base layers. The workload power leaves room for the
+spares (4.588 of 4.75 mW a tile and 134.99 of 140.0 mW for the block, run
+r22). The plan leaves IR drop, the pins, the drop-in check, the RTL and the
+bench as they are.

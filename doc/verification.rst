@@ -1315,3 +1315,279 @@ block       77.08 mW                     47.74 mW (run r19)
 
 The release 1.2 figures come from ``make idle-power`` on the layouts of its
 release run r19, whose goals check found both within their goals.
+
+11. Spare cells and the metal-only fix stage (release 2.1)
+==========================================================
+
+Release 2.1 is release 2.0 with spare cells at both levels and a stage that
+makes a fix in the metal and via layers alone (specification, section 12).
+The RTL, the bench and the cases do not change, so sections 1 to 10 hold
+as they stand. This section gives the checks that the spares and the fix
+stage add and the run or commit that gave each figure.
+
+The first layouts with spares are those of commit 3e1bdae. The spare plan
+changed after them (commit 249a00b: 32 clusters of 453 cells in the tile,
+1,217 cells at the top), and the tile gained its hold recovery stage
+(commit a5074d8). Figures of 3e1bdae's layouts are named as such. Figures
+of the release layouts come from the release run of release 2.1, which
+has not run yet, and stand as markers until then.
+
+11.1 Spare name rule and the floorplan and scan targets check
+-------------------------------------------------------------
+
+A spare flop is a scan flop outside the chains. Every scan stage and check
+takes the chain members by one rule: a scan flop whose instance name starts
+with ``spare_`` is a spare, and every other scan flop belongs to a chain.
+Stitching, the tile's restitch after the tree, the floorplan and scan
+targets check, the clock report and the scan shift test apply the rule. At
+the top the chains are stitched before the spare stage and are not
+stitched again.
+
+The floorplan and scan targets check (``make tile-check``, in CI, and
+``make top-check``) follows each chain from its ``scan_in`` to its
+``scan_out`` and fails unless the flops reached are exactly the level's
+chain flops. It lists spare flops and spare clock gates apart. A spare flop
+must have CLK, D, SE and SI on a net driven by a tie-low cell and QN open,
+and a spare clock gate must have CLK, ENA and SE tied low and GCLK open. A
+level without any spare flop fails. At the top the channel check counts
+every flop and clock gate above the strip, spare or not, so a spare flop
+in a channel fails it.
+
+The following table gives the check's figures on 3e1bdae's placed layouts
+(commit 3474b4a).
+
+===== ====================== =========== =================
+Level Chain flops in chains  Spare flops Spare clock gates
+===== ====================== =========== =================
+tile  5,809 of 5,809         35          5
+top   10,091 of 10,091       46          6
+===== ====================== =========== =================
+
+``make scan-spare-fault`` writes two copies of the placed tile's DEF, one
+unchanged and one in which the first spare flop's SE is taken off its tie
+net. It passes only when the check passes on the first copy and fails on
+the second, naming that flop's SE. On 3e1bdae's placed tile the check
+failed on the second copy naming ``spare_c00_dff_clk`` SE (commit
+3474b4a).
+
+The tile's restitch stage compares its walk down the clock tree with the
+chain flops and stops when it finds a spare on the tree. On 3e1bdae's tile
+the rule left the restitched database unchanged byte for byte (one chain
+of 1,453 flops and three of 1,452), and a copy with
+``spare_c00_dff_clk`` on ``clk`` stopped with ``spare spare_c00_dff_clk is
+on the clock tree`` (commit 82c6e7e).
+
+The clock report counts spare flops apart, since their clock pins are tied
+low, and fails on a spare flop that has a clock. On 3e1bdae's routed
+layouts it had failed with 606 clock pins without arrival before the rule
+and passed after it at SS and FF (insertion 469.8 and 288.2 ps, skew 69.5
+and 39.9 ps). A copy of the top's netlist with ``spare_c00_dff_clk`` on
+``clk`` failed (commit bc5feb9).
+
+The hand-off spare lists, read from the routed levels of commit 1665323,
+hold 32 spare flops and 5 spare clock gates in the tile and 35 spare flops
+and 6 spare clock gates at the top. On the release layouts:
+[[R21: make tile-check and make top-check, chain flops, spare flops and
+spare clock gates of each level, failures]] and [[R21: make
+scan-spare-fault on the release tile, the flop named and the verdict]].
+
+11.2 Scan shift test
+--------------------
+
+Spares do not join the chains, so the chains and their lengths are release
+2.0's: tile chains of 1,452, 1,452, 1,452 and 1,453 flops, column chains of
+5,808 and 5,812 flops, top chains of 3,255, 3,256, 3,256 and 324 flops,
+103,035 chain flops in all and 12,232 shift cycles (run r22). The test's
+count of section 6.1 leaves out the spare flops: the chain lengths must add
+up to the scan flops of both netlists whose names do not start with
+``spare_``, with the tile's counted sixteen times, and the test prints the
+spare flops of each netlist. The planted link faults of section 6.3 never
+pick a spare. The spare flops are in the simulated netlists with their
+inputs and clock pins tied low, so the test does not judge their ties.
+
+On 3e1bdae's routed layouts ``make scan-test`` passed, with 103,035 flops
+on the 20 chains at release 2.0's lengths, and left out 35 spare flops in
+each tile and 46 in the top. Both planted faults still failed with ``FAIL
+chain`` (commit cebc25f). On the release layouts: [[R21: make scan-test,
+SCAN PASS, chain flops, spare flops of each netlist and shift cycles]].
+
+11.3 Equivalence with spares
+----------------------------
+
+The sign-off's equivalence check needs no entry for spares. It is the
+sign-off's own check, and the project configures it and does not test it.
+
+The project's own proof is ``make tile-proof``, a step of CI. It proves the
+placed tile's netlist (stage ``10_repair``, after the spare stage) equal to
+the RTL with scan shift held off. The netlist is proved with its spares and
+no setting of their own. The proof takes registers as free stores rather
+than pairing them one to one, and nothing reads a spare, so no compare
+point sees one. The equivalence checker refuses registers that nothing reads
+only under a per-register reset rule, which the tile's job does not set.
+Its setting that accepts such registers is not limited to ``spare_`` names,
+and it is refused beside the job's treatment of the reference's unknown
+values. A netlist written without spares would prove less than the
+netlist that is built.
+
+On 3e1bdae's placed tile, with 35 spare flops and 5 spare clock gates, the
+unchanged job gave EQUIVALENT on 702 of 702 compare points in 4.5 s. The
+netlist had 5,901 stores against the reference's 5,861, 40 more, as many
+as its spare flops and clock gates. The same job with the setting that
+accepts unread registers was refused as a bad configuration (commits
+1c505e0 and 89b54a1, the proof's excerpt in ``tools/``, section 4). A copy
+with ``spare_c00_dff_clk`` clocked by ``clk`` also gave EQUIVALENT: the
+proof does not see a spare on a clock, which the checks of section 11.1
+and the spare report do. On the release commit: [[R21: make ci, the
+tile-proof step, its verdict and compare points]].
+
+11.4 Spare report and its fault test
+------------------------------------
+
+``make spare-report`` judges each routed level (the tile's ``17_finish``
+and the top's ``16_finish``) against the list that the spare stage wrote
+of the same level, and ``make signoff`` runs it after the drop-in check.
+It fails on any of the following.
+
+* A spare that is missing, moved, changed to another cell, no longer fixed,
+  or not placed by the spare stage.
+* A spare flop or clock gate whose clock pin is on a clock net while its
+  output is open.
+* A core cell farther from every cluster's centre than the plan's reach,
+  10.5 um in the tile and 20 um at the top.
+* A spare without a cluster and function in its name, a list line that
+  can't be read, and a level or list that can't be read.
+
+It counts free and used spares by function and region: in the tile by the
+unit nearest the cluster, at the top by the strip's units and the channel
+segments between tile columns and rows. A spare is free while every input
+is on its cluster's tie nets and no output drives a load.
+
+``make spare-report-fault`` writes an unchanged and a faulty copy of the
+routed tile. In the faulty copy cluster c07's NAND2 is removed, its INV2 is
+moved by one site and its spare flop's clock pin is joined to ``clk``. The
+target passes only when the report passes on the unchanged copy and fails
+on the faulty one naming each of the three faults.
+
+No committed record gives a run of either target. On the release layouts:
+[[R21: make spare-report, SPARES PASS at both levels, clusters, spare
+cells, free and used, farthest core cell against the reach]] and [[R21:
+make spare-report-fault, the verdict on the unchanged copy and the three
+faults caught]]. Each level's sign-off also compares the committed spare
+list of the hand-off with the one built from the routed level. That
+comparison is the sign-off's check.
+
+11.5 Fix stage and its trial
+----------------------------
+
+A fix (``make tile-fix`` or ``make top-fix``, with a patch written as the
+patches of metal-only fixes, section 1, describe) is judged in two ways.
+Its sign-off runs in a configuration of its own, written by the stage from
+the level's template. It includes the level's locked limits, freezes the
+routed base (base layers, ports, pins, pin order and outline kept) and
+bounds ``nets_rerouted`` by the patch's own net count. These checks, the
+frozen check among them, are the sign-off's. The project configures them
+and writes no check of its own for base layers or for which nets a fix
+reroutes. The stage's own checks stop it in the following cases.
+
+================== =========================================================
+Step               The stage stops when
+================== =========================================================
+patch              a line can't be read (named by file and line), an
+                   instance, pin or net is not found, a new net exists
+                   already, or no free spare of the function is left
+route              a net that is not in the patch gets wiring. Every other
+                   net is held as special wiring in a scratch session
+splice             the router leaves a changed net without wiring, or a via
+                   name is defined two ways
+finish             filler placement adds a cell, which is a gap in the rows
+timing comparison  the endpoints outside the patch differ between base and
+                   fix, or a report line can't be read
+hold repair        an endpoint under 2 ps of hold at SS, TT or FF can't take
+                   a spare (an output port, or too little setup slack at
+                   SS), hold is still short after 4 rounds, or an endpoint
+                   that the patch reaches misses setup at any corner
+================== =========================================================
+
+The stage's record gives the spares taken, the gates retired, the cells
+reconnected, the nets rerouted and their layers, and for each view and
+corner the worst slack of base and fix and the largest change on the
+endpoints that the patch does not reach. ``make tile-fix-compare`` and
+``make top-fix-compare`` give the same comparison from the sign-off's
+slack.
+
+``make trial-tile`` and ``make trial-top`` run the stage with a trial patch
+that keeps the function, then the sign-off of the fix. The tile trial ran
+on commit a5074d8's base (run r25, section 0, commits 73123ec and
+a3bdbf9). The following table gives its figures.
+
+==================================== =========================================
+Figure                               Tile trial on a5074d8's base
+==================================== =========================================
+change                               the record queue's write pointer AND2
+                                     made again as a spare NAND2 and INV2,
+                                     and two hold cells of an ``rt_in``
+                                     feedthrough as one spare BUFx2
+hold repair from spares              three rounds at FF: -25.82, -14.27 and
+                                     -2.22 ps, then met (HB1xp67, BUFx4 and
+                                     BUFx2 in series)
+cells reconnected, gates retired     10, 3
+nets rerouted, layers                14, M1 to M6 and V1 to V5
+tile alone, worst slack              SS setup 12.14 to 11.73 ps, FF hold
+                                     2.14 to 2.50 ps
+tile alone, untouched endpoints      largest change -2.35 ps (SS setup) and
+                                     -2.68 ps (SS hold), both ports
+flat at the top, worst hold          FF -0.19 to -0.29 ps, SS -8.05 to -7.00
+                                     ps, TT -3.72 to -4.04 ps, misses of the
+                                     base top
+flat at the top, untouched endpoints [[R21: largest slack change of the tile
+                                     trial in the flat view]]
+sign-off, frozen configuration       SIGNOFF PASS ``tlr_tile_fix``, 28
+                                     checks, frozen and goals among them
+                                     (``nets_rerouted`` at most 14), setup
+                                     +18.27 ps, hold +1.584 ps at FF
+==================================== =========================================
+
+The top trial makes the AXI slave's OAI22 of shadow height bit 0 again as a
+spare OAI22. On 3e1bdae's base it rerouted 7 nets on M1 to M5 and V1 to
+V4, the frozen check counted 7 of 7, and the other 65,441 nets kept their
+DEF entries (run r25, sections 1 and 2). Only the frozen check of that
+fix is recorded, not its whole sign-off. Its patch names 3e1bdae's cells,
+so it was not run on the current base. [[R21: make trial-top on the release base, nets rerouted,
+sign-off in the frozen configuration and the largest untouched slack
+change at both levels]].
+
+11.6 What is not covered
+------------------------
+
+The following weaknesses stand.
+
+* Every figure of sections 11.1 to 11.3 comes from 3e1bdae's layouts,
+  whose spare plan, tile stages and top placement have since changed. The
+  spare report and its fault test have no recorded run.
+* Idle power with spares has not been measured. [[R21: idle power of the
+  tile and the block by make idle-power, against 0.53 and 53.70 mW]].
+  The fix configurations hold the workload power goal and not the idle
+  goals, so a fix that clocks a spare flop or gate is not held to them.
+* Each fault test plants its faults in the tile alone. The floorplan and
+  scan targets check was seen to fail on an untied SE only. Its checks of
+  D, SI and CLK, of an output that is not open and of the clock gates'
+  pins were not seen to fail.
+* No spare flop is shifted. A fix that uses one must join it to a chain in
+  metal or state the coverage lost (specification, section 12.4), and no
+  trial has used a spare flop or clock gate or joined a clock pin to a
+  leaf. The clock report fails on any spare flop with a clock, used or
+  not, while the spare report allows a clocked spare whose output drives
+  a load, so the clock report will fail on a fix that uses a spare flop.
+* The project's proof covers the placed tile only and does not see a spare
+  on a clock. The routed netlists, the top and every fix are proved by the
+  sign-off's equivalence alone.
+* A fix of the tile runs no scan shift test: the tile's fix configuration
+  plants no scan fault, and the top's fix configuration tests the base's
+  tile netlist.
+* The fix stage's own checks have no planted-fault test. The stage prints
+  the count of its wiring check and writes the router's DRC report, and
+  does not itself stop on either. The sign-off's routing and DRC checks
+  judge them.
+* The trials qualify the stage on one small patch a level. The tile
+  trial's net beside the clock trunk was measured on 3e1bdae's base (run
+  r25, section 1) and not on the current one.
