@@ -9,18 +9,18 @@ tlr,bench_one_column_accept_pct,100
 tlr,bench_one_column_flush_rate,148
 tlr,bench_peak_flush_accept_pct,100
 tlr,bench_peak_flush_flush_rate,197
-tlr,cell_area_um2,8055.11
+tlr,cell_area_um2,8060.42
 tlr,core_area_um2,131995
 tlr,die_area_um2,133570
 tlr,excepted_endpoints,16
 tlr,exceptions,3
 tlr,hold_slack_ns,0.006406
 tlr,period_ns,0.8
-tlr,power_mw,133.195
-tlr,setup_slack_ns,0.026117
+tlr,power_mw,133.214
+tlr,setup_slack_ns,0.021608
 tlr,synth_cells,29951
 tlr,timed_endpoints,58030
-tlr,wire_length_um,593932
+tlr,wire_length_um,594227
 tlr_tile,bench_accept_pct,100
 tlr_tile,bench_cycles,4297
 tlr_tile,bench_flush_rate,102
