@@ -369,7 +369,7 @@ ci:
 # ----------------------------------------------------------------------------
 # The project's own reports read both levels' final netlists and parasitics,
 # with the sign-off runs' own views where they have run.
-.PHONY: reports alignment neighbours ir-sum signoff handoff
+.PHONY: reports alignment neighbours clocks ir-sum signoff handoff
 
 reports: $(TILE_DIR)/final.gds $(TOP_DIR)/final.gds
 	LAYOUT_SESSION='$(report_session)' TILE_SIGNOFF=$(BUILD)/signoff/tlr_tile TOP_SIGNOFF=$(BUILD)/signoff/tlr \
@@ -385,10 +385,14 @@ alignment:
 neighbours:
 	LAYOUT_SESSION='$(report_session)' scripts/run_reports.sh neighbour_report
 
+clocks:
+	LAYOUT_SESSION='$(report_session)' scripts/run_reports.sh clock_report
+
 # Every level from a clean checkout to GDS and its hand-off views, then the
 # sign-off command at each level, tile first, and the project's own reports,
-# scan test, power tables, idle power, the drop-in check and the spare
-# report. The views are built first, because the sign-off compares the
+# scan test, power tables, idle power, the drop-in check, the spare
+# report, and the fault tests of the spare report, the scan targets check's
+# spare rule and the fix stage. The views are built first, because the sign-off compares the
 # committed copies in handoff/ with them.
 # SIGNOFF_FLAGS passes --record or --release to both runs; SIGNOFF_JOBS sets
 # the number of checks that each run takes at once (it changes no result).
@@ -399,7 +403,7 @@ signoff: tile-gds tile-abstract top-gds handoff-views
 	signoff run signoff/tlr_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	signoff run signoff/tlr.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory reports tile-check top-check vt-final top-clock scan-test ir-sum power-tables idle-power \
-	    dropin-check spare-report
+	    dropin-check spare-report spare-report-fault scan-spare-fault fix-fault
 
 # ----------------------------------------------------------------------------
 # Power: tables by unit and class, and the idle figures
@@ -763,6 +767,21 @@ tile-fix-check top-fix-check: %-fix-check:
 
 tile-fix-signoff top-fix-signoff: %-fix-signoff:
 	signoff run $(fix_dir_$*)/signoff.toml -j 4 --out $(BUILD)/signoff/fix_$* $(SIGNOFF_FLAGS)
+
+# Bad input of the stage's setup check: a spare delay cell ahead of one of
+# the tile's worst setup endpoints. Passes only if the stage stops on it and
+# names that endpoint; the fix goes to a folder of its own.
+FIX_FAULT_DIR := $(BUILD)/fix_fault_setup
+
+.PHONY: fix-fault
+fix-fault:
+	@if $(MAKE) --no-print-directory tile-fix PATCH=eco/fault_setup.patch fix_dir_tile=$(FIX_FAULT_DIR) \
+	        > $(BUILD)/fix_fault_setup.log 2>&1; then \
+	    echo "FAIL fix-fault: the stage accepted a patch that misses setup"; exit 1; fi
+	@grep -q 'misses setup at u_return.dn_payload\[344\]' $(BUILD)/fix_fault_setup.log || \
+	    { echo "FAIL fix-fault: the stage stopped, but not on the setup miss (see $(BUILD)/fix_fault_setup.log)"; exit 1; }
+	@grep 'misses setup' $(BUILD)/fix_fault_setup.log | head -3
+	@echo "PASS fix-fault: the stage stopped on the setup miss"
 
 # Qualification trials of the stage, not released (design review M-4)
 .PHONY: trial-tile trial-top

@@ -330,7 +330,7 @@ dict for {cluster centre} $centres {
 # after their kind
 set present [lsort -unique [lmap entry [dict values $state] { lindex $entry 1 }]]
 set functions {}
-foreach kind {tiehi tielo inv2 inv4 buf2 buf4 nand2 nor2 aoi22 oai22 xnor2 maj dff icg} {
+foreach kind {tiehi tielo inv2 inv4 buf2 buf4 dly nand2 nor2 aoi22 oai22 xor2 maj dff icg} {
     foreach function $present {
         if {[lindex [split $function _] 0] eq $kind} { lappend functions $function }
     }

@@ -29,9 +29,16 @@ check_placement
 # ----------------------------------------------------------------------------
 # Wiring
 # ----------------------------------------------------------------------------
+# Both stop the stage: a fault here is the fix's, since the base was clean.
 set wiring_faults [check_wiring]
-drt::check_drc -output_file $reports.drc.rpt
 puts "finish: check_wiring $wiring_faults faults"
+if {$wiring_faults != 0} { error "finish: $wiring_faults wiring faults" }
+drt::check_drc -output_file $reports.drc.rpt
+set drc_report [open $reports.drc.rpt]
+set drc_text [string trim [read $drc_report]]
+close $drc_report
+if {$drc_text ne ""} { error "finish: design rule violations, see $reports.drc.rpt" }
+puts "finish: design rule check clean"
 
 write_db      $::env(BUILD_DIR)/final.odb
 write_verilog $::env(BUILD_DIR)/final.v
