@@ -48,7 +48,8 @@ proc arrival {pin} {
 # this mode (design review, case P-2); they are counted apart, and any
 # other register without a clock fails. Spare flops (spare_ names) keep
 # their clock pins tied low until a metal-only fix joins one to a leaf, so
-# they are counted apart too, and one that has a clock fails.
+# they are counted apart too. One that has a clock and an open output fails;
+# one whose output drives a net has been taken by a fix and is a register.
 set tied_off_registers {^u_tile_c[0-3]_r3/u_return\.g_slot\[[01]\]\.payload\[[0-9]+\]\$_DFF_P_/CLK$}
 set spare_registers    {(^|/)spare_[^/]*/CLK$}
 set stopped {}
@@ -69,10 +70,15 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
     if {[regexp $spare_registers $name]} {
         if {$arrived eq ""} {
             lappend spares $name
-        } else {
-            lappend clocked_spares $name
+            continue
         }
-        continue
+        # A spare that a fix has taken drives a load, and is a register of
+        # the tree from then on; one on a clock with an open output fails.
+        set output [get_pins -quiet "[get_full_name $cell]/QN"]
+        if {[llength [get_nets -quiet -of_objects $output]] == 0} {
+            lappend clocked_spares $name
+            continue
+        }
     }
     if {$arrived eq "" && [regexp $tied_off_registers $name]} {
         lappend stopped $name

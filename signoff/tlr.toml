@@ -180,3 +180,12 @@ build   = "tclsh tests/faults/drop_tile_wire.tcl clk"
 command = "make --no-print-directory neighbours"
 says    = "tile pins have no wire in the tile's parasitics"
 needs   = ["build/tlr/final.v", "build/tlr/final.spef", "build/tlr_tile/final.v", "build/tlr_tile/final.spef"]
+
+# A free spare flop joined to a leaf of clk, its output open: the clock
+# report fails on a spare on the tree (specification, section 12.4).
+[[fault]]
+name    = "clocked_spare"
+build   = "python3 tests/faults/clocked_spare.py"
+command = "make --no-print-directory clocks"
+says    = "spare flops on a clock tree"
+needs   = ["build/tlr/final.v", "build/tlr/final.spef", "build/tlr_tile/final.v", "build/tlr_tile/final.spef"]
