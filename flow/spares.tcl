@@ -271,9 +271,20 @@ foreach blockage [$block getBlockages] {
     set box [$blockage getBBox]
     lappend block_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
+# The lattice runs from the core's edges, with a last line at the far edge
+# (the top row's origin), since a cell's origin may stand on any of them: a
+# lattice set half a pitch in left a port buffer that repair put on the
+# tile's bottom row 10.5 um from the nearest cluster.
 set core [$block getCoreArea]
-for {set ly [expr {[$core yMin] + $lattice / 2}]} {$ly < [$core yMax]} {incr ly $lattice} {
-    for {set lx [expr {[$core xMin] + $lattice / 2}]} {$lx < [$core xMax]} {incr lx $lattice} {
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+proc lattice_lines {low high step} {
+    set lines {}
+    for {set v $low} {$v < $high} {incr v $step} { lappend lines $v }
+    lappend lines $high
+    return $lines
+}
+foreach ly [lattice_lines [$core yMin] [expr {[$core yMax] - $row_height}] $lattice] {
+    foreach lx [lattice_lines [$core xMin] [$core xMax] $lattice] {
         set inside 0
         foreach box $block_boxes {
             lassign $box a0 b0 a1 b1
