@@ -996,8 +996,9 @@ The functions are those of the spare lists: ``inv2``, ``inv4``, ``buf2``,
    misses setup at any corner fails the stage, and the patch must be
    changed.
 9. Hold is repaired from spares only, since a resized or added cell would
-   change the base layers (``flow/fix/repair.py``). An endpoint under 2 ps
-   of hold at any corner gets the nearest free ``dly``, ``buf2`` or
+   change the base layers (``flow/fix/repair.py``). An endpoint that the
+   patch reaches and that is under 2 ps of hold at any corner, or any
+   endpoint that misses hold, gets the nearest free ``dly``, ``buf2`` or
    ``buf4`` ahead of it on a new net, if it has at least 35 ps of setup at
    SS. The tile's own timing is repaired for a tile fix. The top's
    endpoints in flat timing are repaired for a top fix, since a tile's

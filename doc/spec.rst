@@ -1189,8 +1189,9 @@ database: the tile's ``17_finish`` and the top's ``16_finish``.
 * Fill, extraction and timing. The stage fills, extracts and times the
   fix at SS, TT and FF; at the top it also times the block flat with the
   tiles' netlists.
-* Repair. An endpoint whose hold slack is under 2 ps at any corner gets
-  the nearest free spare ``dly``, ``buf2`` or ``buf4`` ahead of it, and
+* Repair. An endpoint that the patch reaches and whose hold slack is
+  under 2 ps at any corner, or any endpoint that misses hold, gets the
+  nearest free spare ``dly``, ``buf2`` or ``buf4`` ahead of it, and
   the fix is made again from the base. Repair uses spares only. Setup is
   not repaired: an endpoint that the patch reaches and that misses setup
   fails the stage, and the patch must change.

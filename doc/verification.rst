@@ -1502,7 +1502,8 @@ splice             the router leaves a changed net without wiring, or a via
 finish             filler placement adds a cell, which is a gap in the rows
 timing comparison  the endpoints outside the patch differ between base and
                    fix, or a report line can't be read
-hold repair        an endpoint under 2 ps of hold at SS, TT or FF can't take
+hold repair        an endpoint that needs a spare (reached and under 2 ps of
+                   hold at SS, TT or FF, or any under 0 ps) can't take
                    a spare (an output port, or too little setup slack at
                    SS), hold is still short after 4 rounds, or an endpoint
                    that the patch reaches misses setup at any corner

@@ -62,8 +62,10 @@ A NOR2 of the record queue's count rebuilt from a spare::
 3. Repair
 =========
 
-The stage times the fix at SS, TT and FF. An endpoint whose hold slack is
-under 2 ps at any corner gets a spare ``dly``, ``buf2`` or ``buf4`` (the nearest free) ahead of it, written as
+The stage times the fix at SS, TT and FF. An endpoint that the patch
+reaches and whose hold slack is under 2 ps at any corner, or any endpoint
+that misses hold, gets a spare ``dly``, ``buf2`` or ``buf4`` (the nearest
+free) ahead of it, written as
 further commands to ``repair.patch`` in the fix's folder, and the fix is
 made again from the base with both patches. Setup is not repaired: an
 endpoint that the patch reaches and that misses setup at any corner fails

@@ -5,8 +5,8 @@
 # Usage: repair.py PREFIX ROUND MARGIN_PS SCOPE CORNER...
 # Reads PREFIX_corner.hold_pins.txt of each corner and PREFIX_SS.setup.txt
 # (timing.tcl writes them) and prints patch entries that put one spare
-# buffer ahead of each endpoint whose hold slack is under MARGIN_PS at any
-# corner. A resized or added cell would change the base layers, so spares
+# buffer ahead of each endpoint that the patch reaches whose hold slack is
+# under MARGIN_PS at any corner, and of any endpoint that misses hold. A resized or added cell would change the base layers, so spares
 # are the only means. SCOPE top leaves out the tiles' endpoints, which only
 # a fix of the tile can mend.
 #
@@ -31,6 +31,14 @@ prefix, round_number, margin, scope = sys.argv[1:5]
 corners = sys.argv[5:]
 margin = float(margin)
 
+# The margin applies to the endpoints that the patch reaches; an endpoint
+# that it does not reach keeps the base's own slack, which the base signed
+# off and which may lie under the margin, and is repaired only if it
+# misses hold outright.
+reached_at = {}
+for corner in corners:
+    reached_at[corner] = {line.strip() for line in open(f"{prefix}_{corner}.touched.txt") if line.strip()}
+
 short = {}
 for corner in corners:
     for line in open(f"{prefix}_{corner}.hold_pins.txt"):
@@ -40,7 +48,8 @@ for corner in corners:
         pin, net, slack = words[0], words[1], float(words[2])
         if scope == "top" and pin.startswith("u_tile_"):
             continue
-        if slack < margin and (pin not in short or slack < short[pin][1]):
+        limit = margin if pin in reached_at[corner] else 0.0
+        if slack < limit and (pin not in short or slack < short[pin][1]):
             short[pin] = (net, slack, corner)
 
 # Setup is not repaired: an endpoint that the patch reaches and that misses
