@@ -245,20 +245,28 @@ foreach point [spare_points] {
 # Where a placed cell, or a point where a cell may yet stand, is still
 # farther than the plan's reach from every cluster, a cluster of the kind
 # that the plan allows there is added at that point, until every one has a
-# cluster in reach. The points lie on a 5 um lattice over the rows outside
-# blocks: the tree and repair put cells in the top's channels after this
-# stage (28 of them stood beyond 20 um when only placed cells counted).
-set core_cells {}
+# cluster in reach. The tree and repair put cells in place after this
+# stage (28 of them stood beyond 20 um at the top when only placed cells
+# counted), so the points also run along every row outside blocks, at
+# each row's origin and every 0.5 um in x, with the row's far end: a later
+# cell's origin then lies on a row within 0.25 um of a point, and the
+# points are held to the reach less 0.25 um. A 5 um lattice set half a
+# pitch in had left a port buffer on the tile's bottom row beyond reach.
+set points {}
+set limits {}
+set reach [expr {$spare_reach * $dbu}]
+set lattice_step [expr {round(0.5 * $dbu)}]
+set lattice_reach [expr {$reach - $lattice_step / 2}]
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [$master getType] ne "CORE" || [string match spare_* [$inst getName]]} continue
     if {[string match TAPCELL* [$master getName]]} continue
     lassign [$inst getLocation] ix iy
-    lappend core_cells [list $ix $iy]
+    lappend points [list $ix $iy]
+    lappend limits $reach
 }
 
-# Lattice points over the rows, outside blocks and hard blockages
-set lattice [expr {round(5.0 * $dbu)}]
+# Points along the rows, outside blocks and hard blockages
 set block_boxes {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -271,84 +279,78 @@ foreach blockage [$block getBlockages] {
     set box [$blockage getBBox]
     lappend block_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
-# The lattice runs from the core's edges, with a last line at the far edge
-# (the top row's origin), since a cell's origin may stand on any of them: a
-# lattice set half a pitch in left a port buffer that repair put on the
-# tile's bottom row 10.5 um from the nearest cluster.
-set core [$block getCoreArea]
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-proc lattice_lines {low high step} {
-    set lines {}
-    for {set v $low} {$v < $high} {incr v $step} { lappend lines $v }
-    lappend lines $high
-    return $lines
+proc in_block {x y} {
+    foreach box $::block_boxes {
+        lassign $box a0 b0 a1 b1
+        if {$x >= $a0 && $x <= $a1 && $y >= $b0 && $y <= $b1} { return 1 }
+    }
+    return 0
 }
-foreach ly [lattice_lines [$core yMin] [expr {[$core yMax] - $row_height}] $lattice] {
-    foreach lx [lattice_lines [$core xMin] [$core xMax] $lattice] {
-        set inside 0
-        foreach box $block_boxes {
-            lassign $box a0 b0 a1 b1
-            if {$lx >= $a0 && $lx <= $a1 && $ly >= $b0 && $ly <= $b1} {
-                set inside 1
-                break
-            }
-        }
-        if {!$inside} { lappend core_cells [list $lx $ly] }
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set ly [$box yMin]
+    set xs {}
+    for {set lx [$box xMin]} {$lx < [$box xMax]} {incr lx $lattice_step} { lappend xs $lx }
+    lappend xs [$box xMax]
+    foreach lx $xs {
+        if {[in_block $lx $ly]} continue
+        lappend points [list $lx $ly]
+        lappend limits $lattice_reach
     }
 }
 
-proc distances {cells centres} {
+# Each point's excess over its limit, from the nearest cluster
+proc excesses {points limits centres} {
     set result {}
-    foreach cell $cells {
-        lassign $cell ix iy
+    foreach point $points limit $limits {
+        lassign $point ix iy
         set nearest 1e12
         foreach centre $centres {
             lassign $centre cx cy
             set d [expr {hypot($ix - $cx, $iy - $cy)}]
             if {$d < $nearest} { set nearest $d }
         }
-        lappend result $nearest
+        lappend result [expr {$nearest - $limit}]
     }
     return $result
 }
 
-set reach [expr {$spare_reach * $dbu}]
-set nearest [distances $core_cells $centres]
+set excess [excesses $points $limits $centres]
 set covered 0
 for {set round 0} {$round < 400} {incr round} {
     set worst -1
-    set worst_d 0
+    set worst_e 0
     set i 0
-    foreach d $nearest {
-        if {$d > $worst_d} {
-            set worst_d $d
+    foreach e $excess {
+        if {$e > $worst_e} {
+            set worst_e $e
             set worst $i
         }
         incr i
     }
-    if {$worst_d <= $reach} {
+    if {$worst < 0} {
         set covered 1
         break
     }
-    lassign [lindex $core_cells $worst] x y
+    lassign [lindex $points $worst] x y
     lassign [cover_kind [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] kind allowed
     set before [llength $placed_spares]
     add_cluster $x $y $kind $allowed
     if {[llength $placed_spares] == $before} {
         error "spares: no cluster fits near the point at ([expr {$x / double($dbu)}], [expr {$y / double($dbu)}])"
     }
-    set centre [lindex $centres end]
+    lassign [lindex $centres end] cx cy
     set updated {}
-    foreach cell $core_cells d $nearest {
-        lassign $cell ix iy
-        lassign $centre cx cy
-        lappend updated [expr {min($d, hypot($ix - $cx, $iy - $cy))}]
+    foreach point $points limit $limits e $excess {
+        lassign $point ix iy
+        lappend updated [expr {min($e, hypot($ix - $cx, $iy - $cy) - $limit)}]
     }
-    set nearest $updated
+    set excess $updated
 }
 if {!$covered} {
     error "spares: 400 clusters added and a point is still beyond the reach"
 }
+puts [format "spares: cover checked %d points" [llength $points]]
 
 global_connect
 detailed_placement

@@ -1,12 +1,15 @@
 # ============================================================================
 # spare_plan.tcl : where the tile's spare clusters stand
 # ============================================================================
-# A grid of 5 by 5 clusters over the core (16.0 by 13.4 um pitch), so that
-# every cell has a cluster within about 10 um (10.4 um from a core corner
-# to the nearest grid point; the stage's cover holds 10.5 um), and five
+# A grid of 6 by 5 clusters over the core (13.3 by 13.4 um pitch), so that
+# every point of the core has a grid point within 9.5 um, and five
 # clusters with a clock gate beside the control logic: the merge, the
 # record queue (two), the return and the FIFO's pointers (specification,
-# section 12.3).
+# section 12.3). The stage's cover holds every cell within 10.5 um of a
+# cluster, and every place where a later cell may stand within 10.25 um.
+# A 5 by 5 grid (16.0 by 13.4 um) left the middle of each grid square
+# 10.4 um from its corners, beyond 10.25 um: the cover then added 17
+# clusters between the grid points.
 
 set spare_reach 10.5
 
@@ -57,11 +60,11 @@ proc spare_points {} {
     set w  [expr {[$core dx] / double($::dbu)}]
     set h  [expr {[$core dy] / double($::dbu)}]
     set points {}
-    foreach i {0 1 2 3 4} {
+    foreach i {0 1 2 3 4 5} {
         foreach j {0 1 2 3 4} {
             # The cluster's centre on the grid point: its left end half a
             # cluster (about 3 um) to the left
-            lappend points [list [expr {$x0 + ($i + 0.5) * $w / 5 - 3.0}] [expr {$y0 + ($j + 0.5) * $h / 5}] full anywhere]
+            lappend points [list [expr {$x0 + ($i + 0.5) * $w / 6 - 3.0}] [expr {$y0 + ($j + 0.5) * $h / 5}] full anywhere]
         }
     }
     foreach {pattern parts} {u_merge.* 1 u_record_queue.* 2 u_return.* 1 u_fifo.*ptr* 1} {
