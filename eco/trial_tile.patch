@@ -15,21 +15,26 @@ connect pointer_inv/A  fix_write_ptr0_n
 retire  _21282_
 connect pointer_inv/Y  _13439_
 
-# The two hold cells HB3 on the feedthrough from rt_in[1] into the return
-# slot 0's payload bit 1 made again as one faster spare buffer. The stage's
-# hold repair must then add delay from spares.
+# Two of the three hold cells (HB3 hold6588 and HB4 hold6589) on the
+# feedthrough from rt_in[1] into the return slot 0's payload bit 1 made
+# again as one faster spare buffer. The stage's hold repair must then add
+# delay from spares.
 spare   payload_buffer buf2
-connect payload_buffer/A net1836
-retire  hold6276
-retire  hold6277
-connect payload_buffer/Y net4851
+connect payload_buffer/A net6189
+retire  hold6588
+retire  hold6589
+connect payload_buffer/Y net5089
 
-# A net beside the tile's clock trunk: _07495_ runs on M4 on the track next
-# to the clock root net clknet_0_clk (0.096 um apart). Its driver, the XOR2
-# _15702_, made again as a spare XOR2, so that the net is routed again
-# beside the trunk while the trunk's wiring is held.
-spare   trunk_xor xor2
-connect trunk_xor/A _02687_
-connect trunk_xor/B _07494_
-retire  _15702_
-connect trunk_xor/Y _07495_
+# A net beside the tile's clock trunk: _07997_ runs on M4 on the track next
+# to the clock root net clknet_0_clk (0.096 um apart). Its driver, the OR2
+# _16178_, made again as a spare NOR2 and a spare inverter, so that the net
+# is routed again beside the trunk while the trunk's wiring is held.
+spare   trunk_nor nor2
+spare   trunk_inv inv2
+net     fix_trunk_n
+connect trunk_nor/A _07994_
+connect trunk_nor/B net95
+connect trunk_nor/Y fix_trunk_n
+connect trunk_inv/A fix_trunk_n
+retire  _16178_
+connect trunk_inv/Y _07997_
