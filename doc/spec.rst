@@ -1019,11 +1019,10 @@ Release 2.1 is release 2.0 with spare cells at both levels, so that a fix
 after tape-out can be made in the metal and via layers alone. The RTL,
 function, ports, pins, layers, outline and clocks are release 2.0's, and
 every target of release 2.0 holds. This section sets the spare plan and
-the fix stage. The figures of the layouts come from the sign-off runs of
-commit a5074d8's layouts (``make signoff SIGNOFF_FLAGS=--record``, the rows
-of runs/signoff.csv) and from the stage logs of commit 3e1bdae; the run
-records of the spare layouts and of the release run are still to be
-written.
+the fix stage. The spare counts and areas are the spare stages' reports on
+release 2.1's layouts; the mix was judged on release 2.0's netlists and
+changes, as section 12.1 says. Run r24 records the closure of the layouts
+with spares, and run r25 the trials of the fix stage.
 
 12.1 Mix
 --------
@@ -1082,16 +1081,17 @@ The count is about 2% of each level's placed cells.
 ====== ========================= ======= ========= ============================
 Level  Clusters                  Cells   Area um2  Share
 ====== ========================= ======= ========= ============================
-tile   27 full, 5 gated          453     52.6      2.6% of release 2.0's 17,582
-top    30 full, 6 gated,         1,217   106.4     2.3% of release 2.0's 53,083
-       101 channel
+tile   30 full, 5 gated          495     57.4      2.8% of release 2.0's 17,582
+top    30 full, 6 gated,         1,287   111.1     2.4% of release 2.0's 53,083
+       111 channel
 ====== ========================= ======= ========= ============================
 
 The tile's outline is fixed. Release 2.0 places at 60.3% of its core of
 5,351 um2, against the 62% that the floorplan check holds: 91 um2 of
-headroom. The tile's spares take 52.6 um2, 1.0% of the core. The
-floorplan check of commit 3e1bdae's tile read about 61.5% with spares
-(3,293 um2 at stage 10_repair).
+headroom. The tile's spares take 57.4 um2, 1.1% of the core. The figures
+of this table are the spare stages' own reports on release 2.1's layouts
+(stage ``9_spares``); the floorplan check's utilisation of the tile with
+its spares is given in the README's targets table.
 
 Spares count in the placed utilisation, in power and in leakage. They are
 never counted toward the statement of work's cell estimates: every cell
@@ -1104,26 +1104,35 @@ The spare stage (``9_spares``) runs after placement and before repair.
 Clusters are placed whole in one row, ``FIRM``, so that no later stage
 moves them; the detailed placement then moves the cells beneath them.
 
-* Tile: a grid of 5 by 5 clusters over the core (16.0 by 13.4 um pitch)
-  and five gated clusters beside the control logic, each at the densest
-  4 um bin of its unit's cells: the merge, the record queue (two, one in
-  each half), the return and the FIFO's pointers.
+* Tile: a grid of 6 by 5 clusters over the core (13.3 by 13.4 um pitch),
+  so that every point of the core has a grid point within 9.5 um, and
+  five gated clusters beside the control logic, each at the densest 4 um
+  bin of its unit's cells: the merge, the record queue (two, one in each
+  half), the return and the FIFO's pointers.
 * Top: a grid of 14 by 2 full clusters over the strip (26.0 by 24.8 um
   pitch) and six gated clusters beside the AXI slave, the configuration
   (``u_setup``), the input, the admission and the dispatch (two).
-* Cover. Where a placed cell, or a point of a 5 um lattice over the rows
-  outside blocks, is farther than the reach from every cluster, the stage
-  adds a cluster there: a full cluster in the tile and in the top's strip,
-  a channel cluster in the top's channels and edges. The reach is 10.5 um
-  in the tile (a core corner is 10.4 um from the nearest grid point) and
-  20 um at the top. The lattice covers the channels, where the tree and
-  repair add cells after the stage: with placed cells alone, 28 cells of
-  the routed top stood beyond 20 um (commit 3e1bdae's top).
+* Cover. The reach is 10.5 um in the tile and 20 um at the top, measured
+  from a cell's origin to a cluster's centre. Where a placed cell is
+  farther than the reach from every cluster, the stage adds a cluster
+  there: a full cluster in the tile and in the top's strip, a channel
+  cluster in the top's channels and edges. The tree and repair add cells
+  after the stage, so the cover also holds every place where a later
+  cell may stand: points along every row outside blocks, at each row's
+  origin and every 0.5 um in x, with the row's far end. A later cell's
+  origin lies on a row within 0.25 um of such a point, so the points are
+  held to the reach less 0.25 um. With placed cells alone, 28 cells of the
+  routed top stood beyond 20 um (commit 3e1bdae's top); with a 5 um
+  lattice set half a pitch inside the core, a port buffer on the tile's
+  bottom row stood 10.5 um from the nearest cluster (run r24).
 
 Names start with ``spare_``, then the cluster and the function:
 ``spare_c07_nand2``. The flop and the clock gate also name the clock of
-the nearest register: ``spare_c12_dff_aclk``. At the top 324 of 10,091
-registers (3.2%) are on ``aclk``, and 2 of the 36 spare flops.
+the nearest register at the spare stage: ``spare_c12_dff_clk``. At the
+top 324 of 10,091 registers (3.2%) are on ``aclk``, all in the AXI slave,
+and on release 2.1's layouts no spare flop or gate has an ``aclk`` register
+nearest. The name is a label: a fix that needs a flop on ``aclk`` names
+``dff_clk|dff_aclk`` and joins the spare's clock pin to an ``aclk`` leaf.
 
 12.4 Connections, tree and scan
 -------------------------------

@@ -585,7 +585,8 @@ passes when its level after the flush is known, every pattern bit arrives
 with exactly the inversion that its length gives, and the length equals the
 planned one. The lengths must also add up to the number of scan flops in the
 two netlists, with the tile's counted sixteen times, so that a flop left off
-every chain is found.
+every chain is found. Spare flops (``spare_`` names, release 2.1) stand
+outside the chains by design and are left out of that count (section 11).
 
 The planned lengths are read from the stitch stages' logs of the build.
 Tile chain K has the length that the tile's restitch stage reports. Column
@@ -1382,7 +1383,14 @@ low, and fails on a spare flop that has a clock. On 3e1bdae's routed
 layouts it had failed with 606 clock pins without arrival before the rule
 and passed after it at SS and FF (insertion 469.8 and 288.2 ps, skew 69.5
 and 39.9 ps). A copy of the top's netlist with ``spare_c00_dff_clk`` on
-``clk`` failed (commit bc5feb9).
+``clk`` failed (commit bc5feb9). Since commit 81551fa a spare flop whose
+output drives a net counts as a register, since a fix has taken it; a
+spare on a clock with its output open still fails. The top's sign-off holds
+that case as the planted fault ``clocked_spare`` (``spare_c00_dff_clk``
+joined to a ``clk`` leaf, output open), and its faults check requires the
+clock report to fail on it with "spare flops on a clock tree" (``make
+clocks``); the faults check alone (``signoff run signoff/tlr.toml --only faults``)
+passed 8 of 8 on the layouts of commit ed99694.
 
 The hand-off spare lists, read from the routed levels of commit 1665323,
 hold 32 spare flops and 5 spare clock gates in the tile and 35 spare flops

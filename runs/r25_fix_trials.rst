@@ -6,42 +6,84 @@
 Run r25: trials of the metal-only fix stage
 ===========================================
 
-0. Rerun on the base of commit a5074d8
-======================================
+0. Trials on the release layouts
+================================
 
 Sections 1 onwards record the first trials, on commit 3e1bdae's layouts.
-The tile trial ran again on the routed tile of commit a5074d8 (stage
-17_finish, after the hold recovery stage), by ``make trial-tile`` at commit
-73123ec, with the patch's cell names of that base. The stage's record
-(``build/fix_tlr_tile/record.txt``) gives these figures.
+Both trials ran again on the layouts of release 2.1 (the routed tile's
+stage ``17_finish`` and the routed top's ``16_finish``, built by ``make
+signoff`` at commit 93478c1, the tile's 6 by 5 spare grid), by
+``make tile-fix PATCH=eco/trial_tile.patch`` and ``make top-fix
+PATCH=eco/trial_top.patch`` with 4 layout threads, then ``make
+tile-fix-signoff`` and ``make top-fix-signoff`` with
+``SIGNOFF_FLAGS=--record``. The stage's records
+(``build/fix_tlr_tile/record.txt``, ``build/fix_tlr/record.txt``) give the
+following figures; the timing there is the flow's, on its own extraction.
 
-* Spares taken: NAND2 and INV2 of cluster c16 for the record queue's write
-  pointer AND2 ``_21282_`` (11.3 and 9.5 um to their nets); BUFx2 of c13
-  for the two HB3 hold cells ``hold4938`` and ``hold4939`` on rt_in[1]'s
-  feedthrough into ``u_return.g_slot[0].payload[1]``. Three gates retired,
-  inputs tied low.
-* Hold repair from spares only, three rounds: -25.82 ps at FF, then
-  -14.27, then -2.22 ps; spares HB1xp67 (c13), BUFx4 (c13) and BUFx2
-  (c18) put in series ahead of the D pin. Setup there fell from +96.25 to
-  +48.62 ps at SS in the flow's timing.
-* Cells reconnected: 10. Nets rerouted: 14, on M1 to M6 and V1 to V5.
-* The tile alone against the base, worst slack: SS setup 12.14 -> 11.73 ps,
-  FF hold 2.14 -> 2.50 ps; the largest change on an untouched endpoint
-  -2.35 ps (SS setup, port) and -2.68 ps (SS hold, port).
-* Flat at the top, against the base: FF hold -0.19 -> -0.29 ps, SS hold
-  -8.05 -> -7.00 ps, TT hold -3.72 -> -4.04 ps. These misses are the base
-  top's, not the fix's: the top ECO stage's flat hold list (commit 7028426)
-  addresses them, and its layouts have not been signed off.
-* Sign-off in the frozen configuration (``make tile-fix-signoff``): frozen
-  5 of 5 and goals 3 of 3 (nets_rerouted at most 14) passed, and 27 other
-  checks passed; the record check failed, since runs/signoff.csv had no row
-  for ``tlr_tile_fix``. The run with ``--record`` (``make tile-fix-signoff
-  SIGNOFF_FLAGS=--record``) gave SIGNOFF PASS tlr_tile_fix, 28 checks
-  passed, frozen and goals among them: setup +18.27 ps (base +18.97 ps),
-  hold +1.584 ps at FF (base +1.583 ps), power 4.504 mW (base 4.504 mW),
-  cell area 3,446.2 um2 (as the base). Its rows are in runs/signoff.csv.
-* The top trial's patch (``eco/trial_top.patch``) still names the cells of
-  commit 3e1bdae's top and was not run again.
+0.1 Tile
+--------
+
+* The record queue's write pointer AND2 ``_21282_`` made again as the
+  NAND2 and INVx2 of cluster c21 (5.9 and 5.1 um to their nets).
+* The net beside the clock trunk: ``_07997_`` runs on M4 on the track
+  next to the clock root net ``clknet_0_clk`` (0.096 um apart, 0.19 um of
+  parallel run). Its OR2 ``_16178_`` made again as the NOR2 and INVx2 of
+  cluster c27. The trunk's wiring was held; the frozen check found no
+  other net rerouted.
+* Two of the three hold cells on the feedthrough from ``rt_in[1]`` into
+  ``u_return.g_slot[0].payload[1]`` (HB3 ``hold6588``, HB4 ``hold6589``)
+  made again as the BUFx2 of cluster c18, so that hold at FF fell to
+  -37.36 ps. The stage's repair mended it from spares alone in three
+  rounds: -37.36, then -24.20 ps, then met, with a BUFx4 (c18), an
+  HB1xp67 (c18) and an HB1xp67 (c13) in series ahead of the D pin.
+* Cells reconnected: 13. Nets rerouted: 19, on M1 to M6 and V1 to V5.
+* The tile alone against the base, in the flow's timing: worst setup at
+  SS +10.98 -> +1.24 ps, at the repaired endpoint; worst hold at FF +3.67
+  -> +3.02 ps. On untouched registers the largest change was +1.80 ps of
+  setup at SS and -1.10 ps of hold at SS.
+* The top flat with the fixed tile against the base: worst setup at SS
+  +9.52 -> +9.53 ps, worst hold at FF +7.69 ps in both.
+* Sign-off in the frozen configuration with ``--record``: SIGNOFF PASS
+  ``tlr_tile_fix``, 28 checks; frozen 5 of 5 (base layers, ports, pins,
+  pin order and outline kept) and goals 3 of 3, ``nets_rerouted`` 19 of at
+  most 19. Setup +6.6 ps at SS (base +12.7 ps), hold +2.32 ps at FF (base
+  +1.66 ps), 4.656 mW (base 4.656 mW), cell area 3,452.0 um2 (as the
+  base).
+
+0.2 Top
+-------
+
+* The AXI slave's OAI22 of shadow height bit 0 (``_41986_``) made again
+  as the OAI22 of cluster c141 (51.5 um to its five nets).
+* The HB4 hold cell ``hold18260`` ahead of ``u_axi.write_data[17]``
+  (``aclk``, +14.2 ps of flat hold at FF) taken out and its D joined to
+  the gate before it: hold -20.12 ps at FF. The stage's repair mended it
+  in one round with the HB1xp67 of cluster c08.
+* Cells reconnected: 5. Nets rerouted: 11, on M1 to M7 and V1 to V6.
+* The top flat against the base, in the flow's timing: worst setup at SS
+  +9.52 ps and worst hold at FF +7.69 ps in both.
+* Sign-off in the frozen configuration with ``--record``: @@TOP_FIX@@
+
+0.3 Trials that were changed
+----------------------------
+
+* On the rebuilt tile ``_08986_``, the AND2's input that ran beside the
+  clock root on commit 3e1bdae's tile, lies 2.4 um from it, so the trial
+  took the OR2's output ``_07997_``, found by a scan of every net's wiring
+  against the root's.
+* The stage's hold repair first stopped on the rebuilt tile: an endpoint
+  that the patch does not reach (``u_return.dn_payload[31]``, +1.96 ps at
+  FF in the base) stood under the 2 ps margin and had too little setup for
+  a spare. The margin now applies to the endpoints that the patch reaches,
+  and any endpoint that misses hold is still repaired (commit d080ae9).
+* At the top, a spare BUFx2 23 um away in place of an HB2 hold cell gave
+  more hold than the HB2, and removing a hold cell on a path with 42.6 ps
+  of hold left +16.7 ps: neither made the repair act. The trial therefore
+  takes out an HB4 on a path with +14.2 ps.
+
+On commit a5074d8's tile the earlier tile trial (14 nets rerouted, three
+repair rounds) passed the same sign-off (SIGNOFF PASS, setup +18.27 ps,
+hold +1.58 ps); those layouts were replaced by the release layouts.
 
 1. Runs
 =======

@@ -198,10 +198,13 @@ The following decisions shaped the layout. Each names the run that drove it.
    on the routed tile gives that hold back to setup, down to 6 ps at FF,
    with smaller hold cells and plain port buffers, and took the tile from
    +8.6 to +16.9 ps of setup at SS (run r23). The repair stage removes
-   cells left without loads. The ECO
-   stage on the routed top takes a list of delay cells; release 1.2's cell
-   at `u_in.write_slot` cost 60 ps of setup at 800 ps and the flow's own
-   hold repair covers the path, so the list is empty (runs r11, r17, r21).
+   cells left without loads, but never a spare. The ECO stage on the
+   routed top puts a delay cell at each endpoint that flat timing, with the
+   tiles' netlists, read under 3 ps of hold at SS, TT or FF: the flow times
+   the top's ports from the mean arrival of the top's own registers, and
+   flat timing from the mean over all registers, so the top's own repair
+   could not see these paths (release 2.1, run r24). The list is generated
+   by `make eco-hold-list` from the sign-off runs and committed.
 5. Clock gating (release 1.2). Only payload is gated, by its valid; valid
    bits, hold bits, credits, the tile id and reset and scan forwarding stay
    on the free clock, so that no stale valid can repeat an item and no
@@ -221,6 +224,15 @@ The following decisions shaped the layout. Each names the run that drove it.
    taken from registers. Power came back under its goal by giving spare
    slack to power at placement and by the tile tree's 40 ps leaf slew
    (run r21).
+8. Spare cells (release 2.1). Clusters of 14 LVT cells (7 in the top's
+   channels, 15 with a clock gate beside the control logic) are placed on a
+   grid after global placement and fixed, with every input tied, every
+   output open and no spare on a clock tree. A cover adds clusters until
+   every cell, and every point where a later stage may put one, lies
+   within 10.5 um of a cluster in the tile and 20 um at the top
+   (specification, section 12). A later fix is made by the metal-only fix
+   stage from a patch, routes only the changed nets and is signed off with
+   the base frozen; a trial at each level qualifies it (run r25).
 
 ## 4. Building and testing
 
@@ -238,14 +250,18 @@ SIGNOFF PASS counts as signed off.
 | `make trace-compare` | release 1.2's RTL (from git, commit 0870da6) and this RTL run every bench run with a port trace monitor bound in; passes only with BENCH PASS on both, equal record streams of every band and equal register reads on every run, and equal port traces, cycle for cycle, on the runs that `TRACE_EXACT_RUNS` selects (`all`, the default, since no stage reaches a port, or `steady`) |
 | `make gate-enables` | every clock gate's enable must be both high and low over the bench runs, the sixteen tiles counted together; constant tile instances must be listed with a reason (`scripts/trace/constant_gates.txt`) |
 | `make trace-fault`, `make trace-fault-swap`, `make gate-fault` | the checks on a delayed strip output, on a swapped pair of records of one band and on a gate tied open, each of which must fail |
-| `make handoff` | release 2.0's hand-off views in `build/handoff`; the small text views are copied to `handoff/` with a manifest of all |
+| `make handoff` | release 2.1's hand-off views, the spare lists among them, in `build/handoff`; the small text views are copied to `handoff/` with a manifest of all |
 | `make reports` | flat timing, neighbour timing, clock and pin alignment reports on both levels' layouts, with the sign-off runs' netlists and parasitics |
 | `make scan-test` | a pattern through each of the 20 scan chains of the routed top and the tile's in shift mode, with each chain's length against the stitch plan |
 | `make tile-check`, `make top-check`, `make vt-final`, `make top-clock` | floorplan and scan targets, SLVT share of both routed levels, clock targets of the routed top |
 | `make ir-sum` | the IR drop of both levels' sign-off runs, summed per rail against 3% |
 | `make power-tables`, `make idle-power` | both levels' sign-off power by unit, class and register group (`scripts/power_table.py`); the power check on the idle window at both levels, with the idle goals |
 | `make dropin-check`, `make dropin-fault` | the built tile LEF and the built top's pin list against release 1.2's in `handoff/release-1.2` (`scripts/dropin_check.py`, `scripts/pin_list.py`); the same check on copies with one pin moved, which must fail |
-| `make signoff` | both levels to GDS and their views, `signoff run` at the tile and at the top (`SIGNOFF_FLAGS=--record` or `--release` passes on, `SIGNOFF_JOBS` sets its parallel checks, default 8), then the reports, floorplan checks, Vt share, clock targets, scan test, IR sum, power tables, idle power and drop-in check |
+| `make signoff` | both levels to GDS and their views, `signoff run` at the tile and at the top (`SIGNOFF_FLAGS=--record` or `--release` passes on, `SIGNOFF_JOBS` sets its parallel checks, default 8), then the reports, floorplan checks, Vt share, clock targets, scan test, IR sum, power tables, idle power, drop-in check, spare report and the fault tests of the spare report, the spare scan rule and the fix stage |
+| `make spare-report`, `make spare-report-fault`, `make scan-spare-fault` | free and used spares of each function per region of both routed levels, with their ties, places and reach; the report on a copy of the tile with a spare removed, moved and clocked, and the floorplan and scan targets check on a spare flop with SE untied, each of which must fail |
+| `make tile-fix PATCH=...`, `make top-fix PATCH=...` | a metal-only fix from a patch (`eco/README.rst`) on the routed base, to `build/fix_tlr_tile` or `build/fix_tlr`, with its record and its sign-off configuration; `make tile-fix-signoff`, `make top-fix-signoff` sign it off with the base frozen |
+| `make trial-tile`, `make trial-top`, `make fix-fault` | the qualification trials of the fix stage (not released); the stage on a patch that misses setup, which must fail |
+| `make eco-hold-list`, `make clocks` | the top ECO stage's list of flat hold endpoints from the sign-off runs; the clock report alone |
 | `scripts/fold_equiv.sh OUT` | the proof that the folded RTL equals release 1.0's RTL with ECO 1's patch (about 45 minutes) |
 
 Releases 1.0, 1.1 and 1.2 are built from their own commits: `git checkout
@@ -269,6 +285,7 @@ folder. Release 2.0 is built the same way from its commit (section 1). Their han
 | `scripts/` | the project's own checks, reports and hand-off writers; `scripts/trace/` holds the port trace and gate enable checks |
 | `tools/` | everything that names a tool: synthesis script, make include, notes |
 | `signoff/` | sign-off configurations (`tlr_tile`, `tlr`, and `tlr_tile_idle` and `tlr_idle` for the idle power), locked limits and the pending list |
-| `handoff/` | release 2.0's committed hand-off views (tile LEF and Liberty, top SDC) and manifest; those of releases 1.0, 1.1 and 1.2 in `handoff/release-1.0`, `handoff/release-1.1` and `handoff/release-1.2` |
+| `handoff/` | release 2.1's committed hand-off views (tile LEF and Liberty, top SDC, spare lists of both levels) and manifest; release 2.0's are in commit bc79f7b; those of releases 1.0, 1.1 and 1.2 in `handoff/release-1.0`, `handoff/release-1.1` and `handoff/release-1.2` |
+| `eco/` | patches of metal-only fixes and their format; the trials' patches and the fix stage's fault patch |
 | `doc/` | specification, interface, verification plan, design review, integration notes, release notes, pictures |
 | `runs/` | the run table, the records of runs that decided something, and report excerpts |
