@@ -775,7 +775,10 @@ FIX_FAULT_DIR := $(BUILD)/fix_fault_setup
 
 .PHONY: fix-fault
 fix-fault:
-	@if $(MAKE) --no-print-directory tile-fix PATCH=eco/fault_setup.patch fix_dir_tile=$(FIX_FAULT_DIR) \
+	@mkdir -p $(BUILD)
+	python3 scripts/fault_patch.py eco/fault_setup.patch $(TILE_DIR)/final.v 'u_return.dn_payload[344]$$_DFF_P_' D \
+	    > $(BUILD)/fix_fault_setup.patch
+	@if $(MAKE) --no-print-directory tile-fix PATCH=$(BUILD)/fix_fault_setup.patch fix_dir_tile=$(FIX_FAULT_DIR) \
 	        > $(BUILD)/fix_fault_setup.log 2>&1; then \
 	    echo "FAIL fix-fault: the stage accepted a patch that misses setup"; exit 1; fi
 	@grep -q 'misses setup at u_return.dn_payload\[344\]' $(BUILD)/fix_fault_setup.log || \
