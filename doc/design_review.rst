@@ -331,60 +331,60 @@ change. The following table lists them.
 ===== ======== ================================== ================================ ========================================== ==========
 Case  Severity Failing case                       Fix                              Test or run                                State
 ===== ======== ================================== ================================ ========================================== ==========
-M-1   serious  The scan stages took every scan    One ``spare_`` name rule for     The floorplan and scan targets check       closed on 3e1bdae's layouts (commits
-               flop as a chain member. Spares     stitching, restitching, the      (``make tile-check``, ``make top-check``), 82c6e7e, 3474b4a and cebc25f). Release
-               placed after global placement stop floorplan and scan targets       the tile's restitch stage and ``make       layouts: [[R21: make tile-check, top-check
-               the tile's restitch, which         check, the flop count and the    scan-test`` on the layouts with spares.    and scan-test on the release layouts, and
-               compares the tree's walk with      scan shift test. The check lists ``make scan-spare-fault`` takes one spare  make scan-spare-fault on the release tile]]
-               every scan flop (5,809 of 5,839).  spare flops and clock gates      flop's SE off its tie in a copy of the
-               Behind a gate a spare would be     apart and fails unless their     placed tile, and the check must fail there
+M-1   serious  The scan stages took every scan    One ``spare_`` name rule for     The floorplan and scan targets check       closed on the candidate layouts of release
+               flop as a chain member. Spares     stitching, restitching, the      (``make tile-check``, ``make top-check``), 2.1 (run r24): make tile-check and top-check
+               placed after global placement stop floorplan and scan targets       the tile's restitch stage and ``make       passed with the spare flops and gates listed
+               the tile's restitch, which         check, the flop count and the    scan-test`` on the layouts with spares.    apart (tile 35 and 5, top 36 and 6), make
+               compares the tree's walk with      scan shift test. The check lists ``make scan-spare-fault`` takes one spare  scan-test passed on all 20 chains, and make
+               every scan flop (5,809 of 5,839).  spare flops and clock gates      flop's SE off its tie in a copy of the     scan-spare-fault failed the check on
+               Behind a gate a spare would be     apart and fails unless their     placed tile, and the check must fail there spare_c00_dff_clk with SE untied
                stitched in with SE tied and never inputs and clock pins are tied   naming that flop
                shift, and the scan check and the  low and their outputs open
                scan test's flop count are off by
                the spares
-M-2   serious  The tile proof in CI proves the    The placed netlist is proved     ``make tile-proof``, the tile proof of CI, closed on 89b54a1: 3e1bdae's placed tile
-               placed netlist, which holds the    with its spares and no setting   on the placed tile's netlist with its      (35 spare flops, 5 spare clock gates),
-               spares, against the RTL. The proof of their own. Nothing reads a    spare flops and spare clock gates          EQUIVALENT, 702 of 702 compare points.
-               refuses registers that nothing     spare, so no compare point sees                                             [[R21: make ci on the release commit,
-               reads under its reset rule, so     one, and the refusal of unread                                              tile-proof step and its compare points]]
+M-2   serious  The tile proof in CI proves the    The placed netlist is proved     ``make tile-proof``, the tile proof of CI, closed on 89b54a1 (3e1bdae's placed tile,
+               placed netlist, which holds the    with its spares and no setting   on the placed tile's netlist with its      EQUIVALENT, 702 of 702 compare points); make
+               spares, against the RTL. The proof of their own. Nothing reads a    spare flops and spare clock gates          ci on commit 5f7e745 ran the proof on the
+               refuses registers that nothing     spare, so no compare point sees                                             candidate's placed tile: EQUIVALENT, exit 0
+               reads under its reset rule, so     one, and the refusal of unread
                spare flops with open outputs      registers belongs to a reset
                could fail CI                      rule that the job does not set
-M-3   serious  Release 2.0's tile idles at 0.525  No spare on a clock tree. The    ``make idle-power`` on the first layouts   open. Clock report closed on 3e1bdae's
-               mW against 0.53 mW. A closed gate  clock pin of every spare flop    with spares, against 0.53 and 53.70 mW.    layouts (commit bc5feb9). [[R21: idle power
-               with its branch draws about 0.5 uW and spare clock gate is tied     The floorplan and scan targets check, the  of the tile and the block by make idle-power
-               (run r22), so one spare gate on    low, and a fix joins it to a     clock report and the spare report fail on  on the release layouts, against 0.53 and
-               the tree in each of 30 clusters    leaf of the right clock and gate a spare flop whose clock pin is on a clock 53.70 mW, with the release run]]
-               gives at least 0.540 mW. A                                          net
-               free-running spare flop costs 1.6
+M-3   serious  Release 2.0's tile idles at 0.525  No spare on a clock tree. The    ``make idle-power`` on the first layouts   open: the tile's idle power on the candidate
+               mW against 0.53 mW. A closed gate  clock pin of every spare flop    with spares, against 0.53 and 53.70 mW.    layouts is 0.620 mW against 0.53 mW (the
+               with its branch draws about 0.5 uW and spare clock gate is tied     The floorplan and scan targets check, the  block's 53.45 mW meets 53.70 mW); no spare
+               (run r22), so one spare gate on    low, and a fix joins it to a     clock report and the spare report fail on  is on a tree, and the miss comes from a
+               the tree in each of 30 clusters    leaf of the right clock and gate a spare flop whose clock pin is on a clock deeper tree above the clock gates (run r24,
+               gives at least 0.540 mW. A                                          net                                        section 2.5). The clock report's planted
+               free-running spare flop costs 1.6                                                                              fault clocked_spare fails as it must
                to 1.8 uW
-M-4   serious  When the router routes             The fix stage routes only the    ``make trial-tile`` and ``make             tile closed on a5074d8's base (run r25,
-               incrementally it moves untouched   changed nets and holds all other trial-top``: the fix stage on the routed   section 0): SIGNOFF PASS, 28 checks,
-               neighbours and clock trunks (one   wiring. The fix's sign-off       base, then the sign-off of the fix in its  ``nets_rerouted`` at most 14, untouched
-               reroute that kept its guides moved configuration bounds the frozen  frozen configuration, with the goal on     endpoints within -2.35 ps of setup and
-               slack by up to 7 ps). The base     check's ``nets_rerouted`` by the ``nets_rerouted``                          -2.68 ps of hold (tile alone). Top open: its
-               signs off at +2.2 ps setup and     patch's net count. The trial                                                trial was not rerun on the current base.
-               +3.5 ps hold in the tile and +4.1  touches a net beside the tile's                                             [[R21: make trial-top on the release base,
-               ps flat hold at the top, and a     clock trunk, repairs hold from                                              its frozen sign-off, and the largest
-               trial on a non-critical cone would spares only and records the                                                 untouched slack change of both trials in
-               not show it                        largest slack change on                                                     the flat view]]
+M-4   serious  When the router routes             The fix stage routes only the    ``make trial-tile`` and ``make             tile closed on the candidate layouts (run
+               incrementally it moves untouched   changed nets and holds all other trial-top``: the fix stage on the routed   r25, section 0.1): SIGNOFF PASS tlr_tile_fix
+               neighbours and clock trunks (one   wiring. The fix's sign-off       base, then the sign-off of the fix in its  in the frozen configuration, 19 of at most
+               reroute that kept its guides moved configuration bounds the frozen  frozen configuration, with the goal on     19 nets rerouted, a net on the track beside
+               slack by up to 7 ps). The base     check's ``nets_rerouted`` by the ``nets_rerouted``                          the clock root rerouted with the root held,
+               signs off at +2.2 ps setup and     patch's net count. The trial                                                hold repaired from three spares; top:
+               +3.5 ps hold in the tile and +4.1  touches a net beside the tile's                                             SIGNOFF PASS tlr_fix, 11 of at most
+               ps flat hold at the top, and a     clock trunk, repairs hold from                                              11 nets rerouted, hold repaired from one
+               trial on a non-critical cone would spares only and records the                                                 spare (+1.93 ps at FF at sign-off)
+               not show it                        largest slack change on
                                                   untouched paths at both levels
-M-5   minor    The removal of cells without loads ``dont_touch`` on spare gates,   ``make spare-report`` on both routed       open: no committed record of either run.
-               after the tree skipped only        ties and tie nets only. Spare    levels against the spare stage's own list. [[R21: make spare-report at both levels
-               ``dont_touch`` cells, which        flops are left free, and the     ``make spare-report-fault`` removes a      and make spare-report-fault on the release
-               invites ``dont_touch`` on every    removal after the tree skips     NAND2, moves an inverter by one site and   layouts]]
-               spare, but a ``dont_touch`` flop   every ``spare_`` name            puts a spare flop on ``clk`` in a copy of
+M-5   minor    The removal of cells without loads ``dont_touch`` on spare gates,   ``make spare-report`` on both routed       closed on the candidate layouts (run r24):
+               after the tree skipped only        ties and tie nets only. Spare    levels against the spare stage's own list. make spare-report passed at both levels (495
+               ``dont_touch`` cells, which        flops are left free, and the     ``make spare-report-fault`` removes a      and 1,287 spares, all free and in place),
+               invites ``dont_touch`` on every    removal after the tree skips     NAND2, moves an inverter by one site and   and make spare-report-fault caught a
+               spare, but a ``dont_touch`` flop   every ``spare_`` name            puts a spare flop on ``clk`` in a copy of  removed, a moved and a clocked spare
                stops the tree builder. Left free,                                  the routed tile, and the report must fail
                spare flops are removed, since                                      there naming all three
                their outputs drive nothing
 ===== ======== ================================== ================================ ========================================== ==========
 
-Cases M-1 and M-2 were closed on commit 3e1bdae's layouts, the first with
-spare cells. The spare plan changed after them (commit 249a00b: 453 spare
-cells in the tile and 1,217 at the top), and the tile gained its hold
-recovery stage (commit a5074d8), so the release run repeats their tests on
-the release layouts. The tile trial of case M-4 ran on commit a5074d8's
-base and passed the sign-off of the fix in its frozen configuration. Cases
-M-3 and M-5 wait for the release run of release 2.1.
+Cases M-1, M-2 and M-5 are closed on the candidate layouts of release 2.1
+(commit 93478c1, run r24), whose spare plan is the one released: a 6 by 5
+grid in the tile and a cover that holds every place where a later cell may
+stand (specification, section 12.3). Case M-4 is closed at the tile, and
+at the top as the table says. Case M-3 stays open: no spare is on a tree,
+but the tile's idle figure misses its goal on these layouts for a cause
+outside the spares' own draw, the tree above the clock gates.
 
 The reading found the following sound: the area (a cluster of 13 cells
 takes about 1.3 to 1.5 um2, so 30 clusters take 40 to 45 um2 of the tile's

@@ -826,17 +826,14 @@ committed spare lists (``handoff/tlr_tile_spares.txt`` and
 Level Clusters                   Cells  Flops, gates  Clock pins tied
                                                       low
 ===== ========================== ====== ============= ================
-tile  27 full, 5 gated           453    32, 5         37
-top   29 full, 6 gated,          1,217  35, 6         41
-      103 channel
+tile  30 full, 5 gated           495    35, 5         40
+top   30 full, 6 gated,          1,287  36, 6         42
+      111 channel
 ===== ========================== ====== ============= ================
 
-The tile's 453 spares are 2.6% of release 2.0's 17,582 placed cells and
-take 52.6 um2, 1.0% of its core (specification, section 12.2). The
-specification gives the top 30 full, 6 gated and 101 channel clusters,
-1,217 cells and 106.4 um2. The committed list holds the same 1,217 cells
-in 29 full, 6 gated and 103 channel clusters, so the top's spare area is
-[[R21: top spare area]].
+The tile's 495 spares are 2.8% of release 2.0's 17,582 placed cells and
+take 57.4 um2, 1.1% of its core; the top's 1,287 spares take 111.1 um2
+(specification, section 12.2).
 
 Clusters are placed whole in one row after placement and fixed (``FIRM``),
 so that no later stage moves them. Each level has a grid of clusters over
@@ -920,9 +917,8 @@ outputs      the output pins, each ``open``
 inputs       the input pins and their tie nets
 ============ ==============================================================
 
-The committed manifest and spare lists (commit 1665323) come from the
-layouts of commit a5074d8, which predate the top's flat hold cells of
-commit 7028426. The release run writes them again: [[R21: manifest]].
+The committed manifest and spare lists come from the candidate layouts of
+commit 93478c1 (run r24), written by ``make handoff``.
 
 16.2 Making a metal-only fix
 ----------------------------
@@ -1047,120 +1043,81 @@ the function needs that step added first.
 16.3 Worked case
 ----------------
 
-The tile trial (``eco/trial_tile.patch``) keeps the function. It makes the
-record queue's write pointer AND2 (``_21282_``) again as a spare NAND2 and
-a spare inverter. One input of that gate, ``_08986_``, runs beside the
-clock root net ``clknet_0_clk`` on M4. It also makes the two HB3 hold
-cells ``hold4938`` and ``hold4939`` on the feedthrough from ``rt_in[1]``
-into ``u_return.g_slot[0].payload[1]`` again as one faster spare
-``BUFx2``, so that the stage's hold repair must add delay from spares.
-``make trial-tile`` ran it at commit 73123ec on the routed tile of commit
-a5074d8 (stage ``17_finish``). The figures below come from run r25,
-section 0, and from ``runs/signoff.csv``.
+The trials keep the function. They ran on the candidate layouts of
+release 2.1 (commit 93478c1, run r24) by ``make tile-fix`` and ``make
+top-fix`` with the trials' patches, and were signed off by ``make
+tile-fix-signoff`` and ``make top-fix-signoff`` with
+``SIGNOFF_FLAGS=--record`` (run r25, section 0).
 
-The stage took the NAND2 and INVx2 of cluster c16 (11.3 and 9.5 um from
-their nets) and the BUFx2 of cluster c13, and retired three gates with
-their inputs tied low. Hold repair took three rounds, which mended
--25.82 ps at FF, then -14.27 ps, then -2.22 ps. The repair put an HB1xp67
-(c13), a BUFx4 (c13) and a BUFx2 (c18) in series ahead of the D pin, and
-setup there fell from +96.25 to +48.62 ps at SS. The following table gives
-the stage's record, whose timing is the stage's own, on the flow's
-extraction.
+The tile trial (``eco/trial_tile.patch``) makes three changes.
 
-============================================ ==============================
-Figure                                       Tile trial
-============================================ ==============================
-cells reconnected                            10
-nets rerouted                                14
-layers of the rerouted nets                  M1 to M6, V1 to V5
-hold repair rounds                           3, spares only
-tile alone, worst setup at SS, base / fix    +12.14 / +11.73 ps
-tile alone, worst hold at FF, base / fix     +2.14 / +2.50 ps
-largest change on an untouched endpoint      -2.35 ps (SS setup, port),
-                                             -2.68 ps (SS hold, port)
-flat, worst hold SS / TT / FF, base          -8.05 / -3.72 / -0.19 ps
-flat, worst hold SS / TT / FF, fix           -7.00 / -4.04 / -0.29 ps
-============================================ ==============================
-
-The flat hold misses are the base top's, not the fix's. The top's list of
-flat hold cells (commit 7028426) addresses them, and its layout has not
-been signed off.
-
-The first sign-off run in the frozen configuration (``make
-tile-fix-signoff``) passed the frozen check (5 of 5 items) and the goals
-(3 of 3, ``nets_rerouted`` at most 14), and failed only the record check,
-since ``runs/signoff.csv`` had no row for ``tlr_tile_fix``. The run with
-``SIGNOFF_FLAGS=--record`` gave SIGNOFF PASS ``tlr_tile_fix`` with 28
-checks passed, the frozen check and the goals among them. The following
-table gives its figures beside the base's sign-off on the same layouts
-(``runs/signoff.csv``, commit a3bdbf9).
-
-========================= =============== ===============
-Figure                    Base            Fix
-========================= =============== ===============
-setup slack, SS           +18.97 ps       +18.27 ps
-hold slack, FF            +1.583 ps       +1.584 ps
-power, workload at TT     4.504 mW        4.504 mW
-cell area                 3,446.2 um2     3,446.2 um2
-wire length               138,421 um      138,478 um
-========================= =============== ===============
+1. The record queue's write pointer AND2 (``_21282_``) again as a spare
+   NAND2 and a spare inverter: the stage took those of cluster c21, 5.9
+   and 5.1 um from their nets.
+2. The OR2 ``_16178_`` again as a spare NOR2 and a spare inverter (cluster
+   c27). Its output ``_07997_`` runs on M4 on the track next to the clock
+   root net ``clknet_0_clk``, 0.096 um away, so the trial routes a net
+   again beside the clock trunk while the trunk's wiring is held.
+3. Two of the three hold cells on the feedthrough from ``rt_in[1]`` into
+   ``u_return.g_slot[0].payload[1]`` again as one faster spare BUFx2
+   (cluster c18), so that hold at FF fell to -37.36 ps and the stage's
+   hold repair had to act. It took three rounds, -37.36 ps, then
+   -24.20 ps, then met, and put a BUFx4 (c18), an HB1xp67 (c18) and an
+   HB1xp67 (c13) in series ahead of the D pin.
 
 The top trial (``eco/trial_top.patch``) makes the AXI slave's OAI22 of
-shadow height bit 0 again as a spare OAI22. Its patch still names the
-cells of commit 3e1bdae's top, and it has not been run again on the
-current base. On that first base it reconnected 2 cells and rerouted 7
-nets on M1 to M5 and V1 to V4, and every other net kept its wiring (run
-r25, section 2). Run r25 records no sign-off of it. [[R21: top trial]]
+shadow height bit 0 (``_41986_``) again as the OAI22 of cluster c141, and
+takes out the HB4 hold cell ahead of ``u_axi.write_data[17]`` (``aclk``),
+so that hold at FF fell to -20.12 ps; the repair mended it in one round
+with the HB1xp67 of cluster c08.
+
+============================================ ============== ==============
+Figure                                       Tile trial     Top trial
+============================================ ============== ==============
+cells reconnected                            13             5
+nets rerouted                                19             11
+layers of the rerouted nets                  M1 to M6       M1 to M7
+hold repair rounds, spares taken             3, 3           1, 1
+sign-off in the frozen configuration         SIGNOFF PASS   SIGNOFF PASS
+frozen check, goals                          5 of 5, 3 of 3 5 of 5, 8 of 8
+``nets_rerouted``, at most                   19, 19         11, 11
+setup at SS, base / fix                      +12.7 / +6.6   +11.6 / +11.6
+hold at FF, base / fix                       +1.66 / +2.32  +7.5 / +1.9
+power, base / fix                            4.656 / 4.656  135.32 / 135.32
+============================================ ============== ==============
+
+Slacks are in ps and power in mW, from the sign-off runs of base and fix.
+The tile fix's setup fell on the repaired endpoint, whose three spares
+added wire as well as delay; on the flow's timing the endpoints that the
+patch did not reach moved by at most 1.80 ps of setup at SS (tile alone),
+and flat at the top the worst setup at SS and hold at FF stayed at
++9.52 and +7.69 ps in the flow's view. The top fix left the flat worst
+setup and hold unchanged in the flow's view.
 
 16.4 Margins at the base
 ------------------------
 
-A fix uses the slack that the base leaves, because setup is never repaired
-and hold is repaired only with spares. The following table gives the
-margins of each level's base from the sign-off runs with ``--record`` on
-the layouts of commit a5074d8 (``runs/signoff.csv``, commit a3bdbf9), and
-the flat timing of those layouts. The release run will restate each
-figure.
+A fix works inside the slack that the base leaves. Setup is not repaired
+by the stage, and hold is repaired only with spares. The following table
+gives the margins of the candidate layouts of release 2.1 (run r24).
 
 ===== ========================== ====================== =====================
 Level Figure                     Slack                  Source
 ===== ========================== ====================== =====================
-tile  setup, SS                  +19.0 ps               tile sign-off
-                                 [[R21: margins]]
-tile  hold, FF                   +1.6 ps                tile sign-off
-                                 [[R21: margins]]
-top   setup, SS                  +26.1 ps               top sign-off
-                                 [[R21: margins]]
-top   hold                       +6.4 ps                top sign-off
-                                 [[R21: margins]]
-flat  hold, SS / FF              -7.9 / -1.75 ps        flat timing report
-                                 [[R21: margins]]
+tile  setup, SS                  +12.7 ps               tile sign-off
+tile  hold, FF                   +1.7 ps                tile sign-off
+top   setup, SS                  +11.6 ps               top sign-off
+top   hold, FF                   +7.5 ps                top sign-off
+flat  setup, SS                  +15.3 ps               flat timing report
+flat  hold, FF                   +7.6 ps                flat timing report
 ===== ========================== ====================== =====================
 
-In the tile, the hold recovery stage gave the port paths' excess hold back
-to setup (run r23, on the tile of commit 3e1bdae). It took the tile from
-+8.6 to +16.9 ps of setup at SS, left 12 of 547 port endpoints under 18 ps
-of setup, and kept at least +5.9 ps of hold at FF on every path that it
-changed. The worst setup between registers was +18.1 ps. The worst hold
-stayed on ``rt_in[1]``'s path, which the stage does not touch. On the base
-of commit a5074d8 the flow's timing reads the tile's worst hold at FF as
-+2.14 ps (run r25, section 0) and the sign-off as +1.58 ps. The fix
-stage's hold repair acts on the flow's timing at 2 ps, and takes a spare
-only where 35 ps of setup at SS remain. It therefore cannot mend hold on
-an endpoint near the tile's worst setup of +19.0 ps.
-
-At the top, the sign-off figures above come from the layout before the
-top's list of flat hold cells (commit 7028426). That layout missed flat
-hold by 7.9 ps at SS (``rst_n`` to ``u_axi.write_ready``) and by up to
-1.75 ps at FF (``prim_data`` to ``u_in``, six endpoints). The list puts an
-``HB1xp67`` at each of the 91 top endpoints under 3 ps of flat hold, and
-its layout has not been signed off. The margins that a top fix has are
-therefore those of the release run. [[R21: margins]]
-
-A fix also moves endpoints that it does not reach, since extraction counts
-a new wire beside an old one. In the first tile trial, on commit
-3e1bdae's base, the sign-off read such endpoints at most 1.20 ps
-(registers) and 1.07 ps (ports) away from the base (run r25, section 3).
+The tile's worst setup paths are its ``dn_in`` inputs, and the top's is a
+scan input into an endpoint that the flat hold list pads. A tile fix that
+adds delay on a ``dn_in`` path, or a hold repair on a port path, takes
+from these margins; the trial's hold repair took 6.1 ps of the tile's
+setup at the repaired endpoint. The stage's hold repair needs 35 ps of
+setup at SS at an endpoint before it adds a spare.
 
 16.5 Which clock report binds
 -----------------------------
@@ -1248,42 +1205,43 @@ statement of work.
 16.6 Figures of release 2.1
 ---------------------------
 
-The following table gives the figures of release 2.1 beside release
-2.0's, which come from section 15.3 and section 15.2 (run r22). The
-release run of release 2.1 gives each figure marked ``R21``.
+The following table gives the figures of release 2.1's candidate layouts
+(commit 93478c1, run r24; the trials from run r25) beside release 2.0's,
+which come from section 15.3 and section 15.2 (run r22). The verdicts of
+release 2.1 are with ``--record``; no release run has passed.
 
 =================================== ========================= ================================ ====================
 Figure                              Release 2.0               Release 2.1                      Run
 =================================== ========================= ================================ ====================
-tile clk pin arrival, SS            276.1 ps at most          [[R21: tile clk pin arrival]]    clock report, SS
-tile clk pin spread, SS / FF        15.2 / 11.9 ps            [[R21: tile clk pin spread]]     clock report
-insertion inside a tile, SS / FF    167.5 / 97.6 ps           [[R21: insertion in a tile]]     clock report
-insertion to any register, SS / FF  468.1 / 297.6 ps          [[R21: insertion]]               clock report
-skew over both levels, SS / FF      61.4 / 43.4 ps            [[R21: skew]]                    clock report
-top's setup (SS) / hold (FF) slack  +21.8 / +4.1 ps           [[R21: top setup and hold]]      top sign-off
-tile's setup (SS) / hold (FF) slack +2.2 / +3.5 ps            [[R21: tile setup and hold]]     tile sign-off
-flat setup (SS) / hold (FF)         +19.8 / +4.1 ps           [[R21: flat setup and hold]]     flat timing report
-tile-to-tile hold at FF, least      89.5 ps                   [[R21: tile-to-tile hold]]       neighbour report
-tile power, workload at TT          4.588 mW                  [[R21: tile power]]              tile sign-off
-block power, workload at TT         134.99 mW                 [[R21: block power]]             top sign-off
-tile power, idle                    0.525 mW                  [[R21: tile idle power]]         ``make idle-power``
-block power, idle                   52.49 mW                  [[R21: block idle power]]        ``make idle-power``
-IR drop, top, VDD / VSS             1.52% / 1.73%             [[R21: IR drop, top]]            top sign-off
-IR drop, tile, VDD / VSS            0.31% / 0.30%             [[R21: IR drop, tile]]           tile sign-off
-IR drop summed, VDD / VSS           1.83% / 2.03%             [[R21: IR drop summed]]          ``make ir-sum``
-SLVT share, tile / top              20.22% / 13.61%           [[R21: SLVT share]]              ``make vt-final``
-spare cells, tile / top             none                      [[R21: spare cells]]             spare lists
-spare report                        none                      [[R21: spare report]]            ``make spare-report``
-column chain lengths                5,808 to 5,812 flops      [[R21: column chain lengths]]    scan shift test
-top chain lengths                   3,255, 3,256, 3,256, 324  [[R21: top chain lengths]]       scan shift test
-drop-in check                       1,103 tile pins and 674   [[R21: drop-in check]]           ``make dropin-check``
+tile clk pin arrival, SS            276.1 ps at most          252.0 ps at most                 clock report, SS
+tile clk pin spread, SS / FF        15.2 / 11.9 ps            22.8 / 19.8 ps                   clock report
+insertion inside a tile, SS / FF    167.5 / 97.6 ps           186.8 / 110.2 ps                 clock report
+insertion to any register, SS / FF  468.1 / 297.6 ps          473.1 / 290.3 ps                 clock report
+skew over both levels, SS / FF      61.4 / 43.4 ps            74.8 / 45.4 ps                    clock report
+top's setup (SS) / hold (FF) slack  +21.8 / +4.1 ps           +11.6 / +7.5 ps                  top sign-off
+tile's setup (SS) / hold (FF) slack +2.2 / +3.5 ps            +12.7 / +1.7 ps                  tile sign-off
+flat setup (SS) / hold (FF)         +19.8 / +4.1 ps           +15.3 / +7.6 ps                  flat timing report
+tile-to-tile hold at FF, least      89.5 ps                   71.0 ps                          neighbour report
+tile power, workload at TT          4.588 mW                  4.656 mW                         tile sign-off
+block power, workload at TT         134.99 mW                 135.32 mW                        top sign-off
+tile power, idle                    0.525 mW                  0.620 mW, missed                 ``make idle-power``
+block power, idle                   52.49 mW                  53.45 mW                         ``make idle-power``
+IR drop, top, VDD / VSS             1.52% / 1.73%             2.04% / 1.87%                    top sign-off
+IR drop, tile, VDD / VSS            0.31% / 0.30%             0.24% / 0.24%                    tile sign-off
+IR drop summed, VDD / VSS           1.83% / 2.03%             2.28% / 2.11%                    ``make ir-sum``
+SLVT share, tile / top              20.22% / 13.61%           18.58% / 13.60%                  ``make vt-final``
+spare cells, tile / top             none                      495 / 1,287                      spare lists
+spare report                        none                      PASS at both levels              ``make spare-report``
+column chain lengths                5,808 to 5,812 flops      as release 2.0                   scan shift test
+top chain lengths                   3,255, 3,256, 3,256, 324  as release 2.0                   scan shift test
+drop-in check                       1,103 tile pins and 674   passed, as release 2.0           ``make dropin-check``
                                     top lines equal
-fix trial, tile                     none                      [[R21: tile trial]]              ``make trial-tile``
-fix trial, top                      none                      [[R21: top trial]]               ``make trial-top``
-verdicts                            SIGNOFF PASS at both      [[R21: verdicts]]                sign-off of both
-                                    levels with ``--release``                                  levels
-view sizes and checksums            ``handoff/manifest.txt``  [[R21: manifest]]                ``make handoff``
-                                    of commit bc79f7b
+fix trial, tile                     none                      SIGNOFF PASS, frozen             ``make trial-tile``
+fix trial, top                      none                      SIGNOFF PASS                     ``make trial-top``
+verdicts                            SIGNOFF PASS at both      SIGNOFF PASS at both             sign-off of both
+                                    levels with ``--release`` levels, with ``--record``        levels
+view sizes and checksums            ``handoff/manifest.txt``  ``handoff/manifest.txt``         ``make handoff``
+                                    of commit bc79f7b         of commit 5f7e745
 =================================== ========================= ================================ ====================
 
 16.7 Building release 2.1 and earlier releases
@@ -1301,7 +1259,8 @@ Release Commit                  Notes
                                 its routed top (section 12.4)
 1.2     0870da6                 section 13.4
 2.0     bc79f7b                 section 15.4, release run r22
-2.1     [[R21: commit]]         ``make signoff SIGNOFF_FLAGS=--release``
+2.1     not released            candidate layouts of commit 93478c1 (run
+                                r24); the tile's idle goal is missed
 ======= ======================= =========================================
 
 On release 2.1's commit, ``make signoff SIGNOFF_FLAGS=--release`` builds

@@ -606,13 +606,16 @@ Chains                             Flops                       Planned Measured
 ================================== =========================== ======= ========
 0, 4, 8, 12                        tile chain 0 of each column 5,812   5,812
 1 to 3, 5 to 7, 9 to 11, 13 to 15  tile chains 1 to 3          5,808   5,808
-16, 17                             top, ``clk`` flops          3,244   3,244
-18                                 top, ``clk`` flops          3,245   3,245
+16                                 top, ``clk`` flops          3,255   3,255
+17, 18                             top, ``clk`` flops          3,256   3,256
 19                                 top, ``aclk`` flops         324     324
 ================================== =========================== ======= ========
 
-All 103,001 scan flops lie on the 20 chains: 5,809 in each tile and 10,057
-in the top. The run shifts 12,232 cycles and takes 18 s, 15 s of it in
+All 103,035 chain flops lie on the 20 chains: 5,809 in each tile and
+10,091 in the top; spare flops (release 2.1) stand outside them. The table
+gives release 2.0's lengths (run r22), which release 2.1's candidate
+layouts keep (run r24). Release 1.0's top chains held 3,244, 3,244 and
+3,245 ``clk`` flops, 103,001 in all. The run shifts 12,232 cycles and takes 18 s, 15 s of it in
 simulation. The netlists that the sign-off command writes from
 the same layouts pass as well.
 
@@ -1392,12 +1395,15 @@ clock report to fail on it with "spare flops on a clock tree" (``make
 clocks``); the faults check alone (``signoff run signoff/tlr.toml --only faults``)
 passed 8 of 8 on the layouts of commit ed99694.
 
-The hand-off spare lists, read from the routed levels of commit 1665323,
-hold 32 spare flops and 5 spare clock gates in the tile and 35 spare flops
-and 6 spare clock gates at the top. On the release layouts:
-[[R21: make tile-check and make top-check, chain flops, spare flops and
-spare clock gates of each level, failures]] and [[R21: make
-scan-spare-fault on the release tile, the flop named and the verdict]].
+On the candidate layouts of release 2.1 (commit 93478c1, run r24) ``make
+tile-check`` passed with 5,809 of 5,809 scan flops in the tile's four
+chains and 35 spare flops and 5 spare clock gates outside them, inputs
+tied low and outputs open; ``make top-check`` passed with 10,091 of
+10,091 top scan flops in chains 16 to 19 and 36 spare flops and 6 spare
+clock gates outside them. ``make scan-spare-fault`` on the same tile took
+``spare_c00_dff_clk``'s SE off its tie: the check passed on the unchanged
+copy and failed on the faulty one with "spare_c00_dff_clk SE not tied low"
+(``runs/excerpts/r24/faults_and_idle.txt``).
 
 11.2 Scan shift test
 --------------------
@@ -1416,8 +1422,11 @@ inputs and clock pins tied low, so the test does not judge their ties.
 On 3e1bdae's routed layouts ``make scan-test`` passed, with 103,035 flops
 on the 20 chains at release 2.0's lengths, and left out 35 spare flops in
 each tile and 46 in the top. Both planted faults still failed with ``FAIL
-chain`` (commit cebc25f). On the release layouts: [[R21: make scan-test,
-SCAN PASS, chain flops, spare flops of each netlist and shift cycles]].
+chain`` (commit cebc25f). On the candidate layouts (run r24) ``make
+scan-test`` gave SCAN PASS: 20 chains at release 2.0's lengths, 103,035
+flops on the chains and in the netlists, 35 spare flops in the tile and
+36 in the top left out, 12,232 shift cycles
+(``runs/excerpts/r24/scan_test.txt``).
 
 11.3 Equivalence with spares
 ----------------------------
@@ -1445,8 +1454,9 @@ accepts unread registers was refused as a bad configuration (commits
 1c505e0 and 89b54a1, the proof's excerpt in ``tools/``, section 4). A copy
 with ``spare_c00_dff_clk`` clocked by ``clk`` also gave EQUIVALENT: the
 proof does not see a spare on a clock, which the checks of section 11.1
-and the spare report do. On the release commit: [[R21: make ci, the
-tile-proof step, its verdict and compare points]].
+and the spare report do. ``make ci`` on commit 5f7e745, with an empty
+HOME, ran the tile proof on the placed tile with its spares: EQUIVALENT, exit 0, and all ten CI steps passed in 862 s
+(``runs/excerpts/r24/ci_dry_run.txt``).
 
 11.4 Spare report and its fault test
 ------------------------------------
@@ -1476,11 +1486,16 @@ moved by one site and its spare flop's clock pin is joined to ``clk``. The
 target passes only when the report passes on the unchanged copy and fails
 on the faulty one naming each of the three faults.
 
-No committed record gives a run of either target. On the release layouts:
-[[R21: make spare-report, SPARES PASS at both levels, clusters, spare
-cells, free and used, farthest core cell against the reach]] and [[R21:
-make spare-report-fault, the verdict on the unchanged copy and the three
-faults caught]]. Each level's sign-off also compares the committed spare
+On the candidate layouts (run r24) ``make spare-report`` gave SPARES
+PASS at both levels: the tile 35 clusters, 495 spares (57.4 um2), all
+free, the farthest core cell 9.6 um from a cluster against the reach of
+10.5 um; the top 147 clusters, 1,287 spares (111.1 um2), all free, the
+farthest core cell 19.2 um against 20 um. On the two earlier layouts with
+spares it had failed the tile's reach (10.5 um, run r24, section 2.4).
+``make spare-report-fault`` passed on the unchanged copy and caught all
+three faults: ``spare_c07_nand2`` missing, ``spare_c07_inv2`` moved one
+site and ``spare_c07_dff_clk`` clocked
+(``runs/excerpts/r24/faults_and_idle.txt``). Each level's sign-off also compares the committed spare
 list of the hand-off with the one built from the routed level. That
 comparison is the sign-off's check.
 
@@ -1548,8 +1563,7 @@ tile alone, untouched endpoints      largest change -2.35 ps (SS setup) and
 flat at the top, worst hold          FF -0.19 to -0.29 ps, SS -8.05 to -7.00
                                      ps, TT -3.72 to -4.04 ps, misses of the
                                      base top
-flat at the top, untouched endpoints [[R21: largest slack change of the tile
-                                     trial in the flat view]]
+flat at the top, untouched endpoints not recorded on this base
 sign-off, frozen configuration       SIGNOFF PASS ``tlr_tile_fix``, 28
                                      checks, frozen and goals among them
                                      (``nets_rerouted`` at most 14), setup
@@ -1561,20 +1575,24 @@ spare OAI22. On 3e1bdae's base it rerouted 7 nets on M1 to M5 and V1 to
 V4, the frozen check counted 7 of 7, and the other 65,441 nets kept their
 DEF entries (run r25, sections 1 and 2). Only the frozen check of that
 fix is recorded, not its whole sign-off. Its patch names 3e1bdae's cells,
-so it was not run on the current base. [[R21: make trial-top on the release base, nets rerouted,
-sign-off in the frozen configuration and the largest untouched slack
-change at both levels]].
+so it was not run on that base. On the candidate layouts of release
+2.1 both trials ran again (run r25, section 0): the tile trial, with a net
+beside the clock root and a hold repair of three spares, passed its
+sign-off in the frozen configuration with 19 of at most 19 nets rerouted;
+the top trial, with a hold repair of one spare, passed its sign-off in the frozen
+configuration with 11 of at most 11 nets rerouted; the repaired
+endpoint held +1.93 ps of hold at FF at sign-off.
 
 11.6 What is not covered
 ------------------------
 
 The following weaknesses stand.
 
-* Every figure of sections 11.1 to 11.3 comes from 3e1bdae's layouts,
-  whose spare plan, tile stages and top placement have since changed. The
-  spare report and its fault test have no recorded run.
-* Idle power with spares has not been measured. [[R21: idle power of the
-  tile and the block by make idle-power, against 0.53 and 53.70 mW]].
+* No release run has passed; the figures of this section come from the
+  candidate layouts (run r24) and the trials on them (run r25).
+* Idle power with spares misses the tile's goal on the candidate layouts:
+  0.620 mW against 0.53 mW; the block's is 53.45 mW against 53.70 mW
+  (run r24, section 2.5).
   The fix configurations hold the workload power goal and not the idle
   goals, so a fix that clocks a spare flop or gate is not held to them.
 * Each fault test plants its faults in the tile alone. The floorplan and

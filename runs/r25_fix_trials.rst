@@ -62,7 +62,12 @@ following figures; the timing there is the flow's, on its own extraction.
 * Cells reconnected: 5. Nets rerouted: 11, on M1 to M7 and V1 to V6.
 * The top flat against the base, in the flow's timing: worst setup at SS
   +9.52 ps and worst hold at FF +7.69 ps in both.
-* Sign-off in the frozen configuration with ``--record``: @@TOP_FIX@@
+* Sign-off in the frozen configuration with ``--record``: SIGNOFF PASS
+  ``tlr_fix``, 31 checks; frozen 5 of 5 and goals 8 of 8,
+  ``nets_rerouted`` 11 of at most 11. Setup +11.56 ps at SS (base
+  +11.6 ps), hold +1.93 ps at FF (base +7.5 ps), on the repaired endpoint
+  ``u_axi.write_data[17]``, which the flow had timed above the stage's
+  2 ps margin; power 135.32 mW and cell area 7,946.6 um2, as the base.
 
 0.3 Trials that were changed
 ----------------------------

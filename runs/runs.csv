@@ -50,3 +50,9 @@ r22,2026-12-22,bc79f7b,tlr_tile,release,6,13709,3423.9,64,2.2,0,3.5,0,0,release 
 r22,2026-12-22,bc79f7b,tlr,release,6,29951,7886.8,76,21.8,0,4.1,0,0,release 2.0: SIGNOFF PASS 32 checks with --release; 134.99 mW workload; idle 52.49 mW; own reports clean; drop-in check passes
 r23,2026-12-22,3e1bdae,tlr_tile,base,6,13709,,65,8.6,0,3.65,,,spare-bearing tile before the hold recovery stage; --only slack
 r23,2026-12-22,ec6deeb,tlr_tile,hold_recovery,6,13709,3475.2,65,16.9,0,3.65,0,0,stage 16_hold_recovery: 293 cells changed on 264 port paths; --only slack electrical placement routing clocks passed
+r24,2026-12-22,a5074d8,tlr,record,6,29951,8055.1,76,26.1,0,6.4,0,0,SIGNOFF PASS 31 checks with --record; flat hold failed -7.9 ps SS and -1.75 ps FF; top ECO stage takes a flat hold list (7028426)
+r24,2026-12-22,ed99694,tlr,record,6,29951,8060.4,76,21.6,0,6.4,0,0,SIGNOFF PASS 31 checks; flat met (hold +11.6 SS +1.5 FF); spare report failed the tile's reach (10.5 um)
+r24,2026-12-22,93478c1,tlr_tile,record,6,13709,3452.0,65,12.7,0,1.66,0,0,candidate of release 2.1: SIGNOFF PASS 28 checks with --record; 495 spares in 35 clusters; 4.656 mW; idle 0.620 mW misses 0.53 mW
+r24,2026-12-22,93478c1,tlr,record,6,29951,7946.6,76,11.6,0,7.5,0,0,candidate of release 2.1: SIGNOFF PASS 31 checks with --record; 135.32 mW; idle 53.45 mW; own reports clean up to the tile's idle goal; spare report PASS
+r25,2026-12-22,93478c1,tlr_tile,fix trial,6,13709,3452.0,65,6.6,0,2.32,0,0,tile trial: SIGNOFF PASS tlr_tile_fix 28 checks in the frozen configuration; 19 of 19 nets rerouted; 13 cells reconnected; 3 spare hold repairs
+r25,2026-12-22,93478c1,tlr,fix trial,6,29951,7946.6,76,11.6,0,1.93,0,0,top trial: SIGNOFF PASS tlr_fix 31 checks in the frozen configuration; 11 of 11 nets rerouted; 5 cells reconnected; 1 spare hold repair (+1.93 ps FF at sign-off)

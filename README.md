@@ -7,165 +7,160 @@ tile columns each primitive touches, merged into 64-bit strip records and sent
 two a beat on a 128-bit output. Screen size, scissor and line width are set
 over AXI4-Lite. The block is a top level `tlr` and sixteen copies of one
 hardened tile partition `tlr_tile`, on ASAP7 at 1.25 GHz (800 ps at SS) in
-release 2.0. The statement of work asks for 1.125 GHz (889 ps), which
-releases 1.0 to 1.2 meet.
+releases 2.0 and 2.1. The statement of work asks for 1.125 GHz (889 ps),
+which releases 1.0 to 1.2 meet.
 
 ![Top level after routing](doc/images/tlr_routing.png)
 
 ## 1. Status
 
-Release 2.1 (spare cells at both levels and a metal-only fix stage) is in
-progress on this branch and is not released. Its state at commit a3dd4d7:
+Release 2.1 is the tape-out base: release 2.0 with spare cells at both
+levels and a metal-only fix stage, qualified by a trial at each level. Its
+RTL, function, ports, pins, layers, outline and clocks are release 2.0's,
+and every target of release 2.0 is to hold; on the candidate layouts all
+but the tile's idle power do. Both levels are built again from the RTL.
 
-1. Closed on the layouts of commit a5074d8 (`make signoff
-   SIGNOFF_FLAGS=--record`, rows in runs/signoff.csv): SIGNOFF PASS at
-   `tlr_tile` (28 checks; setup +19.0 ps, hold +1.6 ps at FF, 4.504 mW) and
-   at `tlr` (31 checks; setup +26.1 ps, hold +6.4 ps, 133.2 mW). Spares:
-   tile 453 cells in 32 clusters (52.6 um2), top 1,217 cells in 137
-   clusters (106.4 um2).
-2. Open: flat timing of that run failed hold, -7.9 ps at SS (rst_n to
-   u_axi.write_ready) and -1.75 ps at FF (prim_data to u_in, six
-   endpoints); the neighbour and clock reports passed. The top's ECO stage
-   now puts a delay cell at each of 91 endpoints under 3 ps of flat hold
-   (commit 7028426); that layout has not been signed off.
-3. Open: the metal-only fix trial ran at the tile on a5074d8's base (run
-   r25, section 0: 14 nets rerouted, hold repaired from spares in three
-   rounds, SIGNOFF PASS tlr_tile_fix in the frozen configuration, setup +18.3 ps, hold +1.6 ps); the top trial was not run
-   again on the new base, and the release run from a clean checkout, the
-   hand-off, the release notes and the design review rows of release 2.1
-   are still to be done.
+What changed (release notes, section 1.1): spare clusters at both levels
+(stage `9_spares`: 495 cells in 35 clusters in the tile, 1,287 in 147 at the top,
+all LVT, inputs tied, outputs open, clock pins tied low), with one `spare_`
+name rule in every scan stage and check; the tile's hold recovery stage,
+which gives the port paths' excess hold back to setup (run r23); the top
+placed at 62% per bin (run r24); the top's ECO stage reading a list of
+flat hold endpoints (run r24); the metal-only fix stage with its sign-off
+configurations in the frozen form and its trials (run r25); the spare
+report and the spare lists of the hand-off. `rtl/` equals release 2.0's.
 
-The rest of this section describes release 2.0, whose figures come from
-commit bc79f7b.
+Release 2.1 is **not released**. The layouts of commit 93478c1 are the
+release candidate: `make signoff SIGNOFF_FLAGS=--record` on them gave
+SIGNOFF PASS at both levels and passed every own report up to the idle
+power, where the tile's idle figure missed its goal (run r24, section
+2.5). The release run from a clean clone (`make signoff
+SIGNOFF_FLAGS=--release`) was started on commit 5f7e745, which builds the
+same layouts, and stopped once the idle miss was known, since `make
+signoff` stops there. Later commits change only documents, records,
+report excerpts and pictures. Release 2.0 (commit bc79f7b) stays the
+current release; its figures are in the release notes, section 2.
 
-Release 2.0 is the 1.25 GHz speed grade: both levels are closed at 800 ps
-at SS (0.63 V, 100 C), with `aclk` at 1.600 ns, as a drop-in for release
-1.2. The function, registers, ports, pins, layers and outline are release
-1.2's, and every port behaves as in release 1.2 cycle for cycle. Every other
-target of the statement of work is kept, and each figure below stands beside
-the statement of work's 889 ps. Both levels are built again from the RTL.
+**Closed.** At commit 93478c1's layouts (run r24): SIGNOFF PASS
+`tlr_tile` (28 checks; setup +12.7 ps at SS, hold +1.7 ps at FF, 4.656 mW)
+and `tlr` (31 checks; setup +11.6 ps, hold +7.5 ps, 135.32 mW), both with
+`--record`; flat timing (setup +15.3 ps at SS, hold +7.6 ps at FF),
+neighbour, clock and alignment reports at SS and FF; the floorplan and
+scan targets of both levels with spare flops and gates listed apart; the
+SLVT share, clock targets, scan shift test of all 20 chains and IR sum;
+the drop-in check; the spare report at both levels (PASS, tile 495
+spares in 35 clusters, top 1,287 in 147) and the fault tests of the spare
+report, the spare scan rule and the fix stage (`make fix-fault`). The
+block's idle figure, 53.45 mW, meets its goal of 53.70 mW. The fix stage
+is qualified at the tile: the trial (run r25, section 0.1) rebuilt a record
+queue gate and the driver of a net on the track beside the clock root from
+spares, mended a hold miss of -37.4 ps at FF with three spares, and passed
+the sign-off in the frozen configuration (SIGNOFF PASS `tlr_tile_fix`, 28
+checks, 19 of at most 19 nets rerouted). At the top the trial rebuilt an AXI slave gate
+from a spare and mended a hold miss of -20.1 ps at FF with one spare, and
+passed the sign-off in the frozen configuration (SIGNOFF PASS `tlr_fix`,
+31 checks, 11 of at most 11 nets rerouted; hold +1.9 ps at FF on the
+repaired endpoint).
 
-What changed (release notes, section 1.1): the clocks in both functional
-SDCs; the IR drop split of 2.4% at the top and 0.6% in the tile; the tile's
-partition budgets derived again (40 ps of early arrival in place of 50);
-the dispatch gates' enables taken from registers, the only RTL change; the
-outlines fixed at release 1.2's sizes; the top's fixed ECO delay cell taken
-out; spare slack given back to power at placement, with every port's
-buffer kept; the tile's tree leaves at 40 ps of slew and 10 ps of routed
-setup margin. No pipeline stage was added, so `PFIFO_DEPTH` stays 6 and no
-latency changes. Run r20 is the baseline of release 1.2's RTL at 800 ps,
-with every failing path class and its fix (`runs/r20_baseline_800.rst`);
-run r21 holds the trials that closed both levels (`runs/r21_closure_800.rst`).
+**Open.**
 
-Release 2.0 is commit bc79f7b. The figures below come from its release run
-r22: `make signoff SIGNOFF_FLAGS=--release` on a fresh clone of that commit,
-beside the locked limits, in an empty build folder, which built both levels
-from the RTL to GDS and their hand-off views, ran `signoff run --release` at
-the tile and at the top, and then the project's own reports, floorplan
-checks, Vt share, clock targets, scan shift test, IR sum, power tables,
-idle power and drop-in check, with exit status 0 in 49 minutes
-(`runs/r22_release.rst`). Its layouts and figures equal those of run r21,
-which recorded them. Later commits change only documents, records, report
-excerpts and pictures. Runs are listed in `runs/runs.csv`; excerpts of the
-reports are in `runs/excerpts/`. Release notes are in
-`doc/release_notes.rst`.
-
-**Closed.** Both levels give **SIGNOFF PASS** at 800 ps under the release
-bars (nothing pending, the lock compared, committed views equal to the built
-ones, every figure within 2% of `runs/signoff.csv`): the tile with 29 checks
-and the top with 32, in run r22. The power goals are met: the tile draws
-4.588 mW and the block 134.99 mW on the workload (goals 4.75 and 140.0 mW),
-and 0.525 and 52.49 mW idle (goals 0.53 and 53.70 mW), each judged by the
-sign-off's goals check. Release 1.2's function holds: on all twelve bench
-runs each band's record stream, every register read and the port trace,
-cycle for cycle, equal release 1.2's RTL (68,732 records, 687 reads,
-146,254 cycles), and every one of the 184 clock gates (964 instances) opens
-and closes; the comparison fails on a one-cycle delay and on a swapped pair
-of records in one band. The drop-in check finds the tile's LEF and the
-top's pin list equal to release 1.2's (1,103 tile pins, 674 top lines), and
-fails on one moved pin. Mutant 98 of release 1.2 now has a case
-(`drained_tile`) and was caught by the sign-off's mutant check; mutants
-are caught 30 of 30 and 18 of 20 (control) at the top and 30 of 30 and 19
-of 20 in the tile. The project's own reports on the release layouts are
-clean: pin alignment, flat timing, all 32 tile boundaries at SS and FF,
-clock insertion and skew across the hierarchy, the floorplan and scan
-targets, the SLVT share, the IR sum and the scan shift test of all 20
-chains. `make ci` passed on a fresh clone of commit bc79f7b with an empty
-HOME (10 passed, 0 failed, no listed miss, exit status 0, 13 minutes;
-`runs/excerpts/ci_dry_run.txt`).
-
-**Open.** Nothing is pending, and no test fails or is listed as a miss. The
-weaknesses known at release are listed in the release notes, section 1.6:
-the tile's setup slack at SS is +2.2 ps and its hold slack +3.5 ps, on the
-`dn_in` inputs behind hold cells that the sign-off reads up to 8 ps worse
-than the flow; the top's hold slack is +4.1 ps; the tile's idle power is
-0.525 mW against its goal of 0.53 mW; the register files stay on the free
-clock; the dispatch gates reload a held item while admission stalls; the
-comparison with release 1.2 runs on the RTL only; and three mutants that no
-test at the ports can catch (the strip queue's free order, a reset of the
-tile's record queue).
+1. The tile's idle power is 0.620 mW against its goal of 0.53 mW on
+   commit 93478c1's layouts (release 2.0: 0.525 mW; the earlier layouts
+   with spares: 0.485 and 0.497 mW). The cause was read on the tree: the
+   tree builder built a deeper tree above the clock gates, 45 buffers that
+   toggle in idle against 27 (run r24, section 2.5). No attempt on it has
+   been made yet, so it is not a pending row.
+2. No release run with `--release` from a clean clone has passed: one
+   needs layouts that meet every goal. `make ci` passed on a fresh clone
+   of commit 5f7e745 with an empty HOME (10 passed, 0 failed, 862 s; the
+   tile proof on the placed tile with its spares EQUIVALENT;
+   `runs/excerpts/r24/ci_dry_run.txt`).
+3. The weaknesses known are listed in the release notes, section 1.6.
 
 ### 1.1 Power
 
-| Figure (TT) | Release 1.2 (889 ps) | Release 2.0 (800 ps) | Goal | Run |
+| Figure (TT) | Release 2.0 | Release 2.1 | Goal | Run |
 |---|---|---|---|---|
-| Tile, workload | 4.071 mW | 4.588 mW | at most 4.75 mW | r19; r22 sign-off power |
-| Block, workload | 121.74 mW | 134.99 mW | at most 140.0 mW | r19; r22 sign-off power |
-| Tile, idle | 0.451 mW | 0.525 mW | at most 0.53 mW | r19; r22 `make idle-power` |
-| Block, idle | 47.74 mW | 52.49 mW | at most 53.70 mW | r19; r22 `make idle-power` |
+| Tile, workload | 4.588 mW | 4.656 mW | at most 4.75 mW | r22; r24 (commit 93478c1) sign-off power |
+| Block, workload | 134.99 mW | 135.32 mW | at most 140.0 mW | r22; r24 (commit 93478c1) sign-off power |
+| Tile, idle | 0.525 mW | **0.620 mW (missed)** | at most 0.53 mW | r22; r24 (commit 93478c1) `make idle-power` |
+| Block, idle | 52.49 mW | 53.45 mW | at most 53.70 mW | r22; r24 (commit 93478c1) `make idle-power` |
 
-The goals allow 5% more energy a cycle than release 1.2 (design review,
-case S-3): 4.071 x 889/800 x 1.05 = 4.75 mW a tile, and (121.74 - 12.0) x
-889/800 x 1.05 + 12.0 = 140.0 mW for the block, since the 3.0 mW assumed
-for each register file bank does not scale with the clock. The block's
-figure counts its sixteen tiles at the tile's own figure and each bank at
-its timing view's power plus 3.0 mW. The idle window is 1,000 to 6,000 ns
-of the bench run `+case=idle,one_column` at 800 ps (1,000 to 7,000 ns at
-889 ps), inside 8,192 cycles without traffic after one commit.
+The goals are release 2.0's (design review, case S-3): 4.071 x 889/800 x
+1.05 = 4.75 mW a tile, and (121.74 - 12.0) x 889/800 x 1.05 + 12.0 =
+140.0 mW for the block, since the 3.0 mW assumed for each register file
+bank does not scale with the clock. Spares count in power: they draw
+leakage alone, since no spare is on a clock tree. The block's figure
+counts its sixteen tiles at the tile's own figure and each bank at its
+timing view's power plus 3.0 mW. The idle window is 1,000 to 6,000 ns of
+the bench run `+case=idle,one_column` at 800 ps.
+
+### 1.2 Margins at the base
+
+A later fix works inside the slack that the base leaves. At sign-off of
+release 2.1 (r24 (commit 93478c1)): the tile has +12.7 ps of setup at SS and +1.7 ps of hold at FF, the top
++11.6 ps and +7.5 ps, and flat timing +15.3 ps of setup at SS and +7.6 ps
+of hold at FF. The tile's worst setup paths are its `dn_in` inputs; the
+tile trial's hold repair took +12.7 to +6.6 ps of the tile's setup at
+sign-off, on the repaired endpoint (run r25).
+
+### 1.3 Which clock report binds
+
+Two project reports give the clock pin match and the skew. The clock report
+(`make reports`, `scripts/clock_report.tcl`) times both levels flat, with
+both netlists and their extracted parasitics, over every register, and
+binds for the statement of work's clock targets. The clock targets check
+(`make top-clock`, `scripts/clock_targets.tcl`) times the top with the
+tile's timing views, whose clock arrivals are table bounds over slew, so
+its figures are wider: on release 2.0's layouts 80.1 ps of skew and 13.1 ps
+of tile pin match, against the clock report's 61.4 and 15.2 ps
+(integration notes, section 16.5). Both must pass.
 
 ## 2. Targets and results
 
 The following table compares the statement of work's targets with the
-measured results of release 2.0, whose clock is 800 ps where the statement
-of work asks for 889 ps. Every figure comes from the layouts of release run
-r22; the run column names the check or report that gave it. Release 1.2's
-figures are in `doc/release_notes.rst`, section 2.
+results of releases 2.0 and 2.1, whose clock is 800 ps where the statement
+of work asks for 889 ps. Release 2.0's figures come from its release run
+r22, release 2.1's from r24 (commit 93478c1); the run column names the check or report
+that gave each. Release 1.2's figures are in `doc/release_notes.rst`,
+section 3.
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Core clock at SS (0.63 V, 100 C) | 800 ps in release 2.0 (statement of work: 889 ps) | tile setup slack +2.2 ps; top +21.8 ps | sign-off slack, tile and top |
-| Hold, worst corner | 0 ps | tile +3.5 ps; top +4.1 ps (both at FF) | sign-off slack |
-| Setup at FF, hold at SS | 0 ps | tile +120.8 ps and +26.1 ps; top +163.1 ps and +20.9 ps | sign-off slack |
-| Clock gating checks | 0 ps | met at every gate, both levels | sign-off slack |
-| Uncertainty, derates, port budgets | 25/8 ps, 5%, 400/355/890 ps | met | sign-off sdc and constrained, both levels |
-| AXI4-Lite clock | 1.600 ns in release 2.0 (statement of work: 1.778 ns), clk divided 2:1 | met | sign-off slack, top |
-| Throughput, up to 16 bands, 2 records a cycle | 1 primitive a cycle | 100% in every run: workload, one column (1.48 records a cycle), new draw every ten (1.57), peak_flush (1.97) | sign-off bench, top |
-| Function of release 1.2 | equal records, reads and ports | 12 of 12 bench runs equal, cycle for cycle; 184 gates, each enable high and low | `make trace-compare`, `make gate-enables` |
-| Drop-in for release 1.2 | tile LEF, top outline and pins equal | 1,103 tile pins and 674 top lines equal | `make dropin-check` |
-| Tile cells (estimate) | 24,000 | 13,709 synthesised at `PFIFO_DEPTH` 6; 17,582 placed | sign-off size |
-| Top's own cells (estimate) | 15,000 | 29,951 synthesised; 53,083 placed | sign-off size |
-| Both levels, cells | about 400,000 placed | 249,187 logic cells (`all_levels_cells`) | sign-off levels |
-| Tile utilisation | 62% | 60.3% placed, 64.5% routed | floorplan check; sign-off placement |
-| Tile outline | about 1.2 wide to tall | 82.512 x 69.120 um (1.19), 5,703 um2 against at most 5,815 | sign-off goals |
-| Block outline | rectangle | 365.904 x 365.040 um, 133,570 um2 against at most 135,500; strip 49.68 um | sign-off goals |
-| Channels | at most 10 um, no datapath flop | 8.208 and 8.100 um, none | floorplan check |
-| Pin pairs across channels | zero offset, same layer and track | 6,600 nets on 12 boundaries, largest offset 0 um, all on M5 | alignment report |
-| Layers | tile M1-M6; top M1-M7, M7 over tiles | met at both levels, 0 router markers | sign-off routing |
-| DRC | no class of error beyond a stock block's | passed at both levels; the deck ran on 36 of 63 windows of the tile and 274 of 1,369 of the top, and 20,131 tile markers lie in 11 rules that stock blocks break too | sign-off drc |
-| Clock insertion | 595 ps overall, 350 ps in a tile | 468.1 ps; 167.5 ps | clock report at SS, extracted |
-| Clock skew, both levels | 100 ps | 61.4 ps (SS) | clock report, extracted |
-| Tile clk pin match | 30 ps (plan) | 15.2 ps at SS, 11.9 ps at FF | clock report |
-| Clock slew at registers, TT | 60 ps | tile 28.1 ps; top 25.2 ps | sign-off clocks |
-| SLVT share | at most 28% | tile 20.22%, top 13.61% | `make vt-final` |
-| IR drop | 3% per rail, both levels together; 2.4% top and 0.6% tile | VDD: top 1.52% + tile 0.31% = 1.83%; VSS: top 1.73% + tile 0.30% = 2.03% | sign-off ir, `make ir-sum` |
-| Power, workload at TT | tile at most 4.75 mW, block at most 140.0 mW (goals) | tile 4.588 mW; block 134.99 mW | sign-off power and goals |
-| Power, idle at TT | tile at most 0.53 mW, block at most 53.70 mW (goals) | tile 0.525 mW; block 52.49 mW | `make idle-power` |
-| Span merge | 1 cycle | 1 cycle | RTL, specification 5.5 |
-| Column crossing | at most 5 cycles each way | 4 down, 4 up | RTL, specification 7.3 |
-| Neighbour setup and hold | met at SS and FF, per boundary | all 32 met; tile-to-tile hold at FF at least 89.5 ps | neighbour report, extracted |
-| Flat timing across the hierarchy | met | setup +19.8 ps (SS), hold +4.1 ps (FF) | flat timing report, extracted |
-| Scan chains | every chain shifts | 20 chains, lengths as planned (column chains 5,808 to 5,812 flops, top chains 3,255, 3,256, 3,256 and 324) | `make scan-test` |
-| Sign-off | SIGNOFF PASS at every level | tile SIGNOFF PASS, 29 checks; top SIGNOFF PASS, 32 checks; both with `--release` | release run r22 |
+| Target | Limit | Release 2.0 (r22) | Release 2.1 (r24 (commit 93478c1)) | Run |
+|---|---|---|---|---|
+| Core clock at SS (0.63 V, 100 C) | 800 ps in releases 2.0 and 2.1 (statement of work: 889 ps) | tile setup slack +2.2 ps; top +21.8 ps | tile +12.7 ps; top +11.6 ps | sign-off slack, tile and top |
+| Hold, worst corner | 0 ps | tile +3.5 ps; top +4.1 ps (both at FF) | tile +1.7 ps; top +7.5 ps (both at FF) | sign-off slack |
+| Setup at FF, hold at SS | 0 ps | tile +120.8 ps and +26.1 ps; top +163.1 ps and +20.9 ps | tile +124.6 ps and +23.8 ps; top +170.7 ps and +22.3 ps | sign-off slack |
+| Clock gating checks | 0 ps | met at every gate, both levels | as release 2.0 | sign-off slack |
+| Uncertainty, derates, port budgets | 25/8 ps, 5%, 400/355/890 ps | met | as release 2.0 | sign-off sdc and constrained, both levels |
+| AXI4-Lite clock | 1.600 ns (statement of work: 1.778 ns), clk divided 2:1 | met | as release 2.0 | sign-off slack, top |
+| Throughput, up to 16 bands, 2 records a cycle | 1 primitive a cycle | 100% in every run: workload, one column (1.48 records a cycle), new draw every ten (1.57), peak_flush (1.97) | as release 2.0: 100% in every run, 1.48, 1.57 and 1.97 records a cycle | sign-off bench, top |
+| Function of release 1.2 | equal records, reads and ports | 12 of 12 bench runs equal, cycle for cycle; 184 gates, each enable high and low | `rtl/` equal to release 2.0's (commit bc79f7b), so release 2.0's comparison stands; not run again | `make trace-compare`, `make gate-enables` (in `make ci`) |
+| Drop-in for release 1.2 | tile LEF, top outline and pins equal | 1,103 tile pins and 674 top lines equal | 1,103 tile pins and 674 top lines equal | `make dropin-check` |
+| Tile cells (estimate) | 24,000 | 13,709 synthesised at `PFIFO_DEPTH` 6; 17,582 placed | 13,709 synthesised; 18,020 placed, 495 of them spares | sign-off size |
+| Top's own cells (estimate) | 15,000 | 29,951 synthesised; 53,083 placed | 29,951 synthesised; 54,437 placed, 1,287 of them spares | sign-off size |
+| Spare cells (not in the estimates) | about 2% of each level's cells, LVT | none | tile 495 in 35 clusters, 57.4 um2 (2.8%); top 1,287 in 147 clusters, 111.1 um2 (2.4%); every cell within 9.6 um (tile) and 19.2 um (top) of a cluster | spare report |
+| Tile utilisation | 62% | 60.3% placed, 64.5% routed | 61.1% placed, 65.0% routed | floorplan check; sign-off placement |
+| Tile outline | about 1.2 wide to tall | 82.512 x 69.120 um (1.19), 5,703 um2 against at most 5,815 | as release 2.0 | sign-off goals |
+| Block outline | rectangle | 365.904 x 365.040 um, 133,570 um2 against at most 135,500; strip 49.68 um | as release 2.0 | sign-off goals |
+| Channels | at most 10 um, no datapath flop | 8.208 and 8.100 um, none | 8.208 and 8.100 um, none | floorplan check |
+| Pin pairs across channels | zero offset, same layer and track | 6,600 nets on 12 boundaries, largest offset 0 um, all on M5 | as release 2.0 | alignment report |
+| Layers | tile M1-M6; top M1-M7, M7 over tiles | met at both levels, 0 router markers | as release 2.0 | sign-off routing |
+| DRC | no class of error beyond a stock block's | passed at both levels | as release 2.0 | sign-off drc |
+| Clock insertion | 595 ps overall, 350 ps in a tile | 468.1 ps; 167.5 ps | 473.1 ps; 186.8 ps | clock report at SS, extracted |
+| Clock skew, both levels | 100 ps | 61.4 ps (SS) | 74.8 ps (SS) | clock report, extracted |
+| Tile clk pin match | 30 ps (plan) | 15.2 ps at SS, 11.9 ps at FF | 22.8 ps at SS, 19.8 ps at FF | clock report |
+| Clock slew at registers, TT | 60 ps | tile 28.1 ps; top 25.2 ps | tile 28.9 ps; top 33.9 ps | sign-off clocks |
+| SLVT share | at most 28% | tile 20.22%, top 13.61% | tile 18.58%, top 13.60% | `make vt-final` |
+| IR drop | 3% per rail, both levels together; 2.4% top and 0.6% tile | VDD 1.83%, VSS 2.03% summed | VDD 2.28%, VSS 2.11% summed | sign-off ir, `make ir-sum` |
+| Power, workload at TT | tile at most 4.75 mW, block at most 140.0 mW (goals) | tile 4.588 mW; block 134.99 mW | tile 4.656 mW; block 135.32 mW | sign-off power and goals |
+| Power, idle at TT | tile at most 0.53 mW, block at most 53.70 mW (goals) | tile 0.525 mW; block 52.49 mW | **tile 0.620 mW, missed**; block 53.45 mW | `make idle-power` |
+| Span merge | 1 cycle | 1 cycle | as release 2.0 | RTL, specification 5.5 |
+| Column crossing | at most 5 cycles each way | 4 down, 4 up | as release 2.0 | RTL, specification 7.3 |
+| Neighbour setup and hold | met at SS and FF, per boundary | all 32 met | all 32 met | neighbour report, extracted |
+| Flat timing across the hierarchy | met | setup +19.8 ps (SS), hold +4.1 ps (FF) | setup +15.3 ps (SS), hold +7.6 ps (FF) | flat timing report, extracted |
+| Scan chains | every chain shifts | 20 chains, lengths as planned (column chains 5,808 to 5,812 flops, top chains 3,255, 3,256, 3,256 and 324) | as release 2.0; spare flops outside the chains (35 a tile, 36 at the top) | `make scan-test` |
+| Metal-only fix, trial | sign-off in the frozen configuration at each level | none | tile SIGNOFF PASS `tlr_tile_fix`, 19 of at most 19 nets rerouted; top SIGNOFF PASS `tlr_fix`, 11 of at most 11 | run r25 |
+| Sign-off | SIGNOFF PASS at every level | tile SIGNOFF PASS, 29 checks; top SIGNOFF PASS, 32 checks; both with `--release` | tile SIGNOFF PASS, 28 checks; top SIGNOFF PASS, 31 checks; with `--record`, not yet `--release` | release run |
 
 ## 3. Design decisions
 
@@ -267,7 +262,7 @@ SIGNOFF PASS counts as signed off.
 Releases 1.0, 1.1 and 1.2 are built from their own commits: `git checkout
 d09bcf1` (release 1.0), `git checkout 6c70167` (release 1.1) or `git
 checkout 0870da6` (release 1.2), then `make signoff` in an empty build
-folder. Release 2.0 is built the same way from its commit (section 1). Their hand-off views and manifests stay in `handoff/release-1.0`,
+folder. Release 2.0 is built the same way from commit bc79f7b; its hand-off views are those committed there. Release 2.1 is not released (section 1). The hand-off views and manifests of releases 1.0 to 1.2 stay in `handoff/release-1.0`,
 `handoff/release-1.1` and `handoff/release-1.2`.
 
 `.ci/run` installs what it needs and runs `make ci`.
