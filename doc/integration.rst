@@ -981,8 +981,9 @@ The functions are those of the spare lists: ``inv2``, ``inv4``, ``buf2``,
 6. Fill and wiring are checked (``flow/fix/finish.tcl``). No cell moved, so
    the base's fill must still close every row: filler placement is run on
    the fix, and any filler that it adds is a gap and fails the stage. The
-   placement, the wiring and the router's design rules are checked and
-   reported, and the netlist is written.
+   placement, the wiring and the router's design rules are checked. A
+   wiring fault or a design rule violation fails the stage. The netlist is
+   then written.
 7. The fix is extracted with the rules of the flow's finish stage, and
    timed at SS, TT and FF (``flow/fix/timing.tcl``). A fix of the tile is
    timed alone and flat in the base top. A fix of the top is timed flat

@@ -45,7 +45,9 @@ prim_data       in    256    the primitive
 =============== ===== ====== ==============================================
 
 A primitive is accepted at a ``clk`` edge at which ``prim_valid`` and
-``prim_ready`` are both high and ``rst_n`` is high.
+``prim_ready`` are both high and ``rst_n`` is high. The sender may lower
+``prim_valid`` or change ``prim_data`` at an edge at which ``prim_ready``
+is low.
 
 1.3 Strip output (clk, 355 ps in and out)
 -----------------------------------------
@@ -89,7 +91,11 @@ The slave takes one write and one read at a time. It takes the write address
 and data together: ``s_axi_awready`` and ``s_axi_wready`` rise together once
 both valids are high. The response follows at a later edge. When a write and
 a read are both waiting at one edge, the write is taken first, so a read of
-the same register returns the written value. Address bits 1:0 are ignored.
+the same register returns the written value. A read that the slave is
+already taking (``s_axi_arready`` high) goes ahead of a waiting write and
+returns the older value. So does a read offered while an earlier write, a
+COMMIT included, awaits its response, up to the edge at which that response
+is taken. Address bits 1:0 are ignored.
 ``s_axi_wstrb`` enables each byte of a read-write register.
 
 2. Registers
@@ -111,7 +117,8 @@ Offset  Name         Kind Reset        Fields
                                        as written, committed as at least
                                        0x010
 0x020   PRIM_COUNT   RO   0            accepted triangles, lines and points
-0x024   DROP_COUNT   RO   0            primitives that touched no band
+0x024   DROP_COUNT   RO   0            primitives dropped by bound
+                                       (specification, section 4.4)
 0x028   RECORD_COUNT RO   0            records sent on strip_data
 0x02C   STALL_COUNT  RO   0            clk edges with prim_valid high and
                                        prim_ready low since reset
@@ -123,7 +130,9 @@ STATUS.IDLE is set when every tile's credits are home, every FIFO mirror is
 empty, the input, expansion, bound, setup, admission and dispatch stages are
 empty, and the landing FIFOs, strip queue and output register are empty.
 Pending records that no close has reached yet hold no credit, so a draw end
-followed by IDLE means that every record has left the block.
+followed by IDLE means that every record has left the block. A read of
+STATUS returns the state after the ``clk`` edge before the edge at which its
+address handshake completes.
 
 STATUS.COMMIT_BUSY is set from the acceptance of a COMMIT write until its
 response is sent.

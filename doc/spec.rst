@@ -212,15 +212,16 @@ Bits   Field       Meaning
 41:34  draw        draw id
 33:14  seq_first   sequence number of the first primitive
 13:2   count       primitives in the run, 1 to 4095
-1      full        the run was cut at 4095 primitives; the next record of
-                   the band continues it
-0      closed      the record was flushed by a close (section 6.3)
+1      full        count reached 4095, so the record took no more
+                   primitives
+0      closed      the record was pending when a close reached its tile
+                   (section 6.3)
 ====== =========== =========================================================
 
 3.4 Down bus ``dn``
 -------------------
 
-Each column's ``dn`` is 472 bits (``DW``), one beat a cycle, registered once
+Each column's ``dn`` is 408 bits (``DW``), one beat a cycle, registered once
 in every tile. The top drives ``tile`` = C into row 0; each tile forwards
 ``tile + 4``.
 
@@ -241,8 +242,10 @@ col_last    7     last column of the clip range (bound's c1)
 vtx         144   four vertices, x and y signed 14.4
 flat        4     edge e is under FLAT_DY (8) sub-pixels high
 swap        4     the upper endpoint of edge e is vertex e+1
-slope       128   four slopes, 13.18; edge 3's is always zero
-x_b0        128   each edge's x at the top of band b0, 13.18 modulo 2^32
+slope       96    slopes of edges 0 to 2, 13.18; edge 3 has none, since
+                  its slope is always zero
+x_b0        96    x of edges 0 to 2 at the top of band b0, 13.18 modulo
+                  2^32; edge 3's x comes from its vertices
 =========== ===== ==========================================================
 
 The packed order is that of ``dn_t`` in ``tlr_pkg``, ``valid`` highest.
@@ -366,7 +369,9 @@ band b0 is
 
 where ``512 * b0 - ya`` is a signed 19-bit number and the product is exact
 (51 bits). Edge 3's slope is zero for every kind of primitive (section 4.2),
-so its ``x_b0`` is ``xa << 14`` and three multipliers serve. Setup has two stages with a carry-save register cut. It also
+so its x is ``xa << 14`` in every band. Setup forms ``x_b0`` for edges 0
+to 2 alone, with three multipliers, and the tile takes edge 3's x from its
+vertices. Setup has two stages with a carry-save register cut. It also
 forms, for each tile t, the number of bands ``n_t`` that the primitive has
 in that tile (section 5.2).
 
@@ -674,6 +679,8 @@ expansion or bound stages.
 
 A commit after a write to SEQUENCE also loads the sequence counter: the first
 primitive accepted after the commit takes the SEQUENCE value, and closes.
+Only the first commit after the write loads it, whatever the write's byte
+strobes, and reset forgets a write that no commit has loaded.
 
 8.4 Stall count
 ---------------
@@ -743,10 +750,40 @@ clock tree and hold repair, which gives a core of 79.92 x 66.96 um
 its core. Release 2.0 keeps this outline and every pin,
 so that the tile stays a drop-in. Synthesised for 800 ps it has 13,709
 cells (3,026.6 um2 after the scan swap) and places at 61.0% of the core
-(run r21). Every pin pair stands at one x on
-the south and north edges, on M5 (M3 where tracks run short), grouped by
-field. Each edge's slope and x bits lie over that edge's stepper. The merge
-and the record queue sit near the south edge, where ``rt_out`` leaves.
+(run r21). The merge and the record queue sit near the south edge, where
+``rt_out`` leaves.
+
+Every pin pair stands at one x on the south and north edges, on M5. The
+south edge holds ``dn_in``, ``rt_out``, ``rst_n``, ``clk``, ``scan_en`` and
+``scan_out``. The north edge holds their partners ``dn_out``, ``rt_in``,
+``rst_n_o``, ``scan_en_o`` and ``scan_in``, and ``clk`` has none. The 551
+pin columns are spread evenly over the free M5 tracks, west to east in the
+order of the following table, and the bits of each group rise from west to
+east. An edge's ``x_b0`` and slope therefore do not stand together: edge
+0's ``x_b0`` enters at x 1.4 to 6.0 um and its slope at 71.8 to 76.4 um.
+The x figures are those of the tile's pin stage (``5_pins``) on the sources
+of commit b03c01d.
+
+============= ============ =================================================
+x, um         ``dn`` bits  Pins
+============= ============ =================================================
+1.4 to 6.0    0 to 31      ``x_b0`` of edge 0
+6.1 to 10.7   128 to 159   slope of edge 1
+10.8 to 15.5  32 to 63     ``x_b0`` of edge 1, and scan chain 0 at 11.4
+15.7 to 19.6  160 to 191   slope of edge 2
+19.8 to 32.9  256 to 343   vertex 1 x bits 2 to 17, vertices 2 and 3, and
+                           scan chain 1 at 31.6
+33.0 to 42.3  344 to 407   ``col_last`` up to ``valid`` (section 3.4)
+42.4 to 61.7  none         ``rt`` bits 0 to 135 (slot 0, slot 1, credit),
+                           and scan chain 2 at 51.2
+61.9 to 62.1  none         ``rst_n``, ``clk`` and ``scan_en``
+62.3 to 66.8  64 to 95     ``x_b0`` of edge 2
+67.0 to 71.7  192 to 223   ``swap``, ``flat``, vertex 0 y, vertex 0 x bits
+                           0 to 5, and scan chain 3 at 71.2
+71.8 to 76.4  96 to 127    slope of edge 0
+76.5 to 81.1  224 to 255   vertex 0 x bits 6 to 17, vertex 1 y, vertex 1 x
+                           bits 0 and 1
+============= ============ =================================================
 
 10.3 Layers
 -----------
@@ -953,7 +990,7 @@ Unit                      Registers                     Enable                  
                                                         the last edge
 ``tlr_tile_return``       ``dn`` but ``valid``,         ``valid`` on ``dn_in``        capture writes only with ``valid`` set;      1.2
                           ``hold`` and ``tile``                                       ``dn_out`` carries the held fields north
-                          (466 bits)                                                  with ``valid`` clear
+                          (402 bits)                                                  with ``valid`` clear
 ``tlr_tile_return``       each ``rt`` slot's record     the slot's valid bit on       a slot with its valid bit clear is empty:    1.2
                           but its valid bit (2)         ``rt_in``                     the tile may place its record there, and
                                                                                       the top loads nothing from it

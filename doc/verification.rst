@@ -1611,10 +1611,11 @@ The following weaknesses stand.
 * A fix of the tile runs no scan shift test: the tile's fix configuration
   plants no scan fault, and the top's fix configuration tests the base's
   tile netlist.
-* The fix stage's own checks have no planted-fault test. The stage prints
-  the count of its wiring check and writes the router's DRC report, and
-  does not itself stop on either. The sign-off's routing and DRC checks
-  judge them.
+* Of the fix stage's own stops, only the setup stop has a planted-fault
+  test (``make fix-fault``). The stage also stops on a filler gap, a wiring
+  fault, a design rule violation and a changed net that the router leaves
+  without wiring, and these stops have no planted-fault test. The
+  sign-off's routing and DRC checks judge the fixed layout again.
 * The trials qualify the stage on one small patch a level. The tile
   trial's net beside the clock trunk was measured on 3e1bdae's base (run
   r25, section 1) and not on the current one.
