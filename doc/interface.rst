@@ -92,10 +92,9 @@ and data together: ``s_axi_awready`` and ``s_axi_wready`` rise together once
 both valids are high. The response follows at a later edge. When a write and
 a read are both waiting at one edge, the write is taken first, so a read of
 the same register returns the written value. A read that the slave is
-already taking (``s_axi_arready`` high) goes ahead of a waiting write and
-returns the older value. So does a read offered while an earlier write, a
-COMMIT included, awaits its response, up to the edge at which that response
-is taken. Address bits 1:0 are ignored.
+already taking, or that is offered before an earlier write's response has
+been taken, goes ahead of a waiting write and returns the older value.
+Address bits 1:0 are ignored.
 ``s_axi_wstrb`` enables each byte of a read-write register.
 
 2. Registers

@@ -1232,9 +1232,12 @@ database: the tile's ``17_finish`` and the top's ``16_finish``.
   routed again; the wiring of every other net is held. The patch's net
   count therefore includes the tie nets that a spare leaves or a retired
   gate joins.
-* Fill, extraction and timing. The stage fills, extracts and times the
-  fix at SS, TT and FF; at the top it also times the block flat with the
-  tiles' netlists.
+* Checks, extraction and timing. No cell moves, so the base's fill must
+  still close every row: the stage places fillers on the fix and stops if
+  any is added. It also stops on a wiring fault, on a design rule
+  violation and on a changed net that the router leaves without wiring.
+  It then extracts and times the fix at SS, TT and FF; at the top it also
+  times the block flat with the tiles' netlists.
 * Repair. An endpoint that the patch reaches and whose hold slack is
   under 2 ps at any corner, or any endpoint that misses hold, gets the
   nearest free spare ``dly``, ``buf2`` or ``buf4`` ahead of it, and
