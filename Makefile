@@ -580,12 +580,16 @@ TRACE_LIMIT_S       := 600
 GATE_FAULT_FILE     ?= tlr_tile_stepper.sv
 GATE_FAULT_INSTANCE ?= u_gate
 
-# Runs that hold strip_ready high and in which admission never stalls,
-# named as the sign-off names them
+# Runs that hold strip_ready high and in which admission never stalls on
+# release 1.2's RTL, named as the sign-off names them
 TRACE_STEADY_RUNS   := test=workload,case=workload case=small_draws,one_band case=reset \
-                       case=idle,one_column case=draw_rate case=peak_flush
-# Release 2.0 adds no stage on the way to a port, so every run stays exact.
-TRACE_EXACT_RUNS    ?= all
+                       case=draw_rate case=peak_flush
+# Release 2.1 charges no credit for a step into a slot outside the close
+# mask (specification 7.3), so admission takes items earlier wherever release
+# 1.2 waited for credits, as in every run that stalls prim_ready or
+# strip_ready and in the close streams of one_column. Only the steady runs
+# stay cycle exact; records and reads are compared on every run.
+TRACE_EXACT_RUNS    ?= steady
 trace_exact         := $(if $(filter all,$(TRACE_EXACT_RUNS)),all,$(TRACE_STEADY_RUNS))
 trace_check          = python3 scripts/trace/compare.py $(TRACE_DIR)/reference $(1) '$(trace_exact)'
 

@@ -492,11 +492,15 @@ record is written ahead of port B's in the same cycle. One record a cycle
 leaves the queue into ``rt_out``.
 
 A credit stands for one record queue entry. The top charges one credit for
-every band step, and one for every slot that a close may flush. They return
-as follows:
+every band step into a slot of the tile's close mask (section 6.3), and one
+for every slot that a close may flush. A step into a slot outside the close
+mask is not charged: it meets a free slot, which writes no entry, or a
+closed one, whose record the close has already paid for. An open slot is
+always in the close mask, so every step that writes an entry of its own is
+charged. The credits return as follows:
 
-- a step that writes no entry (a merge, a record opened in a free or closed
-  slot, or no touch) returns its credit at once;
+- a charged step that writes no entry (a merge, a record opened in a free
+  or closed slot, or no touch) returns its credit at once;
 - at a close, each slot in the tile's close mask (section 6.3) that is not
   open returns its credit at once; each open slot keeps it until its record
   is written;
@@ -563,11 +567,17 @@ one cycle. An entry is admitted when, and only when, the estimate is below
 7.3 Record credits
 ------------------
 
-Each tile starts with ``RQ_DEPTH`` credits. An item is admitted only when
-each tile t that captures it has at least ``n_t`` credits, plus the size of
-its close mask when the item closes. Credits come back on the lane of the
-tile's row, and for each record of the tile (band mod 16) that reaches the
-top's return register.
+Each tile starts with ``RQ_DEPTH`` credits. The top keeps each tile's
+close mask as the tile does (section 6.3) and charges the credits of
+section 5.6. An item that closes needs, in each tile t that captures it,
+the size of t's close mask: its steps all follow the close, so none of them
+is charged. Any other item needs one credit for each of its steps in t that
+falls into t's close mask. The admission test asks for ``n_t`` credits
+whenever the item's band mask in t meets the close mask, and for none
+otherwise: that is exact for primitives up to 16 bands tall, which have at
+most one step in a tile, and an upper bound for taller ones. The charge is
+always exact. Credits come back on the lane of the tile's row, and for each
+record of the tile (band mod 16) that reaches the top's return register.
 
 The credit loop from row 3, counted from the admission cycle a:
 
@@ -589,13 +599,24 @@ a+9+2R  credit register updated, usable by admission
 
 Row 3's loop is 15 cycles with an empty FIFO, and up to
 ``PFIFO_DEPTH - 1`` more while entries wait. A record returns its credit
-one cycle later, once it is placed on ``rt``. With one step a cycle a tile
-needs about 18 credits in flight, and a close charges up to 8 more.
-``RQ_DEPTH`` = 32 covers both with margin. At ``PFIFO_DEPTH`` 6 row 3's
-loop is 15 to 20 cycles, 21 for a record's credit, within ``RQ_DEPTH``
-less a close's 8, that is 24 (design review, case S-4). Release 2.0 adds
-no stage to the loop, the return path or the column crossing, so this
-table and those of sections 7.4 and 9 are release 1.2's.
+one cycle later, once it is placed on ``rt``. At ``PFIFO_DEPTH`` 6 row 3's
+loop is therefore 15 to 20 cycles, 21 for a record's credit.
+
+A tile takes at most one step a cycle and is charged at most one credit a
+step: a step into the close mask pays when it is admitted, and the first
+step into any other slot is paid for by the next close, one credit a slot.
+The credits out of one tile at a time are therefore those of the last 21
+cycles or so, and a close needs up to 8 at once. The hardest stream is a
+close every eight primitives, each draw touching all eight slots of one
+tile, so that the tile flushes one record a cycle: each close's 8 credits
+stay out until its eighth record reaches the top, 22 cycles in row 3 with
+an empty FIFO, so two earlier closes hold up to 16 when the next one asks
+for 8. That
+is 24, within ``RQ_DEPTH`` = 32, and such a stream is taken at one
+primitive a cycle from every row (bench case ``one_column``, sections 7.5
+and 12 of the verification plan). Release 2.1 adds no stage to the loop,
+the return path or the column crossing, so this table and those of
+sections 7.4 and 9 are release 1.2's.
 
 7.4 Return path and hold
 ------------------------

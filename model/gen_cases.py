@@ -656,9 +656,29 @@ def case_reset():
     return case
 
 
+def close_stream(case, tile_band, first_draw, points):
+    """Draws of eight points, one in each slot of one tile, in column 64.
+
+    Point n lies in band tile_band + 16 (n mod 8), so each draw opens one
+    record in each of the tile's eight slots, and the first point of the
+    next draw closes them: the tile flushes one record a cycle, half of what
+    specification 7.5 allows, while the block must take a point a cycle.
+    """
+    for n in range(points):
+        band = tile_band + 16 * (n % 8)
+        case.point(first_draw + n // 8, (px(2064), px(32 * band + 16)))
+
+
 def case_one_column():
-    case = Case("one_column", "lines (0,0)-(159,159) and (159,0)-(0,159) moved down by C bands, "
+    case = Case("one_column", "800 points closing eight records of tile 15 (row 3) every eight points, 800 for "
+                "tile 10 (row 2), then lines (0,0)-(159,159) and (159,0)-(0,159) moved down by C bands, "
                 "return rate of column C", 808)
+
+    # Closes that flush one record a cycle from one tile of rows 3 and 2,
+    # from the first cycle after reset with the reset configuration
+    close_stream(case, 15, 2, 800)
+    close_stream(case, 10, 102, 800)
+
     direction = False
     for column in range(4):
         top = column * px(32)

@@ -64,6 +64,17 @@ module tlr_admit
   // --------------------------------------------------------------------------
   // Admission decision
   // --------------------------------------------------------------------------
+  // A step is charged a credit only when its slot is in the tile's close
+  // mask (stepped since the last close). A step into a slot outside the mask
+  // meets a free slot, which writes no entry, or a closed one, whose record
+  // the close has already paid for, so it never writes an entry of its own.
+  // The steps of a closing item all come after the close, so such an item
+  // needs only its close mask's credits: spare, which is credit less the
+  // mask's size, must not be negative. Other items need a credit for each
+  // step into the mask; with at most one step a tile (primitives up to 16
+  // bands) that is the step count whenever the band mask meets the mask,
+  // and for taller primitives the step count is an upper bound.
+  //
   // Every operand is a register, so the path is a compare and a 16-way AND.
   // Each tile reads its own copy of the close bit, which else fans out to the
   // whole next-state logic ahead of the decision.
@@ -74,8 +85,8 @@ module tlr_admit
       logic spare_ok;
       logic credit_ok;
 
-      spare_ok  = spare[t] >= credit_t'(s_count[t]);
-      credit_ok = credit[t] >= credit_t'(s_count[t]);
+      spare_ok  = spare[t] >= credit_t'(0);
+      credit_ok = ((s_band_mask[t] & mask[t]) == '0) || (credit[t] >= credit_t'(s_count[t]));
       fits[t]   = !s_entry[t] || (free[t] && (s_close_copy[t] ? spare_ok : credit_ok));
     end
   end
@@ -106,9 +117,10 @@ module tlr_admit
       logic [CYCLE_W-1:0]  cycles_taken;
       logic [ENTRY_W-1:0]  entries_taken;
 
-      // Credits: a close also pays one for each slot in its mask
+      // Credits: a close pays one for each slot in its mask and nothing for
+      // its steps; any other item pays one for each step into the mask
       credit_kept     = credit[t] + credit_t'(credit_return[t]);
-      need            = credit_t'(s_count[t]) + (s_close ? credit_t'(mask_size[t]) : credit_t'(0));
+      need            = s_close ? credit_t'(mask_size[t]) : credit_t'(popcount(s_band_mask[t] & mask[t]));
       mask_taken      = (s_close ? '0 : mask[t]) | s_band_mask[t];
       mask_size_taken = popcount(mask_taken);
 

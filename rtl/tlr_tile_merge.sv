@@ -223,12 +223,17 @@ module tlr_tile_merge
   // --------------------------------------------------------------------------
   // Credits returned at once
   // --------------------------------------------------------------------------
-  // A step keeps its credit only when it writes the record of an open slot.
-  // At a close every slot of the mask that is not open gives its credit back.
+  // The top charges a step only when its slot is in the close mask (after
+  // the close that the step may carry). A charged step keeps its credit only
+  // when it writes the record of an open slot; an open slot is always in the
+  // mask. At a close every slot of the mask that is not open gives its
+  // credit back.
+  logic       step_charged;
   logic       step_return;
   logic [3:0] close_return;
 
-  assign step_return = step && !(write_a && selected_open);
+  assign step_charged = step && (close ? 1'b0 : close_mask[span_slot]);
+  assign step_return  = step_charged && !(write_a && selected_open);
 
   always_comb begin
     close_return = 4'd0;

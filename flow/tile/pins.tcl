@@ -18,12 +18,19 @@ set die_height [expr {double([$die yMax]) / $dbu}]
 # ----------------------------------------------------------------------------
 # A column is a pair {south north}: inputs of the down bus and outputs of the
 # return bus enter or leave on the south edge.
-# Bit offsets of the down bus follow its packed order (specification,
-# section 3.4): x_b0 from bit 0, slope from 128, swap 256, flat 260,
-# vertices 264 to 407, then the control fields up to valid at 471. Each
-# edge's x and slope sit together over that edge's stepper; edges 0 and 1
-# lie west, 2 and 3 east, with vertices, control, the return bus and the
-# clock and reset between them.
+# The down bus is the 408-bit packed dn_t (specification, section 3.4):
+# x_b0 of edges 0 to 2 at bits 0 to 95, slope of edges 0 to 2 at 96 to 191,
+# swap at 192, flat at 196, vertices 200 to 343, then the control fields up
+# to valid at bit 407. The offsets below give this order, west to east, in
+# groups of 32 bits: 0-31 (x_b0 of edge 0), 128-159 (slope of edge 1),
+# 32-63 (x_b0 of edge 1), 160-191 (slope of edge 2), then 256 to 407
+# (vertex 1 x from bit 2, vertices 2 and 3, control), the return bus, the
+# reset, clock and scan enable, then 64-95 (x_b0 of edge 2), 192-223 (swap,
+# flat, vertex 0's y and x bits 0 to 5), 96-127 (slope of edge 0) and
+# 224-255 (vertex 0's x bits 6 to 17, vertex 1's y and x bits 0 and 1),
+# where vertex 1's x goes on at bit 256. An edge's x_b0 and slope
+# therefore do not sit together. This is the built tile's pin order, which
+# the drop-in check holds against the hand-off (specification, section 10.2).
 proc down_bits {first count} {
     set columns {}
     for {set bit $first} {$bit < $first + $count} {incr bit} {
@@ -52,6 +59,7 @@ foreach edge {0 1} {
     lappend columns {*}[down_bits [expr {32 * $edge}] 32] {*}[down_bits [expr {128 + 32 * $edge}] 32]
 }
 lappend columns {*}[down_bits 256 152]
+# Bits from 408 on: none on the 408-bit bus
 lappend columns {*}[down_bits 408 [expr {$down_width - 408}]]
 lappend columns {*}[return_bits 0 $return_width]
 lappend columns {rst_n rst_n_o} {clk {}} {scan_en scan_en_o}

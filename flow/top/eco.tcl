@@ -15,7 +15,10 @@ source $::env(FLOW_DIR)/timing.tcl
 # their D or SI pin. The flow times the tiles by their views and counts the
 # top's port budgets from the mean clock arrival of the top's own registers;
 # flat timing counts them from the mean over every register, the tiles'
-# included, which lies later, so input paths have less hold there. On the
+# included, which lies earlier: the clock report of run r24 puts the tiles'
+# registers at 398 to 439 ps and the top's at 422 to 451 ps at SS. Input
+# data then arrives earlier against the top's registers, so input paths
+# have less hold there. On the
 # first layouts with spare cells, flat hold missed by 7.9 ps at SS (rst_n to
 # u_axi.write_ready) and by up to 1.75 ps at FF (prim_data to u_in's slots,
 # six endpoints). The list (flow/top/eco_hold_endpoints.txt, make

@@ -7,7 +7,7 @@
 # routed top (run r17) the flow's worst setup slack was +3.1 ps and the flat
 # report's -12.5 ps, on the strip queue's stored count. The top's repair
 # after detailed routing therefore keeps 15 ps of setup margin; the tile
-# keeps the shared stage's 2 ps.
+# keeps 10 ps (its own margins file).
 set routed_setup_margin 15
 
 # The strip's centre (the expansion, bound, setup and input units around

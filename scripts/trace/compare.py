@@ -5,7 +5,11 @@
 """Usage: compare.py REFERENCE_DIR NEW_DIR EXACT_RUNS
 
 Every bench run must print BENCH PASS on both copies and write a whole
-trace on both. Then, run by run:
+trace on both. The reference alone may instead end with the bench's one
+throughput verdict, "BENCH FAIL accept_pct of case ...", which the bench
+prints only when every other check of the run has passed: release 1.2
+waits for record credits where this RTL does not (specification 7.3), and
+its records and reads are still compared. Then, run by run:
 
   records  each band's records as they leave strip_data, content and order,
            between resets; a stretch cut by a reset in traffic may end
@@ -56,21 +60,27 @@ def read_runs(folder):
     return runs
 
 
-def read_log(folder, number):
-    """The run's log lines and why it does not show a passing bench, or None."""
+RATE_ONLY = "BENCH FAIL accept_pct of case"
+
+
+def read_log(folder, number, rate_only_allowed=False):
+    """The run's log lines, why it does not show a passing bench or None, and
+    the throughput verdict that was let pass, or None."""
     log = folder / "runs" / f"{number}.log"
     if not log.exists():
         return [], "no log"
     lines = log.read_text(errors="replace").splitlines()
-    if "exit 0" not in lines:
-        exits = [line for line in lines if line.startswith("exit ")]
-        return lines, f"simulator {exits[-1] if exits else 'did not finish'}"
-    if "BENCH PASS" not in lines:
-        fails = [line for line in lines if line.startswith("BENCH FAIL")]
-        return lines, fails[0] if fails else "no BENCH PASS"
+    fails = [line for line in lines if line.startswith("BENCH FAIL")]
+    rate_only = (rate_only_allowed and "BENCH PASS" not in lines and len(fails) == 1
+                 and fails[0].startswith(RATE_ONLY))
+    exits = [line for line in lines if line.startswith("exit ")]
+    if "exit 0" not in lines and not (rate_only and exits == ["exit 1"]):
+        return lines, f"simulator {exits[-1] if exits else 'did not finish'}", None
+    if "BENCH PASS" not in lines and not rate_only:
+        return lines, fails[0] if fails else "no BENCH PASS", None
     if any(line.startswith("PORT TRACE FAIL") for line in lines):
-        return lines, "the trace monitor wrote no file"
-    return lines, None
+        return lines, "the trace monitor wrote no file", None
+    return lines, None, (fails[0] if rate_only else None)
 
 
 def bench_counts(log):
@@ -293,10 +303,13 @@ def compare_run(reference, new, number, args, exact, steady):
     problems = []
     logs = {}
     traces = {}
+    notes = []
     for name, folder in (("reference", reference), ("new", new)):
-        logs[name], problem = read_log(folder, number)
+        logs[name], problem, let_pass = read_log(folder, number, rate_only_allowed=(name == "reference"))
         if problem:
             problems.append(f"{name}: {problem}")
+        if let_pass:
+            notes.append(f"{name}: {let_pass}")
         traces[name], problem = read_trace(folder, number)
         if problem:
             problems.append(f"{name}: {problem}")
@@ -328,6 +341,8 @@ def compare_run(reference, new, number, args, exact, steady):
             + f", {reads['left_out'][0]} and {reads['left_out'][1]} STATUS reads left out")
     if exact:
         text += f"; port trace equal over {first.cycles} cycles, {first.beats} beats"
+    if notes:
+        text += "; let pass: " + "; ".join(notes)
     figures = {"records": records["records"], "reads": reads["reads"], "exact": exact,
                "cycles": first.cycles if exact else 0}
     return text, True, figures
@@ -354,6 +369,7 @@ def main():
         return 1
 
     passed = 0
+    let_pass = 0
     totals = {"records": 0, "reads": 0, "exact": 0, "cycles": 0}
     for number, args in runs:
         steady = run_name(args) in exact_runs
@@ -361,6 +377,7 @@ def main():
         text, ok, figures = compare_run(reference, new, number, args, exact, steady)
         print(f"{'PASS' if ok else 'FAIL'} run {number} ({args}) {text}")
         passed += ok
+        let_pass += ok and "let pass:" in text
         for key in totals:
             totals[key] += figures.get(key, 0)
 
@@ -368,7 +385,8 @@ def main():
     if verdict == "FAIL":
         print(LEGEND)
     exact_count = sum(1 for _, args in runs if "all" in exact_runs or run_name(args) in exact_runs)
-    print(f"TRACE {verdict}: {passed} of {len(runs)} runs pass with BENCH PASS on both; records and reads "
+    print(f"TRACE {verdict}: {passed} of {len(runs)} runs pass, {passed - let_pass} with BENCH PASS on both and "
+          f"{let_pass} with the reference's throughput verdict let pass; records and reads "
           f"compared on {len(runs)} runs, the cycle-exact trace on {exact_count}")
     if verdict == "PASS":
         print(f"TRACE figures: {totals['records']} records, {totals['reads']} register reads, "
