@@ -2,6 +2,8 @@
 # trial_top.patch : qualification trial of the fix stage on the top
 # ============================================================================
 # Not a release fix: the change keeps the function.
+# It names cells and nets of the layouts of commit 93478c1 (run r25,
+# section 0) and runs only on a base built at that commit.
 
 # Bit 0 of the AXI slave's shadow screen height (aclk): its OAI22 made
 # again as a spare OAI22, 330 ps of setup slack at SS.
