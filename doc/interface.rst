@@ -7,11 +7,11 @@ Jamesonite-TLR: interface
 =============================
 
 This document gives what is seen at the ports and registers of ``tlr`` in
-releases 1.1, 1.2 and 2.0, fully enough to verify the block from it.
+releases 1.1, 1.2, 2.0 and 2.1, fully enough to verify the block from it.
 Formats of the primitive and the strip record are in the specification,
 section 3. Section 4 gives where release 1.0 differs, section 5 how release
-1.2 keeps release 1.1's behaviour, and section 6 how release 2.0 keeps
-release 1.2's.
+1.2 keeps release 1.1's behaviour, section 6 how release 2.0 keeps release
+1.2's, and section 7 where release 2.1 differs from release 2.0.
 
 1. Ports
 ========
@@ -198,10 +198,11 @@ edge, and every response with its data. Its ports, widths, budgets,
 registers, reset values and ID (0x544C5201) are release 1.1's, so software
 cannot tell the two releases apart.
 
-The port trace comparison checks this on every bench run, the backpressure
-runs and the runs with the strip output held included (verification plan,
-section 9.1). It runs release 1.1's RTL and release 1.2's RTL on the same
-bench and cases, and fails on any difference of a port trace.
+The port trace comparison checked this on every bench run, the
+backpressure runs and the runs with the strip output held included
+(verification plan, section 9.4, commit 0870da6). It ran release 1.1's RTL
+and release 1.2's RTL on the same bench and cases, and failed on any
+difference of a port trace.
 
 6. Release 2.0
 ==============
@@ -211,7 +212,29 @@ behave exactly as in release 1.2, cycle for cycle, and its ports, widths,
 budgets outside the block, registers, reset values and ID (0x544C5201) are
 release 1.2's. No pipeline stage was added, so no latency changes.
 
-The comparison with release 1.2's RTL checks this on every bench run
-(verification plan, section 9). It compares each band's record stream and
-every register read, and the port traces cycle for cycle on every run, and
-fails on any difference.
+The comparison with release 1.2's RTL checked this on release 2.0's RTL
+(commit bc79f7b, run r22) on every bench run: each band's record stream,
+every register read and the port traces cycle for cycle were equal
+(verification plan, section 9).
+
+7. Release 2.1
+==============
+
+Release 2.1 charges no record credit for a step into a slot outside the
+tile's close mask (specification, sections 5.6 and 7.3). ``prim_ready`` is
+therefore high at some ``clk`` edges at which release 2.0 held it low while
+it waited for record credits, and the strip beats that follow such an edge
+can leave earlier. The block takes closes that flush one record a cycle
+from one tile at one primitive a cycle.
+
+Each band's record stream, the ports, widths, budgets, registers, reset
+values and ID (0x544C5201) are release 2.0's, and so are the values read
+from the registers, with two exceptions that follow from the earlier
+admission. STALL_COUNT counts the edges that this release refuses, so for
+the same stimulus it can read less than in release 2.0, and STATUS.IDLE
+can be set earlier.
+
+The comparison with release 1.2's RTL checks this (verification plan,
+sections 9 and 12). It compares each band's record stream and every
+register read on every bench run, and the port trace cycle for cycle on
+the five steady runs, in which release 1.2 never waits for credits.

@@ -85,7 +85,9 @@ Run                                                                             
 ``+case=commit +hold_strip``                                                                               commits with admission stalled
 ``+case=reset``                                                                                            resets of 1 to 20 cycles in traffic
 ``+case=idle,one_column``                                                                                  8,192 cycles without traffic (section 10), then
-                                                                                                           1.5 records a cycle from one column at a time
+                                                                                                           closes that flush one record a cycle from one
+                                                                                                           tile (section 12) and 1.5 records a cycle from
+                                                                                                           one column at a time
 ``+case=draw_rate``                                                                                        a new draw every ten primitives
 ``+case=peak_flush``                                                                                       two records a primitive over all four columns
 ``+case=tall +bp_strip=20 +seed=2``                                                                        primitives 17 to 128 bands tall
@@ -146,6 +148,10 @@ In ``peak_flush`` 4,001 items were accepted in 4,001 offered cycles (cycles
 29 to 4029) and 7,911 records were received in that window. The sign-off
 limits require ``peak_flush_accept_pct`` of at least 100 and
 ``peak_flush_flush_rate`` of at least 190.
+
+The ``one_column`` row is of the case before its close streams (section
+12.2). With them the case measured accept_pct 100 and flush_rate 127 on the
+RTL of commit 9d565c9 (run r26).
 
 4. Directed cases
 =================
@@ -500,9 +506,9 @@ items, in a draw of its own.
 2. A gap of 32 cycles, which brings W to zero and lets every credit return.
 3. An ``N`` line for the 21 primitives that follow (section 1.1).
 4. Four triangles over 81 bands from band t. Each costs tile t 6 step
-   cycles and every other tile 5, and 6 credits in tile t.
-5. One more one-band triangle in tile t's band, so N reaches 5 and tile t
-   holds 25 credits.
+   cycles and every other tile 5, and at most 6 credits in tile t.
+5. One more one-band triangle in tile t's band, so N reaches 5 and at most
+   25 of tile t's credits are out.
 6. Sixteen triangles right of the scissor, which bound drops. They fill the
    stages ahead of admission.
 7. A gap of 64 cycles.
@@ -1008,13 +1014,15 @@ planted faults of the own reports  7 of 7 caught on the ECO's  sign-off of the E
 
 Release 1.2 adds clock gates at both levels to lower power, and its
 function had to stay release 1.1's at the ports, cycle for cycle. Release
-2.0 adds pipeline stages for the 1.25 GHz speed grade. It must keep release
-1.2's records, record order, registers and reset behaviour, and its port
-timing may change only where an added stage needs it. Two checks stand
-beside the locked bench. Both build the bench in Verilator with the options
-of the sign-off's bench check, and bind their monitors into ``tlr`` and
-``tlr_clock_gate`` from ``scripts/trace``, so the bench is not edited and
-does not know about them. Each build runs every entry of the run list in
+2.0 could add pipeline stages for the 1.25 GHz speed grade, and added none.
+It must keep release 1.2's records, record order, registers and reset
+behaviour, and its port timing may change only where an added stage needs
+it. Release 2.1 keeps the same, and its port timing differs from release
+1.2's where release 1.2 waits for record credits (section 12). Two checks
+stand beside the locked bench. Both build the bench in Verilator with the
+options of the sign-off's bench check, and bind their monitors into
+``tlr`` and ``tlr_clock_gate`` from ``scripts/trace``, so the bench is not
+edited and does not know about them. Each build runs every entry of the run list in
 ``design.json`` (section 2). The two builds take two jobs each, side by
 side, and the runs go four at a time.
 
@@ -1060,18 +1068,19 @@ records          every run                                 each band's records a
                                                            resets
 register reads   every run                                 address and data of every read, in order,
                                                            with the exceptions of the next table
-port trace       every run (``TRACE_EXACT_RUNS=all``, the  every line of the trace, cycle for cycle
-                 default of release 2.0), or the steady
-                 runs with ``TRACE_EXACT_RUNS=steady``
+port trace       the steady runs                           every line of the trace, cycle for cycle
+                 (``TRACE_EXACT_RUNS=steady``, the
+                 default), or every run with
+                 ``TRACE_EXACT_RUNS=all``
 ================ ========================================= ==========================================
 
 Records are grouped by the resets of the run, then by band. Records of
 different bands may leave in any order (specification, section 7.6), so
 their interleaving is not compared. A stretch that ends in a reset at which
 either copy's bench drops expected records (the ``discards`` lines of case
-``reset``) may end earlier on one copy, because an added stage holds
-records in flight longer. Each band's shorter stream must then be the start
-of the longer one.
+``reset``) may end earlier on one copy, because an added stage or a wait
+for credits holds records in flight longer. Each band's shorter stream must
+then be the start of the longer one.
 
 The following table gives how each register's reads are compared.
 
@@ -1082,10 +1091,10 @@ ID, SEQUENCE, SCREEN, SCISSOR_X,       exactly                                  
 SCISSOR_Y, LINE_WIDTH, unmapped
 PRIM_COUNT, DROP_COUNT, RECORD_COUNT   exactly                                      read only after the drain to STATUS.IDLE,
                                                                                     where the model fixes them
-STALL_COUNT                            exactly; where the copies differ, each       how long admission waits for credits may
-                                       read must equal its own bench's count of     change with an added stage, and the bench
-                                       stall edges for the case (``STALL_COUNT N    checks every read against its own count
-                                       checked`` in its log)
+STALL_COUNT                            exactly; where the copies differ, each       how long admission waits for credits
+                                       read must equal its own bench's count of     changes with an added stage and with the
+                                       stall edges for the case (``STALL_COUNT N    credits charged (section 12), and the bench
+                                       checked`` in its log)                        checks every read against its own count
 STATUS                                 reads with IDLE set, except the first read   a read with IDLE clear is a poll while the
                                        after a COMMIT is taken                      block drains, and the read after a COMMIT
                                                                                     looks at COMMIT_BUSY while the commit waits.
@@ -1094,35 +1103,47 @@ STATUS                                 reads with IDLE set, except the first rea
 ====================================== ============================================ =============================================
 
 The steady runs hold ``strip_ready`` high (no ``+bp_strip`` and no
-``+hold_strip``), and admission never stalls in them. They are listed once,
-in ``TRACE_STEADY_RUNS`` of the Makefile, by the sign-off's run names. Six
-of the twelve runs qualify: ``workload``, ``small_draws,one_band``,
-``reset``, ``idle,one_column``, ``draw_rate`` and ``peak_flush``. A
-temporary monitor of ``tlr_admit``, bound in for one pass of the twelve
-runs on the RTL of commit 183f42c and not kept, found no cycle with an item
-held at admission in these six, and from 583 to 32,969 such cycles in each
-of the other six. The check guards the list. A listed run fails when its
-plusargs stall ``strip_ready``, or when the reference trace shows
-``strip_ready`` low or a stall edge at ``prim_ready`` in any cycle.
-``TRACE_EXACT_RUNS=all`` compares every run cycle for cycle, for RTL whose
-added stages do not reach the ports.
+``+hold_strip``), and admission never stalls in them on release 1.2's RTL.
+They are listed once, in ``TRACE_STEADY_RUNS`` of the Makefile, by the
+sign-off's run names. Five of the twelve runs qualify: ``workload``,
+``small_draws,one_band``, ``reset``, ``draw_rate`` and ``peak_flush``.
+Run ``idle,one_column`` does not, since release 1.2 waits for credits in
+the close streams of case ``one_column`` (section 12). A temporary monitor
+of ``tlr_admit``, bound in for one pass of the twelve runs on the RTL of
+commit 183f42c and not kept, found no cycle with an item held at admission
+in these five runs and in ``idle,one_column``, whose case then had no close
+streams, and from 583 to 32,969 such cycles in each of the other six. The
+check guards the list. A listed run fails when its plusargs stall
+``strip_ready``, or when the reference trace shows ``strip_ready`` low or a
+stall edge at ``prim_ready`` in any cycle.
 
-Release 2.0 adds no stage on the way to a port, so the Makefile's default
-compares every run cycle for cycle. On commit 01b6cb8, with the dispatch
-gates' new enables, all twelve runs passed so: 146,254 cycles of port trace
-equal. The steady runs keep release 1.2's port timing only while no added
-stage changes the latency to the ports. A stage that delays the strip output
-moves every beat, so the cycle-exact trace then fails on these runs as
-well. The specification and the interface must then give the new latency,
-and the comparison of the steady runs must follow it.
+``TRACE_EXACT_RUNS=all`` compares every run cycle for cycle. Release 2.0
+adds no stage on the way to a port and charges credits as release 1.2
+does, so its RTL was compared so: on commit 01b6cb8, with the dispatch
+gates' new enables, all twelve runs passed, with 146,254 cycles of port
+trace equal. On this RTL it fails on the seven runs in which release 1.2
+waits for credits, since ``prim_ready`` is high there at edges at which
+release 1.2 holds it low (section 12.4). The Makefile's default is
+therefore ``steady``. The steady runs keep release 1.2's port timing only
+while no added stage changes the latency to the ports. A stage that delays
+the strip output moves every beat, so the cycle-exact trace then fails on
+these runs as well. The specification and the interface must then give the
+new latency, and the comparison of the steady runs must follow it.
 
 A run passes when the simulator ends normally on both copies, the bench
 prints BENCH PASS on both, both traces reach their ``END`` line and every
-comparison that applies finds the copies equal. Its report line names the
+comparison that applies finds the copies equal. The reference alone may
+instead end with the bench's throughput verdict (``BENCH FAIL accept_pct of
+case ...``) as its only failure and exit status 1, which the bench prints
+only when every other check of the run has passed. Release 1.2 waits for credits where
+this RTL does not, so its acceptance can fall below 100% on a case that
+this RTL takes at one primitive a cycle. A run's report line names the
 comparisons that applied (``[records+reads]`` or
-``[records+reads+trace]``) and, for a failing run, the first difference of
-each. A missing log or trace, a run past 600 s, a trace cut short and a
-listed run name that the run list does not hold all fail.
+``[records+reads+trace]``), the reference's throughput verdict as let pass
+where there is one, and, for a failing run, the first difference of each.
+The summary counts the runs with a verdict let pass apart from those with
+BENCH PASS on both. A missing log or trace, a run past 600 s, a trace cut
+short and a listed run name that the run list does not hold all fail.
 
 Release 1.2's check, on commit 0870da6 and before, took release 1.1's RTL
 from commit 7f2771f and compared the port trace alone, cycle for cycle, on
@@ -1165,8 +1186,9 @@ Input                                         Check                 Result
 ============================================= ===================== ==========================================
 ``strip_valid`` and ``strip_data`` through    comparison with       fails, 11 of 12 runs. The bench passes 7
 one more register (the top renamed and        release 1.2           of them (runs 1, 3, 4, 6, 7, 8 and 9). The
-wrapped, ``trace-fault``)                                           port trace differs in the six steady runs,
-                                                                    first in the workload run at cycle 1,092,
+wrapped, ``trace-fault``)                                           port trace differs in the six runs then
+                                                                    listed as steady, first in the workload
+                                                                    run at cycle 1,092,
                                                                     ``strip_valid`` 1 in release 1.2 and 0 in
                                                                     the copy. Run 4 passes, since its records
                                                                     and reads are equal and it is not traced
@@ -1199,6 +1221,10 @@ stepper's gate (2,171,040 instance cycles) while the traces stayed equal.
 
 9.4 Results
 -----------
+
+The figures of this section are of commits before the record credits of
+release 2.1, when case ``one_column`` had no close streams and run 7 was
+listed as steady. Section 12.4 gives the figures of the current RTL.
 
 The following table gives the figures of ``make trace-compare`` on commit
 5a39a59, whose RTL equals release 1.2's, so the comparison runs release 1.2
@@ -1323,11 +1349,11 @@ release run r19, whose goals check found both within their goals.
 11. Spare cells and the metal-only fix stage (release 2.1)
 ==========================================================
 
-Release 2.1 is release 2.0 with spare cells at both levels and a stage that
-makes a fix in the metal and via layers alone (specification, section 12).
-The RTL, the bench and the cases do not change, so sections 1 to 10 hold
-as they stand. This section gives the checks that the spares and the fix
-stage add and the run or commit that gave each figure.
+Release 2.1 is release 2.0 with spare cells at both levels, a stage that
+makes a fix in the metal and via layers alone (specification, section 12)
+and the record credits of section 12 of this plan. The spares and the fix
+stage change neither the RTL, the bench nor the cases. This section gives
+the checks that they add and the run or commit that gave each figure.
 
 The first layouts with spares are those of commit 3e1bdae. The spare plan
 changed after them (commit 249a00b: 32 clusters of 453 cells in the tile,
@@ -1619,3 +1645,140 @@ The following weaknesses stand.
 * The trials qualify the stage on one small patch a level. The tile
   trial's net beside the clock trunk was measured on 3e1bdae's base (run
   r25, section 1) and not on the current one.
+
+12. Record credits (release 2.1)
+================================
+
+Release 2.1 charges no record credit for a step into a slot outside the
+tile's close mask (specification, sections 5.6 and 7.3). This section gives
+the requirement that this serves, the bench case that tests it, a probe
+beyond the bench and the comparison with release 1.2's RTL. Every figure is
+of run r26. The RTL before the change is that of commit b03c01d, which
+charged every step.
+
+12.1 Requirement
+----------------
+
+The block must accept one primitive a cycle for primitives up to 16 bands
+tall while flushed records average at most two a cycle and no column's
+share of them averages over two a cycle, and a close costs no cycle
+(specification, section 7.5). The hardest stream for one tile's credits is
+a close every eight primitives, each draw touching all eight slots of the
+tile, so that the tile flushes one record a cycle (specification, section
+7.3). That is half of what section 7.5 allows a column.
+
+12.2 Bench case
+---------------
+
+Case ``one_column`` begins with two close streams, written by
+``model/gen_cases.py`` from the reset configuration. Each has 800 points in
+column 64, in draws of eight. Point n of a stream for tile b lies in band
+b + 16 (n mod 8), so each draw opens one record in each of the tile's eight
+slots and the first point of the next draw closes them. The first stream
+is for tile 15 (row 3), the second for tile 10 (row 2). The lines of one
+column at a time follow (section 2). The bench measures the case's
+acceptance against 100% (section 3.1), so a single refused edge fails run
+``idle,one_column``.
+
+The case was seen to fail on the RTL before the change and passes on the
+current RTL. The following table gives both outcomes.
+
+============================ ===================================== ==========
+RTL                          ``one_column``                        Bench
+============================ ===================================== ==========
+commit b03c01d               accept_pct 94: 3,601 items accepted   FAIL
+                             in 3,797 offered cycles
+commit 9d565c9               accept_pct 100, flush_rate 127        PASS
+============================ ===================================== ==========
+
+On commit 9d565c9, ``signoff run signoff/tlr.toml --only
+lock,design,bench,coverage,mutants`` passed lock 3 of 3, design 14 of 14,
+bench 16 of 16, coverage 3 of 3 and mutants 2 of 2.
+
+12.3 Probe beyond the bench
+---------------------------
+
+A stress case and a credit monitor looked further than the bench case.
+Neither is part of the bench's run list or of CI.
+
+The stress case is written by ``runs/r26/credit_stress.py``, which is
+committed and names the case ``one_column`` so that the bench reads it in
+place of the committed case. It holds the following streams, 6,156
+primitives and a draw end, and the model gives 6,436 records:
+
+* close streams on all 16 tiles, 200 points each;
+* draws of 9, 12, 16 and 24 points on tiles 15, 11 and 7, whose first
+  eight points open the tile's eight slots and whose later points each
+  flush a slot's record by a sequence gap;
+* draws of 16 points alternating between tiles 11 and 15 of column 3;
+* two-band lines over tiles 15 and 0, two records a primitive.
+
+``python3 runs/r26/credit_stress.py FOLDER`` writes the case files, and the
+bench binary of a sign-off bench build was run on them with
+``+case=one_column +case_dir=FOLDER +period_ns=0.8``. On commit b03c01d it
+accepted 6,157 items in 6,418 offered cycles (95%), on commit 9d565c9
+6,157 in 6,157 (100%).
+
+A copy of the current RTL with a monitor of each tile's credit register in
+``tlr_admit`` was run on the stress case and on four of the bench's cases,
+and was not kept. The following table gives the least credit count of a
+tile in each case. A range spans the sixteen tiles' own least counts.
+
+============== ====================================
+Case           Least credits in a tile, of 32
+============== ====================================
+stress case    10, in the row-3 tiles
+``one_column`` 10, in the row-3 tiles
+``peak_flush`` 24 to 28
+``draw_rate``  17 to 23
+``workload``   14 to 23
+============== ====================================
+
+At most 22 of a tile's 32 credits were out at once in these cases, within
+the 24 that the specification, section 7.3, counts for the hardest stream.
+
+12.4 Comparison with release 1.2
+--------------------------------
+
+``make trace-compare`` (section 9.1) on the RTL of commit 9d565c9 against
+release 1.2's RTL (commit 0870da6) gave the following figures.
+
+======================================== ===================================
+Figure                                   Result
+======================================== ===================================
+runs that pass                           12 of 12
+runs with BENCH PASS on both copies      11
+runs with the reference's throughput     1 (``idle,one_column``)
+verdict let pass
+records compared, 12 runs                70,332
+register reads compared, 12 runs         687
+cycle-exact trace, 5 steady runs         29,477 ``clk`` cycles equal
+``TRACE_EXACT_RUNS=all``                 fails on 7 runs
+======================================== ===================================
+
+The 7 runs that fail with ``TRACE_EXACT_RUNS=all`` are those in which
+release 1.2 waits for credits. ``prim_ready`` is high there at edges at
+which release 1.2 holds it low, as the interface, section 7, allows. ``make
+gate-enables`` gave GATES PASS, 184 gates (964 instances) over the 12 runs.
+
+12.5 What is not covered
+------------------------
+
+The following weaknesses stand.
+
+* The stress case and the credit monitor are not part of CI. The stress
+  case is not a bench case, the monitor was not kept, and their figures are
+  those of run r26 alone.
+* For a primitive taller than 16 bands the admission test asks for ``n_t``
+  credits where fewer may be charged (specification, section 7.3), so such
+  a primitive may wait for credits that it is not charged. The
+  specification promises one primitive a cycle only up to 16 bands tall.
+  Case ``tall`` runs taller primitives, and its waits are allowed and not
+  measured (section 5.5).
+* The port trace is compared cycle for cycle on the five steady runs only.
+  In the seven runs in which release 1.2 waits for credits, this RTL's port
+  timing is checked by its own bench and by the records and reads of the
+  comparison, not against a reference.
+* ``make trace-fault``, ``make trace-fault-swap`` and ``make gate-fault``
+  were not run in run r26. Their last figures are those of commit 5a39a59
+  (section 9.3).
