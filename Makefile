@@ -566,7 +566,8 @@ dropin-fault:
 # every bench run of design.json in Verilator, with a port trace monitor and
 # a counter on every clock gate's enable bound in from scripts/trace (the
 # bench is not edited). trace-compare passes only if the bench passes on
-# both and, on every run, each band's record stream and every register read
+# both (the reference may instead end with the bench's throughput verdict
+# alone, which is printed as let pass) and, on every run, each band's record stream and every register read
 # are the same on both; the port traces must also be equal cycle for cycle
 # on the runs that TRACE_EXACT_RUNS selects: steady, the runs of
 # TRACE_STEADY_RUNS, or all. gate-enables passes only if every gate's enable
