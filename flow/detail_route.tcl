@@ -20,15 +20,16 @@ detailed_route -output_drc $reports.drc.rpt -verbose 1
 # ----------------------------------------------------------------------------
 # Repair on extracted wires
 # ----------------------------------------------------------------------------
-# A level may ask for more setup margin on the extracted wires in its own
-# margins.tcl (see there why).
+# A level may ask for more setup or hold margin on the extracted wires in
+# its own margins.tcl (see there why).
 set routed_setup_margin 2
+set routed_hold_margin  2
 if {[file exists $::env(FLOW_DIR)/margins.tcl]} {
     source $::env(FLOW_DIR)/margins.tcl
 }
 repair_routed_timing \
     -setup_margin $routed_setup_margin \
-    -hold_margin 2 \
+    -hold_margin $routed_hold_margin \
     -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
     -hold_args {-max_buffer_percent 40} \
     -route_args [list -output_drc $reports.drc.rpt]

@@ -22,8 +22,12 @@ unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3
 # SS. A port path gives back hold down to hold_margin, and only while its
 # setup slack is under setup_target, the worst setup slack between
 # registers at sign-off (+18.1 ps, run r23): past that the tile gains
-# nothing, and the hold is kept for later metal-only fixes.
-set hold_margin  6.0
+# nothing, and the hold is kept for later metal-only fixes. The sign-off
+# reads a port path's hold at FF up to 6.5 ps shorter than the flow does
+# (run r26: -2.7 ps against +3.8 ps on dn_in[91], 17 port endpoints
+# short; the sign-off counts the port budget from a register 3.1 ps earlier
+# than the flow's pick), so port paths keep 11 ps here.
+set hold_margin  11.0
 set setup_target 18.0
 
 # ----------------------------------------------------------------------------
