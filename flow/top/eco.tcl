@@ -28,6 +28,16 @@ source $::env(FLOW_DIR)/timing.tcl
 # HB3xp67 at u_in.write_slot, which cost the primitive input 60 ps of setup
 # at 800 ps: that register drives the whole slot, and is not listed.
 set hold_cell HB1xp67_ASAP7_75t_L
+
+# The list comes from an earlier pass's flat timing, and the routed repair
+# of a new layout may already have padded a listed input path: on the first
+# top built with the mended admission (run r26) the cell put setup at
+# -29.0 ps behind five hold cells on prim_data[82]. A listed endpoint gets
+# its cell only while its setup slack at SS on the extracted wires is at
+# least setup_floor, twice the cell's delay there; it is skipped otherwise,
+# and the flat timing report judges its hold.
+set setup_floor 40.0
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 set endpoints {}
 set list [open flow/top/eco_hold_endpoints.txt]
 foreach line [split [read $list] "\n"] {
@@ -48,6 +58,11 @@ foreach endpoint $endpoints {
     set pin [get_pins $endpoint]
     if {[llength $pin] != 1} {
         error "eco: endpoint $endpoint not found"
+    }
+    set setup [get_property $pin slack_max]
+    if {$setup < $setup_floor} {
+        puts [format "eco: %s skipped, setup slack %.1f ps under %.1f ps" $endpoint $setup $setup_floor]
+        continue
     }
     set cell [insert_buffer -buffer_cell $hold_cell -load_pins $pin \
         -buffer_name eco_hold_$number -net_name eco_hold_net_$number]
