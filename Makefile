@@ -66,6 +66,7 @@ STAGE_INPUTS_tile_7_stitch   := flow/scan_rule.tcl
 STAGE_INPUTS_top_7_stitch    := flow/scan_rule.tcl
 STAGE_INPUTS_tile_12_restitch := flow/scan_rule.tcl
 STAGE_INPUTS_top_15_eco      := flow/top/eco_hold_endpoints.txt
+STAGE_INPUTS_tile_16_hold_recovery := flow/tile/hold_endpoints.txt
 
 # $(call stage_rule,LEVEL_DIR,FLOW_DIR,STAGE,PREVIOUS,SHARED,ALIAS)
 define stage_rule
@@ -823,6 +824,14 @@ tile-fix-compare top-fix-compare: %-fix-compare:
 # corner a session). The list is committed; the top's ECO stage reads it.
 ECO_HOLD_MARGIN := 3
 ECO_HOLD_DIR    := $(BUILD)/eco_hold
+
+# make tile-hold-list writes flow/tile/hold_endpoints.txt from the tile's
+# sign-off run: endpoints under 1 ps of hold at any corner, each with at
+# least 25 ps of setup slack at SS, or the script fails.
+.PHONY: tile-hold-list
+tile-hold-list:
+	python3 scripts/tile_hold_list.py 1 25 $(BUILD)/signoff/tlr_tile/timing > flow/tile/hold_endpoints.txt.new
+	mv flow/tile/hold_endpoints.txt.new flow/tile/hold_endpoints.txt
 
 .PHONY: eco-hold-list
 eco-hold-list:
