@@ -770,18 +770,24 @@ Releases 1.0 to 1.2 are built from their own commits (section 13.4).
 
 Release 2.1 is release 2.0 with spare cells at both levels, so that a fix
 after tape-out can be made in the metal and via layers alone, and with the
-stage that makes such a fix (specification, section 12). Both levels are
-synthesised, placed and routed again from release 2.0's RTL. The stage is
-qualified by a trial at each level, which is not released.
+stage that makes such a fix (specification, section 12). Its RTL charges
+no record credit for a step into a slot outside a tile's close mask
+(specification, sections 5.6 and 7.3), so that closes that flush one
+record a cycle from one tile no longer hold the primitive input. Both
+levels are synthesised, placed and routed again from this RTL. The stage
+is qualified by a trial at each level, which is not released.
 
 16.1 What changes for the chip
 ------------------------------
 
-The RTL, function, registers, ports, pins, pin order, layers, outline,
-modes, clocks (``clk`` at 800 ps, ``aclk`` at 1.600 ns), budgets, drivers
-and loads are release 2.0's (section 15.1), and the keep-outs and channels
-are those of section 7. No file under ``rtl/`` or ``constraints/`` differs
-from release 2.0's commit bc79f7b. The committed tile LEF equals release
+The registers, ports, pins, pin order, layers, outline, modes, clocks
+(``clk`` at 800 ps, ``aclk`` at 1.600 ns), budgets, drivers and loads are
+release 2.0's (section 15.1), and the keep-outs and channels are those of
+section 7. No file under ``constraints/`` differs from release 2.0's commit
+bc79f7b. Under ``rtl/`` only ``tlr_admit.sv`` and ``tlr_tile_merge.sv``
+differ: records and register values are release 2.0's, and ``prim_ready``
+is high at some edges at which release 2.0 waited for record credits
+(interface, section 7). The committed tile LEF equals release
 1.2's byte for byte, and the manifests of releases 2.0 and 2.1 give it the
 same checksum. The drop-in check (section 14) still holds the tile's LEF
 and the top's pin list to release 1.2's. The chip's floorplan and its

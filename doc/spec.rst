@@ -20,7 +20,10 @@ This document is the specification. It refines the statement of work and
 does not relax it. Names in ``code`` are the RTL's. All parameters live in
 ``tlr_pkg``.
 
-The specification is that of release 2.0. Release 1.1 adds two functional
+The specification is that of release 2.1. Release 2.1 charges no record
+credit for a step into a slot outside the tile's close mask (sections 5.6
+and 7.3) and adds spare cells (section 12); its other function is release
+2.0's. Release 1.1 adds two functional
 changes to release 1.0, made as one ECO on the released top: lines and points
 are expanded at least one pixel wide (section 4.2), and the STALL_COUNT
 register counts the stall edges of the primitive input (section 8.4). The
@@ -1074,9 +1077,10 @@ banks needs that channel opened first.
 ====================================
 
 Release 2.1 is release 2.0 with spare cells at both levels, so that a fix
-after tape-out can be made in the metal and via layers alone. The RTL,
-function, ports, pins, layers, outline and clocks are release 2.0's, and
-every target of release 2.0 holds. This section sets the spare plan and
+after tape-out can be made in the metal and via layers alone, and with the
+record credit charge of sections 5.6 and 7.3. The ports, pins, layers,
+outline and clocks are release 2.0's, and every target of release 2.0
+holds. This section sets the spare plan and
 the fix stage. The spare counts and areas are the spare stages' reports on
 release 2.1's layouts; the mix was judged on release 2.0's netlists and
 changes, as section 12.1 says. Run r24 records the closure of the layouts
