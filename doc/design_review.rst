@@ -396,3 +396,38 @@ spares only, keep the base layers. The workload power leaves room for the
 spares (4.588 of 4.75 mW a tile and 134.99 of 140.0 mW for the block, run
 r22). The plan leaves IR drop, the pins, the drop-in check, the RTL and the
 bench as they are.
+
+8. Review of the record credit charge
+=====================================
+
+The change of the record credit charge (release 2.1; specification,
+sections 5.6 and 7.3) was read once against the statement of work,
+sections 5.6, 6.3, 7.3 and 7.5 of the specification and the bench's
+measured cases, before the layouts were built again. It charges no credit
+for a step into a slot outside the tile's close mask. The reading graded
+one finding serious and two minor. The following table lists them.
+
+===== ======== ================================== ================================ ========================================== ==========
+Case  Severity Failing case                       Fix                              Test or run                                State
+===== ======== ================================== ================================ ========================================== ==========
+C-1   serious  The top and the tile must agree    The tile keeps the same close    STATUS.IDLE needs every tile's credits     closed
+               on which steps were charged, or    mask as the top and returns a    back at exactly ``RQ_DEPTH``, and every    (run r26)
+               credits leak or grow: an open      step's credit at once only if    bench run waits for IDLE at the end of
+               slot must always lie in the mask   its slot was in the mask; an     each segment and checks each record;
+                                                  open slot is opened by a         bench 16 of 16, coverage and mutants pass
+                                                  touched step, which sets the
+                                                  mask, and a close clears both
+C-2   minor    The admission test for primitives  The test asks for ``n_t`` when   Specification 7.3 says so; primitives      closed
+               taller than 16 bands needs the     the band mask meets the mask,    taller than 16 bands carry no throughput   (run r26)
+               count of steps into the mask, a    an upper bound; the charge       promise (section 7.5); the ``tall`` and
+               popcount on the decision path      stays exact                      ``multi_step`` runs pass
+C-3   minor    Release 1.2's RTL waits for        The cycle-exact trace covers     ``make trace-compare``: 12 of 12 runs,     closed
+               credits where this RTL does not,   the five runs in which release   records and reads on all, the trace on     (run r26)
+               so the port traces of runs that    1.2 never stalls; records and    the five steady runs; the reference's
+               stall differ                       reads are compared on every run  throughput verdict on ``one_column`` let
+                                                                                   pass and printed
+===== ======== ================================== ================================ ========================================== ==========
+
+The reading found the following sound: the credit loop's table, which no
+stage changes, and the sizing of section 7.3, which bounds the credits of
+a stream that flushes one record a cycle from one tile at 24 of 32.
