@@ -1,0 +1,134 @@
+.. ==========================================================================
+.. r26_credit_charge_release.rst : record credit charge, idle tree, release 2.1
+.. ==========================================================================
+
+=====================================================================
+Run r26: the record credit charge, the tile's idle tree, release 2.1
+=====================================================================
+
+1. Purpose
+==========
+
+Run r26 records three pieces of work on release 2.1 and the runs that
+closed them: the record credit charge that let closes flushing one record
+a cycle from one tile hold the primitive input (specification, sections
+5.6, 7.3 and 7.5), the tile's clock tree above the clock gates, which had
+put the tile's idle power over its goal on the candidate layouts (run r24,
+section 2.5), and the hold at the tile's ports and the top's flat hold
+cells on the layouts built again from the changed RTL. Every layout run
+used 8 layout threads from the stage that its inputs changed.
+
+2. Record credits
+=================
+
+2.1 The miss
+------------
+
+Each draw of eight points in column 64, one in each slot of tile 15
+(``u_tile_c3_r3``, bands 15 to 127), closes the tile's eight records at the
+next draw's first point, so that the tile flushes one record a cycle. On
+commit b03c01d's RTL the bench case ``one_column``, which now begins with
+800 such points for tile 15 and 800 for tile 10 (row 2), failed its
+acceptance: 94% (3,601 primitives in 3,797 offered cycles; ``signoff run
+signoff/tlr.toml --only bench``). Every record was correct.
+
+2.2 The cause
+-------------
+
+Every band step was charged a credit, and each close one credit a slot of
+its close mask. In row 3 a step's credit comes back 15 cycles after
+admission, and a close's credits as its records reach the top, one a cycle,
+16 to 23 cycles after it. Such a stream kept 31 to 39 of the tile's 32
+credits out, so each close waited three cycles for the 9 that it needed.
+
+2.3 The mend
+------------
+
+A step into a slot outside the tile's close mask meets a free slot, which
+writes no entry, or a closed one, whose record the close has already paid
+for; it never writes an entry of its own. Commit 9d565c9 charges no credit
+for such a step (``tlr_admit``) and returns a step's credit at once only if
+it was charged (``tlr_tile_merge``). A closing item needs only its close
+mask's credits.
+
+2.4 Checks
+----------
+
+==================================================== =====================================================
+Run (commit 9d565c9)                                 Result
+==================================================== =====================================================
+``signoff run signoff/tlr.toml --only                lock 3/3, design 14/14, bench 16/16 (``one_column``
+lock,design,bench,coverage,mutants``                 100%, 127 records per 100 cycles), coverage 3/3,
+                                                     mutants 2/2
+``make trace-compare``                               TRACE PASS: 12 of 12 runs, 11 with BENCH PASS on
+                                                     both, 1 with the reference's throughput verdict let
+                                                     pass; 70,332 records, 687 reads; the cycle-exact
+                                                     trace on the 5 steady runs, 29,477 cycles
+``make gate-enables``                                GATES PASS: 184 gates (964 instances) over 12 runs
+Probe: ``runs/r26/credit_stress.py`` (verification   6,156 primitives: 100% (old RTL 95%, 6,157 in 6,418
+plan, section 12.3), not in CI                       offered cycles); least credit count of any tile 10
+==================================================== =====================================================
+
+3. The tile's tree above the clock gates
+========================================
+
+In idle only the tree above the 52 clock gates switches. A script that
+walks the tree from ``clk`` to the gates and the 78 free-running control
+registers, and prices each cell with ``report_power`` activities (data
+quiet, TT, placement parasitics), put 0.40 mW of commit 93478c1's 0.620 mW
+idle figure in the 45 buffers there: 14 of them were BUFx12f or BUFx8
+cells that drove one gate, and 16 BUFx4 leaves took the 78 free registers
+behind delay chains that pad them to the gated branches' latency. The
+trials below ran ``clock_tree_synthesis`` on the stage ``10_repair`` of two
+placements (commit b03c01d's RTL, and the mended RTL), and read the
+buffers above the gates and the worst setup slack at the tree stage.
+
+=========================================== ============== ============== ================
+Tree options (all with -max_skew 30)        b03c01d        mended RTL     setup, ps
+=========================================== ============== ============== ================
+release 2.0's: x4, x8, x12f, slew 40        45, 0.401 mW   22, 0.275 mW   -6.8 / -5.7
+no BUFx12f in the list                      36, 0.274 mW                  -20.8
+-no_insertion_delay                         15, 0.216 mW                  -55.4
+clusters of 30 within 40 um                 33, 0.306 mW                  -6.9
+BUFx2 added                                 35, 0.320 mW                  -0.6
+BUFx2 added, clusters 30/40                 34, 0.302 mW   26, 0.312 mW   -4.1 / -11.4
+BUFx2, clusters 30/40, slew 50              31, 0.268 mW   27, 0.260 mW   -3.1 / -5.5
+clusters 30/40, slew 50                                    22, 0.270 mW   -7.4
+=========================================== ============== ============== ================
+
+The last but one row was taken (``flow/tile/cts.tcl``): it was lowest on
+both placements at a setup no worse than the old settings', and the whole
+tree took fewer buffers (464 against 491 on the mended placement). The
+tile of commit 9d565c9 drew 0.485 mW in idle (``signoff run
+signoff/tlr_tile_idle.toml --only bench,placement,power,goals``) against
+its goal of 0.53 mW, and 4.505 mW on the workload.
+
+4. Hold at the tile's ports
+===========================
+
+The tile's sign-off on that layout passed every check but hold: 17 of
+11,670 endpoints at FF, worst -2.66 ps on ``dn_in[91]``, where the flow
+read +3.8 ps. The sign-off counts a port budget from the register nearest
+the clock's mean arrival at its one corner; the flow, with several corners
+loaded, from the register nearest the mean at all of them, and the two lay
+3.1 ps apart here. The routed repair did not pad these paths further
+because its 10 ps setup margin bound (RCX-0992). Raising the routed hold
+margin to 8 ps and the hold recovery's to 11 ps (commit 40896dc)
+left 5 endpoints short, worst -2.07 ps on ``rt_in[101]``,
+each with 37 to 49 ps of setup at SS in the sign-off. The stage
+``16_hold_recovery`` now puts an HB1xp67 at each endpoint of a list
+generated from the tile sign-off's own slacks (``make tile-hold-list``:
+under 1 ps of hold at any corner, at least 25 ps of setup at SS); the
+list holds 15 endpoints. With it the tile's sign-off slack check passed
+30 of 30.
+
+5. The top's flat hold cells
+============================
+
+The top's ECO stage put a delay cell at every endpoint of the committed
+flat hold list, generated on the candidate layouts. On the first top with
+the mended RTL, whose routed repair had already padded some of those input
+paths, that put setup at -29.0 ps on ``prim_data[82]`` behind five hold
+cells. The stage now skips a listed endpoint with under 40 ps of setup at
+SS on extracted wires (twice the cell's delay): 55 cells were placed and
+36 endpoints skipped, and the flow's setup was +11.3 ps, hold +9.0 ps.
