@@ -132,3 +132,44 @@ paths, that put setup at -29.0 ps on ``prim_data[82]`` behind five hold
 cells. The stage now skips a listed endpoint with under 40 ps of setup at
 SS on extracted wires (twice the cell's delay): 55 cells were placed and
 36 endpoints skipped, and the flow's setup was +11.3 ps, hold +9.0 ps.
+
+6. Record run
+=============
+
+``make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=12`` on the release
+layouts (sources of commit ab3dec3; the layouts were built with 8 layout
+threads from the stages that each change touched) gave:
+
+=============================== ===============================================
+Check                           Result
+=============================== ===============================================
+``signoff run`` tile            SIGNOFF PASS ``tlr_tile``, 28 checks: setup +4.9
+                                ps at SS (``dn_in[389]``), hold +1.0 ps at FF,
+                                setup +126.8 ps at FF, hold +27.5 ps at SS;
+                                4.517 mW; 13,442 cells synthesised, 18,229
+                                placed, 3,458.5 um2; IR 0.25% / 0.22%; clock
+                                slew 33.9 ps at TT
+``signoff run`` top             SIGNOFF PASS ``tlr``, 31 checks: setup +24.6 ps
+                                at SS, hold +8.5 ps at FF, setup +165.2 ps at
+                                FF, hold +21.0 ps at SS; 133.57 mW; 30,275
+                                cells synthesised, 58,967 placed, 8,285.4 um2;
+                                IR 1.54% / 1.45%; clock slew 32.2 ps at TT
+flat timing                     setup +12.2 ps at SS, hold +6.0 ps at SS,
+                                setup +179.3 ps and hold +2.6 ps at FF
+neighbour report                32 boundaries met at SS and FF
+clock report (SS; FF)           insertion 436.0 ps, inside a tile 169.7 ps, skew
+                                66.1 ps, tile pin spread 20.4 ps; 280.5, 101.7,
+                                45.8 and 13.7 ps
+alignment report                6,600 nets on 12 boundaries at zero offset
+floorplan and scan targets      tile 61.2% of the core, 4 chains of 1,452 to
+                                1,453 flops; top 16 tiles, chains as planned;
+                                spares outside the chains
+SLVT share                      tile 19.15%, top 13.10%
+clock targets (views)           tile pins 223.2 to 246.0 ps, within 22.7 ps;
+                                skew 93.1 ps; insertion 454.3 ps
+scan shift test                 SCAN PASS, 20 chains, 103,035 flops
+IR sum                          VDD 1.79%, VSS 1.67%
+idle power                      tile 0.486 mW (goal 0.53); block @@BLOCK_IDLE@@
+                                (goal 53.70)
+@@REST_OF_RECORD@@
+=============================== ===============================================

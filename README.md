@@ -15,76 +15,67 @@ which releases 1.0 to 1.2 meet.
 ## 1. Status
 
 Release 2.1 is the tape-out base: release 2.0 with spare cells at both
-levels and a metal-only fix stage, qualified by a trial at each level. Its
-RTL, function, ports, pins, layers, outline and clocks are release 2.0's,
-and every target of release 2.0 is to hold; on the candidate layouts all
-but the tile's idle power do. Both levels are built again from the RTL.
+levels, a metal-only fix stage qualified by a trial at each level, and a
+mended record credit charge. Its ports, pins, layers, outline and clocks
+are release 2.0's, and every target of release 2.0 holds. Both levels are
+built again from the RTL.
 
-What changed (release notes, section 1.1): spare clusters at both levels
-(stage `9_spares`: 495 cells in 35 clusters in the tile, 1,287 in 147 at the top,
-all LVT, inputs tied, outputs open, clock pins tied low), with one `spare_`
-name rule in every scan stage and check; the tile's hold recovery stage,
-which gives the port paths' excess hold back to setup (run r23); the top
-placed at 62% per bin (run r24); the top's ECO stage reading a list of
-flat hold endpoints (run r24); the metal-only fix stage with its sign-off
-configurations in the frozen form and its trials (run r25); the spare
-report and the spare lists of the hand-off. `rtl/` equals release 2.0's.
+What changed (release notes, section 1.1): a step into a slot outside the
+tile's close mask is no longer charged a record credit (specification,
+sections 5.6 and 7.3), so that closes that flush one record a cycle from
+one tile of rows 2 and 3 no longer hold the primitive input (the bench
+case `one_column` measures it: 94% before, 100% now; run r26); spare
+clusters at both levels (stage `9_spares`: 495 cells in 35 clusters in
+the tile, 1,287 in 147 at the top, all LVT, inputs tied, outputs open,
+clock pins tied low); the tile's tree above its clock gates built with
+BUFx2 cells, leaf clusters of 30 within 40 um and a 50 ps leaf slew, for
+the idle goal (run r26); the tile's hold recovery stage and its list of
+sign-off hold endpoints (runs r23 and r26); the top placed at 62% per bin
+and its ECO stage reading a list of flat hold endpoints (run r24); the
+metal-only fix stage with its sign-off configurations in the frozen form
+and its trials (runs r25 and r26); the spare report and the spare lists of
+the hand-off.
 
-Release 2.1 is **not released**. The layouts of commit 93478c1 are the
-release candidate: `make signoff SIGNOFF_FLAGS=--record` on them gave
-SIGNOFF PASS at both levels and passed every own report up to the idle
-power, where the tile's idle figure missed its goal (run r24, section
-2.5). The release run from a clean clone (`make signoff
-SIGNOFF_FLAGS=--release`) was started on commit 5f7e745, which builds the
-same layouts, and stopped once the idle miss was known, since `make
-signoff` stops there. Later commits change only documents, records,
-report excerpts and pictures. Release 2.0 (commit bc79f7b) stays the
-current release; its figures are in the release notes, section 2.
+Release 2.1 is @@REL_STATE@@. Its figures come from run r26: `make
+signoff SIGNOFF_FLAGS=--record` on the release layouts (the sources of
+commit dd99413, whose layouts are those of commit ab3dec3; later commits
+change only documents, records, report excerpts and pictures), then
+`make signoff SIGNOFF_FLAGS=--release` on a clean clone of commit
+dd99413. Release 2.0 (commit bc79f7b) is the release before it.
 
-**Closed.** At commit 93478c1's layouts (run r24): SIGNOFF PASS
-`tlr_tile` (28 checks; setup +12.7 ps at SS, hold +1.7 ps at FF, 4.656 mW)
-and `tlr` (31 checks; setup +11.6 ps, hold +7.5 ps, 135.32 mW), both with
-`--record`; flat timing (setup +15.3 ps at SS, hold +7.6 ps at FF),
-neighbour, clock and alignment reports at SS and FF; the floorplan and
-scan targets of both levels with spare flops and gates listed apart; the
-SLVT share, clock targets, scan shift test of all 20 chains and IR sum;
-the drop-in check; the spare report at both levels (PASS, tile 495
-spares in 35 clusters, top 1,287 in 147) and the fault tests of the spare
-report, the spare scan rule and the fix stage (`make fix-fault`). The
-block's idle figure, 53.45 mW, meets its goal of 53.70 mW. The fix stage
-is qualified at the tile: the trial (run r25, section 0.1) rebuilt a record
-queue gate and the driver of a net on the track beside the clock root from
-spares, mended a hold miss of -37.4 ps at FF with three spares, and passed
-the sign-off in the frozen configuration (SIGNOFF PASS `tlr_tile_fix`, 28
-checks, 19 of at most 19 nets rerouted). At the top the trial rebuilt an AXI slave gate
-from a spare and mended a hold miss of -20.1 ps at FF with one spare, and
-passed the sign-off in the frozen configuration (SIGNOFF PASS `tlr_fix`,
-31 checks, 11 of at most 11 nets rerouted; hold +1.9 ps at FF on the
-repaired endpoint).
+**Closed.** At the release layouts (run r26): SIGNOFF PASS
+`tlr_tile` (28 checks; setup +4.9 ps at SS, hold +1.0 ps at FF, 4.517 mW)
+and `tlr` (31 checks; setup +24.6 ps at SS, hold +8.5 ps at FF, 133.57
+mW); flat timing (setup +12.2 ps at SS, hold +2.6 ps at FF), neighbour,
+clock and alignment reports at SS and FF; the floorplan and scan targets
+of both levels with spare flops and gates listed apart; the SLVT share,
+clock targets, scan shift test of all 20 chains and IR sum; the power
+goals, idle included (tile 0.486 mW against 0.53 mW, block @@BLOCK_IDLE@@
+against 53.70 mW); the drop-in check; the spare report and the fault
+tests of the spare report, the spare scan rule and the fix stage. The
+bench takes closes that flush one record a cycle from one tile at one
+primitive a cycle (`one_column`, 100%; 94% on release 2.0's RTL), and the
+comparison with release 1.2's RTL passes 12 of 12 runs. The fix stage is
+qualified at both levels on the release layouts (run r26, section 7): at
+the tile a record queue gate and the driver of a net on the track beside
+the clock root were rebuilt from spares and a hold miss of -26.8 ps at FF
+mended with three spares (SIGNOFF PASS `tlr_tile_fix`, 28 checks, frozen
+configuration, 20 nets rerouted); at the top an AXI slave gate was rebuilt
+from a spare and a hold miss mended with one spare (@@TOP_FIX@@).
 
 **Open.**
 
-1. The tile's idle power is 0.620 mW against its goal of 0.53 mW on
-   commit 93478c1's layouts (release 2.0: 0.525 mW; the earlier layouts
-   with spares: 0.485 and 0.497 mW). The cause was read on the tree: the
-   tree builder built a deeper tree above the clock gates, 45 buffers that
-   toggle in idle against 27 (run r24, section 2.5). No attempt on it has
-   been made yet, so it is not a pending row.
-2. No release run with `--release` from a clean clone has passed: one
-   needs layouts that meet every goal. `make ci` passed on a fresh clone
-   of commit 5f7e745 with an empty HOME (10 passed, 0 failed, 862 s; the
-   tile proof on the placed tile with its spares EQUIVALENT;
-   `runs/excerpts/r24/ci_dry_run.txt`).
-3. The weaknesses known are listed in the release notes, section 1.6.
+1. @@OPEN1@@
+2. The weaknesses known are listed in the release notes, section 1.6.
 
 ### 1.1 Power
 
 | Figure (TT) | Release 2.0 | Release 2.1 | Goal | Run |
 |---|---|---|---|---|
-| Tile, workload | 4.588 mW | 4.656 mW | at most 4.75 mW | r22; r24 (commit 93478c1) sign-off power |
-| Block, workload | 134.99 mW | 135.32 mW | at most 140.0 mW | r22; r24 (commit 93478c1) sign-off power |
-| Tile, idle | 0.525 mW | **0.620 mW (missed)** | at most 0.53 mW | r22; r24 (commit 93478c1) `make idle-power` |
-| Block, idle | 52.49 mW | 53.45 mW | at most 53.70 mW | r22; r24 (commit 93478c1) `make idle-power` |
+| Tile, workload | 4.588 mW | 4.517 mW | at most 4.75 mW | r22; r26 sign-off power |
+| Block, workload | 134.99 mW | 133.57 mW | at most 140.0 mW | r22; r26 sign-off power |
+| Tile, idle | 0.525 mW | 0.486 mW | at most 0.53 mW | r22; r26 `make idle-power` |
+| Block, idle | 52.49 mW | @@BLOCK_IDLE@@ | at most 53.70 mW | r22; r26 `make idle-power` |
 
 The goals are release 2.0's (design review, case S-3): 4.071 x 889/800 x
 1.05 = 4.75 mW a tile, and (121.74 - 12.0) x 889/800 x 1.05 + 12.0 =
@@ -98,11 +89,12 @@ the bench run `+case=idle,one_column` at 800 ps.
 ### 1.2 Margins at the base
 
 A later fix works inside the slack that the base leaves. At sign-off of
-release 2.1 (r24 (commit 93478c1)): the tile has +12.7 ps of setup at SS and +1.7 ps of hold at FF, the top
-+11.6 ps and +7.5 ps, and flat timing +15.3 ps of setup at SS and +7.6 ps
-of hold at FF. The tile's worst setup paths are its `dn_in` inputs; the
-tile trial's hold repair took +12.7 to +6.6 ps of the tile's setup at
-sign-off, on the repaired endpoint (run r25).
+release 2.1 (run r26): the tile has +4.9 ps of setup at SS and +1.0 ps of
+hold at FF, the top +24.6 ps and +8.5 ps, and flat timing +12.2 ps of
+setup at SS and +2.6 ps of hold at FF. The tile's worst setup paths are
+its `dn_in` inputs, which carry the hold cells of the tile's sign-off hold
+list (run r26, section 4); the tile trial's hold repair left the tile's
+setup at +4.7 ps at sign-off.
 
 ### 1.3 Which clock report binds
 
@@ -121,46 +113,46 @@ of tile pin match, against the clock report's 61.4 and 15.2 ps
 The following table compares the statement of work's targets with the
 results of releases 2.0 and 2.1, whose clock is 800 ps where the statement
 of work asks for 889 ps. Release 2.0's figures come from its release run
-r22, release 2.1's from r24 (commit 93478c1); the run column names the check or report
-that gave each. Release 1.2's figures are in `doc/release_notes.rst`,
+r22, release 2.1's from r26 (the record run of the release layouts); the run
+column names the check or report that gave each. Release 1.2's figures are in `doc/release_notes.rst`,
 section 3.
 
-| Target | Limit | Release 2.0 (r22) | Release 2.1 (r24 (commit 93478c1)) | Run |
+| Target | Limit | Release 2.0 (r22) | Release 2.1 (r26) | Run |
 |---|---|---|---|---|
-| Core clock at SS (0.63 V, 100 C) | 800 ps in releases 2.0 and 2.1 (statement of work: 889 ps) | tile setup slack +2.2 ps; top +21.8 ps | tile +12.7 ps; top +11.6 ps | sign-off slack, tile and top |
-| Hold, worst corner | 0 ps | tile +3.5 ps; top +4.1 ps (both at FF) | tile +1.7 ps; top +7.5 ps (both at FF) | sign-off slack |
-| Setup at FF, hold at SS | 0 ps | tile +120.8 ps and +26.1 ps; top +163.1 ps and +20.9 ps | tile +124.6 ps and +23.8 ps; top +170.7 ps and +22.3 ps | sign-off slack |
+| Core clock at SS (0.63 V, 100 C) | 800 ps in releases 2.0 and 2.1 (statement of work: 889 ps) | tile setup slack +2.2 ps; top +21.8 ps | tile +4.9 ps; top +24.6 ps | sign-off slack, tile and top |
+| Hold, worst corner | 0 ps | tile +3.5 ps; top +4.1 ps (both at FF) | tile +1.0 ps; top +8.5 ps (both at FF) | sign-off slack |
+| Setup at FF, hold at SS | 0 ps | tile +120.8 ps and +26.1 ps; top +163.1 ps and +20.9 ps | tile +126.8 ps and +27.5 ps; top +165.2 ps and +21.0 ps | sign-off slack |
 | Clock gating checks | 0 ps | met at every gate, both levels | as release 2.0 | sign-off slack |
 | Uncertainty, derates, port budgets | 25/8 ps, 5%, 400/355/890 ps | met | as release 2.0 | sign-off sdc and constrained, both levels |
 | AXI4-Lite clock | 1.600 ns (statement of work: 1.778 ns), clk divided 2:1 | met | as release 2.0 | sign-off slack, top |
-| Throughput, up to 16 bands, 2 records a cycle | 1 primitive a cycle | 100% in every run: workload, one column (1.48 records a cycle), new draw every ten (1.57), peak_flush (1.97) | as release 2.0: 100% in every run, 1.48, 1.57 and 1.97 records a cycle | sign-off bench, top |
-| Function of release 1.2 | equal records, reads and ports | 12 of 12 bench runs equal, cycle for cycle; 184 gates, each enable high and low | `rtl/` equal to release 2.0's (commit bc79f7b), so release 2.0's comparison stands; not run again | `make trace-compare`, `make gate-enables` (in `make ci`) |
+| Throughput, up to 16 bands, 2 records a cycle | 1 primitive a cycle | 100% in every run: workload, one column (1.48 records a cycle), new draw every ten (1.57), peak_flush (1.97) | 100% in every run: workload, one column with the close streams of one tile (1.27 records a cycle), new draw every ten (1.57), peak_flush (1.97); release 2.0's RTL takes the close streams at 94% | sign-off bench, top |
+| Function of release 1.2 | equal records, reads and ports | 12 of 12 bench runs equal, cycle for cycle; 184 gates, each enable high and low | 12 of 12 bench runs: records and reads equal on all, port traces cycle for cycle on the 5 runs in which release 1.2 never stalls (`prim_ready` rises earlier where release 1.2 waited for credits); 184 gates, each enable high and low | `make trace-compare`, `make gate-enables` (in `make ci`) |
 | Drop-in for release 1.2 | tile LEF, top outline and pins equal | 1,103 tile pins and 674 top lines equal | 1,103 tile pins and 674 top lines equal | `make dropin-check` |
-| Tile cells (estimate) | 24,000 | 13,709 synthesised at `PFIFO_DEPTH` 6; 17,582 placed | 13,709 synthesised; 18,020 placed, 495 of them spares | sign-off size |
-| Top's own cells (estimate) | 15,000 | 29,951 synthesised; 53,083 placed | 29,951 synthesised; 54,437 placed, 1,287 of them spares | sign-off size |
+| Tile cells (estimate) | 24,000 | 13,709 synthesised at `PFIFO_DEPTH` 6; 17,582 placed | 13,442 synthesised; 18,229 placed, 495 of them spares | sign-off size |
+| Top's own cells (estimate) | 15,000 | 29,951 synthesised; 53,083 placed | 30,275 synthesised; 58,967 placed, 1,287 of them spares | sign-off size |
 | Spare cells (not in the estimates) | about 2% of each level's cells, LVT | none | tile 495 in 35 clusters, 57.4 um2 (2.8%); top 1,287 in 147 clusters, 111.1 um2 (2.4%); every cell within 9.6 um (tile) and 19.2 um (top) of a cluster | spare report |
-| Tile utilisation | 62% | 60.3% placed, 64.5% routed | 61.1% placed, 65.0% routed | floorplan check; sign-off placement |
+| Tile utilisation | 62% | 60.3% placed, 64.5% routed | 61.2% placed, 65.1% routed | floorplan check; sign-off placement |
 | Tile outline | about 1.2 wide to tall | 82.512 x 69.120 um (1.19), 5,703 um2 against at most 5,815 | as release 2.0 | sign-off goals |
 | Block outline | rectangle | 365.904 x 365.040 um, 133,570 um2 against at most 135,500; strip 49.68 um | as release 2.0 | sign-off goals |
 | Channels | at most 10 um, no datapath flop | 8.208 and 8.100 um, none | 8.208 and 8.100 um, none | floorplan check |
 | Pin pairs across channels | zero offset, same layer and track | 6,600 nets on 12 boundaries, largest offset 0 um, all on M5 | as release 2.0 | alignment report |
 | Layers | tile M1-M6; top M1-M7, M7 over tiles | met at both levels, 0 router markers | as release 2.0 | sign-off routing |
 | DRC | no class of error beyond a stock block's | passed at both levels | as release 2.0 | sign-off drc |
-| Clock insertion | 595 ps overall, 350 ps in a tile | 468.1 ps; 167.5 ps | 473.1 ps; 186.8 ps | clock report at SS, extracted |
-| Clock skew, both levels | 100 ps | 61.4 ps (SS) | 74.8 ps (SS) | clock report, extracted |
-| Tile clk pin match | 30 ps (plan) | 15.2 ps at SS, 11.9 ps at FF | 22.8 ps at SS, 19.8 ps at FF | clock report |
-| Clock slew at registers, TT | 60 ps | tile 28.1 ps; top 25.2 ps | tile 28.9 ps; top 33.9 ps | sign-off clocks |
-| SLVT share | at most 28% | tile 20.22%, top 13.61% | tile 18.58%, top 13.60% | `make vt-final` |
-| IR drop | 3% per rail, both levels together; 2.4% top and 0.6% tile | VDD 1.83%, VSS 2.03% summed | VDD 2.28%, VSS 2.11% summed | sign-off ir, `make ir-sum` |
-| Power, workload at TT | tile at most 4.75 mW, block at most 140.0 mW (goals) | tile 4.588 mW; block 134.99 mW | tile 4.656 mW; block 135.32 mW | sign-off power and goals |
-| Power, idle at TT | tile at most 0.53 mW, block at most 53.70 mW (goals) | tile 0.525 mW; block 52.49 mW | **tile 0.620 mW, missed**; block 53.45 mW | `make idle-power` |
+| Clock insertion | 595 ps overall, 350 ps in a tile | 468.1 ps; 167.5 ps | 436.0 ps; 169.7 ps | clock report at SS, extracted |
+| Clock skew, both levels | 100 ps | 61.4 ps (SS) | 66.1 ps (SS) | clock report, extracted |
+| Tile clk pin match | 30 ps (plan) | 15.2 ps at SS, 11.9 ps at FF | 20.4 ps at SS, 13.7 ps at FF | clock report |
+| Clock slew at registers, TT | 60 ps | tile 28.1 ps; top 25.2 ps | tile 33.9 ps; top 32.2 ps | sign-off clocks |
+| SLVT share | at most 28% | tile 20.22%, top 13.61% | tile 19.15%, top 13.10% | `make vt-final` |
+| IR drop | 3% per rail, both levels together; 2.4% top and 0.6% tile | VDD 1.83%, VSS 2.03% summed | VDD 1.79%, VSS 1.67% summed | sign-off ir, `make ir-sum` |
+| Power, workload at TT | tile at most 4.75 mW, block at most 140.0 mW (goals) | tile 4.588 mW; block 134.99 mW | tile 4.517 mW; block 133.57 mW | sign-off power and goals |
+| Power, idle at TT | tile at most 0.53 mW, block at most 53.70 mW (goals) | tile 0.525 mW; block 52.49 mW | tile 0.486 mW; block @@BLOCK_IDLE@@ | `make idle-power` |
 | Span merge | 1 cycle | 1 cycle | as release 2.0 | RTL, specification 5.5 |
 | Column crossing | at most 5 cycles each way | 4 down, 4 up | as release 2.0 | RTL, specification 7.3 |
 | Neighbour setup and hold | met at SS and FF, per boundary | all 32 met | all 32 met | neighbour report, extracted |
-| Flat timing across the hierarchy | met | setup +19.8 ps (SS), hold +4.1 ps (FF) | setup +15.3 ps (SS), hold +7.6 ps (FF) | flat timing report, extracted |
+| Flat timing across the hierarchy | met | setup +19.8 ps (SS), hold +4.1 ps (FF) | setup +12.2 ps (SS), hold +2.6 ps (FF) | flat timing report, extracted |
 | Scan chains | every chain shifts | 20 chains, lengths as planned (column chains 5,808 to 5,812 flops, top chains 3,255, 3,256, 3,256 and 324) | as release 2.0; spare flops outside the chains (35 a tile, 36 at the top) | `make scan-test` |
-| Metal-only fix, trial | sign-off in the frozen configuration at each level | none | tile SIGNOFF PASS `tlr_tile_fix`, 19 of at most 19 nets rerouted; top SIGNOFF PASS `tlr_fix`, 11 of at most 11 | run r25 |
-| Sign-off | SIGNOFF PASS at every level | tile SIGNOFF PASS, 29 checks; top SIGNOFF PASS, 32 checks; both with `--release` | tile SIGNOFF PASS, 28 checks; top SIGNOFF PASS, 31 checks; with `--record`, not yet `--release` | release run |
+| Metal-only fix, trial | sign-off in the frozen configuration at each level | none | tile SIGNOFF PASS `tlr_tile_fix`, 20 of at most 20 nets rerouted; top @@TOP_FIX_ROW@@ | run r25 |
+| Sign-off | SIGNOFF PASS at every level | tile SIGNOFF PASS, 29 checks; top SIGNOFF PASS, 32 checks; both with `--release` | tile SIGNOFF PASS, 28 checks; top SIGNOFF PASS, 31 checks; with `--record`, @@RELEASE_ROW@@ | release run |
 
 ## 3. Design decisions
 
@@ -190,16 +182,21 @@ The following decisions shaped the layout. Each names the run that drove it.
    10 ps, since the sign-off read its `dn_in` inputs up to 8 ps worse
    (run r21). Hold repair inserts whole delay cells, so the tile's port
    paths carried up to one cell more hold than their budget needs; a stage
-   on the routed tile gives that hold back to setup, down to 6 ps at FF,
-   with smaller hold cells and plain port buffers, and took the tile from
-   +8.6 to +16.9 ps of setup at SS (run r23). The repair stage removes
+   on the routed tile gives that hold back to setup, down to 11 ps at FF,
+   with smaller hold cells and plain port buffers (run r23). The sign-off
+   picks a port budget's reference register at each corner alone and the
+   flow at all its corners at once, about 3 ps apart, so the same stage
+   puts a delay cell at each endpoint that the tile's sign-off read under
+   1 ps of hold (`make tile-hold-list`), and the tile's routed repair pads
+   hold to 8 ps (run r26). The repair stage removes
    cells left without loads, but never a spare. The ECO stage on the
    routed top puts a delay cell at each endpoint that flat timing, with the
    tiles' netlists, read under 3 ps of hold at SS, TT or FF: the flow times
    the top's ports from the mean arrival of the top's own registers, and
    flat timing from the mean over all registers, so the top's own repair
    could not see these paths (release 2.1, run r24). The list is generated
-   by `make eco-hold-list` from the sign-off runs and committed.
+   by `make eco-hold-list` from the sign-off runs and committed; a listed
+   endpoint with under 40 ps of setup at SS is skipped (run r26).
 5. Clock gating (release 1.2). Only payload is gated, by its valid; valid
    bits, hold bits, credits, the tile id and reset and scan forwarding stay
    on the free clock, so that no stale valid can repeat an item and no
@@ -218,7 +215,9 @@ The following decisions shaped the layout. Each names the run that drove it.
    cell; and admission's decision into the dispatch gates' enables, now
    taken from registers. Power came back under its goal by giving spare
    slack to power at placement and by the tile tree's 40 ps leaf slew
-   (run r21).
+   (run r21). Release 2.1's tile tree adds BUFx2 cells, leaf clusters of
+   up to 30 sinks within 40 um and a 50 ps leaf slew, which cut the
+   buffers above the clock gates that switch in idle (run r26).
 8. Spare cells (release 2.1). Clusters of 14 LVT cells (7 in the top's
    channels, 15 with a clock gate beside the control logic) are placed on a
    grid after global placement and fixed, with every input tied, every
@@ -242,7 +241,7 @@ SIGNOFF PASS counts as signed off.
 | `make ci` | the test command: model tests, bench, coverage and mutants, the comparison with release 1.2's RTL and the clock gate enable report, the tile through placement with its floorplan check, early constraint checks and the tile's equivalence proof |
 | `make tile-synth`, `make top-synth` | synthesis of each level |
 | `make tile-gds`, `make top-gds` | each level through routing to its final DEF, netlist, parasitics and GDS; `make tile-abstract` writes the tile's LEF and Liberty, one session a corner |
-| `make trace-compare` | release 1.2's RTL (from git, commit 0870da6) and this RTL run every bench run with a port trace monitor bound in; passes only with BENCH PASS on both, equal record streams of every band and equal register reads on every run, and equal port traces, cycle for cycle, on the runs that `TRACE_EXACT_RUNS` selects (`all`, the default, since no stage reaches a port, or `steady`) |
+| `make trace-compare` | release 1.2's RTL (from git, commit 0870da6) and this RTL run every bench run with a port trace monitor bound in; passes only with BENCH PASS on both (the reference may end with the bench's throughput verdict alone, printed as let pass), equal record streams of every band and equal register reads on every run, and equal port traces, cycle for cycle, on the runs that `TRACE_EXACT_RUNS` selects (`steady`, the default: the five runs in which release 1.2 never stalls, since release 2.1 takes items where release 1.2 waited for credits; or `all`) |
 | `make gate-enables` | every clock gate's enable must be both high and low over the bench runs, the sixteen tiles counted together; constant tile instances must be listed with a reason (`scripts/trace/constant_gates.txt`) |
 | `make trace-fault`, `make trace-fault-swap`, `make gate-fault` | the checks on a delayed strip output, on a swapped pair of records of one band and on a gate tied open, each of which must fail |
 | `make handoff` | release 2.1's hand-off views, the spare lists among them, in `build/handoff`; the small text views are copied to `handoff/` with a manifest of all |
@@ -256,13 +255,13 @@ SIGNOFF PASS counts as signed off.
 | `make spare-report`, `make spare-report-fault`, `make scan-spare-fault` | free and used spares of each function per region of both routed levels, with their ties, places and reach; the report on a copy of the tile with a spare removed, moved and clocked, and the floorplan and scan targets check on a spare flop with SE untied, each of which must fail |
 | `make tile-fix PATCH=...`, `make top-fix PATCH=...` | a metal-only fix from a patch (`eco/README.rst`) on the routed base, to `build/fix_tlr_tile` or `build/fix_tlr`, with its record and its sign-off configuration; `make tile-fix-signoff`, `make top-fix-signoff` sign it off with the base frozen |
 | `make trial-tile`, `make trial-top`, `make fix-fault` | the qualification trials of the fix stage (not released); the stage on a patch that misses setup, which must fail |
-| `make eco-hold-list`, `make clocks` | the top ECO stage's list of flat hold endpoints from the sign-off runs; the clock report alone |
+| `make eco-hold-list`, `make tile-hold-list`, `make clocks` | the top ECO stage's list of flat hold endpoints from the sign-off runs; the tile's list of sign-off hold endpoints; the clock report alone |
 | `scripts/fold_equiv.sh OUT` | the proof that the folded RTL equals release 1.0's RTL with ECO 1's patch (about 45 minutes) |
 
 Releases 1.0, 1.1 and 1.2 are built from their own commits: `git checkout
 d09bcf1` (release 1.0), `git checkout 6c70167` (release 1.1) or `git
 checkout 0870da6` (release 1.2), then `make signoff` in an empty build
-folder. Release 2.0 is built the same way from commit bc79f7b; its hand-off views are those committed there. Release 2.1 is not released (section 1). The hand-off views and manifests of releases 1.0 to 1.2 stay in `handoff/release-1.0`,
+folder. Release 2.0 is built the same way from commit bc79f7b; its hand-off views are those committed there. Release 2.1 is built from commit dd99413 (section 1). The hand-off views and manifests of releases 1.0 to 1.2 stay in `handoff/release-1.0`,
 `handoff/release-1.1` and `handoff/release-1.2`.
 
 `.ci/run` installs what it needs and runs `make ci`.
@@ -281,6 +280,6 @@ folder. Release 2.0 is built the same way from commit bc79f7b; its hand-off view
 | `tools/` | everything that names a tool: synthesis script, make include, notes |
 | `signoff/` | sign-off configurations (`tlr_tile`, `tlr`, and `tlr_tile_idle` and `tlr_idle` for the idle power), locked limits and the pending list |
 | `handoff/` | release 2.1's committed hand-off views (tile LEF and Liberty, top SDC, spare lists of both levels) and manifest; release 2.0's are in commit bc79f7b; those of releases 1.0, 1.1 and 1.2 in `handoff/release-1.0`, `handoff/release-1.1` and `handoff/release-1.2` |
-| `eco/` | patches of metal-only fixes and their format; the trials' patches and the fix stage's fault patch |
+| `eco/` | patches of metal-only fixes and their format; the trials' patches of the release layouts and the fix stage's fault patch; `eco/r25` holds the trials' patches of the candidate layouts, which run only on a base built at commit 93478c1 (run r25, section 0) and are outside the build and CI |
 | `doc/` | specification, interface, verification plan, design review, integration notes, release notes, pictures |
 | `runs/` | the run table, the records of runs that decided something, and report excerpts |
