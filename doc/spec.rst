@@ -1144,8 +1144,8 @@ The count is about 2% of each level's placed cells.
 Level  Clusters                  Cells   Area um2  Share
 ====== ========================= ======= ========= ============================
 tile   30 full, 5 gated          495     57.4      2.8% of release 2.0's 17,582
-top    30 full, 6 gated,         1,287   111.1     2.4% of release 2.0's 53,083
-       111 channel
+top    29 full, 6 gated,         1,280   110.0     2.4% of release 2.0's 53,083
+       112 channel
 ====== ========================= ======= ========= ============================
 
 The tile's outline is fixed. Release 2.0 places at 60.3% of its core of
@@ -1191,9 +1191,10 @@ moves them; the detailed placement then moves the cells beneath them.
 Names start with ``spare_``, then the cluster and the function:
 ``spare_c07_nand2``. The flop and the clock gate also name the clock of
 the nearest register at the spare stage: ``spare_c12_dff_clk``. At the
-top 324 of 10,091 registers (3.2%) are on ``aclk``, all in the AXI slave,
-and on release 2.1's layouts no spare flop or gate has an ``aclk`` register
-nearest. The name is a label: a fix that needs a flop on ``aclk`` names
+top 324 of 10,091 registers (3.2%) are on ``aclk``, all in the AXI slave.
+On release 2.1's layouts one full and one gated cluster of the top have an
+``aclk`` register nearest (clusters c04 and c28, beside the AXI slave);
+every other spare flop and gate is named for ``clk``. The name is a label: a fix that needs a flop on ``aclk`` names
 ``dff_clk|dff_aclk`` and joins the spare's clock pin to an ``aclk`` leaf.
 
 12.4 Connections, tree and scan

@@ -169,7 +169,60 @@ clock targets (views)           tile pins 223.2 to 246.0 ps, within 22.7 ps;
                                 skew 93.1 ps; insertion 454.3 ps
 scan shift test                 SCAN PASS, 20 chains, 103,035 flops
 IR sum                          VDD 1.79%, VSS 1.67%
-idle power                      tile 0.486 mW (goal 0.53); block @@BLOCK_IDLE@@
+idle power                      tile 0.486 mW (goal 0.53); block 51.42 mW
                                 (goal 53.70)
-@@REST_OF_RECORD@@
+drop-in check                   DROPIN PASS against release 1.2's tile LEF and
+                                top pins
+spare report                    SPARES PASS: tile 35 clusters, 495 spares (57.4
+                                um2), farthest cell 9.6 um (reach 10.5 um); top
+                                147 clusters, 1,280 spares (110.0 um2), farthest
+                                cell 19.3 um (reach 20.0 um); all free
+fault tests                     spare report (missing, moved and clocked spare),
+                                spare scan rule (SE untied) and fix stage (setup
+                                -75.13 ps at ``u_return.dn_payload[344]``) each
+                                failed as it must
 =============================== ===============================================
+
+7. Trials of the fix stage on the release layouts
+=================================================
+
+Both trials ran on the release layouts by ``make tile-fix
+PATCH=eco/trial_tile.patch`` and ``make top-fix PATCH=eco/trial_top.patch``
+with 4 layout threads, then ``make tile-fix-signoff`` and ``make
+top-fix-signoff`` with ``SIGNOFF_FLAGS=--record``. The stage's records are
+copied in ``runs/excerpts/r26`` (``trial_tile_record.txt``,
+``trial_top_record.txt``); the timing there is the flow's, on its own
+extraction.
+
+7.1 Tile
+--------
+
+* The record queue's write pointer AND2 ``_20712_`` made again as the
+  NAND2 and INVx2 of cluster c22 (13.1 and 10.5 um to their nets).
+* The net beside the clock trunk: ``_09748_`` runs on M4 on the track next
+  to the clock root net ``clknet_0_clk`` (0.096 um apart, 0.111 um of
+  parallel run). Its AND2 ``remap3116`` made again as the NAND2 and INVx2
+  of cluster c34, with the trunk's wiring held.
+* The two hold cells on the feedthrough from ``rt_in[1]`` into
+  ``u_return.g_slot[0].payload[1]`` (HB3 ``hold5825``, HB2 ``hold5826``)
+  made again as the BUFx2 of cluster c18: hold at FF fell to -26.76 ps.
+  The stage's repair mended it from spares alone in three rounds: -26.76,
+  then -13.14, then +0.62 ps, then met at its 2 ps margin, with a BUFx2,
+  a BUFx4 and an HB1xp67 of cluster c17 in series ahead of the D pin.
+* Cells reconnected: 13. Nets rerouted: 20, on M1 to M6 and V1 to V5.
+* Sign-off in the frozen configuration with ``--record``: SIGNOFF PASS
+  ``tlr_tile_fix``, 28 checks; frozen 5 of 5 and goals 3 of 3. Setup +4.7
+  ps at SS (base +4.9 ps), hold +0.2 ps at FF (base +1.0 ps), 4.517 mW,
+  cell area 3,458.5 um2 (as the base).
+
+7.2 Top
+-------
+
+* The AXI slave's OAI22 of shadow height bit 0 (``_42378_``) made again
+  as the OAI22 of cluster c28 (20.0 um to its five nets).
+* The HB4 hold cell ``hold21969`` ahead of ``u_axi.write_data[17]``
+  (``aclk``) taken out and the HB1 after it joined to the gate before it,
+  so that hold at FF fell to -12.25 ps. The stage's hold repair mended it
+  with one BUFx2 of cluster c10.
+* Cells reconnected: 6. Nets rerouted: 11, on M1 to M7 and V1 to V6.
+* Sign-off in the frozen configuration with ``--record``: @@TOP_FIX_SO@@

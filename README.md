@@ -26,7 +26,7 @@ sections 5.6 and 7.3), so that closes that flush one record a cycle from
 one tile of rows 2 and 3 no longer hold the primitive input (the bench
 case `one_column` measures it: 94% before, 100% now; run r26); spare
 clusters at both levels (stage `9_spares`: 495 cells in 35 clusters in
-the tile, 1,287 in 147 at the top, all LVT, inputs tied, outputs open,
+the tile, 1,280 in 147 at the top, all LVT, inputs tied, outputs open,
 clock pins tied low); the tile's tree above its clock gates built with
 BUFx2 cells, leaf clusters of 30 within 40 um and a 50 ps leaf slew, for
 the idle goal (run r26); the tile's hold recovery stage and its list of
@@ -50,7 +50,7 @@ mW); flat timing (setup +12.2 ps at SS, hold +2.6 ps at FF), neighbour,
 clock and alignment reports at SS and FF; the floorplan and scan targets
 of both levels with spare flops and gates listed apart; the SLVT share,
 clock targets, scan shift test of all 20 chains and IR sum; the power
-goals, idle included (tile 0.486 mW against 0.53 mW, block @@BLOCK_IDLE@@
+goals, idle included (tile 0.486 mW against 0.53 mW, block 51.42 mW
 against 53.70 mW); the drop-in check; the spare report and the fault
 tests of the spare report, the spare scan rule and the fix stage. The
 bench takes closes that flush one record a cycle from one tile at one
@@ -61,7 +61,7 @@ the tile a record queue gate and the driver of a net on the track beside
 the clock root were rebuilt from spares and a hold miss of -26.8 ps at FF
 mended with three spares (SIGNOFF PASS `tlr_tile_fix`, 28 checks, frozen
 configuration, 20 nets rerouted); at the top an AXI slave gate was rebuilt
-from a spare and a hold miss mended with one spare (@@TOP_FIX@@).
+from a spare and a hold miss of -12.3 ps at FF mended with one spare (@@TOP_FIX@@).
 
 **Open.**
 
@@ -75,7 +75,7 @@ from a spare and a hold miss mended with one spare (@@TOP_FIX@@).
 | Tile, workload | 4.588 mW | 4.517 mW | at most 4.75 mW | r22; r26 sign-off power |
 | Block, workload | 134.99 mW | 133.57 mW | at most 140.0 mW | r22; r26 sign-off power |
 | Tile, idle | 0.525 mW | 0.486 mW | at most 0.53 mW | r22; r26 `make idle-power` |
-| Block, idle | 52.49 mW | @@BLOCK_IDLE@@ | at most 53.70 mW | r22; r26 `make idle-power` |
+| Block, idle | 52.49 mW | 51.42 mW | at most 53.70 mW | r22; r26 `make idle-power` |
 
 The goals are release 2.0's (design review, case S-3): 4.071 x 889/800 x
 1.05 = 4.75 mW a tile, and (121.74 - 12.0) x 889/800 x 1.05 + 12.0 =
@@ -129,8 +129,8 @@ section 3.
 | Function of release 1.2 | equal records, reads and ports | 12 of 12 bench runs equal, cycle for cycle; 184 gates, each enable high and low | 12 of 12 bench runs: records and reads equal on all, port traces cycle for cycle on the 5 runs in which release 1.2 never stalls (`prim_ready` rises earlier where release 1.2 waited for credits); 184 gates, each enable high and low | `make trace-compare`, `make gate-enables` (in `make ci`) |
 | Drop-in for release 1.2 | tile LEF, top outline and pins equal | 1,103 tile pins and 674 top lines equal | 1,103 tile pins and 674 top lines equal | `make dropin-check` |
 | Tile cells (estimate) | 24,000 | 13,709 synthesised at `PFIFO_DEPTH` 6; 17,582 placed | 13,442 synthesised; 18,229 placed, 495 of them spares | sign-off size |
-| Top's own cells (estimate) | 15,000 | 29,951 synthesised; 53,083 placed | 30,275 synthesised; 58,967 placed, 1,287 of them spares | sign-off size |
-| Spare cells (not in the estimates) | about 2% of each level's cells, LVT | none | tile 495 in 35 clusters, 57.4 um2 (2.8%); top 1,287 in 147 clusters, 111.1 um2 (2.4%); every cell within 9.6 um (tile) and 19.2 um (top) of a cluster | spare report |
+| Top's own cells (estimate) | 15,000 | 29,951 synthesised; 53,083 placed | 30,275 synthesised; 58,967 placed, 1,280 of them spares | sign-off size |
+| Spare cells (not in the estimates) | about 2% of each level's cells, LVT | none | tile 495 in 35 clusters, 57.4 um2 (2.8%); top 1,280 in 147 clusters, 110.0 um2 (2.4%); every cell within 9.6 um (tile) and 19.3 um (top) of a cluster | spare report |
 | Tile utilisation | 62% | 60.3% placed, 64.5% routed | 61.2% placed, 65.1% routed | floorplan check; sign-off placement |
 | Tile outline | about 1.2 wide to tall | 82.512 x 69.120 um (1.19), 5,703 um2 against at most 5,815 | as release 2.0 | sign-off goals |
 | Block outline | rectangle | 365.904 x 365.040 um, 133,570 um2 against at most 135,500; strip 49.68 um | as release 2.0 | sign-off goals |
@@ -145,7 +145,7 @@ section 3.
 | SLVT share | at most 28% | tile 20.22%, top 13.61% | tile 19.15%, top 13.10% | `make vt-final` |
 | IR drop | 3% per rail, both levels together; 2.4% top and 0.6% tile | VDD 1.83%, VSS 2.03% summed | VDD 1.79%, VSS 1.67% summed | sign-off ir, `make ir-sum` |
 | Power, workload at TT | tile at most 4.75 mW, block at most 140.0 mW (goals) | tile 4.588 mW; block 134.99 mW | tile 4.517 mW; block 133.57 mW | sign-off power and goals |
-| Power, idle at TT | tile at most 0.53 mW, block at most 53.70 mW (goals) | tile 0.525 mW; block 52.49 mW | tile 0.486 mW; block @@BLOCK_IDLE@@ | `make idle-power` |
+| Power, idle at TT | tile at most 0.53 mW, block at most 53.70 mW (goals) | tile 0.525 mW; block 52.49 mW | tile 0.486 mW; block 51.42 mW | `make idle-power` |
 | Span merge | 1 cycle | 1 cycle | as release 2.0 | RTL, specification 5.5 |
 | Column crossing | at most 5 cycles each way | 4 down, 4 up | as release 2.0 | RTL, specification 7.3 |
 | Neighbour setup and hold | met at SS and FF, per boundary | all 32 met | all 32 met | neighbour report, extracted |
