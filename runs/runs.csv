@@ -56,3 +56,7 @@ r24,2026-12-22,93478c1,tlr_tile,record,6,13709,3452.0,65,12.7,0,1.66,0,0,candida
 r24,2026-12-22,93478c1,tlr,record,6,29951,7946.6,76,11.6,0,7.5,0,0,candidate of release 2.1: SIGNOFF PASS 31 checks with --record; 135.32 mW; idle 53.45 mW; own reports clean up to the tile's idle goal; spare report PASS
 r25,2026-12-22,93478c1,tlr_tile,fix trial,6,13709,3452.0,65,6.6,0,2.32,0,0,tile trial: SIGNOFF PASS tlr_tile_fix 28 checks in the frozen configuration; 19 of 19 nets rerouted; 13 cells reconnected; 3 spare hold repairs
 r25,2026-12-22,93478c1,tlr,fix trial,6,29951,7946.6,76,11.6,0,1.93,0,0,top trial: SIGNOFF PASS tlr_fix 31 checks in the frozen configuration; 11 of 11 nets rerouted; 5 cells reconnected; 1 spare hold repair (+1.93 ps FF at sign-off)
+r26,2026-12-23,9d565c9,tlr_tile,idle trial,6,13442,3446.3,65,9.2,0,1.0,0,0,mended credit charge and idle tree (BUFx2; clusters 30 within 40 um; 50 ps leaf slew): idle 0.485 mW against 0.53; flow timing at finish
+r26,2026-12-23,ab3dec3,tlr_tile,record,6,13442,3458.5,65,4.9,0,1.0,0,0,release layouts: SIGNOFF PASS 28 checks with --record; 4.517 mW; idle 0.486 mW; tile hold list of 15 endpoints
+r26,2026-12-23,ab3dec3,tlr,record,6,30275,8285.4,77,24.6,0,8.5,0,0,release layouts: SIGNOFF PASS 31 checks with --record; 133.57 mW; idle 51.42 mW; flat setup +12.2 ps SS hold +2.6 ps FF; own reports all pass
+r26,2026-12-23,ab3dec3,tlr_tile,fix trial,6,13442,3458.5,65,4.7,0,0.2,0,0,tile trial: SIGNOFF PASS tlr_tile_fix 28 checks in the frozen configuration; 20 nets rerouted; 13 cells reconnected; 3 spare hold repairs
