@@ -800,10 +800,12 @@ The following change:
   placed utilisation, in power and in leakage. They never count toward
   the cell estimates of the statement of work.
 - The layouts are new: spares at both levels, the tile's hold recovery
-  stage (run r23), the top's placement at 62% per bin (commit 91e47ac)
-  and the top's list of flat hold cells (commit 7028426). The tile's
-  Liberty views, both levels' netlists, parasitics and GDS, and the heads
-  of the SDC views (section 9) follow them.
+  stage (run r23) and its list of sign-off hold endpoints (run r26,
+  section 4), the tile's tree above its clock gates (run r26, section 3),
+  the top's placement at 62% per bin (commit 91e47ac) and the top's list
+  of flat hold cells (commit 7028426) with its setup floor of 40 ps (run
+  r26, section 5). The tile's Liberty views, both levels' netlists, parasitics
+  and GDS, and the heads of the SDC views (section 9) follow them.
 - Each level's spare list joins the hand-off views.
 
 Every spare is an LVT cell, so the SLVT share can only fall. Its name
@@ -833,12 +835,12 @@ Level Clusters                   Cells  Flops, gates  Clock pins tied
                                                       low
 ===== ========================== ====== ============= ================
 tile  30 full, 5 gated           495    35, 5         40
-top   30 full, 6 gated,          1,287  36, 6         42
-      111 channel
+top   29 full, 6 gated,          1,280  35, 6         41
+      112 channel
 ===== ========================== ====== ============= ================
 
 The tile's 495 spares are 2.8% of release 2.0's 17,582 placed cells and
-take 57.4 um2, 1.1% of its core; the top's 1,287 spares take 111.1 um2
+take 57.4 um2, 1.1% of its core; the top's 1,280 spares take 110.0 um2
 (specification, section 12.2).
 
 Clusters are placed whole in one row after placement and fixed (``FIRM``),
@@ -847,12 +849,13 @@ its standard-cell area and gated clusters beside its control logic. In the
 tile these stand beside the merge, the record queue (two), the return and
 the FIFO's pointers. At the top they stand beside the AXI slave, the
 configuration, the input, the admission and the dispatch (two). A further
-cluster is added wherever a placed cell, or a point of a 5 um lattice over
-the rows, lies beyond the reach of every cluster. The reach is 10.5 um in
-the tile and 20 um at the top (specification, section 12.3). At the top
-the full and gated clusters stand in the strip. The 103 channel clusters
-stand in the channels and along the edges above it, and hold no flop,
-since the channels hold no datapath flop.
+cluster is added wherever a placed cell, or a point every 0.5 um along
+a row where a later cell may stand, lies beyond the reach of every
+cluster. The reach is 10.5 um in the tile and 20 um at the top
+(specification, section 12.3). At the top the full and gated clusters
+stand in the strip. The 112 channel clusters stand in the channels and
+along the edges above it, and hold no flop, since the channels hold no
+datapath flop.
 
 Every spare input is tied to its own cluster's tie cells: the inputs of
 ``NAND2x1``, ``AOI22x1`` and ``MAJx2`` to ``spare_<cluster>_hi``, and all
@@ -867,11 +870,11 @@ Spare flops are not, since a ``dont_touch`` flop stops the tree builder.
 The stages that remove cells without loads skip every ``spare_`` name
 instead (specification, section 12.4).
 
-Every spare flop and clock gate of both committed lists is named for
-``clk``. The top's list holds no ``dff_aclk`` or ``icg_aclk``, so a patch
-that names either function finds no spare on this base. A fix that needs a
-flop on ``aclk`` names ``dff_clk`` and joins its clock pin to an ``aclk``
-leaf.
+Every spare flop and clock gate of the tile's list is named for ``clk``.
+The top's list holds 33 ``dff_clk``, 2 ``dff_aclk`` (clusters c04 and
+c28), 5 ``icg_clk`` and 1 ``icg_aclk`` (c28). A fix that needs more flops
+on ``aclk`` than these names ``dff_clk|dff_aclk`` and joins the clock pin
+to an ``aclk`` leaf.
 
 The following table lists the hand-off views of release 2.1, as the
 manifest does. ``make handoff`` writes them to ``build/handoff`` and copies
@@ -923,8 +926,8 @@ outputs      the output pins, each ``open``
 inputs       the input pins and their tie nets
 ============ ==============================================================
 
-The committed manifest and spare lists come from the candidate layouts of
-commit 93478c1 (run r24), written by ``make handoff``.
+The committed manifest and spare lists come from the release layouts (run
+r26), written by ``make handoff`` at commit ab3dec3.
 
 16.2 Making a metal-only fix
 ----------------------------
@@ -1050,81 +1053,96 @@ the function needs that step added first.
 16.3 Worked case
 ----------------
 
-The trials keep the function. They ran on the candidate layouts of
-release 2.1 (commit 93478c1, run r24) by ``make tile-fix`` and ``make
-top-fix`` with the trials' patches, and were signed off by ``make
-tile-fix-signoff`` and ``make top-fix-signoff`` with
-``SIGNOFF_FLAGS=--record`` (run r25, section 0).
+The trials keep the function. They ran on the release layouts of release
+2.1 (run r26) by ``make tile-fix`` and ``make top-fix`` with the trials'
+patches, and were signed off by ``make tile-fix-signoff`` and ``make
+top-fix-signoff`` with ``SIGNOFF_FLAGS=--record``. The patches of the
+candidate layouts of commit 93478c1 (run r25) are kept in ``eco/r25`` and
+name those layouts' cells.
 
 The tile trial (``eco/trial_tile.patch``) makes three changes.
 
-1. The record queue's write pointer AND2 (``_21282_``) again as a spare
-   NAND2 and a spare inverter: the stage took those of cluster c21, 5.9
-   and 5.1 um from their nets.
-2. The OR2 ``_16178_`` again as a spare NOR2 and a spare inverter (cluster
-   c27). Its output ``_07997_`` runs on M4 on the track next to the clock
-   root net ``clknet_0_clk``, 0.096 um away, so the trial routes a net
-   again beside the clock trunk while the trunk's wiring is held.
-3. Two of the three hold cells on the feedthrough from ``rt_in[1]`` into
-   ``u_return.g_slot[0].payload[1]`` again as one faster spare BUFx2
-   (cluster c18), so that hold at FF fell to -37.36 ps and the stage's
-   hold repair had to act. It took three rounds, -37.36 ps, then
-   -24.20 ps, then met, and put a BUFx4 (c18), an HB1xp67 (c18) and an
-   HB1xp67 (c13) in series ahead of the D pin.
+1. The record queue's write pointer AND2 (``_20712_``) again as a spare
+   NAND2 and a spare inverter: the stage took those of cluster c22, 13.12
+   and 10.45 um from their nets.
+2. The AND2 ``remap3116`` again as a spare NAND2 and a spare inverter
+   (cluster c34). Its output ``_09748_`` runs on M4 on the track next to
+   the clock root net ``clknet_0_clk``, 0.096 um away with 0.111 um of
+   parallel run, so the trial routes a net again beside the clock trunk
+   while the trunk's wiring is held.
+3. The two hold cells (``hold5825``, an HB3, and ``hold5826``, an HB2) on
+   the feedthrough from ``rt_in[1]`` into ``u_return.g_slot[0].payload[1]``
+   again as one faster spare BUFx2 (cluster c18), so that hold at FF fell
+   to -26.76 ps and the stage's hold repair had to act. It took three
+   rounds, -26.76 ps, then -13.14 ps, then +0.62 ps (under the 2 ps
+   margin), then met, and put the BUFx2, BUFx4 and HB1xp67 of cluster c17
+   in series ahead of the D pin.
 
 The top trial (``eco/trial_top.patch``) makes the AXI slave's OAI22 of
-shadow height bit 0 (``_41986_``) again as the OAI22 of cluster c141, and
-takes out the HB4 hold cell ahead of ``u_axi.write_data[17]`` (``aclk``),
-so that hold at FF fell to -20.12 ps; the repair mended it in one round
-with the HB1xp67 of cluster c08.
+shadow height bit 0 (``_42378_``) again as the OAI22 of cluster c28,
+19.98 um from its five nets. It takes out the HB4 hold cell ``hold21969``
+ahead of ``u_axi.write_data[17]`` (``aclk``) and joins the HB1 after it to
+the gate before it, so that hold at FF fell to -12.25 ps. The repair
+mended it in one round with the BUFx2 of cluster c10.
+
+The following table gives both trials' figures. Slacks are in ps and power
+in mW, from the sign-off runs of base and fix.
 
 ============================================ ============== ==============
 Figure                                       Tile trial     Top trial
 ============================================ ============== ==============
-cells reconnected                            13             5
-nets rerouted                                19             11
+cells reconnected                            13             6
+nets rerouted                                20             11
 layers of the rerouted nets                  M1 to M6       M1 to M7
 hold repair rounds, spares taken             3, 3           1, 1
-sign-off in the frozen configuration         SIGNOFF PASS   SIGNOFF PASS
-frozen check, goals                          5 of 5, 3 of 3 5 of 5, 8 of 8
-``nets_rerouted``, at most                   19, 19         11, 11
-setup at SS, base / fix                      +12.7 / +6.6   +11.6 / +11.6
-hold at FF, base / fix                       +1.66 / +2.32  +7.5 / +1.9
-power, base / fix                            4.656 / 4.656  135.32 / 135.32
+sign-off in the frozen configuration         SIGNOFF PASS   @@TOP_FIX_SO@@
+frozen check, goals                          5 of 5, 3 of 3 @@TOP_FIX_SO@@
+``nets_rerouted``, at most                   20, 20         @@TOP_FIX_SO@@
+setup at SS, base / fix                      +4.9 / +4.7    @@TOP_FIX_SO@@
+hold at FF, base / fix                       +1.0 / +0.2    @@TOP_FIX_SO@@
+power, base / fix                            4.517 / 4.517  @@TOP_FIX_SO@@
 ============================================ ============== ==============
 
-Slacks are in ps and power in mW, from the sign-off runs of base and fix.
-The tile fix's setup fell on the repaired endpoint, whose three spares
-added wire as well as delay; on the flow's timing the endpoints that the
-patch did not reach moved by at most 1.80 ps of setup at SS (tile alone),
-and flat at the top the worst setup at SS and hold at FF stayed at
-+9.52 and +7.69 ps in the flow's view. The top fix left the flat worst
-setup and hold unchanged in the flow's view.
+The tile fix's worst setup and hold at sign-off lie on ``dn_in`` port
+paths that the patch does not reach (``dn_in[389]`` and ``dn_in[298]``),
+as the base's do. The fix's sign-off counted their budgets from other
+reference registers than the base's, at FF from one whose clock arrives
+0.8 ps earlier. In the
+flow's timing the repaired endpoint ended with +16.29 ps of hold at FF
+and +11.76 ps of setup at SS (base +8.89 and +31.67 ps). Flat at the top
+the tile fix moved the flow's worst setup at SS from +7.35 to +7.32 ps
+and its worst hold at FF from +3.05 to +2.59 ps. The top fix left the
+flat worst setup at SS and hold at FF unchanged in the flow's view.
 
 16.4 Margins at the base
 ------------------------
 
 A fix works inside the slack that the base leaves. Setup is not repaired
 by the stage, and hold is repaired only with spares. The following table
-gives the margins of the candidate layouts of release 2.1 (run r24).
+gives the margins of the release layouts of release 2.1, from the record
+run (run r26).
 
 ===== ========================== ====================== =====================
 Level Figure                     Slack                  Source
 ===== ========================== ====================== =====================
-tile  setup, SS                  +12.7 ps               tile sign-off
-tile  hold, FF                   +1.7 ps                tile sign-off
-top   setup, SS                  +11.6 ps               top sign-off
-top   hold, FF                   +7.5 ps                top sign-off
-flat  setup, SS                  +15.3 ps               flat timing report
-flat  hold, FF                   +7.6 ps                flat timing report
+tile  setup, SS                  +4.9 ps                tile sign-off
+tile  hold, FF                   +1.0 ps                tile sign-off
+top   setup, SS                  +24.6 ps               top sign-off
+top   hold, FF                   +8.5 ps                top sign-off
+flat  setup, SS                  +12.2 ps               flat timing report
+flat  hold, FF                   +2.6 ps                flat timing report
 ===== ========================== ====================== =====================
 
-The tile's worst setup paths are its ``dn_in`` inputs, and the top's is a
-scan input into an endpoint that the flat hold list pads. A tile fix that
-adds delay on a ``dn_in`` path, or a hold repair on a port path, takes
-from these margins; the trial's hold repair took 6.1 ps of the tile's
-setup at the repaired endpoint. The stage's hold repair needs 35 ps of
-setup at SS at an endpoint before it adds a spare.
+The tile's worst setup paths are its ``dn_in`` inputs (``dn_in[389]``),
+which carry the hold cells of the tile's sign-off hold list. The top's
+worst setup path is a primitive input (``prim_data[47]``), and the least
+flat hold at FF is on another (``prim_data[114]``). A tile fix that adds
+delay on a ``dn_in`` path, or a hold repair on a port path, takes from
+these margins. In the tile trial the repaired endpoint ended with
++11.76 ps of setup at SS in the flow's timing, against +31.67 ps in the
+base, whose two hold cells the trial's buffer and three repair spares
+replaced. The stage's hold repair needs 35 ps of setup at SS at an endpoint
+before it adds a spare.
 
 16.5 Which clock report binds
 -----------------------------
@@ -1212,43 +1230,44 @@ statement of work.
 16.6 Figures of release 2.1
 ---------------------------
 
-The following table gives the figures of release 2.1's candidate layouts
-(commit 93478c1, run r24; the trials from run r25) beside release 2.0's,
-which come from section 15.3 and section 15.2 (run r22). The verdicts of
-release 2.1 are with ``--record``; no release run has passed.
+The following table gives the figures of release 2.1's release layouts
+(run r26: the record run, ``make signoff SIGNOFF_FLAGS=--record``, and the
+trials on its layouts) beside release 2.0's, which come from section 15.3
+and section 15.2 (run r22). The verdicts of release 2.1 in this table are
+those of the record run, with ``--record``.
 
 =================================== ========================= ================================ ====================
 Figure                              Release 2.0               Release 2.1                      Run
 =================================== ========================= ================================ ====================
-tile clk pin arrival, SS            276.1 ps at most          252.0 ps at most                 clock report, SS
-tile clk pin spread, SS / FF        15.2 / 11.9 ps            22.8 / 19.8 ps                   clock report
-insertion inside a tile, SS / FF    167.5 / 97.6 ps           186.8 / 110.2 ps                 clock report
-insertion to any register, SS / FF  468.1 / 297.6 ps          473.1 / 290.3 ps                 clock report
-skew over both levels, SS / FF      61.4 / 43.4 ps            74.8 / 45.4 ps                    clock report
-top's setup (SS) / hold (FF) slack  +21.8 / +4.1 ps           +11.6 / +7.5 ps                  top sign-off
-tile's setup (SS) / hold (FF) slack +2.2 / +3.5 ps            +12.7 / +1.7 ps                  tile sign-off
-flat setup (SS) / hold (FF)         +19.8 / +4.1 ps           +15.3 / +7.6 ps                  flat timing report
-tile-to-tile hold at FF, least      89.5 ps                   71.0 ps                          neighbour report
-tile power, workload at TT          4.588 mW                  4.656 mW                         tile sign-off
-block power, workload at TT         134.99 mW                 135.32 mW                        top sign-off
-tile power, idle                    0.525 mW                  0.620 mW, missed                 ``make idle-power``
-block power, idle                   52.49 mW                  53.45 mW                         ``make idle-power``
-IR drop, top, VDD / VSS             1.52% / 1.73%             2.04% / 1.87%                    top sign-off
-IR drop, tile, VDD / VSS            0.31% / 0.30%             0.24% / 0.24%                    tile sign-off
-IR drop summed, VDD / VSS           1.83% / 2.03%             2.28% / 2.11%                    ``make ir-sum``
-SLVT share, tile / top              20.22% / 13.61%           18.58% / 13.60%                  ``make vt-final``
-spare cells, tile / top             none                      495 / 1,287                      spare lists
+tile clk pin arrival, SS            276.1 ps at most          244.8 ps at most                 clock report, SS
+tile clk pin spread, SS / FF        15.2 / 11.9 ps            20.4 / 13.7 ps                   clock report
+insertion inside a tile, SS / FF    167.5 / 97.6 ps           169.7 / 101.7 ps                 clock report
+insertion to any register, SS / FF  468.1 / 297.6 ps          436.0 / 280.5 ps                 clock report
+skew over both levels, SS / FF      61.4 / 43.4 ps            66.1 / 45.8 ps                   clock report
+top's setup (SS) / hold (FF) slack  +21.8 / +4.1 ps           +24.6 / +8.5 ps                  top sign-off
+tile's setup (SS) / hold (FF) slack +2.2 / +3.5 ps            +4.9 / +1.0 ps                   tile sign-off
+flat setup (SS) / hold (FF)         +19.8 / +4.1 ps           +12.2 / +2.6 ps                  flat timing report
+tile-to-tile hold at FF, least      89.5 ps                   82.5 ps                          neighbour report
+tile power, workload at TT          4.588 mW                  4.517 mW                         tile sign-off
+block power, workload at TT         134.99 mW                 133.57 mW                        top sign-off
+tile power, idle                    0.525 mW                  0.486 mW                         ``make idle-power``
+block power, idle                   52.49 mW                  51.42 mW                         ``make idle-power``
+IR drop, top, VDD / VSS             1.52% / 1.73%             1.54% / 1.45%                    top sign-off
+IR drop, tile, VDD / VSS            0.31% / 0.30%             0.25% / 0.22%                    tile sign-off
+IR drop summed, VDD / VSS           1.83% / 2.03%             1.79% / 1.67%                    ``make ir-sum``
+SLVT share, tile / top              20.22% / 13.61%           19.15% / 13.10%                  ``make vt-final``
+spare cells, tile / top             none                      495 / 1,280                      spare lists
 spare report                        none                      PASS at both levels              ``make spare-report``
 column chain lengths                5,808 to 5,812 flops      as release 2.0                   scan shift test
 top chain lengths                   3,255, 3,256, 3,256, 324  as release 2.0                   scan shift test
 drop-in check                       1,103 tile pins and 674   passed, as release 2.0           ``make dropin-check``
                                     top lines equal
 fix trial, tile                     none                      SIGNOFF PASS, frozen             ``make trial-tile``
-fix trial, top                      none                      SIGNOFF PASS                     ``make trial-top``
+fix trial, top                      none                      @@TOP_FIX_SO@@                   ``make trial-top``
 verdicts                            SIGNOFF PASS at both      SIGNOFF PASS at both             sign-off of both
                                     levels with ``--release`` levels, with ``--record``        levels
 view sizes and checksums            ``handoff/manifest.txt``  ``handoff/manifest.txt``         ``make handoff``
-                                    of commit bc79f7b         of commit 5f7e745
+                                    of commit bc79f7b         of commit ab3dec3
 =================================== ========================= ================================ ====================
 
 16.7 Building release 2.1 and earlier releases
@@ -1266,8 +1285,8 @@ Release Commit                  Notes
                                 its routed top (section 12.4)
 1.2     0870da6                 section 13.4
 2.0     bc79f7b                 section 15.4, release run r22
-2.1     not released            candidate layouts of commit 93478c1 (run
-                                r24); the tile's idle goal is missed
+2.1     @@REL21@@               release layouts built from the sources
+                                of commit ab3dec3 (run r26)
 ======= ======================= =========================================
 
 On release 2.1's commit, ``make signoff SIGNOFF_FLAGS=--release`` builds
@@ -1275,8 +1294,9 @@ both levels from the RTL to GDS and the hand-off views, the spare lists
 included. It runs the sign-off command at the tile and then at the top,
 and then the project's own reports, the floorplan and scan checks, the Vt
 share, the clock targets, the scan shift test, the IR sum, the power
-tables, the idle power, the drop-in check and the spare report. It does
-not make the fix trials. ``make trial-tile`` and ``make trial-top`` run
+tables, the idle power, the drop-in check, the spare report and the
+fault tests of the spare report, the spare scan rule and the fix stage.
+It does not make the fix trials. ``make trial-tile`` and ``make trial-top`` run
 them on the base that it built, each with its sign-off in its frozen
 configuration (``SIGNOFF_FLAGS`` passes on). The views and manifests of
 releases 1.0 to 1.2 stay in ``handoff/release-1.0``,

@@ -1358,9 +1358,11 @@ the checks that they add and the run or commit that gave each figure.
 The first layouts with spares are those of commit 3e1bdae. The spare plan
 changed after them (commit 249a00b: 32 clusters of 453 cells in the tile,
 1,217 cells at the top), and the tile gained its hold recovery stage
-(commit a5074d8). Figures of 3e1bdae's layouts are named as such. Figures
-of the release layouts come from the release run of release 2.1, which
-has not run yet, and stand as markers until then.
+(commit a5074d8). Figures of 3e1bdae's layouts are named as such. The
+release layouts of release 2.1 are built from the sources of commit
+ab3dec3 (run r26). Their figures come from the record run of run r26
+(``make signoff SIGNOFF_FLAGS=--record``), and the trials' figures from
+the trials that ran on those layouts after it.
 
 11.1 Spare name rule and the floorplan and scan targets check
 -------------------------------------------------------------
@@ -1418,18 +1420,20 @@ spare on a clock with its output open still fails. The top's sign-off holds
 that case as the planted fault ``clocked_spare`` (``spare_c00_dff_clk``
 joined to a ``clk`` leaf, output open), and its faults check requires the
 clock report to fail on it with "spare flops on a clock tree" (``make
-clocks``); the faults check alone (``signoff run signoff/tlr.toml --only faults``)
-passed 8 of 8 on the layouts of commit ed99694.
+clocks``). In the record run of the release layouts (run r26) the top's
+faults check passed 8 of 8, and the clock report passed at SS and FF with
+595 spare flops outside the trees, their clock pins tied low (35 in each
+tile and 35 in the top).
 
-On the candidate layouts of release 2.1 (commit 93478c1, run r24) ``make
-tile-check`` passed with 5,809 of 5,809 scan flops in the tile's four
-chains and 35 spare flops and 5 spare clock gates outside them, inputs
-tied low and outputs open; ``make top-check`` passed with 10,091 of
-10,091 top scan flops in chains 16 to 19 and 36 spare flops and 6 spare
-clock gates outside them. ``make scan-spare-fault`` on the same tile took
-``spare_c00_dff_clk``'s SE off its tie: the check passed on the unchanged
-copy and failed on the faulty one with "spare_c00_dff_clk SE not tied low"
-(``runs/excerpts/r24/faults_and_idle.txt``).
+On the release layouts (run r26) ``make tile-check`` passed with 5,809 of
+5,809 scan flops in the tile's four chains (1,452, 1,452, 1,452 and 1,453
+flops) and 35 spare flops and 5 spare clock gates outside them, inputs
+tied low and outputs open. ``make top-check`` passed with 10,091 of 10,091
+top scan flops in chains 16 to 19 and 35 spare flops and 6 spare clock
+gates outside them. ``make scan-spare-fault`` on the release tile took
+``spare_c00_dff_clk``'s SE off its tie. The check passed on the unchanged
+copy and failed on the faulty one with "spare_c00_dff_clk SE not tied
+low".
 
 11.2 Scan shift test
 --------------------
@@ -1448,11 +1452,14 @@ inputs and clock pins tied low, so the test does not judge their ties.
 On 3e1bdae's routed layouts ``make scan-test`` passed, with 103,035 flops
 on the 20 chains at release 2.0's lengths, and left out 35 spare flops in
 each tile and 46 in the top. Both planted faults still failed with ``FAIL
-chain`` (commit cebc25f). On the candidate layouts (run r24) ``make
-scan-test`` gave SCAN PASS: 20 chains at release 2.0's lengths, 103,035
-flops on the chains and in the netlists, 35 spare flops in the tile and
-36 in the top left out, 12,232 shift cycles
-(``runs/excerpts/r24/scan_test.txt``).
+chain`` (commit cebc25f).
+
+On the release layouts (run r26) ``make scan-test`` gave SCAN PASS: 20
+chains at release 2.0's lengths, 103,035 flops on the chains and in the
+netlists, 35 spare flops in the tile and 35 in the top left out, and
+12,232 shift cycles at 10 ns. The top's faults check in the same run
+plants both link faults of section 6.3 in those netlists and passed, so
+the test failed on each.
 
 11.3 Equivalence with spares
 ----------------------------
@@ -1512,18 +1519,25 @@ moved by one site and its spare flop's clock pin is joined to ``clk``. The
 target passes only when the report passes on the unchanged copy and fails
 on the faulty one naming each of the three faults.
 
-On the candidate layouts (run r24) ``make spare-report`` gave SPARES
-PASS at both levels: the tile 35 clusters, 495 spares (57.4 um2), all
-free, the farthest core cell 9.6 um from a cluster against the reach of
-10.5 um; the top 147 clusters, 1,287 spares (111.1 um2), all free, the
-farthest core cell 19.2 um against 20 um. On the two earlier layouts with
-spares it had failed the tile's reach (10.5 um, run r24, section 2.4).
-``make spare-report-fault`` passed on the unchanged copy and caught all
-three faults: ``spare_c07_nand2`` missing, ``spare_c07_inv2`` moved one
-site and ``spare_c07_dff_clk`` clocked
-(``runs/excerpts/r24/faults_and_idle.txt``). Each level's sign-off also compares the committed spare
-list of the hand-off with the one built from the routed level. That
-comparison is the sign-off's check.
+The following table gives the report on the release layouts (run r26).
+It passed at both levels with every spare free.
+
+===== ======== ====== ========== ========================= ================
+Level Clusters Spares Spare area Share of other core cells Farthest core
+                                                           cell, reach
+===== ======== ====== ========== ========================= ================
+tile  35       495    57.4 um2   2.79% of 17,734           9.6 um, 10.5 um
+top   147      1,280  110.0 um2  2.25% of 56,847           19.3 um, 20 um
+===== ======== ====== ========== ========================= ================
+
+The report failed the tile's reach on two earlier layouts with spares
+(run r24, section 2.4). On the release tile ``make spare-report-fault``
+passed on the unchanged copy and caught all three faults:
+``spare_c07_nand2`` missing, ``spare_c07_inv2`` moved one site and
+``spare_c07_dff_clk`` clocked (run r26). Each level's sign-off also
+compares the committed spare list of the hand-off with the one built from
+the routed level. That comparison is the sign-off's check, and it passed
+at both levels in the record run of run r26.
 
 11.5 Fix stage and its trial
 ----------------------------
@@ -1566,61 +1580,76 @@ endpoints that the patch does not reach. ``make tile-fix-compare`` and
 slack.
 
 ``make trial-tile`` and ``make trial-top`` run the stage with a trial patch
-that keeps the function, then the sign-off of the fix. The tile trial ran
-on commit a5074d8's base (run r25, section 0, commits 73123ec and
-a3bdbf9). The following table gives its figures.
+that keeps the function, then the sign-off of the fix. On the release
+layouts (run r26) both trials ran with ``eco/trial_tile.patch`` and
+``eco/trial_top.patch``, which name those layouts' cells. The following
+table gives their figures. The worst slacks and changes are the stage's
+record, on the flow's own extraction, and the last row is the sign-off in
+the frozen configuration.
 
-==================================== =========================================
-Figure                               Tile trial on a5074d8's base
-==================================== =========================================
-change                               the record queue's write pointer AND2
-                                     made again as a spare NAND2 and INV2,
-                                     and two hold cells of an ``rt_in``
-                                     feedthrough as one spare BUFx2
-hold repair from spares              three rounds at FF: -25.82, -14.27 and
-                                     -2.22 ps, then met (HB1xp67, BUFx4 and
-                                     BUFx2 in series)
-cells reconnected, gates retired     10, 3
-nets rerouted, layers                14, M1 to M6 and V1 to V5
-tile alone, worst slack              SS setup 12.14 to 11.73 ps, FF hold
-                                     2.14 to 2.50 ps
-tile alone, untouched endpoints      largest change -2.35 ps (SS setup) and
-                                     -2.68 ps (SS hold), both ports
-flat at the top, worst hold          FF -0.19 to -0.29 ps, SS -8.05 to -7.00
-                                     ps, TT -3.72 to -4.04 ps, misses of the
-                                     base top
-flat at the top, untouched endpoints not recorded on this base
-sign-off, frozen configuration       SIGNOFF PASS ``tlr_tile_fix``, 28
-                                     checks, frozen and goals among them
-                                     (``nets_rerouted`` at most 14), setup
-                                     +18.27 ps, hold +1.584 ps at FF
-==================================== =========================================
+==================================== ================================ ================================
+Figure                               Tile trial                       Top trial
+==================================== ================================ ================================
+change                               the record queue's write pointer the AXI slave's OAI22 of shadow
+                                     AND2 ``_20712_`` made again as a height bit 0 (``_42378_``) made
+                                     spare NAND2 and INVx2 (cluster   again as a spare OAI22 (c28),
+                                     c22), the AND2 ``remap3116`` as  the HB4 hold cell ahead of
+                                     a spare NAND2 and INVx2 (c34),   ``u_axi.write_data[17]`` retired
+                                     and the two hold cells of the    and the HB1 after it joined to
+                                     ``rt_in[1]`` feedthrough as one  the gate before it
+                                     spare BUFx2 (c18)
+hold repair from spares              three rounds at FF: -26.76,      one round at FF: -12.25 ps, then
+                                     -13.14 and +0.62 ps, then met    met (BUFx2 of c10)
+                                     (BUFx2, BUFx4 and HB1xp67 of c17
+                                     in series)
+cells reconnected, gates retired     13, 4                            6, 2
+nets rerouted, layers                20, M1 to M6 and V1 to V5        11, M1 to M7 and V1 to V6
+tile alone, worst slack              SS setup 1.85 to 2.07 ps, FF     not timed, since a top fix is
+                                     hold 1.71 to 1.65 ps             timed flat
+tile alone, untouched endpoints      largest change -1.98 ps on       not timed
+                                     registers (SS setup) and
+                                     -14.94 ps on ports (SS,
+                                     ``scan_out[1]``)
+flat at the top, worst slack         SS setup 7.35 to 7.32 ps, FF     SS setup 7.35 ps and FF hold
+                                     hold 3.05 to 2.59 ps             3.05 ps in both
+flat at the top, untouched endpoints largest change -8.94 ps on       largest change -1.38 ps on
+                                     registers and +25.46 ps on       registers and -1.71 ps on ports
+                                     ports (both SS setup)            (both SS setup)
+sign-off, frozen configuration       SIGNOFF PASS ``tlr_tile_fix``,   @@TOP_FIX_SO@@
+                                     28 checks, frozen 5 of 5 and
+                                     goals 3 of 3 (``nets_rerouted``
+                                     20 of at most 20); setup +4.7 ps
+                                     at SS, hold +0.2 ps at FF,
+                                     4.517 mW
+==================================== ================================ ================================
 
-The top trial makes the AXI slave's OAI22 of shadow height bit 0 again as a
-spare OAI22. On 3e1bdae's base it rerouted 7 nets on M1 to M5 and V1 to
-V4, the frozen check counted 7 of 7, and the other 65,441 nets kept their
-DEF entries (run r25, sections 1 and 2). Only the frozen check of that
-fix is recorded, not its whole sign-off. Its patch names 3e1bdae's cells,
-so it was not run on that base. On the candidate layouts of release
-2.1 both trials ran again (run r25, section 0): the tile trial, with a net
-beside the clock root and a hold repair of three spares, passed its
-sign-off in the frozen configuration with 19 of at most 19 nets rerouted;
-the top trial, with a hold repair of one spare, passed its sign-off in the frozen
-configuration with 11 of at most 11 nets rerouted; the repaired
-endpoint held +1.93 ps of hold at FF at sign-off.
+In the tile trial ``_09748_``, the output of ``remap3116``, runs on M4 on
+the track next to the clock root net ``clknet_0_clk`` (0.096 um apart,
+0.111 um of parallel run). It was routed again while the root's wiring
+was held, and the frozen check counted no net beyond the patch's 20. The
+repaired endpoint ``u_return.g_slot[0].payload[1]`` ended with +16.29 ps
+of hold at FF and +11.76 ps of setup at SS in the flow's timing (base
++8.89 and +31.67 ps). The tile fix's worst hold at sign-off, +0.2 ps at
+FF, lies on ``dn_in[298]``, which the patch does not reach and which also
+held the base's worst hold (+1.0 ps). The fix's sign-off counted that
+port's budget from another reference register, whose clock arrives 0.8 ps
+earlier.
+
+Earlier trials ran on commit 3e1bdae's layouts, on commit a5074d8's tile
+and on the candidate layouts of commit 93478c1 (run r25). Their patches
+name those layouts' cells. The candidate layouts' patches are kept in
+``eco/r25`` and run on those layouts alone.
 
 11.6 What is not covered
 ------------------------
 
 The following weaknesses stand.
 
-* No release run has passed; the figures of this section come from the
-  candidate layouts (run r24) and the trials on them (run r25).
-* Idle power with spares misses the tile's goal on the candidate layouts:
-  0.620 mW against 0.53 mW; the block's is 53.45 mW against 53.70 mW
-  (run r24, section 2.5).
-  The fix configurations hold the workload power goal and not the idle
+* The fix configurations hold the workload power goal and not the idle
   goals, so a fix that clocks a spare flop or gate is not held to them.
+  The release layouts meet both idle goals: the tile 0.486 mW against
+  0.53 mW and the block 51.42 mW against 53.70 mW (``make idle-power``,
+  run r26).
 * Each fault test plants its faults in the tile alone. The floorplan and
   scan targets check was seen to fail on an untied SE only. Its checks of
   D, SI and CLK, of an output that is not open and of the clock gates'
@@ -1638,13 +1667,13 @@ The following weaknesses stand.
   plants no scan fault, and the top's fix configuration tests the base's
   tile netlist.
 * Of the fix stage's own stops, only the setup stop has a planted-fault
-  test (``make fix-fault``). The stage also stops on a filler gap, a wiring
-  fault, a design rule violation and a changed net that the router leaves
-  without wiring, and these stops have no planted-fault test. The
-  sign-off's routing and DRC checks judge the fixed layout again.
-* The trials qualify the stage on one small patch a level. The tile
-  trial's net beside the clock trunk was measured on 3e1bdae's base (run
-  r25, section 1) and not on the current one.
+  test (``make fix-fault``, which on the release tile stopped the stage
+  on -75.13 ps of setup at SS at ``u_return.dn_payload[344]``, run r26).
+  The stage also stops on a filler gap, a wiring fault, a design rule
+  violation and a changed net that the router leaves without wiring, and
+  these stops have no planted-fault test. The sign-off's routing and DRC
+  checks judge the fixed layout again.
+* The trials qualify the stage on one small patch a level.
 
 12. Record credits (release 2.1)
 ================================
