@@ -1107,12 +1107,12 @@ The tile fix's worst setup and hold at sign-off lie on ``dn_in`` port
 paths that the patch does not reach (``dn_in[389]`` and ``dn_in[298]``),
 as the base's do. The fix's sign-off counted their budgets from other
 reference registers than the base's, at FF from one whose clock arrives
-0.8 ps earlier. In the
-flow's timing the repaired endpoint ended with +16.29 ps of hold at FF
-and +11.76 ps of setup at SS (base +8.89 and +31.67 ps). Flat at the top
-the tile fix moved the flow's worst setup at SS from +7.35 to +7.32 ps
-and its worst hold at FF from +3.05 to +2.59 ps. The top fix left the
-flat worst setup at SS and hold at FF unchanged in the flow's view.
+0.8 ps earlier. In the flow's timing the repaired endpoint ended with
++16.29 ps of hold at FF and +11.76 ps of setup at SS (base +8.89 and
++31.67 ps). Flat at the top the tile fix moved the flow's worst setup at
+SS from +7.35 to +7.32 ps and its worst hold at FF from +3.05 to +2.59 ps.
+The top fix left the flat worst setup at SS and hold at FF unchanged in
+the flow's view.
 
 16.4 Margins at the base
 ------------------------
