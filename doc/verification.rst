@@ -619,8 +619,8 @@ Chains                             Flops                       Planned Measured
 
 All 103,035 chain flops lie on the 20 chains: 5,809 in each tile and
 10,091 in the top; spare flops (release 2.1) stand outside them. The table
-gives release 2.0's lengths (run r22), which release 2.1's candidate
-layouts keep (run r24). Release 1.0's top chains held 3,244, 3,244 and
+gives release 2.0's lengths (run r22), which release 2.1's layouts keep
+(run r26). Release 1.0's top chains held 3,244, 3,244 and
 3,245 ``clk`` flops, 103,001 in all. The run shifts 12,232 cycles and takes 18 s, 15 s of it in
 simulation. The netlists that the sign-off command writes from
 the same layouts pass as well.
