@@ -226,3 +226,17 @@ extraction.
   with one BUFx2 of cluster c10.
 * Cells reconnected: 6. Nets rerouted: 11, on M1 to M7 and V1 to V6.
 * Sign-off in the frozen configuration with ``--record``: @@TOP_FIX_SO@@
+
+8. Release run
+==============
+
+@@RELEASE_RUN@@
+
+9. Continuous integration
+=========================
+
+``HOME=<empty folder> bash .ci/run`` on a fresh clone of commit dd99413,
+with an empty build folder: 10 passed, 0 failed, 0 listed misses, 1,322 s
+(``runs/excerpts/r26/ci_dry_run.txt``); the tile proof of the placed tile
+with its spares EQUIVALENT, and the trace comparison 12 of 12 runs. The
+release run ran beside it, so its time is not the machine's alone.
