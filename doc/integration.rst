@@ -1285,7 +1285,7 @@ Release Commit                  Notes
                                 its routed top (section 12.4)
 1.2     0870da6                 section 13.4
 2.0     bc79f7b                 section 15.4, release run r22
-2.1     @@REL21@@               release layouts built from the sources
+2.1     dd99413                 release layouts built from the sources
                                 of commit ab3dec3 (run r26)
 ======= ======================= =========================================
 

@@ -230,7 +230,34 @@ extraction.
 8. Release run
 ==============
 
-@@RELEASE_RUN@@
+``make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=12`` ran on a clean
+clone of commit dd99413, with an empty build folder, beside
+the top trial's sign-off and the CI run. It built both levels from the
+RTL with 8 layout threads; the layouts equal the record run's, since every
+figure came out the same (tile setup +4.857 ps, hold +1.032 ps, 4.5165 mW;
+top setup +24.593 ps, hold +8.471 ps, 133.57 mW).
+
+================================ ==============================================
+Check                            Result
+================================ ==============================================
+``signoff run`` tile, --release  SIGNOFF PASS ``tlr_tile``, 29 checks (rebuilt
+                                 5 of 5: committed views equal the built ones;
+                                 record 19 of 19)
+``signoff run`` top, --release   SIGNOFF PASS ``tlr``, 32 checks (rebuilt 3 of
+                                 3, record 24 of 24)
+own reports                      7 passed, 0 failed (flat timing, neighbour,
+                                 clock and alignment reports)
+floorplan and scan targets       PASS at both levels
+SLVT share                       tile 19.15%, top 13.10%
+clock targets                    PASS
+scan shift test                  SCAN PASS, 20 chains
+IR sum                           VDD 1.79%, VSS 1.67%
+idle power                       tile 0.486 mW, block 51.42 mW
+drop-in, spares, fault tests     DROPIN PASS; SPARES PASS at both levels; the
+                                 spare report, spare scan rule and fix stage
+                                 fault tests each failed as they must
+                                 (``runs/excerpts/r26/release``)
+================================ ==============================================
 
 9. Continuous integration
 =========================

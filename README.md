@@ -36,7 +36,7 @@ metal-only fix stage with its sign-off configurations in the frozen form
 and its trials (runs r25 and r26); the spare report and the spare lists of
 the hand-off.
 
-Release 2.1 is @@REL_STATE@@. Its figures come from run r26: `make
+Release 2.1 is released at commit dd99413. Its figures come from run r26: `make
 signoff SIGNOFF_FLAGS=--record` on the release layouts (the sources of
 commit dd99413, whose layouts are those of commit ab3dec3; later commits
 change only documents, records, report excerpts and pictures), then
@@ -65,7 +65,7 @@ from a spare and a hold miss of -12.3 ps at FF mended with one spare (@@TOP_FIX@
 
 **Open.**
 
-1. @@OPEN1@@
+1. No target or goal is missed, nothing is pending, and no test fails.
 2. The weaknesses known are listed in the release notes, section 1.6.
 
 ### 1.1 Power
@@ -152,7 +152,7 @@ section 3.
 | Flat timing across the hierarchy | met | setup +19.8 ps (SS), hold +4.1 ps (FF) | setup +12.2 ps (SS), hold +2.6 ps (FF) | flat timing report, extracted |
 | Scan chains | every chain shifts | 20 chains, lengths as planned (column chains 5,808 to 5,812 flops, top chains 3,255, 3,256, 3,256 and 324) | as release 2.0; spare flops outside the chains (35 a tile, 35 at the top) | `make scan-test` |
 | Metal-only fix, trial | sign-off in the frozen configuration at each level | none | tile SIGNOFF PASS `tlr_tile_fix`, 20 of at most 20 nets rerouted; top @@TOP_FIX_ROW@@ | run r25 |
-| Sign-off | SIGNOFF PASS at every level | tile SIGNOFF PASS, 29 checks; top SIGNOFF PASS, 32 checks; both with `--release` | tile SIGNOFF PASS, 28 checks; top SIGNOFF PASS, 31 checks; with `--record`, @@RELEASE_ROW@@ | release run |
+| Sign-off | SIGNOFF PASS at every level | tile SIGNOFF PASS, 29 checks; top SIGNOFF PASS, 32 checks; both with `--release` | tile SIGNOFF PASS, 28 checks; top SIGNOFF PASS, 31 checks; with `--record`, then tile SIGNOFF PASS, 29 checks, and top SIGNOFF PASS, 32 checks, with `--release` | release run |
 
 ## 3. Design decisions
 
