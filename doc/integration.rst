@@ -1095,12 +1095,12 @@ cells reconnected                            13             6
 nets rerouted                                20             11
 layers of the rerouted nets                  M1 to M6       M1 to M7
 hold repair rounds, spares taken             3, 3           1, 1
-sign-off in the frozen configuration         SIGNOFF PASS   @@TOP_FIX_SO@@
-frozen check, goals                          5 of 5, 3 of 3 @@TOP_FIX_SO@@
-``nets_rerouted``, at most                   20, 20         @@TOP_FIX_SO@@
-setup at SS, base / fix                      +4.9 / +4.7    @@TOP_FIX_SO@@
-hold at FF, base / fix                       +1.0 / +0.2    @@TOP_FIX_SO@@
-power, base / fix                            4.517 / 4.517  @@TOP_FIX_SO@@
+sign-off in the frozen configuration         SIGNOFF PASS   SIGNOFF PASS
+frozen check, goals                          5 of 5, 3 of 3 5 of 5, 8 of 8
+``nets_rerouted``, at most                   20, 20         11, 11
+setup at SS, base / fix                      +4.9 / +4.7    +24.6 / +24.6
+hold at FF, base / fix                       +1.0 / +0.2    +8.5 / +8.5
+power, base / fix                            4.517 / 4.517  133.57 / 133.57
 ============================================ ============== ==============
 
 The tile fix's worst setup and hold at sign-off lie on ``dn_in`` port
@@ -1263,7 +1263,7 @@ top chain lengths                   3,255, 3,256, 3,256, 324  as release 2.0    
 drop-in check                       1,103 tile pins and 674   passed, as release 2.0           ``make dropin-check``
                                     top lines equal
 fix trial, tile                     none                      SIGNOFF PASS, frozen             ``make trial-tile``
-fix trial, top                      none                      @@TOP_FIX_SO@@                   ``make trial-top``
+fix trial, top                      none                      SIGNOFF PASS, frozen             ``make trial-top``
 verdicts                            SIGNOFF PASS at both      SIGNOFF PASS at both             sign-off of both
                                     levels with ``--release`` levels, with ``--record``        levels
 view sizes and checksums            ``handoff/manifest.txt``  ``handoff/manifest.txt``         ``make handoff``

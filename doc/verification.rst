@@ -1615,12 +1615,12 @@ flat at the top, worst slack         SS setup 7.35 to 7.32 ps, FF     SS setup 7
 flat at the top, untouched endpoints largest change -8.94 ps on       largest change -1.38 ps on
                                      registers and +25.46 ps on       registers and -1.71 ps on ports
                                      ports (both SS setup)            (both SS setup)
-sign-off, frozen configuration       SIGNOFF PASS ``tlr_tile_fix``,   @@TOP_FIX_SO@@
-                                     28 checks, frozen 5 of 5 and
-                                     goals 3 of 3 (``nets_rerouted``
-                                     20 of at most 20); setup +4.7 ps
-                                     at SS, hold +0.2 ps at FF,
-                                     4.517 mW
+sign-off, frozen configuration       SIGNOFF PASS ``tlr_tile_fix``,   SIGNOFF PASS ``tlr_fix``, 31
+                                     28 checks, frozen 5 of 5 and     checks, frozen 5 of 5 and goals
+                                     goals 3 of 3 (``nets_rerouted``  8 of 8 (``nets_rerouted`` 11 of
+                                     20 of at most 20); setup +4.7 ps at most 11); setup +24.6 ps at
+                                     at SS, hold +0.2 ps at FF,       SS, hold +8.5 ps at FF, 133.57
+                                     4.517 mW                         mW
 ==================================== ================================ ================================
 
 In the tile trial ``_09748_``, the output of ``remap3116``, runs on M4 on

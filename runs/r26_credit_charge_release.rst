@@ -57,8 +57,8 @@ mask's credits.
 ==================================================== =====================================================
 Run (commit 9d565c9)                                 Result
 ==================================================== =====================================================
-``signoff run signoff/tlr.toml --only                lock 3/3, design 14/14, bench 16/16 (``one_column``
-lock,design,bench,coverage,mutants``                 100%, 127 records per 100 cycles), coverage 3/3,
+``signoff run signoff/tlr.toml``, only lock,         lock 3/3, design 14/14, bench 16/16 (``one_column``
+design, bench, coverage and mutants                  100%, 127 records per 100 cycles), coverage 3/3,
                                                      mutants 2/2
 ``make trace-compare``                               TRACE PASS: 12 of 12 runs, 11 with BENCH PASS on
                                                      both, 1 with the reference's throughput verdict let
@@ -225,7 +225,11 @@ extraction.
   so that hold at FF fell to -12.25 ps. The stage's hold repair mended it
   with one BUFx2 of cluster c10.
 * Cells reconnected: 6. Nets rerouted: 11, on M1 to M7 and V1 to V6.
-* Sign-off in the frozen configuration with ``--record``: @@TOP_FIX_SO@@
+* Sign-off in the frozen configuration with ``--record``: SIGNOFF PASS
+  ``tlr_fix``, 31 checks; frozen 5 of 5 and goals 8 of 8,
+  ``nets_rerouted`` 11 of at most 11. Setup +24.6 ps at SS and hold +8.5
+  ps at FF (as the base, whose worst paths the fix does not reach),
+  133.57 mW, cell area 8,285.4 um2 (as the base).
 
 8. Release run
 ==============

@@ -60,3 +60,5 @@ r26,2026-12-23,9d565c9,tlr_tile,idle trial,6,13442,3446.3,65,9.2,0,1.0,0,0,mende
 r26,2026-12-23,ab3dec3,tlr_tile,record,6,13442,3458.5,65,4.9,0,1.0,0,0,release layouts: SIGNOFF PASS 28 checks with --record; 4.517 mW; idle 0.486 mW; tile hold list of 15 endpoints
 r26,2026-12-23,ab3dec3,tlr,record,6,30275,8285.4,77,24.6,0,8.5,0,0,release layouts: SIGNOFF PASS 31 checks with --record; 133.57 mW; idle 51.42 mW; flat setup +12.2 ps SS hold +2.6 ps FF; own reports all pass
 r26,2026-12-23,ab3dec3,tlr_tile,fix trial,6,13442,3458.5,65,4.7,0,0.2,0,0,tile trial: SIGNOFF PASS tlr_tile_fix 28 checks in the frozen configuration; 20 nets rerouted; 13 cells reconnected; 3 spare hold repairs
+r26,2026-12-23,ab3dec3,tlr,fix trial,6,30275,8285.4,77,24.6,0,8.5,0,0,top trial: SIGNOFF PASS tlr_fix 31 checks in the frozen configuration; 11 of 11 nets rerouted; 6 cells reconnected; 1 spare hold repair
+r26,2026-12-23,dd99413,tlr,release,6,30275,8285.4,77,24.6,0,8.5,0,0,release run from a clean clone: SIGNOFF PASS tlr_tile 29 and tlr 32 checks with --release; every own report and fault test passed

@@ -28,21 +28,21 @@ tlr_fix,bench_draw_rate_accept_pct,100
 tlr_fix,bench_draw_rate_flush_rate,157
 tlr_fix,bench_flush_rate,102
 tlr_fix,bench_one_column_accept_pct,100
-tlr_fix,bench_one_column_flush_rate,148
+tlr_fix,bench_one_column_flush_rate,127
 tlr_fix,bench_peak_flush_accept_pct,100
 tlr_fix,bench_peak_flush_flush_rate,197
-tlr_fix,cell_area_um2,7946.57
+tlr_fix,cell_area_um2,8285.45
 tlr_fix,core_area_um2,131995
 tlr_fix,die_area_um2,133570
 tlr_fix,excepted_endpoints,16
 tlr_fix,exceptions,3
-tlr_fix,hold_slack_ns,0.001929
+tlr_fix,hold_slack_ns,0.008471
 tlr_fix,period_ns,0.8
-tlr_fix,power_mw,135.321
-tlr_fix,setup_slack_ns,0.01156
-tlr_fix,synth_cells,29951
+tlr_fix,power_mw,133.566
+tlr_fix,setup_slack_ns,0.024593
+tlr_fix,synth_cells,30275
 tlr_fix,timed_endpoints,58030
-tlr_fix,wire_length_um,593436
+tlr_fix,wire_length_um,590010
 tlr_tile,bench_accept_pct,100
 tlr_tile,bench_cycles,4297
 tlr_tile,bench_flush_rate,102

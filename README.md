@@ -61,7 +61,7 @@ the tile a record queue gate and the driver of a net on the track beside
 the clock root were rebuilt from spares and a hold miss of -26.8 ps at FF
 mended with three spares (SIGNOFF PASS `tlr_tile_fix`, 28 checks, frozen
 configuration, 20 nets rerouted); at the top an AXI slave gate was rebuilt
-from a spare and a hold miss of -12.3 ps at FF mended with one spare (@@TOP_FIX@@).
+from a spare and a hold miss of -12.3 ps at FF mended with one spare (SIGNOFF PASS `tlr_fix`, 31 checks, frozen configuration, 11 nets rerouted).
 
 **Open.**
 
@@ -151,7 +151,7 @@ section 3.
 | Neighbour setup and hold | met at SS and FF, per boundary | all 32 met | all 32 met | neighbour report, extracted |
 | Flat timing across the hierarchy | met | setup +19.8 ps (SS), hold +4.1 ps (FF) | setup +12.2 ps (SS), hold +2.6 ps (FF) | flat timing report, extracted |
 | Scan chains | every chain shifts | 20 chains, lengths as planned (column chains 5,808 to 5,812 flops, top chains 3,255, 3,256, 3,256 and 324) | as release 2.0; spare flops outside the chains (35 a tile, 35 at the top) | `make scan-test` |
-| Metal-only fix, trial | sign-off in the frozen configuration at each level | none | tile SIGNOFF PASS `tlr_tile_fix`, 20 of at most 20 nets rerouted; top @@TOP_FIX_ROW@@ | run r25 |
+| Metal-only fix, trial | sign-off in the frozen configuration at each level | none | tile SIGNOFF PASS `tlr_tile_fix`, 20 of at most 20 nets rerouted; top SIGNOFF PASS `tlr_fix`, 11 of at most 11 | run r25 |
 | Sign-off | SIGNOFF PASS at every level | tile SIGNOFF PASS, 29 checks; top SIGNOFF PASS, 32 checks; both with `--release` | tile SIGNOFF PASS, 28 checks; top SIGNOFF PASS, 31 checks; with `--record`, then tile SIGNOFF PASS, 29 checks, and top SIGNOFF PASS, 32 checks, with `--release` | release run |
 
 ## 3. Design decisions
