@@ -36,12 +36,16 @@ metal-only fix stage with its sign-off configurations in the frozen form
 and its trials (runs r25 and r26); the spare report and the spare lists of
 the hand-off.
 
-Release 2.1 is released at commit dd99413. Its figures come from run r26: `make
-signoff SIGNOFF_FLAGS=--record` on the release layouts (the sources of
-commit dd99413, whose layouts are those of commit ab3dec3; later commits
-change only documents, records, report excerpts and pictures), then
-`make signoff SIGNOFF_FLAGS=--release` on a clean clone of commit
-dd99413. Release 2.0 (commit bc79f7b) is the release before it.
+Release 2.1 is released at commit dd99413. Its figures come from run r26:
+`make signoff SIGNOFF_FLAGS=--record` on the release layouts (built from
+the sources of commit ab3dec3; dd99413 adds only the records), then `make
+signoff SIGNOFF_FLAGS=--release` on a clean clone of commit dd99413, which
+built the same layouts and passed (SIGNOFF PASS `tlr_tile`, 29 checks, and
+`tlr`, 32 checks, and every own report). Later commits change only
+documents, records, report excerpts and pictures. `make ci` passed on a
+fresh clone of dd99413 with an empty HOME (10 passed, 0 failed, 1,322 s;
+`runs/excerpts/r26/ci_dry_run.txt`). Release 2.0 (commit bc79f7b) is the
+release before it.
 
 **Closed.** At the release layouts (run r26): SIGNOFF PASS
 `tlr_tile` (28 checks; setup +4.9 ps at SS, hold +1.0 ps at FF, 4.517 mW)
