@@ -785,9 +785,9 @@ The registers, ports, pins, pin order, layers, outline, modes, clocks
 release 2.0's (section 15.1), and the keep-outs and channels are those of
 section 7. No file under ``constraints/`` differs from release 2.0's commit
 bc79f7b. Under ``rtl/`` only ``tlr_admit.sv`` and ``tlr_tile_merge.sv``
-differ: records and register values are release 2.0's, and ``prim_ready``
-is high at some edges at which release 2.0 waited for record credits
-(interface, section 7). The committed tile LEF equals release
+differ: records are release 2.0's, and ``prim_ready`` is high at some
+edges at which release 2.0 waited for record credits, so register reads
+during traffic can differ (interface, section 7). The committed tile LEF equals release
 1.2's byte for byte, and the manifests of releases 2.0 and 2.1 give it the
 same checksum. The drop-in check (section 14) still holds the tile's LEF
 and the top's pin list to release 1.2's. The chip's floorplan and its

@@ -228,13 +228,13 @@ can leave earlier. The block takes closes that flush one record a cycle
 from one tile at one primitive a cycle.
 
 Each band's record stream, the ports, widths, budgets, registers, reset
-values and ID (0x544C5201) are release 2.0's, and so are the values read
-from the registers, with two exceptions that follow from the earlier
-admission. STALL_COUNT counts the edges that this release refuses, so for
-the same stimulus it can read less than in release 2.0, and STATUS.IDLE
-can be set earlier.
+values and ID (0x544C5201) are release 2.0's. Because items can be taken
+earlier, a register read during traffic can find more primitives taken,
+dropped and records sent, fewer stalled edges, and STATUS.IDLE set earlier
+than release 2.0 for the same stimulus.
 
-The comparison with release 1.2's RTL checks this (verification plan,
-sections 9 and 12). It compares each band's record stream and every
-register read on every bench run, and the port trace cycle for cycle on
-the five steady runs, in which release 1.2 never waits for credits.
+The comparison with release 1.2's RTL (verification plan, sections 9 and
+12) compares each band's record stream and every register read on every
+bench run, each register by the rule that the verification plan gives in
+section 9.1, and the port trace cycle for cycle on the five steady runs,
+in which release 1.2 never waits for credits.

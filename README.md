@@ -245,7 +245,7 @@ SIGNOFF PASS counts as signed off.
 | `make ci` | the test command: model tests, bench, coverage and mutants, the comparison with release 1.2's RTL and the clock gate enable report, the tile through placement with its floorplan check, early constraint checks and the tile's equivalence proof |
 | `make tile-synth`, `make top-synth` | synthesis of each level |
 | `make tile-gds`, `make top-gds` | each level through routing to its final DEF, netlist, parasitics and GDS; `make tile-abstract` writes the tile's LEF and Liberty, one session a corner |
-| `make trace-compare` | release 1.2's RTL (from git, commit 0870da6) and this RTL run every bench run with a port trace monitor bound in; passes only with BENCH PASS on both (the reference may end with the bench's throughput verdict alone, printed as let pass), equal record streams of every band and equal register reads on every run, and equal port traces, cycle for cycle, on the runs that `TRACE_EXACT_RUNS` selects (`steady`, the default: the five runs in which release 1.2 never stalls, since release 2.1 takes items where release 1.2 waited for credits; or `all`) |
+| `make trace-compare` | release 1.2's RTL (from git, commit 0870da6) and this RTL run every bench run with a port trace monitor bound in; passes only with BENCH PASS on both (the reference may end with the bench's throughput verdict alone, printed as let pass), equal record streams of every band and register reads that agree on every run by the rules of the verification plan, section 9.1, and equal port traces, cycle for cycle, on the runs that `TRACE_EXACT_RUNS` selects (`steady`, the default: the five runs in which release 1.2 never stalls, since release 2.1 takes items where release 1.2 waited for credits; or `all`) |
 | `make gate-enables` | every clock gate's enable must be both high and low over the bench runs, the sixteen tiles counted together; constant tile instances must be listed with a reason (`scripts/trace/constant_gates.txt`) |
 | `make trace-fault`, `make trace-fault-swap`, `make gate-fault` | the checks on a delayed strip output, on a swapped pair of records of one band and on a gate tied open, each of which must fail |
 | `make handoff` | release 2.1's hand-off views, the spare lists among them, in `build/handoff`; the small text views are copied to `handoff/` with a manifest of all |
