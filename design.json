@@ -60,7 +60,7 @@
       "+test=workload +case=workload",
       "+case=backpressure +bp_strip=30 +bp_prim=20 +seed=1",
       "+case=small_draws,one_band",
-      "+case=edges,drop_gap,free_tile,margin,flat_edges,wide_caps,multi_step,untouched,min_width,drained_tile",
+      "+case=edges,drop_gap,free_tile,margin,flat_edges,wide_caps,multi_step,untouched,min_width,drained_tile,close_run",
       "+case=commit +hold_strip",
       "+case=reset",
       "+case=idle,one_column",

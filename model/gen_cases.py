@@ -1096,10 +1096,64 @@ def case_drained_tile():
     return case
 
 
+CLOSE_RUN_LONGEST = 8
+CLOSE_RUN_BANDS   = 33
+CLOSE_RUN_TALL    = 4
+CLOSE_RUN_SETTLE  = 160
+
+
+def case_close_run():
+    case = Case("close_run", "a 128-band triangle, or for each tile four 33-band triangles from its band, followed "
+                "by runs of draw ends, close-only entries that reach the tiles while they step", 2222)
+
+    # A close-only item writes an entry into every tile with no step to run.
+    # Its entry still holds the tile's stepper for one cycle, so the mirror
+    # charges it one step cycle, as it does a step (specification 7.2). Had
+    # a close-only entry cost no step cycle, W would fall below the depth
+    # while the tile still steps older entries, every draw end would be
+    # taken at once, and the tile's FIFO would be written while full. Where
+    # that overwrites an entry that the tile has still to step, records are
+    # lost or wrong, which the bench sees.
+    #
+    # Part 1, every tile at once. A 128-band triangle costs every tile eight
+    # step cycles, and the mirror must hold the sixth draw end behind it
+    # until an entry leaves. Runs of one to eight draw ends, each twice, at
+    # two columns.
+    top = 0
+    bottom = SCREEN_MAX
+    for run in range(1, CLOSE_RUN_LONGEST + 1):
+        for repeat in range(2):
+            left = px(200 * run + 100 * repeat)
+            case.triangle(run, (left, top), (left + px(60), top), (left + px(20), bottom))
+            for _ in range(run):
+                case.draw_end()
+            case.idle(CLOSE_RUN_SETTLE)
+
+    # Part 2, one tile at a time. Four 33-band triangles from tile t's band
+    # cost tile t three step cycles each and every other tile two, so W is
+    # 9 in tile t and 5 in the others. Eight draw ends follow. They keep the
+    # other tiles' W at 5, below the depth, so those tiles stay free, and
+    # only tile t's mirror holds the draw ends from the third on. Had a
+    # close-only entry cost tile t nothing, its W would fall below the depth
+    # while tile t still steps the triangles, and its FIFO would be written
+    # while full, so a mirror that is wrong in one tile alone is seen too.
+    for tile in range(tlr.TILES):
+        draw = CLOSE_RUN_LONGEST + 1 + tile
+        left = px(40 * tile + 1000)
+        first = px(32 * tile + 8)
+        triangle = ((left, first), (left + px(40), first), (left, first + px(32 * CLOSE_RUN_BANDS - 32)))
+        for _ in range(CLOSE_RUN_TALL):
+            case.triangle(draw, *triangle)
+        for _ in range(CLOSE_RUN_LONGEST):
+            case.draw_end()
+        case.idle(CLOSE_RUN_SETTLE)
+    return case
+
+
 CASES = (case_workload, case_backpressure, case_small_draws, case_edges, case_commit,
          case_one_band, case_reset, case_one_column, case_draw_rate, case_tall, case_peak_flush, case_drop_gap,
          case_free_tile, case_margin, case_flat_edges, case_wide_caps, case_multi_step, case_untouched,
-         case_min_width, case_idle, case_drained_tile)
+         case_min_width, case_idle, case_drained_tile, case_close_run)
 
 
 # ============================================================================
