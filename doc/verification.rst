@@ -72,28 +72,28 @@ passes.
 
 The following table lists the runs.
 
-========================================================================================================== ===============================================
-Run                                                                                                        Purpose
-========================================================================================================== ===============================================
-``+test=workload +case=workload``                                                                          sustained throughput and the activity for power
-``+case=backpressure +bp_strip=30 +bp_prim=20 +seed=1``                                                    random mixed primitives under random stalls
-``+case=small_draws,one_band``                                                                             draws of two triangles, counts to 4095,
-                                                                                                           sequence wrap and half range
-``+case=edges,drop_gap,free_tile,margin,flat_edges,wide_caps,multi_step,untouched,min_width,drained_tile`` screen and scissor edges, rounding, the
-                                                                                                           directed cases of sections 4, 5.4 and 5.5, and
-                                                                                                           the minimum line width (section 8.1)
-``+case=commit +hold_strip``                                                                               commits with admission stalled
-``+case=reset``                                                                                            resets of 1 to 20 cycles in traffic
-``+case=idle,one_column``                                                                                  8,192 cycles without traffic (section 10), then
-                                                                                                           closes that flush one record a cycle from one
-                                                                                                           tile (section 12) and 1.5 records a cycle from
-                                                                                                           one column at a time
-``+case=draw_rate``                                                                                        a new draw every ten primitives
-``+case=peak_flush``                                                                                       two records a primitive over all four columns
-``+case=tall +bp_strip=20 +seed=2``                                                                        primitives 17 to 128 bands tall
-``+case=backpressure +bp_strip=60 +bp_prim=50 +seed=7``                                                    heavy stalls on both ports
-``+case=backpressure +hold_strip +bp_prim=10 +seed=4``                                                     register writes behind a held output
-========================================================================================================== ===============================================
+==================================================================================================================== ===============================================
+Run                                                                                                                  Purpose
+==================================================================================================================== ===============================================
+``+test=workload +case=workload``                                                                                    sustained throughput and the activity for power
+``+case=backpressure +bp_strip=30 +bp_prim=20 +seed=1``                                                              random mixed primitives under random stalls
+``+case=small_draws,one_band``                                                                                       draws of two triangles, counts to 4095,
+                                                                                                                     sequence wrap and half range
+``+case=edges,drop_gap,free_tile,margin,flat_edges,wide_caps,multi_step,untouched,min_width,drained_tile,close_run`` screen and scissor edges, rounding, the
+                                                                                                                     directed cases of sections 4, 5.4, 5.5 and 5.6,
+                                                                                                                     and the minimum line width (section 8.1)
+``+case=commit +hold_strip``                                                                                         commits with admission stalled
+``+case=reset``                                                                                                      resets of 1 to 20 cycles in traffic
+``+case=idle,one_column``                                                                                            8,192 cycles without traffic (section 10), then
+                                                                                                                     closes that flush one record a cycle from one
+                                                                                                                     tile (section 12) and 1.5 records a cycle from
+                                                                                                                     one column at a time
+``+case=draw_rate``                                                                                                  a new draw every ten primitives
+``+case=peak_flush``                                                                                                 two records a primitive over all four columns
+``+case=tall +bp_strip=20 +seed=2``                                                                                  primitives 17 to 128 bands tall
+``+case=backpressure +bp_strip=60 +bp_prim=50 +seed=7``                                                              heavy stalls on both ports
+``+case=backpressure +hold_strip +bp_prim=10 +seed=4``                                                               register writes behind a held output
+==================================================================================================================== ===============================================
 
 The tile's sign-off configuration tests the tile through this testbench, in
 all sixteen tile instances. Its run list has three runs: ``+test=workload``,
@@ -565,6 +565,115 @@ the stages ahead of admission fill behind it. The sign-off bench check
 twelve runs with the case added, in 20.5 s, 7.2 s of it in simulation. The
 sign-off mutant check was not run again, so the survivor is shown caught by
 the bench here and not yet by that check.
+
+5.6 Close-only entries in the FIFO mirror
+-----------------------------------------
+
+The mirror charges every entry that it admits at least one step cycle
+(specification, section 7.2). An entry with no step in the tile, ``s_count``
+of 0, is a close-only entry: a draw end, or a closing primitive that misses
+the tile. It holds the tile's stepper for one cycle, so ``tlr_admit`` costs
+it one (line 132). The following one-line fault makes such an entry cost
+nothing, while an entry of one step still costs one.
+
+.. code-block:: text
+
+   rtl/tlr_admit.sv, line 132
+   RTL:   cost = (s_count[t] == 4'd0) ? CYCLE_W'(1) : CYCLE_W'(s_count[t]);
+   fault: cost = (s_count[t] == 4'd1) ? CYCLE_W'(1) : CYCLE_W'(s_count[t]);
+
+With the fault W falls by one a cycle while close-only entries arrive, so
+the estimate ``min(N, W)`` drops below ``PFIFO_DEPTH`` while the tile still
+steps older entries. Admission then takes draw ends one a cycle and the
+tile's FIFO is written while full. The write overwrites the entry at the
+read pointer. Where the tile has still to step that entry, records are lost
+or carry another item's draw and columns. A copy with the fault passed all
+twelve runs of section 2 as they were before this case (``+verilator+seed+1``,
+built as below), so none of them showed the fault at a port.
+
+Case ``close_run`` is generated by ``model/gen_cases.py`` like the others
+and joined at the end of run 4, so the bench keeps its twelve runs. It has
+two parts, each group followed by 160 idle cycles, so that every record
+and credit is home before the next group.
+
+1. A 128-band triangle, which costs every tile eight step cycles, followed
+   by a run of one to eight draw ends; each run length twice, at two
+   columns. The mirror must hold the sixth draw end of a run until an entry
+   leaves.
+2. For each tile t, four 33-band triangles from t's band and eight draw
+   ends. The triangles cost tile t three step cycles each and every other
+   tile two, so W is 9 in tile t and 5 in the others. The draw ends keep
+   the other tiles' W at 5, below the depth, so only tile t's mirror holds
+   admission, from the third draw end on. A mirror that is wrong in one tile
+   alone, as the sign-off's mutant check places a fault of the loop, is
+   seen there.
+
+The case has 80 primitives and 200 draw ends, and the model gives 2,576
+records. Its checks are the bench's own: every record against the model's,
+the counters, and STATUS.IDLE after the drain.
+
+The fault was written into a copy of the RTL and the bench was built as in
+section 5.5, run from the repository root on commit 96c8e98:
+
+.. code-block:: text
+
+   mkdir -p build/fault_cost
+   cp -r rtl design.json build/fault_cost/
+   sed -i "132s/(s_count\[t\] == 4'd0)/(s_count[t] == 4'd1)/" build/fault_cost/rtl/tlr_admit.sv
+   verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+       -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -j 4 --top-module tlr_tb -o bench \
+       -Ibuild/fault_cost/rtl -Ibuild/fault_cost/rtl/macros --Mdir build/fault_cost/obj \
+       scripts/trace/icg_cell.sv FILES tb/tlr_tb.sv
+   build/fault_cost/obj/bench +verilator+seed+1 +case_dir=tests/cases +period_ns=0.800 \
+       +case=edges,drop_gap,free_tile,margin,flat_edges,wide_caps,multi_step,untouched,min_width,drained_tile,close_run
+
+``FILES`` stands for the copy's RTL files in the order of its
+``design.json``. The unchanged copy was built in the same way. The
+following table gives the outcomes of run 4.
+
+=================== =============================================================================
+Copy                Result of run 4
+=================== =============================================================================
+RTL as it stands    BENCH PASS. The ten earlier cases pass as before. ``close_run`` takes its
+                    280 items in 344 offered cycles, STALL_COUNT 64. The run takes 20,217
+                    cycles.
+fault, every tile   BENCH FAIL. The ten earlier cases pass. ``close_run`` fails in part 1 from
+                    cycle 16,334, and the bench stops after 8 errors.
+=================== =============================================================================
+
+The first failure of the fault is the following line. The records of draw
+7's triangle in bands 48 and above are missing: the tiles' entry of that
+triangle was overwritten before its last steps, and each band shows draw
+8's record where draw 7's is due. The outputs are kept in
+``runs/excerpts/r27/fault_run4.txt``.
+
+.. code-block:: text
+
+   BENCH FAIL cycle 16334: segment 0 band 48 slot 0: expected b05ec01c00034005 (band 48 cols 47..48 draw 7 seq 13 count 1 full 0 closed 1) got b064cc2000038005 (band 48 cols 50..51 draw 8 seq 14 count 1 full 0 closed 1)
+
+A second copy compared ``s_count[t]`` with 1 in one tile alone, the tile
+read from a plusarg, and ran ``close_run`` alone. Each of the sixteen tiles
+failed in its own group of part 2, first at cycles 2,719 (tile 0) to 5,361
+(tile 15) of that run, each at the record of band t + 32, the tile's last
+step, with count 3 where the model gives 4: the step of one of the four
+triangles is lost. The same copy with no tile picked passed. That copy is a
+probe and is not kept.
+
+The step ``top-bench`` of ``make ci`` (``signoff run signoff/tlr.toml
+--only lock,design,bench,coverage,mutants -j 4``) ran on commit 96c8e98 and
+passed lock, design, bench (16 of 16 items, 51 s), coverage and mutants
+(776 s). The mutant check's items read "30 of 30 caught (0 others proved
+equivalent, 1 set aside)" over all logic and "18 of 20 caught (1 others
+proved equivalent)" in control logic, and its note lists 14 mutants set
+aside by rule and redrawn. The two control survivors are 94 and 110, the
+strip queue's round-robin order of sections 5.2 and 5.5. The tile's step
+``tile-bench`` passed 6 of 6 bench items; its run list does not hold run
+4. The draw of the mutant check holds no mutant of line 132 of
+``tlr_admit``, so that check does not show this fault; the copies above
+show it. In ``make signoff`` on a clean clone of commit 96c8e98 the
+sign-off's gate-level simulation passed run 4, with the case, on the
+synthesised and the final netlist from three random starts and from all
+ones (run r27).
 
 6. Scan shift test
 ==================
@@ -1789,6 +1898,14 @@ The 7 runs that fail with ``TRACE_EXACT_RUNS=all`` are those in which
 release 1.2 waits for credits. ``prim_ready`` is high there at edges at
 which release 1.2 holds it low, as the interface, section 7, allows. ``make
 gate-enables`` gave GATES PASS, 184 gates (964 instances) over the 12 runs.
+
+On commit 96c8e98, whose run 4 holds case ``close_run`` (section 5.6),
+``make trace-compare`` passed 12 of 12 runs, 11 with BENCH PASS on both
+copies and ``idle,one_column`` let pass as above: 72,908 records and 694
+register reads compared, 29,477 ``clk`` cycles equal on the five steady
+runs, 42 s for both builds and runs. Run 4 compared 23,257 records, and
+release 1.2's RTL passes the new case too. ``make gate-enables`` gave
+GATES PASS, 184 gates (964 instances).
 
 12.5 What is not covered
 ------------------------

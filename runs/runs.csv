@@ -62,3 +62,5 @@ r26,2026-12-23,ab3dec3,tlr,record,6,30275,8285.4,77,24.6,0,8.5,0,0,release layou
 r26,2026-12-23,ab3dec3,tlr_tile,fix trial,6,13442,3458.5,65,4.7,0,0.2,0,0,tile trial: SIGNOFF PASS tlr_tile_fix 28 checks in the frozen configuration; 20 nets rerouted; 13 cells reconnected; 3 spare hold repairs
 r26,2026-12-23,ab3dec3,tlr,fix trial,6,30275,8285.4,77,24.6,0,8.5,0,0,top trial: SIGNOFF PASS tlr_fix 31 checks in the frozen configuration; 11 of 11 nets rerouted; 6 cells reconnected; 1 spare hold repair
 r26,2026-12-23,dd99413,tlr,release,6,30275,8285.4,77,24.6,0,8.5,0,0,release run from a clean clone: SIGNOFF PASS tlr_tile 29 and tlr 32 checks with --release; every own report and fault test passed
+r27,2026-12-24,96c8e98,tlr_tile,sign-off,6,13442,3458.5,65,4.9,0,1.0,0,0,case close_run in run 4: make signoff on a clean clone: SIGNOFF PASS 29 checks; figures equal to r26's; 4.517 mW; idle 0.486 mW
+r27,2026-12-24,96c8e98,tlr,sign-off,6,30275,8285.4,77,24.6,0,8.5,0,0,case close_run in run 4: make signoff on a clean clone: SIGNOFF PASS 32 checks; gatesim 24 of 24 with the case; 133.57 mW; idle 51.42 mW; own reports and fault tests pass

@@ -41,11 +41,21 @@ Release 2.1 is released at commit dd99413. Its figures come from run r26:
 the sources of commit ab3dec3; dd99413 adds only the records), then `make
 signoff SIGNOFF_FLAGS=--release` on a clean clone of commit dd99413, which
 built the same layouts and passed (SIGNOFF PASS `tlr_tile`, 29 checks, and
-`tlr`, 32 checks, and every own report). Later commits change only
-documents, records, report excerpts and pictures. `make ci` passed on a
-fresh clone of dd99413 with an empty HOME (10 passed, 0 failed, 1,322 s;
+`tlr`, 32 checks, and every own report). `make ci` passed on a fresh
+clone of dd99413 with an empty HOME (10 passed, 0 failed, 1,322 s;
 `runs/excerpts/r26/ci_dry_run.txt`). Release 2.0 (commit bc79f7b) is the
 release before it.
+
+Commit 96c8e98 adds the bench case `close_run` to run 4 (verification
+plan, section 5.6; run r27): a close-only entry must cost the FIFO
+mirror one step cycle, and a mirror that charges it none now fails run 4,
+where it passed every run before. It changes no RTL, constraint, flow or
+layout file. `make signoff` on a clean clone of 96c8e98 built the same
+layouts and gave SIGNOFF PASS `tlr_tile` (29 checks) and `tlr` (32
+checks) with run r26's figures, and `make ci` passed on a fresh clone of
+it with an empty HOME (10 passed, 0 failed, 864 s;
+`runs/excerpts/r27/ci_run.txt`). The other commits after dd99413 change
+only documents, records, report excerpts and pictures.
 
 **Closed.** At the release layouts (run r26): SIGNOFF PASS
 `tlr_tile` (28 checks; setup +4.9 ps at SS, hold +1.0 ps at FF, 4.517 mW)
