@@ -48,9 +48,8 @@ release before it.
 
 Commit 96c8e98 adds the bench case `close_run` to run 4 (verification
 plan, section 5.6; run r27): a close-only entry must cost the FIFO
-mirror one step cycle, and a mirror that charges it none now fails run 4,
-where it passed every run before. It changes no RTL, constraint, flow or
-layout file. `make signoff` on a clean clone of 96c8e98 built the same
+mirror one step cycle, and a mirror that charges it none fails run 4. It
+changes no RTL, constraint, flow or layout file. `make signoff` on a clean clone of 96c8e98 built the same
 layouts and gave SIGNOFF PASS `tlr_tile` (29 checks) and `tlr` (32
 checks) with run r26's figures, and `make ci` passed on a fresh clone of
 it with an empty HOME (10 passed, 0 failed, 864 s;
